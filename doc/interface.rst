@@ -1,0 +1,690 @@
+Balaka-SFM interface
+====================
+
+This manual gives every port and register of ``balaka_sfm`` and of its partition ``sfm_lane``, with the
+outcome wherever two requests can meet on one address or resource. Cycle numbers count edges of ``clk``
+(943 ps). A signal "in cycle k" is the value that a register samples on the edge that ends cycle k. Every
+bus is little-endian (bit 0 is the least significant) unless a table says otherwise.
+
+Top-level ports
+---------------
+
+The eight ports p = 0 to 7 each have one record group and one verdict group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 943 ps
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - register clock, 4 ns, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - core reset, active low, synchronized inside
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - register port reset, active low, synchronized inside
+   * - ``rec<p>_valid``
+     - in
+     - 1
+     - ``clk``
+     - record valid
+   * - ``rec<p>_data``
+     - in
+     - 208
+     - ``clk``
+     - record, fields below
+   * - ``rec<p>_ready``
+     - out
+     - 1
+     - ``clk``
+     - lane can take a record in this cycle
+   * - ``vrd<p>_valid``
+     - out
+     - 1
+     - ``clk``
+     - verdict valid
+   * - ``vrd<p>_data``
+     - out
+     - 72
+     - ``clk``
+     - verdict, fields below
+   * - ``vrd<p>_ready``
+     - in
+     - 1
+     - ``clk``
+     - packet editor takes the verdict in this cycle
+   * - ``csr_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - four-phase request
+   * - ``csr_write``
+     - in
+     - 1
+     - ``reg_clk``
+     - 1 for a write, 0 for a read
+   * - ``csr_addr``
+     - in
+     - 16
+     - ``reg_clk``
+     - byte address, bits 1:0 ignored
+   * - ``csr_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - write data
+   * - ``csr_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - four-phase acknowledgment
+   * - ``csr_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - read data, valid while ``csr_ack`` is high
+   * - ``csr_irq``
+     - out
+     - 1
+     - ``reg_clk``
+     - interrupt, level
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - both
+     - test mode: resets taken from the ports without synchronization
+   * - ``scan_in``
+     - in
+     - 36
+     - both
+     - chains 0 to 31 go to lane ``p`` chain ``c`` as chain ``4p+c``, chains 32 to 34 are the top's ``clk``
+       chains and chain 35 its ``reg_clk`` chain
+   * - ``scan_out``
+     - out
+     - 36
+     - both
+     - chain outputs, numbered as ``scan_in``
+
+Record and verdict
+~~~~~~~~~~~~~~~~~~
+
+A record is transferred in every cycle in which ``rec<p>_valid`` and ``rec<p>_ready`` are both high. The
+source may raise ``rec<p>_valid`` at any time and must hold the record until the transfer.
+``rec<p>_ready`` comes from a register and may fall in a cycle in which ``rec<p>_valid`` is high.
+
+.. list-table:: Record fields
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 207:176
+     - source IPv4 address
+   * - 175:144
+     - destination IPv4 address
+   * - 143:128
+     - source port
+   * - 127:112
+     - destination port
+   * - 111:80
+     - sequence number
+   * - 79:48
+     - acknowledgment number
+   * - 47:40
+     - TCP flags, from bit 47: CWR ECE URG ACK PSH RST SYN FIN
+   * - 39:24
+     - parsed MSS, 0 when the option is absent
+   * - 23
+     - IPv6 record
+   * - 22
+     - host completion: set by the upstream flow filter on the ACK that completes a handshake whose SYN
+       was forwarded to the host stack
+   * - 21:0
+     - packet handle
+
+Bit 22 was the "MSS option present" flag in the first issue of the record format. It carried no
+information, because an MSS of 0 already marks an absent option, so it now marks host completions.
+
+A verdict is transferred in every cycle in which ``vrd<p>_valid`` and ``vrd<p>_ready`` are both high.
+``vrd<p>_valid`` and ``vrd<p>_data`` come from registers and are held until the transfer.
+
+.. list-table:: Verdict fields
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 71:70
+     - action: 0 forward, 1 cookie, 2 accept, 3 drop
+   * - 69:48
+     - packet handle, bits 69:48 of the verdict equal bits 21:0 of the record
+   * - 47:16
+     - cookie for the action cookie (the SYN-ACK sequence number), else 0
+   * - 15:0
+     - recovered MSS for the action accept, else 0
+
+Verdicts of one port leave in record order, one verdict for each accepted record.
+
+Classification
+~~~~~~~~~~~~~~
+
+Each record falls in the first class of this list that it matches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - match
+     - lookup
+     - delta
+   * - IPv6
+     - bit 23 set
+     - none
+     - none
+   * - RST
+     - RST set
+     - yes
+     - -1
+   * - SYN
+     - SYN set, ACK clear
+     - yes
+     - +1
+   * - host completion
+     - ACK set, SYN RST FIN clear, bit 22 set
+     - yes
+     - -1
+   * - pure ACK
+     - ACK set, SYN RST FIN clear, bit 22 clear
+     - yes
+     - -1 when the cookie is valid, else 0
+   * - other
+     - anything else
+     - yes
+     - 0
+
+The verdict of each class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - condition
+     - action
+   * - IPv6
+     - always
+     - forward
+   * - RST, host completion, other
+     - always
+     - forward
+   * - SYN
+     - cookie mode and cookies enabled
+     - cookie
+   * - SYN
+     - otherwise
+     - forward
+   * - pure ACK
+     - valid cookie and cookies enabled
+     - accept
+   * - pure ACK
+     - not valid, cookie mode and cookies enabled
+     - drop
+   * - pure ACK
+     - otherwise
+     - forward
+
+Cookie mode is the lane's hysteresis result for the record's bucket, ``stored ? min >= off : min >= on``,
+where ``stored`` and ``min`` come from the record's own lookup. Cookies are enabled in a lane while its key
+fault flag is clear, the top's key fault flag is clear and its current key is valid. While cookies are
+disabled the validation result is taken as false, so a pure ACK gets delta 0 and no accept. Neither the
+delta nor the cycle in which the verdict leaves depends on cookie mode, on the key or on the validation
+result.
+
+An IPv4 SYN, a cookie issued and a completion (an accepted pure ACK) are counted in the lane's statistics.
+An IPv6 record with SYN set and ACK clear counts one IPv6 handshake. Every accepted record counts as a
+record.
+
+Cookie
+~~~~~~
+
+The cookie is ``{slot[4:0], index[2:0], hash[23:0]}``. The hash is SipHash-2-4 over 17 bytes, in this
+order: source address (4 bytes, most significant first), destination address (4), source port (2),
+destination port (2), client sequence number (4, most significant first) and one byte
+``{slot[4:0], index[2:0]}``. The 128-bit key is ``k0 = {word1, word0}``, ``k1 = {word3, word2}`` of the key
+registers, and ``hash[23:0]`` are the low 24 bits of the 64-bit SipHash result.
+
+For a SYN the client sequence number is the record's sequence number, the slot is the current slot, the
+index is that of the largest entry of the MSS table (536, 1024, 1200, 1300, 1380, 1440, 1460, 8960) that is
+not above the parsed MSS, and 0 when the MSS is 0 or below 536. The current key is used.
+
+For a pure ACK the cookie is the acknowledgment number minus 1 and the client sequence number is the
+sequence number minus 1 (both modulo 2 to the 32nd). Slot and index come from the cookie. The cookie is
+valid when its slot equals the current slot or the current slot minus 1 (modulo 32) and its hash bits equal
+the hash under the current key (while it is valid) or under the previous key (while it is valid). The
+recovered MSS is the table entry of the index.
+
+Both hashes are computed for every IPv4 record.
+
+Destination hash
+~~~~~~~~~~~~~~~~
+
+An H3 hash of the 48-bit value ``{destination address, destination port}`` gives 39 bits: ``h = Q * x``
+over GF(2), where bit j of ``h`` is the parity of ``x & Q[j]``. The constants ``Q[0]`` to ``Q[38]`` are
+generated (see the reference model). Bits 2:0 are the bank, bits ``3+9r+8 : 3+9r`` are the bucket index of
+row r (r = 0 to 3). The mode index is row 0's index. In the bank, index bits 8:2 are the macro word and
+bits 1:0 the counter in the word (counter c at word bits ``16c+15 : 16c``).
+
+Register port
+~~~~~~~~~~~~~
+
+Transfers follow the four-phase handshake. The host sets ``csr_write``, ``csr_addr`` and ``csr_wdata``,
+then raises ``csr_req`` and holds all four until ``csr_ack`` is high. It then lowers ``csr_req``, and may
+start the next transfer once ``csr_ack`` is low. ``csr_rdata`` is valid while ``csr_ack`` is high and is 0
+after a write. An address that the register map does not name reads 0 and ignores writes.
+
+Every ``csr`` input is sampled by a ``reg_clk`` register held clear by the register reset. A transfer is
+executed once in the core, in the first ``clk`` cycle in which the core is out of reset and sees the
+synchronized request high with its own acknowledgment low. Read data is taken in that cycle.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - function
+   * - 0x0000
+     - ``CONTROL``
+     - W
+     - 0
+     - bit 0: store parity bit 0 of the current key in the key store inverted from its correct value
+       (diagnostic). Bit 1: send the next key word to the lanes with parity bit 0 inverted (diagnostic). Reads 0.
+   * - 0x0004
+     - ``STATUS``
+     - R
+     -
+     - bit 0 key fault, bit 1 keys cleared by reset, bit 2 current key valid, bit 3 previous key valid,
+       bit 4 staged key valid, bit 5 commit ignored, bit 6 sketch ready, bits 15:8 key fault of lanes 0 to 7
+   * - 0x0008
+     - ``IRQ_STATUS``
+     - R, write 1 to clear
+     - 0x2
+     - bit 0 key fault, bit 1 keys cleared by reset, bit 2 commit ignored
+   * - 0x000C
+     - ``IRQ_ENABLE``
+     - RW
+     - 0x7
+     - enables of ``IRQ_STATUS``, ``csr_irq`` is the OR of the enabled bits
+   * - 0x0010 to 0x001C
+     - ``KEY_STAGE0`` to ``KEY_STAGE3``
+     - W
+     - reset key
+     - staged key words 0 to 3, reads 0
+   * - 0x0020
+     - ``KEY_COMMIT``
+     - W
+     -
+     - any write commits the staged key
+   * - 0x0024
+     - ``SLOT_PERIOD``
+     - RW
+     - 0
+     - clk cycles between slot advances, 0 stops the slot
+   * - 0x0028
+     - ``SLOT``
+     - RW
+     - 0
+     - current slot, bits 4:0
+   * - 0x002C
+     - ``EPOCH_PERIOD``
+     - RW
+     - 0
+     - clk cycles between halving sweeps, 0 stops halving
+   * - 0x0030
+     - ``ON_BASE``
+     - RW
+     - 1024
+     - on-threshold base, bits 15:0
+   * - 0x0034
+     - ``ON_FLOOR``
+     - RW
+     - 64
+     - on-threshold floor, bits 15:0
+   * - 0x0038
+     - ``ON_STEP``
+     - RW
+     - 64
+     - on-threshold step, bits 15:0
+   * - 0x003C
+     - ``OFF_THRESHOLD``
+     - RW
+     - 512
+     - off-threshold, bits 15:0
+   * - 0x0040
+     - ``RATIO``
+     - RW
+     - 128
+     - completion ratio in 1/256 steps, bits 8:0
+   * - 0x0044
+     - ``WINDOW``
+     - RW
+     - 0
+     - clk cycles of a controller window, 0 holds the on-threshold at the base
+   * - 0x0048
+     - ``ON_THRESHOLD``
+     - R
+     - 1024
+     - on-threshold now in use
+   * - 0x0050
+     - ``DEBUG_INDEX_LO``
+     - RW
+     - 0
+     - row 0 index (bits 8:0) and row 1 index (bits 24:16) of a debug lookup
+   * - 0x0054
+     - ``DEBUG_INDEX_HI``
+     - RW
+     - 0
+     - row 2 index (bits 8:0) and row 3 index (bits 24:16)
+   * - 0x0058
+     - ``DEBUG_START``
+     - W
+     -
+     - starts a debug lookup (delta 0) on the bank in bits 2:0
+   * - 0x005C
+     - ``DEBUG_RESULT``
+     - R
+     - 0
+     - bit 31 done, bit 16 stored mode bit, bits 15:0 minimum. Done is cleared by ``DEBUG_START``
+   * - 0x0060
+     - ``STAT_SELECT``
+     - RW
+     - 0
+     - lane in bits 6:4, counter in bits 2:0 (0 records, 1 SYNs, 2 cookies, 3 accepts, 4 drops,
+       5 IPv6 handshakes)
+   * - 0x0064
+     - ``STAT_DATA``
+     - R
+     - 0
+     - the selected counter, 32 bits, wrapping
+   * - 0x0068
+     - ``WINDOW_COOKIES``
+     - R
+     - 0
+     - cookies issued by all lanes in the last complete window
+   * - 0x006C
+     - ``WINDOW_COMPLETIONS``
+     - R
+     - 0
+     - completions of all lanes in the last complete window
+
+Key store
+~~~~~~~~~
+
+The store holds the staged, current and previous key, each with one parity bit a byte (even parity, so the
+byte and its bit together have an even number of ones). The current and previous key each have a valid
+bit, and the staged key a staged-valid bit, each counted into the parity of byte 0 of its key. Parity is
+checked every cycle.
+
+Reset gives every key the value 0x5A5A5A5A in each word with matching parity, clears the three valid bits
+and sets ``keys cleared by reset``. A write to ``KEY_STAGE<i>`` stores word i and marks it written. The
+staged-valid bit is set once all four words have been written since the last commit or reset.
+
+A write to ``KEY_COMMIT`` with staged-valid set moves the current key to the previous key and the staged
+key to the current key, with their valid bits, clears staged-valid and the written marks, and sends the
+commit to every lane in the same cycle. A commit with staged-valid clear changes no key and sets
+``commit ignored``. A commit repeated after a reset of either domain is therefore ignored and cannot make
+the reset key valid.
+
+A parity error in the store or in any lane's copy sets the key fault flag. It stays set until ``rst_n``
+and inhibits cookies in every lane.
+
+Requests on one resource
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - meeting
+     - outcome
+   * - several lanes update one bucket in one cycle
+     - the arbiter merges them into one request with the sum of their deltas, and every merged requester
+       gets the minimum after the merged update
+   * - updates of one counter in consecutive cycles
+     - each sees the result of the one before, through forwarding
+   * - mode-set and mode-clear of one bucket in one merged request
+     - mode-set wins
+   * - mode request and lookup on one bucket in one merged request
+     - the counters take the lookup's delta, the mode bit takes the operation, and the response carries
+       the mode bit after it
+   * - sweep slot and update on one word
+     - they are ordered by their slot in the bank pipeline, and each sees the other's result
+   * - debug lookup and lane updates on one bucket
+     - merged like lanes, the debug lookup adds delta 0 and reads the minimum after the merged update
+   * - key commit and hashes in flight
+     - an engine takes its key copies when it loads a record. A commit in the same cycle as a load is seen
+       by the next load only
+   * - ``KEY_STAGE`` write and commit
+     - they are ordered by the register port, which runs one transfer at a time
+   * - verdict port stall
+     - verdicts wait in the top's two-entry buffer and in the lane's verdict queue. Once the lane's queue is
+       full, ``rec<p>_ready`` stays low. No verdict is lost
+
+Partition ports (``sfm_lane``)
+------------------------------
+
+Every port of the partition is registered inside it: inputs go to a register first and outputs come from a
+register. Requests and responses are single-cycle pulses marked by their valid bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, synchronized in the top
+   * - ``rec_valid``, ``rec_data``, ``rec_ready``
+     - in, in, out
+     - 1, 208, 1
+     - record, as at the top
+   * - ``vrd_valid``, ``vrd_data``
+     - out
+     - 1, 72
+     - verdict to the top's verdict buffer
+   * - ``vrd_credit``
+     - in
+     - 1
+     - one verdict credit returned
+   * - ``lookup_req_valid``
+     - out
+     - 1
+     - lane request
+   * - ``lookup_req_bank``
+     - out
+     - 3
+     - bank
+   * - ``lookup_req_index``
+     - out
+     - 36
+     - row r index at bits ``9r+8 : 9r``
+   * - ``lookup_req_delta``
+     - out
+     - 2
+     - two's complement, -1, 0 or +1
+   * - ``lookup_req_op``
+     - out
+     - 2
+     - 0 lookup, 1 mode-set, 2 mode-clear
+   * - ``lookup_req_tag``
+     - out
+     - 2
+     - tag of a lookup, 0 for a mode request
+   * - ``lookup_credit``
+     - in
+     - 8
+     - bit b: the credit for bank b returned
+   * - ``lookup_rsp_valid``, ``lookup_rsp_min``, ``lookup_rsp_mode``, ``lookup_rsp_tag``
+     - in
+     - 1, 16, 1, 2
+     - response delivered in tag order
+   * - ``bank_req_valid``
+     - in
+     - 1
+     - merged request to this lane's bank
+   * - ``bank_req_index``
+     - in
+     - 36
+     - as ``lookup_req_index``
+   * - ``bank_req_delta``
+     - in
+     - 5
+     - merged delta, two's complement, -8 to +8 (the bank takes -9 to +9)
+   * - ``bank_req_mode_set``, ``bank_req_mode_clear``
+     - in
+     - 1, 1
+     - mode operations of the merged request
+   * - ``bank_rsp_valid``, ``bank_rsp_min``, ``bank_rsp_mode``
+     - out
+     - 1, 16, 1
+     - response of the bank
+   * - ``bank_sweep``
+     - out
+     - 1
+     - sweep slot reservation
+   * - ``bank_ready``
+     - out
+     - 1
+     - the clear sweep after reset has finished
+   * - ``key_word``, ``key_index``, ``key_parity``
+     - in
+     - 32, 2, 4
+     - key bus word, word number, parity of its four bytes
+   * - ``key_write``, ``key_commit``
+     - in
+     - 1, 1
+     - write the word into the staged copy, commit the staged copy
+   * - ``cfg_on_threshold``, ``cfg_off_threshold``
+     - in
+     - 16, 16
+     - thresholds
+   * - ``cfg_slot``
+     - in
+     - 5
+     - current slot
+   * - ``cfg_halve_start``
+     - in
+     - 1
+     - start a halving sweep
+   * - ``cfg_cookie_inhibit``
+     - in
+     - 1
+     - the top's key fault flag
+   * - ``cfg_sketch_ready``
+     - in
+     - 1
+     - every bank has finished its clear sweep
+   * - ``event_cookie``, ``event_completion``
+     - out
+     - 1, 1
+     - one cycle for each cookie issued and each completion
+   * - ``stat_select``
+     - in
+     - 3
+     - counter number, as ``STAT_SELECT``
+   * - ``stat_data``
+     - out
+     - 32
+     - the selected counter, two cycles after the select
+   * - ``key_fault``
+     - out
+     - 1
+     - parity error in the lane's key copies, sticky until reset
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 4, 4
+     - scan, chains inserted after synthesis
+
+Lookup link
+~~~~~~~~~~~
+
+A lane holds one credit for each bank and spends it on each request to that bank, a lookup or a mode
+request. Bit b of ``lookup_credit`` returns the credit for bank b. Up to four lookups are in flight, told
+apart by tags issued in the order 0, 1, 2, 3, 0, and any number of them may go to one bank. The top delivers
+the responses in tag order, one a cycle at most. Mode requests get no response and carry no tag.
+
+The top keeps one pending slot for each (requester, bank) pair. A request enters its slot in the cycle after
+it leaves the lane. Each cycle, the bank's arbiter picks one pending request (round robin among the nine
+requesters), merges with it every other pending request to the same four indices, presents the merged request
+on ``bank_req`` and returns a credit to each merged requester.
+
+Bank link
+~~~~~~~~~
+
+A merged request presented on ``bank_req`` in cycle k gives a response on ``bank_rsp`` in cycle k+4
+(``bank_rsp_valid`` high for one cycle), for a lookup and for a mode request alike. The minimum is that of
+the four counters after the request's update. The mode bit is the stored bit after the request's operation.
+
+``bank_sweep`` high in cycle k reserves cycle k+1: the top must keep ``bank_req_valid`` low in that cycle,
+and the bank uses the slot for one word of a sweep. A sweep halves (or, after reset, clears) all four
+counters of one word in each row. The clear sweep starts when ``rst_n`` ends and takes 128 slots in a row.
+A halving sweep starts on ``cfg_halve_start`` and takes one slot in every four cycles at most. A halving
+sweep that is started while one runs is ignored.
+
+A bank never stalls and never drops a request. Counters saturate at 0 and 65535.
+
+Verdict link
+~~~~~~~~~~~~
+
+The lane starts with two verdict credits, one for each entry of the top's verdict buffer, and spends one for
+each verdict that it sends. The top raises ``vrd_credit`` for one cycle each time an entry of the buffer is
+emptied, so no verdict can arrive while the buffer is full, whatever the delay on the link.
+
+Resets
+------
+
+``rst_n`` is synchronized in ``clk`` by a two-stage ``sfm_sync`` and reaches each lane through two pipeline
+registers. ``reg_rst_n`` is synchronized in ``reg_clk``. In test mode both are taken from their ports.
+Every flip-flop has a synchronous reset or none, and every clock gate is open while its domain's reset is
+asserted.
+
+``rst_n`` must be held low for at least 16 cycles of ``clk``, and ``reg_rst_n`` for at least 8 cycles of
+``reg_clk``. Shorter pulses may leave part of the design out of reset.
+
+A reset of ``rst_n`` alone clears the core and the lanes, the keys and their valid bits, the thresholds and
+the timers. The macros are not reset: each bank clears its 128 words after the reset ends, and no record is
+accepted until every bank has done so (``rec<p>_ready`` stays low). The register port keeps its state, and a
+transfer pending in it is executed once the core is out of reset.
+
+A reset of ``reg_rst_n`` alone clears the ``reg_clk`` registers of the register port, so ``csr_ack`` and
+``csr_irq`` fall. The core sees the request fall and drops its acknowledgment. A transfer that the host
+still holds when the reset ends is executed once more. Every register but ``KEY_COMMIT`` takes a repeated
+write without effect, and a repeated commit is ignored because its staged key is no longer valid.
