@@ -1,0 +1,160 @@
+Balaka-SFM design review
+========================
+
+Each row is a fault shown by working a concrete case through the design, with its severity, the fix now in
+the specification and the test or run that covers it. R1 to R12 were found before the RTL was started, and
+R13 to R17 were found later and changed the architecture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 7 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With forwarding from the update register alone, two requests to one word two cycles apart, with
+       another word between them, lose the first update. The second read falls on the edge that writes the
+       first result while the update register already holds the other word, and merged deltas of +3 and +2
+       on a counter at 1000 leave 1002. In a flood every sweep slot does this.
+     - high
+     - Update register and write register, each with its address, forwarded newest first. The macro's
+       same-edge read is undefined and its simulation model corrupts the word (extended by R14).
+     - ``model bank_pipeline``, ``bench run review`` with "A, other, A" and "A, sweep, A" on one bucket and
+       counter readback
+   * - R2
+     - Response queues reserved by a free-entry test at grant overflow, because five grants pass the test
+       before the first response comes back. A lost response leaves its tag open and the lane's in-order
+       verdicts stop for good. Two lookups of one lane merged into one grant return one tag, and popping a
+       bank's queue head from a lane 540 um away does not fit one cycle.
+     - high
+     - One pending request for each requester and bank, with a credit returned at grant. Responses are
+       broadcast with requester mask and tags into a four-entry capture buffer indexed by tag. No response
+       handshake and no bank stall.
+     - ``model sketch_messages`` (deadlock, lost response), ``bench run contention`` with two banks
+       answering one lane in the same cycles while a third carries a flood
+   * - R3
+     - Reset loads a known key, and the first commit keeps it as the previous key. An ACK forged with the
+       reset key is accepted until the second commit.
+     - high
+     - Valid bits for the current and previous key under parity, cleared by reset. An invalid key never
+       validates, nothing but forward is given before the first commit, and a status bit with an interrupt
+       reports that ``rst_n`` cleared the keys.
+     - ``bench run keys``, an ACK forged with the reset key before and after the first commit is forwarded
+       and never accepted
+   * - R4
+     - A synchronous reset misses flops behind a closed clock gate. The key copies keep their power-up
+       values, the first parity check raises the key fault and ``csr_irq``, and statistics survive a reset in
+       mid-traffic.
+     - medium
+     - ``sfm_clock_gate`` opens while its domain's reset is asserted, and reset values carry matching
+       parity.
+     - four-state reset simulation (every flop and control output known after the minimum reset),
+       ``bench run resets`` reading statistics after ``rst_n`` in mid-traffic
+   * - R5
+     - The ``csr`` inputs had no ``reg_clk`` registers. ``reg_rst_n`` did not block a transfer, a key commit
+       could be taken during the reset and again after it, and the 1.8 ns budgets had no register to time
+       against.
+     - medium
+     - Every ``csr`` input and output registered in ``reg_clk`` and held clear by ``reg_rst_n``. Request and
+       acknowledgment cross through ``sfm_sync``, and the held address and data cross under a bounded
+       delay.
+     - ``bench run resets`` with ``reg_rst_n`` alone in each cycle of a transfer and an access in the first
+       cycle after it, ``csr`` port budgets in sign-off
+   * - R6
+     - Choosing the engine count nearest the planned size picks 2 engines if the rest of the lane comes out
+       13% larger or an engine above 4,320 cells, and 2 engines take a record every 10 cycles.
+     - medium
+     - Only 3 or 4 engines, whichever brings the design nearer its planned size.
+     - first synthesis of ``sfm_lane``, ``bench run workload`` figure ``record_interval_cycles``
+   * - R7
+     - With the on-threshold lowered to a floor below the off-threshold (base 64, off 48, floor 16), a
+       destination at minimum 40 toggles cookie mode on every record, each toggle costing a mode request.
+     - low
+     - The on-threshold never goes below the off-threshold plus one.
+     - ``bench run review`` with the floor programmed below the off-threshold, verdicts stay stable
+   * - R8
+     - A dropped ACK decremented the counters and counted as a completion when the lane's hysteresis said
+       cookie mode while the stored bit was still off. An unanswered flood raised the completion ratio.
+     - low
+     - The delta depends only on the record and its validation, and a completion is a validated cookie ACK.
+     - ``bench run review``, a flood of unvalidated ACKs leaves counters and completion count unchanged
+   * - R9
+     - At the L's corner about 1,170 wires (requests and four-counter responses of all banks and lanes,
+       verdicts, broadcast buses) met 1,082 horizontal tracks, 811 after the kit's 25% derating.
+     - high
+     - The bank returns the minimum of its four rows, a 20-bit response. The arbiters of banks 6 and 7 and the
+       capture buffers of lanes 6 and 7 sit west of the corner, and only point-to-point buses cross it, about
+       550 wires.
+     - global route of ``balaka_sfm``, overflow and congestion map at the corner
+   * - R10
+     - Lane 7's verdict crosses 440 um to the west edge. Up to 100 ps of skew, 79 ps clock to output, 213 ps
+       of wire and the port buffer come to about 460 ps against the 443 ps left by the 470 ps output delay.
+     - medium
+     - Verdict ports registered in the top at the west edge, with a two-entry buffer so that
+       ``vrd<p>_ready`` is registered too.
+     - routed timing of ``balaka_sfm`` at SS on the ``vrd`` ports
+   * - R11
+     - Between reserved tracks the kit allows only 32 nm wires on M6 and M7, because a 160 nm strap needs
+       304 nm of the 224 nm or 288 nm free. Stock M6 straps in the partition and M7 straps in the top break
+       the rules, and the split of the drop limit had no basis.
+     - medium
+     - Partition supply pins as groups of 32 nm M6 wires tied by wide M5 straps, top M8 straps over them
+       through stacked V7 and V6 vias, no M7 straps. Drop limit split as 0.5% in the partition and 1.5% in
+       the top.
+     - rule report, early drop analysis after placement of ``sfm_lane`` and of ``balaka_sfm``, sign-off
+       ``ir`` at both levels
+   * - R12
+     - Five 91 um columns in a 527 um box leave 72 um, which four channels of at most 12 um cannot fill, and
+       five lanes' verdicts had no west channel to leave by.
+     - low
+     - Channels of 12 um on the west and east edges as well, six vertical channels in all.
+     - floorplan check in CI (channel widths, outline ratio)
+   * - R13
+     - With one lookup in flight for each bank, a single-destination flood sends every request of a lane to
+       one bank, and the next one waits until the minimum is back in cycle 7. The lane takes a record every 8
+       cycles, or 12 with all four repeater stages, against 7.
+     - high
+     - All four tags may be outstanding on one bank. The lane is limited instead by its credit for the bank,
+       returned at grant, whose round trip must stay within 7 cycles with repeater stages included.
+     - ``bench run workload`` in a single-destination flood (``record_interval_cycles`` at most 7),
+       ``model sketch_messages`` with four lookups of one lane on one bank, global route of ``balaka_sfm``
+       for the repeater stages of the credit loop
+   * - R14
+     - With two forwarding registers, requests to one word three cycles apart fail. The younger read falls
+       on the edge that writes the older word, which has left the write register, and the macro returns an
+       undefined word. "A, sweep, other, A" in a flood is one such case.
+     - high
+     - A written register keeps the word and address just written for one more cycle, forwarded after the
+       update and write registers and before the macro, sweep writes included.
+     - ``model bank_pipeline`` at distances 1 to 4, ``bench run review`` with requests to one word three
+       cycles apart with and without a sweep slot between them, placement of ``sfm_lane`` for the timing of
+       the forwarding loop
+   * - R15
+     - Handshakes completed by the host never decrement the sketch. Under ordinary load every forwarded SYN
+       adds 1 and its ACK carries no valid cookie, so counters climb until cookie mode turns on, and the ACK
+       of a SYN that was forwarded can then be dropped.
+     - high
+     - Record bit 22 marks the ACK of a host-completed handshake. It is always forwarded with delta -1 and
+       is not a completion.
+     - ``bench run review`` with ordinary load completed by the host (cookie mode stays off) and a host
+       completion in cookie mode (forwarded), ``bench run random``
+   * - R16
+     - A commit held across a reset of either domain is executed again. After ``rst_n`` it makes the reset
+       key current and valid. After ``reg_rst_n`` alone it moves the new key into previous as well, and
+       cookies issued under the old key are refused.
+     - medium
+     - A staged-valid bit in the parity of byte 0 of the staged key, set once all four words were written
+       since the last commit or ``rst_n`` and cleared by a commit. A commit with it clear changes no key and
+       sets status "commit ignored".
+     - ``bench run resets`` with a commit held across ``rst_n`` and across ``reg_rst_n``, ``bench run keys``
+   * - R17
+     - The top's two-entry verdict buffer signals a registered ready that the lane sees one cycle late. When
+       the buffer fills, the lane has already sent one more verdict, which is lost.
+     - high
+     - Two verdict credits, one for each buffer entry, returned on ``vrd_credit`` as entries are emptied.
+       ``vrd_credit`` replaces the lane's ``vrd_ready``.
+     - ``bench run contention`` with ``vrd<p>_ready`` stalls of every length (no verdict lost or
+       reordered), ``bench run random``

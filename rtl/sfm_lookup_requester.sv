@@ -1,0 +1,253 @@
+module sfm_lookup_requester
+  import sfm_lane_pkg::*;
+#(
+  parameter int VERDICT_DEPTH = 4
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        issue_ready,
+  input  logic        issue_lookup,
+  input  logic [2:0]  issue_bank,
+  input  logic [35:0] issue_index,
+  input  logic [1:0]  issue_delta,
+  output logic        issue,
+  input  logic [2:0]  verdict_count,
+  input  logic [7:0]  bank_waiting,
+
+  input  logic        mode_request,
+  input  logic        mode_set,
+  input  logic [2:0]  mode_bank,
+  input  logic [35:0] mode_index,
+
+  input  logic        take,
+  input  logic        take_lookup,
+  output logic        lookup_result_valid,
+  output logic [15:0] lookup_result_min,
+  output logic        lookup_result_mode,
+  output logic        ipv6_result_valid,
+
+  output logic        lookup_req_valid,
+  output logic [2:0]  lookup_req_bank,
+  output logic [35:0] lookup_req_index,
+  output logic [1:0]  lookup_req_delta,
+  output logic [1:0]  lookup_req_op,
+  output logic [1:0]  lookup_req_tag,
+  input  logic [7:0]  lookup_credit,
+  input  logic        lookup_rsp_valid,
+  input  logic [15:0] lookup_rsp_min,
+  input  logic        lookup_rsp_mode,
+  input  logic [1:0]  lookup_rsp_tag
+);
+
+  // an IPv6 record waits as long as a lookup from the request register to the result buffer
+  localparam int IPV6_DELAY = 8;
+
+  logic [7:0]  credit_q;
+  logic [7:0]  credit_held;
+  logic [7:0]  credit_available;
+  logic [7:0]  credit_spent;
+
+  logic [1:0]  issue_tag;
+  logic [1:0]  take_tag;
+  logic [2:0]  in_flight;
+  logic        room;
+  logic        send_lookup;
+  logic        send_mode;
+  logic        send_ipv6;
+
+  logic        pending;
+  logic        pending_set;
+  logic [2:0]  pending_bank;
+  logic [35:0] pending_index;
+
+  logic        response_valid;
+  logic [15:0] response_min;
+  logic        response_mode;
+  logic [1:0]  response_tag;
+
+  logic [3:0]  result_valid;
+  logic [15:0] result_min [4];
+  logic        result_mode [4];
+  logic [3:0]  result_clk;
+  logic        request_clk;
+
+  logic [IPV6_DELAY-1:0] ipv6_delay;
+  logic [2:0]            ipv6_count;
+
+  // link input registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_q <= '0;
+      response_valid <= 1'b0;
+    end else begin
+      credit_q <= lookup_credit;
+      response_valid <= lookup_rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    response_min <= lookup_rsp_min;
+    response_mode <= lookup_rsp_mode;
+    response_tag <= lookup_rsp_tag;
+  end
+
+  // issue
+  // every issued record holds a place in the verdict queue until its verdict leaves, so responses never
+  // wait for room. at most four records are in flight, which also bounds the lookup tags.
+  assign credit_available = credit_held | credit_q;
+  assign room = ({1'b0, in_flight} + {1'b0, verdict_count}) < 4'(VERDICT_DEPTH);
+  assign issue = issue_ready & room & (~issue_lookup | credit_available[issue_bank]);
+  assign send_lookup = issue & issue_lookup;
+  assign send_ipv6 = issue & ~issue_lookup;
+
+  // mode requests
+  // a mode request goes out only while no record before its lookup is bound for the same bank. it then
+  // cannot hold a credit that a lookup is waiting for, so verdict timing never depends on cookie mode.
+  assign send_mode = pending & ~send_lookup & credit_available[pending_bank] & ~bank_waiting[pending_bank];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+    end else if (mode_request) begin
+      pending <= 1'b1;
+    end else if (send_mode) begin
+      pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mode_request) begin
+      pending_set <= mode_set;
+      pending_bank <= mode_bank;
+      pending_index <= mode_index;
+    end
+  end
+
+  // credits
+  always_comb begin
+    credit_spent = '0;
+    if (send_lookup) begin
+      credit_spent[issue_bank] = 1'b1;
+    end else if (send_mode) begin
+      credit_spent[pending_bank] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_held <= '1;
+    end else begin
+      credit_held <= credit_available & ~credit_spent;
+    end
+  end
+
+  // request register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_req_valid <= 1'b0;
+    end else begin
+      lookup_req_valid <= send_lookup | send_mode;
+    end
+  end
+
+  sfm_clock_gate u_request_gate (
+    .clk       (clk),
+    .enable    (send_lookup | send_mode),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    if (send_lookup) begin
+      lookup_req_bank <= issue_bank;
+      lookup_req_index <= issue_index;
+      lookup_req_delta <= issue_delta;
+      lookup_req_op <= OP_LOOKUP;
+      lookup_req_tag <= issue_tag;
+    end else begin
+      lookup_req_bank <= pending_bank;
+      lookup_req_index <= pending_index;
+      lookup_req_delta <= DELTA_ZERO;
+      lookup_req_op <= pending_set ? OP_MODE_SET : OP_MODE_CLEAR;
+      lookup_req_tag <= 2'd0;
+    end
+  end
+
+  // tags and records in flight
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_tag <= '0;
+      take_tag <= '0;
+      in_flight <= '0;
+    end else begin
+      if (send_lookup) begin
+        issue_tag <= issue_tag + 2'd1;
+      end
+      if (take && take_lookup) begin
+        take_tag <= take_tag + 2'd1;
+      end
+      if (issue && !take) begin
+        in_flight <= in_flight + 3'd1;
+      end else if (take && !issue) begin
+        in_flight <= in_flight - 3'd1;
+      end
+    end
+  end
+
+  // results by tag
+  for (genvar t = 0; t < 4; t++) begin : g_result
+    sfm_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (response_valid && response_tag == 2'(t)),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (result_clk[t])
+    );
+
+    logic [15:0] minimum;
+    logic        mode;
+
+    always_ff @(posedge result_clk[t]) begin
+      minimum <= response_min;
+      mode <= response_mode;
+    end
+
+    assign result_min[t] = minimum;
+    assign result_mode[t] = mode;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        result_valid[t] <= 1'b0;
+      end else if (response_valid && response_tag == 2'(t)) begin
+        result_valid[t] <= 1'b1;
+      end else if (take && take_lookup && take_tag == 2'(t)) begin
+        result_valid[t] <= 1'b0;
+      end
+    end
+  end
+
+  assign lookup_result_valid = result_valid[take_tag];
+  assign lookup_result_min = result_min[take_tag];
+  assign lookup_result_mode = result_mode[take_tag];
+
+  // IPv6 records in place of a response
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ipv6_delay <= '0;
+      ipv6_count <= '0;
+    end else begin
+      ipv6_delay <= {ipv6_delay[IPV6_DELAY-2:0], send_ipv6};
+      if (ipv6_delay[IPV6_DELAY-1] && !(take && !take_lookup)) begin
+        ipv6_count <= ipv6_count + 3'd1;
+      end else if (!ipv6_delay[IPV6_DELAY-1] && take && !take_lookup) begin
+        ipv6_count <= ipv6_count - 3'd1;
+      end
+    end
+  end
+
+  assign ipv6_result_valid = ipv6_count != 0;
+
+endmodule

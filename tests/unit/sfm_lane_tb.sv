@@ -1,0 +1,1192 @@
+`timescale 1ns/1ps
+
+module sfm_lane_tb;
+  import sfm_lane_pkg::*;
+
+  parameter int SIPHASH_ENGINES = 3;
+
+  localparam int INTERVAL = (20 + SIPHASH_ENGINES - 1) / SIPHASH_ENGINES;
+  localparam int MAX_RECORDS = 16384;
+  localparam logic [31:0] RESET_WORD = 32'h5a5a5a5a;
+
+  typedef logic [7:0] message_bytes_t [32];
+
+  typedef struct packed {
+    logic [207:0]  data;
+    logic [31:0]   transfer_cycle;
+    record_class_t record_class;
+    logic          ipv6_handshake;
+    logic [1:0]    delta;
+    logic          cookie_valid;
+    logic          enabled;
+    logic [31:0]   cookie;
+    logic [15:0]   mss;
+    logic [2:0]    bank;
+    logic [35:0]   index;
+    logic          expected_known;
+    logic [71:0]   expected;
+  } record_t;
+
+  typedef struct packed {
+    logic [31:0] due;
+    logic [15:0] minimum;
+    logic        mode;
+    logic [1:0]  tag;
+  } response_t;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  int   cycle = 0;
+  int   errors = 0;
+  int   break_check = 0;
+
+  always #1 clk = ~clk;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  task automatic fail(input string text);
+    errors++;
+    if (errors <= 20) begin
+      $display("error at cycle %0d: %s", cycle, text);
+    end
+  endtask
+
+  // reference SipHash-2-4
+  function automatic logic [63:0] rotl64(input logic [63:0] value, input int amount);
+    return (value << amount) | (value >> (64 - amount));
+  endfunction
+
+  function automatic logic [255:0] sip_round(input logic [255:0] state);
+    logic [63:0] v0;
+    logic [63:0] v1;
+    logic [63:0] v2;
+    logic [63:0] v3;
+    {v3, v2, v1, v0} = state;
+    v0 = v0 + v1;
+    v1 = rotl64(v1, 13);
+    v1 = v1 ^ v0;
+    v0 = rotl64(v0, 32);
+    v2 = v2 + v3;
+    v3 = rotl64(v3, 16);
+    v3 = v3 ^ v2;
+    v0 = v0 + v3;
+    v3 = rotl64(v3, 21);
+    v3 = v3 ^ v0;
+    v2 = v2 + v1;
+    v1 = rotl64(v1, 17);
+    v1 = v1 ^ v2;
+    v2 = rotl64(v2, 32);
+    return {v3, v2, v1, v0};
+  endfunction
+
+  function automatic logic [63:0] siphash24(input logic [127:0] key, input message_bytes_t data, input int length);
+    logic [63:0]  v0;
+    logic [63:0]  v1;
+    logic [63:0]  v2;
+    logic [63:0]  v3;
+    logic [63:0]  block;
+    logic [255:0] state;
+    int           blocks;
+    v0 = key[63:0] ^ 64'h736f6d6570736575;
+    v1 = key[127:64] ^ 64'h646f72616e646f6d;
+    v2 = key[63:0] ^ 64'h6c7967656e657261;
+    v3 = key[127:64] ^ 64'h7465646279746573;
+    blocks = length / 8 + 1;
+    for (int b = 0; b < blocks; b++) begin
+      block = '0;
+      for (int i = 0; i < 8; i++) begin
+        if (8 * b + i < length) begin
+          block[8*i +: 8] = data[8*b+i];
+        end
+      end
+      if (b == blocks - 1) begin
+        block[63:56] = 8'(length);
+      end
+      v3 = v3 ^ block;
+      state = sip_round(sip_round({v3, v2, v1, v0}));
+      {v3, v2, v1, v0} = state;
+      v0 = v0 ^ block;
+    end
+    v2 = v2 ^ 64'hff;
+    state = sip_round(sip_round(sip_round(sip_round({v3, v2, v1, v0}))));
+    {v3, v2, v1, v0} = state;
+    return v0 ^ v1 ^ v2 ^ v3;
+  endfunction
+
+  function automatic message_bytes_t cookie_message(input logic [207:0] data, input logic [31:0] client_sequence,
+                                                    input logic [7:0] last_byte);
+    message_bytes_t bytes;
+    for (int i = 0; i < 32; i++) begin
+      bytes[i] = 8'd0;
+    end
+    for (int i = 0; i < 4; i++) begin
+      bytes[i] = data[207 - 8*i -: 8];
+      bytes[4+i] = data[175 - 8*i -: 8];
+      bytes[12+i] = client_sequence[31 - 8*i -: 8];
+    end
+    bytes[8] = data[143:136];
+    bytes[9] = data[135:128];
+    bytes[10] = data[127:120];
+    bytes[11] = data[119:112];
+    bytes[16] = last_byte;
+    return bytes;
+  endfunction
+
+  function automatic logic [23:0] cookie_hash(input logic [127:0] key, input logic [207:0] data,
+                                              input logic [31:0] client_sequence, input logic [7:0] last_byte);
+    logic [63:0] result;
+    result = siphash24(key, cookie_message(data, client_sequence, last_byte), 17);
+    if (break_check == 2) begin
+      result[0] = ~result[0];
+    end
+    return result[23:0];
+  endfunction
+
+  function automatic logic [38:0] destination_hash(input logic [207:0] data);
+    logic [47:0] value;
+    logic [38:0] hash;
+    value = {data[175:144], data[127:112]};
+    for (int j = 0; j < 39; j++) begin
+      hash[j] = 1'b0;
+      for (int i = 0; i < 48; i++) begin
+        hash[j] = hash[j] ^ (value[i] & sfm_h3_pkg::H3_MATRIX[j][i]);
+      end
+    end
+    return hash;
+  endfunction
+
+  function automatic logic [2:0] table_index(input logic [15:0] mss);
+    logic [15:0] entries [8];
+    logic [2:0]  index;
+    entries = '{16'd536, 16'd1024, 16'd1200, 16'd1300, 16'd1380, 16'd1440, 16'd1460, 16'd8960};
+    index = 3'd0;
+    for (int i = 0; i < 8; i++) begin
+      if (mss >= entries[i]) begin
+        index = 3'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [15:0] table_value(input logic [2:0] index);
+    logic [15:0] entries [8];
+    entries = '{16'd536, 16'd1024, 16'd1200, 16'd1300, 16'd1380, 16'd1440, 16'd1460, 16'd8960};
+    return entries[index];
+  endfunction
+
+  function automatic logic [3:0] word_parity(input logic [31:0] word);
+    return {^word[31:24], ^word[23:16], ^word[15:8], ^word[7:0]};
+  endfunction
+
+  // records
+  localparam logic [7:0] FLAGS_SYN = 8'h02;
+  localparam logic [7:0] FLAGS_ACK = 8'h10;
+  localparam logic [7:0] FLAGS_SYN_ACK = 8'h12;
+  localparam logic [7:0] FLAGS_RST = 8'h04;
+  localparam logic [7:0] FLAGS_FIN_ACK = 8'h11;
+  localparam logic [7:0] FLAGS_PSH_ACK = 8'h18;
+
+  function automatic logic [207:0] make_record(input logic [31:0] source_address, input logic [31:0] destination_address,
+                                               input logic [15:0] source_port, input logic [15:0] destination_port,
+                                               input logic [31:0] sequence_number, input logic [31:0] acknowledgment,
+                                               input logic [7:0] flags, input logic [15:0] mss, input logic ipv6,
+                                               input logic host_completion);
+    return {source_address, destination_address, source_port, destination_port, sequence_number, acknowledgment,
+            flags, mss, ipv6, host_completion, 22'd0};
+  endfunction
+
+  // lane
+  logic         rec_valid = 1'b0;
+  logic [207:0] rec_data = '0;
+  logic         rec_ready;
+  logic         vrd_valid;
+  logic [71:0]  vrd_data;
+  logic         vrd_credit = 1'b0;
+  logic         lookup_req_valid;
+  logic [2:0]   lookup_req_bank;
+  logic [35:0]  lookup_req_index;
+  logic [1:0]   lookup_req_delta;
+  logic [1:0]   lookup_req_op;
+  logic [1:0]   lookup_req_tag;
+  logic [7:0]   lookup_credit = '0;
+  logic         lookup_rsp_valid = 1'b0;
+  logic [15:0]  lookup_rsp_min = '0;
+  logic         lookup_rsp_mode = 1'b0;
+  logic [1:0]   lookup_rsp_tag = '0;
+  logic         bank_rsp_valid;
+  logic [15:0]  bank_rsp_min;
+  logic         bank_rsp_mode;
+  logic         bank_sweep;
+  logic         bank_ready;
+  logic [31:0]  key_word = '0;
+  logic [1:0]   key_index = '0;
+  logic [3:0]   key_parity = '0;
+  logic         key_write = 1'b0;
+  logic         key_commit = 1'b0;
+  logic [15:0]  cfg_on_threshold = 16'd2;
+  logic [15:0]  cfg_off_threshold = 16'd0;
+  logic [4:0]   cfg_slot = 5'd9;
+  logic         cfg_cookie_inhibit = 1'b0;
+  logic         cfg_sketch_ready = 1'b0;
+  logic         event_cookie;
+  logic         event_completion;
+  logic [2:0]   stat_select = '0;
+  logic [31:0]  stat_data;
+  logic         key_fault;
+  logic [3:0]   scan_out;
+
+  sfm_lane #(
+    .SIPHASH_ENGINES (SIPHASH_ENGINES)
+  ) u_lane (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .rec_valid           (rec_valid),
+    .rec_data            (rec_data),
+    .rec_ready           (rec_ready),
+    .vrd_valid           (vrd_valid),
+    .vrd_data            (vrd_data),
+    .vrd_credit          (vrd_credit),
+    .lookup_req_valid    (lookup_req_valid),
+    .lookup_req_bank     (lookup_req_bank),
+    .lookup_req_index    (lookup_req_index),
+    .lookup_req_delta    (lookup_req_delta),
+    .lookup_req_op       (lookup_req_op),
+    .lookup_req_tag      (lookup_req_tag),
+    .lookup_credit       (lookup_credit),
+    .lookup_rsp_valid    (lookup_rsp_valid),
+    .lookup_rsp_min      (lookup_rsp_min),
+    .lookup_rsp_mode     (lookup_rsp_mode),
+    .lookup_rsp_tag      (lookup_rsp_tag),
+    .bank_req_valid      (1'b0),
+    .bank_req_index      (36'd0),
+    .bank_req_delta      (5'd0),
+    .bank_req_mode_set   (1'b0),
+    .bank_req_mode_clear (1'b0),
+    .bank_rsp_valid      (bank_rsp_valid),
+    .bank_rsp_min        (bank_rsp_min),
+    .bank_rsp_mode       (bank_rsp_mode),
+    .bank_sweep          (bank_sweep),
+    .bank_ready          (bank_ready),
+    .key_word            (key_word),
+    .key_index           (key_index),
+    .key_parity          (key_parity),
+    .key_write           (key_write),
+    .key_commit          (key_commit),
+    .cfg_on_threshold    (cfg_on_threshold),
+    .cfg_off_threshold   (cfg_off_threshold),
+    .cfg_slot            (cfg_slot),
+    .cfg_halve_start     (1'b0),
+    .cfg_cookie_inhibit  (cfg_cookie_inhibit),
+    .cfg_sketch_ready    (cfg_sketch_ready),
+    .event_cookie        (event_cookie),
+    .event_completion    (event_completion),
+    .stat_select         (stat_select),
+    .stat_data           (stat_data),
+    .key_fault           (key_fault),
+    .scan_en             (1'b0),
+    .test_mode           (1'b0),
+    .scan_in             (4'd0),
+    .scan_out            (scan_out)
+  );
+
+  // engines alone
+  logic         vector_load = 1'b0;
+  logic [119:0] vector_message = '0;
+  logic [127:0] vector_key = '0;
+  logic [63:0]  vector_previous;
+  logic [63:0]  vector_current;
+  logic         vector_previous_valid;
+  logic         vector_current_valid;
+  logic         vector_done;
+
+  sfm_siphash_engine #(
+    .MESSAGE_BYTES (15),
+    .DIGEST_BITS   (64)
+  ) u_vector_engine (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (1'b0),
+    .load            (vector_load),
+    .message         (vector_message),
+    .key             (vector_key),
+    .key_valid       (1'b1),
+    .digest_previous (vector_previous),
+    .digest_current  (vector_current),
+    .previous_valid  (vector_previous_valid),
+    .current_valid   (vector_current_valid),
+    .done            (vector_done)
+  );
+
+  logic         engine_load = 1'b0;
+  logic [135:0] engine_message = '0;
+  logic [127:0] engine_key = '0;
+  logic         engine_key_valid = 1'b0;
+  logic [63:0]  engine_previous;
+  logic [63:0]  engine_current;
+  logic         engine_previous_valid;
+  logic         engine_current_valid;
+  logic         engine_done;
+
+  sfm_siphash_engine #(
+    .MESSAGE_BYTES (17),
+    .DIGEST_BITS   (64)
+  ) u_engine (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (1'b0),
+    .load            (engine_load),
+    .message         (engine_message),
+    .key             (engine_key),
+    .key_valid       (engine_key_valid),
+    .digest_previous (engine_previous),
+    .digest_current  (engine_current),
+    .previous_valid  (engine_previous_valid),
+    .current_valid   (engine_current_valid),
+    .done            (engine_done)
+  );
+
+  // model state
+  record_t      records [MAX_RECORDS];
+  logic [207:0] source_queue [$];
+  int           lookup_order [$];
+  response_t    response_queue [$];
+  int           drain_queue [$];
+  logic [7:0]   credit_pulse [int];
+
+  int records_sent = 0;
+  int verdicts_received = 0;
+  int last_transfer = -1;
+  bit source_continuous = 1'b0;
+  bit check_interval = 1'b0;
+  bit check_latency = 1'b0;
+  bit input_blocked = 1'b1;
+  int reference_latency = -1;
+  int reference_offset = -1;
+  int interval_checks = 0;
+  int latency_checks = 0;
+  int last_response_due = 0;
+  int credit_delay = 2;
+  int credit_jitter = 0;
+  int response_jitter = 0;
+  int drain_delay = 2;
+  bit drain_stall = 1'b0;
+  int vrd_outstanding = 0;
+  int vrd_outstanding_peak = 0;
+  int expected_tag = 0;
+  int mode_requests = 0;
+  bit [7:0] model_credit = 8'hff;
+
+  logic [127:0] model_staged = {4{RESET_WORD}};
+  logic [127:0] model_current = {4{RESET_WORD}};
+  logic [127:0] model_previous = {4{RESET_WORD}};
+  logic         model_current_valid = 1'b0;
+  logic         model_previous_valid = 1'b0;
+  logic         model_fault = 1'b0;
+
+  int unsigned sketch_counter [8][4][512];
+  logic        sketch_mode [8][512];
+
+  int tally [6];
+  int cookie_events = 0;
+  int completion_events = 0;
+  int commit_cycle = -100;
+  int commit_on_load = 0;
+  int commit_before_load = 0;
+
+  // model of a transferred record
+  function automatic record_t classify(input logic [207:0] data, input int id);
+    record_t     record;
+    logic [7:0]  flags;
+    logic [31:0] cookie;
+    logic [31:0] sequence_less;
+    logic [38:0] hash;
+    logic [4:0]  cookie_slot;
+    logic        slot_match;
+    logic        match_current;
+    logic        match_previous;
+    logic [7:0]  last_byte;
+    record = '0;
+    record.data = data;
+    record.transfer_cycle = 32'(cycle);
+    flags = data[47:40];
+    if (data[23]) begin
+      record.record_class = CLASS_IPV6;
+    end else if (flags[2]) begin
+      record.record_class = CLASS_RST;
+    end else if (flags[1] && !flags[4]) begin
+      record.record_class = CLASS_SYN;
+    end else if (flags[4] && !flags[1] && !flags[0]) begin
+      record.record_class = data[22] ? CLASS_HOST_COMPLETION : CLASS_PURE_ACK;
+    end else begin
+      record.record_class = CLASS_OTHER;
+    end
+    record.ipv6_handshake = data[23] & flags[1] & ~flags[4];
+    hash = destination_hash(data);
+    record.bank = hash[2:0];
+    record.index = hash[38:3];
+    record.enabled = model_current_valid & ~model_fault & ~cfg_cookie_inhibit;
+    if (record.record_class == CLASS_SYN) begin
+      last_byte = {cfg_slot, table_index(data[39:24])};
+      record.cookie = {last_byte, cookie_hash(model_current, data, data[111:80], last_byte)};
+    end
+    if (record.record_class == CLASS_PURE_ACK) begin
+      cookie = data[79:48] - 32'd1;
+      sequence_less = data[111:80] - 32'd1;
+      cookie_slot = cookie[31:27];
+      slot_match = (cookie_slot == cfg_slot) || (cookie_slot == cfg_slot - 5'd1);
+      match_current = model_current_valid && cookie_hash(model_current, data, sequence_less, cookie[31:24]) == cookie[23:0];
+      match_previous = model_previous_valid && cookie_hash(model_previous, data, sequence_less, cookie[31:24]) == cookie[23:0];
+      record.cookie_valid = record.enabled & slot_match & (match_current | match_previous);
+      record.mss = table_value(cookie[26:24]);
+    end
+    case (record.record_class)
+      CLASS_SYN: record.delta = DELTA_PLUS;
+      CLASS_RST: record.delta = DELTA_MINUS;
+      CLASS_HOST_COMPLETION: record.delta = DELTA_MINUS;
+      CLASS_PURE_ACK: record.delta = record.cookie_valid ? DELTA_MINUS : DELTA_ZERO;
+      default: record.delta = DELTA_ZERO;
+    endcase
+    if (record.record_class == CLASS_IPV6) begin
+      record.expected_known = 1'b1;
+      record.expected = {ACTION_FORWARD, 22'(id), 32'd0, 16'd0};
+    end
+    return record;
+  endfunction
+
+  function automatic logic [71:0] expected_verdict(input record_t record, input int id, input int minimum, input logic mode);
+    logic       cookie_mode;
+    logic [1:0] action;
+    cookie_mode = mode ? (minimum >= int'(cfg_off_threshold)) : (minimum >= int'(cfg_on_threshold));
+    action = ACTION_FORWARD;
+    if (record.record_class == CLASS_SYN && cookie_mode && record.enabled) begin
+      action = ACTION_COOKIE;
+    end
+    if (record.record_class == CLASS_PURE_ACK) begin
+      if (record.cookie_valid) begin
+        action = ACTION_ACCEPT;
+      end else if (cookie_mode && record.enabled) begin
+        action = ACTION_DROP;
+      end
+    end
+    return {action, 22'(id), (action == ACTION_COOKIE) ? record.cookie : 32'd0,
+            (action == ACTION_ACCEPT) ? record.mss : 16'd0};
+  endfunction
+
+  // pins sampled at the edge
+  always @(posedge clk) begin
+    int          id;
+    int          minimum;
+    int          value;
+    int          due;
+    logic [2:0]  bank;
+    response_t   response;
+
+    if (rec_valid && rec_ready) begin
+      if (input_blocked) begin
+        fail("record transferred while the lane must refuse it");
+      end
+      id = records_sent;
+      records_sent++;
+      records[id] = classify(rec_data, id);
+
+      if (records[id].record_class != CLASS_IPV6) begin
+        lookup_order.push_back(id);
+      end
+      if (check_interval && last_transfer >= 0 && source_continuous) begin
+        interval_checks++;
+        if (cycle - last_transfer != INTERVAL) begin
+          fail($sformatf("record interval %0d, expected %0d", cycle - last_transfer, INTERVAL));
+        end
+      end
+      last_transfer = cycle;
+      source_continuous = 1'b1;
+      void'(source_queue.pop_front());
+    end else if (!rec_valid) begin
+      source_continuous = 1'b0;
+    end
+
+    if (lookup_req_valid) begin
+      bank = lookup_req_bank;
+      if (!model_credit[bank]) begin
+        fail($sformatf("request to bank %0d without a credit", bank));
+      end
+      model_credit[bank] = 1'b0;
+      due = cycle + credit_delay + ((credit_jitter > 0) ? $urandom_range(credit_jitter) : 0);
+      if (credit_pulse.exists(due)) begin
+        credit_pulse[due] = credit_pulse[due] | (8'd1 << bank);
+      end else begin
+        credit_pulse[due] = 8'd1 << bank;
+      end
+      if (lookup_req_op == OP_LOOKUP) begin
+        if (lookup_order.size() == 0) begin
+          fail("lookup without a record");
+        end else begin
+          id = lookup_order.pop_front();
+          if (lookup_req_tag != 2'(expected_tag)) begin
+            fail($sformatf("tag %0d, expected %0d", lookup_req_tag, expected_tag));
+          end
+          expected_tag = (expected_tag + 1) % 4;
+          if (lookup_req_bank != records[id].bank || lookup_req_index != records[id].index) begin
+            fail($sformatf("record %0d: lookup bank or index wrong", id));
+          end
+          if (lookup_req_delta != records[id].delta) begin
+            fail($sformatf("record %0d: delta %0d, expected %0d", id, lookup_req_delta, records[id].delta));
+          end
+          if (check_latency) begin
+            if (reference_offset < 0) begin
+              reference_offset = cycle - int'(records[id].transfer_cycle);
+            end else if (cycle - int'(records[id].transfer_cycle) != reference_offset) begin
+              fail($sformatf("record %0d: request %0d cycles after the transfer, expected %0d", id,
+                             cycle - int'(records[id].transfer_cycle), reference_offset));
+            end
+          end
+          minimum = 65535;
+          for (int r = 0; r < 4; r++) begin
+            value = int'(sketch_counter[bank][r][lookup_req_index[9*r +: 9]]);
+            value = value + ((lookup_req_delta == DELTA_PLUS) ? 1 : (lookup_req_delta == DELTA_MINUS) ? -1 : 0);
+            if (value < 0) begin
+              value = 0;
+            end
+            if (value > 65535) begin
+              value = 65535;
+            end
+            sketch_counter[bank][r][lookup_req_index[9*r +: 9]] = value;
+            if (value < minimum) begin
+              minimum = value;
+            end
+          end
+          response.minimum = 16'(minimum);
+          response.mode = sketch_mode[bank][lookup_req_index[8:0]];
+          response.tag = lookup_req_tag;
+          due = cycle + 6 + ((response_jitter > 0) ? $urandom_range(response_jitter) : 0);
+          if (due <= last_response_due) begin
+            due = last_response_due + 1;
+          end
+          last_response_due = due;
+          response.due = 32'(due);
+          response_queue.push_back(response);
+          records[id].expected = expected_verdict(records[id], id, minimum, response.mode);
+          records[id].expected_known = 1'b1;
+        end
+      end else if (lookup_req_op == OP_MODE_SET || lookup_req_op == OP_MODE_CLEAR) begin
+        mode_requests++;
+        if (lookup_req_tag != 2'd0 || lookup_req_delta != DELTA_ZERO) begin
+          fail("mode request with a tag or a delta");
+        end
+        sketch_mode[bank][lookup_req_index[8:0]] = lookup_req_op == OP_MODE_SET;
+      end else begin
+        fail("unknown request operation");
+      end
+    end
+
+    if (event_cookie) begin
+      cookie_events++;
+    end
+    if (event_completion) begin
+      completion_events++;
+    end
+    if (scan_out != 4'd0) begin
+      fail("scan_out is not tied low");
+    end
+
+    if (vrd_valid) begin
+      vrd_outstanding++;
+      if (vrd_outstanding > vrd_outstanding_peak) begin
+        vrd_outstanding_peak = vrd_outstanding;
+      end
+      if (vrd_outstanding > 2) begin
+        fail("verdict sent while the verdict buffer is full");
+      end
+      drain_queue.push_back(cycle + drain_delay);
+      id = verdicts_received;
+      verdicts_received++;
+      if (id >= records_sent) begin
+        fail("verdict without a record");
+      end else if (!records[id].expected_known) begin
+        fail($sformatf("verdict %0d before its lookup", id));
+      end else begin
+        if (vrd_data != records[id].expected) begin
+          fail($sformatf("verdict %0d: %h, expected %h", id, vrd_data, records[id].expected));
+        end
+        if (check_latency) begin
+          latency_checks++;
+          if (reference_latency < 0) begin
+            reference_latency = cycle - int'(records[id].transfer_cycle);
+          end else if (cycle - int'(records[id].transfer_cycle) != reference_latency) begin
+            fail($sformatf("verdict %0d latency %0d, expected %0d", id, cycle - int'(records[id].transfer_cycle),
+                           reference_latency));
+          end
+        end
+        tally[0]++;
+        if (records[id].record_class == CLASS_SYN) begin
+          tally[1]++;
+        end
+        if (vrd_data[71:70] == ACTION_COOKIE) begin
+          tally[2]++;
+        end
+        if (vrd_data[71:70] == ACTION_ACCEPT) begin
+          tally[3]++;
+        end
+        if (vrd_data[71:70] == ACTION_DROP) begin
+          tally[4]++;
+        end
+        if (records[id].ipv6_handshake) begin
+          tally[5]++;
+        end
+      end
+    end
+  end
+
+  // pins driven between edges
+  always @(negedge clk) begin
+    if (source_queue.size() > 0) begin
+      rec_valid <= 1'b1;
+      rec_data <= {source_queue[0][207:22], 22'(records_sent)};
+    end else begin
+      rec_valid <= 1'b0;
+    end
+
+    lookup_rsp_valid <= 1'b0;
+    if (response_queue.size() > 0) begin
+      if (int'(response_queue[0].due) < cycle) begin
+        fail("response slot missed by the bench");
+      end
+      if (int'(response_queue[0].due) == cycle) begin
+        lookup_rsp_valid <= 1'b1;
+        lookup_rsp_min <= response_queue[0].minimum;
+        lookup_rsp_mode <= response_queue[0].mode;
+        lookup_rsp_tag <= response_queue[0].tag;
+        void'(response_queue.pop_front());
+      end
+    end
+
+    lookup_credit <= '0;
+    if (credit_pulse.exists(cycle)) begin
+      lookup_credit <= credit_pulse[cycle];
+      model_credit = model_credit | credit_pulse[cycle];
+      credit_pulse.delete(cycle);
+    end
+
+    vrd_credit <= 1'b0;
+    if (!drain_stall && drain_queue.size() > 0 && drain_queue[0] <= cycle) begin
+      vrd_credit <= 1'b1;
+      vrd_outstanding--;
+      void'(drain_queue.pop_front());
+    end
+  end
+
+  // key bus
+  task automatic write_key(input logic [127:0] key, input bit bad_parity);
+    for (int i = 0; i < 4; i++) begin
+      @(negedge clk);
+      key_word <= key[32*i +: 32];
+      key_index <= 2'(i);
+      key_parity <= word_parity(key[32*i +: 32]) ^ ((bad_parity && i == 0) ? 4'b0001 : 4'b0000);
+      key_write <= 1'b1;
+      @(negedge clk);
+      key_write <= 1'b0;
+    end
+    model_staged = key;
+    if (bad_parity) begin
+      model_fault = 1'b1;
+    end
+    repeat (4) @(negedge clk);
+  endtask
+
+  // an engine loads two cycles after the transfer and the key copies change two cycles after the commit
+  // pin, so a record transferred in the commit cycle or later sees the new key.
+  task automatic commit_key();
+    @(negedge clk);
+    commit_now();
+  endtask
+
+  task automatic commit_now();
+    key_commit <= 1'b1;
+    commit_cycle = cycle;
+    model_previous = model_current;
+    model_previous_valid = model_current_valid;
+    model_current = model_staged;
+    model_current_valid = 1'b1;
+    @(negedge clk);
+    key_commit <= 1'b0;
+    if (last_transfer == commit_cycle - 1) begin
+      commit_on_load++;
+    end
+    if (last_transfer == commit_cycle) begin
+      commit_before_load++;
+    end
+    repeat (4) @(negedge clk);
+  endtask
+
+  task automatic reset_lane(input int length);
+    @(negedge clk);
+    rst_n <= 1'b0;
+    // a record may still pass in the first cycle of the reset, it is lost with the records in flight
+    @(negedge clk);
+    input_blocked = 1'b1;
+    repeat (length - 1) @(negedge clk);
+    source_queue.delete();
+    lookup_order.delete();
+    response_queue.delete();
+    drain_queue.delete();
+    credit_pulse.delete();
+    records_sent = 0;
+    verdicts_received = 0;
+    last_transfer = -1;
+    last_response_due = 0;
+    expected_tag = 0;
+    model_credit = 8'hff;
+    vrd_outstanding = 0;
+    model_staged = {4{RESET_WORD}};
+    model_current = {4{RESET_WORD}};
+    model_previous = {4{RESET_WORD}};
+    model_current_valid = 1'b0;
+    model_previous_valid = 1'b0;
+    model_fault = 1'b0;
+    for (int i = 0; i < 6; i++) begin
+      tally[i] = 0;
+    end
+    cookie_events = 0;
+    completion_events = 0;
+    for (int b = 0; b < 8; b++) begin
+      for (int i = 0; i < 512; i++) begin
+        sketch_mode[b][i] = 1'b0;
+        for (int r = 0; r < 4; r++) begin
+          sketch_counter[b][r][i] = 0;
+        end
+      end
+    end
+    source_queue.push_back(syn_record(32'h01020304, 16'd1024));
+    rst_n <= 1'b1;
+    @(negedge clk);
+    input_blocked = 1'b0;
+  endtask
+
+  // commit in the cycle of a SYN's transfer, or one cycle after it, which is its engine load
+  task automatic commit_on_transfer(input int offset);
+    write_key({$urandom, $urandom, $urandom, $urandom}, 1'b0);
+    @(negedge clk);
+    while (!(rec_valid && rec_ready)) begin
+      @(negedge clk);
+    end
+    if (offset == 1) begin
+      @(negedge clk);
+    end
+    commit_now();
+  endtask
+
+  task automatic rotate_keys(input int count);
+    for (int i = 0; i < count; i++) begin
+      repeat ($urandom_range(40, 3)) @(negedge clk);
+      write_key({$urandom, $urandom, $urandom, $urandom}, 1'b0);
+      commit_key();
+    end
+  endtask
+
+  task automatic wait_idle();
+    int guard;
+    guard = 0;
+    while ((source_queue.size() > 0 || verdicts_received != records_sent) && guard < 20000) begin
+      @(posedge clk);
+      guard++;
+    end
+    if (guard >= 20000) begin
+      fail($sformatf("lane stuck with %0d records and %0d verdicts", records_sent, verdicts_received));
+    end
+    repeat (12) @(posedge clk);
+  endtask
+
+  task automatic wait_verdict(input int id);
+    int guard;
+    guard = 0;
+    while (verdicts_received <= id && guard < 2000) begin
+      @(posedge clk);
+      guard++;
+    end
+    repeat (2) @(posedge clk);
+  endtask
+
+  // record generators
+  function automatic logic [31:0] random_address(input int destinations);
+    return 32'h0a000000 + $urandom_range(destinations - 1);
+  endfunction
+
+  function automatic logic [207:0] syn_record(input logic [31:0] destination, input logic [15:0] mss);
+    return make_record($urandom, destination, 16'($urandom), 16'd443, $urandom, 32'd0, FLAGS_SYN, mss, 1'b0, 1'b0);
+  endfunction
+
+  // an ACK that answers a cookie computed from the given key, slot and index, or a forged one
+  function automatic logic [207:0] ack_record(input logic [127:0] key, input logic [31:0] destination, input logic [4:0] slot,
+                                              input logic [2:0] index, input bit forged);
+    logic [207:0] data;
+    logic [31:0]  client_sequence;
+    logic [63:0]  result;
+    logic [23:0]  hash;
+    client_sequence = $urandom;
+    data = make_record($urandom, destination, 16'($urandom), 16'd443, client_sequence + 32'd1, 32'd0, FLAGS_ACK, 16'd0,
+                       1'b0, 1'b0);
+    result = siphash24(key, cookie_message(data, client_sequence, {slot, index}), 17);
+    hash = result[23:0];
+    if (forged) begin
+      hash = hash ^ 24'(1 << $urandom_range(23));
+    end
+    data[79:48] = {slot, index, hash} + 32'd1;
+    return data;
+  endfunction
+
+  function automatic logic [207:0] random_record(input int destinations);
+    int          kind;
+    logic [31:0] destination;
+    logic [4:0]  slot;
+    destination = random_address(destinations);
+    kind = $urandom_range(99);
+    slot = ($urandom_range(3) == 0) ? cfg_slot - 5'd1 : cfg_slot;
+    if ($urandom_range(9) == 0) begin
+      slot = cfg_slot + 5'd3;
+    end
+    if (kind < 35) begin
+      return syn_record(destination, 16'($urandom_range(9000)));
+    end else if (kind < 55) begin
+      return ack_record(model_current, destination, slot, 3'($urandom_range(7)), 1'b0);
+    end else if (kind < 62) begin
+      return ack_record(model_previous, destination, slot, 3'($urandom_range(7)), 1'b0);
+    end else if (kind < 72) begin
+      return ack_record(model_current, destination, slot, 3'($urandom_range(7)), 1'b1);
+    end else if (kind < 78) begin
+      return make_record($urandom, destination, 16'($urandom), 16'd80, $urandom, $urandom, FLAGS_RST, 16'd0, 1'b0, 1'b0);
+    end else if (kind < 83) begin
+      return make_record($urandom, destination, 16'($urandom), 16'd80, $urandom, $urandom, FLAGS_ACK, 16'd0, 1'b0, 1'b1);
+    end else if (kind < 88) begin
+      return make_record($urandom, destination, 16'($urandom), 16'd80, $urandom, $urandom,
+                         ($urandom_range(1) == 0) ? FLAGS_FIN_ACK : FLAGS_SYN_ACK, 16'd0, 1'b0, 1'b0);
+    end else if (kind < 91) begin
+      return make_record($urandom, destination, 16'($urandom), 16'd80, $urandom, $urandom, FLAGS_PSH_ACK, 16'd0, 1'b0, 1'b0);
+    end
+    return make_record($urandom, $urandom, 16'($urandom), 16'($urandom), $urandom, $urandom,
+                       ($urandom_range(1) == 0) ? FLAGS_SYN : FLAGS_ACK, 16'($urandom), 1'b1, $urandom_range(1) == 0);
+  endfunction
+
+  // engine checks
+  task automatic check_vector_engine();
+    message_bytes_t bytes;
+    logic [127:0]   key;
+    logic [63:0]    expected;
+    logic [63:0]    model;
+    for (int i = 0; i < 32; i++) begin
+      bytes[i] = 8'(i);
+    end
+    for (int i = 0; i < 16; i++) begin
+      key[8*i +: 8] = 8'(i);
+    end
+    expected = 64'ha129ca6149be45e5;
+    if (break_check == 1) begin
+      expected[0] = ~expected[0];
+    end
+    model = siphash24(key, bytes, 15);
+    if (model != expected) begin
+      fail($sformatf("reference SipHash %h, paper %h", model, expected));
+    end
+    @(negedge clk);
+    vector_load <= 1'b1;
+    vector_key <= key;
+    vector_message <= 120'h0e0d0c0b0a09080706050403020100;
+    @(negedge clk);
+    vector_load <= 1'b0;
+    vector_key <= key;
+    while (!vector_done) begin
+      @(negedge clk);
+    end
+    if (vector_previous != expected || vector_current != expected) begin
+      fail($sformatf("engine on the paper vector: %h %h, expected %h", vector_previous, vector_current, expected));
+    end
+    $display("engine on the paper vector: %h %h", vector_previous, vector_current);
+  endtask
+
+  task automatic check_random_engine(input int rounds, input int period);
+    logic [127:0]   previous_key [4];
+    logic [127:0]   current_key [4];
+    message_bytes_t bytes [4];
+    logic [63:0]    expected_previous;
+    logic [63:0]    expected_current;
+    logic [135:0]   message;
+    int             loaded;
+    int             checked;
+    int             wait_cycles;
+    loaded = 0;
+    checked = 0;
+    wait_cycles = 0;
+    while (checked < rounds) begin
+      @(negedge clk);
+      engine_load <= 1'b0;
+      if (wait_cycles == 0 && loaded < rounds) begin
+        previous_key[loaded % 4] = {$urandom, $urandom, $urandom, $urandom};
+        current_key[loaded % 4] = {$urandom, $urandom, $urandom, $urandom};
+        for (int i = 0; i < 32; i++) begin
+          bytes[loaded % 4][i] = (i < 17) ? 8'($urandom) : 8'd0;
+        end
+        for (int i = 0; i < 8; i++) begin
+          message[8*i +: 8] = bytes[loaded % 4][i];
+          message[64 + 8*i +: 8] = bytes[loaded % 4][8+i];
+        end
+        message[135:128] = bytes[loaded % 4][16];
+        engine_load <= 1'b1;
+        engine_message <= message;
+        engine_key <= previous_key[loaded % 4];
+        engine_key_valid <= 1'b0;
+        loaded++;
+        wait_cycles = period - 1;
+      end else if (wait_cycles == period - 1) begin
+        engine_key <= current_key[(loaded - 1) % 4];
+        engine_key_valid <= 1'b1;
+        wait_cycles--;
+      end else if (wait_cycles > 0) begin
+        engine_key <= {$urandom, $urandom, $urandom, $urandom};
+        wait_cycles--;
+      end
+      if (engine_done) begin
+        expected_previous = siphash24(previous_key[checked % 4], bytes[checked % 4], 17);
+        expected_current = siphash24(current_key[checked % 4], bytes[checked % 4], 17);
+        if (engine_previous != expected_previous || engine_current != expected_current || engine_previous_valid ||
+            !engine_current_valid) begin
+          fail($sformatf("engine run %0d: %h %h, expected %h %h", checked, engine_previous, engine_current,
+                         expected_previous, expected_current));
+        end
+        checked++;
+      end
+    end
+    @(negedge clk);
+    engine_load <= 1'b0;
+  endtask
+
+  // lane phases
+  task automatic directed_cookie();
+    int           first;
+    logic [207:0] ack;
+    logic [31:0]  cookie;
+    logic [71:0]  verdict;
+    first = records_sent;
+    for (int i = 0; i < 3; i++) begin
+      source_queue.push_back(syn_record(32'hc0a80001, 16'd1460));
+      wait_verdict(first + i);
+    end
+    verdict = records[first + 2].expected;
+    if (verdict[71:70] != ACTION_COOKIE) begin
+      fail("third SYN to one destination did not get a cookie");
+    end
+    cookie = verdict[47:16];
+    if (cookie[26:24] != 3'd6 || cookie[31:27] != cfg_slot) begin
+      fail("cookie carries the wrong MSS index or slot");
+    end
+    ack = records[first + 2].data;
+    ack[47:40] = FLAGS_ACK;
+    ack[39:24] = 16'd0;
+    ack[111:80] = ack[111:80] + 32'd1;
+    ack[79:48] = cookie + 32'd1;
+    source_queue.push_back(ack);
+    wait_verdict(first + 3);
+    verdict = records[first + 3].expected;
+    if (verdict[71:70] != ACTION_ACCEPT || verdict[15:0] != 16'd1460) begin
+      fail("ACK answering the cookie was not accepted with MSS 1460");
+    end
+    ack[79:48] = (cookie ^ 32'h00000100) + 32'd1;
+    source_queue.push_back(ack);
+    wait_verdict(first + 4);
+    verdict = records[first + 4].expected;
+    if (verdict[71:70] != ACTION_DROP) begin
+      fail("forged ACK was not dropped in cookie mode");
+    end
+    wait_idle();
+    $display("directed: cookie %h, accepted with MSS %0d, forged ACK dropped", cookie, records[first + 3].expected[15:0]);
+  endtask
+
+  task automatic random_traffic(input int count, input int destinations);
+    for (int i = 0; i < count; i++) begin
+      source_queue.push_back(random_record(destinations));
+    end
+    wait_idle();
+  endtask
+
+  task automatic read_statistics();
+    for (int s = 0; s < 6; s++) begin
+      @(negedge clk);
+      stat_select <= 3'(s);
+      repeat (2) @(negedge clk);
+      if (stat_data != 32'(tally[s])) begin
+        fail($sformatf("statistic %0d reads %0d, expected %0d", s, stat_data, tally[s]));
+      end
+    end
+    if (cookie_events != tally[2] || completion_events != tally[3]) begin
+      fail($sformatf("%0d cookie and %0d completion events for %0d cookies and %0d accepts", cookie_events,
+                     completion_events, tally[2], tally[3]));
+    end
+    $display("statistics: records %0d, SYNs %0d, cookies %0d, accepts %0d, drops %0d, IPv6 handshakes %0d",
+             tally[0], tally[1], tally[2], tally[3], tally[4], tally[5]);
+  endtask
+
+  initial begin
+    logic [127:0] first_key;
+    logic [127:0] second_key;
+    int           first_record;
+    int           flood_credit_delay;
+
+    if (!$value$plusargs("break=%d", break_check)) begin
+      break_check = 0;
+    end
+    if (!$value$plusargs("flood_credit_delay=%d", flood_credit_delay)) begin
+      flood_credit_delay = INTERVAL - 2;
+    end
+    for (int b = 0; b < 8; b++) begin
+      for (int i = 0; i < 512; i++) begin
+        sketch_mode[b][i] = 1'b0;
+        for (int r = 0; r < 4; r++) begin
+          sketch_counter[b][r][i] = 0;
+        end
+      end
+    end
+
+    // reset, then hold the lane until the sketch is ready
+    source_queue.push_back(syn_record(32'h01020304, 16'd536));
+    repeat (20) @(negedge clk);
+    rst_n <= 1'b1;
+    repeat (200) @(negedge clk);
+    if (records_sent != 0) begin
+      fail("record taken before cfg_sketch_ready");
+    end
+    input_blocked = 1'b0;
+    cfg_sketch_ready <= 1'b1;
+
+    check_vector_engine();
+    check_random_engine(12, 24);
+    check_random_engine(12, 20);
+
+    // no key committed yet, reset key must never validate
+    source_queue.push_back(ack_record({4{RESET_WORD}}, 32'h01020304, cfg_slot, 3'd2, 1'b0));
+    wait_idle();
+    if (records[0].expected[71:70] != ACTION_FORWARD || records[1].expected[71:70] != ACTION_FORWARD) begin
+      fail("cookie verdict before a key was committed");
+    end
+
+    first_key = {$urandom, $urandom, $urandom, $urandom};
+    write_key(first_key, 1'b0);
+    commit_key();
+    directed_cookie();
+
+    // uncontended, full rate
+    check_interval = 1'b1;
+    check_latency = 1'b1;
+    random_traffic(400, 64);
+    credit_delay = flood_credit_delay;
+    random_traffic(200, 1);
+    $display("uncontended: request %0d and verdict %0d cycles after the transfer over %0d verdicts, interval %0d cycles over %0d transfers",
+             reference_offset, reference_latency, latency_checks, INTERVAL, interval_checks);
+    credit_delay = 2;
+
+    // second key, so cookies of the first validate as previous
+    second_key = {$urandom, $urandom, $urandom, $urandom};
+    write_key(second_key, 1'b0);
+    commit_key();
+    cfg_slot <= cfg_slot + 5'd1;
+    repeat (4) @(negedge clk);
+    random_traffic(300, 16);
+    check_interval = 1'b0;
+    check_latency = 1'b0;
+
+    // contention on credits and responses
+    credit_jitter = 12;
+    response_jitter = 9;
+    random_traffic(300, 4);
+    credit_jitter = 0;
+    response_jitter = 0;
+
+    // commits while records are in flight
+    for (int i = 0; i < 400; i++) begin
+      source_queue.push_back(random_record(16));
+    end
+    rotate_keys(24);
+    wait_idle();
+    for (int i = 0; i < 120; i++) begin
+      source_queue.push_back(syn_record(32'hc0a80001, 16'd1300));
+    end
+    for (int i = 0; i < 8; i++) begin
+      commit_on_transfer(i % 2);
+    end
+    wait_idle();
+    $display("commits under traffic: %0d on a load edge, %0d one cycle before", commit_on_load, commit_before_load);
+    if (commit_on_load == 0 || commit_before_load == 0) begin
+      fail("commit and load never met");
+    end
+
+    // verdict link stall
+    drain_stall = 1'b1;
+    for (int i = 0; i < 120; i++) begin
+      source_queue.push_back(random_record(32));
+    end
+    repeat (400) @(negedge clk);
+    first_record = records_sent;
+    repeat (200) @(negedge clk);
+    if (records_sent != first_record || source_queue.size() == 0 || vrd_outstanding != 2) begin
+      fail("verdict stall did not hold the lane");
+    end
+    $display("verdict stall: lane holds at %0d records, %0d verdicts, %0d in the top's buffer", records_sent,
+             verdicts_received, vrd_outstanding);
+    drain_stall = 1'b0;
+    wait_idle();
+
+    // cookies inhibited by the top, then by the lane's own key fault
+    cfg_cookie_inhibit <= 1'b1;
+    repeat (4) @(negedge clk);
+    random_traffic(60, 1);
+    cfg_cookie_inhibit <= 1'b0;
+    repeat (4) @(negedge clk);
+    write_key({$urandom, $urandom, $urandom, $urandom}, 1'b1);
+    if (!key_fault) begin
+      fail("bad key parity did not raise key_fault");
+    end
+    first_record = records_sent;
+    random_traffic(60, 1);
+    for (int i = first_record; i < records_sent; i++) begin
+      if (records[i].expected[71:70] != ACTION_FORWARD) begin
+        fail("cookie verdict while key_fault is set");
+      end
+    end
+
+    read_statistics();
+
+    // reset in mid-traffic, then every count, key and flag starts over
+    for (int i = 0; i < 100; i++) begin
+      source_queue.push_back(random_record(8));
+    end
+    repeat (300) @(negedge clk);
+    reset_lane(16);
+    repeat (2) @(negedge clk);
+    if (key_fault || stat_data != 0 || vrd_valid || lookup_req_valid) begin
+      fail("lane state survived the reset");
+    end
+    read_statistics();
+    random_traffic(100, 4);
+    for (int i = 0; i < records_sent; i++) begin
+      if (records[i].expected[71:70] != ACTION_FORWARD) begin
+        fail("cookie verdict after reset before a key was committed");
+      end
+    end
+    read_statistics();
+
+    $display("records %0d, verdicts %0d, mode requests %0d, verdict buffer peak %0d", records_sent, verdicts_received,
+             mode_requests, vrd_outstanding_peak);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #2000000;
+    $display("BENCH FAIL (time-out)");
+    $finish;
+  end
+
+endmodule
