@@ -1,0 +1,25 @@
+include = "signoff/sfm_lane.limits.toml"
+design = "designs/sfm_lane.json"
+
+[files]
+synth = "build/flow/sfm_lane/results/asap7/sfm_lane/base/1_2_yosys.v"
+odb = "build/flow/sfm_lane/results/asap7/sfm_lane/base/6_final.odb"
+gds = "build/flow/sfm_lane/results/asap7/sfm_lane/base/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sfm_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sfm_lane_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the four scan chains are stitched after global placement"
