@@ -67,7 +67,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/cookie_vectors.hex"
     ],
     "seconds": 40,
     "plusargs": [
@@ -76,6 +76,7 @@
       "+test=mixed +seed=2",
       "+test=keys",
       "+test=resets +seed=1",
+      "+test=resets +seed=2",
       "+test=contention",
       "+test=review"
     ]
