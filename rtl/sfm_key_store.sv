@@ -170,7 +170,7 @@ module sfm_key_store (
       current_parity <= staged_parity;
       current_valid <= staged_valid;
     end else begin
-      current_parity[0][0] <= ~current_parity[0][0];
+      current_parity[0][0] <= ~^{current_word[0][7:0], current_valid};
     end
   end
 

@@ -121,12 +121,11 @@ module sfm_reg_core (
   assign execute = rst_n & request_sync & ~acknowledge;
   assign store = execute & write;
 
+  // the acknowledgment has no reset and falls only with the synchronized request. rst_n must not clear
+  // it, because the port may already have passed it to the host, and the request still held at the core
+  // would then be executed and answered a second time.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      acknowledge <= 1'b0;
-    end else begin
-      acknowledge <= request_sync;
-    end
+    acknowledge <= request_sync & (acknowledge | execute);
   end
 
   // write strobes
@@ -275,10 +274,9 @@ module sfm_reg_core (
     .gated_clk (read_clock)
   );
 
+  // held through rst_n like the acknowledgment, since the port takes it only when that arrives
   always_ff @(posedge read_clock) begin
-    if (!rst_n) begin
-      read_data <= '0;
-    end else begin
+    if (execute) begin
       read_data <= write ? 32'd0 : read_value;
     end
   end

@@ -21,7 +21,7 @@ module sfm_top_units_tb;
   end
 
   initial begin
-    #200us;
+    #500us;
     $display("watchdog expired");
     $display("BENCH FAIL");
     $finish;
@@ -459,7 +459,7 @@ module sfm_top_units_tb;
   logic [31:0] epoch_period;
   logic        halve_start;
   int          slot_period_writes;
-  int          commit_writes;
+  int          executions;
 
   sfm_reset_pipe u_reset_pipe (
     .clk        (clk),
@@ -571,21 +571,22 @@ module sfm_top_units_tb;
   );
 
   always @(posedge clk) begin
+    if (u_reg_core.execute === 1'b1) begin
+      executions <= executions + 1;
+    end
     if (write_slot_period) begin
       slot_period_writes <= slot_period_writes + 1;
     end
-    if (write_commit) begin
-      commit_writes <= commit_writes + 1;
-    end
   end
 
-  // the acknowledgment may only follow the request, except shortly after a reset
+  // the acknowledgment may only follow the request. rst_n alone leaves the port running, so only
+  // reg_rst_n excuses the handshake for a while.
   logic last_req;
   logic last_ack;
   int   reset_recent;
 
   always @(posedge reg_clk) begin
-    if (rst_n !== 1'b1 || reg_rst_n !== 1'b1) begin
+    if (reg_rst_n !== 1'b1) begin
       reset_recent <= 12;
     end else if (reset_recent > 0) begin
       reset_recent <= reset_recent - 1;
@@ -613,18 +614,76 @@ module sfm_top_units_tb;
     #0.2;
     csr_req = 1'b1;
     waited = 0;
-    while (csr_ack !== 1'b1) begin
+    while (csr_ack !== 1'b1 && waited < 100) begin
       @(posedge reg_clk);
       #0.2;
       waited++;
     end
+    check(csr_ack === 1'b1, $sformatf("no csr_ack for the transfer of %h", addr));
     read_value = csr_rdata;
     csr_req = 1'b0;
-    while (csr_ack !== 1'b0) begin
+    while (csr_ack !== 1'b0 && waited < 200) begin
       @(posedge reg_clk);
       #0.2;
       waited++;
     end
+    check(csr_ack === 1'b0, $sformatf("csr_ack stays high after the transfer of %h", addr));
+  endtask
+
+  // a transfer with rst_n, reg_rst_n or both asserted delay ns after the call. csr_req rises 8 ns after the
+  // call, so delays below 8 ns put the request in reset.
+  task automatic transfer_across_reset(input int mode, input real delay, input int kind);
+    logic [15:0] addr;
+    logic [31:0] wanted;
+    logic [31:0] value;
+    int waited;
+    string what;
+
+    case (kind)
+      0: addr = 16'h0024;
+      1: addr = 16'h0068;
+      default: addr = 16'h0020;
+    endcase
+    wanted = kind == 1 ? 32'hC00C1E55 : 32'd0;
+    what = $sformatf("%s at %.2f ns, %s of %h", mode == 0 ? "rst_n" : mode == 1 ? "reg_rst_n" : "both resets",
+                     delay - 8.0, kind == 1 ? "read" : "write", addr);
+
+    @(posedge reg_clk);
+    #0.2;
+    executions = 0;
+    fork
+      host_transfer(kind != 1, addr, 32'h0000_0100, value, waited);
+      begin
+        #(delay);
+        if (mode != 1) begin
+          rst_n = 1'b0;
+        end
+        if (mode != 0) begin
+          reg_rst_n = 1'b0;
+        end
+        fork
+          if (mode != 1) begin
+            repeat (16) @(negedge clk);
+            rst_n = 1'b1;
+          end
+          if (mode != 0) begin
+            repeat (8) @(posedge reg_clk);
+            #0.3;
+            reg_rst_n = 1'b1;
+          end
+        join
+      end
+    join
+    check(value === wanted, $sformatf("%s: csr_rdata %h, expected %h", what, value, wanted));
+    if (mode == 0) begin
+      check(executions == 1, $sformatf("%s: executed %0d times", what, executions));
+    end else begin
+      check(executions >= 1 && executions <= 2, $sformatf("%s: executed %0d times", what, executions));
+    end
+
+    // the next transfer must be answered by its own acknowledgment
+    host_transfer(1'b0, 16'h006C, 32'd0, value, waited);
+    check(value === 32'h0000_0C0D, $sformatf("%s: next read gives %h", what, value));
   endtask
 
   task automatic test_register_port();
@@ -727,22 +786,15 @@ module sfm_top_units_tb;
     host_transfer(1'b0, 16'h002C, 32'd0, value, waited);
     check(value === 32'h777, "access in the first cycle after reg_rst_n");
 
-    // rst_n in mid transfer: the held transfer runs once the core is out of reset
-    for (int offset = 0; offset < 40; offset += 3) begin
-      fork
-        begin
-          commit_writes = 0;
-          host_transfer(1'b1, 16'h0020, 32'd1, value, waited);
+    // each reset in every clk cycle of a transfer, from before csr_req rises to after csr_ack falls
+    for (int mode = 0; mode < 3; mode++) begin
+      for (real delay = 0.0; delay < 56.0; delay += 0.6) begin
+        for (int kind = 0; kind < 3; kind++) begin
+          transfer_across_reset(mode, delay, kind);
         end
-        begin
-          repeat (offset) @(negedge clk);
-          rst_n = 1'b0;
-          repeat (16) @(negedge clk);
-          rst_n = 1'b1;
-        end
-      join
-      repeat (40) @(negedge clk);
-      check(commit_writes >= 1 && commit_writes <= 2, $sformatf("rst_n offset %0d: commit seen %0d times", offset, commit_writes));
+      end
+      $display("register transfers across %s done, %0d errors", mode == 0 ? "rst_n" : mode == 1 ? "reg_rst_n" : "both resets",
+               errors);
     end
   endtask
 
@@ -870,6 +922,13 @@ module sfm_top_units_tb;
     key_idle();
     cycles(2);
     check(key_fault === 1'b1, "inverted parity bit sets the key fault");
+
+    // a repeated CONTROL write stores the same inverted bit
+    ks_corrupt_current = 1'b1;
+    cycles(1);
+    key_idle();
+    cycles(2);
+    check(u_key_store.store_error === 1'b1, "second parity inversion of a valid key restores the parity");
     stage_word(0, 32'h0, 1'b0);
     cycles(5);
     check(key_fault === 1'b1, "key fault is sticky");
@@ -879,6 +938,16 @@ module sfm_top_units_tb;
     rst_n = 1'b1;
     cycles(4);
     check(key_fault === 1'b0, "rst_n clears the key fault");
+    ks_corrupt_current = 1'b1;
+    cycles(2);
+    key_idle();
+    cycles(2);
+    check(u_key_store.store_error === 1'b1, "parity inversion in two consecutive cycles restores the reset key");
+    rst_n = 1'b0;
+    cycles(4);
+    rst_n = 1'b1;
+    cycles(4);
+    check(key_fault === 1'b0 && u_key_store.store_error === 1'b0, "rst_n restores the parity of the reset key");
     ks_lane_fault = 8'h08;
     cycles(1);
     key_idle();
@@ -1003,7 +1072,7 @@ module sfm_top_units_tb;
     vrd_ready = 1'b0;
     csr_req = 1'b0;
     slot_period_writes = 0;
-    commit_writes = 0;
+    executions = 0;
     cycles(20);
     rst_n = 1'b1;
     cycles(6);
