@@ -1,0 +1,21 @@
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+
+# ORFS sources this file before the tree is built and again after it, in one session
+if {![info exists ::clock_tree_started]} {
+  set ::clock_tree_started 1
+
+  # the trunk runs along the middle channel on M6 and M7, and the lanes' own trees hang on it
+  set_wire_rc -clock -layer [lindex $::clock_layers($::setup(level)) 0]
+  set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -balance_levels \
+    -buf_list $::setup(clock_buffers) -root_buf [lindex $::setup(clock_buffers) end]]
+} else {
+  set ::clock_tree_built 1
+  read_sdc $::env(SFM_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  repair_timing_helper
+  apply_padding
+  detailed_placement
+  check_placement -verbose
+  global_connect
+}

@@ -1,0 +1,37 @@
+set ::block_dir [file dirname [file normalize [info script]]]
+foreach library [glob [file join $::block_dir .. lib *.tcl]] {
+  source $library
+}
+
+# floorplan
+set ::setup(level) top
+set ::setup(lane) sfm_lane
+set ::setup(columns) 5
+set ::setup(channel) 12.0
+set ::setup(margin) 1.08
+# slot of each lane as {column row}; the packet buffer holds the north slots of columns 3 and 4
+set ::setup(slots) {
+  u_lane0 {0 0} u_lane1 {0 1}
+  u_lane2 {1 0} u_lane3 {1 1}
+  u_lane4 {2 0} u_lane5 {2 1}
+  u_lane6 {3 0} u_lane7 {4 0}
+}
+set ::setup(buffer_columns) {3 4}
+
+# clock tree
+set ::setup(clock_port) clk
+set ::setup(clock_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+read_rules
+apply_padding
+
+# cells that the last step added get their supplies, once the grid's rules exist
+set block [ord::get_db_block]
+if {$block ne "NULL" && [llength [$block getGlobalConnects]]} {
+  global_connect
+}
+
+# The database keeps the signal layers but not the clock's, so each session sets both again.
+if {$block ne "NULL" && [info exists ::env(FASTROUTE_TCL)]} {
+  source $::env(FASTROUTE_TCL)
+}

@@ -1,0 +1,67 @@
+set ::block_dir [file dirname [file normalize [info script]]]
+foreach library [glob [file join $::block_dir .. lib *.tcl]] {
+  source $library
+}
+
+# floorplan
+set ::setup(level) partition
+set ::setup(utilization) 0.54
+# height over width, so that five columns and two rows of partitions with their channels
+# make the top's 2:1 box
+set ::setup(aspect) 1.25
+set ::setup(margin) 1.08
+set ::setup(macro) fakeregfile_128x64
+# Facing pin edges share a channel. Each side holds the macro's 80 driving registers as padded
+# SDFHx1 (one 1.46 um column over its 124 rows) and about five hold buffers an input (1.0 um),
+# which at 0.6 density take 4.1 um. With the 1.08 um halo and 1.84 um for the first stage of the
+# forward logic a side comes to 7.02 um. The rest of the row's logic spreads below the group.
+set ::setup(macro_channel) 14.04
+set ::setup(pin_layer) M5
+set ::setup(pin_order) {rec vrd stat event key cfg clock bank lookup scan}
+set ::setup(pin_groups) {
+  clock {clk rst_n}
+  scan {scan_* test_mode}
+  key {key_*}
+  stat {stat_*}
+  event {event_*}
+  cfg {cfg_*}
+  rec {rec_*}
+  vrd {vrd_*}
+  lookup {lookup_*}
+  bank {bank_*}
+}
+
+# power grid
+#
+# The static drop is set by the number of V5 cuts and V2 to V4 stacks between the M6 supply
+# pins and the rails, not by the width of the straps. A VDD and a VSS group every 2.56 um
+# each (40 M6 tracks, a whole number of reserved periods, the two nets 1.28 um apart) over M5
+# straps every 2.7 um keeps the early analysis under the 0.5% share.
+set ::setup(strap_width) 0.216
+set ::setup(strap_spacing) 0.144
+set ::setup(strap_pitch) 2.7
+set ::setup(strap_offset) 1.2
+set ::setup(supply_pitch) 2.56
+
+# scan
+set ::setup(scan_enable) scan_en
+set ::setup(scan_chains) 4
+set ::setup(scan_band_rows) 10
+
+# clock tree
+set ::setup(clock_port) clk
+set ::setup(clock_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+read_rules
+apply_padding
+
+# cells that the last step added get their supplies, once the grid's rules exist
+set block [ord::get_db_block]
+if {$block ne "NULL" && [llength [$block getGlobalConnects]]} {
+  global_connect
+}
+
+# The database keeps the signal layers but not the clock's, so each session sets both again.
+if {$block ne "NULL" && [info exists ::env(FASTROUTE_TCL)]} {
+  source $::env(FASTROUTE_TCL)
+}
