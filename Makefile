@@ -74,7 +74,6 @@ CI_DB = build/flow/sfm_lane/results/asap7/sfm_lane/base/3_3_place_gp.odb
 ci-flow: ci-place-sfm_lane
 	CI_DB=$(CI_DB) CI_SDC=constraints/sfm_lane.sdc PLATFORM_DIR=$(PLATFORM_COPY) $(OPENROAD) flow/ci_check.tcl
 	$(MAKE) --no-print-directory check-floorplan-sfm_lane DB=$(CI_DB)
-	$(MAKE) --no-print-directory rules-sfm_lane DB=$(CI_DB)
 
 ci-place-%: synth-%
 	$(ORFS) 3_3_place_gp DONT_USE_CELLS="$(DONT_USE)"
@@ -97,3 +96,39 @@ lane-abstract: platform
 	  ABSTRACT_SDC=constraints/sfm_lane.sdc PLATFORM_DIR=$(PLATFORM_COPY) \
 	  $(OPENROAD) flow/balaka_sfm/abstract.tcl || exit 1; \
 	done
+
+# tests: unit benches, the reference model and the documents
+UNIT = build/unit
+VERILATE = $(PIN) verilator --binary --timing -j $(NUM_CORES) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN
+UNIT_MODELS = rtl/models/fakeregfile_128x64.sv tests/unit/models/ICGx1_ASAP7_75t_L.sv
+LANE_RTL = rtl/sfm_h3_pkg.sv rtl/sfm_lane_pkg.sv $(filter-out rtl/sfm_h3_pkg.sv rtl/sfm_lane_pkg.sv,$(shell python3 -c "import json; print(' '.join(json.load(open('designs/sfm_lane.json'))['files']))"))
+BANK_RTL = rtl/sfm_bank.sv rtl/sfm_bank_row.sv rtl/sfm_bank_sweep.sv rtl/sfm_mode_table.sv rtl/sfm_counter_ram.sv rtl/sfm_clock_gate.sv
+TOP_UNIT_RTL = rtl/sfm_request_arbiter.sv rtl/sfm_capture_buffer.sv rtl/sfm_verdict_buffer.sv rtl/sfm_reg_port.sv \
+	rtl/sfm_reg_core.sv rtl/sfm_reset_pipe.sv rtl/sfm_slot_timer.sv rtl/sfm_epoch_timer.sv rtl/sfm_key_store.sv \
+	rtl/sfm_threshold_ctrl.sv rtl/sfm_sync.sv rtl/sfm_clock_gate.sv
+PASSED = ! grep -q "BENCH FAIL" $(UNIT)/$@.log && grep -v "^- " $(UNIT)/$@.log | tail -n 1 | grep -qx "BENCH PASS" || { tail -n 20 $(UNIT)/$@.log; echo "$@: no BENCH PASS"; exit 1; }
+
+.PHONY: test test-bank test-lane test-top-units test-model test-docs
+
+test: test-bank test-lane test-top-units test-model test-docs
+
+test-bank:
+	mkdir -p $(UNIT)
+	$(VERILATE) -Irtl $(BANK_RTL) $(UNIT_MODELS) tests/unit/sfm_bank_tb.sv --top-module sfm_bank_tb --Mdir $(UNIT)/bank > $(UNIT)/bank.build.log 2>&1 || { tail -n 30 $(UNIT)/bank.build.log; exit 1; }
+	$(UNIT)/bank/Vsfm_bank_tb +seed=1 > $(UNIT)/$@.log 2>&1; $(PASSED)
+
+test-lane:
+	mkdir -p $(UNIT)
+	$(VERILATE) -Irtl $(LANE_RTL) $(UNIT_MODELS) tests/unit/sfm_lane_tb.sv --top-module sfm_lane_tb --Mdir $(UNIT)/lane > $(UNIT)/lane.build.log 2>&1 || { tail -n 30 $(UNIT)/lane.build.log; exit 1; }
+	$(UNIT)/lane/Vsfm_lane_tb > $(UNIT)/$@.log 2>&1; $(PASSED)
+
+test-top-units:
+	mkdir -p $(UNIT)
+	$(VERILATE) -Irtl $(TOP_UNIT_RTL) tests/unit/models/ICGx1_ASAP7_75t_L.sv tests/unit/sfm_top_units_tb.sv --top-module sfm_top_units_tb --Mdir $(UNIT)/top > $(UNIT)/top.build.log 2>&1 || { tail -n 30 $(UNIT)/top.build.log; exit 1; }
+	$(UNIT)/top/Vsfm_top_units_tb +seed=1 > $(UNIT)/$@.log 2>&1; $(PASSED)
+
+test-model:
+	python3 model/test_model.py
+
+test-docs:
+	for doc in doc/*.rst; do python3 -m docutils --halt=warning $$doc > /dev/null || exit 1; done

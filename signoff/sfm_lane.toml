@@ -23,3 +23,39 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the four scan chains are stitched after global placement"
+
+# partition budgets, derived from the top's in the specification (Partition ports)
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.4715]
+output_ns = [0.0, 0.4715]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out*"
+input_ns = [0.0, 0.4715]
+output_ns = [0.0, 0.4715]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.743]
+output_ns = [0.0, 0.743]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
