@@ -33,7 +33,6 @@ module sfm_context_queue
   output logic [35:0]   issue_index,
   output logic [1:0]    issue_delta,
   input  logic          issue,
-  output logic [7:0]    bank_waiting,
 
   output logic          decide_ready,
   output record_class_t decide_class,
@@ -63,7 +62,6 @@ module sfm_context_queue
   logic [POINTER_BITS-1:0] decide_pointer;
   logic [POINTER_BITS:0]   count;
 
-  logic [DEPTH-1:0] used;
   logic [DEPTH-1:0] validated;
   logic [DEPTH-1:0] issued;
 
@@ -91,13 +89,11 @@ module sfm_context_queue
       issue_pointer <= '0;
       decide_pointer <= '0;
       count <= '0;
-      used <= '0;
       validated <= '0;
       issued <= '0;
     end else begin
       if (push) begin
         push_pointer <= advance(push_pointer);
-        used[push_pointer] <= 1'b1;
       end
       if (validate) begin
         validate_pointer <= advance(validate_pointer);
@@ -109,7 +105,6 @@ module sfm_context_queue
       end
       if (decide) begin
         decide_pointer <= advance(decide_pointer);
-        used[decide_pointer] <= 1'b0;
         validated[decide_pointer] <= 1'b0;
         issued[decide_pointer] <= 1'b0;
       end
@@ -200,15 +195,6 @@ module sfm_context_queue
   assign issue_bank = entry_bank[issue_pointer];
   assign issue_index = entry_index[issue_pointer];
   assign issue_delta = entry_delta[issue_pointer];
-
-  always_comb begin
-    bank_waiting = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      if (used[i] && !issued[i] && entry_class[i] != CLASS_IPV6) begin
-        bank_waiting[entry_bank[i]] = 1'b1;
-      end
-    end
-  end
 
   // decision reads the oldest record
   assign decide_ready = issued[decide_pointer];

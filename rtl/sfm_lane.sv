@@ -85,7 +85,6 @@ module sfm_lane
   logic [35:0]   record_index;
   logic [7:0]    record_slot_index;
   logic [23:0]   record_cookie_hash;
-  logic [7:0]    bank_pending;
   logic          queue_space;
 
   logic [ENGINES-1:0]    engine_select;
@@ -113,7 +112,6 @@ module sfm_lane
   logic [35:0]   issue_index;
   logic [1:0]    issue_delta;
   logic          issue;
-  logic [7:0]    bank_waiting;
 
   logic          decide_ready;
   record_class_t decide_class;
@@ -194,8 +192,7 @@ module sfm_lane
     .bank           (record_bank),
     .index          (record_index),
     .slot_index     (record_slot_index),
-    .cookie_hash    (record_cookie_hash),
-    .bank_pending   (bank_pending)
+    .cookie_hash    (record_cookie_hash)
   );
 
   // engines in turn
@@ -277,7 +274,6 @@ module sfm_lane
     .issue_index           (issue_index),
     .issue_delta           (issue_delta),
     .issue                 (issue),
-    .bank_waiting          (bank_waiting),
     .decide_ready          (decide_ready),
     .decide_class          (decide_class),
     .decide_ipv6_handshake (decide_ipv6_handshake),
@@ -326,7 +322,6 @@ module sfm_lane
     .issue_delta         (issue_delta),
     .issue               (issue),
     .verdict_count       (verdict_count),
-    .bank_waiting        (bank_waiting | bank_pending),
     .mode_request        (mode_request),
     .mode_set            (mode_set),
     .mode_bank           (mode_bank),

@@ -14,7 +14,6 @@ module sfm_lookup_requester
   input  logic [1:0]  issue_delta,
   output logic        issue,
   input  logic [2:0]  verdict_count,
-  input  logic [7:0]  bank_waiting,
 
   input  logic        mode_request,
   input  logic        mode_set,
@@ -43,6 +42,11 @@ module sfm_lookup_requester
 
   // an IPv6 record waits as long as a lookup from the request register to the result buffer
   localparam int IPV6_DELAY = 8;
+  localparam int MODE_DEPTH = 4;
+
+  function automatic logic [MODE_DEPTH-1:0] lowest(input logic [MODE_DEPTH-1:0] bits);
+    return bits & (~bits + 1'b1);
+  endfunction
 
   logic [7:0]  credit_q;
   logic [7:0]  credit_held;
@@ -57,10 +61,18 @@ module sfm_lookup_requester
   logic        send_mode;
   logic        send_ipv6;
 
-  logic        pending;
-  logic        pending_set;
-  logic [2:0]  pending_bank;
-  logic [35:0] pending_index;
+  logic [MODE_DEPTH-1:0] mode_valid;
+  logic                  mode_entry_set [MODE_DEPTH];
+  logic [2:0]            mode_entry_bank [MODE_DEPTH];
+  logic [35:0]           mode_entry_index [MODE_DEPTH];
+  logic [MODE_DEPTH-1:0] mode_match;
+  logic [MODE_DEPTH-1:0] mode_ready;
+  logic [MODE_DEPTH-1:0] mode_sent;
+  logic [MODE_DEPTH-1:0] mode_write;
+  logic [MODE_DEPTH-1:0] mode_clk;
+  logic                  send_set;
+  logic [2:0]            send_bank;
+  logic [35:0]           send_index;
 
   logic        response_valid;
   logic [15:0] response_min;
@@ -96,42 +108,88 @@ module sfm_lookup_requester
   // issue
   // every issued record holds a place in the verdict queue until its verdict leaves, so responses never
   // wait for room. at most four records are in flight, which also bounds the lookup tags.
+  // a mode request takes the request register and its bank credit ahead of a lookup. the lookup then
+  // waits as it would for a busy bank.
   assign credit_available = credit_held | credit_q;
   assign room = ({1'b0, in_flight} + {1'b0, verdict_count}) < 4'(VERDICT_DEPTH);
-  assign issue = issue_ready & room & (~issue_lookup | credit_available[issue_bank]);
+  assign issue = issue_ready & room & (~issue_lookup | (credit_available[issue_bank] & ~send_mode));
   assign send_lookup = issue & issue_lookup;
   assign send_ipv6 = issue & ~issue_lookup;
 
-  // mode requests
-  // a mode request goes out only while no record before its lookup is bound for the same bank. it then
-  // cannot hold a credit that a lookup is waiting for, so verdict timing never depends on cookie mode.
-  assign send_mode = pending & ~send_lookup & credit_available[pending_bank] & ~bank_waiting[pending_bank];
+  // mode request queue
+  // one entry per mode bit, found by bank and row 0 index. a newer request for a bit in the queue replaces
+  // the entry, and a request that finds every entry holding another bit is dropped, since the bucket's next
+  // response asks again.
+  for (genvar i = 0; i < MODE_DEPTH; i++) begin : g_mode
+    assign mode_match[i] = mode_valid[i] && mode_entry_bank[i] == mode_bank
+                           && mode_entry_index[i][8:0] == mode_index[8:0];
+    assign mode_ready[i] = mode_valid[i] & credit_available[mode_entry_bank[i]];
+  end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pending <= 1'b0;
-    end else if (mode_request) begin
-      pending <= 1'b1;
-    end else if (send_mode) begin
-      pending <= 1'b0;
+  assign mode_sent = lowest(mode_ready);
+  assign send_mode = |mode_ready;
+
+  // an entry that leaves in the cycle of a new request for its bit stays only if the operation changes
+  always_comb begin
+    if (|mode_match) begin
+      for (int i = 0; i < MODE_DEPTH; i++) begin
+        mode_write[i] = mode_request & mode_match[i] & ~(mode_sent[i] & (mode_entry_set[i] == mode_set));
+      end
+    end else begin
+      mode_write = {MODE_DEPTH{mode_request}} & lowest(~mode_valid);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (mode_request) begin
-      pending_set <= mode_set;
-      pending_bank <= mode_bank;
-      pending_index <= mode_index;
+    if (!rst_n) begin
+      mode_valid <= '0;
+    end else begin
+      mode_valid <= mode_write | (mode_valid & ~mode_sent);
+    end
+  end
+
+  for (genvar i = 0; i < MODE_DEPTH; i++) begin : g_mode_entry
+    sfm_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (mode_write[i]),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (mode_clk[i])
+    );
+
+    logic        set;
+    logic [2:0]  bank;
+    logic [35:0] index;
+
+    always_ff @(posedge mode_clk[i]) begin
+      set <= mode_set;
+      bank <= mode_bank;
+      index <= mode_index;
+    end
+
+    assign mode_entry_set[i] = set;
+    assign mode_entry_bank[i] = bank;
+    assign mode_entry_index[i] = index;
+  end
+
+  always_comb begin
+    send_set = 1'b0;
+    send_bank = '0;
+    send_index = '0;
+    for (int i = 0; i < MODE_DEPTH; i++) begin
+      send_set = send_set | (mode_sent[i] & mode_entry_set[i]);
+      send_bank = send_bank | ({3{mode_sent[i]}} & mode_entry_bank[i]);
+      send_index = send_index | ({36{mode_sent[i]}} & mode_entry_index[i]);
     end
   end
 
   // credits
   always_comb begin
     credit_spent = '0;
-    if (send_lookup) begin
+    if (send_mode) begin
+      credit_spent[send_bank] = 1'b1;
+    end else if (send_lookup) begin
       credit_spent[issue_bank] = 1'b1;
-    end else if (send_mode) begin
-      credit_spent[pending_bank] = 1'b1;
     end
   end
 
@@ -161,18 +219,18 @@ module sfm_lookup_requester
   );
 
   always_ff @(posedge request_clk) begin
-    if (send_lookup) begin
+    if (send_mode) begin
+      lookup_req_bank <= send_bank;
+      lookup_req_index <= send_index;
+      lookup_req_delta <= DELTA_ZERO;
+      lookup_req_op <= send_set ? OP_MODE_SET : OP_MODE_CLEAR;
+      lookup_req_tag <= 2'd0;
+    end else begin
       lookup_req_bank <= issue_bank;
       lookup_req_index <= issue_index;
       lookup_req_delta <= issue_delta;
       lookup_req_op <= OP_LOOKUP;
       lookup_req_tag <= issue_tag;
-    end else begin
-      lookup_req_bank <= pending_bank;
-      lookup_req_index <= pending_index;
-      lookup_req_delta <= DELTA_ZERO;
-      lookup_req_op <= pending_set ? OP_MODE_SET : OP_MODE_CLEAR;
-      lookup_req_tag <= 2'd0;
     end
   end
 

@@ -21,8 +21,7 @@ module sfm_record_input
   output logic [2:0]    bank,
   output logic [35:0]   index,
   output logic [7:0]    slot_index,
-  output logic [23:0]   cookie_hash,
-  output logic [7:0]    bank_pending
+  output logic [23:0]   cookie_hash
 );
 
   function automatic logic [31:0] swap32(input logic [31:0] value);
@@ -177,17 +176,6 @@ module sfm_record_input
       accept <= 1'b0;
     end else begin
       accept <= transfer;
-    end
-  end
-
-  // banks of the records not yet in the context queue
-  always_comb begin
-    bank_pending = '0;
-    if (transfer && next_class != CLASS_IPV6) begin
-      bank_pending[next_bank] = 1'b1;
-    end
-    if (accept && record_class != CLASS_IPV6) begin
-      bank_pending[bank] = 1'b1;
     end
   end
 

@@ -7,6 +7,9 @@ module sfm_lane_tb;
 
   localparam int INTERVAL = (20 + SIPHASH_ENGINES - 1) / SIPHASH_ENGINES;
   localparam int MAX_RECORDS = 16384;
+  localparam int TRACE = 256;
+  localparam int CONTENTION_WINDOW = 64;
+  localparam int RESPONSE_CYCLES = 6;
   localparam logic [31:0] RESET_WORD = 32'h5a5a5a5a;
 
   typedef logic [7:0] message_bytes_t [32];
@@ -25,6 +28,8 @@ module sfm_lane_tb;
     logic [35:0]   index;
     logic          expected_known;
     logic [71:0]   expected;
+    logic [31:0]   issue_cycle;
+    logic [31:0]   response_due;
   } record_t;
 
   typedef struct packed {
@@ -377,6 +382,24 @@ module sfm_lane_tb;
   int expected_tag = 0;
   int mode_requests = 0;
   bit [7:0] model_credit = 8'hff;
+  int credit_time [8] = '{default: -100};
+  int hold_count [8] = '{default: 0};
+  bit [7:0] credit_withheld = '0;
+  int last_issue = -1000;
+  int last_issue_id = -1;
+  int response_to_verdict = -1;
+  int last_contention = -1000;
+  int waiting_records = 0;
+  int stretched_intervals = 0;
+  int response_delay = RESPONSE_CYCLES;
+  int bank_lookups [8] = '{default: 0};
+  logic [40:0] mode_log [$];
+
+  // per cycle: a mode request on the port, the credits the lane could use, and the last cycle so far with a
+  // mode request or a credit held back by the bench
+  bit         trace_mode [TRACE];
+  logic [7:0] trace_usable [TRACE];
+  int         trace_contention [TRACE];
 
   logic [127:0] model_staged = {4{RESET_WORD}};
   logic [127:0] model_current = {4{RESET_WORD}};
@@ -474,13 +497,34 @@ module sfm_lane_tb;
             (action == ACTION_ACCEPT) ? record.mss : 16'd0};
   endfunction
 
+  // an IPv6 record issues in order without the request register, so its issue cycle follows from the record
+  // before it
+  task automatic settle_issue(input int id);
+    int issue;
+    for (int j = last_issue_id + 1; j < id; j++) begin
+      if (records[j].record_class != CLASS_IPV6) begin
+        fail($sformatf("record %0d: verdict before its lookup", j));
+      end
+      issue = int'(records[j].transfer_cycle) + reference_offset;
+      if (issue <= last_issue) begin
+        issue = last_issue + 1;
+      end
+      records[j].issue_cycle = 32'(issue);
+      last_issue = issue;
+      last_issue_id = j;
+    end
+  endtask
+
   // pins sampled at the edge
   always @(posedge clk) begin
     int          id;
     int          minimum;
     int          value;
     int          due;
+    int          earliest;
+    int          slot;
     logic [2:0]  bank;
+    logic [7:0]  usable;
     response_t   response;
 
     if (rec_valid && rec_ready) begin
@@ -496,7 +540,10 @@ module sfm_lane_tb;
       end
       if (check_interval && last_transfer >= 0 && source_continuous) begin
         interval_checks++;
-        if (cycle - last_transfer != INTERVAL) begin
+        // lookups held up by contention can fill the context queue and hold off the next record
+        if (cycle - last_transfer > INTERVAL && last_contention >= cycle - CONTENTION_WINDOW) begin
+          stretched_intervals++;
+        end else if (cycle - last_transfer != INTERVAL) begin
           fail($sformatf("record interval %0d, expected %0d", cycle - last_transfer, INTERVAL));
         end
       end
@@ -507,23 +554,45 @@ module sfm_lane_tb;
       source_continuous = 1'b0;
     end
 
+    // a credit pulse driven in cycle p reaches the lane's input register at the next edge, so the earliest
+    // request that spends it is seen here in cycle p + 2
+    for (int b = 0; b < 8; b++) begin
+      usable[b] = model_credit[b] && credit_time[b] <= cycle - 2;
+    end
+    if ((lookup_req_valid && lookup_req_op != OP_LOOKUP) || credit_withheld != 0) begin
+      last_contention = cycle;
+    end
+    slot = cycle % TRACE;
+    trace_mode[slot] = lookup_req_valid && lookup_req_op != OP_LOOKUP;
+    trace_usable[slot] = usable;
+    trace_contention[slot] = last_contention;
+
     if (lookup_req_valid) begin
       bank = lookup_req_bank;
-      if (!model_credit[bank]) begin
+      if (!usable[bank]) begin
         fail($sformatf("request to bank %0d without a credit", bank));
       end
       model_credit[bank] = 1'b0;
-      due = cycle + credit_delay + ((credit_jitter > 0) ? $urandom_range(credit_jitter) : 0);
-      if (credit_pulse.exists(due)) begin
-        credit_pulse[due] = credit_pulse[due] | (8'd1 << bank);
+      if (hold_count[bank] == 1) begin
+        credit_withheld[bank] = 1'b1;
+        hold_count[bank] = 0;
       end else begin
-        credit_pulse[due] = 8'd1 << bank;
+        if (hold_count[bank] > 1) begin
+          hold_count[bank]--;
+        end
+        due = cycle + credit_delay + ((credit_jitter > 0) ? $urandom_range(credit_jitter) : 0);
+        if (credit_pulse.exists(due)) begin
+          credit_pulse[due] = credit_pulse[due] | (8'd1 << bank);
+        end else begin
+          credit_pulse[due] = 8'd1 << bank;
+        end
       end
       if (lookup_req_op == OP_LOOKUP) begin
         if (lookup_order.size() == 0) begin
           fail("lookup without a record");
         end else begin
           id = lookup_order.pop_front();
+          bank_lookups[bank]++;
           if (lookup_req_tag != 2'(expected_tag)) begin
             fail($sformatf("tag %0d, expected %0d", lookup_req_tag, expected_tag));
           end
@@ -534,14 +603,40 @@ module sfm_lane_tb;
           if (lookup_req_delta != records[id].delta) begin
             fail($sformatf("record %0d: delta %0d, expected %0d", id, lookup_req_delta, records[id].delta));
           end
+          settle_issue(id);
           if (check_latency) begin
             if (reference_offset < 0) begin
               reference_offset = cycle - int'(records[id].transfer_cycle);
-            end else if (cycle - int'(records[id].transfer_cycle) != reference_offset) begin
-              fail($sformatf("record %0d: request %0d cycles after the transfer, expected %0d", id,
-                             cycle - int'(records[id].transfer_cycle), reference_offset));
+            end
+            earliest = int'(records[id].transfer_cycle) + reference_offset;
+            if (earliest <= last_issue) begin
+              earliest = last_issue + 1;
+            end
+            if (cycle < earliest) begin
+              fail($sformatf("record %0d: request %0d cycles after the transfer, expected at least %0d", id,
+                             cycle - int'(records[id].transfer_cycle), earliest - int'(records[id].transfer_cycle)));
+            end
+            if (cycle > int'(records[id].transfer_cycle) + reference_offset) begin
+              waiting_records++;
+            end
+            // a lookup may wait only while a mode request holds the request register, or while its bank's
+            // credit is out shortly after a mode request or a credit held back
+            for (int c = earliest; c < cycle; c++) begin
+              if (cycle - c >= TRACE) begin
+                fail($sformatf("record %0d: request waited %0d cycles", id, cycle - earliest));
+                break;
+              end
+              if (!trace_mode[c % TRACE] &&
+                  (trace_usable[c % TRACE][bank] || trace_contention[c % TRACE] < c - CONTENTION_WINDOW)) begin
+                fail($sformatf("record %0d: request held without contention in cycle %0d, %0d after the transfer",
+                               id, c, c - int'(records[id].transfer_cycle)));
+                break;
+              end
             end
           end
+          records[id].issue_cycle = 32'(cycle);
+          last_issue = cycle;
+          last_issue_id = id;
           minimum = 65535;
           for (int r = 0; r < 4; r++) begin
             value = int'(sketch_counter[bank][r][lookup_req_index[9*r +: 9]]);
@@ -560,18 +655,20 @@ module sfm_lane_tb;
           response.minimum = 16'(minimum);
           response.mode = sketch_mode[bank][lookup_req_index[8:0]];
           response.tag = lookup_req_tag;
-          due = cycle + 6 + ((response_jitter > 0) ? $urandom_range(response_jitter) : 0);
+          due = cycle + response_delay + ((response_jitter > 0) ? $urandom_range(response_jitter) : 0);
           if (due <= last_response_due) begin
             due = last_response_due + 1;
           end
           last_response_due = due;
           response.due = 32'(due);
+          records[id].response_due = 32'(due);
           response_queue.push_back(response);
           records[id].expected = expected_verdict(records[id], id, minimum, response.mode);
           records[id].expected_known = 1'b1;
         end
       end else if (lookup_req_op == OP_MODE_SET || lookup_req_op == OP_MODE_CLEAR) begin
         mode_requests++;
+        mode_log.push_back({lookup_req_op, lookup_req_bank, lookup_req_index});
         if (lookup_req_tag != 2'd0 || lookup_req_delta != DELTA_ZERO) begin
           fail("mode request with a tag or a delta");
         end
@@ -612,11 +709,18 @@ module sfm_lane_tb;
         end
         if (check_latency) begin
           latency_checks++;
+          // an IPv6 record leaves as if its response had come back in the uncontended time
+          settle_issue(id + 1);
+          if (records[id].record_class == CLASS_IPV6) begin
+            records[id].response_due = records[id].issue_cycle + 32'(RESPONSE_CYCLES);
+          end
           if (reference_latency < 0) begin
             reference_latency = cycle - int'(records[id].transfer_cycle);
-          end else if (cycle - int'(records[id].transfer_cycle) != reference_latency) begin
-            fail($sformatf("verdict %0d latency %0d, expected %0d", id, cycle - int'(records[id].transfer_cycle),
-                           reference_latency));
+            response_to_verdict = cycle - int'(records[id].response_due);
+          end else if (cycle - int'(records[id].response_due) != response_to_verdict) begin
+            fail($sformatf("verdict %0d latency %0d, %0d cycles after its issue, %0d after its response, expected %0d",
+                           id, cycle - int'(records[id].transfer_cycle), cycle - int'(records[id].issue_cycle),
+                           cycle - int'(records[id].response_due), response_to_verdict));
           end
         end
         tally[0]++;
@@ -666,6 +770,11 @@ module sfm_lane_tb;
     if (credit_pulse.exists(cycle)) begin
       lookup_credit <= credit_pulse[cycle];
       model_credit = model_credit | credit_pulse[cycle];
+      for (int b = 0; b < 8; b++) begin
+        if (credit_pulse[cycle][b]) begin
+          credit_time[b] = cycle;
+        end
+      end
       credit_pulse.delete(cycle);
     end
 
@@ -738,6 +847,12 @@ module sfm_lane_tb;
     last_response_due = 0;
     expected_tag = 0;
     model_credit = 8'hff;
+    credit_time = '{default: -100};
+    hold_count = '{default: 0};
+    credit_withheld = '0;
+    last_issue = -1000;
+    last_issue_id = -1;
+    mode_log.delete();
     vrd_outstanding = 0;
     model_staged = {4{RESET_WORD}};
     model_current = {4{RESET_WORD}};
@@ -783,6 +898,17 @@ module sfm_lane_tb;
       write_key({$urandom, $urandom, $urandom, $urandom}, 1'b0);
       commit_key();
     end
+  endtask
+
+  // withheld credits come back two cycles from now
+  task automatic release_credits();
+    @(negedge clk);
+    if (credit_pulse.exists(cycle + 2)) begin
+      credit_pulse[cycle + 2] = credit_pulse[cycle + 2] | credit_withheld;
+    end else begin
+      credit_pulse[cycle + 2] = credit_withheld;
+    end
+    credit_withheld = '0;
   endtask
 
   task automatic wait_idle();
@@ -835,6 +961,65 @@ module sfm_lane_tb;
     data[79:48] = {slot, index, hash} + 32'd1;
     return data;
   endfunction
+
+  function automatic logic [207:0] rst_record(input logic [31:0] destination);
+    return make_record($urandom, destination, 16'($urandom), 16'd443, $urandom, $urandom, FLAGS_RST, 16'd0, 1'b0, 1'b0);
+  endfunction
+
+  function automatic logic [38:0] bucket_hash(input logic [31:0] destination, input logic [15:0] port);
+    return destination_hash(make_record(32'd0, destination, 16'd0, port, 32'd0, 32'd0, 8'd0, 16'd0, 1'b0, 1'b0));
+  endfunction
+
+  function automatic void set_bucket(input logic [31:0] destination, input logic [15:0] port, input int count,
+                                     input logic mode);
+    logic [38:0] hash;
+    hash = bucket_hash(destination, port);
+    for (int r = 0; r < 4; r++) begin
+      sketch_counter[hash[2:0]][r][hash[3 + 9*r +: 9]] = count;
+    end
+    sketch_mode[hash[2:0]][hash[11:3]] = mode;
+  endfunction
+
+  function automatic logic stored_mode(input logic [31:0] destination);
+    logic [38:0] hash;
+    hash = bucket_hash(destination, 16'd443);
+    return sketch_mode[hash[2:0]][hash[11:3]];
+  endfunction
+
+  // the first destination from start whose port 443 bucket is in the bank and has a mode index of its own
+  function automatic logic [31:0] destination_in_bank(input logic [31:0] start, input int bank,
+                                                      input logic [31:0] taken [$]);
+    logic [31:0] destination;
+    logic [38:0] hash;
+    logic [38:0] other;
+    bit          clash;
+    for (int offset = 0; offset < 4096; offset++) begin
+      destination = start + 32'(offset) * 32'h00fedcb7;
+      hash = bucket_hash(destination, 16'd443);
+      clash = 1'b0;
+      foreach (taken[i]) begin
+        other = bucket_hash(taken[i], 16'd443);
+        if (other[11:0] == hash[11:0]) begin
+          clash = 1'b1;
+        end
+      end
+      if (hash[2:0] == 3'(bank) && !clash) begin
+        return destination;
+      end
+    end
+    return start;
+  endfunction
+
+  task automatic pick_destination(input logic [31:0] start, input int bank, inout logic [31:0] taken [$],
+                                  output logic [31:0] destination);
+    logic [38:0] hash;
+    destination = destination_in_bank(start, bank, taken);
+    hash = bucket_hash(destination, 16'd443);
+    if (hash[2:0] != 3'(bank)) begin
+      fail($sformatf("no destination from %h in bank %0d", start, bank));
+    end
+    taken.push_back(destination);
+  endtask
 
   function automatic logic [207:0] random_record(input int destinations);
     int          kind;
@@ -1001,6 +1186,171 @@ module sfm_lane_tb;
     $display("directed: cookie %h, accepted with MSS %0d, forged ACK dropped", cookie, records[first + 3].expected[15:0]);
   endtask
 
+  task automatic set_thresholds(input int on, input int off);
+    @(negedge clk);
+    cfg_on_threshold <= 16'(on);
+    cfg_off_threshold <= 16'(off);
+    repeat (4) @(negedge clk);
+  endtask
+
+  // one lane streaming to one bucket: the count crosses on, falls back between off and on, and the stored
+  // bit must keep the bucket in cookie mode
+  task automatic stream_hysteresis();
+    logic [31:0] destination;
+    int          first;
+    int          requests;
+    int          cookies;
+    destination = 32'h0b000001;
+    set_bucket(destination, 16'd443, 0, 1'b0);
+    set_thresholds(100, 10);
+    requests = mode_requests;
+    first = records_sent + 250;
+    for (int n = 0; n < 150; n++) begin
+      source_queue.push_back(syn_record(destination, 16'd1460));
+    end
+    for (int n = 0; n < 100; n++) begin
+      source_queue.push_back(rst_record(destination));
+    end
+    for (int n = 0; n < 6; n++) begin
+      source_queue.push_back(syn_record(destination, 16'd1460));
+    end
+    wait_idle();
+    if (!stored_mode(destination)) begin
+      fail("stored mode bit of the streamed bucket is clear");
+    end
+    cookies = 0;
+    for (int i = first; i < first + 6; i++) begin
+      if (records[i].expected[71:70] == ACTION_COOKIE) begin
+        cookies++;
+      end else begin
+        fail($sformatf("SYN %0d at count %0d of the stream got action %0d", i, 51 + i - first,
+                       records[i].expected[71:70]));
+      end
+    end
+    $display("stream to one bucket: %0d mode requests, stored bit %0d, %0d cookies for the 6 SYNs at count 51 to 56",
+             mode_requests - requests, stored_mode(destination), cookies);
+    set_thresholds(2, 0);
+  endtask
+
+  // SYNs to A and C of bank 0 and B of bank 4 back to back, each asking to set its bit
+  task automatic back_to_back_modes();
+    logic [31:0] destination [3];
+    logic [31:0] taken [$];
+    int          requests;
+    pick_destination(32'h0b100000, 0, taken, destination[0]);
+    pick_destination(32'h0b100000, 4, taken, destination[1]);
+    pick_destination(32'h0b100000, 0, taken, destination[2]);
+    for (int i = 0; i < 3; i++) begin
+      set_bucket(destination[i], 16'd443, 0, 1'b0);
+    end
+    set_thresholds(1, 0);
+    requests = mode_requests;
+    for (int i = 0; i < 3; i++) begin
+      source_queue.push_back(syn_record(destination[i], 16'd536));
+    end
+    wait_idle();
+    for (int i = 0; i < 3; i++) begin
+      if (!stored_mode(destination[i])) begin
+        fail($sformatf("stored mode bit of SYN %0d of three back to back is clear", i));
+      end
+    end
+    if (mode_requests - requests != 3) begin
+      fail($sformatf("%0d mode requests for three buckets", mode_requests - requests));
+    end
+    $display("three buckets back to back: %0d mode requests, stored bits %0d %0d %0d", mode_requests - requests,
+             stored_mode(destination[0]), stored_mode(destination[1]), stored_mode(destination[2]));
+    set_thresholds(2, 0);
+  endtask
+
+  // five mode requests wait for credits held back by the top. the first bucket asks twice, the second time
+  // to clear because another lane has set its bit in between, so four entries hold the newest operation of
+  // four buckets and the fifth bucket is dropped until its next response. a lookup to the second bucket waits
+  // for the same credit and must leave after that bucket's mode request, and one to bank 7 behind it must
+  // leave as soon as the register and its credit allow.
+  task automatic mode_queue_limits();
+    logic [31:0] destination [5];
+    logic [31:0] taken [$];
+    logic [38:0] hash [5];
+    logic [40:0] expected [$];
+    int          banks [5] = '{1, 2, 3, 5, 6};
+    int          requests;
+    int          lookups;
+    int          found;
+    int          held;
+    int          first;
+    logic [31:0] other;
+    for (int i = 0; i < 5; i++) begin
+      pick_destination(32'h0b200000, banks[i], taken, destination[i]);
+      hash[i] = bucket_hash(destination[i], 16'd443);
+      set_bucket(destination[i], 16'd443, 1, 1'b0);
+      hold_count[banks[i]] = (i == 0) ? 2 : 1;
+    end
+    pick_destination(32'h0b300000, 7, taken, other);
+    set_thresholds(2, 2);
+    // late responses put the first SYN's decision after the RST's lookup even at 10 cycles a record
+    response_delay = RESPONSE_CYCLES + 4;
+    requests = mode_requests;
+    mode_log.delete();
+    lookups = bank_lookups[banks[0]];
+    first = records_sent;
+    source_queue.push_back(syn_record(destination[0], 16'd536));
+    source_queue.push_back(rst_record(destination[0]));
+    for (int i = 1; i < 5; i++) begin
+      source_queue.push_back(syn_record(destination[i], 16'd536));
+    end
+    source_queue.push_back(syn_record(destination[1], 16'd536));
+    source_queue.push_back(syn_record(other, 16'd536));
+    for (int guard = 0; guard < 2000 && bank_lookups[banks[0]] == lookups; guard++) begin
+      @(negedge clk);
+    end
+    sketch_mode[banks[0]][hash[0][11:3]] = 1'b1;
+    wait_verdict(first + 5);
+    if (verdicts_received != first + 6 || records_sent != first + 8) begin
+      fail($sformatf("%0d of 8 records and %0d verdicts with the credits held", records_sent - first,
+                     verdicts_received - first));
+    end
+    if (mode_requests != requests || credit_withheld != 8'b01101110) begin
+      fail($sformatf("%0d mode requests with the credits held, credits held %b", mode_requests - requests,
+                     credit_withheld));
+    end
+    release_credits();
+    wait_idle();
+    expected.push_back({OP_MODE_CLEAR, hash[0][2:0], hash[0][38:3]});
+    for (int i = 1; i < 4; i++) begin
+      expected.push_back({OP_MODE_SET, hash[i][2:0], hash[i][38:3]});
+    end
+    if (mode_log.size() != 4) begin
+      fail($sformatf("%0d mode requests after the credits came back, expected 4", mode_log.size()));
+    end
+    held = mode_log.size();
+    foreach (expected[i]) begin
+      found = 0;
+      foreach (mode_log[j]) begin
+        if (mode_log[j] == expected[i]) begin
+          found++;
+        end
+      end
+      if (found != 1) begin
+        fail($sformatf("mode request %0d of the held queue sent %0d times", i, found));
+      end
+    end
+    if (stored_mode(destination[0]) || !stored_mode(destination[1]) || !stored_mode(destination[2]) ||
+        !stored_mode(destination[3]) || stored_mode(destination[4])) begin
+      fail($sformatf("stored bits %0d %0d %0d %0d %0d after the held queue, expected 0 1 1 1 0",
+                     stored_mode(destination[0]), stored_mode(destination[1]), stored_mode(destination[2]),
+                     stored_mode(destination[3]), stored_mode(destination[4])));
+    end
+    source_queue.push_back(syn_record(destination[4], 16'd536));
+    wait_idle();
+    if (!stored_mode(destination[4])) begin
+      fail("dropped mode request was not asked again by the next response");
+    end
+    $display("held mode queue: %0d requests when the credits came back, %0d after the dropped bucket's next SYN",
+             held, mode_requests - requests - held);
+    response_delay = RESPONSE_CYCLES;
+    set_thresholds(2, 0);
+  endtask
+
   task automatic random_traffic(input int count, input int destinations);
     for (int i = 0; i < count; i++) begin
       source_queue.push_back(random_record(destinations));
@@ -1030,6 +1380,8 @@ module sfm_lane_tb;
     logic [127:0] second_key;
     int           first_record;
     int           flood_credit_delay;
+    int           waiting;
+    int           requests;
 
     if (!$value$plusargs("break=%d", break_check)) begin
       break_check = 0;
@@ -1077,8 +1429,17 @@ module sfm_lane_tb;
     check_interval = 1'b1;
     check_latency = 1'b1;
     random_traffic(400, 64);
+    // the flood's buckets keep cookie mode, so no mode request takes the credit of the 7-cycle round trip
     credit_delay = flood_credit_delay;
+    set_bucket(32'h0a000000, 16'd443, 0, 1'b1);
+    set_bucket(32'h0a000000, 16'd80, 0, 1'b1);
+    requests = mode_requests;
+    waiting = waiting_records;
     random_traffic(200, 1);
+    if (mode_requests != requests || waiting_records != waiting) begin
+      fail($sformatf("%0d mode requests and %0d waiting lookups in the single-destination flood",
+                     mode_requests - requests, waiting_records - waiting));
+    end
     $display("uncontended: request %0d and verdict %0d cycles after the transfer over %0d verdicts, interval %0d cycles over %0d transfers",
              reference_offset, reference_latency, latency_checks, INTERVAL, interval_checks);
     credit_delay = 2;
@@ -1090,6 +1451,13 @@ module sfm_lane_tb;
     cfg_slot <= cfg_slot + 5'd1;
     repeat (4) @(negedge clk);
     random_traffic(300, 16);
+
+    // mode requests, which go ahead of lookups
+    stream_hysteresis();
+    back_to_back_modes();
+    mode_queue_limits();
+    $display("%0d lookups waited for mode requests or held credits over %0d verdicts, %0d intervals stretched",
+             waiting_records, latency_checks, stretched_intervals);
     check_interval = 1'b0;
     check_latency = 1'b0;
 
