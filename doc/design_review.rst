@@ -2,8 +2,8 @@ Balaka-SFM design review
 ========================
 
 Each row is a fault shown by working a concrete case through the design, with its severity, the fix now in
-the specification and the test or run that covers it. R1 to R12 were found before the RTL was started, and
-R13 to R17 were found later and changed the architecture.
+the specification and the test or run that covers it. R1 to R12 were found before the RTL was started,
+R13 to R17 were found later and changed the architecture, and R18 and R19 were found in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +67,7 @@ R13 to R17 were found later and changed the architecture.
      - Choosing the engine count nearest the planned size picks 2 engines if the rest of the lane comes out
        13% larger or an engine above 4,320 cells, and 2 engines take a record every 10 cycles.
      - medium
-     - Only 3 or 4 engines, whichever brings the design nearer its planned size.
+     - Only 3 or 4 engines, whichever brings the design nearer its planned size. The first synthesis sets 3.
      - first synthesis of ``sfm_lane``, ``bench run workload`` figure ``record_interval_cycles``
    * - R7
      - With the on-threshold lowered to a floor below the off-threshold (base 64, off 48, floor 16), a
@@ -158,3 +158,22 @@ R13 to R17 were found later and changed the architecture.
        ``vrd_credit`` replaces the lane's ``vrd_ready``.
      - ``bench run contention`` with ``vrd<p>_ready`` stalls of every length (no verdict lost or
        reordered), ``bench run random``
+   * - R18
+     - ``rst_n`` cleared the core's acknowledgment while the register port kept its copy. A commit held
+       across ``rst_n`` ran twice, and every later transfer took the acknowledgment and data of the one
+       before. A ``CONTROL`` write held across ``reg_rst_n`` could run twice and toggle parity bit 0 back.
+     - high
+     - The core's acknowledgment and read data have no reset. The acknowledgment rises only when a transfer
+       runs and falls only with the synchronized request, and ``reg_rst_n`` must be asserted at power-up.
+       ``CONTROL`` bit 0 stores the inverted parity bit instead of toggling it.
+     - unit testbench of the register port with each reset in every ``clk`` cycle of a transfer,
+       ``bench run resets``
+   * - R19
+     - A mode request left only while no record was bound for its bank, and a newer one replaced a pending
+       one. A lane streaming to one bucket never set its stored bit, so the hysteresis never held.
+     - medium
+     - A four-entry mode queue with one entry for each mode bit, in which the newest decision wins. An entry
+       leaves as soon as its bank's credit is held, ahead of lookups. A request that finds the queue full of
+       other bits is dropped and asked again by the bucket's next response.
+     - unit testbench of the lane with a stream to one bucket across the thresholds, three buckets back to
+       back and five requests against held credits

@@ -131,7 +131,9 @@ Record and verdict
 
 A record is transferred in every cycle in which ``rec<p>_valid`` and ``rec<p>_ready`` are both high. The
 source may raise ``rec<p>_valid`` at any time and must hold the record until the transfer.
-``rec<p>_ready`` comes from a register and may fall in a cycle in which ``rec<p>_valid`` is high.
+``rec<p>_ready`` comes from a register and may fall in a cycle in which ``rec<p>_valid`` is high. It is
+never high in two consecutive cycles, because the lane learns of a transfer one cycle late. After a transfer
+in cycle T it is high again no earlier than cycle T+7, the record interval of the three engines built.
 
 .. list-table:: Record fields
    :header-rows: 1
@@ -182,7 +184,12 @@ A verdict is transferred in every cycle in which ``vrd<p>_valid`` and ``vrd<p>_r
    * - 15:0
      - recovered MSS for the action accept, else 0
 
-Verdicts of one port leave in record order, one verdict for each accepted record.
+Verdicts of one port leave in record order, one verdict for each accepted record except those lost to
+``rst_n`` (section Resets). The verdict of a record transferred in cycle T is at ``vrd<p>_valid`` in cycle
+T+37 when its lookup met no contention and the port took every verdict without a stall. Contention comes
+from other requests to the same bank, from sweep slots and from the lane's own mode requests, so a mode
+request can delay the verdict of a later record. Traffic that changes no mode bit and meets no busy bank
+keeps the 37 cycles.
 
 Classification
 ~~~~~~~~~~~~~~
@@ -253,14 +260,17 @@ The verdict of each class:
 
 Cookie mode is the lane's hysteresis result for the record's bucket, ``stored ? min >= off : min >= on``,
 where ``stored`` and ``min`` come from the record's own lookup. Cookies are enabled in a lane while its key
-fault flag is clear, the top's key fault flag is clear and its current key is valid. While cookies are
+fault flag is clear, the top's key fault flag is clear and its current key is valid. The valid bit goes with
+the key that the record uses (section Key store). Both fault flags are taken once, at the cookie check 24
+cycles after the transfer, and that one result sets both the delta and the action. While cookies are
 disabled the validation result is taken as false, so a pure ACK gets delta 0 and no accept. Neither the
 delta nor the cycle in which the verdict leaves depends on cookie mode, on the key or on the validation
 result.
 
 An IPv4 SYN, a cookie issued and a completion (an accepted pure ACK) are counted in the lane's statistics.
-An IPv6 record with SYN set and ACK clear counts one IPv6 handshake. Every accepted record counts as a
-record.
+An IPv6 record with SYN set and ACK clear counts one IPv6 handshake. Every record counts as a record. The
+``event_cookie`` and ``event_completion`` pulses are high 35 cycles after the transfer without contention,
+and the counters count at the end of that cycle.
 
 Cookie
 ~~~~~~
@@ -271,17 +281,18 @@ destination port (2), client sequence number (4, most significant first) and one
 ``{slot[4:0], index[2:0]}``. The 128-bit key is ``k0 = {word1, word0}``, ``k1 = {word3, word2}`` of the key
 registers, and ``hash[23:0]`` are the low 24 bits of the 64-bit SipHash result.
 
-For a SYN the client sequence number is the record's sequence number, the slot is the current slot, the
-index is that of the largest entry of the MSS table (536, 1024, 1200, 1300, 1380, 1440, 1460, 8960) that is
-not above the parsed MSS, and 0 when the MSS is 0 or below 536. The current key is used.
+For a SYN the client sequence number is the record's sequence number, the slot is the current slot in the
+cycle after the transfer, the index is that of the largest entry of the MSS table (536, 1024, 1200, 1300,
+1380, 1440, 1460, 8960) that is not above the parsed MSS, and 0 when the MSS is 0 or below 536. The current
+key is used.
 
 For a pure ACK the cookie is the acknowledgment number minus 1 and the client sequence number is the
 sequence number minus 1 (both modulo 2 to the 32nd). Slot and index come from the cookie. The cookie is
-valid when its slot equals the current slot or the current slot minus 1 (modulo 32) and its hash bits equal
-the hash under the current key (while it is valid) or under the previous key (while it is valid). The
-recovered MSS is the table entry of the index.
+valid when its slot equals the current slot, taken at the cookie check 24 cycles after the transfer, or
+the current slot minus 1 (modulo 32), and its hash bits equal the hash under the current key (while it is
+valid) or under the previous key (while it is valid). The recovered MSS is the table entry of the index.
 
-Both hashes are computed for every IPv4 record.
+Both hashes are computed for every record, IPv6 records included.
 
 Destination hash
 ~~~~~~~~~~~~~~~~
@@ -298,11 +309,17 @@ Register port
 Transfers follow the four-phase handshake. The host sets ``csr_write``, ``csr_addr`` and ``csr_wdata``,
 then raises ``csr_req`` and holds all four until ``csr_ack`` is high. It then lowers ``csr_req``, and may
 start the next transfer once ``csr_ack`` is low. ``csr_rdata`` is valid while ``csr_ack`` is high and is 0
-after a write. An address that the register map does not name reads 0 and ignores writes.
+after a write, and it holds its last value after ``csr_ack`` falls. An address that the register map does
+not name reads 0 and ignores writes. When the host lowers ``csr_req`` as soon as it sees ``csr_ack``, a
+transfer takes 11 cycles of ``reg_clk`` from ``csr_req`` rising to ``csr_ack`` low.
 
-Every ``csr`` input is sampled by a ``reg_clk`` register held clear by the register reset. A transfer is
-executed once in the core, in the first ``clk`` cycle in which the core is out of reset and sees the
-synchronized request high with its own acknowledgment low. Read data is taken in that cycle.
+Every ``csr`` input is sampled by a ``reg_clk`` register held clear by the register reset. Cleared, they
+hold a read of ``CONTROL``, so a stale request seen after a port reset has no side effect. A transfer runs in
+the core in the first ``clk`` cycle in which the core is out of reset and sees the synchronized request high
+with its own acknowledgment low. Read data is taken in that cycle. The acknowledgment rises only when a
+transfer runs and falls only when the synchronized request falls, and neither it nor the read data is reset
+by ``rst_n``. ``csr_ack`` can therefore rise while the core is in reset, for a transfer that ran just before
+the reset.
 
 Registers
 ~~~~~~~~~
@@ -319,19 +336,22 @@ Registers
      - ``CONTROL``
      - W
      - 0
-     - bit 0: store parity bit 0 of the current key in the key store inverted from its correct value
-       (diagnostic). Bit 1: send the next key word to the lanes with parity bit 0 inverted (diagnostic). Reads 0.
+     - bit 0: store parity bit 0 of the current key in the key store inverted from its correct value, so a
+       second write has no further effect (diagnostic). Bit 1: send the next ``KEY_STAGE`` word on the key
+       bus with parity bit 0 inverted, leaving the store's copy correct (diagnostic). Reads 0.
    * - 0x0004
      - ``STATUS``
      - R
      -
      - bit 0 key fault, bit 1 keys cleared by reset, bit 2 current key valid, bit 3 previous key valid,
-       bit 4 staged key valid, bit 5 commit ignored, bit 6 sketch ready, bits 15:8 key fault of lanes 0 to 7
+       bit 4 staged key valid, bit 5 commit ignored, bit 6 sketch ready, bits 15:8 key fault of lanes 0 to 7.
+       Bits 1 and 5 are cleared by an accepted commit
    * - 0x0008
      - ``IRQ_STATUS``
      - R, write 1 to clear
      - 0x2
-     - bit 0 key fault, bit 1 keys cleared by reset, bit 2 commit ignored
+     - bit 0 set when the key fault flag rises, bit 1 keys cleared by reset, bit 2 set by each ignored
+       commit. A set wins over a clear in the same cycle
    * - 0x000C
      - ``IRQ_ENABLE``
      - RW
@@ -356,12 +376,13 @@ Registers
      - ``SLOT``
      - RW
      - 0
-     - current slot, bits 4:0
+     - current slot, bits 4:0. A write restarts the slot period
    * - 0x002C
      - ``EPOCH_PERIOD``
      - RW
      - 0
-     - clk cycles between halving sweeps, 0 stops halving
+     - clk cycles between halving sweeps, 0 stops halving. With 1 a start is given every cycle, and the
+       starts that fall in a sweep are ignored
    * - 0x0030
      - ``ON_BASE``
      - RW
@@ -391,12 +412,12 @@ Registers
      - ``WINDOW``
      - RW
      - 0
-     - clk cycles of a controller window, 0 holds the on-threshold at the base
+     - clk cycles of a controller window, 0 holds the level at ``ON_BASE``
    * - 0x0048
      - ``ON_THRESHOLD``
      - R
      - 1024
-     - on-threshold now in use
+     - on-threshold now in use, changed 3 cycles after a window ends
    * - 0x0050
      - ``DEBUG_INDEX_LO``
      - RW
@@ -411,7 +432,7 @@ Registers
      - ``DEBUG_START``
      - W
      -
-     - starts a debug lookup (delta 0) on the bank in bits 2:0
+     - starts a debug lookup (delta 0) on the bank in bits 2:0, ignored while a debug lookup is outstanding
    * - 0x005C
      - ``DEBUG_RESULT``
      - R
@@ -422,22 +443,23 @@ Registers
      - RW
      - 0
      - lane in bits 6:4, counter in bits 2:0 (0 records, 1 SYNs, 2 cookies, 3 accepts, 4 drops,
-       5 IPv6 handshakes)
+       5 IPv6 handshakes), bit 3 reads 0
    * - 0x0064
      - ``STAT_DATA``
      - R
      - 0
-     - the selected counter, 32 bits, wrapping
+     - the selected counter, 32 bits, wrapping, taken from the lane's ``stat_data`` in the cycle in which
+       the read runs
    * - 0x0068
      - ``WINDOW_COOKIES``
      - R
      - 0
-     - cookies issued by all lanes in the last complete window
+     - cookies issued by all lanes in the last complete window, saturating at 2^32-1
    * - 0x006C
      - ``WINDOW_COMPLETIONS``
      - R
      - 0
-     - completions of all lanes in the last complete window
+     - completions of all lanes in the last complete window, saturating at 2^32-1
 
 Key store
 ~~~~~~~~~
@@ -452,10 +474,13 @@ and sets ``keys cleared by reset``. A write to ``KEY_STAGE<i>`` stores word i an
 staged-valid bit is set once all four words have been written since the last commit or reset.
 
 A write to ``KEY_COMMIT`` with staged-valid set moves the current key to the previous key and the staged
-key to the current key, with their valid bits, clears staged-valid and the written marks, and sends the
-commit to every lane in the same cycle. A commit with staged-valid clear changes no key and sets
-``commit ignored``. A commit repeated after a reset of either domain is therefore ignored and cannot make
-the reset key valid.
+key to the current key, with their valid bits, and clears staged-valid and the written marks. A commit
+with staged-valid clear changes no key, keeps the written marks and sets ``commit ignored``. A commit
+repeated after a reset of either domain is therefore ignored and cannot make the reset key valid.
+
+Key words and commits reach the lanes on ``key_write`` and ``key_commit`` one cycle after the transfer runs.
+A ``key_commit`` high in cycle c at a lane is seen by the records transferred to that lane in cycle c or
+later, and by no earlier record.
 
 A parity error in the store or in any lane's copy sets the key fault flag. It stays set until ``rst_n``
 and inhibits cookies in every lane.
@@ -478,13 +503,21 @@ Requests on one resource
    * - mode request and lookup on one bucket in one merged request
      - the counters take the lookup's delta, the mode bit takes the operation, and the response carries
        the mode bit after it
+   * - two mode requests of one lane for one mode bit
+     - the newer overwrites the queued one, including when the two come from different buckets that share
+       a bank and a mode index
+   * - a mode request while four others of the lane wait for other bits
+     - it is dropped, and the bucket's next response asks again
+   * - a lane's mode request and its next lookup
+     - the mode request takes the request register first. The lookup waits one cycle, or up to one credit
+       round trip on the same bank, and its record's verdict is late by as much
    * - sweep slot and update on one word
      - they are ordered by their slot in the bank pipeline, and each sees the other's result
    * - debug lookup and lane updates on one bucket
      - merged like lanes, the debug lookup adds delta 0 and reads the minimum after the merged update
    * - key commit and hashes in flight
-     - an engine takes its key copies when it loads a record. A commit in the same cycle as a load is seen
-       by the next load only
+     - a commit is seen by the records transferred in the cycle of its ``key_commit`` and after (section
+       Key store)
    * - ``KEY_STAGE`` write and commit
      - they are ordered by the register port, which runs one transfer at a time
    * - verdict port stall
@@ -495,7 +528,9 @@ Partition ports (``sfm_lane``)
 ------------------------------
 
 Every port of the partition is registered inside it: inputs go to a register first and outputs come from a
-register. Requests and responses are single-cycle pulses marked by their valid bit.
+register. The one exception is ``rst_n``, which also clears the ``rec_ready`` register directly, a cycle
+ahead of the lane's own reset register. Requests and responses are single-cycle pulses marked by their
+valid bit. Cycle 0 of a lookup is the cycle in which ``lookup_req_valid`` is high.
 
 .. list-table::
    :header-rows: 1
@@ -539,7 +574,7 @@ register. Requests and responses are single-cycle pulses marked by their valid b
    * - ``lookup_req_delta``
      - out
      - 2
-     - two's complement, -1, 0 or +1
+     - two's complement, -1, 0 or +1, and 0 for a mode request
    * - ``lookup_req_op``
      - out
      - 2
@@ -567,7 +602,7 @@ register. Requests and responses are single-cycle pulses marked by their valid b
    * - ``bank_req_delta``
      - in
      - 5
-     - merged delta, two's complement, -8 to +8 (the bank takes -9 to +9)
+     - merged delta, two's complement, -8 to +8 (the bank takes any value from -16 to +15)
    * - ``bank_req_mode_set``, ``bank_req_mode_clear``
      - in
      - 1, 1
@@ -611,7 +646,7 @@ register. Requests and responses are single-cycle pulses marked by their valid b
    * - ``cfg_sketch_ready``
      - in
      - 1
-     - every bank has finished its clear sweep
+     - every bank has finished its clear sweep, the AND of all ``bank_ready`` registered once in the top
    * - ``event_cookie``, ``event_completion``
      - out
      - 1, 1
@@ -631,7 +666,8 @@ register. Requests and responses are single-cycle pulses marked by their valid b
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - in, in, in, out
      - 1, 1, 4, 4
-     - scan, chains inserted after synthesis
+     - scan, chains inserted after synthesis. ``scan_en`` opens the clock gates, and ``test_mode`` is not
+       used in the lane
 
 Lookup link
 ~~~~~~~~~~~
@@ -639,12 +675,22 @@ Lookup link
 A lane holds one credit for each bank and spends it on each request to that bank, a lookup or a mode
 request. Bit b of ``lookup_credit`` returns the credit for bank b. Up to four lookups are in flight, told
 apart by tags issued in the order 0, 1, 2, 3, 0, and any number of them may go to one bank. The top delivers
-the responses in tag order, one a cycle at most. Mode requests get no response and carry no tag.
+the responses in tag order, one a cycle at most. A mode request carries all four row indices, delta 0 and
+tag 0, and gets no response.
 
-The top keeps one pending slot for each (requester, bank) pair. A request enters its slot in the cycle after
-it leaves the lane. Each cycle, the bank's arbiter picks one pending request (round robin among the nine
-requesters), merges with it every other pending request to the same four indices, presents the merged request
-on ``bank_req`` and returns a credit to each merged requester.
+The top keeps one pending slot for each (requester, bank) pair. A request of cycle 0 enters its slot in cycle
+1, and the merged request is on ``bank_req`` in the same cycle. The bank's arbiter picks one pending request
+each cycle, merges with it every other pending request to the same four indices and returns a credit to each
+merged requester, which is high on ``lookup_credit`` in cycle 2. The pick is round robin among the nine
+requesters. It resumes after the requester picked, not after those merged with it, and starts at requester 0
+after reset. In a cycle reserved by ``bank_sweep`` the arbiter grants nothing and returns no credit. The top
+forces a mode request's delta to 0, and an operation of 3 does nothing but still returns its credit. Only
+lookups enter the delay line, so a response is captured for a requester only when ``bank_rsp_valid`` and that
+requester's delayed mask bit are both high. The minimum is back in the lane's response register in cycle 7.
+
+A lane streaming to one bank keeps its fixed latency only if each credit is at its pin no later than the
+record interval minus 2 cycles after ``lookup_req_valid``: 5 cycles with three engines, 3 with four and 8
+with two. The top returns it after 2.
 
 Bank link
 ~~~~~~~~~
@@ -652,39 +698,64 @@ Bank link
 A merged request presented on ``bank_req`` in cycle k gives a response on ``bank_rsp`` in cycle k+4
 (``bank_rsp_valid`` high for one cycle), for a lookup and for a mode request alike. The minimum is that of
 the four counters after the request's update. The mode bit is the stored bit after the request's operation.
+``bank_rsp_min`` and ``bank_rsp_mode`` hold their last value between responses and are 0 after reset.
 
 ``bank_sweep`` high in cycle k reserves cycle k+1: the top must keep ``bank_req_valid`` low in that cycle,
-and the bank uses the slot for one word of a sweep. A sweep halves (or, after reset, clears) all four
-counters of one word in each row. The clear sweep starts when ``rst_n`` ends and takes 128 slots in a row.
-A halving sweep starts on ``cfg_halve_start`` and takes one slot in every four cycles at most. A halving
-sweep that is started while one runs is ignored.
+and the bank uses the slot for one word of a sweep. A sweep halves all four counters of one word in each
+row, rounding down, or after reset clears them. Sweep slots get no response.
 
-A bank never stalls and never drops a request. Counters saturate at 0 and 65535.
+.. list-table:: Sweep cycles at the lane's pins
+   :header-rows: 1
+
+   * - sweep
+     - ``bank_sweep`` high
+     - words
+   * - clear, cycle 0 being the cycle after the first with ``rst_n`` high
+     - during the reset and in cycles 0 to 127, with ``bank_ready`` rising in cycle 129
+     - 0 to 127 in slots 1 to 128
+   * - halving, ``cfg_halve_start`` high in cycle h while no sweep runs
+     - in cycles h+2+4i for i = 0 to 127, 512 cycles in all
+     - word i in slot h+3+4i
+
+A ``cfg_halve_start`` during the clear sweep or in cycles h+1 to h+509 is ignored.
+
+A bank never stalls. A request in a reserved cycle is dropped without a response, and the top never sends
+one. Counters saturate at 0 and 65535.
 
 Verdict link
 ~~~~~~~~~~~~
 
 The lane starts with two verdict credits, one for each entry of the top's verdict buffer, and spends one for
 each verdict that it sends. The top raises ``vrd_credit`` for one cycle each time an entry of the buffer is
-emptied, so no verdict can arrive while the buffer is full, whatever the delay on the link.
+emptied, in the cycle after the transfer at ``vrd<p>``, so no verdict can arrive while the buffer is full,
+whatever the delay on the link. A verdict sent to an empty buffer is at ``vrd<p>_valid`` one cycle after
+``vrd_valid``.
 
 Resets
 ------
 
-``rst_n`` is synchronized in ``clk`` by a two-stage ``sfm_sync`` and reaches each lane through two pipeline
-registers. ``reg_rst_n`` is synchronized in ``reg_clk``. In test mode both are taken from their ports.
-Every flip-flop has a synchronous reset or none, and every clock gate is open while its domain's reset is
-asserted.
+``rst_n`` is synchronized in ``clk`` by a two-stage ``sfm_sync`` and reaches the top's core and each lane
+through two pipeline registers, so the core's reset is asserted on the fourth ``clk`` edge after the pin
+falls. ``reg_rst_n`` is synchronized in ``reg_clk`` and takes hold on the second ``reg_clk`` edge after its
+pin falls. In test mode both are taken from their ports. Every flip-flop has a synchronous reset or none,
+and every clock gate is open while its domain's reset is asserted.
 
 ``rst_n`` must be held low for at least 16 cycles of ``clk``, and ``reg_rst_n`` for at least 8 cycles of
-``reg_clk``. Shorter pulses may leave part of the design out of reset.
+``reg_clk``. Shorter pulses may leave part of the design out of reset. ``reg_rst_n`` must be asserted at
+power-up, because the core's acknowledgment has no reset and becomes known only through the request.
 
 A reset of ``rst_n`` alone clears the core and the lanes, the keys and their valid bits, the thresholds and
-the timers. The macros are not reset: each bank clears its 128 words after the reset ends, and no record is
-accepted until every bank has done so (``rec<p>_ready`` stays low). The register port keeps its state, and a
-transfer pending in it is executed once the core is out of reset.
+the timers. Records in flight get no verdict, and neither does a record transferred in the first cycle in
+which the lane's ``rst_n`` is low. The macros are not reset: each bank clears its 128 words after the reset
+ends, and no record is accepted until every bank has done so (``rec<p>_ready`` stays low). The register port
+keeps its state and the core keeps its acknowledgment and read data, so every transfer runs exactly once.
+A transfer that ran just before the reset is acknowledged with its data even while the core is in reset,
+one that arrives during the reset runs once the core is out of reset, and ``csr_ack`` never rises without a
+request.
 
 A reset of ``reg_rst_n`` alone clears the ``reg_clk`` registers of the register port, so ``csr_ack`` and
 ``csr_irq`` fall. The core sees the request fall and drops its acknowledgment. A transfer that the host
-still holds when the reset ends is executed once more. Every register but ``KEY_COMMIT`` takes a repeated
-write without effect, and a repeated commit is ignored because its staged key is no longer valid.
+holds across a reset of ``reg_rst_n``, alone or with ``rst_n``, runs once or twice, and the next transfer
+gets its own acknowledgment. A second run writes the same value again, which changes nothing except that a
+write to ``SLOT`` restarts the slot period once more, and a second commit is ignored because its staged key
+is no longer valid.

@@ -5,7 +5,8 @@ Balaka-SFM is the SYN-flood mitigation engine of an 8x100GbE SmartNIC. For every
 eight ports it decides whether the packet is forwarded to the host stack, answered with a SYN cookie,
 accepted as a validated cookie ACK or dropped. The design is built in ASAP7 for a 943 ps clock (1.06 GHz) as
 eight copies of one hardened partition, ``sfm_lane`` (instances ``u_lane0`` to ``u_lane7``), and a top,
-``balaka_sfm``. It holds about 215,000 cells and 32 SRAM macros.
+``balaka_sfm``. It was planned at about 215,000 cells and comes to about 300,700 cells and 32 SRAM macros
+at its first synthesis.
 
 Each lane serves one port. It classifies the record, computes SipHash-2-4 cookies under the current and the
 previous key, looks the destination up in a count-min sketch of half-open connections and gives the verdict.
@@ -26,17 +27,17 @@ Units
    * - unit
      - function
    * - record input
-     - input register, classification, and the H3 destination hash that gives the bank, the four bucket
-       indices and the mode index
+     - input and decode registers, classification, and the H3 destination hash that gives the bank, the
+       four bucket indices and the mode index
    * - SipHash engines
-     - ``SIPHASH_ENGINES`` engines (2 to 4, planned 3), loaded in turn, each computing the hash of one
+     - ``SIPHASH_ENGINES`` engines (2 to 4, 3 built), loaded in turn, each computing the hash of one
        record under the current and under the previous key
    * - cookie logic
      - MSS index and cookie of a SYN, validation of the cookie carried by an ACK
    * - context queue
      - record fields kept while the hashes and the lookup are in progress
    * - lookup requester
-     - request register, one credit for each bank, four tags, hysteresis and mode requests
+     - request register, one credit for each bank, four tags, hysteresis and the mode request queue
    * - decision
      - action and delta from the class, the validation and cookie mode
    * - verdict queue
@@ -79,6 +80,7 @@ Record pipeline
 ---------------
 
 A lane takes a record at most once every ``ceil(20 / SIPHASH_ENGINES)`` cycles, whatever the record holds.
+Every record goes from the input register straight to an engine, and the lane has no other input buffer.
 Every record passes the same stages, and its verdict leaves a fixed number of cycles after it was taken
 unless its lookup met contention or the verdict port was stalled. Verdicts leave in record order.
 
@@ -94,22 +96,54 @@ unless its lookup met contention or the verdict port was stalled. Verdicts leave
 
 The stages follow in this order.
 
-#. The input register takes the record. Classification and the destination hash follow.
-#. The record is loaded into the next engine in turn. The engine computes the hash under the current key and
-   the hash under the previous key, interleaved half-round by half-round through a two-stage datapath with
-   one 64-bit addition, rotation and XOR in each stage. The 17-byte message takes three compression blocks
-   and ten SipRounds, and both hashes are ready 20 cycles after the load. Both are computed for every IPv4
-   record, and a SYN's second hash is discarded.
+#. The input register takes the record and classifies it, computes the destination hash, the
+   acknowledgment and sequence numbers minus 1 and the MSS index. A decode register follows, because the
+   fanout of the input register to 11 destinations left only 39 ps in a single cycle.
+#. The record is loaded into the next engine in turn. The engine computes the hash under the previous key
+   and the hash under the current key, interleaved half-round by half-round through a two-stage datapath
+   with one 64-bit addition, rotation and XOR in each stage. The previous-key hash is loaded one cycle
+   ahead, both with the keys as they stood at the first load, and each is ready 20 cycles after its own
+   load. The 17-byte message takes three compression blocks and ten SipRounds. A SYN hashes its own
+   message, and every other record the ACK form, with the sequence number minus 1 and the slot and index of
+   the acknowledgment number minus 1. IPv6 records pass through an engine as well, and only the hashes of
+   SYNs and pure ACKs are used.
 #. Validation compares the cookie of a pure ACK with both hashes and checks its slot. The result fixes the
    delta.
 #. The lookup request leaves the request register with the delta, and the minimum and the stored mode bit
    come back (see Sketch lookup).
 #. The decision evaluates the hysteresis ``stored ? min >= off : min >= on`` and gives the action. When the
-   result differs from the stored bit, a mode-set or mode-clear request is sent to the bank.
+   result differs from the stored bit, a mode-set or mode-clear request is queued for the bank (see Mode
+   requests).
 #. The verdict enters the verdict queue and is sent to the top's verdict buffer.
 
-An IPv6 record makes no lookup and is forwarded at the same latency as any other record. The count of cycles
-in each stage is set by the RTL, and the total is the same for every class.
+An IPv6 record makes no lookup. It becomes ready in the cycle in which a lookup's minimum would be back, so
+every class has the same latency. With three engines and no contention the stages take the cycles below,
+counted from a transfer at the lane's pins in cycle T.
+
+.. table:: Record stages
+
+   =====  ================================================================================================
+   cycle  register or event
+   =====  ================================================================================================
+   T      transfer at the pins
+   T+1    input register: classification, H3 hash, acknowledgment and sequence numbers minus 1, MSS index
+   T+2    decode register, context entry written, engine loads the previous-key hash
+   T+3    engine loads the current-key hash
+   T+23   previous-key digest
+   T+24   current-key digest, cookie check, delta written into the context entry
+   T+26   ``lookup_req_valid`` at the pins (lookup cycle 0)
+   T+33   lane response register (lookup cycle 7), IPv6 records ready
+   T+34   decision, verdict queued
+   T+35   event pulses, statistics counters updated at the end of the cycle
+   T+36   ``vrd_valid`` at the pins
+   =====  ================================================================================================
+
+The top's verdict buffer adds one cycle, so the verdict is at the top's port 37 cycles after the record's
+transfer there.
+
+The context queue holds 8 records and the verdict queue 4. A record is issued only while the records in
+flight and the queued verdicts number fewer than 4, so a lookup response never waits for room. Statistics
+count a record at its decision, not when it is taken.
 
 The lane sends a verdict only while it holds one of its two verdict credits. The top returns a credit on
 ``vrd_credit`` each time an entry of its buffer is emptied. At one verdict every 7 cycles the two credits
@@ -140,21 +174,41 @@ long wires.
    =====  ====================================================================  ======================
 
 A lane holds one credit for each bank, spends it on every request to that bank (a lookup or a mode request)
-and gets it back when the request is granted. Without repeater stages the credit reaches the lane's input
-register in cycle 2. All four tags may be outstanding on one bank, and in a single-destination flood the
-credit round trip, not the lookup latency, sets how often a lane can send to the hot bank. The round trip,
-from one request in the request register to the next request to the same bank, must therefore stay within 7
-cycles. Every repeater stage on the request or credit wires lengthens the round trip by one cycle, and every
-stage on the request or response wires lengthens the lookup by one cycle. Both bounds must hold together.
+and gets it back when the request is granted. Without repeater stages the credit for a grant in cycle 1 is
+at the lane's pin in cycle 2. All four tags may be outstanding on one bank, and in a single-destination
+flood the credit round trip, not the lookup latency, sets how often a lane can send to the hot bank. The
+round trip, from one request in the request register to the next request to the same bank, must therefore
+stay within 7 cycles. Every repeater stage on the request or credit wires lengthens the round trip by one
+cycle, and every stage on the request or response wires lengthens the lookup by one cycle. Both bounds must
+hold together.
 
-In a single-destination flood every lane asks for the same bucket. The arbiter grants the oldest pending
-bucket each cycle and merges every pending request for it. Each request is then granted in the cycle it
+In a single-destination flood every lane asks for the same bucket. The arbiter picks one pending request
+each cycle and merges every pending request for its bucket. Each request is then granted in the cycle it
 enters its slot, and no update is lost. The merged delta of eight lanes and the debug lookup lies in -8 to
 +8. With four engines a lane could take a record every 5 cycles, and in such a flood its rate is then set by
 the credit round trip. A halving sweep slot delays a grant by one cycle.
 
+The arbiter computes its pick a cycle ahead and registers it, and it compares all 36 pairs of its nine
+pending slots side by side. The merged delta and mode operations then reach the bank's pins in cycle 1.
+The rules of the pick are given in the interface manual (section Lookup link).
+
 Eight lanes that keep asking for eight different buckets of one bank need eight bank cycles for every seven.
 They wait for their credits and slow to one record every 8 cycles while that lasts.
+
+Mode requests
+~~~~~~~~~~~~~
+
+A mode request waits in a four-entry queue of the lookup requester, one entry for each mode bit, found by
+bank and row 0 index. A new request for a bit already queued overwrites its entry, so the newest decision
+wins. A request that finds all four entries holding other bits is dropped, and the bucket's next response
+asks again. A queued request leaves in the first cycle in which its bank's credit is held, the lowest entry
+first, ahead of any lookup that wants the request register in that cycle. It carries all four row indices,
+delta 0 and tag 0, and spends the bank's credit like a lookup.
+
+A lookup held back by a mode request waits one cycle for the request register, or up to one credit round
+trip when both go to one bank, and this counts as contention. Traffic that changes no mode bit keeps the
+fixed latency. With four engines the context queue has less than one record of slack, so a mode request can
+stretch one record interval.
 
 Sketch bank
 -----------
@@ -194,13 +248,19 @@ results. The source of the older value depends on how many cycles separate two r
    =========  ===========================================================================
 
 The macro's read of a word on the edge that writes it is undefined. The model of ``fakeregfile_128x64`` used
-in simulation returns a corrupted word in that case, and a missing forward then fails the testbench.
+in simulation returns the old word XOR ``64'h5a5aa5a53c3cc3c3`` in that case, so a missing forward fails the
+testbench. The model starts from fixed pseudo-random contents, so a missing clear shows as well.
 
 A counter updated in consecutive cycles goes through one forwarded value and one saturating add in a single
 cycle. This loop from the update register back into itself cannot be pipelined without breaking distance 1.
+To keep it short, the add covers only the low five bits, and its carry selects the upper bits unchanged or
+stepped by +1 or -1, both computed in parallel. A request with delta 0 is a full read-modify-write that
+writes the forwarded word back unchanged.
 
-Mode-set and mode-clear requests write the mode table, 512 flops indexed by the mode index (row 0's bucket
-index). They change no counter.
+The mode table holds 512 flops indexed by the mode index (row 0's bucket index) behind one
+``sfm_clock_gate``. Every request reads it in the bank request register, and a mode-set or mode-clear
+writes it there. Mode requests change no counter. Reset writes 0 into the table through its write decode.
+The datapath flops have no reset, and the control bits and the response register have one.
 
 Sweeps
 ~~~~~~
@@ -209,10 +269,11 @@ A sweep uses a slot of the same pipeline and updates one whole word in every row
 forwarded like those of a request. The bank raises ``bank_sweep`` one cycle ahead, and the top leaves that
 slot empty.
 
-After ``rst_n`` each bank clears its 128 words in 128 slots in a row and then raises ``bank_ready``. No
-record is taken until every bank is ready. A halving sweep starts on ``cfg_halve_start``, halves every
-counter of one word a slot, and takes one slot in every four cycles at most. It lasts at least 512 cycles,
-and the bank keeps at least three cycles in four for requests. A halving start during a sweep is ignored.
+After ``rst_n`` each bank clears its 128 words in ascending order in 128 slots in a row and then raises
+``bank_ready``. A clear slot writes 0 without reading the macro. No record is taken until every bank is
+ready. A halving sweep starts on ``cfg_halve_start`` and halves every counter of one word, rounding down, in
+one slot of every four cycles, so the bank keeps three cycles in four for requests. A halving start during a
+sweep is ignored. The cycles are given in the interface manual (section Bank link).
 
 Controllers and key store
 -------------------------
@@ -220,20 +281,24 @@ Controllers and key store
 Threshold controller
 ~~~~~~~~~~~~~~~~~~~~
 
-The controller counts the cookies issued and the completions of all lanes over ``WINDOW`` cycles. At the end
-of each window it lowers the on-threshold by ``ON_STEP`` when ``256 * completions < RATIO * cookies``, and
-otherwise raises it by ``ON_STEP``. A window without cookies raises it. The on-threshold is kept between a
-lower bound, the larger of ``ON_FLOOR`` and ``OFF_THRESHOLD + 1``, and an upper bound, the larger of
-``ON_BASE`` and the lower bound, whatever the registers hold. While ``WINDOW`` is 0 it equals the upper
-bound. The counts of the last complete window can be read in ``WINDOW_COOKIES`` and ``WINDOW_COMPLETIONS``.
+The controller counts the cookies issued and the completions of all lanes over ``WINDOW`` cycles and keeps
+the balance ``256 * completions - RATIO * cookies`` exactly, in 45 bits. At the end of each window it lowers
+its level by ``ON_STEP``, but not below ``ON_FLOOR``, when at least one cookie was issued and the balance is
+negative. Otherwise it raises the level by ``ON_STEP``, but not above ``ON_BASE``, so a window without
+cookies or with the ratio exactly met raises it. While ``WINDOW`` is 0 the level equals ``ON_BASE``.
+
+The on-threshold in use is the larger of the level and ``OFF_THRESHOLD + 1``, at most 65535. It reaches
+``ON_THRESHOLD`` and the lanes 3 cycles after the window ends. The counts of the last complete window can be
+read in ``WINDOW_COOKIES`` and ``WINDOW_COMPLETIONS``, which saturate at 2^32-1.
 
 Epoch and slot timers
 ~~~~~~~~~~~~~~~~~~~~~
 
 The epoch timer raises ``cfg_halve_start`` in every bank each ``EPOCH_PERIOD`` cycles. A period shorter than
 a sweep loses the starts that fall inside a sweep. The slot timer advances ``SLOT`` modulo 32 each
-``SLOT_PERIOD`` cycles. A cookie is valid in its own slot and the next, so it is accepted for at least one
-and at most two slot periods after it was issued. A period of 0 stops either timer.
+``SLOT_PERIOD`` cycles, and a write to ``SLOT`` restarts the period. A cookie is valid in its own slot and
+the next, so it is accepted for at least one and at most two slot periods after it was issued. A period of 0
+stops either timer.
 
 Key store
 ~~~~~~~~~
@@ -241,7 +306,7 @@ Key store
 The key store holds the staged, current and previous key with one parity bit a byte and the three valid bits
 of the interface manual (section Key store). A write to ``KEY_STAGE<i>`` writes word i in the store and
 sends it with its parity over the key bus to the staged copy of every lane. A commit moves the keys in the
-store and, in the same cycle, in every lane. An engine takes its key copies when it loads a record.
+store and, one cycle later, in every lane. An engine takes its key copies when it loads a record.
 
 Reset leaves every key at the reset value with its valid bit clear. No cookie is issued, accepted or dropped
 until software commits a key. A key whose valid bit is clear never validates a cookie.
@@ -261,19 +326,30 @@ on computing both hashes, every record leaves at its usual cycle, and cookies ar
 forwarded, and a pure ACK is forwarded with delta 0. Section 4.3.2.1 shows that a single check can be
 defeated by a second fault, so the keys are checked at every use rather than once.
 
-``CONTROL`` bit 0 inverts parity bit 0 of the current key in the store, and bit 1 sends the next key word to
-the lanes with parity bit 0 inverted. Both detection paths can be tested this way.
+``CONTROL`` bit 0 stores parity bit 0 of the current key in the store inverted from its correct value, and
+bit 1 inverts parity bit 0 of the next ``KEY_STAGE`` word on the key bus only. Both detection paths can be
+tested this way. Bit 0 stores the wrong value rather than toggling the bit, because a write held across
+``reg_rst_n`` can run twice and a toggle would then undo itself.
 
 Register block
 ~~~~~~~~~~~~~~
 
 Every ``csr`` input is registered in ``reg_clk`` flops held clear by ``reg_rst_n``, and every ``csr`` output
 leaves from a ``reg_clk`` flop. The registered request level crosses into ``clk`` through ``sfm_sync``.
-Address and write data are held by the protocol while the request is high and cross as qualified data under
-a bounded delay, shorter than the request's path through the synchronizer. The core's acknowledgment level
-crosses back through ``sfm_sync``. The read data is captured into a ``reg_clk`` register when the
-acknowledgment arrives, and ``csr_ack`` rises one cycle later. The interrupt crosses the same way. The
-register map is in the interface manual (section Registers).
+Address and write data are held by the protocol while the request is high and cross as qualified data. The
+core's acknowledgment level crosses back through ``sfm_sync``. The read data is captured into a ``reg_clk``
+register when the acknowledgment arrives, and ``csr_ack`` rises one cycle later. The interrupt crosses the
+same way. The register map is in the interface manual (section Registers).
+
+The crossing paths are bounded at 943 ps in both directions without clock latency, and they have no hold
+check. The bound holds because address and data stay until the request or acknowledgment that qualifies
+them has passed both synchronizer stages, at least one period of the capturing clock after the first stage
+samples it.
+
+The core's acknowledgment and read data have no reset. The acknowledgment rises only when a transfer runs
+and falls only when the synchronized request falls, and the read data loads only when a transfer runs. A
+reset of ``rst_n`` can therefore neither answer a held transfer twice nor leave the port holding an
+acknowledgment that the core has lost.
 
 A debug lookup is a request of the ninth requester, with delta 0, to the bank named in ``DEBUG_START``. It
 is merged like a lane request and returns the minimum after the merged update in ``DEBUG_RESULT``.
@@ -301,46 +377,54 @@ partition on M7. Verdicts, the clock and the register port are on the west edge.
 Sizes
 ~~~~~
 
-The sizes below are a first estimate, to be replaced by the synthesized areas.
+The partition is sized from its first synthesis, with every flop counted as the scan flop it becomes and
+every padded cell with its padding. The first estimate is shown beside it.
 
 .. list-table:: Partition and box
    :header-rows: 1
 
    * - quantity
      - derivation
-     - value
-   * - flops
-     - 6,000 at 0.39 um2, padding included
-     - 2,340 um2
-   * - gates
-     - 19,000 at 0.09 um2
-     - 1,710 um2
+     - first estimate
+     - first synthesis
    * - cells
-     - 4,050 um2, rounded up for padded gates and repair buffers
+     - estimate: 6,000 flops at 0.39 um2 and 19,000 gates at 0.09 um2, rounded up
      - 4,500 um2
+     - 5,362.8 um2
    * - macros
      - 4 of 8.36 x 33.6 um
      - 1,124 um2
+     - 1,123.6 um2
    * - partition area
-     - (4,500 + 1,124) / 0.54
+     - (cells + macros) / 0.54
      - 10,415 um2
+     - 12,012 um2
    * - partition shape
      - 5w + 6c = 2(2h + 3c), so h = 1.25w for any channel width c
      - h / w = 1.25
-   * - partition
-     - w = sqrt(10,415 / 1.25)
+     - h / w = 1.25
+   * - partition core
+     - w = sqrt(area / 1.25), on the site and row grid
      - 91 x 114 um
-   * - box width
-     - 5 x 91 + 6 x 12
-     - 527 um
-   * - box height
-     - 2 x 114 + 3 x 12
-     - 264 um
+     - 98.06 x 122.58 um
+   * - partition die
+     - core and 1.08 um on each side
+     -
+     - 100.22 x 124.74 um
+   * - box
+     - five columns and two rows of partitions with channels of at most 12 um
+     - 527 x 264 um
+     - 572.4 x 285.7 um, 2.004:1
+   * - channels
+     - slot pitch rounded down to the top's grid
+     - 12 um
+     - 11.66 and 11.96 um
 
 Utilization counts the macros with the cells. The 2:1 ratio of the box fixes the partition's shape, because
 the five columns and six vertical channels must be twice as long as the two rows and three horizontal
-channels. The inner corner of the L falls at (316, 132) um from the south-west corner, inside the channel
-between columns 2 and 3 and inside the middle channel.
+channels. The inner corner of the L falls at about (343, 143) um from the south-west corner, inside the
+channel between columns 2 and 3 and inside the middle channel. Placed, the partition's cells take 51.8% of
+the core, or 54.2% with the padding.
 
 Channels
 ~~~~~~~~
@@ -358,8 +442,12 @@ responses of banks 6 and 7, the delivered responses of lanes 6 and 7, their verd
 buses. They come to about 550 wires against about 800 usable horizontal tracks. The register block, the
 verdict buffers and the clock entry sit at the west edge.
 
-Inside a partition the four macros form one group away from the pin edge, with their pin edges facing the
-bank logic and a halo wide enough for the padded flops that drive them.
+Inside a partition the four macros stand in one line along the north edge of the core, in pairs turned MY
+and R0 so that their pin edges face a 14.04 um channel. That channel holds the padded flops that drive the
+macros, their hold buffers and the first forwarding stage. The macro halo is 1.08 um in x and 0.54 um in y.
+Every pin of the partition is on M5 on the south edge, in the groups rec, vrd, stat, event, key, cfg,
+clock, bank, lookup and scan from west to east. A partition's origin in the top lies on the top's 0.864 um
+grid in x, so that its M5 pins line up with the top's tracks.
 
 Routing rules
 ~~~~~~~~~~~~~
@@ -370,6 +458,12 @@ Non-leaf clock nets use M5 and M6 in partitions and M6 and M7 at the top. Every 
 signal pins, scan flops included, has one free site on each side, where only filler or tap cells may stand,
 through clock insertion, repair and ECO. The rule report on the final databases must show zero violations of
 each rule.
+
+The flow sets the padding with ``set_placement_padding`` before every stage that legalizes. The reserved M6
+tracks of the partition and M7 tracks of the top are left out of the track grid, the supply wires are placed
+clear of them, and the rule report checks every shape against a keep-out around each reserved track. Every
+session sets ``set_routing_layers -clock`` (M5-M6 in the partition, M6-M7 at the top) and
+``set_wire_rc -clock -layer M5``.
 
 Clocks and power
 ----------------
@@ -398,6 +492,17 @@ register block.
 The verdict ports are registered in the top at the west edge, because lane 7's verdict crosses about 440 um
 and cannot meet the 470 ps output delay straight from the partition.
 
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+Every lane port has 200 ps inside the lane: an SDFHx1 clock to output of 49 ps or setup of 27 ps, two BUFx4
+at 65 ps together, the wire and 30 ps of uncertainty. The top has the other 743 ps, from its register to the
+lane's pin or from the pin to its register. Its own clock to output and setup take about 76 ps, which
+leaves 667 ps (71% of the period) for the top's wire and logic. The ``rec`` ports pass straight from the
+lane to die pins, and the 380 ps outside leave 363 ps for the wire in the top. ``scan_in`` and ``scan_out``
+split the cycle evenly, in shift mode only. ``scan_en`` and ``test_mode`` have delay 0 because they are
+static within a mode, and every minimum delay is 0.
+
 Power grid
 ~~~~~~~~~~
 
@@ -407,29 +512,42 @@ pins are therefore groups of 32 nm M6 wires on the three tracks between reserved
 straps. The top's M8 straps run over those groups and reach them through stacked V7 and V6 vias on
 minimum-width M7, and the top has no M7 straps.
 
+The VDD and VSS groups each repeat every 2.56 um (40 tracks, a whole number of reserved periods), 1.28 um
+apart. The M5 straps are 0.216 um wide every 2.7 um, and the V5 vias of neighbouring wires are staggered by
+60 nm to keep the 34 nm cut spacing. M6 is then 25% reserved, 15% supply and 60% free for signals.
+
 The static drop limit of 2% per rail, at 2.0 mW per macro, is shared between the levels because their drops
 add. The partition takes 0.5% (3.2 mV at 0.63 V) and the top 1.5% (9.5 mV). An early drop analysis of both
-grids confirms the split.
+grids checks the split. The placed partition shows 0.336% (2.35 mV), an estimate because the macros have a
+typical view only.
 
 Resets
 ------
 
 ``rst_n`` and ``reg_rst_n`` are active low and asynchronous at the ports. Each is synchronized in its own
-domain by a two-stage ``sfm_sync``, and ``rst_n`` reaches the lanes through two pipeline registers. The top
-leaves reset two cycles before the lanes. Every flop has a synchronous reset or none, because the ASAP7 scan
-flops have no asynchronous reset. ``sfm_clock_gate`` opens while its domain's reset is asserted, so gated
-flops take their reset too. No port accepts a transfer while the logic behind it is in reset.
+domain by a two-stage ``sfm_sync``. ``rst_n`` then passes two pipeline registers, one copy at the west edge
+for the top's core and one beside each lane, all of the same depth. Synthesis merges the eight identical lane
+copies into one, and the flow buffers that single net to the lanes. Each lane registers its ``rst_n`` once
+more, so the top leaves reset one cycle before the lanes. Every flop has a synchronous reset or none,
+because the ASAP7 scan flops have no asynchronous reset. ``sfm_clock_gate`` opens while its domain's reset
+is asserted, so gated flops take their reset too. The reset paths are bounded at 943 ps for ``rst_n`` and
+4,000 ps for ``reg_rst_n``, with no hold check. No port accepts a transfer while the logic behind it is in
+reset, and the interface manual (section Resets) gives the cycles seen at the ports.
 
 A reset of ``rst_n`` alone clears the core and the lanes, the keys and their valid bits, the thresholds, the
 timers, the crossbars and credits, the verdict buffers and the statistics. Records in flight get no verdict.
-``STATUS`` reports that the keys were cleared and ``csr_irq`` rises. The macros are not reset, and the clear
-sweep of 128 cycles follows the reset in every bank, with ``rec<p>_ready`` low until all banks are ready.
-The register port keeps its state, and a transfer that it holds is executed once the core is out of reset.
+The ``rec_ready`` register of each lane is cleared by the lane's ``rst_n`` pin itself, a cycle ahead of the
+lane's reset register, so that it is never high while the rest of the lane is in reset. ``STATUS`` reports
+that the keys were cleared and ``csr_irq`` rises. The macros are not reset, and the clear sweep of 128
+cycles follows the reset in every bank, with ``rec<p>_ready`` low until all banks are ready. The register
+port keeps its state, and the core keeps its acknowledgment and read data (section Register block), so every
+transfer runs exactly once.
 
 A reset of ``reg_rst_n`` alone clears the ``reg_clk`` registers. ``csr_ack`` and ``csr_irq`` fall, and the
-core drops its acknowledgment when it sees the request fall. A transfer still held by the host when the
-reset ends is executed once more. A repeated write of any register but ``KEY_COMMIT`` has no further effect,
-and a repeated commit is ignored because the staged key is no longer valid.
+core drops its acknowledgment when it sees the request fall. A transfer still held by the host can run
+twice. A second run writes the same value again, and a second commit is ignored because the staged key is
+no longer valid. The core's acknowledgment has no reset, so it becomes known only through the request and
+``reg_rst_n`` must be asserted at power-up.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -438,11 +556,10 @@ A reset must last until everything it clears, in either domain, has reached its 
 crosses a two-stage ``sfm_sync`` is acted on by the register behind it within three cycles of the receiving
 clock: up to one to the first sampling edge, one for the second stage and one for that register.
 
-The core must stay in reset until the register port has seen the core's acknowledgment fall. If it left
-reset earlier, it could answer a held request again before the port had closed the first handshake, and the
-port could take that answer for the next transfer. The register port must likewise stay in reset until the
-core has seen the request fall and the port has seen the acknowledgment fall. Otherwise the port, leaving
-reset with the request still held, would take the old acknowledgment as the answer.
+``rst_n`` waits for no handshake, because the core's acknowledgment is not reset. Its longest path is the
+reset pipeline to the lanes. The register port must stay in reset until the core has seen the request fall
+and the port has seen the acknowledgment fall. Otherwise the port, leaving reset with the request still
+held, would take the old acknowledgment as the answer.
 
 .. list-table:: Reset lengths
    :header-rows: 1
@@ -452,20 +569,8 @@ reset with the request still held, would take the old acknowledgment as the answ
      - cycles
      - time
    * - ``rst_n``
-     - ``rst_n`` synchronizer and the core's acknowledgment register
-     - 3 of ``clk``
-     - 2.8 ns
-   * -
-     - acknowledgment low through the port's synchronizer
-     - 3 of ``reg_clk``
-     - 12.0 ns
-   * -
-     - total
-     - 15.7 of ``clk``
-     - 14.8 ns
-   * -
      - lanes, from the first sampling edge through both synchronizer stages, both pipeline registers and
-       the lane's input register to its flops
+       the lane's reset register to its flops
      - 6 of ``clk``
      - 5.7 ns
    * - ``reg_rst_n``
@@ -485,10 +590,10 @@ reset with the request still held, would take the old acknowledgment as the answ
      - 6.7 of ``reg_clk``
      - 26.8 ns
 
-The lanes are reset well inside the ``rst_n`` time. The clock gates add no cycle, because a gate opens on
-the reset itself in the half cycle before the edge on which its flops take it.
+The clock gates add no cycle, because a gate opens on the reset itself in the half cycle before the edge on
+which its flops take it.
 
-``rst_n`` must therefore be held low for at least 16 cycles of ``clk``, its total rounded up. ``reg_rst_n``
+``rst_n`` must be held low for at least 16 cycles of ``clk``, which leaves 10 cycles in hand. ``reg_rst_n``
 must be held low for at least 8 cycles of ``reg_clk``, which leaves more than a cycle in hand. After a reset
 of that length, from any start state, no control output and no flop that has a reset is unknown. The clear
 sweep is not part of the reset length. It starts when the reset ends in each bank and blocks records for 128
@@ -497,46 +602,71 @@ cycles.
 Scan and test
 -------------
 
-The design is full scan, with every chain inside one clock domain. Each partition has four ``clk`` chains,
-and the top has three ``clk`` chains and one ``reg_clk`` chain, 36 chains in all, numbered as in the
-interface manual (section Top-level ports). In shift mode both clocks run at 5 ns with ``scan_en`` high, and
-the clock gates are open while ``scan_en`` is high so that every gated flop shifts. With ``test_mode`` high
-the resets are taken from their ports without synchronization. The macros are not in the chains.
+The design is full scan, with every chain inside one clock domain. Each partition has four ``clk`` chains of
+1,578 or 1,579 flops, and the top has three ``clk`` chains and one ``reg_clk`` chain, 36 chains in all,
+numbered as in the interface manual (section Top-level ports). In shift mode both clocks run at 5 ns with
+``scan_en`` high, and ``scan_en`` drives the test enable of every clock gate so that every gated flop
+shifts. With ``test_mode`` high the top takes the resets from their ports without synchronization. The lanes
+do not use ``test_mode``. The macros are not in the chains.
 
 Size
 ----
 
-The figures are first estimates in cells, made before the written register, the verdict credits and the
-host-completion class were added. The count at the first synthesis replaces them and sets
-``SIPHASH_ENGINES`` to 3 or 4, whichever brings the design nearer 215,000 cells. Two engines give 10 cycles
-a record and miss the 7-cycle rate, and 2 is never chosen for size.
+The first estimates were made before the written register, the verdict credits and the host-completion
+class were added. The first synthesis, in ASAP7 LVT and SLVT cells at SS, sets ``SIPHASH_ENGINES`` to 3.
+Four engines add about 3,800 cells to every lane and bring the design to about 331,000 cells, further from
+the planned 215,000. Two engines give 10 cycles a record and miss the 7-cycle rate, and 2 is never chosen
+for size. The lane was synthesized before the mode request queue was added, which adds about 770 cells.
 
-.. list-table:: Size estimate
+.. list-table:: Size in cells
    :header-rows: 1
 
    * - unit
-     - cells
-   * - SipHash engines, 3 of 3,600
-     - 10,800
+     - first estimate
+     - first synthesis
+   * - SipHash engines
+     - 3 of 3,600, 10,800
+     - 4,118, 4,010 and 4,177
    * - record input, classification, H3 hash
      - 2,500
+     - 1,469
    * - key copies with parity
      - 1,000
-   * - context and verdict queues, cookie logic, decision
+     - 1,726
+   * - context queue, verdict queue, cookie check, decision
      - 3,500
+     - 4,126, 892, 178 and 233
    * - lookup requests, credits, tags, hysteresis
      - 1,500
+     - 1,133
    * - statistics
      - 1,200
-   * - bank pipeline, forwarding registers, sweeps, minimum, mode table
+     - 1,269
+   * - bank (four rows, mode table, sweeps)
      - 4,700
+     - 8,966 (about 1,200 a row, mode table 3,462, sweep 100)
    * - ``sfm_lane``
      - about 25,000
-   * - ``balaka_sfm`` own logic (arbiters, delay lines and capture buffers 8,000, verdict buffers 2,000,
-       controllers, key store and register block 5,000)
+     - 32,561 (6,313 flops, 49 clock gates, 5,710 um2 with the macros)
+   * - arbiters with delay lines, capture buffers
+     - 8,000
+     - 8 of 3,349 (516 flops each), 8 of 588
+   * - verdict buffers
+     - 2,000
+     - 8 of 324
+   * - controllers, key store, register block
+     - 5,000
+     - threshold controller 2,737, key store 1,459, register core 1,441, slot timer 535, epoch timer 496,
+       register port 182
+   * - ``balaka_sfm`` own logic
      - about 15,000
+     - 39,930 (7,093 flops, 140 clock gates, 6,519 um2)
    * - design
      - about 215,000 and 32 macros
+     - about 8 x 32,600 + 39,900 = 300,700 and 32 macros
+
+Most of the excess is in the bank's mode table, 512 flops with their write decode and read multiplexer, and
+in the arbiters, which compare all pairs of their pending slots side by side.
 
 Hazards
 -------
@@ -545,13 +675,27 @@ Hazards
   and M7 tracks as the clock trunk.
 * The forwarded counter update is a one-cycle loop from the update register through the four-way forwarding
   select and a 16-bit saturating add back into it, in a cycle that starts with the macro's read data. It
-  must close at 943 ps with the macro derated.
+  must close at 943 ps with the macro derated. At synthesis it arrives at 724 ps against 890 ps at SS,
+  without wires.
 * A repeater stage added after placement counts against both the lookup budget and the credit round trip.
-* A mode request spends the bank's credit like a lookup, so the lane's next request to that bank waits one
-  round trip.
-* The top leaves ``rst_n`` two cycles before the lanes. Nothing it sends a lane, in particular a key word
+* A mode request takes the request register and the bank's credit ahead of a lookup, so the lane's next
+  lookup to that bank can wait up to one credit round trip.
+* The top leaves ``rst_n`` one cycle before the lanes. Nothing it sends a lane, in particular a key word
   written in the first cycles after the reset, may arrive while the lane is still in reset.
 * Padded scan flops crowd the macro edges in each bank.
 * The bank's update order is a memory ordering protocol. The lookup messages and the bank pipeline, cycle by
   cycle with its forwarding registers and sweep slots, are model-checked in the Murphi models
   ``sketch_messages`` and ``bank_pipeline``.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The ``rec_ready`` register takes the lane's ``rst_n`` pin directly, so it is the one port register whose
+  input is not registered first. It is also the worst path at placement (+15.6 ps). A record
+  transferred in the first cycle of the lane's reset is lost with the records in flight.
+* A mode request that finds the queue full of other bits is dropped. The bucket's next response asks again,
+  but the mode update is lost until then.
+* Two buckets that share one bank and mode index share one queue entry. This case has no test of its own.
+* The eight arbiters come to about 26,800 cells, more than three times the 8,000 planned for the arbiters,
+  delay lines and capture buffers together, because of the side-by-side compares of all 36 pairs.
+* The design is about 300,700 cells against the planned 215,000.

@@ -1,0 +1,52 @@
+Runs
+====
+
+One row for each run that decided something. Times are wall clock on 6 threads pinned to cores 0 to 5
+unless the record says otherwise. WNS and TNS are setup at the slow corner (SS, 5% derates, 30 ps
+uncertainty) in the functional mode, hold is the worst hold slack. Figures at placement use ideal clocks and
+estimated wires. Every figure of the partition rests on the typical-only macro view derated by 10%, so it is
+an estimate in that respect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - block
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - lane-place-1
+     - ``sfm_lane``
+     - detailed placement
+     - +15.6
+     - 0
+     - +1.8
+     - not routed
+     - not routed
+     - core 98.06 x 122.58 um, 51.8% (54.2% with padding)
+     - sfm_lane_place.rst
+   * - lane-cts-1
+     - ``sfm_lane``
+     - clock tree and repair
+     - -50.5
+     -
+     - -39
+     - not routed
+     - not routed
+     - as above
+     - sfm_lane_place.rst
+   * - lane-grt-1
+     - ``sfm_lane``
+     - global route
+     - -1.8
+     - -4.9
+     - -45.3
+     - 0
+     - not routed
+     - as above
+     - sfm_lane_place.rst

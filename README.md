@@ -1,0 +1,76 @@
+# Balaka-SFM
+
+Balaka-SFM is the SYN-flood mitigation engine of an 8x100GbE SmartNIC. For every TCP control record of its
+eight ports it forwards the packet, answers it with a SipHash-2-4 SYN cookie, accepts a validated cookie ACK
+with its MSS, or drops it, from a count-min sketch of half-open connections per destination with cookie-mode
+hysteresis. It is built in ASAP7 for 1.06 GHz (943 ps) as eight copies of the hardened partition `sfm_lane`,
+each holding one bank of the sketch in four `fakeregfile_128x64` macros, and the top `balaka_sfm` with the
+crossbars, the controllers, the key store and the register port.
+
+![sfm_lane placed](doc/images/sfm_lane_place.png)
+
+`sfm_lane` after detailed placement (98 x 123 um core): the four macros along the north edge, the bank
+(brown) below and between them, the three SipHash engines (orange, green, red) in the middle, the context
+queue (pink) and the port units along the south pin edge. Made by `make picture-sfm_lane`.
+
+The design is not signed off. It has been placed at both levels; routing, the layout checks and a full
+sign-off run are still open (see Status).
+
+## Targets and results
+
+Each figure names the run that made it (records in `runs/`) and the commit of the RTL and scripts.
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| record interval, single-destination flood, worst lane | at most 7.0 cycles | 7.000 | bench run `test=workload`, 129473d |
+| lookup, lane request register to minimum back in the lane | at most 11 cycles | 7 cycles without contention | bench and top unit bench, 129473d |
+| verdict latency | constant | 37 cycles port to port, every uncontended record | bench run `test=mixed`, 129473d |
+| setup at SS, `sfm_lane`, 943 ps, 30 ps, 5% OCV | WNS at least 0 (-47 ps at placement) | see runs table | lane-place-2 |
+| setup at SS, `balaka_sfm` | WNS at least 0 | see runs table | top-place-1 |
+| SLVT share | at most 28% of cells | 13.5% (`sfm_lane`) | lane-place-1 |
+| partition utilization | 54% | 54.2% with padding (51.8% without) | lane-place-1 |
+| top channels | at most 12 um | 11.66 and 11.96 um (floorplan) | top floorplan |
+| clock skew in a partition | at most 80 ps | 118 ps (stock tree, not met) | lane-cts-1 |
+| clock insertion | at most 600 ps | 369 ps (`sfm_lane`) | lane-cts-1 |
+| static drop, partition share | at most 0.5% | 0.336% (early analysis) | lane-place-1 |
+| cells | about 215,000 | about 300,700 (8 x 32,600 + 39,900) | first synthesis |
+| SipHash engines | 3 or 4, nearer 215,000 | 3 | first synthesis |
+
+## Status
+
+Signed off: nothing. `signoff run` passes lock, design and bench at both levels, and the early checks (sdc,
+constrained, exceptions, taps) of `sfm_lane` on its placed database. The open items stand in
+`signoff/pending` and in `runs/runs.rst`. Not run yet: clock trees balanced by the project, detailed routing,
+GDS, DRC, LVS, the rule report on routed databases, gate-level simulation, equivalence, crossings, coverage
+and the hand-off views.
+
+## Use
+
+The tools are those installed on the machine: Verilator, Yosys with `read_slang`, OpenROAD with
+OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, Python 3, and the sign-off command `signoff`, which is the
+project's sign-off and is not part of this repository. `make model` also needs rumur (Debian package).
+
+| command | what it does |
+|---|---|
+| `make test` | unit benches of the bank, the lane and the top's units, the reference model's self-test, a parse of the documents (the test command of CI) |
+| `signoff run signoff/balaka_sfm.toml --only lock,design,bench` | the top-level bench at the top (eight runs, about 13 s of simulation) |
+| `make place-sfm_lane` | the partition from synthesis through detailed placement, in `build/flow/sfm_lane` |
+| `make ci-flow` | the partition through global placement with its constraint, macro and supply checks, the floorplan check and the rule report |
+| `make place-balaka_sfm` | the top through placement on the partition's abstract |
+| `make model` | the Murphi models of the sketch messages and of the bank pipeline (outside CI) |
+
+`.ci/run` runs `make test`, the function checks of both levels, `make ci-flow` and the early sign-off runs.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the macro's simulation model |
+| `tb/` | the top-level testbench |
+| `tests/unit/` | unit benches; `tests/cases/` generated test inputs |
+| `model/` | Python reference model, generators, Murphi models |
+| `constraints/` | SDC by level and mode |
+| `flow/` | the Tcl flow library, each block's setup, floorplan, grid, clock and ECO scripts, the rule report and checks |
+| `signoff/` | sign-off configuration, locked limits, open items |
+| `doc/` | specification, interface manual, design review |
+| `runs/` | run table and run records |
