@@ -46,6 +46,12 @@ cts-%: place-%
 grt-%: cts-%
 	$(ORFS) grt DONT_USE_CELLS="$(DONT_USE)"
 
+route-%: grt-%
+	$(ORFS) route DONT_USE_CELLS="$(DONT_USE)"
+
+final-%: route-%
+	$(ORFS) finish DONT_USE_CELLS="$(DONT_USE)"
+
 # the rule report and the floorplan check read the newest database of a block
 rules-%:
 	RULE_DB=$(or $(DB),$(lastword $(sort $(wildcard $(RESULTS)/[2-6]_*.odb)))) RULE_LEVEL=$(if $(filter sfm_lane,$*),partition,top) \
@@ -96,6 +102,8 @@ lane-abstract: platform
 	  ABSTRACT_SDC=constraints/sfm_lane.sdc PLATFORM_DIR=$(PLATFORM_COPY) \
 	  $(OPENROAD) flow/balaka_sfm/abstract.tcl || exit 1; \
 	done
+	ABSTRACT_DB=$(or $(DB),$(LANE_DB)) ABSTRACT_DIR=$(LANE_ABSTRACT) PLATFORM_DIR=$(PLATFORM_COPY) \
+	$(OPENROAD) flow/balaka_sfm/lane_power.tcl
 
 # tests: unit benches, the reference model and the documents
 UNIT = build/unit
@@ -132,3 +140,19 @@ test-model:
 
 test-docs:
 	for doc in doc/*.rst; do python3 -m docutils --halt=warning $$doc > /dev/null || exit 1; done
+
+# layout picture of a block's newest placed database, one colour for each top-level unit
+picture-%:
+	mkdir -p build/picture
+	PICTURE_DB=$(or $(DB),$(RESULTS)/3_place.odb) PICTURE_BOXES=build/picture/$*.boxes $(OPENROAD) flow/picture.tcl
+	PICTURE_BOXES=build/picture/$*.boxes PICTURE_PNG=doc/images/$*_place.png $(PYTHON_EXE) flow/picture.py
+
+# the top's timing on the partition's views, the use of its channels and a picture of the layout
+TOP_RESULTS = build/flow/balaka_sfm/results/asap7/balaka_sfm/base
+
+.PHONY: top-report
+
+top-report:
+	REPORT_DB=$(or $(DB),$(lastword $(sort $(wildcard $(TOP_RESULTS)/[2-6]_*.odb)))) SFM_SDC=constraints/balaka_sfm.sdc \
+	REPORT_IMAGE=$(or $(IMAGE),build/flow/balaka_sfm/layout.png) QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_COPY) \
+	$(OPENROAD) flow/balaka_sfm/report_place.tcl

@@ -13,9 +13,9 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "sfm_lane"
-lef = "build/flow/sfm_lane/results/asap7/sfm_lane/base/sfm_lane.lef"
+lef = "build/flow/lane_abstract/sfm_lane.lef"
 gds = "build/flow/sfm_lane/results/asap7/sfm_lane/base/6_final.gds"
-lib = { slow = "build/flow/sfm_lane/views/sfm_lane_slow.lib", typical = "build/flow/sfm_lane/views/sfm_lane_typical.lib", fast = "build/flow/sfm_lane/views/sfm_lane_fast.lib" }
+lib = { slow = "build/flow/lane_abstract/sfm_lane_slow.lib", typical = "build/flow/lane_abstract/sfm_lane_typical.lib", fast = "build/flow/lane_abstract/sfm_lane_fast.lib" }
 
 [[mode]]
 name = "func"
@@ -30,3 +30,67 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# ports beyond the specification's budgets; the record, verdict and register budgets hold in shift mode too
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.4715]
+output_ns = [0.0, 0.4715]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+input_ns = [0.0, 0.4715]
+output_ns = [0.0, 0.4715]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "rec*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "vrd*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "csr*"
+modes = ["shift"]
+input_ns = [0.0, 1.8]
+output_ns = [0.0, 1.8]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
