@@ -110,22 +110,21 @@ foreach item $boxes {
   check {$gap >= $macro_channel} "$name pins face $facing onto [microns $gap] um of core"
 }
 
-# keep-outs: no standard cell within the halo of a macro
+# keep-outs: no row reaches into the halo of a macro, so no legal cell can stand there
 set intruders 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isCore] || ![$inst isPlaced]} continue
-  set box [$inst getBBox]
+foreach row [$block getRows] {
+  set box [$row getBBox]
   foreach item $boxes {
     lassign $item x0 y0 x1 y1 macro
     if {[$box xMax] > $x0 - $halo_x && [$box xMin] < $x1 + $halo_x && [$box yMax] > $y0 - $halo_y && [$box yMin] < $y1 + $halo_y} {
       incr intruders
       if {$intruders <= 3} {
-        puts "       [$inst getName] within the halo of [$macro getName]"
+        puts "       [$row getName] reaches into the halo of [$macro getName]"
       }
     }
   }
 }
-check {$intruders == 0} "$intruders cells inside the macro halos ([microns $halo_x] x [microns $halo_y] um)"
+check {$intruders == 0} "$intruders rows inside the macro halos ([microns $halo_x] x [microns $halo_y] um)"
 
 # pins: every signal pin on the south edge, on the pin layer, groups in order from west to east
 set pin_layer [$tech findLayer $::setup(pin_layer)]

@@ -136,7 +136,7 @@ proc transformed {inst box} {
   return [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
 }
 
-# routed segments of a net as {layer x0 y0 x1 y1}; vias are left out
+# routed segments of a net as {layer x0 y0 x1 y1}, without its vias
 proc wire_shapes {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {

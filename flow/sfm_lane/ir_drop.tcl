@@ -6,14 +6,18 @@ read_sdc [file join $::env(PROJECT_DIR) constraints sfm_lane_func.sdc]
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-# cell power: the typical corner with inputs toggling every fifth cycle, the macros at the
-# specification's 2.0 mW each
+# cell power at the typical corner with inputs toggling every fifth cycle, and 2.0 mW for
+# each macro
 set_power_activity -input -activity 0.2
 sta::redirect_string_begin
 report_power
 set power_report [sta::redirect_string_end]
 puts $power_report
-regexp {Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $power_report -> internal switching leakage cell_power
+set cell_power 0.0
+foreach group {Sequential Combinational Clock} {
+  regexp -line "^$group\\s+\\S+\\s+\\S+\\s+\\S+\\s+(\\S+)" $power_report -> group_power
+  set cell_power [expr {$cell_power + $group_power}]
+}
 set macro_count 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq $::setup(macro)} {

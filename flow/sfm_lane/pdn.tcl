@@ -1,7 +1,7 @@
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
-# pdngen builds the rails and straps from the definitions below; the same file, sourced again
-# once pdngen has run, adds the M6 supply pins
+# pdngen builds the rails and straps from the definitions below. Sourced again once pdngen has
+# run, the file adds the M6 supply pins.
 set power_net [[ord::get_db_block] findNet VDD]
 set supply_built [expr {$power_net ne "NULL" && [llength [$power_net getSWires]] > 0}]
 
