@@ -50,3 +50,23 @@ an estimate in that respect.
      - not routed
      - as above
      - sfm_lane_place.rst
+   * - lane-place-2
+     - ``sfm_lane``
+     - detailed placement, RTL of 129473d, scripts of d9cb1c3
+     - +15.6
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 32,561 cells synthesized, 51.8% (54.2% with padding); early drop 0.336%
+     - sfm_lane_place.rst
+   * - lane-route-1
+     - ``sfm_lane``
+     - GDS (stock clock tree), from lane-place-2
+     - +2.4
+     - 0
+     - -46.8
+     - 0
+     - 0 router violations
+     - 6,634 um2 of cells, 55%; wire 210,091 um, 380,198 vias
+     - sfm_lane_route.rst

@@ -13,8 +13,8 @@ crossbars, the controllers, the key store and the register port.
 (brown) below and between them, the three SipHash engines (orange, green, red) in the middle, the context
 queue (pink) and the port units along the south pin edge. Made by `make picture-sfm_lane`.
 
-The design is not signed off. It has been placed at both levels; routing, the layout checks and a full
-sign-off run are still open (see Status).
+The design is not signed off. The partition has been taken to GDS once with the stock clock tree; the top
+is at placement; the layout checks and a whole sign-off run are still open (see Status).
 
 ## Targets and results
 
@@ -25,24 +25,27 @@ Each figure names the run that made it (records in `runs/`) and the commit of th
 | record interval, single-destination flood, worst lane | at most 7.0 cycles | 7.000 | bench run `test=workload`, 129473d |
 | lookup, lane request register to minimum back in the lane | at most 11 cycles | 7 cycles without contention | bench and top unit bench, 129473d |
 | verdict latency | constant | 37 cycles port to port, every uncontended record | bench run `test=mixed`, 129473d |
-| setup at SS, `sfm_lane`, 943 ps, 30 ps, 5% OCV | WNS at least 0 (-47 ps at placement) | see runs table | lane-place-2 |
+| setup at SS, `sfm_lane`, 943 ps, 30 ps, 5% OCV | WNS at least 0 | +15.6 ps placed; +2.4 ps routed (flow's timer) | lane-place-2, lane-route-1, d9cb1c3 |
+| hold, `sfm_lane` (flow's timer, SS) | at least 0 | -46.8 ps routed, not met | lane-route-1, d9cb1c3 |
 | setup at SS, `balaka_sfm` | WNS at least 0 | see runs table | top-place-1 |
-| SLVT share | at most 28% of cells | 13.5% (`sfm_lane`) | lane-place-1 |
+| SLVT share | at most 28% of cells | 13.5% (`sfm_lane`, placed) | lane-place-1 |
 | partition utilization | 54% | 54.2% with padding (51.8% without) | lane-place-1 |
 | top channels | at most 12 um | 11.66 and 11.96 um (floorplan) | top floorplan |
-| clock skew in a partition | at most 80 ps | 118 ps (stock tree, not met) | lane-cts-1 |
-| clock insertion | at most 600 ps | 369 ps (`sfm_lane`) | lane-cts-1 |
-| static drop, partition share | at most 0.5% | 0.336% (early analysis) | lane-place-1 |
+| clock skew in a partition | at most 80 ps | 227 ps routed (stock tree, not met) | lane-route-1, d9cb1c3 |
+| clock insertion | at most 600 ps | 322 ps (`sfm_lane`, stock tree) | lane-route-1, d9cb1c3 |
+| static drop, partition share | at most 0.5% | 0.336% (early analysis, TT) | lane-place-2, d9cb1c3 |
 | cells | about 215,000 | about 300,700 (8 x 32,600 + 39,900) | first synthesis |
 | SipHash engines | 3 or 4, nearer 215,000 | 3 | first synthesis |
 
 ## Status
 
 Signed off: nothing. `signoff run` passes lock, design and bench at both levels, and the early checks (sdc,
-constrained, exceptions, taps) of `sfm_lane` on its placed database. The open items stand in
-`signoff/pending` and in `runs/runs.rst`. Not run yet: clock trees balanced by the project, detailed routing,
-GDS, DRC, LVS, the rule report on routed databases, gate-level simulation, equivalence, crossings, coverage
-and the hand-off views.
+constrained, exceptions, taps) of `sfm_lane` on its placed database. The mutation check at the top misses its
+bars by one mutant each (25 of 30, 13 of 20). `sfm_lane` has been routed to GDS once with the flow's stock
+clock tree (no router violations, setup met, hold -46.8 ps, skew 227 ps), which is not yet the project's own
+tree. The open items stand in `signoff/pending` and in `runs/runs.rst`. Not run yet: the project's clock trees,
+routing of the top, DRC and LVS through the sign-off command, the rule report on routed databases, gate-level
+simulation, equivalence, crossings, coverage, the scan shift simulation, flat timing and the hand-off views.
 
 ## Use
 
