@@ -78,7 +78,8 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=contention",
-      "+test=review"
+      "+test=review",
+      "+test=banks"
     ]
   },
   "spec": "doc/specification.rst",

@@ -66,7 +66,8 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=contention",
-      "+test=review"
+      "+test=review",
+      "+test=banks"
     ],
     "instance": "dut.u_lane0"
   },

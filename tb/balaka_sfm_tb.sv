@@ -37,6 +37,10 @@ module balaka_sfm_tb;
   localparam int STATUS_COMMIT_IGNORED = 5;
   localparam int STATUS_SKETCH_READY = 6;
 
+  // eight lanes on one bank get a record every 8 cycles, and up to four records of a lane wait for the bank
+  localparam int FLOOD_GAP_LIMIT = 10;
+  localparam int FLOOD_LATENCY_LIMIT = 37 + 4 * 8;
+
   // ports
 
   logic clk;
@@ -188,6 +192,7 @@ module balaka_sfm_tb;
   longint last_verdict_cycle [LANES];
   longint accept_log [LANES][$];
   bit accept_logging;
+  longint worst_latency [LANES];
   bit verdict_waiting [LANES];
   longint verdict_first_cycle [LANES];
   logic [71:0] verdict_held [LANES];
@@ -319,6 +324,9 @@ module balaka_sfm_tb;
     int latency;
 
     last_verdict_cycle[lane] = first_cycle;
+    if (expect_queue[lane].size() > 0 && first_cycle - expect_queue[lane][0].accept_cycle > worst_latency[lane]) begin
+      worst_latency[lane] = first_cycle - expect_queue[lane][0].accept_cycle;
+    end
     if (expect_queue[lane].size() == 0) begin
       fail($sformatf("lane %0d verdict without a record: %s", lane, verdict_text(data)));
       return;
@@ -1474,6 +1482,85 @@ module balaka_sfm_tb;
     read_data = result;
   endtask
 
+  // writable register patterns
+  task automatic register_patterns();
+    logic [15:0] address [13] = '{IRQ_ENABLE, SLOT_PERIOD, SLOT, EPOCH_PERIOD, ON_BASE, ON_FLOOR, ON_STEP,
+                                  OFF_THRESHOLD, RATIO, WINDOW, DEBUG_INDEX_LO, DEBUG_INDEX_HI, STAT_SELECT};
+    logic [31:0] field [13] = '{32'h7, 32'hFFFFFFFF, 32'h1F, 32'hFFFFFFFF, 32'hFFFF, 32'hFFFF, 32'hFFFF, 32'hFFFF,
+                                32'h1FF, 32'hFFFFFFFF, 32'h01FF01FF, 32'h01FF01FF, 32'h77};
+    logic [31:0] initial_value [13] = '{32'h7, 32'd0, 32'd0, 32'd0, 32'd1024, 32'd64, 32'd64, 32'd512, 32'd128, 32'd0,
+                                        32'd0, 32'd0, 32'd0};
+    logic [31:0] pattern [4];
+    logic [31:0] mask;
+
+    pattern = '{32'hFFFFFFFF, 32'h55555555, 32'hAAAAAAAA, model.random32()};
+    foreach (pattern[p]) begin
+      foreach (address[r]) begin
+        csr_write_register(address[r], pattern[p]);
+      end
+      foreach (address[r]) begin
+        mask = address[r] == STAT_SELECT ? 32'h7F : field[r];
+        expect_register(address[r], pattern[p] & field[r], mask, $sformatf("pattern %08h", pattern[p]));
+      end
+    end
+    foreach (address[r]) begin
+      csr_write_register(address[r], initial_value[r]);
+      expect_register(address[r], initial_value[r], field[r], "reset value written back");
+    end
+    model.current_slot = 5'd0;
+  endtask
+
+  // four lanes merge on one bucket of each bank and every lane counts fresh buckets, so a response left
+  // over from before the reset shows up as a wrong minimum
+  task automatic reset_in_flight(input int destination_list [$], input int weights [KINDS]);
+    int merged [BANKS];
+    int ladder [BANKS][LANES];
+    longint when;
+    int lane;
+
+    thresholds_mode_on();
+    all_ready(100);
+    feed_all(destination_list, weights, 0);
+    wait_cycles(model.random_range(150, 400));
+    core_reset(16);
+    feed_stop();
+    wait_sketch_ready("rst_n with lookups in flight");
+    take_mode_bits(destination_list, 0);
+    check_statistics("rst_n with lookups in flight");
+
+    load_random_key();
+    csr_write_register(OFF_THRESHOLD, 32'd1);
+    csr_write_register(ON_BASE, 32'd2);
+    when = cycle + 12;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      merged[bank] = model.new_destination(bank, MODE_ANY);
+      for (int k = 0; k < 4; k++) begin
+        lane = (bank + k) % LANES;
+        queue_at(lane, model.syn_record(merged[bank]), merged[bank], when + 8 * bank);
+      end
+    end
+    for (int l = 0; l < LANES; l++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        ladder[bank][l] = model.new_destination((bank + l) % BANKS, MODE_OFF);
+        queue_record(l, model.syn_record(ladder[bank][l]), ladder[bank][l], 0);
+        model.destination_mode[ladder[bank][l]] = MODE_ON;
+        queue_record(l, model.syn_record(ladder[bank][l]), ladder[bank][l], 0);
+      end
+    end
+    drain("lookups after rst_n");
+    wait_cycles(20);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      model.destination_mode_bit[merged[bank]] = 1;
+      check_destination(merged[bank], "merged bucket after rst_n");
+      for (int l = 0; l < 2; l++) begin
+        model.destination_mode_bit[ladder[bank][l]] = 1;
+        check_destination(ladder[bank][l], "fresh bucket after rst_n");
+      end
+    end
+    check_all_destinations("buckets in flight at rst_n");
+    check_statistics("lookups after rst_n");
+  endtask
+
   task automatic test_resets();
     int list [$];
     int own [LANES];
@@ -1488,6 +1575,7 @@ module balaka_sfm_tb;
 
     start_up();
     clear_irq_after_reset("start-up");
+    register_patterns();
     for (int lane = 0; lane < LANES; lane++) begin
       own[lane] = model.new_destination(lane, MODE_ANY);
       list.push_back(own[lane]);
@@ -1688,6 +1776,8 @@ module balaka_sfm_tb;
       csr_write_register(IRQ_STATUS, 32'h7);
     end
     check_statistics("rst_n with held commits");
+
+    reset_in_flight(list, weights);
   endtask
 
   // contention
@@ -2206,6 +2296,465 @@ module balaka_sfm_tb;
     check_statistics("review");
   endtask
 
+  // banks
+
+  int touched [BANKS][$];
+  bit mode_expected [BANKS][512];
+
+  task automatic check_bucket(input int bank, input logic [35:0] index, input int count, input int mode,
+                              input string what, input bit read_back = 0);
+    int minimum;
+    bit stored;
+
+    debug_lookup(bank, index, minimum, stored);
+    if (minimum != count || int'(stored) != mode) begin
+      fail($sformatf("%s: bank %0d index %09h counts %0d mode %0d, expected %0d mode %0d", what, bank, index, minimum,
+                     stored, count, mode));
+    end
+    if (read_back) begin
+      expect_register(DEBUG_INDEX_LO, {7'd0, index[17:9], 7'd0, index[8:0]}, 32'h01FF01FF, {what, ", index low"});
+      expect_register(DEBUG_INDEX_HI, {7'd0, index[35:27], 7'd0, index[26:18]}, 32'h01FF01FF, {what, ", index high"});
+    end
+  endtask
+
+  function automatic logic [35:0] index_of(input int destination);
+    return model.destinations[destination].index;
+  endfunction
+
+  function automatic int bank_of(input int destination);
+    return model.destinations[destination].bank;
+  endfunction
+
+  task automatic check_count(input int destination, input int count, input int mode, input string what,
+                             input bit read_back = 0);
+    check_bucket(bank_of(destination), index_of(destination), count, mode, what, read_back);
+  endtask
+
+  // each sibling shares three rows with the base bucket, so every row holds the smallest counter of some
+  // lookup and a row that is never written shows
+  task automatic sibling_rows();
+    int base [BANKS];
+    int sibling [BANKS][4];
+    int base_syns;
+    int sibling_syns [BANKS][4];
+    int lane;
+    int total;
+    int largest;
+    int swap;
+    int pick;
+
+    thresholds_mode_off();
+    lane = model.random_below(LANES);
+    base_syns = 2;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      base[bank] = model.new_destination(bank, MODE_OFF);
+      touched[bank].push_back(base[bank]);
+      sibling_syns[bank] = '{1, 2, 3, 5};
+      for (int row = 3; row > 0; row--) begin
+        pick = model.random_below(row + 1);
+        swap = sibling_syns[bank][row];
+        sibling_syns[bank][row] = sibling_syns[bank][pick];
+        sibling_syns[bank][pick] = swap;
+      end
+      for (int row = 0; row < 4; row++) begin
+        logic [35:0] index;
+        index = index_of(base[bank]);
+        index[9*row +: 9] = 9'(model.pick_bucket(bank, row, -1, -1));
+        sibling[bank][row] = model.add_destination(bank, index, MODE_OFF);
+      end
+      for (int n = 0; n < base_syns; n++) begin
+        queue_record(lane, model.syn_record(base[bank]), base[bank], 0);
+        lane = (lane + 1) % LANES;
+      end
+      for (int row = 0; row < 4; row++) begin
+        for (int n = 0; n < sibling_syns[bank][row]; n++) begin
+          queue_record(lane, model.syn_record(sibling[bank][row]), sibling[bank][row], 0);
+          lane = (lane + 3) % LANES;
+        end
+      end
+    end
+    drain("sibling rows");
+
+    for (int bank = 0; bank < BANKS; bank++) begin
+      total = 0;
+      largest = 0;
+      for (int row = 0; row < 4; row++) begin
+        total += sibling_syns[bank][row];
+        largest = sibling_syns[bank][row] > largest ? sibling_syns[bank][row] : largest;
+      end
+      check_count(base[bank], base_syns + total - largest, 0, "base bucket", 1);
+      for (int row = 0; row < 4; row++) begin
+        check_count(sibling[bank][row], sibling_syns[bank][row], 0, $sformatf("sibling in row %0d", row), 1);
+      end
+      for (int n = 0; n < 2; n++) begin
+        check_count(model.new_destination(bank, MODE_OFF), 0, 0, "untouched bucket", 1);
+      end
+    end
+  endtask
+
+  // flood of one bank
+  task automatic fair_flood(input int bank);
+    int flood [LANES];
+    int weights [KINDS];
+    longint window_start;
+    int window;
+    int count;
+    longint gap;
+    longint widest;
+
+    thresholds_mode_off();
+    set_weights(weights, 1, 0, 0, 0, 0, 0, 0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      flood[lane] = model.new_destination(bank, MODE_OFF);
+      feed_lane[lane] = 1;
+      feed_destinations[lane].delete();
+      feed_destinations[lane].push_back(flood[lane]);
+      accept_log[lane].delete();
+      worst_latency[lane] = 0;
+    end
+    feed_weights = weights;
+    feed_gap_max = 0;
+    feed_depth = 3;
+    feeding = 1;
+    window = 2400;
+    wait_cycles(200);
+    accept_logging = 1;
+    window_start = cycle;
+    wait_cycles(window);
+    accept_logging = 0;
+    feed_stop();
+    drain("flood of one bank");
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      count = 0;
+      widest = 0;
+      foreach (accept_log[lane][i]) begin
+        if (accept_log[lane][i] >= window_start && accept_log[lane][i] < window_start + window) begin
+          count++;
+        end
+        if (i > 0) begin
+          gap = accept_log[lane][i] - accept_log[lane][i - 1];
+          widest = gap > widest ? gap : widest;
+        end
+      end
+      note($sformatf("bank %0d flood: lane %0d took %0d records, widest gap %0d, slowest verdict %0d cycles", bank, lane,
+                     count, widest, worst_latency[lane]));
+      if (count < window / 8 - 4) begin
+        fail($sformatf("bank %0d flood: lane %0d took %0d records in %0d cycles", bank, lane, count, window));
+      end
+      if (widest > FLOOD_GAP_LIMIT || worst_latency[lane] > FLOOD_LATENCY_LIMIT) begin
+        fail($sformatf("bank %0d flood: lane %0d waited %0d cycles between records, verdict after up to %0d cycles",
+                       bank, lane, widest, worst_latency[lane]));
+      end
+    end
+    accept_logging = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      accept_log[lane].delete();
+      check_count(flood[lane], model.destination_count[flood[lane]], 0, "flood bucket");
+    end
+  endtask
+
+  // grant order of the bank arbiter, timed from the record transfers
+  task automatic arbitrate(input int last, input bit member [LANES], output int wait_cycles_of [LANES]);
+    bit pending [LANES];
+    bit granted [LANES];
+    longint start;
+    longint now;
+    int left;
+    int pick;
+
+    start = -1;
+    left = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      granted[lane] = 0;
+      wait_cycles_of[lane] = 0;
+      if (member[lane]) begin
+        left++;
+        if (start < 0 || last_accept_cycle[lane] < start) begin
+          start = last_accept_cycle[lane];
+        end
+      end
+    end
+    now = start;
+    while (left > 0) begin
+      pick = -1;
+      for (int step = 1; step <= 9 && pick < 0; step++) begin
+        int requester;
+        requester = (last + step) % 9;
+        if (requester < LANES && member[requester] && !granted[requester] && last_accept_cycle[requester] <= now) begin
+          pick = requester;
+        end
+      end
+      if (pick >= 0) begin
+        granted[pick] = 1;
+        wait_cycles_of[pick] = int'(now - last_accept_cycle[pick]);
+        last = pick;
+        left--;
+      end
+      now++;
+    end
+  endtask
+
+  // lone grant, then several lanes at once
+  task automatic resume_order(input int bank, input int trials, inout int checked);
+    int target [LANES];
+    int lead;
+    bit member [LANES];
+    int members;
+    longint when;
+    longint lead_latency;
+    longint latency;
+    int wait_expected [LANES];
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      target[lane] = model.new_destination(bank, MODE_OFF);
+    end
+    for (int trial = 0; trial < trials; trial++) begin
+      lead = model.random_below(LANES);
+      members = 0;
+      while (members < 2) begin
+        members = 0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          member[lane] = model.chance(50);
+          members += int'(member[lane]);
+        end
+      end
+      when = cycle + 8;
+      queue_at(lead, model.syn_record(target[lead]), target[lead], when);
+      drain("lone request");
+      lead_latency = last_verdict_cycle[lead] - last_accept_cycle[lead];
+      if (lead_latency != 37) begin
+        fail($sformatf("bank %0d: lone verdict of lane %0d after %0d cycles, expected 37", bank, lead, lead_latency));
+      end
+
+      when = cycle + 8;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (member[lane]) begin
+          queue_at(lane, model.syn_record(target[lane]), target[lane], when);
+        end
+      end
+      drain("requests together");
+      arbitrate(lead, member, wait_expected);
+      checked++;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (member[lane]) begin
+          latency = last_verdict_cycle[lane] - last_accept_cycle[lane];
+          if (latency != lead_latency + wait_expected[lane]) begin
+            fail($sformatf("bank %0d: after lane %0d, lane %0d verdict after %0d cycles, expected %0d", bank, lead, lane,
+                           latency, lead_latency + wait_expected[lane]));
+          end
+        end
+      end
+    end
+  endtask
+
+  // a ladder of nine records crosses the on-threshold on its fifth and counts 4 with the stored bit set on its
+  // eighth, and since 9 is 1 modulo 4 the ladders of a lane meet both on every tag
+  task automatic mode_bits();
+    int ladder [LANES][BANKS];
+    int warm [BANKS][LANES];
+    int cooled [BANKS][2];
+    int owner;
+    int bank;
+    logic [35:0] index;
+
+    csr_write_register(WINDOW, 32'd0);
+    csr_write_register(OFF_THRESHOLD, 32'd3);
+    csr_write_register(ON_BASE, 32'd5);
+    expect_register(ON_THRESHOLD, 32'd5, 32'hFFFF, "on-threshold for the mode bits");
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < 512; i++) begin
+        mode_expected[b][i] = 0;
+      end
+    end
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int k = 0; k < BANKS; k++) begin
+        bank = (lane + 3 * k) % BANKS;
+        ladder[lane][k] = ladder_destination(bank, lane);
+        touched[bank].push_back(ladder[lane][k]);
+        index = index_of(ladder[lane][k]);
+        mode_expected[bank][index[8:0]] = 1;
+        for (int n = 1; n <= 5; n++) begin
+          model.destination_mode[ladder[lane][k]] = n >= 5 ? MODE_ON : MODE_OFF;
+          queue_record(lane, model.syn_record(ladder[lane][k]), ladder[lane][k], 0);
+        end
+        for (int n = 0; n < 2; n++) begin
+          queue_record(lane, model.generate_record(KIND_RST, ladder[lane][k]), ladder[lane][k], 0);
+        end
+        for (int n = 0; n < 2; n++) begin
+          queue_record(lane, model.syn_record(ladder[lane][k]), ladder[lane][k], 0);
+        end
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        warm[b][lane] = model.new_destination(b, MODE_OFF);
+        for (int n = 0; n < 4; n++) begin
+          queue_record(lane, model.syn_record(warm[b][lane]), warm[b][lane], 0);
+        end
+      end
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      for (int j = 0; j < 2; j++) begin
+        owner = (b + 1 + 4 * j) % LANES;
+        cooled[b][j] = model.new_destination(b, MODE_OFF);
+        touched[b].push_back(cooled[b][j]);
+        for (int n = 1; n <= 7; n++) begin
+          model.destination_mode[cooled[b][j]] = n >= 5 ? MODE_ON : MODE_OFF;
+          queue_record(owner, model.syn_record(cooled[b][j]), cooled[b][j], 0);
+        end
+        for (int n = 0; n < 5; n++) begin
+          queue_record(owner, model.generate_record(KIND_RST, cooled[b][j]), cooled[b][j], 0);
+        end
+      end
+    end
+    drain("mode bits");
+    wait_cycles(20);
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int k = 0; k < BANKS; k++) begin
+        check_count(ladder[lane][k], 5, 1, $sformatf("ladder of lane %0d", lane));
+      end
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        check_count(warm[b][lane], 4, 0, $sformatf("bucket below on of lane %0d", lane));
+      end
+      for (int j = 0; j < 2; j++) begin
+        check_count(cooled[b][j], 2, 0, "bucket back below off");
+      end
+    end
+
+    // every mode bit, read through the action of a probe
+    csr_write_register(OFF_THRESHOLD, 32'd1);
+    csr_write_register(ON_BASE, 32'd1000);
+    expect_register(ON_THRESHOLD, 32'd1000, 32'hFFFF, "on-threshold for the mode probes");
+    probe_every_bucket("every mode bit");
+  endtask
+
+  // one SYN into every counter of every bank
+  task automatic probe_every_bucket(input string what);
+    int probe;
+    int bank;
+    logic [8:0] bucket;
+
+    for (int step = 0; step < 512; step++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        bank = (lane + step) % BANKS;
+        bucket = 9'(8 * (step / 8) + lane);
+        probe = model.add_destination(bank, {4{bucket}}, mode_expected[bank][bucket] ? MODE_ON : MODE_OFF);
+        queue_record(lane, model.syn_record(probe), probe, 0);
+      end
+    end
+    drain(what);
+  endtask
+
+  // row 0 index with bits 8:6 given, so that the set mode bits of a bank differ in those bits
+  function automatic int ladder_destination(input int bank, input int high);
+    logic [35:0] index;
+    int bucket;
+
+    for (int row = 1; row < 4; row++) begin
+      index[9*row +: 9] = 9'(model.pick_bucket(bank, row, -1, -1));
+    end
+    bucket = (high << 6) | model.random_below(64);
+    for (int attempt = 0; attempt < 64 && model.bucket_used[bank][0][bucket]; attempt++) begin
+      bucket = (high << 6) | model.random_below(64);
+    end
+    index[8:0] = 9'(bucket);
+    return model.add_destination(bank, index, MODE_OFF);
+  endfunction
+
+  // one set bit for each middle and low field of every bank, with a high field that moves on each pass, so a
+  // write that reaches another bit of the table shows in the probes
+  task automatic mode_walk(input int pass);
+    int bank;
+    int pair;
+    int setter;
+    logic [8:0] bucket;
+
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < 512; i++) begin
+        mode_expected[b][i] = 0;
+      end
+    end
+    thresholds_mode_on();
+    for (int step = 0; step < 64; step++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        bank = (lane + step) % BANKS;
+        pair = 8 * (step / 8) + lane;
+        bucket = 9'((((pair + bank + 3 * pass) % 8) << 6) | pair);
+        mode_expected[bank][bucket] = 1;
+        setter = model.add_destination(bank, {4{bucket}}, MODE_ON);
+        queue_record(lane, model.syn_record(setter), setter, 0);
+      end
+    end
+    drain("mode walk");
+    wait_cycles(20);
+
+    csr_write_register(OFF_THRESHOLD, 32'd1);
+    csr_write_register(ON_BASE, 32'd1000);
+    probe_every_bucket($sformatf("mode walk %0d", pass));
+
+    core_reset(16);
+    wait_sketch_ready("mode walk");
+    load_random_key();
+  endtask
+
+  task automatic test_banks();
+    int checked;
+
+    start_up();
+    clear_irq_after_reset("start-up");
+    load_random_key();
+    set_slot(model.random_below(32));
+    all_ready(100);
+
+    sibling_rows();
+    fair_flood(6);
+    checked = 0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      resume_order(bank, bank == 6 ? 12 : 3, checked);
+    end
+    note($sformatf("%0d round-robin trials checked", checked));
+    mode_bits();
+    check_statistics("banks before rst_n");
+
+    // minimum rst_n
+    core_reset(16);
+    wait_sketch_ready("banks after rst_n");
+    for (int b = 0; b < BANKS; b++) begin
+      foreach (touched[b][i]) begin
+        check_count(touched[b][i], 0, 0, "touched bucket after rst_n");
+      end
+      for (int n = 0; n < 2; n++) begin
+        check_bucket(b, {9'(model.random32()), 9'(model.random32()), 9'(model.random32()), 9'(model.random32())}, 0, 0,
+                     "random bucket after rst_n");
+      end
+    end
+
+    // a leftover count or mode bit turns a probe into a cookie
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < 512; i++) begin
+        mode_expected[b][i] = 0;
+      end
+    end
+    load_random_key();
+    csr_write_register(OFF_THRESHOLD, 32'd1);
+    csr_write_register(ON_BASE, 32'd2);
+    expect_register(ON_THRESHOLD, 32'd2, 32'hFFFF, "on-threshold for the probes");
+    probe_every_bucket("every bucket after rst_n");
+    check_statistics("banks before the mode walk");
+    core_reset(16);
+    wait_sketch_ready("before the mode walk");
+    load_random_key();
+    for (int pass = 0; pass < 2; pass++) begin
+      mode_walk(pass);
+    end
+    check_statistics("banks");
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -2214,6 +2763,7 @@ module balaka_sfm_tb;
       "resets": test_resets();
       "contention": test_contention();
       "review": test_review();
+      "banks": test_banks();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -2273,6 +2823,7 @@ module balaka_sfm_tb;
       ready_percent[lane] = 100;
       ready_level[lane] = 0;
       probe_seen_forward[lane] = 0;
+      worst_latency[lane] = 0;
     end
     model_core_reset();
     clk_high_ns = real'(int'(period_ns * 500.0)) / 1000.0;
@@ -2281,6 +2832,7 @@ module balaka_sfm_tb;
     case (test_name)
       "workload": watchdog_ns = 40000.0;
       "review": watchdog_ns = 120000.0;
+      "banks": watchdog_ns = 300000.0;
       default: watchdog_ns = 150000.0;
     endcase
     note($sformatf("test %s seed %0d clk %0.3f ns reg_clk phase %0.3f ns", test_name, seed, period_ns,
