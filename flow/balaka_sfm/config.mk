@@ -5,35 +5,45 @@ export PLATFORM_HOME = $(PROJECT_DIR)/build/platform
 export RULE_LEVEL = top
 
 BLOCK_DIR = $(PROJECT_DIR)/flow/balaka_sfm
-LANE_RESULTS = $(PROJECT_DIR)/build/flow/sfm_lane/results/asap7/sfm_lane/base
+# views of the partition written by make lane-abstract
+LANE_VIEWS = $(PROJECT_DIR)/build/flow/lane_abstract
 export SFM_SDC = $(PROJECT_DIR)/constraints/balaka_sfm.sdc
 
-# synthesis: the lanes are hardened, so the top reads their abstracts
-export VERILOG_FILES ?= $(wildcard $(PROJECT_DIR)/rtl/*.sv)
+# synthesis
+#
+# The lanes are hardened and read as their Liberty cell, so only the top's own units are
+# given. slang checks every module it reads, and the lane's RTL would need the macro's view.
+TOP_UNITS = balaka_sfm sfm_request_arbiter sfm_capture_buffer sfm_verdict_buffer sfm_threshold_ctrl \
+  sfm_epoch_timer sfm_slot_timer sfm_key_store sfm_reg_port sfm_reg_core sfm_reset_pipe sfm_sync sfm_clock_gate
+export VERILOG_FILES ?= $(foreach unit,$(TOP_UNITS),$(PROJECT_DIR)/rtl/$(unit).sv)
 export SYNTH_HDL_FRONTEND = slang
-export SYNTH_BLACKBOXES = sfm_lane
 export SDC_FILE = $(SFM_SDC)
 export ABC_CLOCK_PERIOD_IN_PS = 943
 export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT
-export ADDITIONAL_LEFS = $(LANE_RESULTS)/sfm_lane.lef
-export ADDITIONAL_LIBS = $(LANE_RESULTS)/sfm_lane_slow.lib
+export ADDITIONAL_LEFS = $(LANE_VIEWS)/sfm_lane.lef
+export ADDITIONAL_LIBS = $(LANE_VIEWS)/sfm_lane_slow.lib
 export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE =
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan: floorplan.tcl sizes the box from the lane's outline
-export DIE_AREA = 0 0 571.2 284.4
-export CORE_AREA = 1.08 1.08 570.12 283.32
+export DIE_AREA = 0 0 568.512 284.04
+export CORE_AREA = 1.08 1.08 567.432 282.96
 export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/setup.tcl
 export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+export POST_PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/setup.tcl
+# FENCES=1 moves the arbiters, capture buffers and west-edge units into their channels after
+# global placement. The middle channels cannot hold them yet (DPL-0036), so it is off.
+export POST_GLOBAL_PLACE_TCL = $(if $(filter 1,$(FENCES)),$(BLOCK_DIR)/fences.tcl)
 export PRE_RESIZE_TCL = $(BLOCK_DIR)/setup.tcl
 export POST_RESIZE_TCL = $(BLOCK_DIR)/setup.tcl
 export PRE_DETAIL_PLACE_TCL = $(BLOCK_DIR)/setup.tcl

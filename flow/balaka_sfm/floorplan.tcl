@@ -3,39 +3,56 @@ source [file join [file dirname [file normalize [info script]]] setup.tcl]
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set site [[lindex [$block getRows] 0] getSite]
-
-# box: five columns and two rows of lane slots, with a channel of at most 12 um between slots
-# and at every edge
-#
-# Each lane origin lies on the top's own M4 to M7 track grids (0.864 um in x, 0.192 um in y),
-# so the lane's M6 supply groups, its reserved M6 tracks and its M5 pins line up with the top's
-# tracks. The slot pitch is rounded down to those grids, which keeps every channel within 12 um.
-set lane [[ord::get_db] findMaster $::setup(lane)]
-set slot_width [$lane getWidth]
-set slot_height [$lane getHeight]
-set channel [expr {round($::setup(channel) * $units)}]
-set margin [expr {round($::setup(margin) * $units)}]
-set align_x [expr {round(0.864 * $units)}]
-set align_y [expr {round(0.192 * $units)}]
-set first_x [expr {$channel / $align_x * $align_x}]
-set first_y [expr {$channel / $align_y * $align_y}]
-set pitch_x [expr {($slot_width + $channel) / $align_x * $align_x}]
-set pitch_y [expr {($slot_height + $channel) / $align_y * $align_y}]
-set width [expr {$first_x + ($::setup(columns) - 1) * $pitch_x + $slot_width + $first_x}]
-set height [expr {$first_y + $pitch_y + $slot_height + $first_y}]
-set width [expr {($width + [$site getWidth] - 1) / [$site getWidth] * [$site getWidth]}]
-set height [expr {($height + 2 * [$site getHeight] - 1) / (2 * [$site getHeight]) * 2 * [$site getHeight]}]
-puts [format "floorplan: box %.2f x %.2f um, %.3f to 1, channels %.3f and %.3f um" \
-  [expr {double($width) / $units}] [expr {double($height) / $units}] [expr {double($width) / $height}] \
-  [expr {double($pitch_x - $slot_width) / $units}] [expr {double($pitch_y - $slot_height) / $units}]]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
 
 proc microns {value} {
   format %.3f [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
+# box: five columns and two rows of lane slots, a channel of at most 12 um between slots and
+# at every edge
+#
+# A lane's x origin lies on the top's M5 tracks and on the site grid (0.864 um), so its M5 pins
+# line up with the top's tracks. The row pitch is a whole number of the lane's supply periods,
+# so one set of M8 straps falls on the supply groups of both rows. Every slot pitch is rounded
+# down, which keeps every channel within 12 um.
+set lane [[ord::get_db] findMaster $::setup(lane)]
+set slot_width [$lane getWidth]
+set slot_height [$lane getHeight]
+set channel [expr {round($::setup(channel) * $units)}]
+set align_x [expr {round(0.864 * $units)}]
+set align_y [[[ord::get_db_tech] findLayer M6] getPitch]
+set supply_period [expr {round($::setup(supply_period) * $units)}]
+set first_x [expr {$channel / $align_x * $align_x}]
+set first_y [expr {$channel / $align_y * $align_y}]
+set pitch_x [expr {($slot_width + $channel) / $align_x * $align_x}]
+set pitch_y [expr {($slot_height + $channel) / $supply_period * $supply_period}]
+set width [expr {2 * $first_x + ($::setup(columns) - 1) * $pitch_x + $slot_width}]
+set width [expr {($width + $site_width - 1) / $site_width * $site_width}]
+set height [expr {2 * $first_y + $pitch_y + $slot_height}]
+set height [expr {$height / (2 * $row_height) * 2 * $row_height}]
+
+set channels [dict create \
+  west $first_x \
+  between [expr {$pitch_x - $slot_width}] \
+  east [expr {$width - $first_x - ($::setup(columns) - 1) * $pitch_x - $slot_width}] \
+  south $first_y \
+  middle [expr {$pitch_y - $slot_height}] \
+  north [expr {$height - $first_y - $pitch_y - $slot_height}]]
+puts [format "floorplan: box %s x %s um, %.4f to 1" [microns $width] [microns $height] [expr {double($width) / $height}]]
+dict for {name value} $channels {
+  puts "floorplan: $name channel [microns $value] um"
+  if {$value > $channel || $value <= 0} {
+    error "floorplan: the $name channel is [microns $value] um"
+  }
+}
+
+set margin [expr {round($::setup(margin) * $units)}]
 initialize_floorplan -site [$site getName] -die_area [list 0 0 [microns $width] [microns $height]] \
   -core_area [list [microns $margin] [microns $margin] [microns [expr {$width - $margin}]] [microns [expr {$height - $margin}]]]
 source $::env(MAKE_TRACKS)
+set core [$block getCoreArea]
 
 # lanes, all unflipped with their pins facing south
 dict for {name slot} $::setup(slots) {
@@ -45,30 +62,91 @@ dict for {name slot} $::setup(slots) {
   place_macro -macro_name $name -location [list [microns $x] [microns $y]] -orientation R0
 }
 
-# the packet buffer's corner is no part of this block
-set corner_x [expr {$first_x + [lindex $::setup(buffer_columns) 0] * $pitch_x - $channel / 2}]
-set corner_y [expr {$first_y + $slot_height + $channel / 2}]
-set blockage [odb::dbBlockage_create $block $corner_x $corner_y $width $height]
+# packet buffer: the north-east corner, 40% of the width by 50% of the height, on the site and
+# row grid, no part of this block
+set corner_x [expr {round(0.6 * $width / $site_width) * $site_width}]
+set corner_y [expr {round(0.5 * $height / $row_height) * $row_height}]
+set west_slot [expr {[lindex $::setup(buffer_columns) 0] - 1}]
+set leg_east [expr {$first_x + $west_slot * $pitch_x + $slot_width}]
+set row_top [expr {$first_y + $slot_height}]
+if {$corner_x <= $leg_east || $corner_x >= $leg_east + [dict get $channels between]
+  || $corner_y <= $row_top || $corner_y >= $row_top + [dict get $channels middle]} {
+  error "floorplan: the packet buffer's corner ([microns $corner_x], [microns $corner_y]) is not in the channels"
+}
+puts "floorplan: packet buffer from ([microns $corner_x], [microns $corner_y]) um"
+odb::dbBlockage_create $block $corner_x $corner_y $width $height
+
+# The routing blockage starts half a row higher, so the rail on the corner's row edge stays
+# for the row below it.
+set rail_clearance [expr {$row_height / 2}]
 foreach layer_name {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
-  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] $corner_x $corner_y $width $height
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] $corner_x [expr {$corner_y + $rail_clearance}] $width $height
 }
 
-# pins: records on the south edge in port order under their lanes, the rest on the west edge
+# rows stop at the packet buffer, because taps and fillers take no notice of the blockage
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $corner_y || [$box xMax] <= $corner_x} continue
+  set name [$row getName]
+  set orientation [$row getOrient]
+  lassign [$row getOrigin] x y
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $x $y $orientation HORIZONTAL [expr {($corner_x - $x) / $site_width}] $site_width
+}
+
+# pins
+#
+# Records stand on the south edge under their lane's column, in port order from west to east,
+# so two ports that share a column split it. Each lane's four scan chains run straight to top
+# pins, and 471 ps do not reach the west edge from lane 7, so they stand with its records.
+# Verdicts leave by the west edge near the channel that their lane faces, and the clock and
+# core reset enter at the middle channel.
+set column_ports {}
 for {set port 0} {$port < 8} {incr port} {
-  set lane_x [[[$block findInst u_lane$port] getBBox] xMin]
-  set names {}
-  foreach bterm [$block getBTerms] {
-    if {[string match "rec${port}_*" [$bterm getName]]} {
-      lappend names [$bterm getName]
+  dict lappend column_ports [lindex [dict get $::setup(slots) u_lane$port] 0] $port
+}
+dict for {column ports} $column_ports {
+  set x0 [expr {$first_x + $column * $pitch_x}]
+  set share [expr {$slot_width / [llength $ports]}]
+  foreach port $ports {
+    set names {}
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {[string match "rec${port}_*" $name]
+        || ([regexp {^scan_(in|out)\[(\d+)\]$} $name -> - chain] && $chain / 4 == $port)} {
+        lappend names $name
+      }
     }
+    set_io_pin_constraint -region "bottom:[microns $x0]-[microns [expr {$x0 + $share}]]" -pin_names $names
+    incr x0 $share
   }
-  set_io_pin_constraint -region "bottom:[microns $lane_x]-[microns [expr {$lane_x + $slot_width}]]" -pin_names $names
 }
-set west {}
+
+set west_groups [dict create south {} north {} clock {} register {} test {}]
 foreach bterm [$block getBTerms] {
-  if {![string match rec* [$bterm getName]] && [$bterm getSigType] ni {POWER GROUND}} {
-    lappend west [$bterm getName]
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND} || [string match rec* $name]
+    || ([regexp {^scan_(in|out)\[(\d+)\]$} $name -> - chain] && $chain < 32)} continue
+  if {[regexp {^vrd(\d)_} $name -> port]} {
+    set group [expr {[lindex [dict get $::setup(slots) u_lane$port] 1] ? "north" : "south"}]
+  } elseif {$name in {clk rst_n}} {
+    set group clock
+  } elseif {[string match csr* $name] || [string match reg_* $name]} {
+    set group register
+  } else {
+    set group test
   }
+  dict lappend west_groups $group $name
 }
-set_io_pin_constraint -region "left:*" -pin_names $west
+set row_bottom [expr {$first_y + $pitch_y}]
+set spans [dict create \
+  south [list [$core yMin] [expr {[$core yMin] + 60 * $units}]] \
+  north [list [expr {$row_top - 40 * $units}] $row_top] \
+  clock [list $row_top $row_bottom] \
+  register [list $row_bottom [expr {$row_bottom + 40 * $units}]] \
+  test [list [expr {$row_bottom + 50 * $units}] [$core yMax]]]
+dict for {group names} $west_groups {
+  lassign [dict get $spans $group] y0 y1
+  set_io_pin_constraint -region "left:[microns $y0]-[microns $y1]" -pin_names $names
+}
 place_pins -hor_layers M6 -ver_layers M7 -min_distance 2 -min_distance_in_tracks

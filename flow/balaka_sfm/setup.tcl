@@ -9,6 +9,8 @@ set ::setup(lane) sfm_lane
 set ::setup(columns) 5
 set ::setup(channel) 12.0
 set ::setup(margin) 1.08
+# the rows stop this far from a lane, as MACRO_ROWS_HALO_X and _Y in config.mk
+set ::setup(macro_halo) 0.54
 # slot of each lane as {column row}; the packet buffer holds the north slots of columns 3 and 4
 set ::setup(slots) {
   u_lane0 {0 0} u_lane1 {0 1}
@@ -17,6 +19,13 @@ set ::setup(slots) {
   u_lane6 {3 0} u_lane7 {4 0}
 }
 set ::setup(buffer_columns) {3 4}
+# the lane's VDD and VSS groups of M6 supply pins repeat every 2.56 um
+set ::setup(supply_period) 2.56
+# The arbiters and capture buffers of lanes 6 and 7 (1,200 um2 after synthesis, 1,350 um2
+# after global placement) take the east 20 um of the middle channel under lane 5 and the whole
+# channel below the corner, 1,640 um2 of rows.
+set ::setup(corner_share) 20.0
+set ::setup(corner_depth) 135.0
 
 # clock tree
 set ::setup(clock_port) clk

@@ -1,0 +1,122 @@
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+
+# fences
+#
+# The bank's arbiter and the lane's capture buffer stand in the channel that the lane faces,
+# under the lane. Those of lanes 6 and 7 stand west of the packet buffer's corner, in the
+# middle channel under the east end of lane 5 and in the channel below the corner, so only
+# point-to-point buses turn the corner. Lane 5 gives up that end of its channel and takes the
+# crossing west of it instead. The register block, the verdict buffers and the reset
+# synchronizers stand in the west channel.
+#
+# The global placer does not converge with fences (their overflow stays at 1.0), and the
+# detailed placer stops on fence members (DPL-0017). The fences are therefore applied after
+# global placement as moves: each fence's members are mapped from the box that they spread
+# over into the fence, keeping their order, for the detailed placer to legalize.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set core [$block getCoreArea]
+set halo [expr {round($::setup(macro_halo) * $units)}]
+set corner [[lindex [$block getBlockages] 0] getBBox]
+
+set slots {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::setup(lane)} {
+    set box [$inst getBBox]
+    dict set slots [$inst getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+lassign [dict get $slots u_lane0] - south_y0 - south_y1
+lassign [dict get $slots u_lane1] - north_y0
+lassign [dict get $slots u_lane6] east_x0
+set middle_bottom [expr {$south_y1 + $halo}]
+set middle_top [expr {$north_y0 - $halo}]
+set corner_share [expr {round($::setup(corner_share) * $units)}]
+
+set fences {}
+foreach lane_index {0 1 2 3 4 5} {
+  lassign [dict get $slots u_lane$lane_index] x0 y0 x1 y1
+  if {$y0 == $south_y0} {
+    set box [list $x0 [$core yMin] $x1 [expr {$y0 - $halo}]]
+  } else {
+    set box [list $x0 $middle_bottom $x1 $middle_top]
+  }
+  if {$lane_index == 5} {
+    lassign [dict get $slots u_lane3] - - west_x1
+    set box [list [expr {$west_x1 + $halo}] $middle_bottom [expr {$x1 - $corner_share}] $middle_top]
+  }
+  dict set fences lane$lane_index [list [list $box] [list "g_bank\[$lane_index\].u_arbiter/" "g_capture\[$lane_index\].u_capture/"]]
+}
+lassign [dict get $slots u_lane5] x0 y0 x1 y1
+set middle [list [expr {$x1 - $corner_share}] $middle_bottom [$corner xMin] $middle_top]
+set below [list [expr {$x1 + $halo}] [expr {$south_y1 - round($::setup(corner_depth) * $units)}] [expr {$east_x0 - $halo}] $middle_bottom]
+set patterns {}
+foreach lane_index {6 7} {
+  lappend patterns "g_bank\[$lane_index\].u_arbiter/" "g_capture\[$lane_index\].u_capture/"
+}
+dict set fences corner [list [list $middle $below] $patterns]
+lassign [dict get $slots u_lane0] west_x0
+set west [list [$core xMin] [$core yMin] [expr {$west_x0 - $halo}] [$core yMax]]
+dict set fences west [list [list $west] {g_verdict u_reg_port/ u_reg_core/ u_reset_pipe/}]
+
+# the database keeps the netlist's escapes in flattened names (g_bank\[0\].u_arbiter/...)
+set members {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  dict for {fence value} $fences {
+    foreach prefix [lindex $value 1] {
+      if {[string equal -length [string length $prefix] $prefix $name]} {
+        dict lappend members $fence $inst
+        break
+      }
+    }
+  }
+}
+
+dict for {fence value} $fences {
+  set boxes {}
+  set area 0.0
+  foreach box [lindex $value 0] {
+    lassign $box x0 y0 x1 y1
+    set x0 [expr {($x0 + $site_width - 1) / $site_width * $site_width}]
+    set x1 [expr {$x1 / $site_width * $site_width}]
+    lappend boxes [list $x0 $y0 $x1 $y1 [expr {double($x1 - $x0) * ($y1 - $y0)}]]
+    set area [expr {$area + double($x1 - $x0) * ($y1 - $y0)}]
+  }
+
+  # members in order of their placed x, dealt to the boxes by area, then mapped into each box
+  set placed {}
+  set cell_area 0.0
+  foreach inst [dict get $members $fence] {
+    lassign [$inst getLocation] x y
+    lappend placed [list $x $y $inst]
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set placed [lsort -integer -index 0 $placed]
+  set start 0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1 box_area
+    set count [expr {round([llength $placed] * $box_area / $area)}]
+    set share [lrange $placed $start [expr {$start + $count - 1}]]
+    incr start $count
+    if {![llength $share]} continue
+    set xs [lmap item $share {lindex $item 0}]
+    set ys [lmap item $share {lindex $item 1}]
+    set min_x [tcl::mathfunc::min {*}$xs]
+    set span_x [expr {max([tcl::mathfunc::max {*}$xs] - $min_x, 1)}]
+    set min_y [tcl::mathfunc::min {*}$ys]
+    set span_y [expr {max([tcl::mathfunc::max {*}$ys] - $min_y, 1)}]
+    foreach item $share {
+      lassign $item x y inst
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+      set new_x [expr {$x0 + round(double($x - $min_x) / $span_x * ($x1 - $x0 - $width))}]
+      set new_y [expr {$y0 + round(double($y - $min_y) / $span_y * ($y1 - $y0 - $height))}]
+      $inst setLocation $new_x $new_y
+    }
+  }
+  puts [format "fences: %-6s %5d cells, %6.1f um2 in %6.1f um2 (%.0f%%)" $fence [llength $placed] \
+    [expr {$cell_area / $units / $units}] [expr {$area / $units / $units}] [expr {100 * $cell_area / $area}]]
+}
