@@ -70,3 +70,13 @@ an estimate in that respect.
      - 0 router violations
      - 6,634 um2 of cells, 55%; wire 210,091 um, 380,198 vias
      - sfm_lane_route.rst
+   * - top-place-1
+     - ``balaka_sfm``
+     - detailed placement on the abstract of lane-cts (estimate)
+     - -204.7
+     - -3,993
+     - -94.7 (no hold repair)
+     - not routed
+     - not routed
+     - 568.5 x 284.0 um; 42,641 cells of own logic, 28.0% of the channel rows
+     - the record in flow/balaka_sfm/README.rst

@@ -13,6 +13,11 @@ crossbars, the controllers, the key store and the register port.
 (brown) below and between them, the three SipHash engines (orange, green, red) in the middle, the context
 queue (pink) and the port units along the south pin edge. Made by `make picture-sfm_lane`.
 
+![balaka_sfm placed](doc/images/balaka_sfm_place.png)
+
+`balaka_sfm` after detailed placement on the partition's abstract: the eight lanes in the L's slots and the
+top's logic in the channels. Made by `make picture-balaka_sfm`.
+
 The design is not signed off. The partition has been taken to GDS once with the stock clock tree; the top
 is at placement; the layout checks and a whole sign-off run are still open (see Status).
 
@@ -22,19 +27,21 @@ Each figure names the run that made it (records in `runs/`) and the commit of th
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| record interval, single-destination flood, worst lane | at most 7.0 cycles | 7.000 | bench run `test=workload`, 129473d |
+| record interval, single-destination flood, worst lane | at most 7.0 cycles | 7.000 | bench run `test=workload`, f940d6e |
 | lookup, lane request register to minimum back in the lane | at most 11 cycles | 7 cycles without contention | bench and top unit bench, 129473d |
 | verdict latency | constant | 37 cycles port to port, every uncontended record | bench run `test=mixed`, 129473d |
 | setup at SS, `sfm_lane`, 943 ps, 30 ps, 5% OCV | WNS at least 0 | +15.6 ps placed; +2.4 ps routed (flow's timer) | lane-place-2, lane-route-1, d9cb1c3 |
 | hold, `sfm_lane` (flow's timer, SS) | at least 0 | -46.8 ps routed, not met | lane-route-1, d9cb1c3 |
-| setup at SS, `balaka_sfm` | WNS at least 0 | see runs table | top-place-1 |
+| setup at SS, `balaka_sfm` (on the partition's abstract, estimate) | WNS at least 0 | -204.7 ps placed (TNS -3,993 ps), not met | top-place-1, 7f888d7 |
+| static drop, top share | at most 1.5% | VDD 3.50%, VSS 3.87% (early analysis, assumed bumps), not met | top-place-1, 7f888d7 |
+| outline | 2:1 L | 568.5 x 284.0 um, 2.0015:1, packet buffer corner blocked | top-place-1, 7f888d7 |
 | SLVT share | at most 28% of cells | 13.5% (`sfm_lane`, placed) | lane-place-1 |
 | partition utilization | 54% | 54.2% with padding (51.8% without) | lane-place-1 |
-| top channels | at most 12 um | 11.66 and 11.96 um (floorplan) | top floorplan |
+| top channels | at most 12 um | 10.94 to 11.97 um as built | top-place-1, 7f888d7 |
 | clock skew in a partition | at most 80 ps | 227 ps routed (stock tree, not met) | lane-route-1, d9cb1c3 |
 | clock insertion | at most 600 ps | 322 ps (`sfm_lane`, stock tree) | lane-route-1, d9cb1c3 |
 | static drop, partition share | at most 0.5% | 0.336% (early analysis, TT) | lane-place-2, d9cb1c3 |
-| cells | about 215,000 | about 300,700 (8 x 32,600 + 39,900) | first synthesis |
+| cells | about 215,000 | 303,129 (8 x 32,561 + 42,641), not met | lane-place-2, top-place-1 |
 | SipHash engines | 3 or 4, nearer 215,000 | 3 | first synthesis |
 
 ## Status
