@@ -46,3 +46,18 @@ proc reserved_positions {level} {
   }
   return $positions
 }
+
+# Every session of a block starts here: the rules and the padding, supplies for the cells that
+# the last step added once the grid's rules exist, and the routing layers. The database keeps
+# the signal layers but not the clock's, so each session sets both again.
+proc open_session {} {
+  read_rules
+  apply_padding
+  set block [ord::get_db_block]
+  if {$block ne "NULL" && [llength [$block getGlobalConnects]]} {
+    global_connect
+  }
+  if {$block ne "NULL" && [info exists ::env(FASTROUTE_TCL)]} {
+    uplevel #0 [list source $::env(FASTROUTE_TCL)]
+  }
+}

@@ -52,16 +52,4 @@ set ::setup(scan_band_rows) 10
 set ::setup(clock_port) clk
 set ::setup(clock_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
-read_rules
-apply_padding
-
-# cells that the last step added get their supplies, once the grid's rules exist
-set block [ord::get_db_block]
-if {$block ne "NULL" && [llength [$block getGlobalConnects]]} {
-  global_connect
-}
-
-# The database keeps the signal layers but not the clock's, so each session sets both again.
-if {$block ne "NULL" && [info exists ::env(FASTROUTE_TCL)]} {
-  source $::env(FASTROUTE_TCL)
-}
+open_session
