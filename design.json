@@ -79,7 +79,8 @@
       "+test=resets +seed=2",
       "+test=contention",
       "+test=review",
-      "+test=banks"
+      "+test=banks",
+      "+test=saturation"
     ]
   },
   "spec": "doc/specification.rst",

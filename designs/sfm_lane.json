@@ -67,7 +67,8 @@
       "+test=resets +seed=2",
       "+test=contention",
       "+test=review",
-      "+test=banks"
+      "+test=banks",
+      "+test=saturation"
     ],
     "instance": "dut.u_lane0"
   },

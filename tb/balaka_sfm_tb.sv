@@ -265,6 +265,9 @@ module balaka_sfm_tb;
       if (model.destination_count[entry.destination] < 0) begin
         model.destination_count[entry.destination] = 0;
       end
+      if (model.destination_count[entry.destination] > 65535) begin
+        model.destination_count[entry.destination] = 65535;
+      end
     end
   endtask
 
@@ -1561,6 +1564,80 @@ module balaka_sfm_tb;
     check_statistics("lookups after rst_n");
   endtask
 
+  // in test mode both resets act on the first edge after their pins fall, ahead of their synchronizers
+  task automatic test_mode_resets(input int destination_list [$], input int weights [KINDS]);
+    bit holding;
+    int waited;
+
+    load_random_key();
+    thresholds_mode_on();
+    for (int lane = 0; lane < LANES; lane++) begin
+      ready_script[lane].delete();
+      ready_percent[lane] = 0;
+      queue_record(lane, model.syn_record(destination_list[lane]), destination_list[lane], 0);
+    end
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      holding = 1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        holding &= vrd_valid[lane] === 1'b1;
+      end
+    end while (!holding && waited < 200);
+    if (!holding) begin
+      fail("test mode: verdicts not held at the stalled ports");
+    end
+
+    #(period_ns * 0.1);
+    test_mode = 1'b1;
+    @(posedge clk);
+    assert_core_reset();
+    @(posedge clk);
+    #(period_ns * 0.1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (vrd_valid[lane] !== 1'b0) begin
+        fail($sformatf("test mode: lane %0d vrd_valid still high on the first edge of rst_n", lane));
+      end
+    end
+
+    repeat (16) @(posedge clk);
+    release_core_reset();
+
+    // keys cleared by the reset raise the interrupt once the core is out of reset
+    check_irq(1'b1, "test mode: keys cleared by rst_n");
+    @(posedge reg_clk);
+    #1.0;
+    reg_rst_n = 1'b0;
+    register_in_reset = 1;
+    @(posedge reg_clk);
+    #0.5;
+    if (csr_irq !== 1'b0) begin
+      fail("test mode: csr_irq still high on the first edge of reg_rst_n");
+    end
+    repeat (8) @(posedge reg_clk);
+    #0.5;
+    reg_rst_n = 1'b1;
+    register_in_reset = 0;
+    csr_excuse_until = $realtime + 100.0;
+
+    all_ready(100);
+    wait_sketch_ready("test mode resets");
+    expect_register(STATUS, 32'h2, 32'hFF3F, "status after test mode resets");
+    clear_irq_after_reset("test mode resets");
+    load_random_key();
+    thresholds_mode_on();
+    take_mode_bits(destination_list, -1);
+    random_traffic(destination_list, 12, weights, 4, "traffic in test mode");
+    wait_cycles(8);
+    test_mode = 1'b0;
+    random_traffic(destination_list, 12, weights, 4, "traffic after test mode");
+    foreach (destination_list[i]) begin
+      check_destination(destination_list[i], "traffic after test mode");
+    end
+    check_statistics("test mode resets");
+  endtask
+
   task automatic test_resets();
     int list [$];
     int own [LANES];
@@ -1778,6 +1855,7 @@ module balaka_sfm_tb;
     check_statistics("rst_n with held commits");
 
     reset_in_flight(list, weights);
+    test_mode_resets(list, weights);
   endtask
 
   // contention
@@ -2755,6 +2833,74 @@ module balaka_sfm_tb;
     check_statistics("banks");
   endtask
 
+  // saturation
+
+  task automatic saturation_step(input int destination, input int kind, input int mode, input int count,
+                                 input int mode_bit, input string what);
+    model.destination_mode[destination] = mode;
+    queue_record(0, model.generate_record(kind, destination), destination, 0);
+    drain(what);
+    wait_cycles(10);
+    model.destination_mode_bit[destination] = mode_bit;
+    if (model.destination_count[destination] != count) begin
+      fail($sformatf("model: %s counts %0d, expected %0d", what, model.destination_count[destination], count));
+    end
+    check_count(destination, count, mode_bit, what);
+  endtask
+
+  // with off at 65534 the on-threshold is 65535, so only a saturated bucket turns cookie mode on
+  task automatic test_saturation();
+    int target;
+    int list [$];
+    int weights [KINDS];
+    longint start;
+    longint total;
+    longint start_cycle;
+
+    start_up();
+    clear_irq_after_reset("start-up");
+    load_random_key();
+    set_slot(model.random_below(32));
+    thresholds_mode_off();
+    expect_register(ON_THRESHOLD, 32'd65535, 32'hFFFF, "on-threshold with off 65534");
+    all_ready(100);
+    target = model.new_destination(0, MODE_ANY);
+    list.push_back(target);
+
+    // eight lanes merge on one bucket until it has passed 65535
+    set_weights(weights, 1, 0, 0, 0, 0, 0, 0);
+    start = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      start += accepted[lane];
+    end
+    start_cycle = cycle;
+    feed_all(list, weights, 0);
+    do begin
+      @(posedge clk);
+      total = -start;
+      for (int lane = 0; lane < LANES; lane++) begin
+        total += accepted[lane];
+      end
+    end while (total < 65535 + 256);
+    feed_stop();
+    drain("flood to saturation");
+    note($sformatf("%0d SYNs into one bucket in %0d cycles", total, cycle - start_cycle));
+    wait_cycles(10);
+    model.destination_mode_bit[target] = 1;
+    check_count(target, 65535, 1, "bucket flooded past 65535");
+
+    // hysteresis at the top of the range, one record at a time
+    saturation_step(target, KIND_SYN, MODE_ON, 65535, 1, "SYN on the saturated bucket");
+    saturation_step(target, KIND_RST, MODE_ON, 65534, 1, "RST down to off");
+    saturation_step(target, KIND_ACK_RANDOM, MODE_ON, 65534, 1, "invalid ACK at off");
+    saturation_step(target, KIND_RST, MODE_OFF, 65533, 0, "RST below off");
+    saturation_step(target, KIND_ACK_RANDOM, MODE_OFF, 65533, 0, "invalid ACK below off");
+    saturation_step(target, KIND_SYN, MODE_OFF, 65534, 0, "SYN below on");
+    saturation_step(target, KIND_SYN, MODE_ON, 65535, 1, "SYN up to on");
+    saturation_step(target, KIND_SYN, MODE_ON, 65535, 1, "SYN past on");
+    check_statistics("saturation");
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -2764,6 +2910,7 @@ module balaka_sfm_tb;
       "contention": test_contention();
       "review": test_review();
       "banks": test_banks();
+      "saturation": test_saturation();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -2833,6 +2980,7 @@ module balaka_sfm_tb;
       "workload": watchdog_ns = 40000.0;
       "review": watchdog_ns = 120000.0;
       "banks": watchdog_ns = 300000.0;
+      "saturation": watchdog_ns = 100000.0;
       default: watchdog_ns = 150000.0;
     endcase
     note($sformatf("test %s seed %0d clk %0.3f ns reg_clk phase %0.3f ns", test_name, seed, period_ns,
