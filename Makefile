@@ -2,6 +2,7 @@ PROJECT_DIR := $(CURDIR)
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 6
 CPU_LIST ?= 0-5
+VARIANT ?= base
 
 export PROJECT_DIR FLOW_HOME
 
@@ -17,13 +18,15 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_DIR)/flow/$*/config.mk \
 	WORK_HOME=$(PROJECT_DIR)/build/flow/$* \
+	FLOW_VARIANT=$(VARIANT) \
 	NUM_CORES=$(NUM_CORES)
-RESULTS = build/flow/$*/results/asap7/$*/base
+RESULTS = build/flow/$*/results/asap7/$*/$(VARIANT)
 OPENROAD = $(PIN) openroad -no_init -threads $(NUM_CORES) -exit
 
 .PHONY: platform ci-flow clean-flow
 
 -include model/model.mk
+include tests/reset_x/reset_x.mk tests/scan_shift/scan_shift.mk
 
 platform: $(PLATFORM_COPY)/config.mk
 
@@ -75,7 +78,7 @@ ir-%:
 	$(OPENROAD) flow/$*/ir_drop.tcl
 
 # CI: the partition through global placement, then its checks
-CI_DB = build/flow/sfm_lane/results/asap7/sfm_lane/base/3_3_place_gp.odb
+CI_DB = build/flow/sfm_lane/results/asap7/sfm_lane/$(VARIANT)/3_3_place_gp.odb
 
 ci-flow: ci-place-sfm_lane
 	CI_DB=$(CI_DB) CI_SDC=constraints/sfm_lane.sdc PLATFORM_DIR=$(PLATFORM_COPY) $(OPENROAD) flow/ci_check.tcl
@@ -88,10 +91,10 @@ clean-flow:
 	rm -rf build/flow build/platform
 
 # the partition's abstract for the top: LEF and one timing view a corner, each in its own
-# session, from the newest placed or clock-tree database of sfm_lane
-LANE_RESULTS = build/flow/sfm_lane/results/asap7/sfm_lane/base
+# session, from the newest routed, clock-tree or placed database of sfm_lane
+LANE_RESULTS = build/flow/sfm_lane/results/asap7/sfm_lane/$(VARIANT)
 LANE_ABSTRACT = build/flow/lane_abstract
-LANE_DB = $(firstword $(wildcard $(LANE_RESULTS)/4_cts.odb) $(LANE_RESULTS)/3_place.odb)
+LANE_DB = $(firstword $(wildcard $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/4_cts.odb) $(LANE_RESULTS)/3_place.odb)
 
 .PHONY: lane-abstract
 
@@ -118,7 +121,7 @@ PASSED = ! grep -q "BENCH FAIL" $(UNIT)/$@.log && grep -v "^- " $(UNIT)/$@.log |
 
 .PHONY: test test-bank test-lane test-top-units test-model test-docs
 
-test: test-bank test-lane test-top-units test-model test-docs
+test: test-bank test-lane test-top-units test-model test-docs reset-x
 
 test-bank:
 	mkdir -p $(UNIT)
@@ -148,7 +151,7 @@ picture-%:
 	PICTURE_BOXES=build/picture/$*.boxes PICTURE_PNG=doc/images/$*_place.png $(PYTHON_EXE) flow/picture.py
 
 # the top's timing on the partition's views, the use of its channels and a picture of the layout
-TOP_RESULTS = build/flow/balaka_sfm/results/asap7/balaka_sfm/base
+TOP_RESULTS = build/flow/balaka_sfm/results/asap7/balaka_sfm/$(VARIANT)
 
 .PHONY: top-report
 
