@@ -20,6 +20,10 @@ set_clock_uncertainty 120 [get_clocks reg_clk]
 if {[info exists scan_case]} {
   # scan_en and test_mode hold one value for a whole mode: 0 in function, 1 in shift
   set_case_analysis $scan_case [get_ports {scan_en test_mode}]
+} else {
+  # test_mode only selects where the resets come from, and rst_n has no hold check in either
+  # mode, so the flow times the functional source alone
+  set_case_analysis 0 [get_ports test_mode]
 }
 
 # boundary cells

@@ -1,10 +1,14 @@
 include = "signoff/sfm_lane.limits.toml"
 design = "designs/sfm_lane.json"
 
+# flow variant that the files come from (make ... VARIANT=)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/sfm_lane/results/asap7/sfm_lane/base/1_2_yosys.v"
-odb = "build/flow/sfm_lane/results/asap7/sfm_lane/base/6_final.odb"
-gds = "build/flow/sfm_lane/results/asap7/sfm_lane/base/6_final.gds"
+synth = "build/flow/sfm_lane/results/asap7/sfm_lane/$variant/1_2_yosys.v"
+odb = "build/flow/sfm_lane/results/asap7/sfm_lane/$variant/6_final.odb"
+gds = "build/flow/sfm_lane/results/asap7/sfm_lane/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -17,6 +21,27 @@ sdc = ["constraints/sfm_lane_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/sfm_lane_shift.sdc"]
+
+# every entry of the MSS table (536 to 8960) has bits 0, 1, 11, 12, 14 and 15 clear
+[[allow]]
+what = "constant_output"
+names = ["vrd_data[0]", "vrd_data[1]", "vrd_data[11]", "vrd_data[12]", "vrd_data[14]", "vrd_data[15]"]
+reason = "the recovered MSS of a verdict is an MSS table entry, and every entry has these bits clear"
+
+[[allow]]
+what = "unread_input"
+names = ["rec_data[24]", "rec_data[25]"]
+reason = "the parsed MSS is compared with table entries whose two low bits are clear, so its own two low bits decide nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["rec_data[43]", "rec_data[45]", "rec_data[46]", "rec_data[47]"]
+reason = "classification reads only the SYN, ACK, RST and FIN flags, and PSH, URG, ECE and CWR change no class"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane's reset comes from the top's reset pipeline, which alone takes test mode, and the port keeps the partition's scan interface whole"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -26,7 +26,14 @@ set_wire_rc -clock -layer M5
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+
+# a routed partition brings its extracted wires, an earlier one its estimates
+set spef [file rootname $::env(ABSTRACT_DB)].spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name sfm_lane_$corner -cell_name sfm_lane [file join $out sfm_lane_$corner.lib]
 if {$corner eq "slow"} {

@@ -28,11 +28,16 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE =
 export GDS_ALLOW_EMPTY = fake.*
 
+# corners: setup at SS, hold at SS and FF, each with the lane's view of that corner
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_VIEWS)/sfm_lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/sfm_lane_fast.lib
+
 # floorplan: floorplan.tcl sizes the box from the lane's outline
 export DIE_AREA = 0 0 568.512 284.04
 export CORE_AREA = 1.08 1.08 567.432 282.96
 export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
-export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/setup.tcl
+export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/scan.tcl
 export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
@@ -43,18 +48,21 @@ export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/setup.tcl
 # FENCES=1 moves the arbiters, capture buffers and west-edge units into their channels after
 # global placement. The middle channels cannot hold them yet (DPL-0036), so it is off.
-export POST_GLOBAL_PLACE_TCL = $(if $(filter 1,$(FENCES)),$(BLOCK_DIR)/fences.tcl)
+export FENCES ?= 0
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place.tcl
 export PRE_RESIZE_TCL = $(BLOCK_DIR)/setup.tcl
 export POST_RESIZE_TCL = $(BLOCK_DIR)/setup.tcl
 export PRE_DETAIL_PLACE_TCL = $(BLOCK_DIR)/setup.tcl
 export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/setup.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(BLOCK_DIR)/setup.tcl
+# timing repair in every stage: a cloned clock gate left its enable net unbuffered across the die
+export SKIP_GATE_CLONING = 1
 
 # clock tree
 export PRE_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/setup.tcl

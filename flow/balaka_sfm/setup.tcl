@@ -27,6 +27,11 @@ set ::setup(supply_period) 2.56
 set ::setup(corner_share) 20.0
 set ::setup(corner_depth) 135.0
 
+# scan: three chains in clk and one in reg_clk, numbered after the lanes' 32
+set ::setup(scan_enable) scan_en
+set ::setup(scan_chains) {clk {32 3} reg_clk {35 1}}
+set ::setup(scan_band_rows) 10
+
 # clock tree
 set ::setup(clock_port) clk
 set ::setup(clock_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}

@@ -39,6 +39,16 @@ proc add_supply_groups {level nets group_pitch stagger} {
       $bterm setSpecial
     }
 
+    # the via's enclosure on the strap must end inside it, or the strap's end bends
+    set enclosure_low 0
+    set enclosure_high 0
+    foreach box [$via getBoxes] {
+      if {[$box getTechLayer] eq $below} {
+        set enclosure_low [expr {min($enclosure_low, [$box yMin])}]
+        set enclosure_high [expr {max($enclosure_high, [$box yMax])}]
+      }
+    }
+
     # the M5 straps of this net that each wire crosses
     set straps {}
     foreach sw [$net getSWires] {
@@ -66,7 +76,7 @@ proc add_supply_groups {level nets group_pitch stagger} {
         set landed 0
         foreach strap $straps {
           lassign $strap x0 y0 x1 y1
-          if {$y0 > $y - $half_width || $y1 < $y + $half_width} continue
+          if {$y0 > $y + $enclosure_low || $y1 < $y + $enclosure_high} continue
           set x [expr {($x0 + $x1) / 2 + ($track - $every / 2) * $step}]
           odb::dbSBox_create $swire $via $x $y STRIPE
           incr landed

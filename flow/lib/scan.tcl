@@ -83,13 +83,46 @@ proc end_chain {port chain_net} {
   }
 }
 
+# buffer_ports runs before the chains exist, so their ports get a buffer once stitched
+proc buffer_port {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    return
+  }
+  set stem [string map {[ _ ] {}} $port]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${stem}_buffer]
+  set inner [odb::dbNet_create $block ${stem}_buffered]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+
+  # next to the pin, inside the core; the detailed placer legalizes it
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 # Chains follow a serpentine through bands of rows, so each one covers one stretch of the core.
-proc stitch_scan_chains {chains band_rows} {
+proc stitch_scan_chains {first_chain chains band_rows flops} {
   set block [ord::get_db_block]
   set site [[lindex [$block getRows] 0] getSite]
   set band [expr {$band_rows * [$site getHeight]}]
   set ordered {}
-  foreach flop [scan_flops] {
+  foreach flop $flops {
     set box [$flop getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -105,11 +138,20 @@ proc stitch_scan_chains {chains band_rows} {
     error "scan: $total scan flops for $chains chains"
   }
 
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    set first [expr {$chain * $total / $chains}]
-    set last [expr {($chain + 1) * $total / $chains - 1}]
+  for {set index 0} {$index < $chains} {incr index} {
+    set chain [expr {$first_chain + $index}]
+    set first [expr {$index * $total / $chains}]
+    set last [expr {($index + 1) * $total / $chains - 1}]
     set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    foreach item [lrange $ordered $first $last] {
+    # a synchronizer's first stage may take scan data but never drive a chain's output
+    set members [lrange $ordered $first $last]
+    for {set turn 0} {[string match {*_sync/stage\[0\]*} [lindex $members end 2]]} {incr turn} {
+      if {$turn == [llength $members]} {
+        error "scan: chain $chain holds nothing but synchronizer first stages"
+      }
+      set members [linsert [lrange $members 0 end-1] 0 [lindex $members end]]
+    }
+    foreach item $members {
       set flop [lindex $item 3]
       set si [$flop findITerm SI]
       if {[$si getNet] ne "NULL"} {
@@ -124,6 +166,8 @@ proc stitch_scan_chains {chains band_rows} {
     }
 
     end_chain "scan_out\[$chain\]" $source
+    buffer_port "scan_in\[$chain\]"
+    buffer_port "scan_out\[$chain\]"
     puts "scan: chain $chain has [expr {$last - $first + 1}] flops"
   }
 }

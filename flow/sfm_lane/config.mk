@@ -21,6 +21,11 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE =
 export GDS_ALLOW_EMPTY = fake.*
 
+# corners: the flow repairs setup at SS and hold at both SS and FF, as sign-off judges them
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # floorplan: floorplan.tcl replaces this outline by one sized from the netlist
 export DIE_AREA = 0 0 91.8 114.48
 export CORE_AREA = 1.08 1.08 90.72 113.4
@@ -48,7 +53,8 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(BLOCK_DIR)/setup.tcl
 export PRE_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+# flat timing at the top reads hold inside a partition a few ps worse than the partition alone
+export HOLD_SLACK_MARGIN = 15
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/setup.tcl
