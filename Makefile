@@ -27,6 +27,7 @@ OPENROAD = $(PIN) openroad -no_init -threads $(NUM_CORES) -exit
 
 -include model/model.mk
 include tests/reset_x/reset_x.mk tests/scan_shift/scan_shift.mk
+include flow/clock_report.mk flow/flat_timing.mk
 
 platform: $(PLATFORM_COPY)/config.mk
 

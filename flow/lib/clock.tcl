@@ -1,18 +1,14 @@
-# the clock gate that a register's clock passes last, or the clock port's name
-proc clock_branch {inst} {
+# the cell that drives a register's clock pin (a leaf buffer or a clock gate), or the clock port
+proc clock_leaf {inst} {
   set net [[$inst findITerm CLK] getNet]
-  while {[llength [$net getBTerms]] == 0} {
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} {
-      error "clock: [$inst getName] has an undriven clock"
-    }
-    set gate [$driver getInst]
-    if {[string match ICG* [[$gate getMaster] getName]]} {
-      return [$gate getName]
-    }
-    set net [[$gate findITerm A] getNet]
+  if {[llength [$net getBTerms]]} {
+    return [[lindex [$net getBTerms] 0] getName]
   }
-  return [[lindex [$net getBTerms] 0] getName]
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    error "clock: [$inst getName] has an undriven clock"
+  }
+  return [[$driver getInst] getName]
 }
 
 proc register_clock_arrivals {} {
@@ -22,7 +18,7 @@ proc register_clock_arrivals {} {
       continue
     }
     set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-    dict lappend arrivals [clock_branch $inst] $arrival
+    dict lappend arrivals [clock_leaf $inst] $arrival
   }
   return $arrivals
 }
@@ -31,10 +27,10 @@ proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-# The tree builder balances the branches behind clock gates only coarsely, and a gated branch
-# can reach its registers 50 ps ahead of the rest. Port budgets count from the mean arrival,
-# so every branch that is early by more than the tolerance gets buffers ahead of its gate.
-proc balance_clock_branches {buffer_master tolerance} {
+# The tree builder balances the branches behind clock gates only coarsely, and a leaf can reach
+# its registers 45 ps ahead of the mean, which is where port budgets count from. Every leaf that
+# is early by more than the tolerance gets a buffer ahead of its driver, one a pass.
+proc balance_clock_leaves {buffer_master tolerance} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_master]
   set added 0
@@ -45,11 +41,14 @@ proc balance_clock_branches {buffer_master tolerance} {
     dict for {branch values} $arrivals {
       lappend all {*}$values
     }
-    set target [mean $all]
+    # the first pass fixes the target, so that the leaves moved later do not drag it along
+    if {$pass == 1} {
+      set target [mean $all]
+    }
     set early 0
     dict for {branch values} $arrivals {
-      set gate [$block findInst $branch]
-      if {$gate eq "NULL"} {
+      set driver [$block findInst $branch]
+      if {$driver eq "NULL"} {
         continue
       }
       set lag [expr {$target - [mean $values]}]
@@ -57,7 +56,7 @@ proc balance_clock_branches {buffer_master tolerance} {
         continue
       }
       incr early
-      set clock_pin [$gate findITerm CLK]
+      set clock_pin [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
       set net [$clock_pin getNet]
       set name clock_balance_$added
       set buffer [odb::dbInst_create $block $master $name]
@@ -67,13 +66,13 @@ proc balance_clock_branches {buffer_master tolerance} {
       $clock_pin connect $delayed
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $delayed
-      $buffer setLocation {*}[$gate getLocation]
+      $buffer setLocation {*}[$driver getLocation]
       $buffer setPlacementStatus PLACED
       incr added
-      puts [format "clock: pass %d, %s %.1f ps early, one buffer ahead of its gate" $pass $branch $lag]
+      puts [format "clock: pass %d, %s %.1f ps early" $pass $branch $lag]
     }
     set spread [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
-    puts [format "clock: pass %d, mean %.1f ps, spread %.1f ps, %d early branches" $pass $target $spread $early]
+    puts [format "clock: pass %d, target %.1f ps, mean %.1f ps, spread %.1f ps, %d early leaves" $pass $target [mean $all] $spread $early]
     if {$early == 0} {
       break
     }
