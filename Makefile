@@ -27,7 +27,7 @@ OPENROAD = $(PIN) openroad -no_init -threads $(NUM_CORES) -exit
 
 -include model/model.mk
 include tests/reset_x/reset_x.mk tests/scan_shift/scan_shift.mk
-include flow/clock_report.mk flow/flat_timing.mk
+include flow/clock_report.mk flow/flat_timing.mk flow/eco_route.mk
 
 platform: $(PLATFORM_COPY)/config.mk
 
@@ -160,3 +160,30 @@ top-report:
 	REPORT_DB=$(or $(DB),$(lastword $(sort $(wildcard $(TOP_RESULTS)/[2-6]_*.odb)))) SFM_SDC=constraints/balaka_sfm.sdc \
 	REPORT_IMAGE=$(or $(IMAGE),build/flow/balaka_sfm/layout.png) QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_COPY) \
 	$(OPENROAD) flow/balaka_sfm/report_place.tcl
+
+# Sign-off: every level from a clean checkout to GDS with the partition's ECO, the sign-off
+# command at both levels and the project's own checks. A failing check does not stop the
+# others; the target fails at the end if any did.
+SIGNOFF_JOBS ?= 8
+LANE_ECO = build/flow/sfm_lane/results/asap7/sfm_lane/eco_$(VARIANT)
+
+.PHONY: signoff
+
+signoff:
+	$(MAKE) final-sfm_lane
+	$(MAKE) eco-route-sfm_lane
+	$(MAKE) lane-abstract DB=$(LANE_ECO)/6_final.odb
+	$(MAKE) final-balaka_sfm
+	failed=""; \
+	signoff run signoff/sfm_lane.toml -D variant=eco_$(VARIANT) -j $(SIGNOFF_JOBS) || failed="$$failed sign-off:sfm_lane"; \
+	signoff run signoff/balaka_sfm.toml -D variant=$(VARIANT) -D lane_variant=eco_$(VARIANT) -j $(SIGNOFF_JOBS) || failed="$$failed sign-off:balaka_sfm"; \
+	for check in "scan-shift NETLIST=$(LANE_ECO)/6_final.v" \
+	  "scan-shift NETLIST='$(TOP_RESULTS)/6_final.v $(LANE_ECO)/6_final.v' SCAN_TOP=balaka_sfm SCAN_CLOCKS='clk reg_clk'" reset-x \
+	  "clock-reports-sfm_lane VARIANT_sfm_lane=eco_$(VARIANT)" "clock-reports-balaka_sfm VARIANT_sfm_lane=eco_$(VARIANT)" \
+	  "flat-timing CORNER=slow VARIANT_sfm_lane=eco_$(VARIANT)" "flat-timing CORNER=fast VARIANT_sfm_lane=eco_$(VARIANT)" \
+	  "rules-sfm_lane DB=$(LANE_ECO)/6_final.odb" "rules-balaka_sfm DB=$(TOP_RESULTS)/6_final.odb" \
+	  "check-floorplan-sfm_lane DB=$(LANE_ECO)/6_final.odb"; do \
+	  eval $(MAKE) --no-print-directory $$check || failed="$$failed $${check%% *}"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and check passed"

@@ -50,7 +50,11 @@ foreach port [all_inputs -no_clocks] {
   }
 }
 set_input_delay {*}$outside -max $top_budget $inputs
-set_input_delay {*}$outside -min 0 $inputs
+
+# Every input comes from one of the top's registers, 27 ps from clock to output at FF with the
+# early derate, and the top pads the rest of the 50 ps on its side of the pin. Hold buffers in
+# the lane would cost three times their FF delay at SS, out of its 200 ps share.
+set_input_delay {*}$outside -min 50 $inputs
 
 set outputs {}
 foreach port [all_outputs] {

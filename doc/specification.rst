@@ -426,6 +426,49 @@ channels. The inner corner of the L falls at about (343, 143) um from the south-
 channel between columns 2 and 3 and inside the middle channel. Placed, the partition's cells take 51.8% of
 the core, or 54.2% with the padding.
 
+Die outline
+~~~~~~~~~~~
+
+The outline is derived from the partition's die as built from the frozen RTL, 100.224 x 124.74 um at 54%
+utilization with padding, and from channels of at most 12 um. A lane's x origin lies on the top's
+0.864 um grid (M5 tracks and sites), and the row pitch is a whole number of the lane's 2.56 um supply
+period, so one set of M8 straps serves the supply pins of both rows.
+
+.. list-table:: Die outline
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - value
+   * - column pitch
+     - 100.224 + 12, rounded down to 0.864
+     - 111.456 um
+   * - row pitch
+     - 124.74 + 12, rounded down to 2.56
+     - 135.68 um
+   * - west and east channels
+     - 12, rounded down to 0.864 and to the M6 pitch (0.064)
+     - 11.232 um
+   * - south channel
+     - 12, rounded down to the row height and the M6 pitch
+     - 11.968 um
+   * - width
+     - 2 x 11.232 + 4 x 111.456 + 100.224
+     - 568.512 um
+   * - height
+     - 2 x 11.968 + 135.68 + 124.74, rounded down to two rows
+     - 284.04 um
+   * - bounding box
+     - (0, 0) to (568.512, 284.04)
+     - 2.0015:1
+   * - packet buffer
+     - the north-east corner from (341.118, 142.02) to (568.512, 284.04), on the site and row grid
+     - 40% of the width, 50% of the height
+
+The channels between the columns come to 11.232 um, the middle channel to 10.94 um and the north channel
+along the leg to 11.652 um. The outline is the one that the top is floorplanned with, and it is the limit
+for every later change of the partition.
+
 Channels
 ~~~~~~~~
 
@@ -501,7 +544,12 @@ lane's pin or from the pin to its register. Its own clock to output and setup ta
 leaves 667 ps (71% of the period) for the top's wire and logic. The ``rec`` ports pass straight from the
 lane to die pins, and the 380 ps outside leave 363 ps for the wire in the top. ``scan_in`` and ``scan_out``
 split the cycle evenly, in shift mode only. ``scan_en`` and ``test_mode`` have delay 0 because they are
-static within a mode, and every minimum delay is 0.
+static within a mode. Every other input has a minimum delay of 50 ps. It comes from one of the top's
+registers, whose SDFHx1 takes 27 ps from clock to output at FF with the early derate, and the top adds the
+rest as hold buffers on its side of the pin. A hold buffer costs about three times its FF delay at SS, and
+in the lane it would come out of the 200 ps share, while most of the top's paths to a lane leave room for
+it. The lane's timing views give each input's hold requirement. Outputs and the chain ports have a minimum
+delay of 0.
 
 Power grid
 ~~~~~~~~~~

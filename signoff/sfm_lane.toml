@@ -80,7 +80,7 @@ load_ff = 5
 
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.743]
+input_ns = [0.050, 0.743]
 output_ns = [0.0, 0.743]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5

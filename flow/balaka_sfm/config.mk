@@ -63,6 +63,11 @@ export PRE_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
+# The first pass misses setup by hundreds of ps on the unfenced paths, where full repair does
+# not converge, so repair takes the worst 5% of endpoints and is not repeated after global
+# routing.
+export TNS_END_PERCENT = 5
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/setup.tcl

@@ -15,7 +15,7 @@ if {![info exists ::clock_tree_started]} {
   set ::clock_tree_built 1
   read_sdc $::env(SFM_SDC)
   set_propagated_clock [all_clocks]
-  balance_clock_leaves [lindex $::setup(clock_buffers) 0] 12
+  balance_clock_leaves $::setup(balance_buffer) 12
   estimate_parasitics -placement
   repair_timing_helper
   apply_padding

@@ -53,8 +53,8 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(BLOCK_DIR)/setup.tcl
 export PRE_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# flat timing at the top reads hold inside a partition a few ps worse than the partition alone
-export HOLD_SLACK_MARGIN = 15
+# flat timing at the top reads hold inside a partition 4 to 6 ps worse than the partition alone
+export HOLD_SLACK_MARGIN = 10
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/setup.tcl

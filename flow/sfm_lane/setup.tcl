@@ -51,5 +51,7 @@ set ::setup(scan_band_rows) 10
 # clock tree
 set ::setup(clock_port) clk
 set ::setup(clock_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# the smallest step of delay that leaf balancing adds, about 15 ps at SS
+set ::setup(balance_buffer) BUFx2_ASAP7_75t_L
 
 open_session
