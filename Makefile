@@ -108,6 +108,7 @@ lane-abstract: platform
 	done
 	ABSTRACT_DB=$(or $(DB),$(LANE_DB)) ABSTRACT_DIR=$(LANE_ABSTRACT) PLATFORM_DIR=$(PLATFORM_COPY) \
 	$(OPENROAD) flow/balaka_sfm/lane_power.tcl
+	gds=$(basename $(or $(DB),$(LANE_DB))).gds; if [ -f $$gds ]; then cp $$gds $(LANE_ABSTRACT)/sfm_lane.gds; fi
 
 # tests: unit benches, the reference model and the documents
 UNIT = build/unit
@@ -176,7 +177,7 @@ signoff:
 	$(MAKE) final-balaka_sfm
 	failed=""; \
 	signoff run signoff/sfm_lane.toml -D variant=eco_$(VARIANT) -j $(SIGNOFF_JOBS) || failed="$$failed sign-off:sfm_lane"; \
-	signoff run signoff/balaka_sfm.toml -D variant=$(VARIANT) -D lane_variant=eco_$(VARIANT) -j $(SIGNOFF_JOBS) || failed="$$failed sign-off:balaka_sfm"; \
+	signoff run signoff/balaka_sfm.toml -D variant=$(VARIANT) -j $(SIGNOFF_JOBS) || failed="$$failed sign-off:balaka_sfm"; \
 	for check in "scan-shift NETLIST=$(LANE_ECO)/6_final.v" \
 	  "scan-shift NETLIST='$(TOP_RESULTS)/6_final.v $(LANE_ECO)/6_final.v' SCAN_TOP=balaka_sfm SCAN_CLOCKS='clk reg_clk'" reset-x \
 	  "clock-reports-sfm_lane VARIANT_sfm_lane=eco_$(VARIANT)" "clock-reports-balaka_sfm VARIANT_sfm_lane=eco_$(VARIANT)" \

@@ -43,7 +43,8 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight]}]
     lappend macros $inst
-  } elseif {[$master isCore]} {
+  } elseif {[$master isCore] && ![regexp {^(FILLER|DECAP)} [$master getName]]} {
+    # a final database counts without its fill
     set width [$master getWidth]
     if {[is_padded $master]} {
       incr width [expr {2 * $::padding_sites * $site_width}]

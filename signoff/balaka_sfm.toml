@@ -5,7 +5,6 @@ patience = 4
 # flow variant that the files come from (make ... VARIANT=)
 [vars]
 variant = "base"
-lane_variant = "base"
 
 [files]
 synth = "build/flow/balaka_sfm/results/asap7/balaka_sfm/$variant/1_2_yosys.v"
@@ -19,7 +18,7 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "sfm_lane"
 lef = "build/flow/lane_abstract/sfm_lane.lef"
-gds = "build/flow/sfm_lane/results/asap7/sfm_lane/$lane_variant/6_final.gds"
+gds = "build/flow/lane_abstract/sfm_lane.gds"
 lib = { slow = "build/flow/lane_abstract/sfm_lane_slow.lib", typical = "build/flow/lane_abstract/sfm_lane_typical.lib", fast = "build/flow/lane_abstract/sfm_lane_fast.lib" }
 
 [[mode]]

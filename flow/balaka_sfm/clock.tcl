@@ -17,7 +17,14 @@ if {![info exists ::clock_tree_started]} {
 
   # the tree builder clones clock gates and leaves the enable nets of the clones unbuffered
   repair_design_helper
-  repair_timing_helper
+
+  # Setup misses of this pass come from units placed far from their ports and lanes (up to
+  # -660 ps), which repair cannot mend, so only hold is repaired here. The tree's 235 ps spread
+  # leaves more hold misses than the resizer's buffer limit (RSZ-0060 after 13,931 buffers), so
+  # the pass goes on with what it repaired.
+  if {[catch {repair_timing_helper -hold} message]} {
+    puts "clock: hold repair stopped: $message"
+  }
   apply_padding
   detailed_placement
   check_placement -verbose

@@ -23,6 +23,7 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT
 export ADDITIONAL_LEFS = $(LANE_VIEWS)/sfm_lane.lef
 export ADDITIONAL_LIBS = $(LANE_VIEWS)/sfm_lane_slow.lib
+export ADDITIONAL_GDS = $(LANE_VIEWS)/sfm_lane.gds
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE =
@@ -63,10 +64,8 @@ export PRE_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
-# The first pass misses setup by hundreds of ps on the unfenced paths, where full repair does
-# not converge, so repair takes the worst 5% of endpoints and is not repeated after global
-# routing.
-export TNS_END_PERCENT = 5
+# the first pass misses setup by hundreds of ps on unfenced paths, so repair after global
+# routing is left out
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # routing
