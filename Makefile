@@ -150,7 +150,7 @@ test-docs:
 picture-%:
 	mkdir -p build/picture
 	PICTURE_DB=$(or $(DB),$(RESULTS)/3_place.odb) PICTURE_BOXES=build/picture/$*.boxes $(OPENROAD) flow/picture.tcl
-	PICTURE_BOXES=build/picture/$*.boxes PICTURE_PNG=doc/images/$*_place.png $(PYTHON_EXE) flow/picture.py
+	PICTURE_BOXES=build/picture/$*.boxes PICTURE_PNG=$(or $(PNG),doc/images/$*_place.png) $(PYTHON_EXE) flow/picture.py
 
 # the top's timing on the partition's views, the use of its channels and a picture of the layout
 TOP_RESULTS = build/flow/balaka_sfm/results/asap7/balaka_sfm/$(VARIANT)

@@ -80,3 +80,43 @@ an estimate in that respect.
      - not routed
      - 568.5 x 284.0 um; 42,641 cells of own logic, 28.0% of the channel rows
      - the record in flow/balaka_sfm/README.rst
+   * - lane-ctree
+     - ``sfm_lane``
+     - clock tree and repair (stopped in detailed routing), RTL of 129473d
+     - -59.9
+     -
+     - -39.4
+     - not routed
+     - not routed
+     - both corners; 1,137 hold buffers
+     - sfm_lane_clock.rst
+   * - lane-bal, lane-bal2, lane-bal3
+     - ``sfm_lane``
+     - clock tree and repair, each stopped after it
+     - -49.7, -46.2, -47.1
+     -
+     - -39.2, -37.9, +9.0
+     - not routed
+     - not routed
+     - tree balanced by gate, by leaf (BUFx4), by leaf (BUFx2)
+     - sfm_lane_clock.rst
+   * - lane-bal4
+     - ``sfm_lane``
+     - GDS, own balanced tree, both corners, inputs held 50 ps
+     - +6.3 (sign-off, every corner)
+     - 0
+     - +5.8 (sign-off, FF)
+     - 0
+     - 0 router violations, 0 deck violations on 36 windows
+     - 5,567 um2 of cells, 58.6% with padding; wire 206,274 um
+     - sfm_lane_signoff.rst
+   * - top-scan5
+     - ``balaka_sfm``
+     - global routing (not finished), scan chains, stock tree, hold repair to the resizer's limit
+     - -746 (after the tree, before repair)
+     -
+     - not met (RSZ-0060 after 13,931 buffers)
+     - overflow after 18 of 30 extra iterations
+     - not routed
+     - 109,022 um2 with the lanes, 68% after the tree
+     - balaka_sfm_first_pass.rst
