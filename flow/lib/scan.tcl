@@ -170,4 +170,7 @@ proc stitch_scan_chains {first_chain chains band_rows flops} {
     buffer_port "scan_out\[$chain\]"
     puts "scan: chain $chain has [expr {$last - $first + 1}] flops"
   }
+
+  # the port buffers take their supplies before this stage's database is written
+  global_connect
 }
