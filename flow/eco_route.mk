@@ -20,3 +20,5 @@ eco-route-%: platform
 	$(ORFS) do-klayout_tech do-klayout do-gds-merged RESULTS_DIR=$(abspath $(ECO_RESULTS)) \
 	  OBJECTS_DIR=$(abspath $(ECO_BUILD)) LOG_DIR=$(abspath $(ECO_BUILD))
 	mv $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds
+	# the ECO changes no function, so the variant's synthesized netlist is its source's
+	cp $(dir $(ECO_INPUT))1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v

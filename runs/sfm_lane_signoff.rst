@@ -68,3 +68,23 @@ Neither has a better test yet, and whether the second is observable at all was n
 The project's own checks on the same database: ``make clock-reports-sfm_lane VARIANT=bal4`` and
 ``make scan-shift VARIANT=bal4`` pass (four chains of 1,578 to 1,579 flops), ``make check-floorplan-sfm_lane``
 passes, and ``make rules-sfm_lane`` fails on the clock layers as above.
+
+The ECO stage on lane-bal4
+--------------------------
+
+``make eco-route-sfm_lane VARIANT=bal4`` (variant eco2_bal4, 39 minutes on cores 0 to 5, most of it the
+router's pass over the whole die) found the slew on one net, put one buffer on it, had no hold miss to mend
+at its 5 ps margin, and rerouted two nets with no violation left:
+
+.. code-block:: text
+
+   before   setup slow     5.9 fast    74.2   hold slow    11.0 fast     5.9   hold misses slow    0 fast    0
+   after    setup slow     6.2 fast    74.4   hold slow    10.8 fast     6.0   hold misses slow    0 fast    0
+   eco: 0 routing violations
+   eco: PASS
+
+The whole sign-off run on eco2_bal4 passed electrical (13 of 13), slack (36 of 36, setup +5.4 ps, hold
++6.0 ps), clocks, DRC, LVS, IR (0.334%), power (40.9 mW) and every other check it judged, 24 in all, and
+wrote runs/signoff.csv. Three checks could not run because the ECO's folder held no synthesized netlist
+(size, equiv, gatesim: "there is no file .../eco2_bal4/1_2_yosys.v"); the ECO stage now copies its source's
+netlist, which it does not change. The rule report's 13 non-leaf clock nets on M3 or M4 remain.
