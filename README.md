@@ -33,14 +33,14 @@ that of 129473d in every run.
 | record interval, single-destination flood, worst lane | at most 7.0 cycles | 7.000 | sign-off bench, run `test=workload`, lane-bal4 at 5e76c0a |
 | lookup, lane request register to minimum back in the lane | at most 11 cycles | 7 cycles without contention | bench and top unit bench, 129473d |
 | verdict latency | constant | 37 cycles port to port, every uncontended record | bench run `test=mixed`, 129473d |
-| setup, `sfm_lane`, 943 ps, every mode and corner (sign-off) | at least 0 | +6.3 ps (func, SS) | lane-bal4, 5e76c0a |
-| hold, `sfm_lane` (sign-off) | at least 0 | +5.8 ps (FF) | lane-bal4, 5e76c0a |
-| slew, `sfm_lane` (sign-off) | Liberty's 320 ps | up to 326.5 ps at 9 pins, not met | lane-bal4, 5e76c0a |
+| setup, `sfm_lane`, 943 ps, every mode and corner (sign-off) | at least 0 | +5.4 ps (func, SS) | lane-bal4 with its ECO (eco2_bal4), e73f883 |
+| hold, `sfm_lane` (sign-off) | at least 0 | +6.0 ps (FF) | eco2_bal4, e73f883 |
+| slew, capacitance, fanout, `sfm_lane` (sign-off) | Liberty's limits | met (326.5 ps at 9 pins before the ECO) | eco2_bal4, e73f883 |
 | clock skew in a partition (own script, SS and FF) | at most 80 ps | 48.8 ps, 31.5 ps | lane-bal4, 5e76c0a |
 | clock insertion, partition (own script, SS and FF) | at most 600 ps | 324.1 ps, 189.4 ps | lane-bal4, 5e76c0a |
-| port registers off the mean arrival (sign-off) | at most 47.2 ps | 18.4 ps (SS) | lane-bal4, 5e76c0a |
+| port registers off the mean arrival (sign-off) | at most 47.2 ps | 19.0 ps (SS) | eco2_bal4, e73f883 |
 | static drop, partition share (sign-off) | at most 0.5% | 0.334% | lane-bal4, 5e76c0a |
-| DRC and LVS, partition (sign-off) | clean | 0 deck violations on 36 of 143 windows; every pin on its net | lane-bal4, 5e76c0a |
+| DRC and LVS, partition (sign-off) | clean | 0 deck violations on the sampled windows; every pin on its net | eco2_bal4, e73f883 |
 | manufacturability rules, partition (own rule report) | 0 violations of each | padding 0, reserved M6 0, non-leaf clock layers 13, not met | lane-bal4, 5e76c0a |
 | SLVT share | at most 28% of cells | 12.0% (`sfm_lane`, routed) | lane-bal4, 5e76c0a |
 | partition utilization | 54% | 54.2% placed with padding; 58.6% routed | lane-place-1, lane-bal4 |
@@ -56,10 +56,11 @@ that of 129473d in every run.
 ## Status
 
 Signed off: nothing. The partition `sfm_lane` was routed to GDS in run lane-bal4 with both corners in the
-flow and its clock tree balanced leaf by leaf after the tree is built. A whole run of the sign-off command on
-it passes every check but two: slew is over Liberty's limit at 6 pins (SS) and 9 pins (FF) of one net, and
-`runs/signoff.csv` has no record yet. The project's rule report also finds 13 non-leaf clock nets with short
-stretches on M3 or M4. The routed ECO stage (`make eco-route-sfm_lane`) is written to mend the slew. The top
+flow and its clock tree balanced leaf by leaf after the tree is built, and its ECO stage (variant eco2_bal4)
+mended the one net over its slew limit. A whole run of the sign-off command on the ECO's database passed 24
+checks (`runs/sfm_lane_signoff.rst`); three more could not run in it for want of the synthesized netlist in
+the ECO's folder, and a second whole run was started at the end of the session. The project's rule report
+finds 13 non-leaf clock nets with short stretches on M3 or M4, so the partition is not signed off. The top
 `balaka_sfm` has its scan chains and a stock clock tree, misses setup by up to 746 ps after the tree, and was
 stopped in global routing with overflow: the corner fences of R9, the verdict buffers at the west edge (R10)
 and the project's own top tree are still open (`runs/balaka_sfm_first_pass.rst`). Not run yet at the top:
