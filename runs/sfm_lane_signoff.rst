@@ -88,3 +88,8 @@ The whole sign-off run on eco2_bal4 passed electrical (13 of 13), slack (36 of 3
 wrote runs/signoff.csv. Three checks could not run because the ECO's folder held no synthesized netlist
 (size, equiv, gatesim: "there is no file .../eco2_bal4/1_2_yosys.v"); the ECO stage now copies its source's
 netlist, which it does not change. The rule report's 13 non-leaf clock nets on M3 or M4 remain.
+
+A second whole run on eco2_bal4, with the netlist in place (``signoff run signoff/sfm_lane.toml -D
+variant=eco2_bal4 --record``, 31 minutes on 6 cores), ended in ``SIGNOFF PASS sfm_lane: 27 passed; not
+applicable: frozen, antenna, rebuilt, levels, goals, faults, record`` and rewrote runs/signoff.csv.
+

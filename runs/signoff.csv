@@ -9,5 +9,6 @@ sfm_lane,hold_slack_ns,0.006011
 sfm_lane,period_ns,0.943
 sfm_lane,power_mw,40.9482
 sfm_lane,setup_slack_ns,0.005397
+sfm_lane,synth_cells,32557
 sfm_lane,timed_endpoints,26336
 sfm_lane,wire_length_um,206299

@@ -19,9 +19,9 @@ the port units along the south pin edge, one colour for each unit. Made by
 `balaka_sfm` after detailed placement on the partition's abstract: the eight lanes in the L's slots and the
 top's logic in the channels. Made by `make picture-balaka_sfm`.
 
-The design is not signed off. The partition is routed with its own balanced clock tree and passes every check
-of the sign-off command but slew at a few pins and the record of its figures; the top stops in global routing
-(see Status).
+The design is not signed off. The partition is routed with its own balanced clock tree and its sign-off run
+ends in SIGNOFF PASS, but the project's rule report finds 13 non-leaf clock nets on lower layers; the top stops
+in global routing (see Status).
 
 ## Targets and results
 
@@ -57,10 +57,9 @@ that of 129473d in every run.
 
 Signed off: nothing. The partition `sfm_lane` was routed to GDS in run lane-bal4 with both corners in the
 flow and its clock tree balanced leaf by leaf after the tree is built, and its ECO stage (variant eco2_bal4)
-mended the one net over its slew limit. A whole run of the sign-off command on the ECO's database passed 24
-checks (`runs/sfm_lane_signoff.rst`); three more could not run in it for want of the synthesized netlist in
-the ECO's folder, and a second whole run was started at the end of the session. The project's rule report
-finds 13 non-leaf clock nets with short stretches on M3 or M4, so the partition is not signed off. The top
+mended the one net over its slew limit. A whole run of the sign-off command on the ECO's database ends in
+SIGNOFF PASS (27 checks passed, `runs/sfm_lane_signoff.rst`). The project's own rule report still finds 13
+non-leaf clock nets with short stretches on M3 or M4, so the partition is not signed off. The top
 `balaka_sfm` has its scan chains and a stock clock tree, misses setup by up to 746 ps after the tree, and was
 stopped in global routing with overflow: the corner fences of R9, the verdict buffers at the west edge (R10)
 and the project's own top tree are still open (`runs/balaka_sfm_first_pass.rst`). Not run yet at the top:
