@@ -52,9 +52,20 @@ if {![info exists ::clock_tree_started]} {
 
   # Hold misses can still exceed the resizer's buffer limit (RSZ-0060), so the pass goes on
   # with what was repaired.
-  if {[catch {repair_timing_helper} message]} {
-    puts "clock: timing repair stopped: $message"
+  if {[catch {repair_timing_helper -setup} message]} {
+    puts "clock: setup repair stopped: $message"
   }
+
+  # hold with delay cells
+  #
+  # The lanes' 50 ps of input hold budget took about five buffers on each record bit in the
+  # south channel (10,586 hold buffers in all), so the kit's delay cells, which the platform
+  # bars, are freed for hold repair alone.
+  unset_dont_use [get_lib_cells $::setup(hold_cells)]
+  if {[catch {repair_timing_helper -hold} message]} {
+    puts "clock: hold repair stopped: $message"
+  }
+  set_dont_use [get_lib_cells $::setup(hold_cells)]
   apply_padding
   detailed_placement
   check_placement -verbose

@@ -58,7 +58,8 @@ foreach lane_index {6 7} {
 dict set fences corner [list [list $middle $below] $patterns]
 lassign [dict get $slots u_lane0] west_x0
 set west [list [$core xMin] [$core yMin] [expr {$west_x0 - $halo}] [$core yMax]]
-dict set fences west [list [list $west] {g_verdict u_reg_port/ u_reg_core/ u_reset_pipe/}]
+# the reset synchronizers and the core's stage stand at the west edge, each lane's stage beside its lane
+dict set fences west [list [list $west] {g_verdict u_reg_port/ u_reg_core/ u_reset_pipe/u_}]
 
 set fences [dict filter $fences script {name value} {expr {$name in $::setup(fences)}}]
 
@@ -74,6 +75,71 @@ foreach inst [$block getInsts] {
       }
     }
   }
+}
+
+# Timing-driven placement keeps the buffers that it inserts, and a buffer tree that serves only
+# one fence's members and ports stayed where those members first stood (vrd7_valid ran to
+# lane 7 and back, 900 um for 20). Such trees move with their fence.
+proc signal_neighbours {inst} {
+  set neighbours {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst ne $inst} {
+        lappend neighbours $other_inst
+      }
+    }
+  }
+  return $neighbours
+}
+
+set fenced {}
+dict for {fence insts} $members {
+  foreach inst $insts {
+    dict set fenced $inst $fence
+  }
+}
+set buffers {}
+foreach inst [$block getInsts] {
+  if {[string match BUF* [[$inst getMaster] getName]] && ![dict exists $fenced $inst]} {
+    dict set buffers $inst [signal_neighbours $inst]
+  }
+}
+dict for {fence insts} $members {
+  set kept $buffers
+  set changed 1
+  while {$changed} {
+    set changed 0
+    dict for {buffer neighbours} $kept {
+      foreach other $neighbours {
+        if {!([dict exists $kept $other] || ([dict exists $fenced $other] && [dict get $fenced $other] eq $fence))} {
+          dict unset kept $buffer
+          set changed 1
+          break
+        }
+      }
+    }
+  }
+  set reached {}
+  set frontier $insts
+  while {[llength $frontier]} {
+    set next {}
+    foreach inst $frontier {
+      foreach other [signal_neighbours $inst] {
+        if {[dict exists $kept $other] && ![dict exists $reached $other]} {
+          dict set reached $other 1
+          lappend next $other
+        }
+      }
+    }
+    set frontier $next
+  }
+  dict for {buffer -} $reached {
+    dict lappend members $fence $buffer
+  }
+  puts "fences: $fence takes [dict size $reached] buffers of its own nets"
 }
 
 dict for {fence value} $fences {

@@ -48,5 +48,6 @@ set ::setup(balance_buffer) BUFx2_ASAP7_75t_L
 # leaf balancing leaves. Lanes 6 and 7 need about 595 ps to line up, so they run about 20 ps
 # late against the top.
 set ::setup(clock_target) 570
+set ::setup(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 open_session
