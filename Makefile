@@ -142,7 +142,7 @@ UNIT_MODELS = rtl/models/fakeregfile_128x64.sv tests/unit/models/ICGx1_ASAP7_75t
 LANE_RTL = rtl/sfm_h3_pkg.sv rtl/sfm_lane_pkg.sv $(filter-out rtl/sfm_h3_pkg.sv rtl/sfm_lane_pkg.sv,$(shell python3 -c "import json; print(' '.join(json.load(open('designs/sfm_lane.json'))['files']))"))
 BANK_RTL = rtl/sfm_bank.sv rtl/sfm_bank_row.sv rtl/sfm_bank_sweep.sv rtl/sfm_mode_table.sv rtl/sfm_counter_ram.sv rtl/sfm_clock_gate.sv
 TOP_UNIT_RTL = rtl/sfm_request_arbiter.sv rtl/sfm_capture_buffer.sv rtl/sfm_verdict_buffer.sv rtl/sfm_reg_port.sv \
-	rtl/sfm_reg_core.sv rtl/sfm_reset_pipe.sv rtl/sfm_slot_timer.sv rtl/sfm_epoch_timer.sv rtl/sfm_key_store.sv \
+	rtl/sfm_reg_core.sv rtl/sfm_reset_pipe.sv rtl/sfm_reset_stage.sv rtl/sfm_slot_timer.sv rtl/sfm_epoch_timer.sv rtl/sfm_key_store.sv \
 	rtl/sfm_threshold_ctrl.sv rtl/sfm_sync.sv rtl/sfm_clock_gate.sv
 PASSED = ! grep -q "BENCH FAIL" $(UNIT)/$@.log && grep -v "^- " $(UNIT)/$@.log | tail -n 1 | grep -qx "BENCH PASS" || { tail -n 20 $(UNIT)/$@.log; echo "$@: no BENCH PASS"; exit 1; }
 
@@ -170,6 +170,27 @@ test-model:
 
 test-docs:
 	for doc in doc/*.rst; do python3 -m docutils --halt=warning $$doc > /dev/null || exit 1; done
+
+# equivalence of the bank arbiter with its version of 111d910
+# With EQUIV_BAD=1 the proof runs on a copy that takes the picked index from the present slot
+# contents, and the target must fail.
+FORMAL = build/formal
+EQUIV_DIR = $(FORMAL)/arbiter$(if $(EQUIV_BAD),_bad)
+EQUIV_FILES = rtl/sfm_clock_gate.sv tests/unit/models/ICGx1_ASAP7_75t_L.sv tests/formal/sfm_request_arbiter_equiv.sv \
+	tests/formal/sfm_request_arbiter_equiv.sby
+
+.PHONY: equiv-arbiter
+
+equiv-arbiter:
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)
+	git show 111d910:rtl/sfm_request_arbiter.sv | sed "s/^module sfm_request_arbiter (/module sfm_request_arbiter_old (/" > $(EQUIV_DIR)/sfm_request_arbiter_old.sv
+	grep -q "^module sfm_request_arbiter_old (" $(EQUIV_DIR)/sfm_request_arbiter_old.sv
+	cp $(EQUIV_FILES) $(EQUIV_DIR)/
+	sed "$(if $(EQUIV_BAD),s/request_index\[i\] & {36{take_request}}/slot_index[i] \& {36{take_request}}/)" rtl/sfm_request_arbiter.sv > $(EQUIV_DIR)/sfm_request_arbiter.sv
+	$(if $(EQUIV_BAD),! cmp -s rtl/sfm_request_arbiter.sv $(EQUIV_DIR)/sfm_request_arbiter.sv)
+	cd $(EQUIV_DIR) && { $(PIN) sby -f sfm_request_arbiter_equiv.sby > sby.log 2>&1; grep -E "summary:|DONE" sby.log || tail -n 20 sby.log; }
+	grep -q "^PASS " $(EQUIV_DIR)/sfm_request_arbiter_equiv/status || { echo "$@: no PASS from sby"; exit 1; }
 
 # layout picture of a block's newest placed database, one colour for each top-level unit
 picture-%:

@@ -30,7 +30,8 @@
     "rtl/sfm_key_store.sv",
     "rtl/sfm_reg_port.sv",
     "rtl/sfm_reg_core.sv",
-    "rtl/sfm_reset_pipe.sv"
+    "rtl/sfm_reset_pipe.sv",
+    "rtl/sfm_reset_stage.sv"
   ],
   "inc": [
     "rtl"

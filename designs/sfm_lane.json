@@ -50,6 +50,7 @@
       "rtl/sfm_reg_port.sv",
       "rtl/sfm_reg_core.sv",
       "rtl/sfm_reset_pipe.sv",
+      "rtl/sfm_reset_stage.sv",
       "tb/sfm_tb_pkg.sv",
       "tb/balaka_sfm_tb.sv"
     ],

@@ -140,7 +140,7 @@ R13 to R17 were found later and changed the architecture, and R18 and R19 were f
      - Record bit 22 marks the ACK of a host-completed handshake. It is always forwarded with delta -1 and
        is not a completion.
      - ``bench run review`` with ordinary load completed by the host (cookie mode stays off) and a host
-       completion in cookie mode (forwarded), ``bench run random``
+       completion in cookie mode (forwarded), ``bench run mixed``
    * - R16
      - A commit held across a reset of either domain is executed again. After ``rst_n`` it makes the reset
        key current and valid. After ``reg_rst_n`` alone it moves the new key into previous as well, and
@@ -157,7 +157,7 @@ R13 to R17 were found later and changed the architecture, and R18 and R19 were f
      - Two verdict credits, one for each buffer entry, returned on ``vrd_credit`` as entries are emptied.
        ``vrd_credit`` replaces the lane's ``vrd_ready``.
      - ``bench run contention`` with ``vrd<p>_ready`` stalls of every length (no verdict lost or
-       reordered), ``bench run random``
+       reordered), ``bench run mixed``
    * - R18
      - ``rst_n`` cleared the core's acknowledgment while the register port kept its copy. A commit held
        across ``rst_n`` ran twice, and every later transfer took the acknowledgment and data of the one

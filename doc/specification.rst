@@ -188,8 +188,10 @@ enters its slot, and no update is lost. The merged delta of eight lanes and the 
 +8. With four engines a lane could take a record every 5 cycles, and in such a flood its rate is then set by
 the credit round trip. A halving sweep slot delays a grant by one cycle.
 
-The arbiter computes its pick a cycle ahead and registers it, and it compares each of its nine pending
-slots with the picked index. The merged delta and mode operations then reach the bank's pins in cycle 1.
+The arbiter computes its pick a cycle ahead and registers it together with the picked slot's index, taken
+from the request that enters the slot in that cycle where there is one. It compares each of its nine
+pending slots with that registered index, so only the compare and the delta sum lie between its flops and
+the bank's pins, which the merged delta and mode operations reach in cycle 1.
 The rules of the pick are given in the interface manual (section Lookup link).
 
 Eight lanes that keep asking for eight different buckets of one bank need eight bank cycles for every seven.
@@ -574,8 +576,9 @@ Resets
 
 ``rst_n`` and ``reg_rst_n`` are active low and asynchronous at the ports. Each is synchronized in its own
 domain by a two-stage ``sfm_sync``. ``rst_n`` then passes two pipeline registers, one copy at the west edge
-for the top's core and one beside each lane, all of the same depth. Synthesis merges the eight identical lane
-copies into one, and the flow buffers that single net to the lanes. Each lane registers its ``rst_n`` once
+for the top's core and one beside each lane, all of the same depth. Each copy is an instance of
+``sfm_reset_stage``, because synthesis would merge equal registers of one module into a single copy whose
+net then spans the die. Each lane registers its ``rst_n`` once
 more, so the top leaves reset one cycle before the lanes. Every flop has a synchronous reset or none,
 because the ASAP7 scan flops have no asynchronous reset. ``sfm_clock_gate`` opens while its domain's reset
 is asserted, so gated flops take their reset too. The reset paths are bounded at 943 ps for ``rst_n`` and
@@ -716,8 +719,9 @@ for size. The lane was synthesized before the mode request queue was added, whic
 Most of the excess is in the bank's mode table, 512 flops with their write decode and read multiplexer, and
 in the arbiters. The first arbiters compared all 36 pairs of their pending slots side by side, at 3,376
 cells each. Each slot is now compared with the picked index instead, which merges exactly the same requests
-and takes 1,850 cells, so the top's own logic comes to 30,486 cells (synthesis of run top-t6) and the
-design to about 8 x 32,557 + 30,486 = 290,900 cells.
+and took 1,850 cells. The picked index is registered as well, which shortens the grant cycle by the index
+multiplexer and costs 887 cells more, so an arbiter takes 2,737 cells, the top's own logic 37,423 cells
+(synthesis of run top-g5) and the design about 8 x 32,557 + 37,423 = 297,900 cells.
 
 Hazards
 -------

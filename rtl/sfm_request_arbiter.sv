@@ -41,15 +41,17 @@ module sfm_request_arbiter (
   logic [8:0]       valid_next;
   logic [8:0]       eligible_next;
   logic [8:0]       pick_next;
+  logic [8:0]       slot_load;
   logic [35:0]      picked_term [9];
-  logic [8:0]       same_index;
+  logic [35:0]      picked_index_next;
   logic [35:0]      picked_index;
+  logic [8:0]       same_index;
   logic [8:0]       grant;
   logic [8:0]       grant_lookup;
-  logic [15:0]      step_bits;
-  logic [7:0][1:0]  count_pair;
-  logic [3:0][2:0]  count_quad;
-  logic [1:0][3:0]  count_half;
+  logic [7:0][1:0]  slot_step;
+  logic [3:0][2:0]  count_pair;
+  logic [1:0][3:0]  count_quad;
+  logic [3:0]       count_low;
   logic [4:0]       step_count;
 
   logic [LATENCY-1:0][8:0]      mask_stage;
@@ -110,8 +112,8 @@ module sfm_request_arbiter (
   end
 
   // round robin pick, one cycle ahead
-  // the pick is registered so that only the pairwise compare and the delta sum lie
-  // between flops and the bank pins in the grant cycle
+  // The pick and the picked index are registered, so only the index compare and the delta
+  // sum lie between flops and the bank pins in the grant cycle.
   assign eligible = sweep_hold ? 9'd0 : slot_valid;
   assign valid_next = request_valid | (slot_valid & ~grant);
   assign eligible_next = bank_sweep ? 9'd0 : valid_next;
@@ -137,27 +139,45 @@ module sfm_request_arbiter (
     end
   end
 
+  // index of the next pick
+  // A slot picked in the cycle that it loads gives its new request's index. The slot clock
+  // gates also open on scan_en, so scan_en counts as a load here to keep the registered index
+  // equal to that of the picked slot.
+  assign slot_load = request_valid | {9{scan_en}};
+
+  for (genvar i = 0; i < 9; i++) begin : g_next
+    logic take_request;
+    logic take_slot;
+
+    assign take_request = pick_next[i] & slot_load[i];
+    assign take_slot = pick_next[i] & ~slot_load[i];
+    assign picked_term[i] = (request_index[i] & {36{take_request}}) | (slot_index[i] & {36{take_slot}});
+  end
+
+  always_comb begin
+    picked_index_next = '0;
+    for (int i = 0; i < 9; i++) begin
+      picked_index_next = picked_index_next | picked_term[i];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       priority_mask <= '1;
       pick <= '0;
+      picked_index <= '0;
+      bank_req_valid <= 1'b0;
     end else begin
       priority_mask <= priority_now;
       pick <= pick_next;
+      picked_index <= picked_index_next;
+      bank_req_valid <= pick_next != 9'd0;
     end
   end
 
   // merge on equal indices
   for (genvar i = 0; i < 9; i++) begin : g_row
-    assign picked_term[i] = slot_index[i] & {36{pick[i]}};
     assign same_index[i] = slot_index[i] == picked_index;
-  end
-
-  always_comb begin
-    picked_index = '0;
-    for (int i = 0; i < 9; i++) begin
-      picked_index = picked_index | picked_term[i];
-    end
   end
 
   // The pick holds at most one bit, and it is empty only in a cycle in which no slot is
@@ -166,23 +186,42 @@ module sfm_request_arbiter (
 
   assign grant_lookup = grant & {1'b1, slot_lookup};
 
-  // merged delta as a population count of up and down steps, offset by 8
-  assign step_bits = {grant[7:0] & slot_up, ~(grant[7:0] & slot_down)};
-
-  for (genvar i = 0; i < 8; i++) begin : g_count_pair
-    assign count_pair[i] = step_bits[2*i] + step_bits[2*i+1];
+  // merged delta, offset by 8
+  // A granted slot counts 0 for a down step, 1 for none and 2 for an up step, which needs no
+  // adder because up and down are never set together. Every count below is at most a power of
+  // two and has its low bits clear when it reaches it, so two counts are added in their low bits
+  // alone and their top bits only set the top two bits of the sum.
+  for (genvar i = 0; i < 8; i++) begin : g_step
+    assign slot_step[i] = {grant[i] & slot_up[i], ~(grant[i] & (slot_up[i] | slot_down[i]))};
   end
 
-  for (genvar i = 0; i < 4; i++) begin : g_count_quad
-    assign count_quad[i] = count_pair[2*i] + count_pair[2*i+1];
+  for (genvar i = 0; i < 4; i++) begin : g_count_pair
+    logic [1:0] first;
+    logic [1:0] second;
+    logic [1:0] low;
+
+    assign first = slot_step[2*i];
+    assign second = slot_step[2*i+1];
+    assign low = first[0] + second[0];
+    assign count_pair[i] = {first[1] & second[1], (first[1] ^ second[1]) | low[1], low[0]};
   end
 
-  assign count_half[0] = count_quad[0] + count_quad[1];
-  assign count_half[1] = count_quad[2] + count_quad[3];
-  assign step_count = count_half[0] + count_half[1];
+  for (genvar i = 0; i < 2; i++) begin : g_count_quad
+    logic [2:0] first;
+    logic [2:0] second;
+    logic [2:0] low;
+
+    assign first = count_pair[2*i];
+    assign second = count_pair[2*i+1];
+    assign low = first[1:0] + second[1:0];
+    assign count_quad[i] = {first[2] & second[2], (first[2] ^ second[2]) | low[2], low[1:0]};
+  end
+
+  assign count_low = count_quad[0][2:0] + count_quad[1][2:0];
+  assign step_count = {count_quad[0][3] & count_quad[1][3], (count_quad[0][3] ^ count_quad[1][3]) | count_low[3],
+                       count_low[2:0]};
   assign bank_req_delta = step_count - 5'd8;
 
-  assign bank_req_valid = pick != 9'd0;
   assign bank_req_index = picked_index;
   assign bank_req_mode_set = (grant[7:0] & slot_set) != 8'd0;
   assign bank_req_mode_clear = (grant[7:0] & slot_clear) != 8'd0 && !bank_req_mode_set;

@@ -10,7 +10,6 @@ module sfm_reset_pipe (
 );
 
   logic            core_sync;
-  logic [1:0]      core_stage;
   logic            port_sync;
 
   sfm_sync u_core_sync (
@@ -19,21 +18,24 @@ module sfm_reset_pipe (
     .q   (core_sync)
   );
 
-  // one copy for the west edge and one beside each lane, all of the same depth
-  always_ff @(posedge clk) begin
-    core_stage <= {core_stage[0], core_sync};
-  end
-
-  assign core_rst_n = test_mode ? rst_n : core_stage[1];
+  // One copy for the west edge and one beside each lane, all of the same depth. Each copy is
+  // a module of its own, because synthesis merges equal registers within a module into one.
+  sfm_reset_stage u_core_stage (
+    .clk         (clk),
+    .sync_rst_n  (core_sync),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .stage_rst_n (core_rst_n)
+  );
 
   for (genvar i = 0; i < 8; i++) begin : g_lane
-    logic [1:0] stage;
-
-    always_ff @(posedge clk) begin
-      stage <= {stage[0], core_sync};
-    end
-
-    assign lane_rst_n[i] = test_mode ? rst_n : stage[1];
+    sfm_reset_stage u_stage (
+      .clk         (clk),
+      .sync_rst_n  (core_sync),
+      .rst_n       (rst_n),
+      .test_mode   (test_mode),
+      .stage_rst_n (lane_rst_n[i])
+    );
   end
 
   sfm_sync u_port_sync (
