@@ -192,6 +192,26 @@ equiv-arbiter:
 	cd $(EQUIV_DIR) && { $(PIN) sby -f sfm_request_arbiter_equiv.sby > sby.log 2>&1; grep -E "summary:|DONE" sby.log || tail -n 20 sby.log; }
 	grep -q "^PASS " $(EQUIV_DIR)/sfm_request_arbiter_equiv/status || { echo "$@: no PASS from sby"; exit 1; }
 
+# equivalence of the threshold controller with its version of db5829f
+# With EQUIV_BAD=1 the proof runs on a copy that weights the cookies with the present ratio in
+# place of the next one, and the target must fail.
+THRESHOLD_DIR = $(FORMAL)/threshold$(if $(EQUIV_BAD),_bad)
+THRESHOLD_FILES = rtl/sfm_clock_gate.sv tests/unit/models/ICGx1_ASAP7_75t_L.sv tests/formal/sfm_threshold_ctrl_equiv.sv \
+	tests/formal/sfm_threshold_ctrl_equiv.sby
+
+.PHONY: equiv-threshold
+
+equiv-threshold:
+	rm -rf $(THRESHOLD_DIR)
+	mkdir -p $(THRESHOLD_DIR)
+	git show db5829f:rtl/sfm_threshold_ctrl.sv | sed "s/^module sfm_threshold_ctrl (/module sfm_threshold_ctrl_old (/" > $(THRESHOLD_DIR)/sfm_threshold_ctrl_old.sv
+	grep -q "^module sfm_threshold_ctrl_old (" $(THRESHOLD_DIR)/sfm_threshold_ctrl_old.sv
+	cp $(THRESHOLD_FILES) $(THRESHOLD_DIR)/
+	sed "$(if $(EQUIV_BAD),s/cookie_ones \* ratio_next/cookie_ones * ratio/)" rtl/sfm_threshold_ctrl.sv > $(THRESHOLD_DIR)/sfm_threshold_ctrl.sv
+	$(if $(EQUIV_BAD),! cmp -s rtl/sfm_threshold_ctrl.sv $(THRESHOLD_DIR)/sfm_threshold_ctrl.sv)
+	cd $(THRESHOLD_DIR) && { $(PIN) sby -f sfm_threshold_ctrl_equiv.sby > sby.log 2>&1; grep -E "summary:|DONE" sby.log || tail -n 20 sby.log; }
+	grep -q "^PASS " $(THRESHOLD_DIR)/sfm_threshold_ctrl_equiv/status || { echo "$@: no PASS from sby"; exit 1; }
+
 # layout picture of a block's newest placed database, one colour for each top-level unit
 picture-%:
 	mkdir -p build/picture

@@ -660,7 +660,19 @@ module balaka_sfm (
       assign capture_tag[i][b] = response_tag[b][i];
     end
 
-    assign arbiter_valid[b][8] = debug_valid && debug_bank == b;
+    // The register block stands at the west edge, so a debug request takes a register on its
+    // way to the bank's arbiter.
+    logic debug_request;
+
+    always_ff @(posedge clk) begin
+      if (!lane_rst_n[b]) begin
+        debug_request <= 1'b0;
+      end else begin
+        debug_request <= debug_valid && debug_bank == b;
+      end
+    end
+
+    assign arbiter_valid[b][8] = debug_request;
     assign debug_mask[b] = response_mask[b][8];
 
     sfm_request_arbiter u_arbiter (

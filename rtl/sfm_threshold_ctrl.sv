@@ -31,6 +31,7 @@ module sfm_threshold_ctrl (
   logic [3:0]  completion_ones;
   logic [3:0]  cookie_count;
   logic [3:0]  completion_count;
+  logic [8:0]  ratio_next;
   logic [12:0] cookie_weight;
   logic [13:0] term;
 
@@ -124,22 +125,27 @@ module sfm_threshold_ctrl (
     end
   end
 
+  // cookie_weight is loaded together with cookie_count and must use the ratio of the next cycle.
+  // Note that the ratio register loads write_data whenever its gate is open, and scan_en opens it too.
+  assign ratio_next = write_ratio || scan_en ? write_data[8:0] : ratio;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cookie_seen <= '0;
       completion_seen <= '0;
       cookie_count <= '0;
       completion_count <= '0;
+      cookie_weight <= '0;
     end else begin
       cookie_seen <= event_cookie;
       completion_seen <= event_completion;
       cookie_count <= cookie_ones;
       completion_count <= completion_ones;
+      cookie_weight <= 13'(cookie_ones * ratio_next);
     end
   end
 
   // window balance, 256 * completions - ratio * cookies, kept exact over any window length
-  assign cookie_weight = 13'(cookie_count * ratio);
   assign term = {2'b00, completion_count, 8'd0} - {1'b0, cookie_weight};
   assign balance_next = balance + {{31{term[13]}}, term};
 
