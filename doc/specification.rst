@@ -5,7 +5,7 @@ Balaka-SFM is the SYN-flood mitigation engine of an 8x100GbE SmartNIC. For every
 eight ports it decides whether the packet is forwarded to the host stack, answered with a SYN cookie,
 accepted as a validated cookie ACK or dropped. The design is built in ASAP7 for a 943 ps clock (1.06 GHz) as
 eight copies of one hardened partition, ``sfm_lane`` (instances ``u_lane0`` to ``u_lane7``), and a top,
-``balaka_sfm``. It was planned at about 215,000 cells and comes to about 290,900 cells and 32 SRAM macros
+``balaka_sfm``. It was planned at about 215,000 cells and comes to about 297,900 cells and 32 SRAM macros
 in synthesis.
 
 Each lane serves one port. It classifies the record, computes SipHash-2-4 cookies under the current and the
@@ -751,6 +751,6 @@ Known weaknesses
 * A mode request that finds the queue full of other bits is dropped. The bucket's next response asks again,
   but the mode update is lost until then.
 * Two buckets that share one bank and mode index share one queue entry. This case has no test of its own.
-* The eight arbiters come to 14,800 cells, nearly twice the 8,000 planned for the arbiters, delay lines
-  and capture buffers together.
-* The design is about 290,900 cells against the planned 215,000.
+* The eight arbiters come to 21,900 cells with the registered picked index, nearly three times the 8,000
+  planned for the arbiters, delay lines and capture buffers together.
+* The design is about 297,900 cells against the planned 215,000.

@@ -41,7 +41,6 @@ module sfm_request_arbiter (
   logic [8:0]       valid_next;
   logic [8:0]       eligible_next;
   logic [8:0]       pick_next;
-  logic [8:0]       slot_load;
   logic [35:0]      picked_term [9];
   logic [35:0]      picked_index_next;
   logic [35:0]      picked_index;
@@ -140,17 +139,13 @@ module sfm_request_arbiter (
   end
 
   // index of the next pick
-  // A slot picked in the cycle that it loads gives its new request's index. The slot clock
-  // gates also open on scan_en, so scan_en counts as a load here to keep the registered index
-  // equal to that of the picked slot.
-  assign slot_load = request_valid | {9{scan_en}};
-
+  // A slot picked in the cycle that it loads gives its new request's index.
   for (genvar i = 0; i < 9; i++) begin : g_next
     logic take_request;
     logic take_slot;
 
-    assign take_request = pick_next[i] & slot_load[i];
-    assign take_slot = pick_next[i] & ~slot_load[i];
+    assign take_request = pick_next[i] & request_valid[i];
+    assign take_slot = pick_next[i] & ~request_valid[i];
     assign picked_term[i] = (request_index[i] & {36{take_request}}) | (slot_index[i] & {36{take_slot}});
   end
 

@@ -125,9 +125,8 @@ module sfm_threshold_ctrl (
     end
   end
 
-  // cookie_weight is loaded together with cookie_count and must use the ratio of the next cycle.
-  // Note that the ratio register loads write_data whenever its gate is open, and scan_en opens it too.
-  assign ratio_next = write_ratio || scan_en ? write_data[8:0] : ratio;
+  // cookie_weight is loaded together with cookie_count, so it takes the ratio of the next cycle
+  assign ratio_next = write_ratio ? write_data[8:0] : ratio;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

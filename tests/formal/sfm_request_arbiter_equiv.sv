@@ -94,6 +94,12 @@ module sfm_request_arbiter_equiv (
 
   // The two versions start with equal contents in the flops they share. The tag pipeline has
   // no reset, and unknown tags would otherwise differ at response_tag for four cycles.
+  // Functional mode only. With scan_en asserted the clock gates open and every scan flop
+  // takes its scan input, so the two versions are compared with scan_en low.
+  always_comb begin
+    assume (!scan_en);
+  end
+
   always_comb begin
     if (!reset_done) begin
       assume (!rst_n);

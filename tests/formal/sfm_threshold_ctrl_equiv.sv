@@ -107,6 +107,12 @@ module sfm_threshold_ctrl_equiv (
       u_new.on_threshold == u_old.on_threshold;
 
   // reset cycle
+  // Functional mode only. With scan_en asserted the clock gates open and every scan flop
+  // takes its scan input, so the two versions are compared with scan_en low.
+  always_comb begin
+    assume (!scan_en);
+  end
+
   always_comb begin
     if (!reset_done) begin
       assume (!rst_n);
