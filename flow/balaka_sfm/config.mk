@@ -59,6 +59,10 @@ export PRE_DETAIL_PLACE_TCL = $(BLOCK_DIR)/setup.tcl
 # site (DPL-0312, then DPL-0011), so the legal placement is kept as it is
 export ENABLE_DPO = 0
 export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/setup.tcl
+# The west channel holds the register block, the verdict buffers and the buffer trees of their
+# own nets, 39% of its rows before padding, and the legalizer's default reach of 500 sites
+# left 411 cells unplaced (DPL-0034, top-g7).
+export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(BLOCK_DIR)/setup.tcl
 # timing repair in every stage: a cloned clock gate left its enable net unbuffered across the die
 export SKIP_GATE_CLONING = 1
