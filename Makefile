@@ -192,9 +192,10 @@ equiv-arbiter:
 	cd $(EQUIV_DIR) && { $(PIN) sby -f sfm_request_arbiter_equiv.sby > sby.log 2>&1; grep -E "summary:|DONE" sby.log || tail -n 20 sby.log; }
 	grep -q "^PASS " $(EQUIV_DIR)/sfm_request_arbiter_equiv/status || { echo "$@: no PASS from sby"; exit 1; }
 
-# equivalence of the threshold controller with its version of db5829f
-# With EQUIV_BAD=1 the proof runs on a copy that weights the cookies with the present ratio in
-# place of the next one, and the target must fail.
+# equivalence of the threshold controller with its version of db5829f, where no cookie is counted
+# in the cycle after a ratio write
+# With EQUIV_BAD=1 the proof runs on a copy that weights the cookie count of the cycle before,
+# and the target must fail.
 THRESHOLD_DIR = $(FORMAL)/threshold$(if $(EQUIV_BAD),_bad)
 THRESHOLD_FILES = rtl/sfm_clock_gate.sv tests/unit/models/ICGx1_ASAP7_75t_L.sv tests/formal/sfm_threshold_ctrl_equiv.sv \
 	tests/formal/sfm_threshold_ctrl_equiv.sby
@@ -207,7 +208,7 @@ equiv-threshold:
 	git show db5829f:rtl/sfm_threshold_ctrl.sv | sed "s/^module sfm_threshold_ctrl (/module sfm_threshold_ctrl_old (/" > $(THRESHOLD_DIR)/sfm_threshold_ctrl_old.sv
 	grep -q "^module sfm_threshold_ctrl_old (" $(THRESHOLD_DIR)/sfm_threshold_ctrl_old.sv
 	cp $(THRESHOLD_FILES) $(THRESHOLD_DIR)/
-	sed "$(if $(EQUIV_BAD),s/cookie_ones \* ratio_next/cookie_ones * ratio/)" rtl/sfm_threshold_ctrl.sv > $(THRESHOLD_DIR)/sfm_threshold_ctrl.sv
+	sed "$(if $(EQUIV_BAD),s/cookie_ones \* ratio/cookie_count * ratio/)" rtl/sfm_threshold_ctrl.sv > $(THRESHOLD_DIR)/sfm_threshold_ctrl.sv
 	$(if $(EQUIV_BAD),! cmp -s rtl/sfm_threshold_ctrl.sv $(THRESHOLD_DIR)/sfm_threshold_ctrl.sv)
 	cd $(THRESHOLD_DIR) && { $(PIN) sby -f sfm_threshold_ctrl_equiv.sby > sby.log 2>&1; grep -E "summary:|DONE" sby.log || tail -n 20 sby.log; }
 	grep -q "^PASS " $(THRESHOLD_DIR)/sfm_threshold_ctrl_equiv/status || { echo "$@: no PASS from sby"; exit 1; }

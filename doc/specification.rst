@@ -287,7 +287,9 @@ The controller counts the cookies issued and the completions of all lanes over `
 the balance ``256 * completions - RATIO * cookies`` exactly, in 45 bits. At the end of each window it lowers
 its level by ``ON_STEP``, but not below ``ON_FLOOR``, when at least one cookie was issued and the balance is
 negative. Otherwise it raises the level by ``ON_STEP``, but not above ``ON_BASE``, so a window without
-cookies or with the ratio exactly met raises it. While ``WINDOW`` is 0 the level equals ``ON_BASE``.
+cookies or with the ratio exactly met raises it. While ``WINDOW`` is 0 the level equals ``ON_BASE``. A
+new ``RATIO`` weights the cookies counted from the second cycle after its write, because the product is
+registered a cycle ahead of the balance.
 
 The on-threshold in use is the larger of the level and ``OFF_THRESHOLD + 1``, at most 65535. It reaches
 ``ON_THRESHOLD`` and the lanes 3 cycles after the window ends. The counts of the last complete window can be

@@ -31,7 +31,6 @@ module sfm_threshold_ctrl (
   logic [3:0]  completion_ones;
   logic [3:0]  cookie_count;
   logic [3:0]  completion_count;
-  logic [8:0]  ratio_next;
   logic [12:0] cookie_weight;
   logic [13:0] term;
 
@@ -125,9 +124,6 @@ module sfm_threshold_ctrl (
     end
   end
 
-  // cookie_weight is loaded together with cookie_count, so it takes the ratio of the next cycle
-  assign ratio_next = write_ratio ? write_data[8:0] : ratio;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cookie_seen <= '0;
@@ -140,7 +136,9 @@ module sfm_threshold_ctrl (
       completion_seen <= event_completion;
       cookie_count <= cookie_ones;
       completion_count <= completion_ones;
-      cookie_weight <= 13'(cookie_ones * ratio_next);
+      // A new ratio weights cookies from the second cycle after its write, since the write
+      // data crosses from reg_clk and must not reach the multiplier.
+      cookie_weight <= 13'(cookie_ones * ratio);
     end
   end
 

@@ -93,3 +93,17 @@ A second whole run on eco2_bal4, with the netlist in place (``signoff run signof
 variant=eco2_bal4 --record``, 31 minutes on 6 cores), ended in ``SIGNOFF PASS sfm_lane: 27 passed; not
 applicable: frozen, antenna, rebuilt, levels, goals, faults, record`` and rewrote runs/signoff.csv.
 
+
+At the RTL of d91505c
+---------------------
+
+The partition's own RTL is unchanged since 129473d, but its bench is the top-level testbench, which now runs
+the top's new reset stages, arbiters and threshold controller. A whole run on eco_bal4 at d91505c
+(``signoff run signoff/sfm_lane.toml -D variant=eco_bal4 -j 6 --record``, 50 minutes on cores 9 to 14)
+ended in ``SIGNOFF PASS sfm_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals,
+faults, record``. Its figures equal those of the run on eco_bal4 at ee2cbe7: setup +6.2 ps (func, SS), hold
++6.0 ps (FF), port registers within 18.2 ps of the mean, static drop 0.334%, 40.9 mW, 100% of lines and
+branches, every mutant caught with the lane's own bench (93.3% of all and 100% of control ones by the
+top-level bench alone, which binds at a release), no judged DRC marker (25,295 in 14 stock rules on 36 of
+143 windows). The equivalence check notes that 5 of 19,729 compare points rest on 20,000 random cycles
+(``u_record_input.index``), not on a proof.

@@ -113,6 +113,12 @@ module sfm_threshold_ctrl_equiv (
     assume (!scan_en);
   end
 
+  // The present version weights cookies with a new ratio one cycle later than the old one, so
+  // the two agree when no cookie is counted in the cycle after a ratio write.
+  always_comb begin
+    assume (!config_write[4] || u_old.cookie_ones == 4'd0);
+  end
+
   always_comb begin
     if (!reset_done) begin
       assume (!rst_n);
