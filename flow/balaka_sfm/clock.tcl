@@ -26,13 +26,12 @@ if {![info exists ::clock_tree_started]} {
   lane_buffers $::setup(lane_buffer)
   set feeds [clock_feeds]
   build_trunk $::setup(clock_port) $::setup(trunk_buffer) $::setup(branch_buffer) $feeds
-  detailed_placement
-
+  detailed_placement {*}$::setup(placement_args)
   # pads up to the common target
   set lane_insertion [lane_insertion [lsearch -inline -glob $::env(SLOW_LIB_FILES) *$::setup(lane)_slow.lib]]
   set target [expr {min([tcl::mathfunc::max {*}[feed_means $feeds $lane_insertion]], $::setup(clock_target))}]
   pad_branches $feeds $lane_insertion $target $::setup(balance_buffer) 20.0
-  detailed_placement
+  detailed_placement {*}$::setup(placement_args)
   pad_feeds $feeds $lane_insertion $target $::setup(balance_buffer) 10.0
   balance_clock_leaves $::setup(balance_buffer) 12
 
@@ -67,7 +66,7 @@ if {![info exists ::clock_tree_started]} {
   }
   set_dont_use [get_lib_cells $::setup(hold_cells)]
   apply_padding
-  detailed_placement
+  detailed_placement {*}$::setup(placement_args)
   check_placement -verbose
   global_connect
 }

@@ -612,7 +612,7 @@ proc pad_feeds {feeds lane_insertion target master tolerance} {
     if {!$changed} {
       break
     }
-    detailed_placement
+    detailed_placement {*}$::setup(placement_args)
   }
   puts "clock: $added pads"
 }
