@@ -2359,6 +2359,93 @@ module balaka_sfm_tb;
     csr_write_register(WINDOW, 32'd0);
   endtask
 
+  function automatic longint total_cookies();
+    longint sum;
+
+    sum = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      sum += statistic[lane][2];
+    end
+    return sum;
+  endfunction
+
+  // five cookies in one cycle weigh 640 at ratio 128, and 640 has bit 9 set, so two completions leave the
+  // balance at -128 and the window must lower the level
+  task automatic cookie_weight_window();
+    int own [LANES];
+    int list [$];
+    longint cookies_before;
+    longint accepts_before;
+    longint window_start;
+    longint cookies;
+    longint completions;
+    longint balance;
+    int level;
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      own[lane] = model.new_destination(lane, MODE_ANY);
+      list.push_back(own[lane]);
+    end
+
+    // stored bits set, so with off 0 every later SYN gets a cookie whatever the level
+    thresholds_mode_on();
+    send_each_lane(own, KIND_SYN);
+    send_each_lane(own, KIND_SYN);
+    drain("cookie weight warm-up");
+    set_destination_mode(list, MODE_ON);
+
+    // An idle lane raises rec_ready every second cycle, and each transfer shifts that phase by one cycle.
+    // Lanes out of step with lane 0 take one forwarded record, so the next records are taken together.
+    @(posedge clk);
+    for (int lane = 1; lane < LANES; lane++) begin
+      if (rec_ready[lane] != rec_ready[0]) begin
+        queue_record(lane, model.generate_record(KIND_OTHER, own[lane]), own[lane], 0);
+      end
+    end
+    drain("cookie weight lane phase");
+
+    // The totals keep counting while WINDOW is 0, so short windows run first to clear the warm-up
+    // cookies and bring the level back to the base.
+    csr_write_register(RATIO, 32'd128);
+    csr_write_register(ON_FLOOR, 32'd100);
+    csr_write_register(ON_STEP, 32'd40);
+    csr_write_register(ON_BASE, 32'd300);
+    csr_write_register(WINDOW, 32'd32);
+    wait_cycles(200);
+    expect_register(ON_THRESHOLD, 32'd300, 32'hFFFF, "on-threshold before the weighted window");
+
+    // one window with five cookies and two completions in the same cycle
+    csr_write_register(WINDOW, 32'd1000);
+    window_start = cycle;
+    cookies_before = total_cookies();
+    accepts_before = total_accepts();
+    for (int lane = 0; lane < 7; lane++) begin
+      queue_record(lane, model.generate_record(lane < 5 ? KIND_SYN : KIND_ACK_CURRENT, own[lane]), own[lane], 0);
+    end
+    drain("weighted window");
+    cookies = total_cookies() - cookies_before;
+    completions = total_accepts() - accepts_before;
+    if (cookies != 5 || completions != 2) begin
+      fail($sformatf("weighted window: %0d cookies and %0d completions, expected 5 and 2", cookies, completions));
+    end
+    for (int lane = 1; lane < 5; lane++) begin
+      if (last_verdict_cycle[lane] != last_verdict_cycle[0]) begin
+        fail($sformatf("weighted window: lane %0d cookie in cycle %0d, lane 0 in cycle %0d", lane,
+                       last_verdict_cycle[lane], last_verdict_cycle[0]));
+      end
+    end
+
+    // expected decision
+    balance = 256 * completions - 128 * cookies;
+    level = cookies > 0 && balance < 0 ? 260 : 300;
+    wait_cycles(int'(window_start + 1010 - cycle));
+    expect_register(ON_THRESHOLD, 32'(level), 32'hFFFF,
+                    $sformatf("on-threshold after a window with balance %0d", balance));
+    expect_register(WINDOW_COOKIES, 32'(cookies), 32'hFFFFFFFF, "cookies of the weighted window");
+    expect_register(WINDOW_COMPLETIONS, 32'(completions), 32'hFFFFFFFF, "completions of the weighted window");
+    thresholds_mode_off();
+  endtask
+
   task automatic test_review();
     int bank;
 
@@ -2375,6 +2462,7 @@ module balaka_sfm_tb;
     stream_hysteresis((bank + 3) % BANKS);
     floor_below_off(bank);
     unvalidated_flood((bank + 2) % BANKS);
+    cookie_weight_window();
     check_statistics("review before the sweep");
 
     sweep_hazard();
