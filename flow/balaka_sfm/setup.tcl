@@ -49,7 +49,7 @@ set ::setup(balance_buffer) BUFx2_ASAP7_75t_L
 # late against the top.
 set ::setup(clock_target) 570
 set ::setup(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-# the legalizer's reach, DETAIL_PLACEMENT_ARGS of config.mk, for every later legalization too
-set ::setup(placement_args) [expr {[info exists ::env(DETAIL_PLACEMENT_ARGS)] ? $::env(DETAIL_PLACEMENT_ARGS) : {}}]
+# the legalizer's reach, as DETAIL_PLACEMENT_ARGS in config.mk, which the flow clears after placement
+set ::setup(placement_args) {-max_displacement {2000 400}}
 
 open_session
