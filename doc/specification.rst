@@ -5,7 +5,7 @@ Balaka-SFM is the SYN-flood mitigation engine of an 8x100GbE SmartNIC. For every
 eight ports it decides whether the packet is forwarded to the host stack, answered with a SYN cookie,
 accepted as a validated cookie ACK or dropped. The design is built in ASAP7 for a 943 ps clock (1.06 GHz) as
 eight copies of one hardened partition, ``sfm_lane`` (instances ``u_lane0`` to ``u_lane7``), and a top,
-``balaka_sfm``. It was planned at about 215,000 cells and comes to about 297,900 cells and 32 SRAM macros
+``balaka_sfm``. It was planned at about 215,000 cells and comes to about 297,600 cells and 32 SRAM macros
 in synthesis.
 
 Each lane serves one port. It classifies the record, computes SipHash-2-4 cookies under the current and the
@@ -722,8 +722,8 @@ Most of the excess is in the bank's mode table, 512 flops with their write decod
 in the arbiters. The first arbiters compared all 36 pairs of their pending slots side by side, at 3,376
 cells each. Each slot is now compared with the picked index instead, which merges exactly the same requests
 and took 1,850 cells. The picked index is registered as well, which shortens the grant cycle by the index
-multiplexer and costs 887 cells more, so an arbiter takes 2,737 cells, the top's own logic 37,423 cells
-(synthesis of run top-g5) and the design about 8 x 32,557 + 37,423 = 297,900 cells.
+multiplexer and costs 887 cells more, so an arbiter takes 2,737 cells, the top's own logic 37,182 cells
+(synthesis of run top-g8) and the design about 8 x 32,557 + 37,182 = 297,600 cells.
 
 Hazards
 -------
@@ -753,6 +753,9 @@ Known weaknesses
 * A mode request that finds the queue full of other bits is dropped. The bucket's next response asks again,
   but the mode update is lost until then.
 * Two buckets that share one bank and mode index share one queue entry. This case has no test of its own.
+* While ``WINDOW`` is 0 the threshold controller keeps adding events to its window totals and balance, so
+  the first window after ``WINDOW`` is written also counts the events since the last window ended, not
+  only those of its ``WINDOW`` cycles. The RTL does not yet clear them.
 * The eight arbiters come to 21,900 cells with the registered picked index, nearly three times the 8,000
   planned for the arbiters, delay lines and capture buffers together.
-* The design is about 297,900 cells against the planned 215,000.
+* The design is about 297,600 cells against the planned 215,000.

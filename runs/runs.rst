@@ -200,3 +200,73 @@ an estimate in that respect.
      - not routed
      - partition M6 lines as routing blockages, the reserved quarter of M6 as a capacity adjustment
      - balaka_sfm_third_pass.rst
+   * - top-g2 (detailed route repeated)
+     - ``balaka_sfm``
+     - detailed routing of top-g2 on 6 threads, stopped after 90 minutes at 30% of the first iteration
+     -
+     -
+     -
+     -
+     - 279,790 at 30%
+     - same counts as the 8-thread run of the third pass
+     - balaka_sfm_fourth_pass.rst
+   * - top-g3
+     - ``balaka_sfm``
+     - placement of the netlist of top-g2 with the placer's buffers virtual, stopped
+     - -1,679.0
+     - -3,882,871
+     - -94.4
+     - not routed
+     - not routed
+     - ``scan_en`` buffered as one chain of 38 BUFx24
+     - balaka_sfm_fourth_pass.rst
+   * - top-g4
+     - ``balaka_sfm``
+     - placement of the netlist of top-g2 with the fence's own buffer trees moved, then the tree (stopped in setup repair)
+     - -252.3 (-319.8 in setup repair after the tree)
+     - -74,652
+     - -68.3
+     - not routed
+     - not routed
+     - 1,051 buffers moved with the west fence
+     - balaka_sfm_fourth_pass.rst
+   * - top-g5
+     - ``balaka_sfm``
+     - synthesis and placement at db5829f (reset stages, registered picked index), stopped
+     - -322.6
+     - -150,173
+     - -76.1
+     - not routed
+     - not routed
+     - top's own logic 37,423 cells in synthesis
+     - balaka_sfm_fourth_pass.rst
+   * - top-g6
+     - ``balaka_sfm``
+     - synthesis and placement at 342d2ce, stopped
+     - -305.2
+     - -111,635
+     - -69.4
+     - not routed
+     - not routed
+     -
+     - balaka_sfm_fourth_pass.rst
+   * - top-g7
+     - ``balaka_sfm``
+     - synthesis, placement and the tree at d91505c; the tree stage stopped in its last legalization (DPL-0036)
+     - -567.1 (-373.5 after the tree and setup repair)
+     - -142,538
+     - -65.3 after hold repair with 521 cells
+     - not routed
+     - not routed
+     - legalized at a reach of 2,000 sites and 400 rows
+     - balaka_sfm_fourth_pass.rst
+   * - top-g8
+     - ``balaka_sfm``
+     - synthesis to global routing at d6fa7e3 (scripts of f10a31d; the tree stage run again after DPL-0036)
+     - -371.6 at placement, -238.0 after the tree and repair
+     - -179,181 at placement, -7,392 after the tree and repair
+     - +15.0 with 4,361 hold cells
+     - global routing not ended when recorded
+     - not routed
+     - top's own logic 37,182 cells in synthesis
+     - balaka_sfm_fourth_pass.rst

@@ -25,68 +25,88 @@ lower layers. The top does not route (see Status).
 
 ## Targets and results
 
-Each figure names the run that made it (records in `runs/`) and the commit of the RTL and scripts. The RTL is
-that of 129473d in every run but top-t6, top-g1, top-g2 and the top's function run, which have the arbiters of 111d910.
+Each figure names the run that made it (records in `runs/`) and the commit of the RTL and scripts. The
+partition's RTL is that of 129473d in every run. The top's runs before top-g5 have the RTL of 129473d or,
+from top-t6 on, the arbiters of 111d910; top-g5 to top-g8 follow the RTL changes of the fourth pass.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | record interval, single-destination flood, worst lane | at most 7.0 cycles | 7.000 | sign-off bench, run `test=workload`, lane-bal4 at 5e76c0a |
 | lookup, lane request register to minimum back in the lane | at most 11 cycles | 7 cycles without contention | bench and top unit bench, 129473d |
 | verdict latency | constant | 37 cycles port to port, every uncontended record | bench run `test=mixed`, 129473d |
-| setup, `sfm_lane`, 943 ps, every mode and corner (sign-off) | at least 0 | +6.2 ps (func, SS) | lane-bal4 with its ECO (eco_bal4), ee2cbe7 |
-| hold, `sfm_lane` (sign-off) | at least 0 | +6.0 ps (FF) | eco_bal4, ee2cbe7 |
-| slew, capacitance, fanout, `sfm_lane` (sign-off) | Liberty's limits | met | eco_bal4, ee2cbe7 |
+| setup, `sfm_lane`, 943 ps, every mode and corner (sign-off) | at least 0 | +6.2 ps (func, SS) | lane-bal4 with its ECO (eco_bal4), d91505c |
+| hold, `sfm_lane` (sign-off) | at least 0 | +6.0 ps (FF) | eco_bal4, d91505c |
+| slew, capacitance, fanout, `sfm_lane` (sign-off) | Liberty's limits | met | eco_bal4, d91505c |
 | clock skew in a partition (own script, SS and FF) | at most 80 ps | 48.6 ps, 31.5 ps | eco_bal4, ee2cbe7 |
 | clock insertion, partition (own script, SS and FF) | at most 600 ps | 324.1 ps, 189.6 ps | eco_bal4, ee2cbe7 |
-| port registers off the mean arrival (sign-off) | at most 47.2 ps | 18.2 ps (SS) | eco_bal4, ee2cbe7 |
-| static drop, partition share (sign-off) | at most 0.5% | 0.334% | eco_bal4, ee2cbe7 |
-| DRC and LVS, partition (sign-off) | clean | 0 judged deck markers on 36 of 143 windows (25,295 in 14 rules that stock blocks break too); every pin on its net | eco_bal4, ee2cbe7 |
+| port registers off the mean arrival (sign-off) | at most 47.2 ps | 18.2 ps (SS) | eco_bal4, d91505c |
+| static drop, partition share (sign-off) | at most 0.5% | 0.334% | eco_bal4, d91505c |
+| DRC and LVS, partition (sign-off) | clean | 0 judged deck markers on 36 of 143 windows (25,295 in 14 rules that stock blocks break too); every pin on its net | eco_bal4, d91505c |
 | manufacturability rules, partition (own rule report) | 0 violations of each | padding 0, reserved M6 0, non-leaf clock layers 6 (2.04 to 2.83 um on M3 or M4 beside the M5 straps; 3 on eco3_bal4 at 711f432), not met | eco_bal4, ee2cbe7 |
 | SLVT share | at most 28% of cells | 12.0% (`sfm_lane`, routed) | eco_bal4, ee2cbe7 |
 | partition utilization | 54% | 54.2% placed with padding; 58.6% routed | lane-place-1, lane-bal4 |
-| setup, `balaka_sfm` (flow's timer, after the tree and repair) | at least 0 | -303.9 ps on the routed partition's views (-403.0 ps on top-t6), not met | top-g2, ee2cbe7 |
+| setup, `balaka_sfm` (flow's timer, after the tree and repair) | at least 0 | -238.0 ps on `u_reg_core/read_data[8]`, TNS -7.4 ns on 1,639 endpoints (-303.9 ps and -47.6 ns on top-g2), not met | top-g8, RTL d6fa7e3, scripts f10a31d |
+| hold, `balaka_sfm` (flow's timer, after hold repair) | at least 0 | +15.0 ps at the 15 ps margin with 4,361 hold cells (11,031 buffers and -28.2 ps on top-g2) | top-g8, RTL d6fa7e3, scripts f10a31d |
 | routing, `balaka_sfm` | no overflow, 0 router violations | 558,797 of global-route overflow after the tree with the flow's model of the lanes' reserved M6 and free M7 (1,003,191 on top-t6 before it), not met | top-g2, ee2cbe7 |
 | clock insertion and skew across the hierarchy | 600 ps, 100 ps | top registers 488 to 644 ps, lane registers about 534 to 584 ps at SS (placement parasitics, channel-tap tree), not met | top-t4, 0a54f3f |
 | static drop, top share | at most 1.5% | VDD 3.50%, VSS 3.87% (early analysis, assumed bumps), not met | top-place-1, 7f888d7 |
 | outline | 2:1 L | 568.512 x 284.04 um, 2.0015:1, packet buffer corner blocked | top-place-1, 7f888d7 |
 | top channels | at most 12 um | 10.94 to 11.97 um as built | top-place-1, 7f888d7 |
-| coverage (sign-off) | 90% of lines and branches | partition 100% and 100%; top 100% and 99.5% | eco_bal4; top function run with the present arbiter |
-| mutants caught (sign-off) | the command's bars (85% of all, 70% of control) | partition 30 of 30 and 20 of 20 with the lane bench (28 of 30 by the top's bench alone); top 30 of 30 and 19 of 20, one survivor listed below | partition function run at dec688b; top function run with the present arbiter and bench |
+| coverage (sign-off) | 90% of lines and branches | partition 100% and 100%; top 100% and 99.5% | partition whole run on eco_bal4 at d91505c; top function run at f076d72 |
+| mutants caught (sign-off) | the command's bars (85% of all, 70% of control) | partition 30 of 30 and 20 of 20 with the lane bench (28 of 30 by the top's bench alone); top 30 of 30 and 19 of 20, one survivor listed below | partition whole run at d91505c; top function run at f076d72 |
 | scan shift through every chain (own script) | every bit | partition 4 chains, 6,313 flops; top and lanes 36 chains, 57,597 flops (clock-tree netlist of the top) | eco_bal4; top-t4 |
-| cells | about 215,000 | about 290,900 (8 x 32,557 + 30,486), not met | eco_bal4, top-t6 |
+| cells | about 215,000 | about 297,600 (8 x 32,557 + 37,182), not met | eco_bal4, top-g8 (synthesis) at d6fa7e3 |
 | SipHash engines | 3 or 4, nearer 215,000 | 3 | first synthesis |
 
 ## Status
 
 Signed off: nothing. The partition `sfm_lane` was routed to GDS in run lane-bal4 with both corners in the
-flow and its clock tree balanced leaf by leaf after the tree is built, and the run was repeated from
-synthesis at this pass with the same result. Its ECO stage mends slew and hold and reroutes clock nets that
-run below M5 on guides lifted to M5 and M6. A whole run of the sign-off command on the ECO's database
-eco_bal4 ends in SIGNOFF PASS (27 checks), and the project's scripts pass on it (clock skew and insertion,
-floorplan, scan shift), but the rule report still finds 6 non-leaf clock nets with 2.04 to 2.83 um on M3 or
-M4 beside the partition's M5 supply straps (`runs/balaka_sfm_third_pass.rst`), so the partition is not
-signed off.
+flow and its clock tree balanced leaf by leaf after the tree is built. Its ECO stage mends slew and hold and
+reroutes clock nets that run below M5 on guides lifted to M5 and M6. A whole run of the sign-off command on
+the ECO's database eco_bal4 at the RTL of d91505c ends in SIGNOFF PASS (27 checks), and the project's
+scripts pass on it (clock skew and insertion, floorplan, scan shift), but the rule report still finds 6
+non-leaf clock nets with 2.04 to 2.83 um on M3 or M4 beside the partition's M5 supply straps
+(`runs/balaka_sfm_third_pass.rst`), so the partition is not signed off.
 
 The top `balaka_sfm` has its scan chains, regrouped by clock leaf after the tree, the channel-tap clock tree
-with a trunk along the middle channel, and the west fence of R10. The global router had read the
-partition's LEF as no capacity on M6 and M7 over the lanes. The flow now gives it the reserved quarter of M6
-and the free M7 there, and lays the partition's M6 lines down as blockages for the detailed router
-(`runs/balaka_sfm_third_pass.rst`). On the routed partition's views (run top-g2) the top misses setup by
-304 ps after the tree and repair, hold repair stops at the resizer's limit on the register clock's scan
-chain, and global routing still overflows (558,797 with no extra iterations, against 1,003,191 before),
-horizontally on M2, M4 and M6 in the west leg while M7 is 18.7% used. Four different attempts have left the
-top unroutable. The corner fence of R9 does not legalize. Not run at the top: detailed routing to the end,
-GDS, the layout checks, a whole sign-off run and flat timing. The open items stand in `signoff/pending`.
+with a trunk along the middle channel, and the west fence of R10. The global router sees the reserved
+quarter of M6 and the free M7 over the lanes, and the partition's M6 lines become blockages for the
+detailed router (`runs/balaka_sfm_third_pass.rst`). On the routed partition's views (run top-g2) global
+routing still overflows (558,797 with no extra iterations), horizontally on M2, M4 and M6 in the west leg
+while M7 is 18.7% used, and its detailed route, repeated at this pass, was stopped at 30% of its first
+iteration. Four different attempts have left the top unroutable. The corner fence of R9 does not legalize.
+
+The fourth pass (`runs/balaka_sfm_fourth_pass.rst`) read the worst paths of the top and fixed their causes.
+The west fence now moves the buffer trees of its own nets, which timing-driven placement had left where the
+fenced units first stood (`vrd7_valid` ran to lane 7 and back). Hold repair may use the kit's delay cells.
+Four RTL structures changed, each proved or tested: every copy of the reset pipeline is a module of its own,
+since synthesis had merged them into one flop for the whole die; the arbiter registers the picked index; the
+threshold controller registers the cookie weight; and a debug request takes a register beside each arbiter.
+`make equiv-arbiter` and `make equiv-threshold` prove the arbiter and the threshold controller against their
+earlier versions. After the tree and repair, run top-g8 at the RTL of d6fa7e3 misses setup by 238.0 ps (TNS
+-7.4 ns, against -303.9 ps and -47.6 ns on top-g2), and hold repair closes with 4,361 hold cells in place of
+11,031 buffers. At placement its worst path is the core's reset stage at the west edge, which alone resets the
+verdict buffers, the key store, the timers and the threshold controller (-371.6 ps), and the west fence, at
+39% of its rows with the moved buffer trees, needs a legalizer reach of 2,000 sites.
+
+Known weaknesses of the bench: the run `test=review` passes with its seed 1, which the sign-off command
+uses, but stops in its hazard cases with seeds 3 and 4 (`model: no free bucket in bank 7`), a limit of the
+bench's destination model that was not analysed further.
+
+Not run at the top: detailed routing to the end, GDS, the layout checks, a whole sign-off run, flat timing
+and the hand-off views. The open items stand in `signoff/pending`, and the runs of the review's faults R1 to
+R12 in `runs/design_review_runs.rst`.
 
 Surviving mutants: in the top, the reset of the arbiters' response mask pipeline, which no legal reset
 can show, because `rst_n` must stay low for at least 16 cycles and the four-stage pipeline shifts in zeros
-within four. The partition's two survivors of the top's bench (the verdict data gate's reset term and bit
+within four. At 07c7c17 bit 9 of the threshold controller's cookie weight stuck at 0 survived too, and the
+review run now has a window that five cookies in one cycle decide, which catches it. The partition's two survivors of the top's bench (the verdict data gate's reset term and bit
 33 of a mode request's index) are caught by the lane's own bench, which the sign-off command runs as an
 extra bench. An extra bench does not count at a release, where the top's bench alone catches 28 of 30.
 
-RTL freeze is not declared. The arbiters now compare each pending slot with the picked index (1,850 cells
-in place of 3,376 each, same merges), and the top's timing still calls for RTL changes in the verdict and
-arbiter paths.
+RTL freeze is not declared. The RTL changes of this pass answer the RTL causes that the runs showed, but the
+last placement calls for one more: the core's reset stage needs a copy beside each unit that it resets, as
+the lanes' stages already have. The top's timing after the tree has not been read at the present RTL.
 
 ## Use
 
@@ -107,6 +127,7 @@ and OpenSTA with OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, Python 3, and t
 | `make grt-probe DB=...` | global routing of a saved top database with the top's router settings, to judge congestion (`LANE_LINES=master` puts the hand-off LEF's M6 lines back into the partition) |
 | `make handoff` | the top's LEF (reserved M7 tracks open) and one Liberty view a corner, with the netlists, SPEF, SDC and GDS of both levels, in `build/handoff` (not run yet: the top has no routed database) |
 | `make signoff` | both levels from a clean checkout to GDS with the ECO, the sign-off command at both levels and every check below |
+| `make equiv-arbiter`, `make equiv-threshold` | proofs that the bank arbiter and the threshold controller equal their earlier versions (SymbiYosys, z3); `EQUIV_BAD=1` runs each on a planted fault, which must fail |
 | `make reset-x`, `make reset-x-bad` | the four-state reset simulation in Icarus, and its run on a planted fault, which must fail |
 | `make scan-shift`, `make scan-shift-bad` | a shift through every scan chain of a routed netlist in Verilator, and its runs on broken netlists |
 | `make clock-reports-sfm_lane` | register spread and insertion at SS and FF against 80 ps and 600 ps |
