@@ -196,7 +196,28 @@ After the tree, setup repair ended at -238.0 ps on ``u_reg_core/read_data[8]`` w
      - -28.2 ps after 11,031 buffers (RSZ-0060)
      - +15.0 ps (the margin) with 4,361 cells
 
-Global routing of top-g8 had not ended when this record was written.
+Global routing of top-g8 (no extra iterations) overflows by 637,909, against 558,797 on top-g2. The
+horizontal layers gained (M2 138,944, M4 186,463, M6 133,955), but M3 rose from 12,911 to 120,310, M5 to
+31,071 and M7 to 27,166. The router's congestion report puts the vertical overflow in the west channel
+between y = 132 um and 240 um, beside the register port's pins, where the fence now also holds its own
+buffer trees and the wider legalizer spreads the register block along the channel. Setup at global
+routing reads -273.5 ps (TNS -162.4 ns).
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              860802        469865           54.58%            18 /  1 / 138944
+   M3             1046935        493658           47.15%             2 / 89 / 120310
+   M4              845001        511130           60.49%            14 /  1 / 186463
+   M5              771349        272436           35.32%             1 / 26 / 31071
+   M6              844240        526697           62.39%            29 /  1 / 133955
+   M7             1969383        437141           22.20%             3 / 14 / 27166
+   Total          6337710       2710927           42.77%            67 / 132 / 637909
+
+The west channel, 11.232 um wide, therefore limits the top twice over: the fence's cells need a legalizer
+reach that scatters them, and the register port's and verdicts' wires leave vertically through it. The
+next pass must take load out of it, first the core's single reset stage (a copy beside each unit it
+resets) and then the register block's placement along the channel.
 
 Detailed routing of top-g2
 --------------------------

@@ -54,8 +54,9 @@ sfm_lane_signoff.rst) ran the same benches again.
      - global route of ``balaka_sfm``, overflow and congestion map at the corner
      - global route of run top-g8 (record balaka_sfm_fourth_pass.rst); the congestion map of top-g2 in the
        third pass
-     - global routing of top-g8 had not ended when this record was written; top-g2 overflowed by 558,797
-       (third pass), horizontally in the west leg
+     - overflow 637,909 on top-g8 (558,797 on top-g2). Horizontal overflow fell (M2, M4, M6), and vertical
+       overflow rose, most of it in the west channel beside the register port (M3 120,310); the corner at
+       (336 to 348, 168 to 180) um shows up to 2,300. Not met
    * - R10
      - routed timing of ``balaka_sfm`` at SS on the ``vrd`` ports
      - not run, the top is not routed

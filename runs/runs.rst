@@ -266,7 +266,7 @@ an estimate in that respect.
      - -371.6 at placement, -238.0 after the tree and repair
      - -179,181 at placement, -7,392 after the tree and repair
      - +15.0 with 4,361 hold cells
-     - global routing not ended when recorded
+     - 637,909 (no extra iterations; M3 120,310 in the west channel)
      - not routed
      - top's own logic 37,182 cells in synthesis
      - balaka_sfm_fourth_pass.rst

@@ -47,7 +47,7 @@ from top-t6 on, the arbiters of 111d910; top-g5 to top-g8 follow the RTL changes
 | partition utilization | 54% | 54.2% placed with padding; 58.6% routed | lane-place-1, lane-bal4 |
 | setup, `balaka_sfm` (flow's timer, after the tree and repair) | at least 0 | -238.0 ps on `u_reg_core/read_data[8]`, TNS -7.4 ns on 1,639 endpoints (-303.9 ps and -47.6 ns on top-g2), not met | top-g8, RTL d6fa7e3, scripts f10a31d |
 | hold, `balaka_sfm` (flow's timer, after hold repair) | at least 0 | +15.0 ps at the 15 ps margin with 4,361 hold cells (11,031 buffers and -28.2 ps on top-g2) | top-g8, RTL d6fa7e3, scripts f10a31d |
-| routing, `balaka_sfm` | no overflow, 0 router violations | 558,797 of global-route overflow after the tree with the flow's model of the lanes' reserved M6 and free M7 (1,003,191 on top-t6 before it), not met | top-g2, ee2cbe7 |
+| routing, `balaka_sfm` | no overflow, 0 router violations | 558,797 of global-route overflow after the tree with the flow's model of the lanes' reserved M6 and free M7 (1,003,191 on top-t6 before it; 637,909 on top-g8, vertical in the west channel), not met | top-g2, ee2cbe7; top-g8, d6fa7e3 |
 | clock insertion and skew across the hierarchy | 600 ps, 100 ps | top registers 488 to 644 ps, lane registers about 534 to 584 ps at SS (placement parasitics, channel-tap tree), not met | top-t4, 0a54f3f |
 | static drop, top share | at most 1.5% | VDD 3.50%, VSS 3.87% (early analysis, assumed bumps), not met | top-place-1, 7f888d7 |
 | outline | 2:1 L | 568.512 x 284.04 um, 2.0015:1, packet buffer corner blocked | top-place-1, 7f888d7 |
@@ -87,7 +87,9 @@ earlier versions. After the tree and repair, run top-g8 at the RTL of d6fa7e3 mi
 -7.4 ns, against -303.9 ps and -47.6 ns on top-g2), and hold repair closes with 4,361 hold cells in place of
 11,031 buffers. At placement its worst path is the core's reset stage at the west edge, which alone resets the
 verdict buffers, the key store, the timers and the threshold controller (-371.6 ps), and the west fence, at
-39% of its rows with the moved buffer trees, needs a legalizer reach of 2,000 sites.
+39% of its rows with the moved buffer trees, needs a legalizer reach of 2,000 sites. Its global route
+overflows by 637,909 (558,797 on top-g2): less horizontally, but far more vertically in the west channel
+beside the register port.
 
 Known weaknesses of the bench: the run `test=review` passes with its seed 1, which the sign-off command
 uses, but stops in its hazard cases with seeds 3 and 4 (`model: no free bucket in bank 7`), a limit of the
