@@ -16,8 +16,10 @@ the port units along the south pin edge, one colour for each unit. Made by
 
 ![balaka_sfm placed](doc/images/balaka_sfm_place.png)
 
-`balaka_sfm` after detailed placement on the partition's abstract: the eight lanes in the L's slots and the
-top's logic in the channels. Made by `make picture-balaka_sfm`.
+`balaka_sfm` after the clock tree in run top-g8 (RTL of d6fa7e3), on the partition's abstract: the eight
+lanes in the L's slots and the top's logic in the channels, one colour for each unit. The key store (light
+blue) fills the north part of the west channel beside the fenced register block, where global routing
+overflows. Made by `make picture-balaka_sfm DB=.../g8/4_cts.odb`.
 
 The design is not signed off. The partition is routed with its own balanced clock tree and its sign-off run
 ends in SIGNOFF PASS, but the project's rule report still finds non-leaf clock nets with short stretches on
