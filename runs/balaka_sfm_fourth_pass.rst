@@ -200,7 +200,9 @@ Global routing of top-g8 (no extra iterations) overflows by 637,909, against 558
 horizontal layers gained (M2 138,944, M4 186,463, M6 133,955), but M3 rose from 12,911 to 120,310, M5 to
 31,071 and M7 to 27,166. The router's congestion report puts the vertical overflow in the west channel
 between y = 132 um and 240 um, beside the register port's pins, where the fence now also holds its own
-buffer trees and the wider legalizer spreads the register block along the channel. Setup at global
+buffer trees and the wider legalizer spreads the register block along the channel. The key store, which no
+fence holds, stands in the same part of the channel (``doc/images/balaka_sfm_place.png``, made from the
+tree stage of this run). Setup at global
 routing reads -273.5 ps (TNS -162.4 ns).
 
 .. code-block:: text
