@@ -171,47 +171,36 @@ test-model:
 test-docs:
 	for doc in doc/*.rst; do python3 -m docutils --halt=warning $$doc > /dev/null || exit 1; done
 
-# equivalence of the bank arbiter with its version of 111d910
-# With EQUIV_BAD=1 the proof runs on a copy that takes the picked index from the present slot
-# contents, and the target must fail.
+# equivalence of a unit with an earlier version of it, in $(FORMAL)/NAME
+# With EQUIV_BAD=1 the proof runs on a copy with a planted fault, and the target must fail.
 FORMAL = build/formal
-EQUIV_DIR = $(FORMAL)/arbiter$(if $(EQUIV_BAD),_bad)
-EQUIV_FILES = rtl/sfm_clock_gate.sv tests/unit/models/ICGx1_ASAP7_75t_L.sv tests/formal/sfm_request_arbiter_equiv.sv \
-	tests/formal/sfm_request_arbiter_equiv.sby
+EQUIV_DIR = $(FORMAL)/$*$(if $(EQUIV_BAD),_bad)
+EQUIV_MODULE = $(EQUIV_MODULE_$*)
+EQUIV_FILES = rtl/sfm_clock_gate.sv tests/unit/models/ICGx1_ASAP7_75t_L.sv tests/formal/$(EQUIV_MODULE)_equiv.sv \
+	tests/formal/$(EQUIV_MODULE)_equiv.sby
 
-.PHONY: equiv-arbiter
+# bank arbiter against 111d910; the fault takes the picked index from the present slot contents
+EQUIV_MODULE_arbiter = sfm_request_arbiter
+EQUIV_BASE_arbiter = 111d910
+EQUIV_FAULT_arbiter = s/request_index\[i\] & {36{take_request}}/slot_index[i] \& {36{take_request}}/
 
-equiv-arbiter:
+# threshold controller against db5829f, where no cookie is counted in the cycle after a ratio
+# write; the fault weights the cookie count of the cycle before
+EQUIV_MODULE_threshold = sfm_threshold_ctrl
+EQUIV_BASE_threshold = db5829f
+EQUIV_FAULT_threshold = s/cookie_ones \* ratio/cookie_count * ratio/
+
+equiv-%:
+	test -n "$(EQUIV_MODULE)" || { echo "$@: no unit $*"; exit 1; }
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)
-	git show 111d910:rtl/sfm_request_arbiter.sv | sed "s/^module sfm_request_arbiter (/module sfm_request_arbiter_old (/" > $(EQUIV_DIR)/sfm_request_arbiter_old.sv
-	grep -q "^module sfm_request_arbiter_old (" $(EQUIV_DIR)/sfm_request_arbiter_old.sv
+	git show $(EQUIV_BASE_$*):rtl/$(EQUIV_MODULE).sv | sed "s/^module $(EQUIV_MODULE) (/module $(EQUIV_MODULE)_old (/" > $(EQUIV_DIR)/$(EQUIV_MODULE)_old.sv
+	grep -q "^module $(EQUIV_MODULE)_old (" $(EQUIV_DIR)/$(EQUIV_MODULE)_old.sv
 	cp $(EQUIV_FILES) $(EQUIV_DIR)/
-	sed "$(if $(EQUIV_BAD),s/request_index\[i\] & {36{take_request}}/slot_index[i] \& {36{take_request}}/)" rtl/sfm_request_arbiter.sv > $(EQUIV_DIR)/sfm_request_arbiter.sv
-	$(if $(EQUIV_BAD),! cmp -s rtl/sfm_request_arbiter.sv $(EQUIV_DIR)/sfm_request_arbiter.sv)
-	cd $(EQUIV_DIR) && { $(PIN) sby -f sfm_request_arbiter_equiv.sby > sby.log 2>&1; grep -E "summary:|DONE" sby.log || tail -n 20 sby.log; }
-	grep -q "^PASS " $(EQUIV_DIR)/sfm_request_arbiter_equiv/status || { echo "$@: no PASS from sby"; exit 1; }
-
-# equivalence of the threshold controller with its version of db5829f, where no cookie is counted
-# in the cycle after a ratio write
-# With EQUIV_BAD=1 the proof runs on a copy that weights the cookie count of the cycle before,
-# and the target must fail.
-THRESHOLD_DIR = $(FORMAL)/threshold$(if $(EQUIV_BAD),_bad)
-THRESHOLD_FILES = rtl/sfm_clock_gate.sv tests/unit/models/ICGx1_ASAP7_75t_L.sv tests/formal/sfm_threshold_ctrl_equiv.sv \
-	tests/formal/sfm_threshold_ctrl_equiv.sby
-
-.PHONY: equiv-threshold
-
-equiv-threshold:
-	rm -rf $(THRESHOLD_DIR)
-	mkdir -p $(THRESHOLD_DIR)
-	git show db5829f:rtl/sfm_threshold_ctrl.sv | sed "s/^module sfm_threshold_ctrl (/module sfm_threshold_ctrl_old (/" > $(THRESHOLD_DIR)/sfm_threshold_ctrl_old.sv
-	grep -q "^module sfm_threshold_ctrl_old (" $(THRESHOLD_DIR)/sfm_threshold_ctrl_old.sv
-	cp $(THRESHOLD_FILES) $(THRESHOLD_DIR)/
-	sed "$(if $(EQUIV_BAD),s/cookie_ones \* ratio/cookie_count * ratio/)" rtl/sfm_threshold_ctrl.sv > $(THRESHOLD_DIR)/sfm_threshold_ctrl.sv
-	$(if $(EQUIV_BAD),! cmp -s rtl/sfm_threshold_ctrl.sv $(THRESHOLD_DIR)/sfm_threshold_ctrl.sv)
-	cd $(THRESHOLD_DIR) && { $(PIN) sby -f sfm_threshold_ctrl_equiv.sby > sby.log 2>&1; grep -E "summary:|DONE" sby.log || tail -n 20 sby.log; }
-	grep -q "^PASS " $(THRESHOLD_DIR)/sfm_threshold_ctrl_equiv/status || { echo "$@: no PASS from sby"; exit 1; }
+	sed "$(if $(EQUIV_BAD),$(EQUIV_FAULT_$*))" rtl/$(EQUIV_MODULE).sv > $(EQUIV_DIR)/$(EQUIV_MODULE).sv
+	$(if $(EQUIV_BAD),! cmp -s rtl/$(EQUIV_MODULE).sv $(EQUIV_DIR)/$(EQUIV_MODULE).sv)
+	cd $(EQUIV_DIR) && { $(PIN) sby -f $(EQUIV_MODULE)_equiv.sby > sby.log 2>&1; grep -E "summary:|DONE" sby.log || tail -n 20 sby.log; }
+	grep -q "^PASS " $(EQUIV_DIR)/$(EQUIV_MODULE)_equiv/status || { echo "$@: no PASS from sby"; exit 1; }
 
 # layout picture of a block's newest placed database, one colour for each top-level unit
 picture-%:

@@ -27,6 +27,7 @@ if {![info exists ::clock_tree_started]} {
   set feeds [clock_feeds]
   build_trunk $::setup(clock_port) $::setup(trunk_buffer) $::setup(branch_buffer) $feeds
   detailed_placement {*}$::setup(placement_args)
+
   # pads up to the common target
   set lane_insertion [lane_insertion [lsearch -inline -glob $::env(SLOW_LIB_FILES) *$::setup(lane)_slow.lib]]
   set target [expr {min([tcl::mathfunc::max {*}[feed_means $feeds $lane_insertion]], $::setup(clock_target))}]
