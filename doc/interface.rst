@@ -448,8 +448,11 @@ Registers
      - ``STAT_DATA``
      - R
      - 0
-     - the selected counter, 32 bits, wrapping, taken from the lane's ``stat_data`` in the cycle in which
-       the read runs
+     - the selected counter, 32 bits, wrapping, taken from the lane's ``stat_data`` through the
+       statistics chain: one cycle before the read runs for lanes 0 and 1, two for lanes 2 and 3, three for
+       lanes 4 and 5, four for lane 6 and five for lane 7. A read that follows a write of ``STAT_SELECT``
+       sees the new selection, since two transfers lie at least four ``clk`` and four ``reg_clk`` cycles
+       apart (section Register port)
    * - 0x0068
      - ``WINDOW_COOKIES``
      - R

@@ -73,6 +73,9 @@ Units
      - staged, current and previous key with parity and valid bits, key bus to the lanes, key fault flag
    * - register block
      - four-phase register port in ``reg_clk`` and its crossing into ``clk``
+   * - statistics chain
+     - one register beside each lane in a chain of ORs to the register block, lanes 7, 6, 4, 2 and 0 in
+       one and 5, 3 and 1 in the other, that carries the selected lane's counter
    * - reset and clock entry
      - reset synchronizers and the reset pipeline to the lanes, clock entry at the west edge
 
@@ -577,8 +580,9 @@ Resets
 ------
 
 ``rst_n`` and ``reg_rst_n`` are active low and asynchronous at the ports. Each is synchronized in its own
-domain by a two-stage ``sfm_sync``. ``rst_n`` then passes two pipeline registers, one copy at the west edge
-for the top's core and one beside each lane, all of the same depth. Each copy is an instance of
+domain by a two-stage ``sfm_sync``. ``rst_n`` then passes two pipeline registers, one copy for the verdict
+buffers at the west edge, one for the register block, one for the key store, the threshold controller and
+the timers, and one beside each lane, all of the same depth. Each copy is an instance of
 ``sfm_reset_stage``, because synthesis would merge equal registers of one module into a single copy whose
 net then spans the die. Each lane registers its ``rst_n`` once
 more, so the top leaves reset one cycle before the lanes. Every flop has a synchronous reset or none,

@@ -65,6 +65,8 @@ module balaka_sfm (
 );
 
   logic              core_rst_n;
+  logic              register_rst_n;
+  logic              control_rst_n;
   logic [7:0]        lane_rst_n;
   logic              port_rst_n;
 
@@ -123,8 +125,11 @@ module balaka_sfm (
   logic              sketch_ready;
   logic [7:0]        event_cookie;
   logic [7:0]        event_completion;
+  logic [2:0]        stat_lane;
   logic [2:0]        stat_select;
   logic [7:0][31:0]  stat_data;
+  logic [7:0][31:0]  stat_link;
+  logic [31:0]       stat_value;
   logic [7:0]        key_fault;
 
   logic              request;
@@ -229,8 +234,10 @@ module balaka_sfm (
     .rst_n      (rst_n),
     .reg_rst_n  (reg_rst_n),
     .test_mode  (test_mode),
-    .core_rst_n (core_rst_n),
-    .lane_rst_n (lane_rst_n),
+    .core_rst_n     (core_rst_n),
+    .register_rst_n (register_rst_n),
+    .control_rst_n  (control_rst_n),
+    .lane_rst_n     (lane_rst_n),
     .port_rst_n (port_rst_n)
   );
 
@@ -714,6 +721,32 @@ module balaka_sfm (
     );
   end
 
+  // statistics read chain
+  // Each lane's counter joins a registered OR chain beside its lane, so that 32 wires, not 256,
+  // reach the register block: lanes 7, 6, 4, 2 and 0 along the south channel, lanes 5, 3 and 1
+  // along the middle channel. A lane that is not selected adds zeros. STAT_DATA therefore reads
+  // a lane's counter one to five cycles late, by its place in the chain.
+  localparam int STAT_UPSTREAM [8] = '{2, 3, 4, 5, 6, -1, 7, -1};
+
+  for (genvar i = 0; i < 8; i++) begin : g_stat
+    logic [31:0] link;
+    logic [31:0] upstream;
+
+    if (STAT_UPSTREAM[i] < 0) begin : g_first
+      assign upstream = '0;
+    end else begin : g_next
+      assign upstream = stat_link[STAT_UPSTREAM[i]];
+    end
+
+    always_ff @(posedge clk) begin
+      link <= (stat_lane == 3'(i) ? stat_data[i] : 32'd0) | upstream;
+    end
+
+    assign stat_link[i] = link;
+  end
+
+  assign stat_value = stat_link[0] | stat_link[1];
+
   // verdict registers at the west edge
   for (genvar i = 0; i < 8; i++) begin : g_verdict
     sfm_verdict_buffer u_verdict (
@@ -740,7 +773,7 @@ module balaka_sfm (
   // global controllers
   sfm_threshold_ctrl u_threshold (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (control_rst_n),
     .scan_en             (scan_en),
     .event_cookie        (event_cookie),
     .event_completion    (event_completion),
@@ -764,7 +797,7 @@ module balaka_sfm (
 
   sfm_epoch_timer u_epoch (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (control_rst_n),
     .scan_en      (scan_en),
     .write_data   (write_data),
     .write_period (write_epoch_period),
@@ -774,7 +807,7 @@ module balaka_sfm (
 
   sfm_slot_timer u_slot (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (control_rst_n),
     .scan_en      (scan_en),
     .write_data   (write_data),
     .write_period (write_slot_period),
@@ -785,7 +818,7 @@ module balaka_sfm (
 
   sfm_key_store u_key_store (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (control_rst_n),
     .scan_en              (scan_en),
     .write_data           (write_data),
     .write_stage          (write_stage),
@@ -832,7 +865,7 @@ module balaka_sfm (
 
   sfm_reg_core u_reg_core (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (register_rst_n),
     .scan_en              (scan_en),
     .request              (request),
     .write                (write),
@@ -876,8 +909,9 @@ module balaka_sfm (
     .on_threshold         (on_threshold),
     .window_cookies       (window_cookies),
     .window_completions   (window_completions),
+    .stat_lane            (stat_lane),
     .stat_select          (stat_select),
-    .stat_data            (stat_data),
+    .stat_value           (stat_value),
     .debug_valid          (debug_valid),
     .debug_bank           (debug_bank),
     .debug_index          (debug_index),

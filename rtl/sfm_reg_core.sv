@@ -47,8 +47,9 @@ module sfm_reg_core (
   input  logic [31:0]      window_cookies,
   input  logic [31:0]      window_completions,
 
+  output logic [2:0]       stat_lane,
   output logic [2:0]       stat_select,
-  input  logic [7:0][31:0] stat_data,
+  input  logic [31:0]      stat_value,
 
   output logic             debug_valid,
   output logic [2:0]       debug_bank,
@@ -97,7 +98,6 @@ module sfm_reg_core (
   logic [2:0]  irq_clear;
   logic        fault_seen;
 
-  logic [2:0]  stat_lane;
   logic        stat_clock;
   logic        write_stat_select;
 
@@ -259,7 +259,7 @@ module sfm_reg_core (
       DEBUG_INDEX_HI:     read_value = {7'd0, debug_index[35:27], 7'd0, debug_index[26:18]};
       DEBUG_RESULT:       read_value = {debug_done, 14'd0, debug_mode, debug_min};
       STAT_SELECT:        read_value = {25'd0, stat_lane, 1'b0, stat_select};
-      STAT_DATA:          read_value = stat_data[stat_lane];
+      STAT_DATA:          read_value = stat_value;
       WINDOW_COOKIES:     read_value = window_cookies;
       WINDOW_COMPLETIONS: read_value = window_completions;
       default:            read_value = '0;

@@ -442,6 +442,8 @@ module sfm_top_units_tb;
   logic [31:0] csr_rdata;
   logic        csr_irq;
   logic        core_rst_n;
+  logic        register_rst_n;
+  logic        control_rst_n;
   logic [7:0]  lane_rst_n;
   logic        port_rst_n;
   logic        request;
@@ -467,8 +469,10 @@ module sfm_top_units_tb;
     .rst_n      (rst_n),
     .reg_rst_n  (reg_rst_n),
     .test_mode  (1'b0),
-    .core_rst_n (core_rst_n),
-    .lane_rst_n (lane_rst_n),
+    .core_rst_n     (core_rst_n),
+    .register_rst_n (register_rst_n),
+    .control_rst_n  (control_rst_n),
+    .lane_rst_n     (lane_rst_n),
     .port_rst_n (port_rst_n)
   );
 
@@ -494,7 +498,7 @@ module sfm_top_units_tb;
 
   sfm_reg_core u_reg_core (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (register_rst_n),
     .scan_en              (1'b0),
     .request              (request),
     .write                (write),
@@ -538,8 +542,9 @@ module sfm_top_units_tb;
     .on_threshold         (16'd1024),
     .window_cookies       (32'hC00C1E55),
     .window_completions   (32'h0000_0C0D),
+    .stat_lane            (),
     .stat_select          (),
-    .stat_data            ({8{32'hDEAD_BEEF}}),
+    .stat_value           (32'hDEAD_BEEF),
     .debug_valid          (),
     .debug_bank           (),
     .debug_index          (),
@@ -551,7 +556,7 @@ module sfm_top_units_tb;
 
   sfm_slot_timer u_slot (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (control_rst_n),
     .scan_en      (1'b0),
     .write_data   (write_data),
     .write_period (write_slot_period),
@@ -562,7 +567,7 @@ module sfm_top_units_tb;
 
   sfm_epoch_timer u_epoch (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (control_rst_n),
     .scan_en      (1'b0),
     .write_data   (write_data),
     .write_period (write_epoch_period),
@@ -1057,7 +1062,7 @@ module sfm_top_units_tb;
 
   // a transfer is never executed while the core is in reset
   always @(posedge clk) begin
-    if (core_rst_n !== 1'b1) begin
+    if (register_rst_n !== 1'b1 || control_rst_n !== 1'b1 || core_rst_n !== 1'b1) begin
       check(write_slot_period !== 1'b1 && write_commit !== 1'b1, "strobe while the core is in reset");
     end
   end
