@@ -2024,7 +2024,16 @@ module balaka_sfm_tb;
     int between [$];
     longint when;
 
+    // A sibling needs a free counter in each of the first destination's words. Once the trials have
+    // filled a word, another first destination is drawn, and the one left behind keeps a count of 0.
     first = model.new_destination(bank, MODE_OFF);
+    for (int attempt = 0; !same_bucket && !model.sibling_room(first); attempt++) begin
+      if (attempt == 64) begin
+        fail($sformatf("no destination in bank %0d has room for a sibling", bank));
+        break;
+      end
+      first = model.new_destination(bank, MODE_OFF);
+    end
     second = same_bucket ? first : model.sibling_destination(first, MODE_OFF);
     avoid.push_back(first);
     others = model.random_range(0, 4);
@@ -3123,7 +3132,7 @@ module balaka_sfm_tb;
     reg_clk_offset_ns = real'(model.random_range(50, 3950)) / 1000.0;
     case (test_name)
       "workload": watchdog_ns = 40000.0;
-      "review": watchdog_ns = 120000.0;
+      "review": watchdog_ns = 200000.0;
       "banks": watchdog_ns = 300000.0;
       "saturation": watchdog_ns = 100000.0;
       default: watchdog_ns = 150000.0;

@@ -505,6 +505,28 @@ package sfm_tb_pkg;
       return add_destination(bank, index, mode);
     endfunction
 
+    // whether every row of a destination's words still has a free counter for a sibling
+    function bit sibling_room(input int other);
+      int bank;
+
+      bank = destinations[other].bank;
+      for (int row = 0; row < 4; row++) begin
+        bit room;
+        int word;
+        room = 0;
+        word = int'(destinations[other].index[9*row + 2 +: 7]);
+        for (int c = 0; c < 4; c++) begin
+          if (!bucket_used[bank][row][(word << 2) | c]) begin
+            room = 1;
+          end
+        end
+        if (!room) begin
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
     // same words as another destination, other counters in every row
     function int sibling_destination(input int other, input int mode);
       logic [35:0] index;
