@@ -78,6 +78,16 @@ ir-%:
 	IR_DB=$(or $(DB),$(RESULTS)/3_place.odb) PLATFORM_DIR=$(PLATFORM_COPY) \
 	$(OPENROAD) flow/$*/ir_drop.tcl
 
+# nets of the global route that cross a vertical cut (CUT_X, um), by band of y and layer, and the
+# units at their ends (guides of VARIANT, or GUIDE and DB; the bands are those of the top's slots)
+CUT_X ?= 170
+CUT_BANDS ?= south:0:11.968 south_row:11.968:136.708 middle:136.708:147.648 north_row:147.648:272.388 north:272.388:284.04
+CUT_DIR = build/route_cut/$*_$(VARIANT)
+
+route-cut-%:
+	python3 flow/route_cut.py $(or $(GUIDE),$(RESULTS)/route.guide) --x $(CUT_X) $(addprefix --band ,$(CUT_BANDS)) --nets $(CUT_DIR)
+	CUT_DB=$(or $(DB),$(RESULTS)/5_1_grt.odb) CUT_NETS=$(CUT_DIR) $(OPENROAD) flow/route_cut.tcl
+
 # global routing of a saved top database (DB) with the top's router settings, no extra
 # iterations unless ITERATIONS is given (LANE_LINES=master: the partition M6 lines in its master)
 grt-probe: platform

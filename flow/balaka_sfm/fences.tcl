@@ -6,8 +6,13 @@ source [file join [file dirname [file normalize [info script]]] setup.tcl]
 # under the lane. Those of lanes 6 and 7 stand west of the packet buffer's corner, in the
 # middle channel under the east end of lane 5 and in the channel below the corner, so only
 # point-to-point buses turn the corner. Lane 5 gives up that end of its channel and takes the
-# crossing west of it instead. The register block, the verdict buffers and the reset
-# synchronizers stand in the west channel.
+# crossing west of it instead. The verdict buffers and the reset synchronizers stand in the west
+# channel up to the middle channel, and the register block above them beside its pins. The key
+# store, the threshold controller and the timers stand in the north channel along the leg, which
+# nothing else uses: their buses to the lanes cross the north row on M7, which is vertical and
+# little used over the lanes (top-g8: 22% of M7), where in the west channel they overflowed M3.
+#
+# Each bank's debug request register and each lane's reset stage stand with the lane's units.
 #
 # The global placer does not converge with fences (their overflow stays at 1.0), and the
 # detailed placer stops on fence members (DPL-0017). The fences are therefore applied after
@@ -44,22 +49,31 @@ foreach lane_index {0 1 2 3 4 5} {
   }
   if {$lane_index == 5} {
     lassign [dict get $slots u_lane3] - - west_x1
-    set box [list [expr {$west_x1 + $halo}] $middle_bottom [expr {$x1 - $corner_share}] $middle_top]
+    set east_x1 [expr {"corner" in $::setup(fences) ? $x1 - $corner_share : $x1}]
+    set box [list [expr {$west_x1 + $halo}] $middle_bottom $east_x1 $middle_top]
   }
-  dict set fences lane$lane_index [list [list $box] [list "g_bank\[$lane_index\].u_arbiter/" "g_capture\[$lane_index\].u_capture/"]]
+  dict set fences lane$lane_index [list [list $box] [list "g_bank\[$lane_index\].u_arbiter/" \
+    "g_capture\[$lane_index\].u_capture/" "g_bank\[$lane_index\].debug" "u_reset_pipe/g_lane\[$lane_index\]." \
+    "g_stat\[$lane_index\]."]]
 }
 lassign [dict get $slots u_lane5] x0 y0 x1 y1
 set middle [list [expr {$x1 - $corner_share}] $middle_bottom [$corner xMin] $middle_top]
 set below [list [expr {$x1 + $halo}] [expr {$south_y1 - round($::setup(corner_depth) * $units)}] [expr {$east_x0 - $halo}] $middle_bottom]
 set patterns {}
 foreach lane_index {6 7} {
-  lappend patterns "g_bank\[$lane_index\].u_arbiter/" "g_capture\[$lane_index\].u_capture/"
+  lappend patterns "g_bank\[$lane_index\].u_arbiter/" "g_capture\[$lane_index\].u_capture/" "g_bank\[$lane_index\].debug" \
+    "u_reset_pipe/g_lane\[$lane_index\]." "g_stat\[$lane_index\]."
 }
 dict set fences corner [list [list $middle $below] $patterns]
 lassign [dict get $slots u_lane0] west_x0
-set west [list [$core xMin] [$core yMin] [expr {$west_x0 - $halo}] [$core yMax]]
-# the reset synchronizers and the core's stage stand at the west edge, each lane's stage beside its lane
-dict set fences west [list [list $west] {g_verdict u_reg_port/ u_reg_core/ u_reset_pipe/u_}]
+lassign [dict get $slots u_lane5] - - leg_x1 north_y1
+set west [list [$core xMin] [$core yMin] [expr {$west_x0 - $halo}] $north_y0]
+set register [list [$core xMin] $north_y0 [expr {$west_x0 - $halo}] [$core yMax]]
+set north [list [expr {$west_x0 - $halo}] [expr {$north_y1 + $halo}] $leg_x1 [$core yMax]]
+# each reset stage stands with the units that it resets, the port's synchronizer with the register block
+dict set fences west [list [list $west] {g_verdict u_reset_pipe/u_core}]
+dict set fences register [list [list $register] {u_reg_port/ u_reg_core/ u_reset_pipe/u_register u_reset_pipe/u_port}]
+dict set fences north [list [list $north] {u_key_store/ u_threshold/ u_epoch/ u_slot/ u_reset_pipe/u_control}]
 
 set fences [dict filter $fences script {name value} {expr {$name in $::setup(fences)}}]
 

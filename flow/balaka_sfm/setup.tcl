@@ -27,8 +27,9 @@ set ::setup(corner_share) 45.0
 set ::setup(corner_depth) 135.0
 # Fences applied after global placement. The corner fence of R9 holds 1,468 um2 of cells in
 # its 1,886 um2 (78% before padding), and the detailed placer leaves 391 of them unplaced
-# (DPL-0034), so the crossing is carried over the lanes' reserved M6 tracks instead.
-set ::setup(fences) {west}
+# (DPL-0034), so the crossing is carried over the lanes' reserved M6 tracks instead, and the
+# units of banks and lanes 6 and 7 stand where global placement puts them.
+set ::setup(fences) {west register north lane0 lane1 lane2 lane3 lane4 lane5}
 
 # scan: three chains in clk and one in reg_clk, numbered after the lanes' 32
 set ::setup(scan_enable) scan_en
@@ -51,5 +52,17 @@ set ::setup(clock_target) 570
 set ::setup(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # the legalizer's reach, as DETAIL_PLACEMENT_ARGS in config.mk, which the flow clears after placement
 set ::setup(placement_args) {-max_displacement {2000 400}}
+# The tree step's own legalization calls detailed_placement without arguments, and at the default
+# reach it left 171 cells of the west fence unplaced (DPL-0036, top-g9), so a call without
+# arguments takes the block's reach.
+if {[info commands ::detailed_placement_stock] eq "" && [info commands ::detailed_placement] ne ""} {
+  rename ::detailed_placement ::detailed_placement_stock
+  proc ::detailed_placement {args} {
+    if {![llength $args]} {
+      set args $::setup(placement_args)
+    }
+    ::detailed_placement_stock {*}$args
+  }
+}
 
 open_session
