@@ -270,3 +270,23 @@ an estimate in that respect.
      - not routed
      - top's own logic 37,182 cells in synthesis
      - balaka_sfm_fourth_pass.rst
+   * - top-g9
+     - ``balaka_sfm``
+     - placement of the netlist of top-g8 with a fence for every unit (37f7b52); the tree stage stopped in its own legalization (DPL-0036, 171 cells), and its second try was cut off with the machine
+     - -530.5 at placement
+     - -343,452 at placement
+     - -77.9 (no hold repair)
+     - not routed
+     - not routed
+     - 5,170 buffers of placement repair (2,410 in top-g8); west fence 57% of its rows
+     - balaka_sfm_fifth_pass.rst
+   * - top-g10
+     - ``balaka_sfm``
+     - synthesis to global routing at 622e2f6 (scripts of 37f7b52) on the views of lane-bal4's tree database; run again after the machine stopped during its tree stage
+     - -729.6 at placement, -469.4 after the tree and repair
+     - -197,386 at placement, -249,026 after the tree and repair
+     - +15.0 with 3,702 hold cells
+     - 1,611,292 (no extra iterations; M2 687,291, M4 493,131, M6 338,844)
+     - not routed
+     - top's own logic 36,399 cells in synthesis; 4,863 buffers of placement repair; fences 15% to 56% of their rows
+     - balaka_sfm_fifth_pass.rst

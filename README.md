@@ -29,7 +29,7 @@ lower layers. The top does not route (see Status).
 
 Each figure names the run that made it (records in `runs/`) and the commit of the RTL and scripts. The
 partition's RTL is that of 129473d in every run. The top's runs before top-g5 have the RTL of 129473d or,
-from top-t6 on, the arbiters of 111d910; top-g5 to top-g8 follow the RTL changes of the fourth pass.
+from top-t6 on, the arbiters of 111d910; top-g5 to top-g9 follow the RTL changes of the fourth pass, and top-g10 has the RTL of 622e2f6.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -47,17 +47,17 @@ from top-t6 on, the arbiters of 111d910; top-g5 to top-g8 follow the RTL changes
 | manufacturability rules, partition (own rule report) | 0 violations of each | padding 0, reserved M6 0, non-leaf clock layers 6 (2.04 to 2.83 um on M3 or M4 beside the M5 straps; 3 on eco3_bal4 at 711f432), not met | eco_bal4, ee2cbe7 |
 | SLVT share | at most 28% of cells | 12.0% (`sfm_lane`, routed) | eco_bal4, ee2cbe7 |
 | partition utilization | 54% | 54.2% placed with padding; 58.6% routed | lane-place-1, lane-bal4 |
-| setup, `balaka_sfm` (flow's timer, after the tree and repair) | at least 0 | -238.0 ps on `u_reg_core/read_data[8]`, TNS -7.4 ns on 1,639 endpoints (-303.9 ps and -47.6 ns on top-g2), not met | top-g8, RTL d6fa7e3, scripts f10a31d |
-| hold, `balaka_sfm` (flow's timer, after hold repair) | at least 0 | +15.0 ps at the 15 ps margin with 4,361 hold cells (11,031 buffers and -28.2 ps on top-g2) | top-g8, RTL d6fa7e3, scripts f10a31d |
-| routing, `balaka_sfm` | no overflow, 0 router violations | 558,797 of global-route overflow after the tree with the flow's model of the lanes' reserved M6 and free M7 (1,003,191 on top-t6 before it; 637,909 on top-g8, vertical in the west channel), not met | top-g2, ee2cbe7; top-g8, d6fa7e3 |
+| setup, `balaka_sfm` (flow's timer, after the tree and repair) | at least 0 | -238.0 ps on `u_reg_core/read_data[8]`, TNS -7.4 ns on 1,639 endpoints (-303.9 ps and -47.6 ns on top-g2; -469.4 ps and -249.0 ns on top-g10 with the arbiters fenced), not met | top-g8, RTL d6fa7e3, scripts f10a31d; top-g10, 622e2f6, scripts 37f7b52 |
+| hold, `balaka_sfm` (flow's timer, after hold repair) | at least 0 | +15.0 ps at the 15 ps margin with 4,361 hold cells (11,031 buffers and -28.2 ps on top-g2; 3,702 cells on top-g10) | top-g8, RTL d6fa7e3, scripts f10a31d; top-g10 |
+| routing, `balaka_sfm` | no overflow, 0 router violations | 558,797 of global-route overflow after the tree with the flow's model of the lanes' reserved M6 and free M7 (1,003,191 on top-t6 before it; 637,909 on top-g8, vertical in the west channel; 1,611,292 on top-g10, horizontal, with the arbiters fenced under their lanes), not met | top-g2, ee2cbe7; top-g8, d6fa7e3; top-g10, 622e2f6 |
 | clock insertion and skew across the hierarchy | 600 ps, 100 ps | top registers 488 to 644 ps, lane registers about 534 to 584 ps at SS (placement parasitics, channel-tap tree), not met | top-t4, 0a54f3f |
 | static drop, top share | at most 1.5% | VDD 3.50%, VSS 3.87% (early analysis, assumed bumps), not met | top-place-1, 7f888d7 |
 | outline | 2:1 L | 568.512 x 284.04 um, 2.0015:1, packet buffer corner blocked | top-place-1, 7f888d7 |
 | top channels | at most 12 um | 10.94 to 11.97 um as built | top-place-1, 7f888d7 |
-| coverage (sign-off) | 90% of lines and branches | partition 100% and 100%; top 100% and 99.5% | partition whole run on eco_bal4 at d91505c; top function run at f076d72 |
-| mutants caught (sign-off) | the command's bars (85% of all, 70% of control) | partition 30 of 30 and 20 of 20 with the lane bench (28 of 30 by the top's bench alone); top 30 of 30 and 19 of 20, one survivor listed below | partition whole run at d91505c; top function run at f076d72 |
+| coverage (sign-off) | 90% of lines and branches | partition 100% and 100%; top 100% and 99.46% | partition whole run on eco_bal4 at d91505c; top function run at 622e2f6 |
+| mutants caught (sign-off) | the command's bars (85% of all, 70% of control) | partition 30 of 30 and 20 of 20 with the lane bench (28 of 30 by the top's bench alone); top 30 of 30 and 19 of 20, one survivor listed below | partition whole run at d91505c; top function run at 622e2f6 |
 | scan shift through every chain (own script) | every bit | partition 4 chains, 6,313 flops; top and lanes 36 chains, 57,597 flops (clock-tree netlist of the top) | eco_bal4; top-t4 |
-| cells | about 215,000 | about 297,600 (8 x 32,557 + 37,182), not met | eco_bal4, top-g8 (synthesis) at d6fa7e3 |
+| cells | about 215,000 | about 296,900 (8 x 32,557 + 36,399), not met | eco_bal4, top-g10 (synthesis) at 622e2f6 |
 | SipHash engines | 3 or 4, nearer 215,000 | 3 | first synthesis |
 
 ## Status
@@ -76,7 +76,7 @@ quarter of M6 and the free M7 over the lanes, and the partition's M6 lines becom
 detailed router (`runs/balaka_sfm_third_pass.rst`). On the routed partition's views (run top-g2) global
 routing still overflows (558,797 with no extra iterations), horizontally on M2, M4 and M6 in the west leg
 while M7 is 18.7% used, and its detailed route, repeated at this pass, was stopped at 30% of its first
-iteration. Four different attempts have left the top unroutable. The corner fence of R9 does not legalize.
+iteration. The corner fence of R9 does not legalize.
 
 The fourth pass (`runs/balaka_sfm_fourth_pass.rst`) read the worst paths of the top and fixed their causes.
 The west fence now moves the buffer trees of its own nets, which timing-driven placement had left where the
@@ -93,9 +93,26 @@ verdict buffers, the key store, the timers and the threshold controller (-371.6 
 overflows by 637,909 (558,797 on top-g2): less horizontally, but far more vertically in the west channel
 beside the register port.
 
-Known weaknesses of the bench: the run `test=review` passes with its seed 1, which the sign-off command
-uses, but stops in its hazard cases with seeds 3 and 4 (`model: no free bucket in bank 7`), a limit of the
-bench's destination model that was not analysed further.
+The fifth pass (`runs/balaka_sfm_fifth_pass.rst`) counted the nets that the global route of top-g8 carries
+across a cut at x = 170 um (`make route-cut-balaka_sfm`): 1,443 in the south half of the die, where the
+specification's channels and the reserved quarter of M6 over the south row give 1,255 horizontal tracks
+(941 at the router's adjustment). The statistics of the lanes now reach the register block through a
+registered chain beside the lanes (622e2f6, 783 cells fewer, `STAT_DATA` one to five cycles late), the
+register block and the controllers get reset stages of their own, and every unit of the top stands in a
+fence beside the wires it serves (37f7b52): the arbiter and capture buffer of lanes 0 to 5 in the channel
+that their lane faces, the key store, threshold controller and timers in the north channel along the leg.
+In run top-g10 at that RTL the fenced arbiters lay their own wires along their channels: at the cut, lane
+2's arbiter alone puts 1,042 nets across the south channel, which has 768 tracks, and global routing
+overflows by 1,611,292 (637,909 on top-g8, with the arbiters unfenced). Setup after the tree misses by
+469.4 ps in the arbiters' own loop (238.0 ps on top-g8).
+Five different attempts have now left the top unroutable; what limits it is the horizontal capacity of the
+south half of the die, chiefly the request crossbar, in which every lane's request reaches all eight
+arbiters, and the verdicts that run to the west edge.
+
+Known weaknesses of the bench: the run `test=review` stopped in its hazard cases with seeds 3 and 4
+(`model: no free bucket in bank 7`) until f3c8048, which draws a hazard's first destination again until the
+bench's model has room for a sibling. Seeds 1 (the sign-off command's), 3, 4, 5, 6 and 7 now pass; other
+seeds were not run.
 
 Not run at the top: detailed routing to the end, GDS, the layout checks, a whole sign-off run, flat timing
 and the hand-off views. The open items stand in `signoff/pending`, and the runs of the review's faults R1 to
@@ -108,9 +125,10 @@ review run now has a window that five cookies in one cycle decide, which catches
 33 of a mode request's index) are caught by the lane's own bench, which the sign-off command runs as an
 extra bench. An extra bench does not count at a release, where the top's bench alone catches 28 of 30.
 
-RTL freeze is not declared. The RTL changes of this pass answer the RTL causes that the runs showed, but the
-last placement calls for one more: the core's reset stage needs a copy beside each unit that it resets, as
-the lanes' stages already have. The top's timing after the tree has not been read at the present RTL.
+RTL freeze is not declared. The reset stages that the fourth pass called for are in (622e2f6), but the top
+does not route at the present RTL, and the change that the fifth pass's count of wires calls for, fewer
+request wires across the die, has not been designed. The die outline in `doc/specification.rst` is derived
+from the partition as built and stands as the limit.
 
 ## Use
 
