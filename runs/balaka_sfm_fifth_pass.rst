@@ -233,19 +233,81 @@ wires run north and south on M3, M5 and M7, which have room. The fences therefor
 but not their wires: an arbiter of the present size does not fit a 12 um channel under its lane, in wires
 as in timing (its loop spans the strip: -729.6 ps at placement, -469.4 ps after the tree).
 
+Run top-g11: the arbiters out of the fences
+-------------------------------------------
+
+``FENCE_ARBITERS = 0`` (``flow/balaka_sfm/config.mk``, now the default) leaves each arbiter and its debug
+register out of its lane's fence; the capture buffer, reset stage and statistics link stay in it, and the
+west, register and north fences stand as in top-g10. Run top-g11 started from the synthesis and floorplan
+of top-g10 (the same files, copied) and ran placement, the tree and global routing on 8 threads. The
+arbiters again stretch along the vertical channels between the columns
+(``doc/images/balaka_sfm_place.png``, made from this run's tree database).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-g8
+     - top-g10
+     - top-g11
+   * - WNS at placement
+     - -371.6 ps
+     - -729.6 ps
+     - -349.1 ps (``scan_en``, which only the flow leaves free); -295.3 ps in bank 5's arbiter loop
+   * - TNS at placement
+     - -179,181 ps
+     - -197,386 ps
+     - -84,235 ps
+   * - setup after the tree and repair
+     - -238.0 ps, -7.4 ns on 1,639 endpoints
+     - -469.4 ps, -249.0 ns on 2,284
+     - -283.4 ps (``g_bank[3].u_arbiter/bank_req_index[24]``), -25.3 ns on 1,802
+   * - hold cells at the 15 ps margin
+     - 4,361
+     - 3,702
+     - 4,361
+   * - global-route overflow (no extra iterations)
+     - 637,909
+     - 1,611,292
+     - 467,422
+   * - nets across x = 170 um, south channel and south row
+     - 790 + 653
+     - 2,138 + 1,082
+     - 628 + 728
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              860816        524855           60.97%            50 /  1 / 139363
+   M3             1051982        449915           42.77%             2 / 11 / 9477
+   M4              846377        544840           64.37%            22 /  1 / 169295
+   M5              774711        293309           37.86%             1 /  9 / 4209
+   M6              845960        586641           69.35%            33 /  2 / 138861
+   M7             1969383        498286           25.30%             1 /  7 / 6217
+   Total          6349229       2897846           45.64%            109 / 31 / 467422
+
+Top-g11 has the least overflow of any run of the top (558,797 on top-g2 before it), and the vertical
+overflow of top-g8 in the west channel is gone (M3 9,477 against 120,310): the key store, the statistics and
+the register block no longer load that channel. What remains is horizontal, on M2, M4 and M6. At the cut,
+the south half still carries 1,356 nets against 1,255 tracks (941 at the router's adjustment); the largest
+groups there are the lanes' requests to the arbiters (267 over the south row, 57 in the south channel), nets
+from die pins to the lanes (192 in the south channel), the verdicts to the west edge (139 and 81) and the
+lanes' nets to the capture buffers (about 200).
+
 Conclusion
 ----------
 
 At the cut through the south half, the specification's channels and the reserved quarter of M6 give 1,255
-horizontal tracks (941 at the router's adjustment) where the global route of top-g8 carried 1,443 nets. The
-statistics chain takes up to 130 of them out. Fencing each arbiter under its lane, as the specification
-places it, adds far more than that: the arbiter's own wires then run along the channel, and the global
-route of top-g10 overflows by 1,611,292. Five different attempts have now left the top unroutable: the
-stock flow; open reserved tracks with fences, tree and scan grouping; smaller arbiters; the router's model
-of the lanes; and, at this pass, fewer wires and a fence for every unit. What limits the top is the
-horizontal capacity of the channels against the request crossbar: every lane's request reaches all eight
-arbiters, and each arbiter, with a pending slot and a 36-bit index compare for each of nine requesters, is
-too large to lie in a 12 um channel. Of the two runs, top-g8 (arbiters unfenced) is the better one.
+horizontal tracks (941 at the router's adjustment) where the global route of top-g8 carried 1,443 nets and
+that of top-g11 1,356. The statistics chain and the fences of the register block and the controllers took
+the vertical overflow out of the west channel. Fencing each arbiter under its lane, as the specification
+places it, made the horizontal load far worse (top-g10), since the arbiter's own wires then run along the
+channel; standing in the vertical channels (top-g11), the arbiters leave the least overflow yet, 467,422.
+Six different attempts have now left the top unroutable: the stock flow; open reserved tracks with fences,
+tree and scan grouping; smaller arbiters; the router's model of the lanes; fewer wires with a fence for
+every unit; and the same with the arbiters in the vertical channels. What limits the top is the horizontal
+capacity of the south half against the buses that every lane of the south row sends west or to every bank:
+requests to all eight arbiters, verdicts to the west edge, and responses through the capture buffers.
 
 Not run, and judged by reasoning only: a request sent over two cycles would halve the crossbar's wires.
 The lookup budget of 11 cycles has 4 to spare, and a lane issues a lookup once in its 7-cycle record
@@ -258,6 +320,6 @@ nearer their lanes, where the specification's pin plan puts them at the west edg
 Not run
 -------
 
-Detailed routing, GDS, the layout checks, a whole sign-off run and flat timing of the top. The tree stage
-and global routing of top-g9 were begun and cut off with the machine; they were not run again, since top-g10
-has the same fences at the present RTL.
+Detailed routing of top-g11, since its global route overflows; GDS, the layout checks, a whole sign-off
+run and flat timing of the top. The tree stage and global routing of top-g9 were begun and cut off with the
+machine; they were not run again, since top-g10 has the same fences at the present RTL.

@@ -290,3 +290,13 @@ an estimate in that respect.
      - not routed
      - top's own logic 36,399 cells in synthesis; 4,863 buffers of placement repair; fences 15% to 56% of their rows
      - balaka_sfm_fifth_pass.rst
+   * - top-g11
+     - ``balaka_sfm``
+     - placement, the tree and global routing from the synthesis and floorplan of top-g10, with the arbiters out of the lanes' fences (``FENCE_ARBITERS = 0``)
+     - -349.1 at placement (``scan_en``; -295.3 in an arbiter's loop), -283.4 after the tree and repair
+     - -84,235 at placement, -25,349 after the tree and repair
+     - +15.0 with 4,361 hold cells
+     - 467,422 (no extra iterations; M2 139,363, M4 169,295, M6 138,861), the least of any run
+     - not routed
+     - arbiters in the vertical channels
+     - balaka_sfm_fifth_pass.rst

@@ -51,6 +51,8 @@ export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/setup.tcl
 # the fences named in setup.tcl move their units after global placement
 export FENCES ?= 1
+# 0 leaves the arbiters out of the lanes' fences (flow/balaka_sfm/fences.tcl): top-g11 against top-g10
+export FENCE_ARBITERS ?= 0
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place.tcl
 export PRE_RESIZE_TCL = $(BLOCK_DIR)/setup.tcl
 export POST_RESIZE_TCL = $(BLOCK_DIR)/setup.tcl

@@ -13,6 +13,9 @@ source [file join [file dirname [file normalize [info script]]] setup.tcl]
 # little used over the lanes (top-g8: 22% of M7), where in the west channel they overflowed M3.
 #
 # Each bank's debug request register and each lane's reset stage stand with the lane's units.
+# With FENCE_ARBITERS = 0 the arbiters and their debug registers stay where global placement puts
+# them: fenced in a channel under its lane, an arbiter lays its own wires along the channel, and
+# in top-g10 lane 2's arbiter put 1,042 of them across the south channel's 768 tracks.
 #
 # The global placer does not converge with fences (their overflow stays at 1.0), and the
 # detailed placer stops on fence members (DPL-0017). The fences are therefore applied after
@@ -52,9 +55,12 @@ foreach lane_index {0 1 2 3 4 5} {
     set east_x1 [expr {"corner" in $::setup(fences) ? $x1 - $corner_share : $x1}]
     set box [list [expr {$west_x1 + $halo}] $middle_bottom $east_x1 $middle_top]
   }
-  dict set fences lane$lane_index [list [list $box] [list "g_bank\[$lane_index\].u_arbiter/" \
-    "g_capture\[$lane_index\].u_capture/" "g_bank\[$lane_index\].debug" "u_reset_pipe/g_lane\[$lane_index\]." \
-    "g_stat\[$lane_index\]."]]
+  set patterns [list "g_bank\[$lane_index\].u_arbiter/" "g_capture\[$lane_index\].u_capture/" \
+    "g_bank\[$lane_index\].debug" "u_reset_pipe/g_lane\[$lane_index\]." "g_stat\[$lane_index\]."]
+  if {!$::env(FENCE_ARBITERS)} {
+    set patterns [lsearch -all -inline -not -glob $patterns "g_bank*"]
+  }
+  dict set fences lane$lane_index [list [list $box] $patterns]
 }
 lassign [dict get $slots u_lane5] x0 y0 x1 y1
 set middle [list [expr {$x1 - $corner_share}] $middle_bottom [$corner xMin] $middle_top]

@@ -16,10 +16,12 @@ the port units along the south pin edge, one colour for each unit. Made by
 
 ![balaka_sfm placed](doc/images/balaka_sfm_place.png)
 
-`balaka_sfm` after the clock tree in run top-g8 (RTL of d6fa7e3), on the partition's abstract: the eight
-lanes in the L's slots and the top's logic in the channels, one colour for each unit. The key store (light
-blue) fills the north part of the west channel beside the fenced register block, where global routing
-overflows. Made by `make picture-balaka_sfm DB=.../g8/4_cts.odb`.
+`balaka_sfm` after the clock tree in run top-g11 (RTL of 622e2f6), on the partition's abstract: the eight
+lanes in the L's slots and the top's logic in the channels, one colour for each unit. The bank arbiters
+stretch along the vertical channels between the columns (bank 0 orange, bank 2 red, bank 3 purple, bank 5
+pink), the key store (blue) and the threshold controller (green) stand in the north channel along the leg,
+and the verdict buffers and the register block in the west channel. Global routing of this placement
+overflows horizontally. Made by `make picture-balaka_sfm DB=.../g11/4_cts.odb`.
 
 The design is not signed off. The partition is routed with its own balanced clock tree and its sign-off run
 ends in SIGNOFF PASS, but the project's rule report still finds non-leaf clock nets with short stretches on
@@ -47,9 +49,9 @@ from top-t6 on, the arbiters of 111d910; top-g5 to top-g9 follow the RTL changes
 | manufacturability rules, partition (own rule report) | 0 violations of each | padding 0, reserved M6 0, non-leaf clock layers 6 (2.04 to 2.83 um on M3 or M4 beside the M5 straps; 3 on eco3_bal4 at 711f432), not met | eco_bal4, ee2cbe7 |
 | SLVT share | at most 28% of cells | 12.0% (`sfm_lane`, routed) | eco_bal4, ee2cbe7 |
 | partition utilization | 54% | 54.2% placed with padding; 58.6% routed | lane-place-1, lane-bal4 |
-| setup, `balaka_sfm` (flow's timer, after the tree and repair) | at least 0 | -238.0 ps on `u_reg_core/read_data[8]`, TNS -7.4 ns on 1,639 endpoints (-303.9 ps and -47.6 ns on top-g2; -469.4 ps and -249.0 ns on top-g10 with the arbiters fenced), not met | top-g8, RTL d6fa7e3, scripts f10a31d; top-g10, 622e2f6, scripts 37f7b52 |
-| hold, `balaka_sfm` (flow's timer, after hold repair) | at least 0 | +15.0 ps at the 15 ps margin with 4,361 hold cells (11,031 buffers and -28.2 ps on top-g2; 3,702 cells on top-g10) | top-g8, RTL d6fa7e3, scripts f10a31d; top-g10 |
-| routing, `balaka_sfm` | no overflow, 0 router violations | 558,797 of global-route overflow after the tree with the flow's model of the lanes' reserved M6 and free M7 (1,003,191 on top-t6 before it; 637,909 on top-g8, vertical in the west channel; 1,611,292 on top-g10, horizontal, with the arbiters fenced under their lanes), not met | top-g2, ee2cbe7; top-g8, d6fa7e3; top-g10, 622e2f6 |
+| setup, `balaka_sfm` (flow's timer, after the tree and repair) | at least 0 | -238.0 ps on `u_reg_core/read_data[8]`, TNS -7.4 ns on 1,639 endpoints (-303.9 ps and -47.6 ns on top-g2; -469.4 ps and -249.0 ns on top-g10 with the arbiters fenced; -283.4 ps and -25.3 ns on top-g11), not met | top-g8, RTL d6fa7e3, scripts f10a31d; top-g10 and top-g11, 622e2f6 |
+| hold, `balaka_sfm` (flow's timer, after hold repair) | at least 0 | +15.0 ps at the 15 ps margin with 4,361 hold cells (11,031 buffers and -28.2 ps on top-g2; 3,702 cells on top-g10, 4,361 on top-g11) | top-g8, RTL d6fa7e3, scripts f10a31d; top-g10, top-g11 |
+| routing, `balaka_sfm` | no overflow, 0 router violations | 558,797 of global-route overflow after the tree with the flow's model of the lanes' reserved M6 and free M7 (1,003,191 on top-t6 before it; 637,909 on top-g8, vertical in the west channel; 1,611,292 on top-g10, horizontal, with the arbiters fenced under their lanes; 467,422 on top-g11, the least, horizontal on M2, M4 and M6), not met | top-g2, ee2cbe7; top-g8, d6fa7e3; top-g10 and top-g11, 622e2f6 |
 | clock insertion and skew across the hierarchy | 600 ps, 100 ps | top registers 488 to 644 ps, lane registers about 534 to 584 ps at SS (placement parasitics, channel-tap tree), not met | top-t4, 0a54f3f |
 | static drop, top share | at most 1.5% | VDD 3.50%, VSS 3.87% (early analysis, assumed bumps), not met | top-place-1, 7f888d7 |
 | outline | 2:1 L | 568.512 x 284.04 um, 2.0015:1, packet buffer corner blocked | top-place-1, 7f888d7 |
@@ -104,10 +106,13 @@ that their lane faces, the key store, threshold controller and timers in the nor
 In run top-g10 at that RTL the fenced arbiters lay their own wires along their channels: at the cut, lane
 2's arbiter alone puts 1,042 nets across the south channel, which has 768 tracks, and global routing
 overflows by 1,611,292 (637,909 on top-g8, with the arbiters unfenced). Setup after the tree misses by
-469.4 ps in the arbiters' own loop (238.0 ps on top-g8).
-Five different attempts have now left the top unroutable; what limits it is the horizontal capacity of the
-south half of the die, chiefly the request crossbar, in which every lane's request reaches all eight
-arbiters, and the verdicts that run to the west edge.
+469.4 ps in the arbiters' own loop (238.0 ps on top-g8). With the arbiters left out of the fences, in the
+vertical channels between the columns (run top-g11, picture above), global routing overflows by 467,422,
+the least of any run, and no longer vertically in the west channel; setup after the tree misses by 283.4 ps.
+Six different attempts have now left the top unroutable; what limits it is the horizontal capacity of the
+south half of the die (1,356 nets across x = 170 um against 1,255 tracks on top-g11), chiefly the request
+crossbar, in which every lane's request reaches all eight arbiters, and the verdicts that run to the west
+edge.
 
 Known weaknesses of the bench: the run `test=review` stopped in its hazard cases with seeds 3 and 4
 (`model: no free bucket in bank 7`) until f3c8048, which draws a hazard's first destination again until the
