@@ -58,3 +58,30 @@ others, so a second round made it worse. eco3_bal4 is the partition's best datab
 scripts give a clock skew of 48.7 ps (SS) and 31.6 ps (FF), insertion of 324.1 and 189.6 ps, a placed
 utilization of 58.6% with padding, 12.0% SLVT, and a scan shift through all four chains (6,313 flops)
 with every bit right.
+
+Where the router leaves the guides
+----------------------------------
+
+In the fifth pass of the top the partition was built again from synthesis at 6 threads (lane-bal4 with
+the scripts of 37f7b52), since the machine had lost the build folder. The flow's database gave the same 13
+violations in 368 nets, and the ECO stage (``make eco-route-sfm_lane VARIANT=bal4``, 0 router violations,
+one hold cell) the same 6 nets with the same lengths as eco_bal4:
+
+.. code-block:: text
+
+     clock clknet_0_u_context_queue\/record_clk\[3\] on M4 for 2.829 um
+     clock clknet_0_u_lookup_requester\/mode_clk\[1\] on M4 for 2.04 um
+     clock clknet_2_3__leaf_u_record_input\/decode_clk on M3 for 2.52 um
+     clock clknet_0_u_stats\/counter_clk\[2\] on M3 for 2.448 um
+     clock clknet_0_u_verdict_queue\/data_clk on M4 for 2.292 um
+   rule clock_M5-M6           6 violations in 368 checked
+
+In that run the ECO script also clipped each lower guide in a pin's gcell to 0.9 um round the net's pins.
+The gcells are 0.57 um wide, so the clip changed no guide, and the change was not kept. Reading the wires
+of ``clknet_0_u_verdict_queue/data_clk`` on the ECO's database shows why guides cannot mend the rest: the
+net has guides on M2 to M4 only in the gcells of its nine pins, and M5 and M6 guides between them, yet its
+M4 wire runs from x = 45.213 to 47.505 um at y = 3.41 um, from the input of ``clock_balance_97`` to that of
+``clock_balance_95``, across gcells where its only guide is on M6. The detailed router lays such short
+sink-to-sink hops outside the guides. The two loads stand 2.3 um apart, just over the 2 um that pin access
+may take; a placement step that keeps the loads of each non-leaf clock net within 2 um of one another,
+or of the driver, would be the next attempt, and was not run.

@@ -100,14 +100,15 @@ across a cut at x = 170 um (`make route-cut-balaka_sfm`): 1,443 in the south hal
 specification's channels and the reserved quarter of M6 over the south row give 1,255 horizontal tracks
 (941 at the router's adjustment). The statistics of the lanes now reach the register block through a
 registered chain beside the lanes (622e2f6, 783 cells fewer, `STAT_DATA` one to five cycles late), the
-register block and the controllers get reset stages of their own, and every unit of the top stands in a
-fence beside the wires it serves (37f7b52): the arbiter and capture buffer of lanes 0 to 5 in the channel
-that their lane faces, the key store, threshold controller and timers in the north channel along the leg.
+register block and the controllers get reset stages of their own, and the top's units stand in fences
+beside the wires they serve (37f7b52): the capture buffer of lanes 0 to 5 in the channel that their lane
+faces, the key store, threshold controller and timers in the north channel along the leg, and at first
+the arbiters with the capture buffers.
 In run top-g10 at that RTL the fenced arbiters lay their own wires along their channels: at the cut, lane
 2's arbiter alone puts 1,042 nets across the south channel, which has 768 tracks, and global routing
 overflows by 1,611,292 (637,909 on top-g8, with the arbiters unfenced). Setup after the tree misses by
-469.4 ps in the arbiters' own loop (238.0 ps on top-g8). With the arbiters left out of the fences, in the
-vertical channels between the columns (run top-g11, picture above), global routing overflows by 467,422,
+469.4 ps in the arbiters' own loop (238.0 ps on top-g8). With the arbiters left out of the fences (the default
+since 9c5f8e9), in the vertical channels between the columns (run top-g11, picture above), global routing overflows by 467,422,
 the least of any run, and no longer vertically in the west channel; setup after the tree misses by 283.4 ps.
 Six different attempts have now left the top unroutable; what limits it is the horizontal capacity of the
 south half of the die (1,356 nets across x = 170 um against 1,255 tracks on top-g11), chiefly the request
