@@ -85,3 +85,19 @@ M4 wire runs from x = 45.213 to 47.505 um at y = 3.41 um, from the input of ``cl
 sink-to-sink hops outside the guides. The two loads stand 2.3 um apart, just over the 2 um that pin access
 may take; a placement step that keeps the loads of each non-leaf clock net within 2 um of one another,
 or of the driver, would be the next attempt, and was not run.
+
+A whole run of the sign-off command on the rebuilt eco_bal4 (``signoff run signoff/sfm_lane.toml -D
+variant=eco_bal4 -j 6``, 62 minutes on cores 0 to 5, at 2f75f56's files):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1512 s
+   PASS  electrical   13 of 13 items passed, 1509 s
+   PASS  ir           2 of 2 items passed, 2523 s
+   PASS  drc          3 of 3 items passed, 3265 s
+   PASS  gatesim      20 of 20 items passed, 3576 s
+   PASS  mutants      2 of 2 items passed, 3748 s
+   figures: bench_record_interval_cycles=7 synth_cells=32557 ... setup_slack_ns=0.006184 hold_slack_ns=0.006015
+   SIGNOFF PASS sfm_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The partition stays unsigned only for the project's own clock-layer rule above.

@@ -67,10 +67,12 @@ from top-t6 on, the arbiters of 111d910; top-g5 to top-g9 follow the RTL changes
 Signed off: nothing. The partition `sfm_lane` was routed to GDS in run lane-bal4 with both corners in the
 flow and its clock tree balanced leaf by leaf after the tree is built. Its ECO stage mends slew and hold and
 reroutes clock nets that run below M5 on guides lifted to M5 and M6. A whole run of the sign-off command on
-the ECO's database eco_bal4 at the RTL of d91505c ends in SIGNOFF PASS (27 checks), and the project's
+the ECO's database eco_bal4 at the RTL of d91505c ends in SIGNOFF PASS (27 checks; 28 on the partition
+rebuilt from synthesis at 2f75f56, setup +6.2 ps, hold +6.0 ps, `runs/sfm_lane_clock_layers.rst`), and the project's
 scripts pass on it (clock skew and insertion, floorplan, scan shift), but the rule report still finds 6
 non-leaf clock nets with 2.04 to 2.83 um on M3 or M4 beside the partition's M5 supply straps
-(`runs/balaka_sfm_third_pass.rst`), so the partition is not signed off.
+(`runs/balaka_sfm_third_pass.rst`; the detailed router lays these sink-to-sink hops outside the guides), so
+the partition is not signed off.
 
 The top `balaka_sfm` has its scan chains, regrouped by clock leaf after the tree, the channel-tap clock tree
 with a trunk along the middle channel, and the west fence of R10. The global router sees the reserved
