@@ -2,10 +2,10 @@ source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
 # fences
 #
-# The bank's arbiter and the lane's capture buffer stand in the channel that the lane faces,
-# under the lane. Those of lanes 6 and 7 stand west of the packet buffer's corner, in the
-# middle channel under the east end of lane 5 and in the channel below the corner, so only
-# point-to-point buses turn the corner. Lane 5 gives up that end of its channel and takes the
+# The lane's capture buffer, and with FENCE_ARBITERS = 1 the bank's arbiter, stand in the
+# channel that the lane faces, under the lane. Those of lanes 6 and 7 stand west of the packet
+# buffer's corner, in the middle channel under the east end of lane 5 and in the channel below
+# the corner, so only point-to-point buses turn the corner. Lane 5 gives up that end of its channel and takes the
 # crossing west of it instead. The verdict buffers and the reset synchronizers stand in the west
 # channel up to the middle channel, and the register block above them beside its pins. The key
 # store, the threshold controller and the timers stand in the north channel along the leg, which
@@ -42,6 +42,17 @@ set middle_bottom [expr {$south_y1 + $halo}]
 set middle_top [expr {$north_y0 - $halo}]
 set corner_share [expr {round($::setup(corner_share) * $units)}]
 
+# the units that stand with a lane: its capture buffer, reset stage and statistics link, and the
+# bank's arbiter and debug register with FENCE_ARBITERS = 1
+proc lane_patterns {lane_index} {
+  set patterns [list "g_bank\[$lane_index\].u_arbiter/" "g_capture\[$lane_index\].u_capture/" \
+    "g_bank\[$lane_index\].debug" "u_reset_pipe/g_lane\[$lane_index\]." "g_stat\[$lane_index\]."]
+  if {!$::env(FENCE_ARBITERS)} {
+    set patterns [lsearch -all -inline -not -glob $patterns "g_bank*"]
+  }
+  return $patterns
+}
+
 set fences {}
 foreach lane_index {0 1 2 3 4 5} {
   lassign [dict get $slots u_lane$lane_index] x0 y0 x1 y1
@@ -55,22 +66,12 @@ foreach lane_index {0 1 2 3 4 5} {
     set east_x1 [expr {"corner" in $::setup(fences) ? $x1 - $corner_share : $x1}]
     set box [list [expr {$west_x1 + $halo}] $middle_bottom $east_x1 $middle_top]
   }
-  set patterns [list "g_bank\[$lane_index\].u_arbiter/" "g_capture\[$lane_index\].u_capture/" \
-    "g_bank\[$lane_index\].debug" "u_reset_pipe/g_lane\[$lane_index\]." "g_stat\[$lane_index\]."]
-  if {!$::env(FENCE_ARBITERS)} {
-    set patterns [lsearch -all -inline -not -glob $patterns "g_bank*"]
-  }
-  dict set fences lane$lane_index [list [list $box] $patterns]
+  dict set fences lane$lane_index [list [list $box] [lane_patterns $lane_index]]
 }
 lassign [dict get $slots u_lane5] x0 y0 x1 y1
 set middle [list [expr {$x1 - $corner_share}] $middle_bottom [$corner xMin] $middle_top]
 set below [list [expr {$x1 + $halo}] [expr {$south_y1 - round($::setup(corner_depth) * $units)}] [expr {$east_x0 - $halo}] $middle_bottom]
-set patterns {}
-foreach lane_index {6 7} {
-  lappend patterns "g_bank\[$lane_index\].u_arbiter/" "g_capture\[$lane_index\].u_capture/" "g_bank\[$lane_index\].debug" \
-    "u_reset_pipe/g_lane\[$lane_index\]." "g_stat\[$lane_index\]."
-}
-dict set fences corner [list [list $middle $below] $patterns]
+dict set fences corner [list [list $middle $below] [concat [lane_patterns 6] [lane_patterns 7]]]
 lassign [dict get $slots u_lane0] west_x0
 lassign [dict get $slots u_lane5] - - leg_x1 north_y1
 set west [list [$core xMin] [$core yMin] [expr {$west_x0 - $halo}] $north_y0]

@@ -31,7 +31,8 @@ lower layers. The top does not route (see Status).
 
 Each figure names the run that made it (records in `runs/`) and the commit of the RTL and scripts. The
 partition's RTL is that of 129473d in every run. The top's runs before top-g5 have the RTL of 129473d or,
-from top-t6 on, the arbiters of 111d910; top-g5 to top-g9 follow the RTL changes of the fourth pass, and top-g10 has the RTL of 622e2f6.
+from top-t6 on, the arbiters of 111d910; top-g5 to top-g9 follow the RTL changes of the fourth pass, and top-g10 and
+top-g11 have the RTL of 622e2f6.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -51,7 +52,7 @@ from top-t6 on, the arbiters of 111d910; top-g5 to top-g9 follow the RTL changes
 | partition utilization | 54% | 54.2% placed with padding; 58.6% routed | lane-place-1, lane-bal4 |
 | setup, `balaka_sfm` (flow's timer, after the tree and repair) | at least 0 | -238.0 ps on `u_reg_core/read_data[8]`, TNS -7.4 ns on 1,639 endpoints (-303.9 ps and -47.6 ns on top-g2; -469.4 ps and -249.0 ns on top-g10 with the arbiters fenced; -283.4 ps and -25.3 ns on top-g11), not met | top-g8, RTL d6fa7e3, scripts f10a31d; top-g10 and top-g11, 622e2f6 |
 | hold, `balaka_sfm` (flow's timer, after hold repair) | at least 0 | +15.0 ps at the 15 ps margin with 4,361 hold cells (11,031 buffers and -28.2 ps on top-g2; 3,702 cells on top-g10, 4,361 on top-g11) | top-g8, RTL d6fa7e3, scripts f10a31d; top-g10, top-g11 |
-| routing, `balaka_sfm` | no overflow, 0 router violations | 558,797 of global-route overflow after the tree with the flow's model of the lanes' reserved M6 and free M7 (1,003,191 on top-t6 before it; 637,909 on top-g8, vertical in the west channel; 1,611,292 on top-g10, horizontal, with the arbiters fenced under their lanes; 467,422 on top-g11, the least, horizontal on M2, M4 and M6), not met | top-g2, ee2cbe7; top-g8, d6fa7e3; top-g10 and top-g11, 622e2f6 |
+| routing, `balaka_sfm` | no overflow, 0 router violations | 467,422 of global-route overflow after the tree, horizontal on M2, M4 and M6, with the arbiters in the vertical channels (558,797 on top-g2 with the flow's model of the lanes' reserved M6 and free M7; 1,003,191 on top-t6 before it; 637,909 on top-g8, vertical in the west channel; 1,611,292 on top-g10 with the arbiters fenced under their lanes), not met | top-g11, 622e2f6, scripts 9c5f8e9; top-g2, ee2cbe7; top-g8, d6fa7e3; top-g10, 622e2f6 |
 | clock insertion and skew across the hierarchy | 600 ps, 100 ps | top registers 488 to 644 ps, lane registers about 534 to 584 ps at SS (placement parasitics, channel-tap tree), not met | top-t4, 0a54f3f |
 | static drop, top share | at most 1.5% | VDD 3.50%, VSS 3.87% (early analysis, assumed bumps), not met | top-place-1, 7f888d7 |
 | outline | 2:1 L | 568.512 x 284.04 um, 2.0015:1, packet buffer corner blocked | top-place-1, 7f888d7 |
@@ -109,9 +110,9 @@ the arbiters with the capture buffers.
 In run top-g10 at that RTL the fenced arbiters lay their own wires along their channels: at the cut, lane
 2's arbiter alone puts 1,042 nets across the south channel, which has 768 tracks, and global routing
 overflows by 1,611,292 (637,909 on top-g8, with the arbiters unfenced). Setup after the tree misses by
-469.4 ps in the arbiters' own loop (238.0 ps on top-g8). With the arbiters left out of the fences (the default
-since 9c5f8e9), in the vertical channels between the columns (run top-g11, picture above), global routing overflows by 467,422,
-the least of any run, and no longer vertically in the west channel; setup after the tree misses by 283.4 ps.
+469.4 ps in the arbiters' own loop (238.0 ps on top-g8). With the arbiters left out of the fences (the
+default since 9c5f8e9), in the vertical channels between the columns (run top-g11, picture above), global
+routing overflows by 467,422, the least of any run, and no longer vertically in the west channel; setup after the tree misses by 283.4 ps.
 Six different attempts have now left the top unroutable; what limits it is the horizontal capacity of the
 south half of the die (1,356 nets across x = 170 um against 1,255 tracks on top-g11), chiefly the request
 crossbar, in which every lane's request reaches all eight arbiters, and the verdicts that run to the west
