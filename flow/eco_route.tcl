@@ -150,7 +150,78 @@ if {[dict get $buffered setup_slow] < 0} {
 }
 stop_on $failures
 
-legalize_changed_cells [dict map {name cell} $routed_cells {lindex $cell 0}]
+# Clock loads beside their stretch
+#
+# The detailed router joins a pin under an M5 supply strap from a drop beside the strap, and
+# two pins 2 to 3 um apart directly, both on M3 or M4 outside the guides. A load cell at one
+# end of such a stretch moves along it to 1 um from the other end before the net is routed
+# again, and the legalizer takes it to the nearest free site.
+lassign $::clock_layers($::setup(level)) clock_bottom clock_top
+set tech [ord::get_db_tech]
+set clock_level [[$tech findLayer $clock_bottom] getRoutingLevel]
+set units [$block getDbUnitsPerMicron]
+set long [expr {2 * $units}]
+set reach [expr {$units / 10}]
+set kept [expr {$units}]
+set moved {}
+set stretched {}
+proc near_box {inst x y reach} {
+  set box [$inst getBBox]
+  expr {$x >= [$box xMin] - $reach && $x <= [$box xMax] + $reach && $y >= [$box yMin] - $reach && $y <= [$box yMax] + $reach}
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [is_leaf_clock $net]} continue
+  foreach shape [wire_shapes $net] {
+    lassign $shape layer x0 y0 x1 y1
+    set length [expr {max($x1 - $x0, $y1 - $y0)}]
+    if {[$layer getRoutingLevel] >= $clock_level || $length <= $long} continue
+    dict set stretched [$net getName] $net
+    if {$x1 - $x0 > $y1 - $y0} {
+      set centre [expr {($y0 + $y1) / 2}]
+      set ends [list [list $x0 $centre 1 0] [list $x1 $centre -1 0]]
+    } else {
+      set centre [expr {($x0 + $x1) / 2}]
+      set ends [list [list $centre $y0 0 1] [list $centre $y1 0 -1]]
+    }
+    set load NULL
+    foreach end $ends {
+      lassign $end x y dx dy
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved [$inst getName]]
+          && [near_box $inst $x $y $reach]} {
+          set load $inst
+          break
+        }
+      }
+      if {$load ne "NULL"} break
+    }
+    if {$load eq "NULL"} {
+      puts "eco: no load to move at the stretch of [$net getName] on [$layer getName]"
+      continue
+    }
+    set step [expr {$length - $kept}]
+    lassign [$load getLocation] lx ly
+    $load setLocation [expr {$lx + $dx * $step}] [expr {$ly + $dy * $step}]
+    dict set moved [$load getName] 1
+    puts [format "eco: %s moved %.3f um along the %.3f um %s stretch of %s" [$load getName] \
+      [expr {double($step) / $units}] [expr {double($length) / $units}] [$layer getName] [$net getName]]
+  }
+}
+puts "eco: [dict size $moved] clock loads moved"
+foreach name [dict keys $moved] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && ![is_leaf_clock $net]} {
+      dict set stretched [$net getName] $net
+    }
+  }
+}
+
+set locked_masters [dict filter [dict map {name cell} $routed_cells {lindex $cell 0}] script {name master} {
+  expr {![dict exists $moved $name]}
+}]
+legalize_changed_cells $locked_masters
 
 # nets to reroute: new, reconnected, or on a cell that is new, resized or moved
 set new_cells [expr {[llength [$block getInsts]] - [dict size $routed_cells]}]
@@ -186,28 +257,30 @@ dict for {name net} $reroute {
 puts "eco: $new_cells cells added, $changed_cells new, resized or moved, [dict size $reroute] nets to reroute"
 
 # Non-leaf clock nets with a stretch of more than 2 um below the level's clock layers are
-# routed again. The global router gives such nets stretches on M2 to M4 next to their pins, so
-# their new guides are lifted to the clock layers outside the gcells of the pins.
-lassign $::clock_layers($::setup(level)) clock_bottom clock_top
-set tech [ord::get_db_tech]
-set clock_level [[$tech findLayer $clock_bottom] getRoutingLevel]
-set long [expr {2 * [$block getDbUnitsPerMicron]}]
+# routed again, those of the moved loads too. The global router gives such nets stretches on M2
+# to M4 next to their pins, so their new guides are lifted to the clock layers outside the
+# gcells of the pins.
 set lifted {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [is_leaf_clock $net]} continue
-  foreach shape [wire_shapes $net] {
-    lassign $shape layer x0 y0 x1 y1
-    if {[$layer getRoutingLevel] < $clock_level && max($x1 - $x0, $y1 - $y0) > $long} {
-      dict set lifted [$net getName] $net
-      unroute $net
-
-      # a reconnection marks the net for the incremental global route
-      set driver [net_driver $net]
-      $driver disconnect
-      $driver connect $net
-      break
+  if {![dict exists $stretched [$net getName]]} {
+    set low 0
+    foreach shape [wire_shapes $net] {
+      lassign $shape layer x0 y0 x1 y1
+      if {[$layer getRoutingLevel] < $clock_level && max($x1 - $x0, $y1 - $y0) > $long} {
+        set low 1
+        break
+      }
     }
+    if {!$low} continue
   }
+  dict set lifted [$net getName] $net
+  unroute $net
+
+  # a reconnection marks the net for the incremental global route
+  set driver [net_driver $net]
+  $driver disconnect
+  $driver connect $net
 }
 puts "eco: [dict size $lifted] clock nets with stretches below $clock_bottom to reroute"
 

@@ -101,3 +101,54 @@ variant=eco_bal4 -j 6``, 62 minutes on cores 0 to 5, at 2f75f56's files):
    SIGNOFF PASS sfm_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
 The partition stays unsigned only for the project's own clock-layer rule above.
+
+Loads moved along their stretch
+-------------------------------
+
+The stretches of eco_bal4 are of three kinds. Some run on M4 from a drop beside one of the partition's M5
+supply straps to a pin under it (``clkbuf_3_5__f_u_context_queue/record_clk[3]``, 2.83 um from the drop at
+x = 71.86 um). Some run straight from one pin to another 2.3 to 2.5 um away (``clkbuf_0_u_stats/counter_clk[2]``
+to ``clkbuf_2_3__f_u_stats/counter_clk[2]`` on M3). One joins two M5 columns by a 2.04 um jog on M4. In each
+case the cell at one end of the stretch decides its length.
+
+The ECO stage now moves, before the reroute, a load cell whose outline lies within 0.1 um of one end of each
+stretch along the stretch to 1 um from its other end, and the legalizer takes it to the nearest free site
+with every unchanged cell locked (``flow/eco_route.tcl``). The nets of the moved cells get lifted guides like
+every net that had a stretch. On the flow's database of lane-bal4 (``make eco-route-sfm_lane VARIANT=bal4
+ECO_OUT=build/flow/sfm_lane/results/asap7/sfm_lane/eco_moves_bal4``, 6 threads on cores 8 to 13, 46 minutes)
+the stage moved 15 cells of the tree (13 buffers, a delay buffer and a clock gate) by 1.0 to 5.3 um, found
+no load at 14 stretches, rerouted 21 clock nets on lifted guides and ended with 0 router violations:
+
+.. code-block:: text
+
+   before   setup slow     5.9 fast    74.2   hold slow    11.0 fast     5.9   hold misses slow    0 fast    0
+   eco: 15 clock loads moved
+   eco: 1 cells added, 16 new, resized or moved, 29 nets to reroute
+   eco: 21 clock nets with stretches below M5 to reroute
+   eco: 0 routing violations
+   after    setup slow     6.0 fast    74.2   hold slow    10.7 fast     6.0   hold misses slow    0 fast    0
+
+The rule report on its ``6_final.odb`` (``make rules-sfm_lane DB=...``):
+
+.. code-block:: text
+
+   rule padding               0 violations in 10008 checked
+   rule reserved_M6           0 violations in 11193 checked
+     clock clknet_0_u_context_queue\/record_clk\[3\] on M4 for 2.829 um
+     clock clknet_0_u_lookup_requester\/mode_clk\[1\] on M4 for 2.04 um
+     clock clknet_0_u_verdict_queue\/data_clk on M4 for 2.292 um
+   rule clock_M5-M6           3 violations in 368 checked
+
+The stretches on ``decode_clk``, ``counter_clk[2]`` and the two nets of the sixth kind are gone. The three
+that stay are the nets and lengths of eco_bal4, which the reroute on lifted guides lays, so the moves made
+from the flow's wires do not reach them.
+
+A second round of the stage on eco_moves_bal4 (variant eco_moves2_bal4), with the search widened to the
+load cell that lies across either end of a stretch within 3 um (a change that the script does not keep),
+found loads for all three stretches and moved five buffers by 1.0 to 1.8 um. Its detailed route first stopped on a pin without
+access (DRT-1231 on ``u_key_copy/previous_word[2][8]$_SDFF_PN0_/SE``, whose net was unrouted as the script
+provides), then fell from 356 violations to 82 at its fourth iteration and kept 82 to the 64th (74 metal
+spacing, 6 shorts, 2 cut rules), on M1 and M2 at the pins of the engines' message-clock nets, which the
+first round had lifted and which lie far from the moved cells. The stage writes no database with router
+violations, so that round was not kept, and its cause was not found. eco_moves_bal4 is the partition's
+database from this pass on.
