@@ -152,3 +152,23 @@ spacing, 6 shorts, 2 cut rules), on M1 and M2 at the pins of the engines' messag
 first round had lifted and which lie far from the moved cells. The stage writes no database with router
 violations, so that round was not kept, and its cause was not found. eco_moves_bal4 is the partition's
 database from this pass on.
+
+A whole run of the sign-off command on eco_moves_bal4 (``signoff run signoff/sfm_lane.toml -D
+variant=eco_moves_bal4 -j 6``, 58 minutes on cores 8 to 13, at f9e6d82's files):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 428 s
+   PASS  clocks       10 of 10 items passed, 1829 s
+   PASS  ir           2 of 2 items passed, 2575 s
+   PASS  drc          3 of 3 items passed, 3057 s
+   PASS  gatesim      20 of 20 items passed, 3251 s
+   PASS  mutants      2 of 2 items passed, 3464 s
+   figures: ... setup_slack_ns=0.006229 hold_slack_ns=0.006027 timed_endpoints=26336 ...
+   SIGNOFF PASS sfm_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The port registers lie within 22.7 ps of their mean arrival at SS (47.15 ps allowed; 18.2 ps on eco_bal4),
+the static drop is 0.334% on each rail, and the deck leaves 25,289 unjudged markers in the 14 rules that
+stock blocks break too. On the same database ``make clock-reports-sfm_lane VARIANT_sfm_lane=eco_moves_bal4``
+reads 48.6 ps of skew and 324.0 ps of insertion at SS (31.5 ps and 189.6 ps at FF), and the floorplan
+check and the scan shift through the four chains (6,313 flops) pass.

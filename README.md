@@ -39,16 +39,16 @@ top-g11 have the RTL of 622e2f6.
 | record interval, single-destination flood, worst lane | at most 7.0 cycles | 7.000 | sign-off bench, run `test=workload`, lane-bal4 at 5e76c0a |
 | lookup, lane request register to minimum back in the lane | at most 11 cycles | 7 cycles without contention | bench and top unit bench, 129473d |
 | verdict latency | constant | 37 cycles port to port, every uncontended record | bench run `test=mixed`, 129473d |
-| setup, `sfm_lane`, 943 ps, every mode and corner (sign-off) | at least 0 | +6.2 ps (func, SS) | lane-bal4 with its ECO (eco_bal4), d91505c |
-| hold, `sfm_lane` (sign-off) | at least 0 | +6.0 ps (FF) | eco_bal4, d91505c |
-| slew, capacitance, fanout, `sfm_lane` (sign-off) | Liberty's limits | met | eco_bal4, d91505c |
-| clock skew in a partition (own script, SS and FF) | at most 80 ps | 48.6 ps, 31.5 ps | eco_bal4, ee2cbe7 |
-| clock insertion, partition (own script, SS and FF) | at most 600 ps | 324.1 ps, 189.6 ps | eco_bal4, ee2cbe7 |
-| port registers off the mean arrival (sign-off) | at most 47.2 ps | 18.2 ps (SS) | eco_bal4, d91505c |
-| static drop, partition share (sign-off) | at most 0.5% | 0.334% | eco_bal4, d91505c |
-| DRC and LVS, partition (sign-off) | clean | 0 judged deck markers on 36 of 143 windows (25,295 in 14 rules that stock blocks break too); every pin on its net | eco_bal4, d91505c |
-| manufacturability rules, partition (own rule report) | 0 violations of each | padding 0, reserved M6 0, non-leaf clock layers 6 (2.04 to 2.83 um on M3 or M4 beside the M5 straps; 3 on eco3_bal4 at 711f432), not met | eco_bal4, ee2cbe7 |
-| SLVT share | at most 28% of cells | 12.0% (`sfm_lane`, routed) | eco_bal4, ee2cbe7 |
+| setup, `sfm_lane`, 943 ps, every mode and corner (sign-off) | at least 0 | +6.2 ps (func, SS) | lane-bal4 with its ECO (eco_moves_bal4), f9e6d82 |
+| hold, `sfm_lane` (sign-off) | at least 0 | +6.0 ps (FF) | eco_moves_bal4, f9e6d82 |
+| slew, capacitance, fanout, `sfm_lane` (sign-off) | Liberty's limits | met | eco_moves_bal4, f9e6d82 |
+| clock skew in a partition (own script, SS and FF) | at most 80 ps | 48.6 ps, 31.5 ps | eco_moves_bal4, f9e6d82 |
+| clock insertion, partition (own script, SS and FF) | at most 600 ps | 324.0 ps, 189.6 ps | eco_moves_bal4, f9e6d82 |
+| port registers off the mean arrival (sign-off) | at most 47.2 ps | 22.7 ps (SS) | eco_moves_bal4, f9e6d82 |
+| static drop, partition share (sign-off) | at most 0.5% | 0.334% | eco_moves_bal4, f9e6d82 |
+| DRC and LVS, partition (sign-off) | clean | 0 judged deck markers on 36 of 143 windows (25,289 in 14 rules that stock blocks break too); every pin on its net | eco_moves_bal4, f9e6d82 |
+| manufacturability rules, partition (own rule report) | 0 violations of each | padding 0, reserved M6 0, non-leaf clock layers 3 (2.04 to 2.83 um on M4; 6 on eco_bal4), not met | eco_moves_bal4, f9e6d82 |
+| SLVT share | at most 28% of cells | 12.0% (`sfm_lane`, routed) | eco_moves_bal4, f9e6d82 |
 | partition utilization | 54% | 54.2% placed with padding; 58.6% routed | lane-place-1, lane-bal4 |
 | setup, `balaka_sfm` (flow's timer, after the tree and repair) | at least 0 | -238.0 ps on `u_reg_core/read_data[8]`, TNS -7.4 ns on 1,639 endpoints (-303.9 ps and -47.6 ns on top-g2; -469.4 ps and -249.0 ns on top-g10 with the arbiters fenced; -283.4 ps and -25.3 ns on top-g11), not met | top-g8, RTL d6fa7e3, scripts f10a31d; top-g10 and top-g11, 622e2f6 |
 | hold, `balaka_sfm` (flow's timer, after hold repair) | at least 0 | +15.0 ps at the 15 ps margin with 4,361 hold cells (11,031 buffers and -28.2 ps on top-g2; 3,702 cells on top-g10, 4,361 on top-g11) | top-g8, RTL d6fa7e3, scripts f10a31d; top-g10, top-g11 |
@@ -57,23 +57,22 @@ top-g11 have the RTL of 622e2f6.
 | static drop, top share | at most 1.5% | VDD 3.50%, VSS 3.87% (early analysis, assumed bumps), not met | top-place-1, 7f888d7 |
 | outline | 2:1 L | 568.512 x 284.04 um, 2.0015:1, packet buffer corner blocked | top-place-1, 7f888d7 |
 | top channels | at most 12 um | 10.94 to 11.97 um as built | top-place-1, 7f888d7 |
-| coverage (sign-off) | 90% of lines and branches | partition 100% and 100%; top 100% and 99.46% | partition whole run on eco_bal4 at d91505c; top function run at 622e2f6 |
-| mutants caught (sign-off) | the command's bars (85% of all, 70% of control) | partition 30 of 30 and 20 of 20 with the lane bench (28 of 30 by the top's bench alone); top 30 of 30 and 19 of 20, one survivor listed below | partition whole run at d91505c; top function run at 622e2f6 |
-| scan shift through every chain (own script) | every bit | partition 4 chains, 6,313 flops; top and lanes 36 chains, 57,597 flops (clock-tree netlist of the top) | eco_bal4; top-t4 |
+| coverage (sign-off) | 90% of lines and branches | partition 100% and 100%; top 100% and 99.46% | partition whole run on eco_moves_bal4 at f9e6d82; top function run at 622e2f6 |
+| mutants caught (sign-off) | the command's bars (85% of all, 70% of control) | partition 30 of 30 and 20 of 20 with the lane bench (28 of 30 by the top's bench alone); top 30 of 30 and 19 of 20, one survivor listed below | partition whole run at f9e6d82; top function run at 622e2f6 |
+| scan shift through every chain (own script) | every bit | partition 4 chains, 6,313 flops; top and lanes 36 chains, 57,597 flops (clock-tree netlist of the top) | eco_moves_bal4; top-t4 |
 | cells | about 215,000 | about 296,900 (8 x 32,557 + 36,399), not met | eco_bal4, top-g10 (synthesis) at 622e2f6 |
 | SipHash engines | 3 or 4, nearer 215,000 | 3 | first synthesis |
 
 ## Status
 
 Signed off: nothing. The partition `sfm_lane` was routed to GDS in run lane-bal4 with both corners in the
-flow and its clock tree balanced leaf by leaf after the tree is built. Its ECO stage mends slew and hold and
-reroutes clock nets that run below M5 on guides lifted to M5 and M6. A whole run of the sign-off command on
-the ECO's database eco_bal4 at the RTL of d91505c ends in SIGNOFF PASS (27 checks; 28 on the partition
-rebuilt from synthesis at 2f75f56, setup +6.2 ps, hold +6.0 ps, `runs/sfm_lane_clock_layers.rst`), and the project's
-scripts pass on it (clock skew and insertion, floorplan, scan shift), but the rule report still finds 6
-non-leaf clock nets with 2.04 to 2.83 um on M3 or M4 beside the partition's M5 supply straps
-(`runs/balaka_sfm_third_pass.rst`; the detailed router lays these sink-to-sink hops outside the guides), so
-the partition is not signed off.
+flow and its clock tree balanced leaf by leaf after the tree is built. Its ECO stage mends slew and hold,
+moves the clock buffer at the end of each stretch that a non-leaf clock net has below M5, and reroutes
+those nets on guides lifted to M5 and M6. A whole run of the sign-off command on the ECO's database
+eco_moves_bal4 at f9e6d82 ends in SIGNOFF PASS (28 checks, setup +6.2 ps, hold +6.0 ps,
+`runs/sfm_lane_clock_layers.rst`), and the project's scripts pass on it (clock skew and insertion,
+floorplan, scan shift), but the rule report still finds 3 non-leaf clock nets with 2.04 to 2.83 um on M4
+(6 before the moves), which the reroute on lifted guides lays, so the partition is not signed off.
 
 The top `balaka_sfm` has its scan chains, regrouped by clock leaf after the tree, the channel-tap clock tree
 with a trunk along the middle channel, and the west fence of R10. The global router sees the reserved
