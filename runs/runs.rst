@@ -300,3 +300,33 @@ an estimate in that respect.
      - not routed
      - arbiters in the vertical channels
      - balaka_sfm_fifth_pass.rst
+   * - eco_moves_bal4
+     - ``sfm_lane``
+     - the ECO stage on lane-bal4 with the clock load at the end of each low stretch moved along it (f9e6d82)
+     - +6.2 (sign-off, SS)
+     - 0
+     - +6.0 (sign-off, FF)
+     - 0
+     - 0 router violations; clock-layer rule 3 (6 on eco_bal4); SIGNOFF PASS, 28 checks
+     - as lane-bal4
+     - sfm_lane_clock_layers.rst
+   * - eco_moves2_bal4
+     - ``sfm_lane``
+     - a second round of moves on eco_moves_bal4, loads found across a stretch's end within 3 um
+     - +6.3 (flow, SS)
+     - 0
+     - +5.9 (flow, FF)
+     - 0
+     - 82 router violations from the fourth iteration to the 64th; not kept
+     - as lane-bal4
+     - sfm_lane_clock_layers.rst
+   * - top-g11 detailed route
+     - ``balaka_sfm``
+     - the first iteration of detailed routing from top-g11's global route, 8 threads, 3 h 40 min; stopped in the second
+     - as top-g11
+     - as top-g11
+     - as top-g11
+     - 467,422 (global route)
+     - 1,146,221 after the first iteration
+     - 1,700,889 um of wire, 1,221,032 vias
+     - balaka_sfm_sixth_pass.rst

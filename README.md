@@ -52,7 +52,7 @@ top-g11 have the RTL of 622e2f6.
 | partition utilization | 54% | 54.2% placed with padding; 58.6% routed | lane-place-1, lane-bal4 |
 | setup, `balaka_sfm` (flow's timer, after the tree and repair) | at least 0 | -238.0 ps on `u_reg_core/read_data[8]`, TNS -7.4 ns on 1,639 endpoints (-303.9 ps and -47.6 ns on top-g2; -469.4 ps and -249.0 ns on top-g10 with the arbiters fenced; -283.4 ps and -25.3 ns on top-g11), not met | top-g8, RTL d6fa7e3, scripts f10a31d; top-g10 and top-g11, 622e2f6 |
 | hold, `balaka_sfm` (flow's timer, after hold repair) | at least 0 | +15.0 ps at the 15 ps margin with 4,361 hold cells (11,031 buffers and -28.2 ps on top-g2; 3,702 cells on top-g10, 4,361 on top-g11) | top-g8, RTL d6fa7e3, scripts f10a31d; top-g10, top-g11 |
-| routing, `balaka_sfm` | no overflow, 0 router violations | 467,422 of global-route overflow after the tree, horizontal on M2, M4 and M6, with the arbiters in the vertical channels (558,797 on top-g2 with the flow's model of the lanes' reserved M6 and free M7; 1,003,191 on top-t6 before it; 637,909 on top-g8, vertical in the west channel; 1,611,292 on top-g10 with the arbiters fenced under their lanes), not met | top-g11, 622e2f6, scripts 9c5f8e9; top-g2, ee2cbe7; top-g8, d6fa7e3; top-g10, 622e2f6 |
+| routing, `balaka_sfm` | no overflow, 0 router violations | 467,422 of global-route overflow after the tree, horizontal on M2, M4 and M6, with the arbiters in the vertical channels, and 1,146,221 router violations after the first iteration of detailed routing (558,797 on top-g2 with the flow's model of the lanes' reserved M6 and free M7; 1,003,191 on top-t6 before it; 637,909 on top-g8, vertical in the west channel; 1,611,292 on top-g10 with the arbiters fenced under their lanes), not met | top-g11, 622e2f6, scripts 9c5f8e9; top-g2, ee2cbe7; top-g8, d6fa7e3; top-g10, 622e2f6 |
 | clock insertion and skew across the hierarchy | 600 ps, 100 ps | top registers 488 to 644 ps, lane registers about 534 to 584 ps at SS (placement parasitics, channel-tap tree), not met | top-t4, 0a54f3f |
 | static drop, top share | at most 1.5% | VDD 3.50%, VSS 3.87% (early analysis, assumed bumps), not met | top-place-1, 7f888d7 |
 | outline | 2:1 L | 568.512 x 284.04 um, 2.0015:1, packet buffer corner blocked | top-place-1, 7f888d7 |
@@ -115,15 +115,20 @@ routing overflows by 467,422, the least of any run, and no longer vertically in 
 Six different attempts have now left the top unroutable; what limits it is the horizontal capacity of the
 south half of the die (1,356 nets across x = 170 um against 1,255 tracks on top-g11), chiefly the request
 crossbar, in which every lane's request reaches all eight arbiters, and the verdicts that run to the west
-edge.
+edge. In the sixth pass (`runs/balaka_sfm_sixth_pass.rst`) the first iteration of detailed routing on
+top-g11 took 3 h 40 min on 8 threads and ended with 1,146,221 violations, most of them shorts, and was
+stopped in its second iteration before it wrote a database. Over the whole height of that cut the die has
+3,189 tracks for the 2,091 nets, but the north row and the north channel carry only 171 nets on 1,234
+tracks, because every lane's pins stand on its south edge, so that the crossbar's ends lie in the south
+and middle channels.
 
 Known weaknesses of the bench: the run `test=review` stopped in its hazard cases with seeds 3 and 4
 (`model: no free bucket in bank 7`) until f3c8048, which draws a hazard's first destination again until the
 bench's model has room for a sibling. Seeds 1 (the sign-off command's), 3, 4, 5, 6 and 7 now pass; other
 seeds were not run.
 
-Not run at the top: detailed routing to the end, GDS, the layout checks, a whole sign-off run, flat timing
-and the hand-off views. The open items stand in `signoff/pending`, and the runs of the review's faults R1 to
+Not run at the top: detailed routing beyond its first iteration, GDS, the layout checks, a whole sign-off
+run, flat timing and the hand-off views, all of which need a routed database. The open items stand in `signoff/pending`, and the runs of the review's faults R1 to
 R12 in `runs/design_review_runs.rst`.
 
 Surviving mutants: in the top, the reset of the arbiters' response mask pipeline, which no legal reset
