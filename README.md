@@ -156,7 +156,7 @@ and OpenSTA with OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, Python 3, and t
 | `make test` | unit benches of the bank, the lane and the top's units, the reference model's self-test, a parse of the documents and the four-state reset check (the test command of CI) |
 | `signoff run signoff/balaka_sfm.toml --only lock,design,bench` | the top-level bench at the top (ten runs, about 26 s of simulation) |
 | `make final-sfm_lane` | the partition from synthesis to GDS, in `build/flow/sfm_lane` |
-| `make eco-route-sfm_lane` | the ECO stage on the routed partition: slew and hold repair, clock nets below M5 rerouted on lifted guides, incremental routing, final files in the variant `eco_VARIANT` |
+| `make eco-route-sfm_lane` | the ECO stage on the routed partition: slew and hold repair, the clock load at the end of each stretch below M5 moved along it, those clock nets rerouted on lifted guides, incremental routing, final files in the variant `eco_VARIANT` |
 | `make lane-abstract DB=...` | the partition's LEF, one Liberty view a corner (each in its own session, clock port undriven) and its GDS, for the top |
 | `make final-balaka_sfm` | the top on the partition's views |
 | `make grt-probe DB=...` | global routing of a saved top database with the top's router settings, to judge congestion (`LANE_LINES=master` puts the hand-off LEF's M6 lines back into the partition) |
