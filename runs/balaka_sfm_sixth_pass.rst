@@ -2,10 +2,10 @@ balaka_sfm sixth pass: the first iteration of detailed routing, and where the tr
 ========================================================================================
 
 The sixth pass took the top's best placement, top-g11 (RTL of 622e2f6, scripts of 9c5f8e9), through the
-first iteration of detailed routing, gave its global route extra iterations, and wrote the partition's
-views from its new routed database, eco_moves_bal4 (``runs/sfm_lane_clock_layers.rst``). Placement, the
-tree and both routes of top-g11 rest on the views of lane-bal4's tree database, so their timing figures
-are estimates in that respect as well as in the macro's typical-only view.
+first iteration of detailed routing, tried its global route with extra iterations, and wrote the partition's
+views from its new routed database, eco_moves_bal4 (``runs/sfm_lane_clock_layers.rst``). Placement, the tree
+and both routes of top-g11 rest on the views of lane-bal4's tree database, so their timing figures are
+estimates in that respect as well as in the macro's typical-only view.
 
 Detailed routing of top-g11
 ---------------------------
@@ -60,6 +60,17 @@ therefore still has no routed database, GDS or final netlist, and the finishing 
 hand-off views that were to follow were not run. The detailed route of top-g2 in the third pass had
 reached 10% with 187,269 violations, and top-g11 reaches 10% with 108,987. The shorts (most on M6, M5 and
 M2) were not mapped against the global route's overflow.
+
+Global routing with extra iterations
+------------------------------------
+
+The router's rip-up and reroute was given the tree database of top-g11 (``make grt-probe
+DB=.../g11/4_cts.odb``, one thread on core 14), first with 40 extra iterations and then with 10. The first
+probe reached iteration 21 in 2 h 56 min and was stopped, since its iterations had slowed from about 5 to
+20 minutes each. The second ran three rounds of nine iterations each (``Start extra iteration 1/10`` to
+``9/10``, then from 1 again) in 1 h 52 min and was stopped in its fourth. Neither printed an overflow
+figure before it was stopped, so this pass has no overflow after extra iterations for top-g11. The figures of the earlier passes stand
+(top-m6 of the second pass: 692,950 after ten iterations in 16 minutes).
 
 The partition's views
 ---------------------
