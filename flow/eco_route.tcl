@@ -256,24 +256,12 @@ dict for {name net} $reroute {
 }
 puts "eco: $new_cells cells added, $changed_cells new, resized or moved, [dict size $reroute] nets to reroute"
 
-# Non-leaf clock nets with a stretch of more than 2 um below the level's clock layers are
-# routed again, those of the moved loads too. The global router gives such nets stretches on M2
-# to M4 next to their pins, so their new guides are lifted to the clock layers outside the
-# gcells of the pins.
+# The stretched nets found above, and those of the moved loads, are routed again. The global
+# router gives such nets stretches on M2 to M4 next to their pins, so their new guides are
+# lifted to the clock layers outside the gcells of the pins.
 set lifted {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [is_leaf_clock $net]} continue
-  if {![dict exists $stretched [$net getName]]} {
-    set low 0
-    foreach shape [wire_shapes $net] {
-      lassign $shape layer x0 y0 x1 y1
-      if {[$layer getRoutingLevel] < $clock_level && max($x1 - $x0, $y1 - $y0) > $long} {
-        set low 1
-        break
-      }
-    }
-    if {!$low} continue
-  }
+  if {![dict exists $stretched [$net getName]]} continue
   dict set lifted [$net getName] $net
   unroute $net
 

@@ -128,8 +128,8 @@ bench's model has room for a sibling. Seeds 1 (the sign-off command's), 3, 4, 5,
 seeds were not run.
 
 Not run at the top: detailed routing beyond its first iteration, GDS, the layout checks, a whole sign-off
-run, flat timing and the hand-off views, all of which need a routed database. The open items stand in `signoff/pending`, and the runs of the review's faults R1 to
-R12 in `runs/design_review_runs.rst`.
+run, flat timing and the hand-off views, all of which need a routed database. The open items stand in
+`signoff/pending`, and the runs of the review's faults R1 to R12 in `runs/design_review_runs.rst`.
 
 Surviving mutants: in the top, the reset of the arbiters' response mask pipeline, which no legal reset
 can show, because `rst_n` must stay low for at least 16 cycles and the four-stage pipeline shifts in zeros
