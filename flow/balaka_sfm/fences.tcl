@@ -2,20 +2,23 @@ source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
 # fences
 #
-# The lane's capture buffer, and with FENCE_ARBITERS = 1 the bank's arbiter, stand in the
-# channel that the lane faces, under the lane. Those of lanes 6 and 7 stand west of the packet
-# buffer's corner, in the middle channel under the east end of lane 5 and in the channel below
-# the corner, so only point-to-point buses turn the corner. Lane 5 gives up that end of its channel and takes the
-# crossing west of it instead. The verdict buffers and the reset synchronizers stand in the west
-# channel up to the middle channel, and the register block above them beside its pins. The key
-# store, the threshold controller and the timers stand in the north channel along the leg, which
-# nothing else uses: their buses to the lanes cross the north row on M7, which is vertical and
-# little used over the lanes (top-g8: 22% of M7), where in the west channel they overflowed M3.
+# Every lane's crossbar edge faces the middle channel, so the lane's capture buffer, and with
+# FENCE_ARBITERS = 1 the bank's arbiter, stand there beside it: those of the south row in the
+# channel's lower half and those of the north row in its upper half. Lanes 6 and 7 face only
+# the strip of the middle channel below the packet buffer, so their capture buffers stand west
+# of the corner, in the middle channel under the east end of lane 5, which lanes 4 and 5 give
+# up, and the arbiters of banks 6 and 7 in the channel below the corner. Only point-to-point
+# buses then turn the corner. The verdict buffers and the reset synchronizers
+# stand in the west channel at the end of the channel that their lane's verdicts run in, the
+# south one or the north one, and the register block between them beside its pins. The key
+# store, the threshold controller and the timers stand in the north channel along the leg:
+# their buses cross the north row to the middle channel on M7, which is vertical and little
+# used over the lanes (top-g8: 22% of M7), where in the west channel they overflowed M3.
 #
 # Each bank's debug request register and each lane's reset stage stand with the lane's units.
 # With FENCE_ARBITERS = 0 the arbiters and their debug registers stay where global placement puts
-# them: fenced in a channel under its lane, an arbiter lays its own wires along the channel, and
-# in top-g10 lane 2's arbiter put 1,042 of them across the south channel's 768 tracks.
+# them: fenced under its lane, an arbiter lays its own wires along the channel, and in top-g10
+# lane 2's arbiter put 1,042 of them across the south channel's 768 tracks.
 #
 # The global placer does not converge with fences (their overflow stays at 1.0), and the
 # detailed placer stops on fence members (DPL-0017). The fences are therefore applied after
@@ -53,32 +56,48 @@ proc lane_patterns {lane_index} {
   return $patterns
 }
 
+# the middle channel split on a row edge between the two rows' units
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set middle_split [expr {[$core yMin] + round(double(($middle_bottom + $middle_top) / 2 - [$core yMin]) / $row_height) * $row_height}]
+
 set fences {}
 foreach lane_index {0 1 2 3 4 5} {
   lassign [dict get $slots u_lane$lane_index] x0 y0 x1 y1
-  if {$y0 == $south_y0} {
-    set box [list $x0 [$core yMin] $x1 [expr {$y0 - $halo}]]
-  } else {
-    set box [list $x0 $middle_bottom $x1 $middle_top]
+  if {$lane_index in {4 5} && "corner" in $::setup(fences)} {
+    set x1 [expr {$x1 - $corner_share}]
   }
-  if {$lane_index == 5} {
-    lassign [dict get $slots u_lane3] - - west_x1
-    set east_x1 [expr {"corner" in $::setup(fences) ? $x1 - $corner_share : $x1}]
-    set box [list [expr {$west_x1 + $halo}] $middle_bottom $east_x1 $middle_top]
+  if {$y0 == $south_y0} {
+    set box [list $x0 $middle_bottom $x1 $middle_split]
+  } else {
+    set box [list $x0 $middle_split $x1 $middle_top]
   }
   dict set fences lane$lane_index [list [list $box] [lane_patterns $lane_index]]
 }
 lassign [dict get $slots u_lane5] x0 y0 x1 y1
 set middle [list [expr {$x1 - $corner_share}] $middle_bottom [$corner xMin] $middle_top]
 set below [list [expr {$x1 + $halo}] [expr {$south_y1 - round($::setup(corner_depth) * $units)}] [expr {$east_x0 - $halo}] $middle_bottom]
-dict set fences corner [list [list $middle $below] [concat [lane_patterns 6] [lane_patterns 7]]]
+dict set fences corner [list [list $middle] [concat [lane_patterns 6] [lane_patterns 7]]]
+dict set fences corner_banks [list [list $below] {g_bank[6].u_arbiter/ g_bank[6].debug g_bank[7].u_arbiter/ g_bank[7].debug}]
 lassign [dict get $slots u_lane0] west_x0
 lassign [dict get $slots u_lane5] - - leg_x1 north_y1
-set west [list [$core xMin] [$core yMin] [expr {$west_x0 - $halo}] $north_y0]
-set register [list [$core xMin] $north_y0 [expr {$west_x0 - $halo}] [$core yMax]]
-set north [list [expr {$west_x0 - $halo}] [expr {$north_y1 + $halo}] $leg_x1 [$core yMax]]
+set west_x1 [expr {$west_x0 - $halo}]
+set register_top [expr {$north_y0 + round($::setup(register_height) * $units)}]
+set west [list [$core xMin] [$core yMin] $west_x1 $north_y0]
+set register [list [$core xMin] $north_y0 $west_x1 $register_top]
+set west_north [list [$core xMin] $register_top $west_x1 [$core yMax]]
+set north [list $west_x1 [expr {$north_y1 + $halo}] $leg_x1 [$core yMax]]
 # each reset stage stands with the units that it resets, the port's synchronizer with the register block
-dict set fences west [list [list $west] {g_verdict u_reset_pipe/u_core}]
+set south_verdicts {}
+set north_verdicts {}
+for {set port 0} {$port < 8} {incr port} {
+  if {[lindex [dict get $::setup(slots) u_lane$port] 1]} {
+    lappend north_verdicts "g_verdict\[$port\]."
+  } else {
+    lappend south_verdicts "g_verdict\[$port\]."
+  }
+}
+dict set fences west [list [list $west] [concat $south_verdicts u_reset_pipe/u_core]]
+dict set fences west_north [list [list $west_north] $north_verdicts]
 dict set fences register [list [list $register] {u_reg_port/ u_reg_core/ u_reset_pipe/u_register u_reset_pipe/u_port}]
 dict set fences north [list [list $north] {u_key_store/ u_threshold/ u_epoch/ u_slot/ u_reset_pipe/u_control}]
 
