@@ -25,11 +25,11 @@ set ::setup(supply_period) 2.56
 # under lane 5 and the whole channel below the corner, 1,886 um2 of rows.
 set ::setup(corner_share) 45.0
 set ::setup(corner_depth) 135.0
-# Fences applied after global placement. The corner fences of R9 hold the capture buffers of
-# lanes 6 and 7 in the middle channel west of the corner and the arbiters of banks 6 and 7 in
-# the channel below it. In one fence of both boxes (1,468 um2 of cells in 1,886 um2, 78%
-# before padding) the detailed placer left 391 cells unplaced (DPL-0034, top-g9).
-set ::setup(fences) {west register west_north north corner corner_banks lane0 lane1 lane2 lane3 lane4 lane5}
+# Fences applied after global placement. The corner fence of R9 holds the capture buffers of
+# lanes 6 and 7 in the middle channel west of the corner. The arbiters of banks 6 and 7 in the
+# channel below it (corner_banks, 852 um2 in 1,376 um2) overflowed that channel vertically in
+# top-g12, so they stand where global placement puts them.
+set ::setup(fences) {west register west_north north corner lane0 lane1 lane2 lane3 lane4 lane5}
 # the register block's share of the west channel, from the north row's south edge up
 set ::setup(register_height) 60.0
 
