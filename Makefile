@@ -81,7 +81,7 @@ ir-%:
 # nets of the global route that cross a vertical cut (CUT_X, um), by band of y and layer, and the
 # units at their ends (guides of VARIANT, or GUIDE and DB; the bands are those of the top's slots)
 CUT_X ?= 170
-CUT_BANDS ?= south:0:11.968 south_row:11.968:136.708 middle:136.708:147.996 north_row:147.996:272.736 north:272.736:284.58
+CUT_BANDS ?= south:0:11.968 south_row:11.968:136.708 middle:136.708:147.648 north_row:147.648:272.388 north:272.388:284.04
 CUT_DIR = build/route_cut/$*_$(VARIANT)
 
 route-cut-%:

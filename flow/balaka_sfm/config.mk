@@ -37,8 +37,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_VIEWS)/sfm_lane_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/sfm_lane_fast.lib
 
 # floorplan: floorplan.tcl sizes the box from the lane's outline
-export DIE_AREA = 0 0 568.512 284.58
-export CORE_AREA = 1.08 1.08 567.432 283.5
+export DIE_AREA = 0 0 568.512 284.04
+export CORE_AREA = 1.08 1.08 567.432 282.96
 export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/scan.tcl
 export MACRO_ROWS_HALO_X = 0.54

@@ -2,18 +2,14 @@ source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
 # fences
 #
-# Every lane's crossbar edge faces the middle channel, so the lane's capture buffer, and with
-# FENCE_ARBITERS = 1 the bank's arbiter, stand there beside it: those of the south row in the
-# channel's lower half and those of the north row in its upper half. Lanes 6 and 7 face only
-# the strip of the middle channel below the packet buffer, so their capture buffers stand west
-# of the corner, in the middle channel under the east end of lane 5, which lanes 4 and 5 give
-# up, and the arbiters of banks 6 and 7 in the channel below the corner. Only point-to-point
-# buses then turn the corner. The verdict buffers and the reset synchronizers
-# stand in the west channel at the end of the channel that their lane's verdicts run in, the
-# south one or the north one, and the register block between them beside its pins. The key
-# store, the threshold controller and the timers stand in the north channel along the leg:
-# their buses cross the north row to the middle channel on M7, which is vertical and little
-# used over the lanes (top-g8: 22% of M7), where in the west channel they overflowed M3.
+# The lane's capture buffer, and with FENCE_ARBITERS = 1 the bank's arbiter, stand beside the
+# lane's crossbar edge: the south row's in the middle channel and the north row's in the lower
+# half of the north channel. Lanes 6 and 7 face only the strip of the middle channel below the
+# packet buffer, so their capture buffers stand west of the corner, in the middle channel under
+# the east end of lane 4, which lane 4 gives up. Only point-to-point buses then turn the corner.
+# The verdict buffers and the reset synchronizers stand in the west channel up to the middle
+# channel, and the register block above them beside its pins. The key store, the threshold
+# controller and the timers stand in the upper half of the north channel along the leg.
 #
 # Each bank's debug request register and each lane's reset stage stand with the lane's units.
 # With FENCE_ARBITERS = 0 the arbiters and their debug registers stay where global placement puts
@@ -56,48 +52,35 @@ proc lane_patterns {lane_index} {
   return $patterns
 }
 
-# the middle channel split on a row edge between the two rows' units
+lassign [dict get $slots u_lane5] - - leg_x1 north_y1
+lassign [dict get $slots u_lane0] west_x0
+set west_x1 [expr {$west_x0 - $halo}]
+set north_bottom [expr {$north_y1 + $halo}]
+
+# the north channel split on a row edge between the lanes' units and the controllers
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set middle_split [expr {[$core yMin] + round(double(($middle_bottom + $middle_top) / 2 - [$core yMin]) / $row_height) * $row_height}]
+set north_split [expr {[$core yMin] + round(double(($north_bottom + [$core yMax]) / 2 - [$core yMin]) / $row_height) * $row_height}]
 
 set fences {}
 foreach lane_index {0 1 2 3 4 5} {
   lassign [dict get $slots u_lane$lane_index] x0 y0 x1 y1
-  if {$lane_index in {4 5} && "corner" in $::setup(fences)} {
-    set x1 [expr {$x1 - $corner_share}]
-  }
   if {$y0 == $south_y0} {
-    set box [list $x0 $middle_bottom $x1 $middle_split]
+    if {$lane_index == 4 && "corner" in $::setup(fences)} {
+      set x1 [expr {$x1 - $corner_share}]
+    }
+    set box [list $x0 $middle_bottom $x1 $middle_top]
   } else {
-    set box [list $x0 $middle_split $x1 $middle_top]
+    set box [list $x0 $north_bottom $x1 $north_split]
   }
   dict set fences lane$lane_index [list [list $box] [lane_patterns $lane_index]]
 }
-lassign [dict get $slots u_lane5] x0 y0 x1 y1
+lassign [dict get $slots u_lane4] x0 y0 x1 y1
 set middle [list [expr {$x1 - $corner_share}] $middle_bottom [$corner xMin] $middle_top]
-set below [list [expr {$x1 + $halo}] [expr {$south_y1 - round($::setup(corner_depth) * $units)}] [expr {$east_x0 - $halo}] $middle_bottom]
 dict set fences corner [list [list $middle] [concat [lane_patterns 6] [lane_patterns 7]]]
-dict set fences corner_banks [list [list $below] {g_bank[6].u_arbiter/ g_bank[6].debug g_bank[7].u_arbiter/ g_bank[7].debug}]
-lassign [dict get $slots u_lane0] west_x0
-lassign [dict get $slots u_lane5] - - leg_x1 north_y1
-set west_x1 [expr {$west_x0 - $halo}]
-set register_top [expr {$north_y0 + round($::setup(register_height) * $units)}]
 set west [list [$core xMin] [$core yMin] $west_x1 $north_y0]
-set register [list [$core xMin] $north_y0 $west_x1 $register_top]
-set west_north [list [$core xMin] $register_top $west_x1 [$core yMax]]
-set north [list $west_x1 [expr {$north_y1 + $halo}] $leg_x1 [$core yMax]]
-# each reset stage stands with the units that it resets, the port's synchronizer with the register block
-set south_verdicts {}
-set north_verdicts {}
-for {set port 0} {$port < 8} {incr port} {
-  if {[lindex [dict get $::setup(slots) u_lane$port] 1]} {
-    lappend north_verdicts "g_verdict\[$port\]."
-  } else {
-    lappend south_verdicts "g_verdict\[$port\]."
-  }
-}
-dict set fences west [list [list $west] [concat $south_verdicts u_reset_pipe/u_core]]
-dict set fences west_north [list [list $west_north] $north_verdicts]
+set register [list [$core xMin] $north_y0 $west_x1 [$core yMax]]
+set north [list $west_x1 $north_split $leg_x1 [$core yMax]]
+dict set fences west [list [list $west] {g_verdict u_reset_pipe/u_core}]
 dict set fences register [list [list $register] {u_reg_port/ u_reg_core/ u_reset_pipe/u_register u_reset_pipe/u_port}]
 dict set fences north [list [list $north] {u_key_store/ u_threshold/ u_epoch/ u_slot/ u_reset_pipe/u_control}]
 

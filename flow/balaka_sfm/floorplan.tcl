@@ -14,10 +14,9 @@ proc microns {value} {
 # at every edge
 #
 # A lane's x origin lies on the top's M5 tracks and on the site grid (0.864 um), so its M5 pins
-# line up with the top's tracks. The north row is mirrored, and its row pitch puts the mirrored
-# VDD groups of M6 supply pins a whole number of supply periods from those of the south row, so
-# one set of M8 straps falls on the supply groups of both rows and the lanes' M6 tracks on the
-# top's. Every slot pitch is rounded down, which keeps every channel within 12 um.
+# line up with the top's tracks. The row pitch is a whole number of the lane's supply periods,
+# so one set of M8 straps falls on the supply groups of both rows. Every slot pitch is rounded
+# down, which keeps every channel within 12 um.
 set lane [[ord::get_db] findMaster $::setup(lane)]
 set slot_width [$lane getWidth]
 set slot_height [$lane getHeight]
@@ -28,26 +27,7 @@ set supply_period [expr {round($::setup(supply_period) * $units)}]
 set first_x [expr {$channel / $align_x * $align_x}]
 set first_y [expr {$channel / $align_y * $align_y}]
 set pitch_x [expr {($slot_width + $channel) / $align_x * $align_x}]
-
-set vdd_centres {}
-foreach mpin [[$lane findMTerm VDD] getMPins] {
-  foreach box [$mpin getGeometry] {
-    if {[[$box getTechLayer] getName] eq "M6"} {
-      lappend vdd_centres [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-  }
-}
-set vdd_centres [lsort -integer $vdd_centres]
-set low [lindex $vdd_centres 0]
-set high $low
-foreach centre $vdd_centres {
-  if {$centre - $low < $supply_period / 2} {
-    set high $centre
-  }
-}
-set vdd_group [expr {($low + $high) / 2}]
-set residue [expr {(2 * $vdd_group - $slot_height) % $supply_period}]
-set pitch_y [expr {($slot_height + $channel - $residue) / $supply_period * $supply_period + $residue}]
+set pitch_y [expr {($slot_height + $channel) / $supply_period * $supply_period}]
 set width [expr {2 * $first_x + ($::setup(columns) - 1) * $pitch_x + $slot_width}]
 set width [expr {($width + $site_width - 1) / $site_width * $site_width}]
 set height [expr {2 * $first_y + $pitch_y + $slot_height}]
@@ -74,24 +54,13 @@ initialize_floorplan -site [$site getName] -die_area [list 0 0 [microns $width] 
 source $::env(MAKE_TRACKS)
 set core [$block getCoreArea]
 
-# lanes: the south row unflipped, the north row mirrored, so that the crossbar edge of every
-# lane faces the middle channel
+# lanes, all unflipped: the crossbar edge of the south row faces the middle channel and that of
+# the north row the north channel
 dict for {name slot} $::setup(slots) {
   lassign $slot column row_index
   set x [expr {$first_x + $column * $pitch_x}]
   set y [expr {$first_y + $row_index * $pitch_y}]
-  place_macro -macro_name $name -location [list [microns $x] [microns $y]] -orientation [expr {$row_index ? "MX" : "R0"}]
-}
-
-# both rows' VDD groups on one grid of supply periods
-set phases {}
-foreach inst [$block getInsts] {
-  if {[$inst getMaster] ne $lane} continue
-  lassign [placed_rect $inst 0 $vdd_group 0 $vdd_group] - centre
-  dict set phases [expr {$centre % $supply_period}] [$inst getName]
-}
-if {[dict size $phases] != 1} {
-  error "floorplan: the lanes' VDD groups fall on [dict size $phases] phases of the supply period: $phases"
+  place_macro -macro_name $name -location [list [microns $x] [microns $y]] -orientation R0
 }
 
 # packet buffer: the north-east corner, 40% of the width by 50% of the height, on the site and
@@ -131,8 +100,8 @@ foreach row [$block getRows] {
 # Records stand on the south edge under their lane's column, in port order from west to east,
 # so two ports that share a column split it. Each lane's four scan chains run straight to top
 # pins, and 471 ps do not reach the west edge from lane 7, so they stand with its records.
-# Verdicts leave by the west edge near the channel that their lane's record edge faces, the
-# south channel or the north one, and the clock and core reset enter at the middle channel.
+# Verdicts leave by the west edge near the channel that their lane's record edge faces, and the
+# clock and core reset enter at the middle channel.
 set column_ports {}
 for {set port 0} {$port < 8} {incr port} {
   dict lappend column_ports [lindex [dict get $::setup(slots) u_lane$port] 0] $port
@@ -173,10 +142,10 @@ foreach bterm [$block getBTerms] {
 set row_bottom [expr {$first_y + $pitch_y}]
 set spans [dict create \
   south [list [$core yMin] [expr {[$core yMin] + 60 * $units}]] \
-  test [list [expr {$row_top - 50 * $units}] [expr {$row_top - 10 * $units}]] \
+  north [list [expr {$row_top - 40 * $units}] $row_top] \
   clock [list $row_top $row_bottom] \
   register [list $row_bottom [expr {$row_bottom + 40 * $units}]] \
-  north [list [expr {[$core yMax] - 60 * $units}] [$core yMax]]]
+  test [list [expr {$row_bottom + 50 * $units}] [$core yMax]]]
 dict for {group names} $west_groups {
   lassign [dict get $spans $group] y0 y1
   set_io_pin_constraint -region "left:[microns $y0]-[microns $y1]" -pin_names $names
