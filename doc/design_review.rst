@@ -3,8 +3,7 @@ Balaka-SFM design review
 
 Each row is a fault shown by working a concrete case through the design, with its severity, the fix now in
 the specification and the test or run that covers it. R1 to R12 were found before the RTL was started,
-R13 to R17 were found later and changed the architecture, R18 and R19 were found in the RTL, and R20 and
-R21 were found in the floorplan with the partition's crossbar edge facing the middle channel.
+R13 to R17 were found later and changed the architecture, and R18 and R19 were found in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -178,22 +177,3 @@ R21 were found in the floorplan with the partition's crossbar edge facing the mi
        other bits is dropped and asked again by the bucket's next response.
      - unit testbench of the lane with a stream to one bucket across the thresholds, three buckets back to
        back and five requests against held credits
-   * - R20
-     - With the north row mirrored, lanes 6 and 7 face only the strip of the middle channel below the packet
-       buffer, 5.58 um high (358 tracks). With their capture buffers there, all eight response buses cross
-       the corner, and with the arbiters of banks 6 and 7 beside their banks the nine request buses cross as
-       well, about 914 wires against the strip and the free M6 tracks over lanes 6 and 7 (845 tracks).
-     - high
-     - The capture buffers of lanes 6 and 7 are fenced in the middle channel west of the corner and the
-       arbiters of banks 6 and 7 in the vertical channel below it, so only point-to-point buses cross, about
-       398 wires on 845 tracks.
-     - global route of the top: overflow and the congestion map at the corner
-   * - R21
-     - The broadcast buses alone (nine 46-bit request buses and eight 44-bit response buses, 766 wires) exceed
-       the middle channel's 724 tracks at x = 170 um, and with the key, configuration and statistics buses
-       they come to about 880.
-     - medium
-     - The broadcast buses also take the free M6 tracks over both rows beside the channel (974 more at that
-       cut). The key store and the threshold controller stay in the north channel, and their buses cross the
-       north row on M7.
-     - route cut of the top's global route at x = 170 um by band

@@ -379,8 +379,7 @@ The packet buffer takes the two north-eastern slots.
 
 The record pins stand on the south edge in port order. Ports 2c and 2c+1 are under column c for c = 0 to 2,
 port 6 is under column 3 and port 7 under column 4. The records of lanes 1, 3 and 5 cross the south
-partition and their own on M7 and enter their lane from the north channel. Verdicts, the clock and the
-register port are on the west edge.
+partition on M7. Verdicts, the clock and the register port are on the west edge.
 
 Sizes
 ~~~~~
@@ -439,11 +438,8 @@ Die outline
 
 The outline is derived from the partition's die as built from the frozen RTL, 100.224 x 124.74 um at 54%
 utilization with padding, and from channels of at most 12 um. A lane's x origin lies on the top's
-0.864 um grid (M5 tracks and sites). The north row is mirrored about the x axis, and its row pitch puts
-the mirrored VDD groups of the lane's M6 supply pins on the 2.56 um supply grid of the south row, so one
-set of M8 straps serves the supply pins of both rows and the lane's M6 tracks fall on the top's. The
-lane's lowest VDD group is centred 2.384 um above its origin, so the pitch must be 0.348 um more than a
-whole number of supply periods.
+0.864 um grid (M5 tracks and sites), and the row pitch is a whole number of the lane's 2.56 um supply
+period, so one set of M8 straps serves the supply pins of both rows.
 
 .. list-table:: Die outline
    :header-rows: 1
@@ -455,8 +451,8 @@ whole number of supply periods.
      - 100.224 + 12, rounded down to 0.864
      - 111.456 um
    * - row pitch
-     - 124.74 + 12 - 0.348, rounded down to 2.56, plus 0.348, where 0.348 = (2 x 2.384 - 124.74) mod 2.56
-     - 136.028 um
+     - 124.74 + 12, rounded down to 2.56
+     - 135.68 um
    * - west and east channels
      - 12, rounded down to 0.864 and to the M6 pitch (0.064)
      - 11.232 um
@@ -467,17 +463,17 @@ whole number of supply periods.
      - 2 x 11.232 + 4 x 111.456 + 100.224
      - 568.512 um
    * - height
-     - 2 x 11.968 + 136.028 + 124.74, rounded down to two rows
-     - 284.58 um
+     - 2 x 11.968 + 135.68 + 124.74, rounded down to two rows
+     - 284.04 um
    * - bounding box
-     - (0, 0) to (568.512, 284.58)
-     - 1.9977:1
+     - (0, 0) to (568.512, 284.04)
+     - 2.0015:1
    * - packet buffer
-     - the north-east corner from (341.118, 142.29) to (568.512, 284.58), on the site and row grid
+     - the north-east corner from (341.118, 142.02) to (568.512, 284.04), on the site and row grid
      - 40% of the width, 50% of the height
 
-The channels between the columns come to 11.232 um, the middle channel to 11.288 um and the north channel
-along the leg to 11.844 um. The outline is the one that the top is floorplanned with, and it is the limit
+The channels between the columns come to 11.232 um, the middle channel to 10.94 um and the north channel
+along the leg to 11.652 um. The outline is the one that the top is floorplanned with, and it is the limit
 for every later change of the partition.
 
 Channels
@@ -485,28 +481,22 @@ Channels
 
 The top's logic lives in channels of at most 12 um: three horizontal channels (south, middle, and north
 along the leg) and six vertical channels (one on the west edge, four between columns and one on the east
-edge). A partition carries its record and verdict pins on its south edge and every other pin, the clock
-pin included, on its north edge, the crossbar edge. The south row stands unflipped and the north row is
-mirrored about the x axis, so the crossbar edge of every lane faces the middle channel. Both crossbars, the
-clock trunk, the key and configuration buses and the statistics chain therefore run along that one channel,
-and each broadcast bus is laid once for both rows. The verdicts of the south row run west in the south
-channel and those of the north row in the north channel.
+edge). All partitions stand unflipped with every signal pin and the clock pin on their south edge, so the
+south row faces the south channel and the north row faces the middle channel. Verdicts run west in the
+channel that their lane faces.
 
-Capture buffers stand in the middle channel beside their lane, those of the south row in its lower half and
-those of the north row in its upper half, and the bank arbiters stand near their bank. The arbiters of banks 6 and 7 and
+Bank arbiters sit beside their bank and capture buffers beside their lane. The arbiters of banks 6 and 7 and
 the capture buffers of lanes 6 and 7 sit just west of the L's corner, so only point-to-point buses cross the
 corner below the packet buffer: the requests of lanes 6 and 7, the merged requests to banks 6 and 7, the
 responses of banks 6 and 7, the delivered responses of lanes 6 and 7, their verdicts and the broadcast
 buses. They come to about 550 wires against about 800 usable horizontal tracks. The register block, the
-verdict buffers and the clock entry sit at the west edge, the verdict buffers of each row at the end of the
-channel that its verdicts run in.
+verdict buffers and the clock entry sit at the west edge.
 
 Inside a partition the four macros stand in one line along the north edge of the core, in pairs turned MY
 and R0 so that their pin edges face a 14.04 um channel. That channel holds the padded flops that drive the
 macros, their hold buffers and the first forwarding stage. The macro halo is 1.08 um in x and 0.54 um in y.
-Every pin of the partition is on M5. The groups rec and vrd stand on the south edge, and scan, key, cfg,
-lookup, clock, bank, event and stat on the north edge, each from west to east. On the north edge the pins
-cross over the macros on M5, which the macros leave free. A partition's origin in the top lies on the top's 0.864 um
+Every pin of the partition is on M5 on the south edge, in the groups rec, vrd, stat, event, key, cfg,
+clock, bank, lookup and scan from west to east. A partition's origin in the top lies on the top's 0.864 um
 grid in x, so that its M5 pins line up with the top's tracks.
 
 Routing rules

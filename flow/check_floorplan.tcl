@@ -127,45 +127,33 @@ foreach row [$block getRows] {
 }
 check {$intruders == 0} "$intruders rows inside the macro halos ([microns $halo_x] x [microns $halo_y] um)"
 
-# pins: every signal pin on its edge of pin_edges and on the pin layer, groups in order from west
-# to east
+# pins: every signal pin on the south edge, on the pin layer, groups in order from west to east
 set pin_layer [$tech findLayer $::setup(pin_layer)]
-set edge_of {}
-foreach {edge order} $::setup(pin_edges) {
-  foreach group $order {
-    dict set edge_of $group $edge
-  }
-}
 set misplaced 0
-set order {bottom {} top {}}
+set order {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
-  set group [pin_group [$bterm getName]]
-  set edge [dict get $edge_of $group]
   foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] {
-      set on_edge [expr {$edge eq "bottom" ? [$box yMin] == [$die yMin] : [$box yMax] == [$die yMax]}]
-      if {!$on_edge || [$box getTechLayer] ne $pin_layer} {
+      if {[$box yMin] != [$die yMin] || [$box getTechLayer] ne $pin_layer} {
         incr misplaced
         if {$misplaced <= 3} {
-          puts "       [$bterm getName] is off the $edge edge or off $::setup(pin_layer)"
+          puts "       [$bterm getName] is off the south edge or off $::setup(pin_layer)"
         }
       }
-      dict lappend order $edge [list [$box xMin] $group]
+      lappend order [list [$box xMin] [pin_group [$bterm getName]]]
     }
   }
 }
-check {$misplaced == 0} "$misplaced signal pins off their edge"
-foreach {edge groups} $::setup(pin_edges) {
-  set sequence {}
-  foreach item [lsort -integer -index 0 [dict get $order $edge]] {
-    set group [lindex $item 1]
-    if {[lindex $sequence end] ne $group} {
-      lappend sequence $group
-    }
+check {$misplaced == 0} "$misplaced signal pins off the south edge"
+set sequence {}
+foreach item [lsort -integer -index 0 $order] {
+  set group [lindex $item 1]
+  if {[lindex $sequence end] ne $group} {
+    lappend sequence $group
   }
-  check {$sequence eq $groups} "pin groups on the $edge edge from west to east: $sequence"
 }
+check {$sequence eq $::setup(pin_order)} "pin groups from west to east: $sequence"
 
 # routing layers and reserved tracks
 check {[dict get $settings MIN_ROUTING_LAYER] eq [lindex $::signal_layers($::setup(level)) 0]

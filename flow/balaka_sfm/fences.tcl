@@ -2,19 +2,20 @@ source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
 # fences
 #
-# The lane's capture buffer, and with FENCE_ARBITERS = 1 the bank's arbiter, stand beside the
-# lane's crossbar edge: the south row's in the middle channel and the north row's in the lower
-# half of the north channel. Lanes 6 and 7 face only the strip of the middle channel below the
-# packet buffer, so their capture buffers stand west of the corner, in the middle channel under
-# the east end of lane 4, which lane 4 gives up. Only point-to-point buses then turn the corner.
-# The verdict buffers and the reset synchronizers stand in the west channel up to the middle
-# channel, and the register block above them beside its pins. The key store, the threshold
-# controller and the timers stand in the upper half of the north channel along the leg.
+# The lane's capture buffer, and with FENCE_ARBITERS = 1 the bank's arbiter, stand in the
+# channel that the lane faces, under the lane. Those of lanes 6 and 7 stand west of the packet
+# buffer's corner, in the middle channel under the east end of lane 5 and in the channel below
+# the corner, so only point-to-point buses turn the corner. Lane 5 gives up that end of its channel and takes the
+# crossing west of it instead. The verdict buffers and the reset synchronizers stand in the west
+# channel up to the middle channel, and the register block above them beside its pins. The key
+# store, the threshold controller and the timers stand in the north channel along the leg, which
+# nothing else uses: their buses to the lanes cross the north row on M7, which is vertical and
+# little used over the lanes (top-g8: 22% of M7), where in the west channel they overflowed M3.
 #
 # Each bank's debug request register and each lane's reset stage stand with the lane's units.
 # With FENCE_ARBITERS = 0 the arbiters and their debug registers stay where global placement puts
-# them: fenced under its lane, an arbiter lays its own wires along the channel, and in top-g10
-# lane 2's arbiter put 1,042 of them across the south channel's 768 tracks.
+# them: fenced in a channel under its lane, an arbiter lays its own wires along the channel, and
+# in top-g10 lane 2's arbiter put 1,042 of them across the south channel's 768 tracks.
 #
 # The global placer does not converge with fences (their overflow stays at 1.0), and the
 # detailed placer stops on fence members (DPL-0017). The fences are therefore applied after
@@ -52,34 +53,31 @@ proc lane_patterns {lane_index} {
   return $patterns
 }
 
-lassign [dict get $slots u_lane5] - - leg_x1 north_y1
-lassign [dict get $slots u_lane0] west_x0
-set west_x1 [expr {$west_x0 - $halo}]
-set north_bottom [expr {$north_y1 + $halo}]
-
-# the north channel split on a row edge between the lanes' units and the controllers
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set north_split [expr {[$core yMin] + round(double(($north_bottom + [$core yMax]) / 2 - [$core yMin]) / $row_height) * $row_height}]
-
 set fences {}
 foreach lane_index {0 1 2 3 4 5} {
   lassign [dict get $slots u_lane$lane_index] x0 y0 x1 y1
   if {$y0 == $south_y0} {
-    if {$lane_index == 4 && "corner" in $::setup(fences)} {
-      set x1 [expr {$x1 - $corner_share}]
-    }
-    set box [list $x0 $middle_bottom $x1 $middle_top]
+    set box [list $x0 [$core yMin] $x1 [expr {$y0 - $halo}]]
   } else {
-    set box [list $x0 $north_bottom $x1 $north_split]
+    set box [list $x0 $middle_bottom $x1 $middle_top]
+  }
+  if {$lane_index == 5} {
+    lassign [dict get $slots u_lane3] - - west_x1
+    set east_x1 [expr {"corner" in $::setup(fences) ? $x1 - $corner_share : $x1}]
+    set box [list [expr {$west_x1 + $halo}] $middle_bottom $east_x1 $middle_top]
   }
   dict set fences lane$lane_index [list [list $box] [lane_patterns $lane_index]]
 }
-lassign [dict get $slots u_lane4] x0 y0 x1 y1
+lassign [dict get $slots u_lane5] x0 y0 x1 y1
 set middle [list [expr {$x1 - $corner_share}] $middle_bottom [$corner xMin] $middle_top]
-dict set fences corner [list [list $middle] [concat [lane_patterns 6] [lane_patterns 7]]]
-set west [list [$core xMin] [$core yMin] $west_x1 $north_y0]
-set register [list [$core xMin] $north_y0 $west_x1 [$core yMax]]
-set north [list $west_x1 $north_split $leg_x1 [$core yMax]]
+set below [list [expr {$x1 + $halo}] [expr {$south_y1 - round($::setup(corner_depth) * $units)}] [expr {$east_x0 - $halo}] $middle_bottom]
+dict set fences corner [list [list $middle $below] [concat [lane_patterns 6] [lane_patterns 7]]]
+lassign [dict get $slots u_lane0] west_x0
+lassign [dict get $slots u_lane5] - - leg_x1 north_y1
+set west [list [$core xMin] [$core yMin] [expr {$west_x0 - $halo}] $north_y0]
+set register [list [$core xMin] $north_y0 [expr {$west_x0 - $halo}] [$core yMax]]
+set north [list [expr {$west_x0 - $halo}] [expr {$north_y1 + $halo}] $leg_x1 [$core yMax]]
+# each reset stage stands with the units that it resets, the port's synchronizer with the register block
 dict set fences west [list [list $west] {g_verdict u_reset_pipe/u_core}]
 dict set fences register [list [list $register] {u_reg_port/ u_reg_core/ u_reset_pipe/u_register u_reset_pipe/u_port}]
 dict set fences north [list [list $north] {u_key_store/ u_threshold/ u_epoch/ u_slot/ u_reset_pipe/u_control}]

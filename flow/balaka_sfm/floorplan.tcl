@@ -54,8 +54,7 @@ initialize_floorplan -site [$site getName] -die_area [list 0 0 [microns $width] 
 source $::env(MAKE_TRACKS)
 set core [$block getCoreArea]
 
-# lanes, all unflipped: the crossbar edge of the south row faces the middle channel and that of
-# the north row the north channel
+# lanes, all unflipped with their pins facing south
 dict for {name slot} $::setup(slots) {
   lassign $slot column row_index
   set x [expr {$first_x + $column * $pitch_x}]
@@ -100,8 +99,8 @@ foreach row [$block getRows] {
 # Records stand on the south edge under their lane's column, in port order from west to east,
 # so two ports that share a column split it. Each lane's four scan chains run straight to top
 # pins, and 471 ps do not reach the west edge from lane 7, so they stand with its records.
-# Verdicts leave by the west edge near the channel that their lane's record edge faces, and the
-# clock and core reset enter at the middle channel.
+# Verdicts leave by the west edge near the channel that their lane faces, and the clock and
+# core reset enter at the middle channel.
 set column_ports {}
 for {set port 0} {$port < 8} {incr port} {
   dict lappend column_ports [lindex [dict get $::setup(slots) u_lane$port] 0] $port

@@ -21,13 +21,15 @@ set ::setup(slots) {
 set ::setup(buffer_columns) {3 4}
 # the lane's VDD and VSS groups of M6 supply pins repeat every 2.56 um
 set ::setup(supply_period) 2.56
-# the capture buffers of lanes 6 and 7 take the east 45 um of the middle channel under lane 4
+# The arbiters and capture buffers of lanes 6 and 7 take the east 45 um of the middle channel
+# under lane 5 and the whole channel below the corner, 1,886 um2 of rows.
 set ::setup(corner_share) 45.0
-# Fences applied after global placement. The corner fence of R9 holds the capture buffers of
-# lanes 6 and 7 in the middle channel west of the corner. With the arbiters of banks 6 and 7 in
-# the channel below it as well (852 um2 in 1,376 um2) that channel overflowed vertically in
-# top-g12, so they stand where global placement puts them.
-set ::setup(fences) {west register north corner lane0 lane1 lane2 lane3 lane4 lane5}
+set ::setup(corner_depth) 135.0
+# Fences applied after global placement. The corner fence of R9 holds 1,468 um2 of cells in
+# its 1,886 um2 (78% before padding), and the detailed placer leaves 391 of them unplaced
+# (DPL-0034), so the crossing is carried over the lanes' reserved M6 tracks instead, and the
+# units of banks and lanes 6 and 7 stand where global placement puts them.
+set ::setup(fences) {west register north lane0 lane1 lane2 lane3 lane4 lane5}
 
 # scan: three chains in clk and one in reg_clk, numbered after the lanes' 32
 set ::setup(scan_enable) scan_en

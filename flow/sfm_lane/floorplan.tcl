@@ -85,28 +85,26 @@ foreach inst $macros orientation {MY R0 MY R0} gap [list $channel $back_gap $cha
 
 # pins
 #
-# Each edge of pin_edges takes its groups from west to east. Each group gets a share of the
-# edge in proportion to its pins.
+# Every pin is on the south edge, in groups by interface from west to east in the order of
+# pin_order. Each group gets a share of the edge in proportion to its pins.
 set groups {}
 foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
   dict lappend groups [pin_group [$bterm getName]] [$bterm getName]
 }
+set pin_count 0
+dict for {group names} $groups {
+  incr pin_count [llength $names]
+}
 set edge_start [expr {[$core xMin] + 2 * $units}]
 set edge_length [expr {[$core xMax] - [$core xMin] - 4 * $units}]
-foreach {edge order} $::setup(pin_edges) {
-  set pin_count 0
-  foreach group $order {
-    incr pin_count [llength [dict get $groups $group]]
-  }
-  set x $edge_start
-  foreach group $order {
-    set names [lsort -dictionary [dict get $groups $group]]
-    set share [expr {$edge_length * [llength $names] / $pin_count}]
-    set_io_pin_constraint -region "$edge:[microns $x]-[microns [expr {$x + $share}]]" -pin_names $names
-    set_io_pin_constraint -group -order -pin_names $names
-    puts "floorplan: [llength $names] $group pins on the $edge edge at x [microns $x] to [microns [expr {$x + $share}]] um"
-    set x [expr {$x + $share}]
-  }
+set x $edge_start
+foreach group $::setup(pin_order) {
+  set names [lsort -dictionary [dict get $groups $group]]
+  set share [expr {$edge_length * [llength $names] / $pin_count}]
+  set_io_pin_constraint -region "bottom:[microns $x]-[microns [expr {$x + $share}]]" -pin_names $names
+  set_io_pin_constraint -group -order -pin_names $names
+  puts "floorplan: [llength $names] $group pins at x [microns $x] to [microns [expr {$x + $share}]] um"
+  set x [expr {$x + $share}]
 }
 place_pins -hor_layers M4 -ver_layers $::setup(pin_layer) -min_distance 2 -min_distance_in_tracks

@@ -17,17 +17,9 @@ set ::setup(macro) fakeregfile_128x64
 # forward logic a side comes to 7.02 um. The rest of the row's logic spreads below the group.
 set ::setup(macro_channel) 14.04
 set ::setup(pin_layer) M5
-# Records, verdicts and the reset stand on the south edge. The rest face the macros' edge, the
-# north one, which in the top faces the middle channel from both rows (the north row is
-# mirrored), so the crossbars, the clock and the broadcast buses run along one channel. The
-# reset clears rec_ready directly, and from the north edge it missed its 200 ps by 50 ps.
-set ::setup(pin_edges) {
-  bottom {rec reset vrd}
-  top {scan key cfg lookup clock bank event stat}
-}
+set ::setup(pin_order) {rec vrd stat event key cfg clock bank lookup scan}
 set ::setup(pin_groups) {
-  clock {clk}
-  reset {rst_n}
+  clock {clk rst_n}
   scan {scan_* test_mode}
   key {key_*}
   stat {stat_*}
