@@ -88,6 +88,11 @@ route-cut-%:
 	python3 flow/route_cut.py $(or $(GUIDE),$(RESULTS)/route.guide) --x $(CUT_X) $(addprefix --band ,$(CUT_BANDS)) --nets $(CUT_DIR)
 	CUT_DB=$(or $(DB),$(RESULTS)/5_1_grt.odb) CUT_NETS=$(CUT_DIR) $(OPENROAD) flow/route_cut.tcl
 
+# overflow of a global route's congestion report (REPORT, else the variant's own) by band of y and
+# column of x, with the bands of the route cut
+congestion-bands-%:
+	python3 flow/congestion_bands.py $(or $(REPORT),build/flow/$*/reports/asap7/$*/$(VARIANT)/congestion.rpt) $(addprefix --band ,$(CUT_BANDS))
+
 # global routing of a saved top database (DB) with the top's router settings, no extra
 # iterations unless ITERATIONS is given (LANE_LINES=master: the partition M6 lines in its master)
 grt-probe: platform

@@ -330,3 +330,43 @@ an estimate in that respect.
      - 1,146,221 after the first iteration
      - 1,700,889 um of wire, 1,221,032 vias
      - balaka_sfm_sixth_pass.rst
+   * - lane-mid
+     - ``sfm_lane``
+     - the partition to GDS with rec, reset and vrd on the south edge and every other pin on the north edge (a2cacdb)
+     - -17.5 at placement, -0.5 after the tree and repair, +1.75 at the end of the flow
+     - 0 at the end of the flow
+     - +9.1 after the tree
+     - 0
+     - 0 router violations
+     - as lane-bal4
+     - balaka_sfm_seventh_pass.rst
+   * - top-g12
+     - ``balaka_sfm``
+     - placement and the tree on lane-mid's tree views, north row mirrored, crossbar edges at the middle channel, corner fences (a2cacdb)
+     - -451.8 at placement
+     - -177,562 at placement
+     -
+     - 606,125 at placement, 941,832 after the tree (no extra iterations)
+     - not routed
+     -
+     - balaka_sfm_seventh_pass.rst
+   * - top-g12b
+     - ``balaka_sfm``
+     - placement as top-g12 with the arbiters of banks 6 and 7 unfenced (c713df9)
+     - -429.6 at placement
+     - -163,556 at placement
+     -
+     - 495,171 at placement
+     - not routed
+     -
+     - balaka_sfm_seventh_pass.rst
+   * - top-g13
+     - ``balaka_sfm``
+     - placement with every lane unflipped, the north row's crossbar in the north channel (d8324d0)
+     - -391.2 at placement
+     - -323,884 at placement
+     -
+     - 453,087 at placement (top-g11's placement 409,126)
+     - not routed
+     -
+     - balaka_sfm_seventh_pass.rst

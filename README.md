@@ -52,7 +52,7 @@ top-g11 have the RTL of 622e2f6.
 | partition utilization | 54% | 54.2% placed with padding; 58.6% routed | lane-place-1, lane-bal4 |
 | setup, `balaka_sfm` (flow's timer, after the tree and repair) | at least 0 | -238.0 ps on `u_reg_core/read_data[8]`, TNS -7.4 ns on 1,639 endpoints (-303.9 ps and -47.6 ns on top-g2; -469.4 ps and -249.0 ns on top-g10 with the arbiters fenced; -283.4 ps and -25.3 ns on top-g11), not met | top-g8, RTL d6fa7e3, scripts f10a31d; top-g10 and top-g11, 622e2f6 |
 | hold, `balaka_sfm` (flow's timer, after hold repair) | at least 0 | +15.0 ps at the 15 ps margin with 4,361 hold cells (11,031 buffers and -28.2 ps on top-g2; 3,702 cells on top-g10, 4,361 on top-g11) | top-g8, RTL d6fa7e3, scripts f10a31d; top-g10, top-g11 |
-| routing, `balaka_sfm` | no overflow, 0 router violations | 467,422 of global-route overflow after the tree, horizontal on M2, M4 and M6, with the arbiters in the vertical channels, and 1,146,221 router violations after the first iteration of detailed routing (558,797 on top-g2 with the flow's model of the lanes' reserved M6 and free M7; 1,003,191 on top-t6 before it; 637,909 on top-g8, vertical in the west channel; 1,611,292 on top-g10 with the arbiters fenced under their lanes), not met | top-g11, 622e2f6, scripts 9c5f8e9; top-g2, ee2cbe7; top-g8, d6fa7e3; top-g10, 622e2f6 |
+| routing, `balaka_sfm` | no overflow, 0 router violations | 467,422 of global-route overflow after the tree, horizontal on M2, M4 and M6, with the arbiters in the vertical channels, and 1,146,221 router violations after the first iteration of detailed routing (558,797 on top-g2 with the flow's model of the lanes' reserved M6 and free M7; 1,003,191 on top-t6 before it; 637,909 on top-g8, vertical in the west channel; 1,611,292 on top-g10 with the arbiters fenced under their lanes; with the crossbar pins on the partition's north edge 453,087 to 606,125 at placement against 409,126 for top-g11's placement), not met | top-g11, 622e2f6, scripts 9c5f8e9; top-g2, ee2cbe7; top-g8, d6fa7e3; top-g10, 622e2f6; top-g12, top-g12b, top-g13, a2cacdb to d8324d0 |
 | clock insertion and skew across the hierarchy | 600 ps, 100 ps | top registers 488 to 644 ps, lane registers about 534 to 584 ps at SS (placement parasitics, channel-tap tree), not met | top-t4, 0a54f3f |
 | static drop, top share | at most 1.5% | VDD 3.50%, VSS 3.87% (early analysis, assumed bumps), not met | top-place-1, 7f888d7 |
 | outline | 2:1 L | 568.512 x 284.04 um, 2.0015:1, packet buffer corner blocked | top-place-1, 7f888d7 |
@@ -112,7 +112,7 @@ overflows by 1,611,292 (637,909 on top-g8, with the arbiters unfenced). Setup af
 469.4 ps in the arbiters' own loop (238.0 ps on top-g8). With the arbiters left out of the fences (the
 default since 9c5f8e9), in the vertical channels between the columns (run top-g11, picture above), global
 routing overflows by 467,422, the least of any run, and no longer vertically in the west channel; setup after the tree misses by 283.4 ps.
-Six different attempts have now left the top unroutable; what limits it is the horizontal capacity of the
+Six different attempts had then left the top unroutable; what limits it is the horizontal capacity of the
 south half of the die (1,356 nets across x = 170 um against 1,255 tracks on top-g11), chiefly the request
 crossbar, in which every lane's request reaches all eight arbiters, and the verdicts that run to the west
 edge. In the sixth pass (`runs/balaka_sfm_sixth_pass.rst`) the first iteration of detailed routing on
@@ -121,6 +121,15 @@ stopped in its second iteration before it wrote a database. Over the whole heigh
 3,189 tracks for the 2,091 nets, but the north row and the north channel carry only 171 nets on 1,234
 tracks, because every lane's pins stand on its south edge, so that the crossbar's ends lie in the south
 and middle channels.
+
+The seventh pass (`runs/balaka_sfm_seventh_pass.rst`) moved the partition's crossbar pins to its north
+edge (run lane-mid, routed with 0 violations) and placed the top in three floorplans that use it: the north
+row mirrored so that every crossbar edge faces the middle channel (top-g12, and top-g12b without the
+arbiters' corner fence), and every lane unflipped with the north row's crossbar in the north channel
+(top-g13). Global routing of their placements overflows by 606,125, 495,171 and 453,087, against 409,126
+for the placement of top-g11, because moving the crossbar's ends moves its broadcast buses from one pair
+of channels to another and adds hops between them. The specification's pin plan therefore stays (44e660f),
+and what is left to try is fewer wires across the die.
 
 Known weaknesses of the bench: the run `test=review` stopped in its hazard cases with seeds 3 and 4
 (`model: no free bucket in bank 7`) until f3c8048, which draws a hazard's first destination again until the
@@ -160,6 +169,7 @@ and OpenSTA with OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, Python 3, and t
 | `make lane-abstract DB=...` | the partition's LEF, one Liberty view a corner (each in its own session, clock port undriven) and its GDS, for the top |
 | `make final-balaka_sfm` | the top on the partition's views |
 | `make grt-probe DB=...` | global routing of a saved top database with the top's router settings, to judge congestion (`LANE_LINES=master` puts the hand-off LEF's M6 lines back into the partition) |
+| `make congestion-bands-balaka_sfm REPORT=...` | the overflow in a global route's congestion report, by band of the top's rows and channels and by column |
 | `make handoff` | the top's LEF (reserved M7 tracks open) and one Liberty view a corner, with the netlists, SPEF, SDC and GDS of both levels, in `build/handoff` (not run yet: the top has no routed database) |
 | `make signoff` | both levels from a clean checkout to GDS with the ECO, the sign-off command at both levels and every check below |
 | `make equiv-arbiter`, `make equiv-threshold` | proofs that the bank arbiter and the threshold controller equal their earlier versions (SymbiYosys, z3); `EQUIV_BAD=1` runs each on a planted fault, which must fail |
