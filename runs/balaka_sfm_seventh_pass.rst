@@ -126,8 +126,8 @@ Overflow of the global route of each placement, no extra iterations:
      - 495,171
      - 453,087
 
-After the tree, top-g12's global route (``make grt-probe DB=.../g12/4_cts.odb``) overflows by 941,832,
-twice top-g11's 467,422.
+After the tree (``make grt-probe DB=.../4_cts.odb``) top-g12 overflows by 941,832 and top-g13 by 574,691,
+against 467,422 for top-g11.
 
 ``make congestion-bands-balaka_sfm REPORT=...`` (``flow/congestion_bands.py``, new in this pass) adds up the
 overflow of the congested gcells in each router report by band of y and by column of 57 um. On top-g12 the
@@ -155,5 +155,5 @@ west end and beside the corner. What limits the top is the number of wires that 
 attempt has to remove wires: responses without the tags that a capture buffer can keep itself, and
 verdicts that cross in two beats. Neither was made in this pass.
 
-Not run in this pass: the tree of top-g12b and top-g13, detailed routing of any of the three, and the
+Not run in this pass: the tree of top-g12b, detailed routing of any of the three, and the
 partition's ECO and sign-off on lane-mid, which the pin plan of 44e660f no longer builds.

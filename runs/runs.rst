@@ -362,11 +362,11 @@ an estimate in that respect.
      - balaka_sfm_seventh_pass.rst
    * - top-g13
      - ``balaka_sfm``
-     - placement with every lane unflipped, the north row's crossbar in the north channel (d8324d0)
+     - placement and the tree with every lane unflipped, the north row's crossbar in the north channel (d8324d0)
      - -391.2 at placement
      - -323,884 at placement
-     -
-     - 453,087 at placement (top-g11's placement 409,126)
+     - 3,901 hold buffers in the tree stage
+     - 453,087 at placement (top-g11's placement 409,126), 574,691 after the tree (top-g11 467,422)
      - not routed
      -
      - balaka_sfm_seventh_pass.rst
