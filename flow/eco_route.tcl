@@ -169,118 +169,6 @@ proc near_box {inst x y reach} {
   set box [$inst getBBox]
   expr {$x >= [$box xMin] - $reach && $x <= [$box xMax] + $reach && $y >= [$box yMin] - $reach && $y <= [$box yMax] + $reach}
 }
-
-# Clock pins under a supply strap
-#
-# A pin of a non-leaf clock net that lies under an M5 supply strap can only be reached by a run
-# on M4 from the nearest free M5 track, which was 2.3 to 2.8 um away at the pins of
-# clknet_0_u_context_queue/record_clk[3]. Such a cell moves along its row by the fewest sites
-# that put each of its non-leaf clock pins two M5 pitches clear of the straps, to free sites
-# only, since the legalizer would take it back to its old place.
-set bottom_layer [$tech findLayer $clock_bottom]
-set clearance [expr {2 * [$bottom_layer getPitch]}]
-set straps {}
-foreach supply {VDD VSS} {
-  foreach swire [[$block findNet $supply] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [$box getTechLayer] eq $bottom_layer} {
-        lappend straps [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
-      }
-    }
-  }
-}
-set straps [lsort -unique $straps]
-proc under_strap {x} {
-  foreach strap $::straps {
-    if {$x > [lindex $strap 0] && $x < [lindex $strap 1]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# occupied spans of each row, padding included
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set row_spans {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
-}
-proc padded_span {inst x0 x1} {
-  if {[is_padded [$inst getMaster]]} {
-    set pad [expr {$::padding_sites * $::site_width}]
-    return [list [expr {$x0 - $pad}] [expr {$x1 + $pad}]]
-  }
-  list $x0 $x1
-}
-set occupied {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  for {set y [$box yMin]} {$y < [$box yMax]} {incr y [[[lindex [$block getRows] 0] getSite] getHeight]} {
-    dict lappend occupied $y [list {*}[padded_span $inst [$box xMin] [$box xMax]] $inst]
-  }
-}
-proc site_free {inst x0 x1 y} {
-  lassign [padded_span $inst $x0 $x1] x0 x1
-  set inside 0
-  foreach span [dict get $::row_spans $y] {
-    if {$x0 >= [lindex $span 0] && $x1 <= [lindex $span 1]} {
-      set inside 1
-    }
-  }
-  if {!$inside} {
-    return 0
-  }
-  foreach span [dict get $::occupied $y] {
-    lassign $span ox0 ox1 other
-    if {$other ne $inst && $x0 < $ox1 && $x1 > $ox0} {
-      return 0
-    }
-  }
-  return 1
-}
-
-set cleared 0
-set uncleared 0
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} continue
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && ![is_leaf_clock $net]} {
-      lassign [$iterm getAvgXY] found x
-      if {$found} {
-        lappend pins $x
-      }
-    }
-  }
-  if {![llength [lmap x $pins {if {[under_strap $x]} {set x} else continue}]]} continue
-  set box [$inst getBBox]
-  if {[$box yMax] - [$box yMin] != [[[lindex [$block getRows] 0] getSite] getHeight]} continue
-  set shift {}
-  for {set step 1} {$step <= 16 && $shift eq ""} {incr step} {
-    foreach sign {-1 1} {
-      set dx [expr {$sign * $step * $site_width}]
-      if {![llength [lmap x $pins {if {[under_strap [expr {$x + $dx}]]} {set x} else continue}]]
-        && [site_free $inst [expr {[$box xMin] + $dx}] [expr {[$box xMax] + $dx}] [$box yMin]]} {
-        set shift $dx
-        break
-      }
-    }
-  }
-  if {$shift eq ""} {
-    incr uncleared
-    continue
-  }
-  set y [$box yMin]
-  dict set occupied $y [lmap span [dict get $occupied $y] {if {[lindex $span 2] eq $inst} continue else {set span}}]
-  dict lappend occupied $y [list {*}[padded_span $inst [expr {[$box xMin] + $shift}] [expr {[$box xMax] + $shift}]] $inst]
-  lassign [$inst getLocation] lx ly
-  $inst setLocation [expr {$lx + $shift}] $ly
-  dict set moved [$inst getName] 1
-  incr cleared
-}
-puts "eco: $cleared clock cells moved clear of the $clock_bottom straps, $uncleared without a free clear site within 16"
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [is_leaf_clock $net]} continue
   foreach shape [wire_shapes $net] {
@@ -334,19 +222,6 @@ set locked_masters [dict filter [dict map {name cell} $routed_cells {lindex $cel
   expr {![dict exists $moved $name]}
 }]
 legalize_changed_cells $locked_masters
-set under 0
-foreach name [dict keys $moved] {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && ![is_leaf_clock $net]} {
-      lassign [$iterm getAvgXY] found x
-      if {$found && [under_strap $x]} {
-        incr under
-      }
-    }
-  }
-}
-puts "eco: $under clock pins of the moved cells under the $clock_bottom straps after legalization"
 
 # nets to reroute: new, reconnected, or on a cell that is new, resized or moved
 set new_cells [expr {[llength [$block getInsts]] - [dict size $routed_cells]}]
@@ -390,14 +265,10 @@ foreach net [$block getNets] {
   dict set lifted [$net getName] $net
   unroute $net
 
-  # a reconnection marks the net for the incremental global route; the port's net has no
-  # driving cell, so one of its loads is reconnected
-  set term [net_driver $net]
-  if {$term eq "NULL"} {
-    set term [lindex [$net getITerms] 0]
-  }
-  $term disconnect
-  $term connect $net
+  # a reconnection marks the net for the incremental global route
+  set driver [net_driver $net]
+  $driver disconnect
+  $driver connect $net
 }
 puts "eco: [dict size $lifted] clock nets with stretches below $clock_bottom to reroute"
 
