@@ -370,3 +370,13 @@ an estimate in that respect.
      - not routed
      -
      - balaka_sfm_seventh_pass.rst
+   * - eco_straps_bal4
+     - ``sfm_lane``
+     - the ECO stage on lane-bal4 with the cells of non-leaf clock nets moved clear of the M5 straps (371b35c)
+     - +5.9 (flow, SS)
+     - 0
+     - +5.2 (flow, FF)
+     - 0
+     - 244 router violations to the last iteration, no database written; not kept
+     - as lane-bal4
+     - sfm_lane_clock_layers.rst

@@ -172,3 +172,33 @@ the static drop is 0.334% on each rail, and the deck leaves 25,289 unjudged mark
 stock blocks break too. On the same database ``make clock-reports-sfm_lane VARIANT_sfm_lane=eco_moves_bal4``
 reads 48.6 ps of skew and 324.0 ps of insertion at SS (31.5 ps and 189.6 ps at FF), and the floorplan
 check and the scan shift through the four chains (6,313 flops) pass.
+
+Clock cells clear of the straps
+-------------------------------
+
+The stretches of ``clknet_0_u_context_queue/record_clk[3]`` on eco_moves_bal4 run on M4 from an M5 column
+at x = 71.856 um to the inputs of ``clkbuf_3_5__f_u_context_queue/record_clk[3]`` (x = 74.665 um, 2.829 um)
+and ``clkbuf_3_7__f_...`` (x = 74.125 um, 2.289 um). Both pins lie under the partition's M5 supply pair
+from x = 74.064 to 74.64 um, and there the straps come in pairs about every 1.35 um, so the router finds no
+free M5 track above the pins. At 371b35c the ECO stage first moved each cell with a pin on a non-leaf clock
+net under a strap (with two M5 pitches of clearance) along its row, by the fewest sites that cleared all such
+pins, to free sites only, and then made the moves along a stretch as before (run eco_straps_bal4, ``make
+eco-route-sfm_lane VARIANT=bal4 ECO_OUT=.../eco_straps_bal4``, 8 threads on cores 6 to 13, 54 minutes):
+
+.. code-block:: text
+
+   eco: 191 clock cells moved clear of the M5 straps, 324 without a free clear site within 16
+   eco: 203 clock loads moved
+   eco: 11 clock pins of the moved cells under the M5 straps after legalization
+   eco: 1 cells added, 204 new, resized or moved, 301 nets to reroute
+   eco: 173 clock nets with stretches below M5 to reroute
+   eco: 244 routing violations
+
+The first detailed route stopped on a pin without access (``u_stats/stat_data[7]$_SDFF_PN0_/SE``), whose
+net the stage unrouted. The second fell from 1,355 violations to 244 and kept 244 to its last iteration,
+most of them metal spacing on M1 (73) and M2 (102). The stage writes no database with router violations,
+so the rule report was not run on it, and ab13cc7 takes the clearance out again. A first version of the
+same step that moved the cells without looking for free sites had its moves undone by the legalizer (392
+of the pins back under the straps) and stopped on the clock port's net, which has no driving cell, before
+its reroute. eco_moves_bal4 stays the partition's database, with 3 clock-layer misses.
+

@@ -72,7 +72,9 @@ those nets on guides lifted to M5 and M6. A whole run of the sign-off command on
 eco_moves_bal4 at f9e6d82 ends in SIGNOFF PASS (28 checks, setup +6.2 ps, hold +6.0 ps,
 `runs/sfm_lane_clock_layers.rst`), and the project's scripts pass on it (clock skew and insertion,
 floorplan, scan shift), but the rule report still finds 3 non-leaf clock nets with 2.04 to 2.83 um on M4
-(6 before the moves), which the reroute on lifted guides lays, so the partition is not signed off.
+(6 before the moves), which the reroute on lifted guides lays, so the partition is not signed off. Two
+later ECO attempts, a second round of moves and the clock cells moved clear of the M5 straps, ended with 82
+and 244 router violations and were not kept.
 
 The top `balaka_sfm` has its scan chains, regrouped by clock leaf after the tree, the channel-tap clock tree
 with a trunk along the middle channel, and the west fence of R10. The global router sees the reserved
