@@ -155,5 +155,29 @@ west end and beside the corner. What limits the top is the number of wires that 
 attempt has to remove wires: responses without the tags that a capture buffer can keep itself, and
 verdicts that cross in two beats. Neither was made in this pass.
 
+What crosses the south channel
+------------------------------
+
+``make route-cut-balaka_sfm VARIANT=g11`` (``flow/route_cut.tcl``) follows the 628 nets that cross x = 170 um
+in the south channel of top-g11 to the units at their ends. 192 of them are port 3's records
+(``rec3_data``, ``rec3_valid``), which run from their die pins to the pins of lane 3:
+
+.. code-block:: text
+
+   == south
+      192  port -> lane port
+       85  lane -> {g_capture[i].u_capture}
+       81  lane -> {g_verdict[i].u_verdict}
+       57  lane -> {g_bank[i].u_arbiter}
+       41  u_key_store -> lane
+
+The die pins of ports 2 and 3 share column 1 in port order, port 2 in its west half and port 3 in its east
+half (x = 173 to 223 um), while both lanes, as copies, have their record pins at x = 126 to 196 um. Each of
+port 3's records therefore runs about 47 um west along the south channel before it climbs over lane 2 on
+M7, across the cut at the middle of the column, and ports 1 and 5 do the same in columns 0 and 2. With the
+north row mirrored about the y axis and the partition's record pins narrowed to the west half of its south
+edge, the record pins of both lanes in a column would stand over their own port's die pins and the
+records would run straight north. This was found after the three floorplans above and was not tried.
+
 Not run in this pass: the tree of top-g12b, detailed routing of any of the three, and the
 partition's ECO and sign-off on lane-mid, which the pin plan of 44e660f no longer builds.

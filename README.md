@@ -130,8 +130,11 @@ row mirrored so that every crossbar edge faces the middle channel (top-g12, and 
 arbiters' corner fence), and every lane unflipped with the north row's crossbar in the north channel
 (top-g13). Global routing of their placements overflows by 606,125, 495,171 and 453,087, against 409,126
 for the placement of top-g11, because moving the crossbar's ends moves its broadcast buses from one pair
-of channels to another and adds hops between them. The specification's pin plan therefore stays (44e660f),
-and what is left to try is fewer wires across the die.
+of channels to another and adds hops between them. The specification's pin plan therefore stays (44e660f).
+The same pass found that 192 of the 628 nets that cross x = 170 um in top-g11's south channel are port 3's
+records, which run 47 um west from their die pins to lane 3's record pins, because the two lanes of a
+column have their record pins at the same place. A north row mirrored about the y axis, with the record
+pins in the west half of the partition's edge, and fewer wires across the die are what is left to try.
 
 Known weaknesses of the bench: the run `test=review` stopped in its hazard cases with seeds 3 and 4
 (`model: no free bucket in bank 7`) until f3c8048, which draws a hazard's first destination again until the
