@@ -36,16 +36,5 @@ set lef_file [file join $out sfm_lane.lef]
 write_abstract_lef -bloat_occupied_layers $lef_file
 block_own_tracks $lef_file M6 M5
 
-# the top mirrors the north row about the y axis
-set file [open $lef_file]
-set lef [read $file]
-close $file
-if {![regsub "\n  CLASS BLOCK ;\n" $lef "\n  CLASS BLOCK ;\n  SYMMETRY Y ;\n" lef]} {
-  error "abstract: no CLASS BLOCK line in $lef_file"
-}
-set file [open $lef_file w]
-puts -nonewline $file $lef
-close $file
-
 # the top's flow reads the partition without its M6 lines and blocks them itself
 drop_lef_obstruction $lef_file [file join $out sfm_lane_flow.lef] M6

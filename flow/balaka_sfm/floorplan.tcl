@@ -54,13 +54,12 @@ initialize_floorplan -site [$site getName] -die_area [list 0 0 [microns $width] 
 source $::env(MAKE_TRACKS)
 set core [$block getCoreArea]
 
-# lanes with their pins facing south, the north row mirrored about the y axis so that its record
-# pins stand in the east half of the column, over its port's die pins
+# lanes, all unflipped with their pins facing south
 dict for {name slot} $::setup(slots) {
   lassign $slot column row_index
   set x [expr {$first_x + $column * $pitch_x}]
   set y [expr {$first_y + $row_index * $pitch_y}]
-  place_macro -macro_name $name -location [list [microns $x] [microns $y]] -orientation [expr {$row_index ? "MY" : "R0"}]
+  place_macro -macro_name $name -location [list [microns $x] [microns $y]] -orientation R0
 }
 
 # packet buffer: the north-east corner, 40% of the width by 50% of the height, on the site and
@@ -98,8 +97,7 @@ foreach row [$block getRows] {
 # pins
 #
 # Records stand on the south edge under their lane's column, in port order from west to east,
-# each port in the half of the column where its lane's record pins stand, the west half for the
-# south row and the east half for the mirrored north row. Each lane's four scan chains run straight to top
+# so two ports that share a column split it. Each lane's four scan chains run straight to top
 # pins, and 471 ps do not reach the west edge from lane 7, so they stand with its records.
 # Verdicts leave by the west edge near the channel that their lane faces, and the clock and
 # core reset enter at the middle channel.
@@ -109,7 +107,7 @@ for {set port 0} {$port < 8} {incr port} {
 }
 dict for {column ports} $column_ports {
   set x0 [expr {$first_x + $column * $pitch_x}]
-  set share [expr {$slot_width / 2}]
+  set share [expr {$slot_width / [llength $ports]}]
   foreach port $ports {
     set names {}
     foreach bterm [$block getBTerms] {

@@ -128,11 +128,17 @@ if {!$supply_built} {
     set lane_stacks 0
     foreach inst [$block getInsts] {
       if {![[$inst getMaster] isBlock]} continue
+      # every lane stands unflipped, so its pins only move by its origin
+      if {[$inst getOrient] ne "R0"} {
+        error "supply: [$inst getName] is not in R0"
+      }
+      lassign [$inst getOrigin] origin_x origin_y
       set wires {}
       foreach mpin [[[$inst getMaster] findMTerm $net_name] getMPins] {
         foreach box [$mpin getGeometry] {
           if {[$box getTechLayer] eq $m6} {
-            lappend wires [placed_rect $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            lappend wires [list [expr {$origin_x + [$box xMin]}] [expr {$origin_y + [$box yMin]}] \
+              [expr {$origin_x + [$box xMax]}] [expr {$origin_y + [$box yMax]}]]
           }
         }
       }

@@ -86,32 +86,22 @@ foreach inst $macros orientation {MY R0 MY R0} gap [list $channel $back_gap $cha
 # pins
 #
 # Every pin is on the south edge, in groups by interface from west to east in the order of
-# pin_order. A group of pin_shares takes that share of the edge, and the others share the rest
-# in proportion to their pins.
+# pin_order. Each group gets a share of the edge in proportion to its pins.
 set groups {}
 foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
   dict lappend groups [pin_group [$bterm getName]] [$bterm getName]
 }
 set pin_count 0
-set fixed_share 0.0
 dict for {group names} $groups {
-  if {[dict exists $::setup(pin_shares) $group]} {
-    set fixed_share [expr {$fixed_share + [dict get $::setup(pin_shares) $group]}]
-  } else {
-    incr pin_count [llength $names]
-  }
+  incr pin_count [llength $names]
 }
 set edge_start [expr {[$core xMin] + 2 * $units}]
 set edge_length [expr {[$core xMax] - [$core xMin] - 4 * $units}]
 set x $edge_start
 foreach group $::setup(pin_order) {
   set names [lsort -dictionary [dict get $groups $group]]
-  if {[dict exists $::setup(pin_shares) $group]} {
-    set share [expr {round(([$core xMax] - [$core xMin]) * [dict get $::setup(pin_shares) $group]) - 2 * $units}]
-  } else {
-    set share [expr {round($edge_length * (1.0 - $fixed_share) * [llength $names] / $pin_count)}]
-  }
+  set share [expr {$edge_length * [llength $names] / $pin_count}]
   set_io_pin_constraint -region "bottom:[microns $x]-[microns [expr {$x + $share}]]" -pin_names $names
   set_io_pin_constraint -group -order -pin_names $names
   puts "floorplan: [llength $names] $group pins at x [microns $x] to [microns [expr {$x + $share}]] um"

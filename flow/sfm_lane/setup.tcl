@@ -18,10 +18,6 @@ set ::setup(macro) fakeregfile_128x64
 set ::setup(macro_channel) 14.04
 set ::setup(pin_layer) M5
 set ::setup(pin_order) {rec vrd stat event key cfg clock bank lookup scan}
-# The records take the west half of the edge. The top mirrors the north row about the y axis, so
-# in a column the two lanes' record pins stand over the two halves that their ports' die pins
-# take, and the records run straight north.
-set ::setup(pin_shares) {rec 0.5}
 set ::setup(pin_groups) {
   clock {clk rst_n}
   scan {scan_* test_mode}
