@@ -177,7 +177,28 @@ port 3's records therefore runs about 47 um west along the south channel before 
 M7, across the cut at the middle of the column, and ports 1 and 5 do the same in columns 0 and 2. With the
 north row mirrored about the y axis and the partition's record pins narrowed to the west half of its south
 edge, the record pins of both lanes in a column would stand over their own port's die pins and the
-records would run straight north. This was found after the three floorplans above and was not tried.
+records would run straight north.
 
-Not run in this pass: the tree of top-g12b, detailed routing of any of the three, and the
+That was tried last (006b1f6). The partition gives its record group the west half of its south edge and
+the other groups the rest in proportion, as before (run lane-recw, placement and the tree on 8 threads,
+setup +1.5 ps and hold +9.6 ps after the tree and repair, against +1.3 and +9.0 on lane-bal4). The top
+mirrors the north row about the y axis (its M5 pins stay on the top's tracks, 552 of 552 shapes on
+u_lane1), and each port's die pins take the half of the column over its lane's record pins (run top-g14,
+placement on lane-recw's tree views, 8 threads). Its placement overflows by 461,838 (M2 161,024, M3 13,180,
+M4 154,536, M5 7,412, M6 118,049, M7 7,637), against 409,126 for top-g11:
+
+.. code-block:: text
+
+   horizontal overflow by band   top-g11   top-g14
+     south                          4801      6663
+     south_row                     14063     15384
+   vertical overflow, x = 0 to 57 um
+     south_row                       180      6851
+     north_row                      1212     14072
+
+The mirrored lanes put their crossbar, key and configuration pins in the west part of each column, so
+lane 1's meet the west channel's verdict and register traffic, and the crossbar ends of the two rows no
+longer stand one over the other. d11f05e takes the change out again.
+
+Not run in this pass: the tree of top-g12b and top-g14, detailed routing of any of the four, and the
 partition's ECO and sign-off on lane-mid, which the pin plan of 44e660f no longer builds.

@@ -380,3 +380,23 @@ an estimate in that respect.
      - 244 router violations to the last iteration, no database written; not kept
      - as lane-bal4
      - sfm_lane_clock_layers.rst
+   * - lane-recw
+     - ``sfm_lane``
+     - placement and the tree with the record pins in the west half of the south edge (006b1f6), 8 threads
+     - +1.5 after the tree and repair
+     -
+     - +9.6 after the tree
+     - not routed
+     - not routed
+     - as lane-bal4
+     - balaka_sfm_seventh_pass.rst
+   * - top-g14
+     - ``balaka_sfm``
+     - placement on lane-recw's tree views with the north row mirrored about the y axis (006b1f6)
+     - -521.9 at placement
+     - -190,014 at placement
+     -
+     - 461,838 at placement (top-g11's placement 409,126)
+     - not routed
+     -
+     - balaka_sfm_seventh_pass.rst

@@ -52,7 +52,7 @@ top-g11 have the RTL of 622e2f6.
 | partition utilization | 54% | 54.2% placed with padding; 58.6% routed | lane-place-1, lane-bal4 |
 | setup, `balaka_sfm` (flow's timer, after the tree and repair) | at least 0 | -238.0 ps on `u_reg_core/read_data[8]`, TNS -7.4 ns on 1,639 endpoints (-303.9 ps and -47.6 ns on top-g2; -469.4 ps and -249.0 ns on top-g10 with the arbiters fenced; -283.4 ps and -25.3 ns on top-g11), not met | top-g8, RTL d6fa7e3, scripts f10a31d; top-g10 and top-g11, 622e2f6 |
 | hold, `balaka_sfm` (flow's timer, after hold repair) | at least 0 | +15.0 ps at the 15 ps margin with 4,361 hold cells (11,031 buffers and -28.2 ps on top-g2; 3,702 cells on top-g10, 4,361 on top-g11) | top-g8, RTL d6fa7e3, scripts f10a31d; top-g10, top-g11 |
-| routing, `balaka_sfm` | no overflow, 0 router violations | 467,422 of global-route overflow after the tree, horizontal on M2, M4 and M6, with the arbiters in the vertical channels, and 1,146,221 router violations after the first iteration of detailed routing (558,797 on top-g2 with the flow's model of the lanes' reserved M6 and free M7; 1,003,191 on top-t6 before it; 637,909 on top-g8, vertical in the west channel; 1,611,292 on top-g10 with the arbiters fenced under their lanes; with the crossbar pins on the partition's north edge 453,087 to 606,125 at placement against 409,126 for top-g11's placement), not met | top-g11, 622e2f6, scripts 9c5f8e9; top-g2, ee2cbe7; top-g8, d6fa7e3; top-g10, 622e2f6; top-g12, top-g12b, top-g13, a2cacdb to d8324d0 |
+| routing, `balaka_sfm` | no overflow, 0 router violations | 467,422 of global-route overflow after the tree, horizontal on M2, M4 and M6, with the arbiters in the vertical channels, and 1,146,221 router violations after the first iteration of detailed routing (558,797 on top-g2 with the flow's model of the lanes' reserved M6 and free M7; 1,003,191 on top-t6 before it; 637,909 on top-g8, vertical in the west channel; 1,611,292 on top-g10 with the arbiters fenced under their lanes; with the crossbar pins on the partition's north edge 453,087 to 606,125 and with the north row mirrored about the y axis 461,838 at placement, against 409,126 for top-g11's placement), not met | top-g11, 622e2f6, scripts 9c5f8e9; top-g2, ee2cbe7; top-g8, d6fa7e3; top-g10, 622e2f6; top-g12 to top-g14, a2cacdb to 006b1f6 |
 | clock insertion and skew across the hierarchy | 600 ps, 100 ps | top registers 488 to 644 ps, lane registers about 534 to 584 ps at SS (placement parasitics, channel-tap tree), not met | top-t4, 0a54f3f |
 | static drop, top share | at most 1.5% | VDD 3.50%, VSS 3.87% (early analysis, assumed bumps), not met | top-place-1, 7f888d7 |
 | outline | 2:1 L | 568.512 x 284.04 um, 2.0015:1, packet buffer corner blocked | top-place-1, 7f888d7 |
@@ -134,7 +134,9 @@ of channels to another and adds hops between them. The specification's pin plan 
 The same pass found that 192 of the 628 nets that cross x = 170 um in top-g11's south channel are port 3's
 records, which run 47 um west from their die pins to lane 3's record pins, because the two lanes of a
 column have their record pins at the same place. A north row mirrored about the y axis, with the record
-pins in the west half of the partition's edge, and fewer wires across the die are what is left to try.
+pins in the west half of the partition's edge (top-g14), overflows by 461,838 at placement, since the
+mirrored lanes bring their crossbar pins to the west part of each column, so fewer wires across the die
+is what is left to try.
 
 Known weaknesses of the bench: the run `test=review` stopped in its hazard cases with seeds 3 and 4
 (`model: no free bucket in bank 7`) until f3c8048, which draws a hazard's first destination again until the
