@@ -6,7 +6,7 @@ partition pin stands on the partition's south edge, so that the crossbars' ends 
 channels (``runs/balaka_sfm_sixth_pass.rst``). This pass moved the crossbar pins to the partition's north
 edge, built the partition with that pin plan, and placed the top in three floorplans that use it. Each was
 judged by a global route of its placement with the top's router settings and no extra iterations (``make
-grt-probe DB=.../3_place.odb``, one thread), against the same route of top-g11's placement. None came out
+grt-probe DB=.../3_place.odb``, one thread, eight for top-g14), against the same route of top-g11's placement. None came out
 better, so the specification's pin plan stays (44e660f), and the partition's database stays
 eco_moves_bal4.
 
