@@ -28,7 +28,6 @@ def main():
         name, y0, y1 = text.split(":")
         bands.append((name, float(y0), float(y1)))
 
-    totals = collections.defaultdict(int)
     cells = collections.defaultdict(int)
     columns = 0
     kind = overflow = None
@@ -55,7 +54,6 @@ def main():
                     sys.exit(f"{args.report}:{number}: y = {y} lies in {len(band)} bands")
                 column = int(x // args.column)
                 columns = max(columns, column + 1)
-                totals[kind, band[0]] += overflow
                 cells[kind, band[0], column] += overflow
                 entries += 1
                 kind = overflow = None
@@ -68,8 +66,8 @@ def main():
     for kind, title in (("H", "horizontal"), ("V", "vertical")):
         print(f"{title} overflow by band, and by column from x (um) = {header}")
         for name, _, _ in bands:
-            row = " ".join(f"{cells[kind, name, index]:7d}" for index in range(columns))
-            print(f"  {name:<12} {totals[kind, name]:8d}  {row}")
+            row = [cells[kind, name, index] for index in range(columns)]
+            print(f"  {name:<12} {sum(row):8d}  " + " ".join(f"{value:7d}" for value in row))
 
 
 if __name__ == "__main__":
