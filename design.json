@@ -24,7 +24,6 @@
     "rtl/sfm_request_arbiter.sv",
     "rtl/sfm_capture_buffer.sv",
     "rtl/sfm_verdict_buffer.sv",
-    "rtl/sfm_verdict_pack.sv",
     "rtl/sfm_threshold_ctrl.sv",
     "rtl/sfm_epoch_timer.sv",
     "rtl/sfm_slot_timer.sv",

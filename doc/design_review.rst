@@ -3,8 +3,7 @@ Balaka-SFM design review
 
 Each row is a fault shown by working a concrete case through the design, with its severity, the fix now in
 the specification and the test or run that covers it. R1 to R12 were found before the RTL was started,
-R13 to R17 were found later and changed the architecture, R18 and R19 were found in the RTL, and R20 was
-found in the top's global route.
+R13 to R17 were found later and changed the architecture, and R18 and R19 were found in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +32,7 @@ found in the top's global route.
      - high
      - One pending request for each requester and bank, with a credit returned at grant. Responses are
        broadcast with requester mask and tags into a four-entry capture buffer indexed by tag. No response
-       handshake and no bank stall (masks and tags replaced by R20).
+       handshake and no bank stall.
      - ``model sketch_messages`` (deadlock, lost response), ``bench run contention`` with two banks
        answering one lane in the same cycles while a third carries a flood
    * - R3
@@ -178,17 +177,3 @@ found in the top's global route.
        other bits is dropped and asked again by the bucket's next response.
      - unit testbench of the lane with a stream to one bucket across the thresholds, three buckets back to
        back and five requests against held credits
-   * - R20
-     - At the cut x = 170 um the global route of top-g11 carries 1,356 nets across the south half of the die
-       on 1,255 horizontal tracks, and the top does not route. The response crossbar's requester masks and
-       tags run as 192 point-to-point wires from the eight arbiters to the eight capture buffers, the
-       request buses carry 16 tag wires to every arbiter only for those delay lines, and each verdict
-       crosses the die on 72 wires, although its cookie and MSS fields are never set together.
-     - high
-     - The capture buffer beside each lane keeps the operation and tag of its lane's last request to each
-       bank and captures a bank's response exactly three cycles after the lane's credit pulse, which it
-       sees at the lane's pins. The arbiters keep a delay line for the debug lookup's grant alone. A verdict
-       pack beside each lane puts the cookie and the MSS into one field, 56 wires to the west edge.
-     - unit testbench of the capture buffer (grants out of order, a response one cycle early and late, a
-       next request to the bank before the response), ``make equiv-arbiter``, ``bench run contention``
-       and ``bench run mixed``, run top-g15

@@ -558,8 +558,7 @@ last verdict between verdicts and is 0 after reset.
    * - ``vrd_valid``, ``vrd_data``
      - out
      - 1, 72
-     - verdict, fields as at the top. The top packs the cookie and the MSS into one field on their way to
-       its verdict buffer, so each of them must be zero except with its own action
+     - verdict to the top's verdict buffer
    * - ``vrd_credit``
      - in
      - 1
@@ -689,13 +688,9 @@ each cycle, merges with it every other pending request to the same four indices 
 merged requester, which is high on ``lookup_credit`` in cycle 2. The pick is round robin among the nine
 requesters. It resumes after the requester picked, not after those merged with it, and starts at requester 0
 after reset. In a cycle reserved by ``bank_sweep`` the arbiter grants nothing and returns no credit. The top
-forces a mode request's delta to 0, and an operation of 3 does nothing but still returns its credit. The
-bank answers a merged request exactly three cycles after the credit pulses of its grant. The capture buffer
-beside each lane keeps, for each bank, the operation and tag of its lane's last request to that bank, and
-captures a response for its lane only when ``bank_rsp_valid`` is high three cycles after a credit pulse of a
-lookup. Because a lane holds one credit for each bank, it has at most one request at a bank, and the buffer
-carries the tag with the credit pulse, so a next request to the bank cannot change it. The minimum is back in
-the lane's response register in cycle 7.
+forces a mode request's delta to 0, and an operation of 3 does nothing but still returns its credit. Only
+lookups enter the delay line, so a response is captured for a requester only when ``bank_rsp_valid`` and that
+requester's delayed mask bit are both high. The minimum is back in the lane's response register in cycle 7.
 
 A lane streaming to one bank keeps its fixed latency only if each credit is at its pin no later than the
 record interval minus 2 cycles after ``lookup_req_valid``: 5 cycles with three engines, 3 with four and 8

@@ -57,14 +57,12 @@ Units
    * - request crossbar
      - one arbiter for each bank with a pending slot for each of nine requesters (eight lanes and the
        debug lookup of the register block), merging of requests for one bucket, credit return at grant,
-       and a delay line that carries the debug lookup's grant for the bank's fixed latency
+       and a delay line that carries the merged requester mask and tags for the bank's fixed latency
    * - response crossbar
-     - one broadcast response bus for each bank (valid, minimum, mode bit), and a capture buffer of four
-       entries indexed by tag beside each lane, which takes a response's tag from its lane's own request
-       to that bank and its cycle from the lane's credit pulse, and hands responses to its lane in tag order
+     - one broadcast response bus for each bank, and a capture buffer of four entries indexed by tag for
+       each requester, which hands responses to its lane in tag order
    * - verdict buffers
-     - a verdict pack beside each lane, which puts the cookie and the MSS into one 32-bit field, and a
-       two-entry buffer for each verdict port at the west edge, with ``vrd<p>_ready`` registered
+     - a two-entry buffer for each verdict port at the west edge, with ``vrd<p>_ready`` registered
    * - threshold controller
      - on-threshold from the completion ratio of all lanes over a programmed window
    * - epoch timer
@@ -741,8 +739,6 @@ Hazards
   must close at 943 ps with the macro derated. At synthesis it arrives at 724 ps against 890 ps at SS,
   without wires.
 * A repeater stage added after placement counts against both the lookup budget and the credit round trip.
-  The capture buffer expects a bank's response exactly three cycles after the credit pulse, so a stage on
-  the credit wires needs one on the response wires of the same lane too, or a change of that constant.
 * A mode request takes the request register and the bank's credit ahead of a lookup, so the lane's next
   lookup to that bank can wait up to one credit round trip.
 * The top leaves ``rst_n`` one cycle before the lanes. Nothing it sends a lane, in particular a key word

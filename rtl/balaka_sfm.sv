@@ -79,7 +79,6 @@ module balaka_sfm (
 
   logic [7:0]        lane_vrd_valid;
   logic [7:0][71:0]  lane_vrd_data;
-  logic [7:0][55:0]  lane_vrd_packed;
   logic [7:0]        vrd_credit;
 
   logic [7:0]        lookup_req_valid;
@@ -107,6 +106,10 @@ module balaka_sfm (
 
   logic [7:0][8:0]      arbiter_valid;
   logic [7:0][7:0]      credit;
+  logic [7:0][8:0]      response_mask;
+  logic [7:0][7:0][1:0] response_tag;
+  logic [7:0][7:0]      capture_mask;
+  logic [7:0][7:0][1:0] capture_tag;
   logic [7:0]           debug_mask;
 
   logic [31:0]       key_word;
@@ -660,6 +663,8 @@ module balaka_sfm (
     for (genvar i = 0; i < 8; i++) begin : g_requester
       assign arbiter_valid[b][i] = lookup_req_valid[i] && lookup_req_bank[i] == b;
       assign lookup_credit[i][b] = credit[b][i];
+      assign capture_mask[i][b] = response_mask[b][i];
+      assign capture_tag[i][b] = response_tag[b][i];
     end
 
     // The register block stands at the west edge, so a debug request takes a register on its
@@ -675,6 +680,7 @@ module balaka_sfm (
     end
 
     assign arbiter_valid[b][8] = debug_request;
+    assign debug_mask[b] = response_mask[b][8];
 
     sfm_request_arbiter u_arbiter (
       .clk                 (clk),
@@ -684,6 +690,7 @@ module balaka_sfm (
       .request_index       ({debug_index, lookup_req_index}),
       .request_delta       (lookup_req_delta),
       .request_op          (lookup_req_op),
+      .request_tag         (lookup_req_tag),
       .bank_sweep          (bank_sweep[b]),
       .bank_req_valid      (bank_req_valid[b]),
       .bank_req_index      (bank_req_index[b]),
@@ -691,24 +698,20 @@ module balaka_sfm (
       .bank_req_mode_set   (bank_req_mode_set[b]),
       .bank_req_mode_clear (bank_req_mode_clear[b]),
       .credit              (credit[b]),
-      .debug_response      (debug_mask[b])
+      .response_mask       (response_mask[b]),
+      .response_tag        (response_tag[b])
     );
   end
 
   // response crossbar, one capture buffer beside each lane
-  // The buffer takes a response's tag from its own lane's request to that bank and its time from
-  // the lane's credit pulse, so the response buses carry neither requester mask nor tags.
   for (genvar i = 0; i < 8; i++) begin : g_capture
     sfm_capture_buffer u_capture (
       .clk              (clk),
       .rst_n            (lane_rst_n[i]),
       .scan_en          (scan_en),
-      .lookup_req_valid (lookup_req_valid[i]),
-      .lookup_req_bank  (lookup_req_bank[i]),
-      .lookup_req_op    (lookup_req_op[i]),
-      .lookup_req_tag   (lookup_req_tag[i]),
-      .lookup_credit    (lookup_credit[i]),
       .bank_valid       (bank_rsp_valid),
+      .bank_mask        (capture_mask[i]),
+      .bank_tag         (capture_tag[i]),
       .bank_min         (bank_rsp_min),
       .bank_mode        (bank_rsp_mode),
       .lookup_rsp_valid (lookup_rsp_valid[i]),
@@ -744,14 +747,6 @@ module balaka_sfm (
 
   assign stat_value = stat_link[0] | stat_link[1];
 
-  // verdicts packed beside the lane, 56 wires to the west edge in place of 72
-  for (genvar i = 0; i < 8; i++) begin : g_pack
-    sfm_verdict_pack u_pack (
-      .lane_data   (lane_vrd_data[i]),
-      .packed_data (lane_vrd_packed[i])
-    );
-  end
-
   // verdict registers at the west edge
   for (genvar i = 0; i < 8; i++) begin : g_verdict
     sfm_verdict_buffer u_verdict (
@@ -759,7 +754,7 @@ module balaka_sfm (
       .rst_n      (core_rst_n),
       .scan_en    (scan_en),
       .lane_valid (lane_vrd_valid[i]),
-      .lane_data  (lane_vrd_packed[i]),
+      .lane_data  (lane_vrd_data[i]),
       .vrd_credit (vrd_credit[i]),
       .vrd_valid  (vrd_valid[i]),
       .vrd_data   (vrd_data[i]),

@@ -2,12 +2,9 @@ module sfm_capture_buffer (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
-  input  logic             lookup_req_valid,
-  input  logic [2:0]       lookup_req_bank,
-  input  logic [1:0]       lookup_req_op,
-  input  logic [1:0]       lookup_req_tag,
-  input  logic [7:0]       lookup_credit,
   input  logic [7:0]       bank_valid,
+  input  logic [7:0]       bank_mask,
+  input  logic [7:0][1:0]  bank_tag,
   input  logic [7:0][15:0] bank_min,
   input  logic [7:0]       bank_mode,
   output logic             lookup_rsp_valid,
@@ -16,15 +13,7 @@ module sfm_capture_buffer (
   output logic [1:0]       lookup_rsp_tag
 );
 
-  // a grant's credit pulse leads the bank's response by three cycles
-  localparam int CREDIT_TO_RESPONSE = 3;
-
-  logic [7:0]       sent_lookup;
-  logic [7:0][1:0]  sent_tag;
-  logic [CREDIT_TO_RESPONSE-1:0][7:0]      expect_stage;
-  logic [CREDIT_TO_RESPONSE-1:0][7:0][1:0] tag_stage;
   logic [7:0]       hit;
-  logic [7:0][1:0]  bank_tag;
   logic [3:0][7:0]  hit_tag;
   logic [3:0]       entry_write;
   logic [3:0]       entry_clock;
@@ -34,44 +23,7 @@ module sfm_capture_buffer (
   logic [1:0]       next_tag;
   logic             deliver;
 
-  // own requests, one a bank
-  // The lane holds one credit for each bank, so a bank has at most one of its requests at a time, and
-  // the entry is read in the cycle of that request's credit pulse.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sent_lookup <= '0;
-    end else begin
-      for (int b = 0; b < 8; b++) begin
-        if (lookup_req_valid && lookup_req_bank == 3'(b)) begin
-          sent_lookup[b] <= lookup_req_op == 2'd0;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 8; b++) begin
-      if (lookup_req_valid && lookup_req_bank == 3'(b)) begin
-        sent_tag[b] <= lookup_req_tag;
-      end
-    end
-  end
-
-  // granted lookups on their way to the response
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      expect_stage <= '0;
-    end else begin
-      expect_stage <= {expect_stage[CREDIT_TO_RESPONSE-2:0], lookup_credit & sent_lookup};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    tag_stage <= {tag_stage[CREDIT_TO_RESPONSE-2:0], sent_tag};
-  end
-
-  assign hit = bank_valid & expect_stage[CREDIT_TO_RESPONSE-1];
-  assign bank_tag = tag_stage[CREDIT_TO_RESPONSE-1];
+  assign hit = bank_valid & bank_mask;
 
   // route each bank response to the entry of its tag
   for (genvar t = 0; t < 4; t++) begin : g_entry

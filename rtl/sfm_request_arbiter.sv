@@ -6,6 +6,7 @@ module sfm_request_arbiter (
   input  logic [8:0][35:0] request_index,
   input  logic [7:0][1:0]  request_delta,
   input  logic [7:0][1:0]  request_op,
+  input  logic [7:0][1:0]  request_tag,
   input  logic             bank_sweep,
   output logic             bank_req_valid,
   output logic [35:0]      bank_req_index,
@@ -13,7 +14,8 @@ module sfm_request_arbiter (
   output logic             bank_req_mode_set,
   output logic             bank_req_mode_clear,
   output logic [7:0]       credit,
-  output logic             debug_response
+  output logic [8:0]       response_mask,
+  output logic [7:0][1:0]  response_tag
 );
 
   localparam int LATENCY = 4;
@@ -23,8 +25,10 @@ module sfm_request_arbiter (
   logic [8:0][35:0] slot_index;
   logic [7:0]       slot_up;
   logic [7:0]       slot_down;
+  logic [7:0]       slot_lookup;
   logic [7:0]       slot_set;
   logic [7:0]       slot_clear;
+  logic [7:0][1:0]  slot_tag;
 
   logic             sweep_hold;
   logic [8:0]       eligible;
@@ -42,13 +46,15 @@ module sfm_request_arbiter (
   logic [35:0]      picked_index;
   logic [8:0]       same_index;
   logic [8:0]       grant;
+  logic [8:0]       grant_lookup;
   logic [7:0][1:0]  slot_step;
   logic [3:0][2:0]  count_pair;
   logic [1:0][3:0]  count_quad;
   logic [3:0]       count_low;
   logic [4:0]       step_count;
 
-  logic [LATENCY-1:0] debug_stage;
+  logic [LATENCY-1:0][8:0]      mask_stage;
+  logic [LATENCY-1:0][7:0][1:0] tag_stage;
 
   // pending slots
   for (genvar i = 0; i < 9; i++) begin : g_slot_index
@@ -70,22 +76,28 @@ module sfm_request_arbiter (
   end
 
   for (genvar i = 0; i < 8; i++) begin : g_slot_lane
+    logic       lookup;
     logic       set;
     logic       clear;
     logic       up;
     logic       down;
+    logic [1:0] tag;
 
     always_ff @(posedge slot_clock[i]) begin
+      lookup <= request_op[i] == 2'd0;
       set <= request_op[i] == 2'd1;
       clear <= request_op[i] == 2'd2;
       up <= request_op[i] == 2'd0 && request_delta[i] == 2'b01;
       down <= request_op[i] == 2'd0 && request_delta[i] == 2'b11;
+      tag <= request_tag[i];
     end
 
+    assign slot_lookup[i] = lookup;
     assign slot_set[i] = set;
     assign slot_clear[i] = clear;
     assign slot_up[i] = up;
     assign slot_down[i] = down;
+    assign slot_tag[i] = tag;
   end
 
   always_ff @(posedge clk) begin
@@ -167,6 +179,8 @@ module sfm_request_arbiter (
   // eligible, so every eligible slot equal to the picked index is granted with it.
   assign grant = same_index & eligible;
 
+  assign grant_lookup = grant & {1'b1, slot_lookup};
+
   // merged delta, offset by 8
   // A granted slot counts 0 for a down step, 1 for none and 2 for an up step, which needs no
   // adder because up and down are never set together. Every count below is at most a power of
@@ -216,16 +230,20 @@ module sfm_request_arbiter (
     end
   end
 
-  // The capture buffers time the lanes' responses from their own credit pulses. The debug
-  // lookup has no credit, so its grant is delayed here for the bank latency.
+  // requester mask and tags for the bank latency
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      debug_stage <= '0;
+      mask_stage <= '0;
     end else begin
-      debug_stage <= {debug_stage[LATENCY-2:0], grant[8]};
+      mask_stage <= {mask_stage[LATENCY-2:0], grant_lookup};
     end
   end
 
-  assign debug_response = debug_stage[LATENCY-1];
+  always_ff @(posedge clk) begin
+    tag_stage <= {tag_stage[LATENCY-2:0], slot_tag};
+  end
+
+  assign response_mask = mask_stage[LATENCY-1];
+  assign response_tag = tag_stage[LATENCY-1];
 
 endmodule

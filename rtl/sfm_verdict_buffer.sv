@@ -3,7 +3,7 @@ module sfm_verdict_buffer (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        lane_valid,
-  input  logic [55:0] lane_data,
+  input  logic [71:0] lane_data,
   output logic        vrd_credit,
   output logic        vrd_valid,
   output logic [71:0] vrd_data,
@@ -16,10 +16,7 @@ module sfm_verdict_buffer (
   logic        spare_valid;
   logic        spare_load;
   logic        spare_clock;
-  logic [55:0] spare_data;
-  logic [55:0] head_next;
-  logic [1:0]  head_action;
-  logic [31:0] head_field;
+  logic [71:0] spare_data;
 
   // the lane holds two credits, so a verdict never arrives with both entries full
   assign pop = vrd_valid & vrd_ready;
@@ -42,15 +39,8 @@ module sfm_verdict_buffer (
     .gated_clk (spare_clock)
   );
 
-  // cookie and MSS back in their own fields
-  assign head_next = spare_valid ? spare_data : lane_data;
-  assign head_action = head_next[55:54];
-  assign head_field = head_next[31:0];
-
   always_ff @(posedge head_clock) begin
-    vrd_data[71:48] <= head_next[55:32];
-    vrd_data[47:16] <= head_action == 2'd1 ? head_field : 32'd0;
-    vrd_data[15:0] <= head_action == 2'd2 ? head_field[15:0] : 16'd0;
+    vrd_data <= spare_valid ? spare_data : lane_data;
   end
 
   always_ff @(posedge spare_clock) begin

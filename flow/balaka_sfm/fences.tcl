@@ -42,12 +42,11 @@ set middle_bottom [expr {$south_y1 + $halo}]
 set middle_top [expr {$north_y0 - $halo}]
 set corner_share [expr {round($::setup(corner_share) * $units)}]
 
-# the units that stand with a lane: its capture buffer, verdict pack, reset stage and statistics
-# link, and the bank's arbiter and debug register with FENCE_ARBITERS = 1
+# the units that stand with a lane: its capture buffer, reset stage and statistics link, and the
+# bank's arbiter and debug register with FENCE_ARBITERS = 1
 proc lane_patterns {lane_index} {
   set patterns [list "g_bank\[$lane_index\].u_arbiter/" "g_capture\[$lane_index\].u_capture/" \
-    "g_pack\[$lane_index\].u_pack/" "g_bank\[$lane_index\].debug" "u_reset_pipe/g_lane\[$lane_index\]." \
-    "g_stat\[$lane_index\]."]
+    "g_bank\[$lane_index\].debug" "u_reset_pipe/g_lane\[$lane_index\]." "g_stat\[$lane_index\]."]
   if {!$::env(FENCE_ARBITERS)} {
     set patterns [lsearch -all -inline -not -glob $patterns "g_bank*"]
   }

@@ -25,7 +25,8 @@ module sfm_request_arbiter_equiv (
   logic             new_mode_set;
   logic             new_mode_clear;
   logic [7:0]       new_credit;
-  logic             new_debug;
+  logic [8:0]       new_mask;
+  logic [7:0][1:0]  new_tag;
 
   logic             reset_done = 1'b0;
   logic             shared_state_match;
@@ -58,6 +59,7 @@ module sfm_request_arbiter_equiv (
     .request_index       (request_index),
     .request_delta       (request_delta),
     .request_op          (request_op),
+    .request_tag         (request_tag),
     .bank_sweep          (bank_sweep),
     .bank_req_valid      (new_valid),
     .bank_req_index      (new_index),
@@ -65,7 +67,8 @@ module sfm_request_arbiter_equiv (
     .bank_req_mode_set   (new_mode_set),
     .bank_req_mode_clear (new_mode_clear),
     .credit              (new_credit),
-    .debug_response      (new_debug)
+    .response_mask       (new_mask),
+    .response_tag        (new_tag)
   );
 
   always_ff @(posedge clk) begin
@@ -79,19 +82,18 @@ module sfm_request_arbiter_equiv (
       u_new.pick == u_old.pick &&
       u_new.priority_mask == u_old.priority_mask &&
       u_new.slot_index == u_old.slot_index &&
+      u_new.slot_lookup == u_old.slot_lookup &&
       u_new.slot_set == u_old.slot_set &&
       u_new.slot_clear == u_old.slot_clear &&
       u_new.slot_up == u_old.slot_up &&
       u_new.slot_down == u_old.slot_down &&
+      u_new.slot_tag == u_old.slot_tag &&
       u_new.credit == u_old.credit &&
-      u_new.debug_stage[0] == u_old.mask_stage[0][8] &&
-      u_new.debug_stage[1] == u_old.mask_stage[1][8] &&
-      u_new.debug_stage[2] == u_old.mask_stage[2][8] &&
-      u_new.debug_stage[3] == u_old.mask_stage[3][8];
+      u_new.mask_stage == u_old.mask_stage &&
+      u_new.tag_stage == u_old.tag_stage;
 
-  // The two versions start with equal contents in the flops they share. The lanes' masks and
-  // tags left the arbiter for the capture buffers, so only the debug lookup's bit of the old
-  // mask pipeline is compared.
+  // The two versions start with equal contents in the flops they share. The tag pipeline has
+  // no reset, and unknown tags would otherwise differ at response_tag for four cycles.
   // Functional mode only. With scan_en asserted the clock gates open and every scan flop
   // takes its scan input, so the two versions are compared with scan_en low.
   always_comb begin
@@ -114,7 +116,8 @@ module sfm_request_arbiter_equiv (
       assert (new_mode_set == old_mode_set);
       assert (new_mode_clear == old_mode_clear);
       assert (new_credit == old_credit);
-      assert (new_debug == old_mask[8]);
+      assert (new_mask == old_mask);
+      assert (new_tag == old_tag);
     end
   end
 

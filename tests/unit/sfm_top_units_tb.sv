@@ -44,6 +44,7 @@ module sfm_top_units_tb;
   logic [8:0][35:0] request_index;
   logic [7:0][1:0]  request_delta;
   logic [7:0][1:0]  request_op;
+  logic [7:0][1:0]  request_tag;
   logic             bank_sweep;
   logic             bank_req_valid;
   logic [35:0]      bank_req_index;
@@ -51,7 +52,8 @@ module sfm_top_units_tb;
   logic             bank_req_mode_set;
   logic             bank_req_mode_clear;
   logic [7:0]       credit;
-  logic             debug_response;
+  logic [8:0]       response_mask;
+  logic [7:0][1:0]  response_tag;
 
   sfm_request_arbiter u_arbiter (
     .clk                 (clk),
@@ -61,6 +63,7 @@ module sfm_top_units_tb;
     .request_index       (request_index),
     .request_delta       (request_delta),
     .request_op          (request_op),
+    .request_tag         (request_tag),
     .bank_sweep          (bank_sweep),
     .bank_req_valid      (bank_req_valid),
     .bank_req_index      (bank_req_index),
@@ -68,7 +71,8 @@ module sfm_top_units_tb;
     .bank_req_mode_set   (bank_req_mode_set),
     .bank_req_mode_clear (bank_req_mode_clear),
     .credit              (credit),
-    .debug_response      (debug_response)
+    .response_mask       (response_mask),
+    .response_tag        (response_tag)
   );
 
   task automatic arbiter_idle();
@@ -76,15 +80,17 @@ module sfm_top_units_tb;
     request_index = '0;
     request_delta = '0;
     request_op = '0;
+    request_tag = '0;
     bank_sweep = 1'b0;
   endtask
 
-  task automatic offer(input int requester, input logic [35:0] index, input int delta, input int op);
+  task automatic offer(input int requester, input logic [35:0] index, input int delta, input int op, input int tag);
     request_valid[requester] = 1'b1;
     request_index[requester] = index;
     if (requester < 8) begin
       request_delta[requester] = 2'(delta);
       request_op[requester] = 2'(op);
+      request_tag[requester] = 2'(tag);
     end
   endtask
 
@@ -110,11 +116,11 @@ module sfm_top_units_tb;
     // merge: four lanes on one bucket, one elsewhere
     arbiter_idle();
     cycles(2);
-    offer(0, bucket_x, 1, 0);
-    offer(2, bucket_x, 1, 0);
-    offer(5, bucket_x, -1, 0);
-    offer(7, bucket_x, 1, 0);
-    offer(3, bucket_y, 1, 0);
+    offer(0, bucket_x, 1, 0, 1);
+    offer(2, bucket_x, 1, 0, 2);
+    offer(5, bucket_x, -1, 0, 3);
+    offer(7, bucket_x, 1, 0, 0);
+    offer(3, bucket_y, 1, 0, 2);
     cycles(1);
     arbiter_idle();
     expect_grant("merge", bucket_x, 2, 1'b0, 1'b0);
@@ -126,50 +132,51 @@ module sfm_top_units_tb;
     check(bank_req_valid === 1'b0, "idle after two grants");
     cycles(1);
     check(credit === 8'd0, "credits are single pulses");
-    for (int c = 0; c < 3; c++) begin
-      check(debug_response === 1'b0, "lane grants give no debug response");
-      cycles(1);
-    end
+    check(response_mask === 9'd0, "delay line early");
+    cycles(1);
+    check(response_mask === 9'b0_1010_0101, $sformatf("delay line mask %b at grant plus 4", response_mask));
+    check(response_tag[0] == 2'd1 && response_tag[2] == 2'd2 && response_tag[5] == 2'd3 && response_tag[7] == 2'd0,
+          "delay line tags");
+    cycles(1);
+    check(response_mask === 9'b0_0000_1000 && response_tag[3] == 2'd2, "delay line of the second grant");
+    cycles(1);
+    check(response_mask === 9'd0, "delay line empty");
 
     // mode operations merge with a lookup, set wins
-    offer(1, bucket_z, 0, 1);
-    offer(4, bucket_z, 0, 2);
-    offer(6, bucket_z, -1, 0);
+    offer(1, bucket_z, 0, 1, 0);
+    offer(4, bucket_z, 0, 2, 0);
+    offer(6, bucket_z, -1, 0, 1);
     cycles(1);
     arbiter_idle();
     expect_grant("mode merge", bucket_z, -1, 1'b1, 1'b0);
     cycles(1);
     check(credit === 8'b0101_0010, $sformatf("mode merge: credits %b", credit));
     cycles(3);
+    check(response_mask === 9'b0_0100_0000, $sformatf("mode merge: only the lookup is answered, mask %b", response_mask));
 
     // a lone mode-clear ignores its delta field
-    offer(2, bucket_z, 1, 2);
+    offer(2, bucket_z, 1, 2, 0);
     cycles(1);
     arbiter_idle();
     expect_grant("mode clear", bucket_z, 0, 1'b0, 1'b1);
     cycles(4);
+    check(response_mask === 9'd0, "mode clear gets no response");
 
     // debug lookup merges like a lane with delta 0
-    offer(8, bucket_y, 0, 0);
-    offer(3, bucket_y, 1, 0);
-    offer(6, bucket_y, 1, 0);
+    offer(8, bucket_y, 0, 0, 0);
+    offer(3, bucket_y, 1, 0, 1);
+    offer(6, bucket_y, 1, 0, 2);
     cycles(1);
     arbiter_idle();
     expect_grant("debug merge", bucket_y, 2, 1'b0, 1'b0);
-    cycles(1);
-    check(credit === 8'b0100_1000, $sformatf("debug merge: credits %b", credit));
-    cycles(2);
-    check(debug_response === 1'b0, "debug response early");
-    cycles(1);
-    check(debug_response === 1'b1, "debug response at grant plus 4");
-    cycles(1);
-    check(debug_response === 1'b0, "one debug response for one grant");
+    cycles(4);
+    check(response_mask === 9'b1_0100_1000, $sformatf("debug merge mask %b", response_mask));
 
     // round robin over nine distinct buckets, two rounds
     for (int round = 0; round < 2; round++) begin
       cycles(2);
       for (int i = 0; i < 9; i++) begin
-        offer(i, 36'(i * 4099 + 17), 1, 0);
+        offer(i, 36'(i * 4099 + 17), 1, 0, 0);
       end
       cycles(1);
       arbiter_idle();
@@ -196,7 +203,7 @@ module sfm_top_units_tb;
     // saturated requesters, each asking again right after its grant, share the bank evenly
     cycles(2);
     for (int i = 0; i < 9; i++) begin
-      offer(i, 36'(i * 4099 + 17), 1, 0);
+      offer(i, 36'(i * 4099 + 17), 1, 0, 0);
       grants[i] = 0;
     end
     cycles(1);
@@ -216,7 +223,7 @@ module sfm_top_units_tb;
       end
       request_valid = '0;
       if (last_pick >= 0) begin
-        offer(last_pick, 36'(last_pick * 4099 + 17), 1, 0);
+        offer(last_pick, 36'(last_pick * 4099 + 17), 1, 0, 0);
       end
       last_pick = who;
       cycles(1);
@@ -229,7 +236,7 @@ module sfm_top_units_tb;
 
     // sweep reservations suppress the next cycle
     cycles(3);
-    offer(4, bucket_x, 1, 0);
+    offer(4, bucket_x, 1, 0, 0);
     bank_sweep = 1'b1;
     cycles(1);
     request_valid = '0;
@@ -249,12 +256,9 @@ module sfm_top_units_tb;
   endtask
 
   // capture buffer
-  logic             cap_req_valid;
-  logic [2:0]       cap_req_bank;
-  logic [1:0]       cap_req_op;
-  logic [1:0]       cap_req_tag;
-  logic [7:0]       cap_credit;
   logic [7:0]       cap_valid;
+  logic [7:0]       cap_mask;
+  logic [7:0][1:0]  cap_tag;
   logic [7:0][15:0] cap_min;
   logic [7:0]       cap_mode;
   logic             rsp_valid;
@@ -266,12 +270,9 @@ module sfm_top_units_tb;
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (1'b0),
-    .lookup_req_valid (cap_req_valid),
-    .lookup_req_bank  (cap_req_bank),
-    .lookup_req_op    (cap_req_op),
-    .lookup_req_tag   (cap_req_tag),
-    .lookup_credit    (cap_credit),
     .bank_valid       (cap_valid),
+    .bank_mask        (cap_mask),
+    .bank_tag         (cap_tag),
     .bank_min         (cap_min),
     .bank_mode        (cap_mode),
     .lookup_rsp_valid (rsp_valid),
@@ -281,27 +282,17 @@ module sfm_top_units_tb;
   );
 
   task automatic capture_idle();
-    cap_req_valid = 1'b0;
-    cap_req_bank = '0;
-    cap_req_op = '0;
-    cap_req_tag = '0;
-    cap_credit = '0;
     cap_valid = '0;
+    cap_mask = '0;
+    cap_tag = '0;
     cap_min = '0;
     cap_mode = '0;
   endtask
 
-  // the lane's request, as the buffer sees it at the lane's pins
-  task automatic send(input int bank, input int op, input int tag);
-    cap_req_valid = 1'b1;
-    cap_req_bank = 3'(bank);
-    cap_req_op = 2'(op);
-    cap_req_tag = 2'(tag);
-  endtask
-
-  // a bank's response, three cycles after the credit pulse of the grant it answers
-  task automatic answer(input int bank, input int minimum, input bit mode);
+  task automatic answer(input int bank, input bit mine, input int tag, input int minimum, input bit mode);
     cap_valid[bank] = 1'b1;
+    cap_mask[bank] = mine;
+    cap_tag[bank] = 2'(tag);
     cap_min[bank] = 16'(minimum);
     cap_mode[bank] = mode;
   endtask
@@ -317,43 +308,18 @@ module sfm_top_units_tb;
     cycles(2);
     check(rsp_valid === 1'b0, "capture idle after reset");
 
-    // four lookups and a mode request, granted out of order
-    send(3, 0, 2);
-    cycles(1);
-    send(1, 0, 0);
-    cycles(1);
-    send(5, 0, 3);
-    cycles(1);
-    send(6, 0, 1);
-    cycles(1);
-    send(0, 1, 0);
-    cycles(1);
-    capture_idle();
-    cycles(1);
-    cap_credit[3] = 1'b1;
-    cap_credit[0] = 1'b1;
-    cycles(1);
-    capture_idle();
-    cap_credit[1] = 1'b1;
-    cycles(1);
-    capture_idle();
-    cap_credit[5] = 1'b1;
-    cap_credit[6] = 1'b1;
-    cycles(1);
-    capture_idle();
-
-    // bank 0 answers another requester's lookup merged with our mode request
-    answer(3, 302, 1'b0);
-    answer(0, 999, 1'b1);
+    // tag 2 first, tag 0 next, tags 3 and 1 together from two banks
+    answer(3, 1'b1, 2, 302, 1'b0);
+    answer(0, 1'b0, 0, 999, 1'b1);
     cycles(1);
     capture_idle();
     check(rsp_valid === 1'b0, "tag 2 held until tag 0");
-    answer(1, 100, 1'b1);
+    answer(1, 1'b1, 0, 100, 1'b1);
     cycles(1);
     capture_idle();
     expect_response("out of order, tag 0", 0, 100, 1'b1);
-    answer(5, 503, 1'b1);
-    answer(6, 601, 1'b0);
+    answer(5, 1'b1, 3, 503, 1'b1);
+    answer(6, 1'b1, 1, 601, 1'b0);
     cycles(1);
     capture_idle();
     expect_response("out of order, tag 1", 1, 601, 1'b0);
@@ -362,114 +328,38 @@ module sfm_top_units_tb;
     cycles(1);
     expect_response("out of order, tag 3", 3, 503, 1'b1);
     cycles(1);
-    check(rsp_valid === 1'b0, "one response for each granted lookup");
-
-    // only the cycle three after the credit pulse counts
-    send(2, 0, 0);
-    cycles(1);
-    capture_idle();
-    cycles(1);
-    cap_credit[2] = 1'b1;
-    cycles(1);
-    capture_idle();
-    cycles(1);
-    answer(2, 111, 1'b0);
-    cycles(1);
-    capture_idle();
-    check(rsp_valid === 1'b0, "response a cycle early is not taken");
-    answer(2, 222, 1'b1);
-    cycles(1);
-    capture_idle();
-    expect_response("response on time", 0, 222, 1'b1);
-    answer(2, 333, 1'b0);
-    cycles(1);
-    capture_idle();
-    check(rsp_valid === 1'b0, "response a cycle late is not taken");
-
-    // the lane's next request to the bank overtakes the response in flight
-    send(4, 0, 1);
-    cycles(1);
-    capture_idle();
-    cap_credit[4] = 1'b1;
-    cycles(1);
-    capture_idle();
-    cycles(1);
-    send(4, 0, 2);
-    cycles(1);
-    capture_idle();
-    answer(4, 401, 1'b0);
-    cycles(1);
-    capture_idle();
-    expect_response("tag of the response in flight", 1, 401, 1'b0);
-    cap_credit[4] = 1'b1;
-    cycles(1);
-    capture_idle();
-    cycles(2);
-    answer(4, 402, 1'b1);
-    cycles(1);
-    capture_idle();
-    expect_response("tag of the next request", 2, 402, 1'b1);
-    cycles(1);
-    check(rsp_valid === 1'b0, "no response left");
+    check(rsp_valid === 1'b0, "one response for each answer");
 
     // one each cycle, in order, wrapping the tags
-    for (int c = 0; c < 11; c++) begin
-      capture_idle();
-      if (c < 6) begin
-        send(c, 0, (c + 3) % 4);
-      end
-      if (c >= 2 && c < 8) begin
-        cap_credit[c - 2] = 1'b1;
-      end
-      if (c >= 5) begin
-        answer(c - 5, 1000 + c - 5, c[0]);
-      end
+    for (int k = 0; k < 6; k++) begin
+      answer(k % 8, 1'b1, k % 4, 1000 + k, k[0]);
       cycles(1);
-      if (c >= 5) begin
-        expect_response($sformatf("stream %0d", c - 5), (c - 2) % 4, 1000 + c - 5, c[0]);
-      end
+      capture_idle();
+      expect_response($sformatf("stream %0d", k), k % 4, 1000 + k, k[0]);
     end
-    capture_idle();
     cycles(1);
     check(rsp_valid === 1'b0, "stream ends");
   endtask
 
-  // verdict pack and buffer
+  // verdict buffer
   logic        lane_valid;
   logic [71:0] lane_data;
-  logic [55:0] lane_packed;
   logic        vrd_credit;
   logic        vrd_valid;
   logic [71:0] vrd_data;
   logic        vrd_ready;
-
-  sfm_verdict_pack u_pack (
-    .lane_data   (lane_data),
-    .packed_data (lane_packed)
-  );
 
   sfm_verdict_buffer u_verdict (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (1'b0),
     .lane_valid (lane_valid),
-    .lane_data  (lane_packed),
+    .lane_data  (lane_data),
     .vrd_credit (vrd_credit),
     .vrd_valid  (vrd_valid),
     .vrd_data   (vrd_data),
     .vrd_ready  (vrd_ready)
   );
-
-  // every action in turn, with a cookie only for action 1 and an MSS only for action 2
-  function automatic logic [71:0] verdict_of(input int number);
-    logic [1:0]  action;
-    logic [31:0] cookie;
-    logic [15:0] mss;
-    action = 2'(number);
-    cookie = action == 2'd1 ? 32'(number) * 32'h9E37_79B9 : 32'd0;
-    mss = action == 2'd2 ? 16'(number) * 16'h3B1D : 16'd0;
-    return {action, 22'(number * 2654435), cookie, mss};
-  endfunction
 
   task automatic test_verdict();
     int credits;
@@ -512,7 +402,7 @@ module sfm_top_units_tb;
         check(vrd_data === last_data, "verdict changed while stalled");
       end
       if (vrd_valid === 1'b1 && ready_now) begin
-        check(vrd_data === verdict_of(received), $sformatf("verdict %0d out of order, saw %h", received, vrd_data));
+        check(vrd_data === 72'(received), $sformatf("verdict %0d out of order, saw %0d", received, vrd_data));
         received++;
         last_valid = 1'b0;
       end else begin
@@ -527,7 +417,7 @@ module sfm_top_units_tb;
       check(credits <= 2, "more than two verdict credits");
       send_now = credits > 0 && (c < 1500 || ($urandom % 3) == 0) && c < 2900;
       lane_valid = send_now;
-      lane_data = verdict_of(sent);
+      lane_data = 72'(sent);
       if (send_now) begin
         sent++;
         credits--;
