@@ -400,3 +400,25 @@ an estimate in that respect.
      - not routed
      -
      - balaka_sfm_seventh_pass.rst
+   * - top-g15
+     - ``balaka_sfm``
+     - placement with responses timed from the credit pulses and verdicts packed (ec44e50), global
+       placement stopped at an overflow of 0.27, since it diverged otherwise (GPL-0305), 4 threads
+     - -524.6 at placement
+     - -269,114 at placement
+     -
+     - 467,120 at placement (top-g11s 464,106)
+     - not routed
+     - 39,405 cells of the top's own logic
+     - balaka_sfm_eighth_pass.rst
+   * - top-g11s
+     - ``balaka_sfm``
+     - placement of top-g11's floorplan on the partition's present views, global placement stopped at an
+       overflow of 0.27, 3 threads
+     - -724.1 at placement
+     - -372,690 at placement
+     -
+     - 464,106 at placement
+     - not routed
+     - 36,399 cells of the top's own logic
+     - balaka_sfm_eighth_pass.rst

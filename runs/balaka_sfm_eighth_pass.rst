@@ -1,0 +1,91 @@
+balaka_sfm eighth pass: fewer crossbar wires, and the first routed top database
+==============================================================================
+
+The seventh pass ended with fewer wires across the die as the change left to try
+(``runs/balaka_sfm_seventh_pass.rst``). This pass made it in the top's RTL (run top-g15), judged it at
+the global route of its placement against the same placement of the old RTL (top-g11s), and took it out
+again. In parallel the detailed route of top-g11 was run to the end of its first iteration, so that the top
+has a routed database for the finishing stages, however dirty.
+
+Fewer wires: top-g15
+--------------------
+
+At ec44e50 the response buses lose the requester masks and tags. The capture buffer beside each lane
+keeps the operation and tag of its lane's last request to each bank, sees the lane's credit pulses at the
+lane's pins and captures a bank's response exactly three cycles after a credit pulse for a lookup. The
+arbiters keep a delay line for the debug lookup's grant alone, and the request buses no longer carry
+tags to the arbiters. A verdict pack beside each lane puts the cookie and the MSS into one field, so a
+verdict crosses to the west edge on 56 wires in place of 72. Together these take 192 point-to-point mask
+and tag wires, 16 request wires and 128 verdict wires off the die. The partition is unchanged.
+
+The unit bench of the top's units was extended for the new capture buffer (grants out of order, a
+response a cycle early and a cycle late, the lane's next request to a bank before the response to its last
+one) and fails on a delay of four cycles and on a buffer that ignores the operation (14 and 4 errors). The
+arbiter proof (``make equiv-arbiter``) compares the debug bit with bit 8 of the old mask and passes, and
+fails on its planted fault. The top's bench passes (``signoff run signoff/balaka_sfm.toml --only
+lock,design,bench``), and ``make reset-x`` passes once the capture buffer's tag flops, which have no
+reset, are listed. Coverage and mutants were not run on this RTL.
+
+Synthesis gives the top 39,405 cells, 3,006 more than at 622e2f6: the arbiters lose 1,120, and the
+capture buffers gain 3,712 (599 to 1,063 cells each, 74 to 170 flops).
+
+Global placement of top-g15 diverged with the flow's settings, on 4 threads and again on 7:
+
+.. code-block:: text
+
+   [INFO GPL-0089] Routability finished. Reverting to minimal observed routing congestion, could not reach target.
+        2390 |   0.2649 |  1.175622e+06 |   -0.10% |  4.50e-06 |
+        2400 |   0.3029 |  1.254730e+06 |   +6.73% |  6.58e-06 |
+        2410 |   0.6365 |  2.382255e+06 |  +89.86% |  8.97e-06 |
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
+top-g11 had diverged in the same way (``GPL-0324``, at iteration 1210), but after the second
+timing-driven iteration at an overflow of 0.19, whose snapshot the placer went back to (``GPL-0999 Revert
+to iter: 1176 overflow: 0.217``). top-g15 diverges at an overflow of 0.23 to 0.26, before that iteration,
+so there is no snapshot. A run that ended the
+routability loop at a target of 1.15 diverged at the same point. Both placements were therefore made
+again with one setting added, ``GLOBAL_PLACEMENT_ARGS=-overflow 0.27``, which stops global placement
+before the divergence: top-g15 at ec44e50 (4 threads) and top-g11s, the RTL and floorplan of top-g11
+from its saved floorplan with the partition's present views (3 threads). Both then went through the
+flow's resizing and detailed placement, and ``make grt-probe`` routed each placement globally with no
+extra iterations (7 and 3 threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-g11s
+     - top-g15
+   * - cells of the top's own logic (synthesis)
+     - 36,399
+     - 39,405
+   * - placer's least weighted routing congestion
+     - 1.183
+     - 1.132
+   * - setup at detailed placement (ps)
+     - -724.1
+     - -524.6
+   * - global-route wirelength (um)
+     - 1,773,004
+     - 1,692,274
+   * - overflow M2
+     - 144,034
+     - 155,649
+   * - overflow M4
+     - 175,215
+     - 157,024
+   * - overflow M6
+     - 136,065
+     - 141,172
+   * - overflow, all layers
+     - 464,106
+     - 467,120
+
+The wires are 4.6% shorter, but the overflow is not less. By band (``make congestion-bands-balaka_sfm``),
+top-g15 moves it into the channels beside the lanes, where its larger capture buffers stand: horizontal
+overflow in the south channel 8,668 against 5,000, in the middle channel 4,875 against 2,398, and
+vertical overflow over the north row between x = 57 and 114 um 10,710 against 2,211. The wires that
+this change removes are long ones, while the congested gcells hold the local wiring of the units in the
+channels together with the through traffic. The change is taken out again (4f207b6), since it adds
+3,006 cells and does not make the top more routable. The comparison also shows that top-g11's placement,
+stopped by its divergence at 0.217, overflowed less (409,126) than the same design stopped at 0.27.
