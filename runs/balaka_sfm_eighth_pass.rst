@@ -1,5 +1,5 @@
 balaka_sfm eighth pass: fewer crossbar wires, and the first routed top database
-==============================================================================
+===============================================================================
 
 The seventh pass ended with fewer wires across the die as the change left to try
 (``runs/balaka_sfm_seventh_pass.rst``). This pass made it in the top's RTL (run top-g15), judged it at
