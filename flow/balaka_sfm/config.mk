@@ -86,3 +86,6 @@ export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/setup.tcl
 export PRE_DETAIL_ROUTE_TCL = $(BLOCK_DIR)/detail_route.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# finishing
+export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final_report.tcl
