@@ -223,6 +223,11 @@ picture-%:
 	PICTURE_DB=$(or $(DB),$(RESULTS)/3_place.odb) PICTURE_BOXES=build/picture/$*.boxes $(OPENROAD) flow/picture.tcl
 	PICTURE_BOXES=build/picture/$*.boxes PICTURE_PNG=$(or $(PNG),doc/images/$*_place.png) $(PYTHON_EXE) flow/picture.py
 
+# the final report's routing image of a variant, scaled down for the README (ImageMagick)
+route-picture-%:
+	convert build/flow/$*/reports/asap7/$*/$(VARIANT)/final_routing.webp.png -resize 800x -strip -colors 32 \
+	  $(or $(PNG),doc/images/$*_route.png)
+
 # the top's timing on the partition's views, the use of its channels and a picture of the layout
 TOP_RESULTS = build/flow/balaka_sfm/results/asap7/balaka_sfm/$(VARIANT)
 

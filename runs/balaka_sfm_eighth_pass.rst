@@ -89,3 +89,90 @@ this change removes are long ones, while the congested gcells hold the local wir
 channels together with the through traffic. The change is taken out again (4f207b6), since it adds
 3,006 cells and does not make the top more routable. The comparison also shows that top-g11's placement,
 stopped by its divergence at 0.217, overflowed less (409,126) than the same design stopped at 0.27.
+
+The first routed database of the top: top-g11r
+----------------------------------------------
+
+top-g11r is top-g11 (RTL of 622e2f6, which the present RTL equals) taken from its saved global route
+through detailed routing, fill, the final report and the GDS, with the first iteration of detailed routing
+as the last (``DETAILED_ROUTE_END_ITERATION=0 ALLOW_CONGESTION=1 SKIP_ANTENNA_REPAIR_POST_DRT=1``, 8
+threads on cores 0 to 7, then ``do-5_3_fillcell do-5_route do-finish do-gds``):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 1150962.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short                0  76156   6883  43642   2816  56341   8042  82019  17988  94158  12562  17715
+   eolKeepOut           0  27154      0  30468      0  48776      0 146783      0 202145      0  30030
+   Total wire length = 1700985 um.
+   5_2_route                       7248          24732
+
+The iteration took 2 h 01 min, against 3 h 40 min for the same iteration in the sixth pass on a busier
+machine, and ended with the same count within 0.5%. The final report stopped once on the kit's M8 and M9
+without resistance (``PSM-0021``), and ``flow/balaka_sfm/final_report.tcl`` now gives them the extraction
+rules' figures before it. The GDS (250 MB) holds the eight partitions from the partition's views.
+
+The layout picture in the README is the final report's routing image of this run, scaled down by
+``make route-picture-balaka_sfm VARIANT=g11r``. The router's markers cover the west lanes and the channels
+of the south half, and lane 7 is almost free of them.
+
+Sign-off of top-g11r
+~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/balaka_sfm.toml -D variant=g11r --only ...`` ran every check but bench,
+coverage and mutants (which CI runs at this RTL), gatesim, rtl, frozen, drc, lvs, rebuilt, faults and
+record, on 8 cores in 24 minutes. The checks that the layout was missing
+now pass: placement, grid, equiv, parasitics, corners, power, sdc, constrained, exceptions and levels, and
+antenna has nothing to judge, since the kit has no antenna rules. Their rows are taken out of
+``signoff/pending``. structure and crossings passed once ``signoff/balaka_sfm.toml`` listed the register
+port's two unread address bits and the top's five crossings (a second run with ``--only
+structure,crossings``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top-g11r
+   * - slack
+     - setup -491.6 ps in func at SS (``u_threshold/window_count``, 1,114 endpoints), -931.4 ps in shift
+       (``rst_n`` to an arbiter's clock gate enable); hold -11.4 ps at SS, -32.3 ps at FF (72 endpoints)
+   * - clocks
+     - port registers up to 59.2 ps off the mean arrival at SS (at most 47.15 ps), clock slew 101.6 ps at TT
+       (at most 60 ps)
+   * - electrical
+     - 910 pins over their slew limit at SS, the worst 2.912 ns on ``u_reset_pipe/g_lane[4].u_stage``
+   * - ir
+     - VDD 2.743%, VSS 4.961% (at most 1.5%)
+   * - routing
+     - 44 of 48 rule items fail, Cut_Short on V5 (13,255) and V6 (11,287) the largest
+   * - macros
+     - the placement used lane-bal4's tree views, whose LEF differs from the routed partition's in 10
+       obstructions
+   * - goals
+     - no figure for the record interval, because the bench was not run in this run
+
+The project's checks on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make flat-timing CORNER=slow`` (every lane copy's netlist and SPEF)
+     - setup -491.6 ps (TNS -209.9 ns, 1,233 endpoints), hold -9.6 ps, FAIL
+   * - ``make flat-timing CORNER=fast``
+     - setup +50.4 ps, hold -37.3 ps (428 endpoints, chiefly scan inputs to the lanes), FAIL
+   * - ``make clock-reports-balaka_sfm``
+     - skew 195.9 ps and insertion 689.5 ps at SS, skew 155.3 ps at FF (100 ps and 600 ps), FAIL
+   * - ``make rules-balaka_sfm``
+     - padding 0, reserved M7 1 (an obstruction at x = 341.072 um), non-leaf clock layers 29, FAIL
+   * - ``make scan-shift`` on the top's and the partition's final netlists
+     - 36 chains, 58,189 flops, every bit, PASS
+   * - ``make handoff VARIANT=g11r``
+     - the top's LEF and one Liberty view a corner, each in its own session, with the netlists, SPEF,
+       SDC and GDS of both levels in ``build/handoff``
+
+The worst setup path at SS lies inside the threshold controller's window counter, and the shift-mode
+misses on ``rst_n`` run to clock gate enables across the die. The figures rest on a layout with over a
+million shorts, so they are those of a dirty route, and they were not compared with the placement's. Not
+run on top-g11r: gate-level simulation, the proof against the RTL, DRC and LVS.

@@ -422,3 +422,14 @@ an estimate in that respect.
      - not routed
      - 36,399 cells of the top's own logic
      - balaka_sfm_eighth_pass.rst
+   * - top-g11r
+     - ``balaka_sfm``
+     - top-g11 through the first iteration of detailed routing, fill, final report and GDS (622e2f6),
+       8 threads
+     - -491.6 (sign-off, func, SS)
+     - -209,940 (flat timing, SS)
+     - -32.3 (sign-off, FF)
+     - 467,422 after the tree (top-g11)
+     - 1,150,962 router violations after the first iteration
+     - 8,588 um2 of the top's cells (sign-off)
+     - balaka_sfm_eighth_pass.rst

@@ -98,3 +98,39 @@ input_ns = [0.0, 0.0]
 output_ns = [0.0, 0.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
+
+[[allow]]
+what = "unread_input"
+names = ["csr_addr[0]", "csr_addr[1]"]
+reason = "every register is a 32-bit word, so the byte offset within the word selects nothing"
+
+# clock domains: clk, reg_clk and the two asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_core.acknowledge", "u_reg_core.irq", "u_reg_port.request"]
+reason = "request, acknowledgment and interrupt levels of the four-phase register port, each through a two-stage sfm_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reset_pipe.u_port_sync.stage"]
+modes = ["func"]
+reason = "register port reset, synchronized in reg_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_pipe.u_core_sync.stage"]
+modes = ["func"]
+reason = "core reset, synchronized in clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_core.read_data"]
+to = ["u_reg_port.csr_rdata"]
+reason = "read data held by the core while its acknowledgment is high, taken in reg_clk when the synchronized acknowledgment arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.address", "u_reg_port.write", "u_reg_port.write_data"]
+reason = "address, direction and write data held by the protocol while the request is high, taken in clk behind the synchronized request"

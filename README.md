@@ -14,18 +14,18 @@ crossbars, the controllers, the key store and the register port.
 the port units along the south pin edge, one colour for each unit. Made by
 `make picture-sfm_lane DB=... PNG=doc/images/sfm_lane_route.png`.
 
-![balaka_sfm placed](doc/images/balaka_sfm_place.png)
+![balaka_sfm routed](doc/images/balaka_sfm_route.png)
 
-`balaka_sfm` after the clock tree in run top-g11 (RTL of 622e2f6), on the partition's abstract: the eight
-lanes in the L's slots and the top's logic in the channels, one colour for each unit. The bank arbiters
-stretch along the vertical channels between the columns (bank 0 orange, bank 2 red, bank 3 purple, bank 5
-pink), the key store (blue) and the threshold controller (green) stand in the north channel along the leg,
-and the verdict buffers and the register block in the west channel. Global routing of this placement
-overflows horizontally. Made by `make picture-balaka_sfm DB=.../g11/4_cts.odb`.
+`balaka_sfm` after the first iteration of detailed routing in run top-g11r (RTL of 622e2f6, which the
+present RTL equals), on the partition's abstract: the eight lanes in the L's slots with the top's M6 (pink)
+and M7 (blue) wires over them, and the router's markers (white) over the west lanes and the channels of
+the south half. The route has 1,150,962 violations. Made by `make route-picture-balaka_sfm VARIANT=g11r`
+from the flow's final report image.
 
 The design is not signed off. The partition is routed with its own balanced clock tree and its sign-off run
 ends in SIGNOFF PASS, but the project's rule report still finds non-leaf clock nets with short stretches on
-lower layers. The top does not route (see Status).
+lower layers. The top does not route clean: its first routed database, GDS and sign-off run come from a
+detailed route with over a million violations (see Status).
 
 ## Targets and results
 
@@ -50,16 +50,20 @@ top-g11 have the RTL of 622e2f6.
 | manufacturability rules, partition (own rule report) | 0 violations of each | padding 0, reserved M6 0, non-leaf clock layers 3 (2.04 to 2.83 um on M4; 6 on eco_bal4), not met | eco_moves_bal4, f9e6d82 |
 | SLVT share | at most 28% of cells | 12.0% (`sfm_lane`, routed) | eco_moves_bal4, f9e6d82 |
 | partition utilization | 54% | 54.2% placed with padding; 58.6% routed | lane-place-1, lane-bal4 |
+| setup, `balaka_sfm` (sign-off, on a route with 1,150,962 violations) | at least 0 | -491.6 ps in func at SS on `u_threshold/window_count` (1,114 endpoints), -931.4 ps in shift on `rst_n` to an arbiter's clock gate; flat timing -491.6 ps, TNS -209.9 ns, not met | top-g11r, 622e2f6, scripts acb96c5 |
+| hold, `balaka_sfm` (sign-off, same route) | at least 0 | -11.4 ps at SS, -32.3 ps at FF (72 endpoints); flat timing -37.3 ps at FF (428 endpoints, chiefly scan inputs to the lanes), not met | top-g11r |
 | setup, `balaka_sfm` (flow's timer, after the tree and repair) | at least 0 | -238.0 ps on `u_reg_core/read_data[8]`, TNS -7.4 ns on 1,639 endpoints (-303.9 ps and -47.6 ns on top-g2; -469.4 ps and -249.0 ns on top-g10 with the arbiters fenced; -283.4 ps and -25.3 ns on top-g11), not met | top-g8, RTL d6fa7e3, scripts f10a31d; top-g10 and top-g11, 622e2f6 |
 | hold, `balaka_sfm` (flow's timer, after hold repair) | at least 0 | +15.0 ps at the 15 ps margin with 4,361 hold cells (11,031 buffers and -28.2 ps on top-g2; 3,702 cells on top-g10, 4,361 on top-g11) | top-g8, RTL d6fa7e3, scripts f10a31d; top-g10, top-g11 |
-| routing, `balaka_sfm` | no overflow, 0 router violations | 467,422 of global-route overflow after the tree, horizontal on M2, M4 and M6, with the arbiters in the vertical channels, and 1,146,221 router violations after the first iteration of detailed routing (558,797 on top-g2 with the flow's model of the lanes' reserved M6 and free M7; 1,003,191 on top-t6 before it; 637,909 on top-g8, vertical in the west channel; 1,611,292 on top-g10 with the arbiters fenced under their lanes; with the crossbar pins on the partition's north edge 453,087 to 606,125 and with the north row mirrored about the y axis 461,838 at placement, against 409,126 for top-g11's placement), not met | top-g11, 622e2f6, scripts 9c5f8e9; top-g2, ee2cbe7; top-g8, d6fa7e3; top-g10, 622e2f6; top-g12 to top-g14, a2cacdb to 006b1f6 |
-| clock insertion and skew across the hierarchy | 600 ps, 100 ps | top registers 488 to 644 ps, lane registers about 534 to 584 ps at SS (placement parasitics, channel-tap tree), not met | top-t4, 0a54f3f |
-| static drop, top share | at most 1.5% | VDD 3.50%, VSS 3.87% (early analysis, assumed bumps), not met | top-place-1, 7f888d7 |
+| routing, `balaka_sfm` | no overflow, 0 router violations | 1,150,962 router violations after the first iteration of detailed routing on top-g11r, whose sign-off fails 44 of 48 routing rule items; 467,422 of global-route overflow after the tree, horizontal on M2, M4 and M6, with the arbiters in the vertical channels, and 1,146,221 router violations after the first iteration of detailed routing (558,797 on top-g2 with the flow's model of the lanes' reserved M6 and free M7; 1,003,191 on top-t6 before it; 637,909 on top-g8, vertical in the west channel; 1,611,292 on top-g10 with the arbiters fenced under their lanes; with the crossbar pins on the partition's north edge 453,087 to 606,125 and with the north row mirrored about the y axis 461,838 at placement, against 409,126 for top-g11's placement; with responses timed from the credit pulses and packed verdicts 467,120 against 464,106 for the same placement settings, top-g15 and top-g11s), not met | top-g11r and top-g11, 622e2f6, scripts 9c5f8e9; top-g15, ec44e50; top-g2, ee2cbe7; top-g8, d6fa7e3; top-g10, 622e2f6; top-g12 to top-g14, a2cacdb to 006b1f6 |
+| clock insertion and skew across the hierarchy (own script, flat) | 600 ps, 100 ps | insertion 689.5 ps and skew 195.9 ps at SS, skew 155.3 ps at FF, not met | top-g11r |
+| port registers off the mean arrival, top (sign-off) | at most 47.15 ps | 59.2 ps at SS (299 of 603), not met | top-g11r |
+| static drop, top share (sign-off) | at most 1.5% | VDD 2.743%, VSS 4.961% (early analysis VDD 3.50%, VSS 3.87%), not met | top-g11r; top-place-1, 7f888d7 |
+| manufacturability rules, top (own rule report) | 0 violations of each | padding 0, reserved M7 1, non-leaf clock layers 29 (arbiters' slot clocks on M3), not met | top-g11r |
 | outline | 2:1 L | 568.512 x 284.04 um, 2.0015:1, packet buffer corner blocked | top-place-1, 7f888d7 |
 | top channels | at most 12 um | 10.94 to 11.97 um as built | top-place-1, 7f888d7 |
 | coverage (sign-off) | 90% of lines and branches | partition 100% and 100%; top 100% and 99.46% | partition whole run on eco_moves_bal4 at f9e6d82; top function run at 622e2f6 |
 | mutants caught (sign-off) | the command's bars (85% of all, 70% of control) | partition 30 of 30 and 20 of 20 with the lane bench (28 of 30 by the top's bench alone); top 30 of 30 and 19 of 20, one survivor listed below | partition whole run at f9e6d82; top function run at 622e2f6 |
-| scan shift through every chain (own script) | every bit | partition 4 chains, 6,313 flops; top and lanes 36 chains, 57,597 flops (clock-tree netlist of the top) | eco_moves_bal4; top-t4 |
+| scan shift through every chain (own script) | every bit | partition 4 chains, 6,313 flops; top and lanes 36 chains, 58,189 flops (final netlist of the top) | eco_moves_bal4; top-g11r |
 | cells | about 215,000 | about 296,900 (8 x 32,557 + 36,399), not met | eco_bal4, top-g10 (synthesis) at 622e2f6 |
 | SipHash engines | 3 or 4, nearer 215,000 | 3 | first synthesis |
 
@@ -143,9 +147,26 @@ Known weaknesses of the bench: the run `test=review` stopped in its hazard cases
 bench's model has room for a sibling. Seeds 1 (the sign-off command's), 3, 4, 5, 6 and 7 now pass; other
 seeds were not run.
 
-Not run at the top: detailed routing beyond its first iteration, GDS, the layout checks, a whole sign-off
-run, flat timing and the hand-off views, all of which need a routed database. The open items stand in
-`signoff/pending`, and the runs of the review's faults R1 to R12 in `runs/design_review_runs.rst`.
+The eighth pass (`runs/balaka_sfm_eighth_pass.rst`) made the change that the seventh had left to try. The
+capture buffer beside each lane took a response's tag from its lane's own request and its cycle from the
+lane's credit pulse, so the response buses lost 192 mask and tag wires, and verdicts crossed packed in 56
+wires (run top-g15 at ec44e50). The global route of its placement was 4.6% shorter, but it overflowed by
+467,120 against 464,106 for the same placement of the old RTL (top-g11s), and the larger capture buffers
+added 3,006 cells in the channels beside the lanes, so the change was taken out again (4f207b6). Nine
+different attempts have now left the top unroutable, and the routing row of `signoff/pending` keeps the
+best figures. The same pass ran top-g11's detailed route to the end of its first iteration (run top-g11r,
+2 h 01 min on 8 threads, 1,150,962 violations) and took that database through fill, the final report and
+the GDS. The sign-off command's first run on the top's layout (every check but the function checks, gate
+simulation, the proof against the RTL, DRC and LVS, which were not run on it) passes placement, grid,
+equivalence, parasitics, corners, power, constraints, exceptions, structure, crossings and levels, and
+finds the misses of the targets table: setup and hold, clock arrival at the port registers and clock slew,
+slew at 910 pins, static drop and the routing rules. On the same database the project's flat timing, clock
+report and rule report fail with the figures above, the scan shift through all 36 chains passes, and the
+hand-off views were written.
+
+Not run at the top: a clean detailed route, DRC and LVS, gate-level simulation and the proof against the
+RTL. The open items stand in `signoff/pending`, and the runs of the review's faults R1 to R12 in
+`runs/design_review_runs.rst`.
 
 Surviving mutants: in the top, the reset of the arbiters' response mask pipeline, which no legal reset
 can show, because `rst_n` must stay low for at least 16 cycles and the four-stage pipeline shifts in zeros
@@ -155,8 +176,8 @@ review run now has a window that five cookies in one cycle decide, which catches
 extra bench. An extra bench does not count at a release, where the top's bench alone catches 28 of 30.
 
 RTL freeze is not declared. The reset stages that the fourth pass called for are in (622e2f6), but the top
-does not route at the present RTL, and the change that the fifth pass's count of wires calls for, fewer
-request wires across the die, has not been designed. The die outline in `doc/specification.rst` is derived
+does not route at the present RTL, and the eighth pass's fewer crossbar wires did not make it more
+routable. The die outline in `doc/specification.rst` is derived
 from the partition as built and stands as the limit.
 
 ## Use
@@ -176,8 +197,9 @@ and OpenSTA with OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, Python 3, and t
 | `make lane-abstract DB=...` | the partition's LEF, one Liberty view a corner (each in its own session, clock port undriven) and its GDS, for the top |
 | `make final-balaka_sfm` | the top on the partition's views |
 | `make grt-probe DB=...` | global routing of a saved top database with the top's router settings, to judge congestion (`LANE_LINES=master` puts the hand-off LEF's M6 lines back into the partition) |
+| `make route-picture-balaka_sfm VARIANT=...` | the final report's routing image of a top run, scaled down for this README (ImageMagick) |
 | `make congestion-bands-balaka_sfm REPORT=...` | the overflow in a global route's congestion report, by band of the top's rows and channels and by column |
-| `make handoff` | the top's LEF (reserved M7 tracks open) and one Liberty view a corner, with the netlists, SPEF, SDC and GDS of both levels, in `build/handoff` (not run yet: the top has no routed database) |
+| `make handoff` | the top's LEF (reserved M7 tracks open) and one Liberty view a corner, with the netlists, SPEF, SDC and GDS of both levels, in `build/handoff` (run on top-g11r, whose route is not clean) |
 | `make signoff` | both levels from a clean checkout to GDS with the ECO, the sign-off command at both levels and every check below |
 | `make equiv-arbiter`, `make equiv-threshold` | proofs that the bank arbiter and the threshold controller equal their earlier versions (SymbiYosys, z3); `EQUIV_BAD=1` runs each on a planted fault, which must fail |
 | `make reset-x`, `make reset-x-bad` | the four-state reset simulation in Icarus, and its run on a planted fault, which must fail |
