@@ -176,3 +176,23 @@ The worst setup path at SS lies inside the threshold controller's window counter
 misses on ``rst_n`` run to clock gate enables across the die. The figures rest on a layout with over a
 million shorts, so they are those of a dirty route, and they were not compared with the placement's. Not
 run on top-g11r: gate-level simulation, the proof against the RTL, DRC and LVS.
+
+What is left
+------------
+
+Both placements of this pass show the same balance: the wires that cross the die are fewer than its tracks
+over the whole height, while the gcells that overflow are those of the channels, where the top's own
+cells need M2 and M4 beside the through traffic. The arbiters are 20,416 of the top's 36,399 cells and
+3,027 of about 5,100 um2 of its cells in synthesis (8,588 um2 after repair and the tree on top-g11r), so the change that these figures point to next moves
+each bank's arbiter into the partition that holds the bank. The request buses would then end at the
+partition's pins instead of at arbiters in the channels, the merged request would no longer cross the
+partition's edge, and the channels would keep about 16,000 cells, near the plan's 15,000. The partition
+would grow by one arbiter (about 2,550 cells and 380 um2 before padding) and take 9 request groups of
+about 41 pins in place of the 43 pins of its merged request. That is a change of the partition's interface
+and of the plan's top, which needs its own review and a new partition before the top can be placed, and
+was not started in this pass.
+
+The worst setup path of top-g11r lies inside the threshold controller: ``window_count`` through its 32-bit
+increment and the compare with ``window`` to the counter's own reset, 1,360 ps of logic against 943 ps.
+Precomputing the window's last count takes the increment out of that path, but the register that holds it
+lags a window write by a cycle, which changes when a new window first ends. That was not made either.
