@@ -162,7 +162,9 @@ equivalence, parasitics, corners, power, constraints, exceptions, structure, cro
 finds the misses of the targets table: setup and hold, clock arrival at the port registers and clock slew,
 slew at 910 pins, static drop and the routing rules. On the same database the project's flat timing, clock
 report and rule report fail with the figures above, the scan shift through all 36 chains passes, and the
-hand-off views were written.
+hand-off views were written. What the figures point to next is each bank's arbiter inside the partition
+that holds the bank, since the overflowing gcells are those of the channels and the arbiters are 20,416 of
+the top's 36,399 cells there. That changes the partition's interface and needs its own review.
 
 Not run at the top: a clean detailed route, DRC and LVS, gate-level simulation and the proof against the
 RTL. The open items stand in `signoff/pending`, and the runs of the review's faults R1 to R12 in
