@@ -155,7 +155,7 @@ wires (run top-g15 at ec44e50). The global route of its placement was 4.6% short
 added 3,006 cells in the channels beside the lanes, so the change was taken out again (4f207b6). Nine
 different attempts have now left the top unroutable, and the routing row of `signoff/pending` keeps the
 best figures. The same pass ran top-g11's detailed route to the end of its first iteration (run top-g11r,
-2 h 01 min on 8 threads, 1,150,962 violations) and took that database through fill, the final report and
+2 h 01 min on 8 threads, 1,150,962 violations) and took that database through fill, the final report (with the hook of acb96c5) and
 the GDS. The sign-off command's first run on the top's layout (every check but the function checks, gate
 simulation, the proof against the RTL, DRC and LVS, which were not run on it) passes placement, grid,
 equivalence, parasitics, corners, power, constraints, exceptions, structure, crossings and levels, and
