@@ -172,10 +172,16 @@ The project's checks on the same database:
      - the top's LEF and one Liberty view a corner, each in its own session, with the netlists, SPEF,
        SDC and GDS of both levels in ``build/handoff``
 
+DRC and LVS ran afterwards in runs of their own (``--only drc``, 7 cores, 63 minutes; ``--only lvs``, 8
+cores, 14 minutes). The deck ran on 331 of the die's 1,653 windows and judged 66,514 markers in 31 rules,
+most of them via spacing (V4.S.1-2-3 15,092, V5.S.1-2-3 10,647, V6.S.1-2-3 8,437), besides 284,394 in 20
+rules that stock blocks break too. The trace of the GDS found 949 shorts between nets, VDD to VSS among
+them, and passes its other six items.
+
 The worst setup path at SS lies inside the threshold controller's window counter, and the shift-mode
 misses on ``rst_n`` run to clock gate enables across the die. The figures rest on a layout with over a
 million shorts, so they are those of a dirty route, and they were not compared with the placement's. Not
-run on top-g11r: gate-level simulation, the proof against the RTL, DRC and LVS.
+run on top-g11r: gate-level simulation and the proof against the RTL.
 
 What is left
 ------------

@@ -55,6 +55,7 @@ top-g11 have the RTL of 622e2f6.
 | setup, `balaka_sfm` (flow's timer, after the tree and repair) | at least 0 | -238.0 ps on `u_reg_core/read_data[8]`, TNS -7.4 ns on 1,639 endpoints (-303.9 ps and -47.6 ns on top-g2; -469.4 ps and -249.0 ns on top-g10 with the arbiters fenced; -283.4 ps and -25.3 ns on top-g11), not met | top-g8, RTL d6fa7e3, scripts f10a31d; top-g10 and top-g11, 622e2f6 |
 | hold, `balaka_sfm` (flow's timer, after hold repair) | at least 0 | +15.0 ps at the 15 ps margin with 4,361 hold cells (11,031 buffers and -28.2 ps on top-g2; 3,702 cells on top-g10, 4,361 on top-g11) | top-g8, RTL d6fa7e3, scripts f10a31d; top-g10, top-g11 |
 | routing, `balaka_sfm` | no overflow, 0 router violations | 1,150,962 router violations after the first iteration of detailed routing on top-g11r, whose sign-off fails 44 of 48 routing rule items; 467,422 of global-route overflow after the tree, horizontal on M2, M4 and M6, with the arbiters in the vertical channels, and 1,146,221 router violations after the first iteration of detailed routing (558,797 on top-g2 with the flow's model of the lanes' reserved M6 and free M7; 1,003,191 on top-t6 before it; 637,909 on top-g8, vertical in the west channel; 1,611,292 on top-g10 with the arbiters fenced under their lanes; with the crossbar pins on the partition's north edge 453,087 to 606,125 and with the north row mirrored about the y axis 461,838 at placement, against 409,126 for top-g11's placement; with responses timed from the credit pulses and packed verdicts 467,120 against 464,106 for the same placement settings, top-g15 and top-g11s), not met | top-g11r and top-g11, 622e2f6, scripts 9c5f8e9; top-g15, ec44e50; top-g2, ee2cbe7; top-g8, d6fa7e3; top-g10, 622e2f6; top-g12 to top-g14, a2cacdb to 006b1f6 |
+| DRC and LVS, top (sign-off) | clean | 66,514 judged deck markers in 31 rules on 331 of 1,653 windows; 949 shorts between nets in the trace of the GDS, not met | top-g11r |
 | clock insertion and skew across the hierarchy (own script, flat) | 600 ps, 100 ps | insertion 689.5 ps and skew 195.9 ps at SS, skew 155.3 ps at FF, not met | top-g11r |
 | port registers off the mean arrival, top (sign-off) | at most 47.15 ps | 59.2 ps at SS (299 of 603), not met | top-g11r |
 | static drop, top share (sign-off) | at most 1.5% | VDD 2.743%, VSS 4.961% (early analysis VDD 3.50%, VSS 3.87%), not met | top-g11r; top-place-1, 7f888d7 |
@@ -156,18 +157,18 @@ added 3,006 cells in the channels beside the lanes, so the change was taken out 
 different attempts have now left the top unroutable, and the routing row of `signoff/pending` keeps the
 best figures. The same pass ran top-g11's detailed route to the end of its first iteration (run top-g11r,
 2 h 01 min on 8 threads, 1,150,962 violations) and took that database through fill, the final report (with the hook of acb96c5) and
-the GDS. The sign-off command's first run on the top's layout (every check but the function checks, gate
-simulation, the proof against the RTL, DRC and LVS, which were not run on it) passes placement, grid,
+the GDS. The sign-off command's first runs on the top's layout (every check but the function checks, gate
+simulation and the proof against the RTL, which were not run on it) pass placement, grid,
 equivalence, parasitics, corners, power, constraints, exceptions, structure, crossings and levels, and
 finds the misses of the targets table: setup and hold, clock arrival at the port registers and clock slew,
-slew at 910 pins, static drop and the routing rules. On the same database the project's flat timing, clock
+slew at 910 pins, static drop and the routing rules, and DRC (66,514 judged markers on a fifth of the
+die) and the trace of the GDS (949 shorts between nets). On the same database the project's flat timing, clock
 report and rule report fail with the figures above, the scan shift through all 36 chains passes, and the
 hand-off views were written. What the figures point to next is each bank's arbiter inside the partition
 that holds the bank, since the overflowing gcells are those of the channels and the arbiters are 20,416 of
 the top's 36,399 cells there. That changes the partition's interface and needs its own review.
 
-Not run at the top: a clean detailed route, DRC and LVS, gate-level simulation and the proof against the
-RTL. The open items stand in `signoff/pending`, and the runs of the review's faults R1 to R12 in
+Not run at the top: a clean detailed route, gate-level simulation and the proof against the RTL. The open items stand in `signoff/pending`, and the runs of the review's faults R1 to R12 in
 `runs/design_review_runs.rst`.
 
 Surviving mutants: in the top, the reset of the arbiters' response mask pipeline, which no legal reset
