@@ -201,4 +201,9 @@ was not started in this pass.
 The worst setup path of top-g11r lies inside the threshold controller: ``window_count`` through its 32-bit
 increment and the compare with ``window`` to the counter's own reset, 1,360 ps of logic against 943 ps.
 Precomputing the window's last count takes the increment out of that path, but the register that holds it
-lags a window write by a cycle, which changes when a new window first ends. That was not made either.
+lags a window write by a cycle, which changes when a new window first ends. An exact combinational form
+(the count reaches the window, or differs from it in exactly the bits up to the window's lowest set bit)
+was tried by hand on the controller alone, synthesized with ``read_slang``, ``synth`` and ``abc -D 943``
+on the LVT SS libraries and timed without wires and without input delays: it mapped worse, -939 ps
+against -459 ps for the present form, whose compare ABC maps as a ripple of OA222 cells. Neither was
+made.
