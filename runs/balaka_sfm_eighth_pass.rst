@@ -109,7 +109,7 @@ threads on cores 0 to 7, then ``do-5_3_fillcell do-5_route do-finish do-gds``):
 
 The iteration took 2 h 01 min, against 3 h 40 min for the same iteration in the sixth pass on a busier
 machine, and ended with the same count within 0.5%. The final report stopped once on the kit's M8 and M9
-without resistance (``PSM-0021``), and ``flow/balaka_sfm/final_report.tcl`` now gives them the extraction
+without resistance (``PSM-0021``), and a hook (``flow/balaka_sfm/upper_layer_rc.tcl``, which ``ir_drop.tcl`` sources too) now gives them the extraction
 rules' figures before it. The GDS (250 MB) holds the eight partitions from the partition's views.
 
 The layout picture in the README is the final report's routing image of this run, scaled down by

@@ -88,4 +88,4 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # finishing
-export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final_report.tcl
+export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/upper_layer_rc.tcl

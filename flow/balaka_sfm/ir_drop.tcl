@@ -8,9 +8,7 @@ read_sdc [file join $::env(PROJECT_DIR) constraints balaka_sfm_func.sdc]
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-# The kit gives M8 and M9 no resistance, so the analysis takes the extraction rules' figures.
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-01
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-01
+source [file join [file dirname [file normalize [info script]]] upper_layer_rc.tcl]
 
 # cell power as in the partition's analysis, each lane at its own estimate
 set_power_activity -input -activity 0.2
