@@ -199,11 +199,21 @@ EQUIV_MODULE_arbiter = sfm_request_arbiter
 EQUIV_BASE_arbiter = 111d910
 EQUIV_FAULT_arbiter = s/request_index\[i\] & {36{take_request}}/slot_index[i] \& {36{take_request}}/
 
-# threshold controller against db5829f, where no cookie is counted in the cycle after a ratio
-# write; the fault weights the cookie count of the cycle before
+# threshold controller against c5d4a81, which compared the window count with WINDOW, where
+# WINDOW is written only while it is 0; the fault ends each window a cycle early
 EQUIV_MODULE_threshold = sfm_threshold_ctrl
-EQUIV_BASE_threshold = db5829f
-EQUIV_FAULT_threshold = s/cookie_ones \* ratio/cookie_count * ratio/
+EQUIV_BASE_threshold = c5d4a81
+EQUIV_FAULT_threshold = s/window_end <= window_left == 32'd2/window_end <= window_left == 32'd3/
+
+# slot and epoch timers against c5d4a81, where a nonzero period is written only while the period
+# is 0; the faults end each period a cycle early
+EQUIV_MODULE_slot = sfm_slot_timer
+EQUIV_BASE_slot = c5d4a81
+EQUIV_FAULT_slot = s/slot_end <= remaining == 32'd2/slot_end <= remaining == 32'd3/
+
+EQUIV_MODULE_epoch = sfm_epoch_timer
+EQUIV_BASE_epoch = c5d4a81
+EQUIV_FAULT_epoch = s/epoch_end <= remaining == 32'd2/epoch_end <= remaining == 32'd3/
 
 equiv-%:
 	test -n "$(EQUIV_MODULE)" || { echo "$@: no unit $*"; exit 1; }

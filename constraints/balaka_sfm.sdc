@@ -103,10 +103,11 @@ set_input_delay {*}$register 0 [get_ports reg_rst_n]
 
 # rst_n and reg_rst_n are asynchronous and go to their own domain's sfm_sync (in test mode
 # straight to the reset pipelines). One period of that domain bounds their delay, so a reset
-# edge is never older than a cycle when it is sampled. They have no hold relation to a clock.
-set_max_delay -ignore_clock_latency 943 -from [get_ports rst_n]
+# edge is never older than a cycle when it is sampled. In shift mode that period is the
+# shift clock's. They have no hold relation to a clock.
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay -ignore_clock_latency 4000 -from [get_ports reg_rst_n]
+set_max_delay -ignore_clock_latency $reg_clk_period -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
 
 # clk and reg_clk crossings

@@ -9,7 +9,7 @@ module sfm_epoch_timer (
 );
 
   logic        period_clock;
-  logic [31:0] count;
+  logic [31:0] remaining;
   logic        epoch_end;
 
   sfm_clock_gate u_period_gate (
@@ -28,18 +28,27 @@ module sfm_epoch_timer (
     end
   end
 
-  assign epoch_end = period != 32'd0 && {1'b0, count} + 33'd1 >= {1'b0, period};
-
+  // Cycles left in the epoch count down, and the last one is flagged a cycle ahead, so that
+  // no 32-bit comparison stands in front of the count. A written period starts at once.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count <= '0;
+      remaining <= '0;
+      epoch_end <= 1'b0;
       halve_start <= 1'b0;
     end else begin
       halve_start <= epoch_end;
-      if (epoch_end || period == 32'd0) begin
-        count <= '0;
+      if (write_period) begin
+        remaining <= write_data;
+        epoch_end <= write_data == 32'd1;
+      end else if (period == 32'd0) begin
+        remaining <= '0;
+        epoch_end <= 1'b0;
+      end else if (epoch_end) begin
+        remaining <= period;
+        epoch_end <= period == 32'd1;
       end else begin
-        count <= count + 32'd1;
+        remaining <= remaining - 32'd1;
+        epoch_end <= remaining == 32'd2;
       end
     end
   end

@@ -10,7 +10,7 @@ module sfm_slot_timer (
 );
 
   logic        period_clock;
-  logic [31:0] count;
+  logic [31:0] remaining;
   logic        slot_end;
 
   sfm_clock_gate u_period_gate (
@@ -29,24 +29,33 @@ module sfm_slot_timer (
     end
   end
 
-  assign slot_end = period != 32'd0 && {1'b0, count} + 33'd1 >= {1'b0, period};
-
-  // a written slot starts a full period
+  // Cycles left in the slot count down, and the last one is flagged a cycle ahead, as in the
+  // epoch timer. A written slot or period starts a full period.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count <= '0;
+      remaining <= '0;
+      slot_end <= 1'b0;
       slot <= '0;
     end else if (write_slot) begin
-      count <= '0;
+      remaining <= period;
+      slot_end <= period == 32'd1;
       slot <= write_data[4:0];
     end else begin
-      if (slot_end || period == 32'd0) begin
-        count <= '0;
-      end else begin
-        count <= count + 32'd1;
-      end
       if (slot_end) begin
         slot <= slot + 5'd1;
+      end
+      if (write_period) begin
+        remaining <= write_data;
+        slot_end <= write_data == 32'd1;
+      end else if (period == 32'd0) begin
+        remaining <= '0;
+        slot_end <= 1'b0;
+      end else if (slot_end) begin
+        remaining <= period;
+        slot_end <= period == 32'd1;
+      end else begin
+        remaining <= remaining - 32'd1;
+        slot_end <= remaining == 32'd2;
       end
     end
   end

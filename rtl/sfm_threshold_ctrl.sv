@@ -34,7 +34,7 @@ module sfm_threshold_ctrl (
   logic [12:0] cookie_weight;
   logic [13:0] term;
 
-  logic [31:0] window_count;
+  logic [31:0] window_left;
   logic        window_end;
   logic [32:0] cookie_sum;
   logic [32:0] completion_sum;
@@ -151,11 +151,30 @@ module sfm_threshold_ctrl (
   assign cookie_next = cookie_sum[32] ? '1 : cookie_sum[31:0];
   assign completion_next = completion_sum[32] ? '1 : completion_sum[31:0];
 
-  assign window_end = window != 32'd0 && {1'b0, window_count} + 33'd1 >= {1'b0, window};
+  // Cycles left in the window count down, and the last one is flagged a cycle ahead, so that
+  // no 32-bit comparison stands in front of the totals. A written window starts at once and
+  // counts only its own cycles.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_left <= '0;
+      window_end <= 1'b0;
+    end else if (write_window) begin
+      window_left <= write_data;
+      window_end <= write_data == 32'd1;
+    end else if (window == 32'd0) begin
+      window_left <= '0;
+      window_end <= 1'b0;
+    end else if (window_end) begin
+      window_left <= window;
+      window_end <= window == 32'd1;
+    end else begin
+      window_left <= window_left - 32'd1;
+      window_end <= window_left == 32'd2;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      window_count <= '0;
       cookie_total <= '0;
       completion_total <= '0;
       balance <= '0;
@@ -166,15 +185,15 @@ module sfm_threshold_ctrl (
     end else begin
       decide <= window_end;
       if (window_end) begin
-        window_count <= '0;
-        cookie_total <= '0;
-        completion_total <= '0;
-        balance <= '0;
         window_cookies <= cookie_next;
         window_completions <= completion_next;
         lower <= cookie_next != 32'd0 && balance_next[44];
+      end
+      if (window_end || write_window) begin
+        cookie_total <= '0;
+        completion_total <= '0;
+        balance <= '0;
       end else begin
-        window_count <= window == 32'd0 ? 32'd0 : window_count + 32'd1;
         cookie_total <= cookie_next;
         completion_total <= completion_next;
         balance <= balance_next;

@@ -95,7 +95,6 @@ module sfm_threshold_ctrl_equiv (
       u_new.completion_seen == u_old.completion_seen &&
       u_new.cookie_count == u_old.cookie_count &&
       u_new.completion_count == u_old.completion_count &&
-      u_new.window_count == u_old.window_count &&
       u_new.cookie_total == u_old.cookie_total &&
       u_new.completion_total == u_old.completion_total &&
       u_new.balance == u_old.balance &&
@@ -113,10 +112,14 @@ module sfm_threshold_ctrl_equiv (
     assume (!scan_en);
   end
 
-  // The present version weights cookies with a new ratio one cycle later than the old one, so
-  // the two agree when no cookie is counted in the cycle after a ratio write.
+  // A written window starts at once in the present version and clears the totals, while the old
+  // one kept counting against the new length. The two agree when the window is written only while
+  // it is 0 and nothing has been counted.
   always_comb begin
-    assume (!config_write[4] || u_old.cookie_ones == 4'd0);
+    assume (!config_write[5] || (u_old.window == 32'd0 && u_old.cookie_total == 32'd0 &&
+                                 u_old.completion_total == 32'd0 && u_old.balance == 45'd0 &&
+                                 u_old.cookie_count == 4'd0 && u_old.completion_count == 4'd0 &&
+                                 u_old.cookie_weight == 13'd0));
   end
 
   always_comb begin
@@ -144,7 +147,15 @@ module sfm_threshold_ctrl_equiv (
   always_comb begin
     if (reset_done) begin
       assert (shared_state_match);
-      assert (u_new.cookie_weight == 13'(u_old.cookie_count * u_old.ratio));
+      assert (u_new.cookie_weight == u_old.cookie_weight);
+      if (u_old.window == 32'd0) begin
+        assert (u_new.window_left == 32'd0);
+        assert (!u_new.window_end);
+      end else begin
+        assert (u_old.window_count < u_old.window);
+        assert (u_new.window_left == u_old.window - u_old.window_count);
+        assert (u_new.window_end == u_old.window_end);
+      end
     end
   end
 
