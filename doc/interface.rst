@@ -371,7 +371,7 @@ Registers
      - ``SLOT_PERIOD``
      - RW
      - 0
-     - clk cycles between slot advances, 0 stops the slot
+     - clk cycles between slot advances, 0 stops the slot. A write starts a full period
    * - 0x0028
      - ``SLOT``
      - RW
@@ -382,7 +382,7 @@ Registers
      - RW
      - 0
      - clk cycles between halving sweeps, 0 stops halving. With 1 a start is given every cycle, and the
-       starts that fall in a sweep are ignored
+       starts that fall in a sweep are ignored. A write starts a full period
    * - 0x0030
      - ``ON_BASE``
      - RW
@@ -412,7 +412,8 @@ Registers
      - ``WINDOW``
      - RW
      - 0
-     - clk cycles of a controller window, 0 holds the level at ``ON_BASE``
+     - clk cycles of a controller window, 0 holds the level at ``ON_BASE``. A write starts a new window,
+       which counts only its own events
    * - 0x0048
      - ``ON_THRESHOLD``
      - R

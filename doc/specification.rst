@@ -291,6 +291,7 @@ the balance ``256 * completions - RATIO * cookies`` exactly, in 45 bits. At the 
 its level by ``ON_STEP``, but not below ``ON_FLOOR``, when at least one cookie was issued and the balance is
 negative. Otherwise it raises the level by ``ON_STEP``, but not above ``ON_BASE``, so a window without
 cookies or with the ratio exactly met raises it. While ``WINDOW`` is 0 the level equals ``ON_BASE``. A
+write of ``WINDOW`` starts a new window in the next cycle, which counts only its own events. A
 new ``RATIO`` weights the cookies counted from the second cycle after its write, because the product is
 registered a cycle ahead of the balance.
 
@@ -305,7 +306,9 @@ The epoch timer raises ``cfg_halve_start`` in every bank each ``EPOCH_PERIOD`` c
 a sweep loses the starts that fall inside a sweep. The slot timer advances ``SLOT`` modulo 32 each
 ``SLOT_PERIOD`` cycles, and a write to ``SLOT`` restarts the period. A cookie is valid in its own slot and
 the next, so it is accepted for at least one and at most two slot periods after it was issued. A period of 0
-stops either timer.
+stops either timer, and a written period starts a full period in the next cycle. Each timer and the
+threshold controller counts the cycles left and registers the last one a cycle ahead, so that no 32-bit
+comparison stands in front of its registers.
 
 Key store
 ~~~~~~~~~
@@ -757,9 +760,6 @@ Known weaknesses
 * A mode request that finds the queue full of other bits is dropped. The bucket's next response asks again,
   but the mode update is lost until then.
 * Two buckets that share one bank and mode index share one queue entry. This case has no test of its own.
-* While ``WINDOW`` is 0 the threshold controller keeps adding events to its window totals and balance, so
-  the first window after ``WINDOW`` is written also counts the events since the last window ended, not
-  only those of its ``WINDOW`` cycles. The RTL does not yet clear them.
 * The eight arbiters come to 21,900 cells with the registered picked index, nearly three times the 8,000
   planned for the arbiters, delay lines and capture buffers together.
 * The design is about 297,600 cells against the planned 215,000.

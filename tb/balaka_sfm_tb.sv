@@ -2413,8 +2413,7 @@ module balaka_sfm_tb;
     end
     drain("cookie weight lane phase");
 
-    // The totals keep counting while WINDOW is 0, so short windows run first to clear the warm-up
-    // cookies and bring the level back to the base.
+    // short windows first, so that the level stands at the base when the weighted window starts
     csr_write_register(RATIO, 32'd128);
     csr_write_register(ON_FLOOR, 32'd100);
     csr_write_register(ON_STEP, 32'd40);
