@@ -191,6 +191,7 @@ test-docs:
 FORMAL = build/formal
 EQUIV_DIR = $(FORMAL)/$*$(if $(EQUIV_BAD),_bad)
 EQUIV_MODULE = $(EQUIV_MODULE_$*)
+EQUIV_REFERENCE = tests/cases/formal
 EQUIV_FILES = rtl/sfm_clock_gate.sv tests/unit/models/ICGx1_ASAP7_75t_L.sv tests/formal/$(EQUIV_MODULE)_equiv.sv \
 	tests/formal/$(EQUIV_MODULE)_equiv.sby
 
@@ -215,17 +216,42 @@ EQUIV_MODULE_epoch = sfm_epoch_timer
 EQUIV_BASE_epoch = c5d4a81
 EQUIV_FAULT_epoch = s/epoch_end <= remaining == 32'd2/epoch_end <= remaining == 32'd3/
 
+# every proof, then each on its planted fault, which must fail
+EQUIV_UNITS = arbiter threshold slot epoch
+
+equiv:
+	for unit in $(EQUIV_UNITS); do $(MAKE) --no-print-directory equiv-$$unit || exit 1; done
+	for unit in $(EQUIV_UNITS); do \
+	  ! $(MAKE) --no-print-directory equiv-$$unit EQUIV_BAD=1 && grep -q "^FAIL " $(FORMAL)/$${unit}_bad/*_equiv/status || \
+	    { echo "equiv: the fault in $$unit was not found"; exit 1; }; \
+	done
+
 equiv-%:
 	test -n "$(EQUIV_MODULE)" || { echo "$@: no unit $*"; exit 1; }
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)
-	git show $(EQUIV_BASE_$*):rtl/$(EQUIV_MODULE).sv | sed "s/^module $(EQUIV_MODULE) (/module $(EQUIV_MODULE)_old (/" > $(EQUIV_DIR)/$(EQUIV_MODULE)_old.sv
-	grep -q "^module $(EQUIV_MODULE)_old (" $(EQUIV_DIR)/$(EQUIV_MODULE)_old.sv
-	cp $(EQUIV_FILES) $(EQUIV_DIR)/
+	grep -q "^module $(EQUIV_MODULE)_old (" $(EQUIV_REFERENCE)/$(EQUIV_MODULE)_old.sv
+	cp $(EQUIV_FILES) $(EQUIV_REFERENCE)/$(EQUIV_MODULE)_old.sv $(EQUIV_DIR)/
 	sed "$(if $(EQUIV_BAD),$(EQUIV_FAULT_$*))" rtl/$(EQUIV_MODULE).sv > $(EQUIV_DIR)/$(EQUIV_MODULE).sv
 	$(if $(EQUIV_BAD),! cmp -s rtl/$(EQUIV_MODULE).sv $(EQUIV_DIR)/$(EQUIV_MODULE).sv)
 	cd $(EQUIV_DIR) && { $(PIN) sby -f $(EQUIV_MODULE)_equiv.sby > sby.log 2>&1; grep -E "summary:|DONE" sby.log || tail -n 20 sby.log; }
 	grep -q "^PASS " $(EQUIV_DIR)/$(EQUIV_MODULE)_equiv/status || { echo "$@: no PASS from sby"; exit 1; }
+
+# The earlier versions are kept in the checkout, so that the proofs need no history. This
+# target writes them again from git.
+formal-references:
+	mkdir -p $(EQUIV_REFERENCE)
+	for unit in $(EQUIV_UNITS); do \
+	  module=$$($(MAKE) --no-print-directory -s equiv-module-$$unit); base=$$($(MAKE) --no-print-directory -s equiv-base-$$unit); \
+	  { echo "// written by make formal-references from rtl/$$module.sv of $$base"; \
+	    git show $$base:rtl/$$module.sv | sed "s/^module $$module (/module $${module}_old (/"; } > $(EQUIV_REFERENCE)/$${module}_old.sv || exit 1; \
+	done
+
+equiv-module-%:
+	@echo $(EQUIV_MODULE_$*)
+
+equiv-base-%:
+	@echo $(EQUIV_BASE_$*)
 
 # layout picture of a block's newest placed database, one colour for each top-level unit
 picture-%:

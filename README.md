@@ -185,7 +185,7 @@ from the partition as built and stands as the limit.
 
 ## Use
 
-The tools are those installed on the machine: Verilator, Icarus Verilog, Yosys with `read_slang`, OpenROAD
+The tools are those installed on the machine: Verilator, Icarus Verilog, Yosys with `read_slang`, SymbiYosys with z3, OpenROAD
 and OpenSTA with OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, Python 3, and the sign-off command
 `signoff`, which is the project's sign-off and is not part of this repository. `make model` also needs rumur
 (Debian package). Flow targets run on `CPU_LIST` (default cores 0 to 5) with `NUM_CORES` threads, and
@@ -204,7 +204,7 @@ and OpenSTA with OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, Python 3, and t
 | `make congestion-bands-balaka_sfm REPORT=...` | the overflow in a global route's congestion report, by band of the top's rows and channels and by column |
 | `make handoff` | the top's LEF (reserved M7 tracks open) and one Liberty view a corner, with the netlists, SPEF, SDC and GDS of both levels, in `build/handoff` (run on top-g11r, whose route is not clean) |
 | `make signoff` | both levels from a clean checkout to GDS with the ECO, the sign-off command at both levels and every check below |
-| `make equiv-arbiter`, `make equiv-threshold` | proofs that the bank arbiter and the threshold controller equal their earlier versions (SymbiYosys, z3); `EQUIV_BAD=1` runs each on a planted fault, which must fail |
+| `make equiv` | proofs that the bank arbiter, the threshold controller and the slot and epoch timers equal their earlier versions (SymbiYosys, z3), then each proof on a planted fault, which must fail (`make equiv-NAME [EQUIV_BAD=1]` runs one) |
 | `make reset-x`, `make reset-x-bad` | the four-state reset simulation in Icarus, and its run on a planted fault, which must fail |
 | `make scan-shift`, `make scan-shift-bad` | a shift through every scan chain of a routed netlist in Verilator, and its runs on broken netlists |
 | `make clock-reports-sfm_lane` | register spread and insertion at SS and FF against 80 ps and 600 ps |
