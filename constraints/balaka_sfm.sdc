@@ -115,10 +115,11 @@ set_false_path -hold -from [get_ports reg_rst_n]
 # Address and write data (reg_clk to clk) and read data (clk to reg_clk) are held by the
 # handshake until its request or acknowledgment has passed a two-stage sfm_sync, which takes
 # at least one period of the capturing clock after the first stage samples it. A bound of one
-# clk period (943 ps) from launch to capture, clock latency ignored, therefore keeps every
-# crossing bit settled before it is read, and keeps the synchronizers' inputs short too.
-set_max_delay -ignore_clock_latency 943 -from [get_clocks reg_clk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 943 -from [get_clocks clk] -to [get_clocks reg_clk]
+# clk period (943 ps, 5 ns in shift mode) from launch to capture, clock latency ignored,
+# therefore keeps every crossing bit settled before it is read, and keeps the synchronizers'
+# inputs short too.
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # the two clocks are asynchronous, so a crossing has no hold relation
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

@@ -2480,7 +2480,21 @@ module balaka_sfm_tb;
       end
     end
     check_all_destinations("every bucket halved once");
+    epoch_spacing();
     check_statistics("review");
+  endtask
+
+  // A 1,500-cycle epoch halves once in 2,200 cycles. Its sweep ends about 510 cycles after the start,
+  // so a timer that starts again too early halves a second time before the period is cleared.
+  task automatic epoch_spacing();
+    csr_write_register(EPOCH_PERIOD, 32'd1500);
+    wait_cycles(2200);
+    csr_write_register(EPOCH_PERIOD, 32'd0);
+    wait_cycles(600);
+    foreach (model.destinations[d]) begin
+      model.destination_count[d] = model.destination_count[d] / 2;
+    end
+    check_all_destinations("one halving in 2200 cycles with EPOCH_PERIOD 1500");
   endtask
 
   // banks
