@@ -433,3 +433,14 @@ an estimate in that respect.
      - 1,150,962 router violations after the first iteration
      - 8,588 um2 of the top's cells (sign-off)
      - balaka_sfm_eighth_pass.rst
+   * - top-g16
+     - ``balaka_sfm``
+     - synthesis to global routing at 121fc78 (timers and threshold window counting down) on the partition's
+       present views, with top-g11's settings, 8 threads
+     - -540.9 at placement, -418.1 after the tree and repair, -460.0 at global route
+     - -326,153 at placement, -108,181 after the tree and repair, -464,520 at global route
+     - +15.0 with 4,427 hold cells
+     - 510,802 (no extra iterations; M2 165,998, M4 187,478, M6 144,511)
+     - not routed at the time of the record
+     - top's own logic 36,198 cells in synthesis
+     - balaka_sfm_ninth_pass.rst

@@ -1,0 +1,190 @@
+balaka_sfm ninth pass: the timers, the shift-mode bounds and the function checks on the layout
+==============================================================================================
+
+The eighth pass left the top with a routed database (top-g11r, RTL of 622e2f6) whose sign-off run had not
+covered gate-level simulation and the proof against the RTL, and whose worst setup path lay in the
+threshold controller (``runs/balaka_sfm_eighth_pass.rst``). This pass ran the two missing checks on that
+database, read its failing endpoints by unit, changed the three units whose paths were logic and not wire,
+fixed two bounds of the shift mode, and placed the top again at the new RTL (run top-g16).
+
+Function checks on top-g11r
+---------------------------
+
+``signoff run signoff/balaka_sfm.toml -D variant=g11r --only gatesim,rtl -j 6`` at c5d4a81, whose RTL is
+that of 622e2f6, passed both checks apart from their stale pending rows:
+
+.. code-block:: text
+
+   FAIL  rtl          6 of 7 items passed, 66 s
+           fail pending/*: nothing fails under the pending row balaka_sfm:rtl: remove the row
+   FAIL  gatesim      20 of 21 items passed, 664 s
+           fail pending/*: nothing fails under the pending row balaka_sfm:gatesim: remove the row
+
+Every run of the top's bench passes on the synthesized and on the final netlist of top-g11r, from three
+random starts and from all ones, and the final netlist matches the RTL (7,685 registers and 626 outputs
+proved, scan_en held at 0). With the RTL changes below the netlist of top-g11r no longer matches the
+present RTL, so both rows stay in ``signoff/pending`` with these figures.
+
+Failing endpoints of top-g11r
+-----------------------------
+
+The sign-off's SPEF of top-g11r at SS, read in OpenSTA with the func mode's SDC, gives 1,114 failing
+setup endpoints. Grouped by the unit of the endpoint (an ad hoc script that was not kept):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - endpoints
+     - worst (ps)
+     - total (ns)
+     - worst path
+   * - ``u_threshold``
+     - 249
+     - -491.6
+     - -100.4
+     - ``window_count[1]`` to ``window_count[29]``: the 33-bit comparison with ``WINDOW`` and the select of
+       the window's totals
+   * - ``g_bank[0..7].u_arbiter``
+     - 37 to 58 each
+     - -132.2 to -222.6
+     - -4.0 to -8.1 each
+     - ``u_lane7/lookup_req_bank`` to ``g_bank[5].u_arbiter/bank_req_index``
+   * - ``g_capture[0..3].u_capture``
+     - 34 to 76 each
+     - -159.7 to -213.4
+     - -1.5 to -8.5 each
+     - ``u_lane7/bank_rsp_min`` to lane 0's capture buffer
+   * - ``u_slot``
+     - 37
+     - -241.0
+     - -7.9
+     - ``count[0]`` to ``count[12]``, the same comparison as the window's
+   * - ``u_reg_core``
+     - 20
+     - -231.0
+     - -3.4
+     - ``u_lane7/bank_rsp_min`` to the debug result
+   * - ``u_key_store``
+     - 42
+     - -96.3
+     - -1.2
+     - ``u_reg_port/address[3]`` to the current key, a crossing bounded at 943 ps
+
+By start point, 591 of the failing endpoints start at the pins of lanes 6 and 7, the two lanes past the
+L's corner: their requests to the arbiters of banks 0 to 5, their banks' responses to the capture
+buffers and the debug result at the west end, and lane 7's sweep slot to every arbiter. Those are wires
+across the die. The threshold controller's and the slot timer's paths are logic: the worst one has 17
+cells after its flop and 1,360 ps of data path, and its nets load at most 16.8 fF up to the fanout tree
+of the end flag.
+
+Timers and the threshold window
+-------------------------------
+
+At 121fc78 the epoch timer, the slot timer and the threshold controller count the cycles left in their
+period and register the end flag a cycle ahead, from a comparison of the count with the constant 2. A
+32-bit decrement is the longest logic in front of the count, and the flag drives the window's totals
+from a flop. A written period or window now starts at once, where the old units kept counting against
+the new length, and a written window clears the totals, which removes the known weakness of the first
+window (it also counted the events from before the write). The specification and the register table say
+so.
+
+``make equiv-threshold``, ``make equiv-slot`` and ``make equiv-epoch`` prove by k-induction that each
+unit equals its version of c5d4a81 where a nonzero period is written only while the period is 0
+(``tests/formal/README.rst``), and each fails on a copy that flags the last cycle one cycle early. ``make
+equiv`` runs the four proofs and their faults in 23 s, and CI now runs it.
+
+A function run at 121fc78 (``--only lock,design,bench,coverage,mutants -j 6``) passed with 100% of lines
+and 99.47% of branches, but mutant 23 survived: the epoch timer's reload flag stuck at 1, which starts a
+halving in every cycle after the first epoch. The sweep hazard of the review run clears the period once
+the first halving and its stream are done, and no run checked the spacing of two halvings. The review run
+now runs a 1,500-cycle epoch for 2,200 cycles and checks that every bucket was halved once. A
+bench built with the mutant fails there (``destination 134 ... counts 25, expected 51``) and the bench
+without it passes. The function run at bd6bb78 passes with 30 of 30 mutants and 19 of 20 control
+mutants caught, the survivor being the arbiters' response mask reset listed in the README.
+
+Shift-mode bounds
+-----------------
+
+``rst_n`` and ``reg_rst_n`` were bounded by literal periods (943 and 4000 ps), so shift mode, whose clock
+has 5 ns, timed the test-mode reset, which runs straight from the pin to every reset pipeline, against
+943 ps. From 121fc78 the bound is the mode's own period, and from bd6bb78 so is the bound of the register
+port's crossings, by the same derivation. ``--only slack`` on the layout of top-g11r:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SDC
+     - shift setup at SS
+     - shift setup at TT and FF
+   * - c5d4a81
+     - -931.4 ps, ``rst_n`` to an arbiter's clock gate enable (2,327 endpoints)
+     - -532.3 ps and -300.8 ps
+   * - 121fc78
+     - -96.3 ps, the register port's address to the key store (42 endpoints)
+     - met
+   * - bd6bb78
+     - met
+     - met
+
+Shift mode on top-g11r now misses only hold, by the same figures as the func mode.
+
+Run top-g16
+-----------
+
+Run top-g16 took the RTL of 121fc78 from synthesis through placement, the tree and global routing with
+top-g11's settings on the partition's present views (8 threads on cores 4 to 11; global routing with no
+extra iterations, ``ALLOW_CONGESTION=1`` and ``SKIP_ANTENNA_REPAIR=1``). Synthesis gives the top's own
+logic 36,198 cells (36,399 at 622e2f6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-g11 (622e2f6)
+     - top-g16 (121fc78)
+   * - setup at detailed placement (ps, flow)
+     - -350.4, TNS -121.3 ns
+     - -540.9, TNS -326.2 ns
+   * - setup after the tree and repair (ps, flow)
+     - -283.4, TNS -25.3 ns (1,802 endpoints)
+     - -418.1, TNS -108.2 ns (2,616 endpoints)
+   * - hold after repair (ps, flow, 15 ps margin)
+     - +15.0 with 4,361 hold cells
+     - +15.0 with 4,427 hold cells
+   * - setup at global route (ps, flow)
+     - -312.4, TNS -177.8 ns
+     - -460.0, TNS -464.5 ns
+   * - global-route overflow
+     - 467,422 (M2 139,363, M4 169,295, M6 138,861)
+     - 510,802 (M2 165,998, M4 187,478, M6 144,511)
+
+``make timing-balaka_sfm`` on each tree database (placement parasitics, the flow's SDC, in which
+``scan_en`` is free) lists the failing endpoints by unit. On top-g11 the first group is ``u_threshold``
+(242 endpoints, -259.7 ps, the window comparison) and ``u_slot`` has 37 (-111.9 ps). On top-g16 the slot
+timer has none, and ``u_threshold`` keeps 67 endpoints at -261.4 ps on another path, ``cookie_weight`` to
+``balance``: the 14-bit term and the 45-bit sum of the balance in one cycle, which the window comparison
+had hidden. The first groups of top-g16 are the arbiters of banks 4 and 5 (-370.4 and -312.8 ps) and
+``scan_en`` to the verdict buffers and the arbiters' clock gates.
+
+The arbiters explain the rest. Their cells stand in the vertical channels in both runs, but with other
+extents: bank 3's arbiter spans y = 140 to 255 um (10th to 90th percentile of its cells) in top-g11 and 141
+to 278 um in top-g16, and bank 4's x = 285 to 382 um against 241 to 394 um. A 2,700-cell arbiter in a
+12 um channel stretches over 100 um or more in every placement, and where it stretches further its own
+loop and the requests of lanes 6 and 7 miss by more. The difference between the two runs is therefore the
+placer's, for a netlist that differs only in three small units, and it is larger than what the change
+gained.
+
+What is left
+------------
+
+The window and slot paths are gone, and their change is proved. What limits the top's timing is where
+the arbiters land and the wires from lanes 6 and 7, besides the routing limit of the previous passes.
+The plan budgets four cycles of the lookup for repeater stages on those wires, but the partition marks an
+IPv6 record ready in the cycle in which an uncontended lookup's minimum is back, lookup cycle 7, so that
+every class has the same verdict latency. A repeater stage on the request or response wires therefore
+needs the partition's IPv6 delay to move with it, which is a change of the partition. The threshold
+controller's balance sum is next inside the top's own logic. Neither was made in this pass.
+
+Not run in this pass: a sign-off run on top-g16's layout and its detailed route, which was started after
+the global route (see ``runs/runs.rst``).

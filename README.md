@@ -32,7 +32,8 @@ detailed route with over a million violations (see Status).
 Each figure names the run that made it (records in `runs/`) and the commit of the RTL and scripts. The
 partition's RTL is that of 129473d in every run. The top's runs before top-g5 have the RTL of 129473d or,
 from top-t6 on, the arbiters of 111d910; top-g5 to top-g9 follow the RTL changes of the fourth pass, and top-g10 and
-top-g11 have the RTL of 622e2f6.
+top-g11 have the RTL of 622e2f6, and top-g16 that of 121fc78, where the timers and the threshold window
+count down.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -52,7 +53,7 @@ top-g11 have the RTL of 622e2f6.
 | partition utilization | 54% | 54.2% placed with padding; 58.6% routed | lane-place-1, lane-bal4 |
 | setup, `balaka_sfm` (sign-off, on a route with 1,150,962 violations) | at least 0 | -491.6 ps in func at SS on `u_threshold/window_count` (1,114 endpoints), -931.4 ps in shift on `rst_n` to an arbiter's clock gate; flat timing -491.6 ps, TNS -209.9 ns, not met | top-g11r, 622e2f6, scripts acb96c5 |
 | hold, `balaka_sfm` (sign-off, same route) | at least 0 | -11.4 ps at SS, -32.3 ps at FF (72 endpoints); flat timing -37.3 ps at FF (428 endpoints, chiefly scan inputs to the lanes), not met | top-g11r, 622e2f6 |
-| setup, `balaka_sfm` (flow's timer, after the tree and repair) | at least 0 | -238.0 ps on `u_reg_core/read_data[8]`, TNS -7.4 ns on 1,639 endpoints (-303.9 ps and -47.6 ns on top-g2; -469.4 ps and -249.0 ns on top-g10 with the arbiters fenced; -283.4 ps and -25.3 ns on top-g11), not met | top-g8, RTL d6fa7e3, scripts f10a31d; top-g10 and top-g11, 622e2f6 |
+| setup, `balaka_sfm` (flow's timer, after the tree and repair) | at least 0 | -238.0 ps on `u_reg_core/read_data[8]`, TNS -7.4 ns on 1,639 endpoints (-303.9 ps and -47.6 ns on top-g2; -469.4 ps and -249.0 ns on top-g10 with the arbiters fenced; -283.4 ps and -25.3 ns on top-g11; -418.1 ps and -108.2 ns on top-g16, whose arbiters the placer stretched further), not met | top-g8, RTL d6fa7e3, scripts f10a31d; top-g10 and top-g11, 622e2f6; top-g16, 121fc78 |
 | hold, `balaka_sfm` (flow's timer, after hold repair) | at least 0 | +15.0 ps at the 15 ps margin with 4,361 hold cells (11,031 buffers and -28.2 ps on top-g2; 3,702 cells on top-g10, 4,361 on top-g11) | top-g8, RTL d6fa7e3, scripts f10a31d; top-g10, top-g11 |
 | routing, `balaka_sfm` | no overflow, 0 router violations | 1,150,962 router violations after the first iteration of detailed routing on top-g11r, whose sign-off fails 44 of 48 routing rule items; 467,422 of global-route overflow after the tree, horizontal on M2, M4 and M6, with the arbiters in the vertical channels, and 1,146,221 router violations after the first iteration of detailed routing (558,797 on top-g2 with the flow's model of the lanes' reserved M6 and free M7; 1,003,191 on top-t6 before it; 637,909 on top-g8, vertical in the west channel; 1,611,292 on top-g10 with the arbiters fenced under their lanes; with the crossbar pins on the partition's north edge 453,087 to 606,125 and with the north row mirrored about the y axis 461,838 at placement, against 409,126 for top-g11's placement; with responses timed from the credit pulses and packed verdicts 467,120 against 464,106 for the same placement settings, top-g15 and top-g11s), not met | top-g11r and top-g11, 622e2f6, scripts 9c5f8e9; top-g15, ec44e50; top-g2, ee2cbe7; top-g8, d6fa7e3; top-g10, 622e2f6; top-g12 to top-g14, a2cacdb to 006b1f6 |
 | DRC and LVS, top (sign-off) | clean | 66,514 judged deck markers in 31 rules on 331 of 1,653 windows; 949 shorts between nets in the trace of the GDS, not met | top-g11r, 622e2f6 |
@@ -62,8 +63,8 @@ top-g11 have the RTL of 622e2f6.
 | manufacturability rules, top (own rule report) | 0 violations of each | padding 0, reserved M7 1, non-leaf clock layers 29 (arbiters' slot clocks on M3), not met | top-g11r, 622e2f6 |
 | outline | 2:1 L | 568.512 x 284.04 um, 2.0015:1, packet buffer corner blocked | top-place-1, 7f888d7 |
 | top channels | at most 12 um | 10.94 to 11.97 um as built | top-place-1, 7f888d7 |
-| coverage (sign-off) | 90% of lines and branches | partition 100% and 100%; top 100% and 99.46% | partition whole run on eco_moves_bal4 at f9e6d82; top function run at 622e2f6 |
-| mutants caught (sign-off) | the command's bars (85% of all, 70% of control) | partition 30 of 30 and 20 of 20 with the lane bench (28 of 30 by the top's bench alone); top 30 of 30 and 19 of 20, one survivor listed below | partition whole run at f9e6d82; top function run at 622e2f6 |
+| coverage (sign-off) | 90% of lines and branches | partition 100% and 100%; top 100% and 99.47% | partition whole run on eco_moves_bal4 at f9e6d82; top function run at bd6bb78 |
+| mutants caught (sign-off) | the command's bars (85% of all, 70% of control) | partition 30 of 30 and 20 of 20 with the lane bench (28 of 30 by the top's bench alone); top 30 of 30 and 19 of 20, one survivor listed below | partition whole run at f9e6d82; top function run at bd6bb78 |
 | scan shift through every chain (own script) | every bit | partition 4 chains, 6,313 flops; top and lanes 36 chains, 58,189 flops (final netlist of the top) | eco_moves_bal4; top-g11r, 622e2f6 |
 | cells | about 215,000 | about 296,900 (8 x 32,557 + 36,399), not met | eco_bal4, top-g10 (synthesis) at 622e2f6 |
 | SipHash engines | 3 or 4, nearer 215,000 | 3 | first synthesis |
@@ -168,19 +169,36 @@ hand-off views were written. What the figures point to next is each bank's arbit
 that holds the bank, since the overflowing gcells are those of the channels and the arbiters are 20,416 of
 the top's 36,399 cells there. That changes the partition's interface and needs its own review.
 
-Not run at the top: a clean detailed route, gate-level simulation and the proof against the RTL. The open items stand in `signoff/pending`, and the runs of the review's faults R1 to R12 in
+The ninth pass (`runs/balaka_sfm_ninth_pass.rst`) ran gate-level simulation and the proof against the RTL
+on top-g11r, and both pass at the RTL of c5d4a81. Its failing endpoints put 249 of 1,114 in the threshold
+controller's window comparison and 591 behind the pins of lanes 6 and 7, the lanes past the L's corner. At
+121fc78 the epoch and slot timers and the threshold window count the cycles left and flag the last one a
+cycle ahead, and `make equiv` proves each equal to its earlier version where a period is written only
+while it is 0. A written period or window now starts at once, and the first window no longer counts the
+events from before its write. The test-mode reset and the register port's crossings are bounded by the
+mode's own period, so shift setup on top-g11r's layout is met (-931.4 ps before). The top placed again at
+121fc78 (run top-g16) has no window or slot paths among its failing endpoints, but its arbiters landed
+further apart than in top-g11, so it misses setup by more (-418.1 ps after the tree against -283.4 ps)
+and overflows by 510,802. The threshold controller's 45-bit balance sum (-261.4 ps at the tree) is the
+next path of the top's own logic, and repeater stages for lanes 6 and 7 need the partition's IPv6 delay
+to move with them.
+
+Not run at the top: a clean detailed route, and gate-level simulation and the proof against the RTL at the
+present RTL. The open items stand in `signoff/pending`, and the runs of the review's faults R1 to R12 in
 `runs/design_review_runs.rst`.
 
 Surviving mutants: in the top, the reset of the arbiters' response mask pipeline, which no legal reset
 can show, because `rst_n` must stay low for at least 16 cycles and the four-stage pipeline shifts in zeros
 within four. At 07c7c17 bit 9 of the threshold controller's cookie weight stuck at 0 survived too, and the
-review run now has a window that five cookies in one cycle decide, which catches it. The partition's two survivors of the top's bench (the verdict data gate's reset term and bit
+review run now has a window that five cookies in one cycle decide, which catches it. At 121fc78 the epoch
+timer's reload flag stuck at 1 survived, and the review run now checks that a 1,500-cycle epoch halves
+once in 2,200 cycles, which catches it. The partition's two survivors of the top's bench (the verdict data gate's reset term and bit
 33 of a mode request's index) are caught by the lane's own bench, which the sign-off command runs as an
 extra bench. An extra bench does not count at a release, where the top's bench alone catches 28 of 30.
 
-RTL freeze is not declared. The reset stages that the fourth pass called for are in (622e2f6), but the top
-does not route at the present RTL, and the eighth pass's fewer crossbar wires did not make it more
-routable. The die outline in `doc/specification.rst` is derived
+RTL freeze is not declared. The reset stages that the fourth pass called for are in (622e2f6) and the
+timers' comparisons that the ninth pass found (121fc78), but the top does not route at the present RTL,
+and its timing calls for changes of the arbiters' place and of the partition's lookup timing. The die outline in `doc/specification.rst` is derived
 from the partition as built and stands as the limit.
 
 ## Use
