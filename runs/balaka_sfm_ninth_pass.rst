@@ -164,7 +164,10 @@ logic 36,198 cells (36,399 at 622e2f6).
 (242 endpoints, -259.7 ps, the window comparison) and ``u_slot`` has 37 (-111.9 ps). On top-g16 the slot
 timer has none, and ``u_threshold`` keeps 67 endpoints at -261.4 ps on another path, ``cookie_weight`` to
 ``balance``: the 14-bit term and the 45-bit sum of the balance in one cycle, which the window comparison
-had hidden. The first groups of top-g16 are the arbiters of banks 4 and 5 (-370.4 and -312.8 ps) and
+had hidden. Without wires the same path of top-g16's synthesized netlist has +245.1 ps (OpenSTA at SS with
+the LVT and SLVT views, ideal clock, 30 ps uncertainty), and the controller's 2,649 cells stand in a strip
+of the north channel of about 50 by 8 um (10th to 90th percentile of the cells, x = 51 to 100 um, y =
+274 to 282 um), so that miss comes from the strip and not from the logic. The first groups of top-g16 are the arbiters of banks 4 and 5 (-370.4 and -312.8 ps) and
 ``scan_en`` to the verdict buffers and the arbiters' clock gates.
 
 The arbiters explain the rest. Their cells stand in the vertical channels in both runs, but with other
@@ -183,8 +186,9 @@ the arbiters land and the wires from lanes 6 and 7, besides the routing limit of
 The plan budgets four cycles of the lookup for repeater stages on those wires, but the partition marks an
 IPv6 record ready in the cycle in which an uncontended lookup's minimum is back, lookup cycle 7, so that
 every class has the same verdict latency. A repeater stage on the request or response wires therefore
-needs the partition's IPv6 delay to move with it, which is a change of the partition. The threshold
-controller's balance sum is next inside the top's own logic. Neither was made in this pass.
+needs the partition's IPv6 delay to move with it, which is a change of the partition. Inside the top's
+own logic the threshold controller's balance sum is next, which is a matter of its fence in the north
+channel. Neither was changed in this pass.
 
 Not run in this pass: a sign-off run on top-g16's layout and its detailed route, which was started after
 the global route (see ``runs/runs.rst``).

@@ -179,8 +179,8 @@ events from before its write. The test-mode reset and the register port's crossi
 mode's own period, so shift setup on top-g11r's layout is met (-931.4 ps before). The top placed again at
 121fc78 (run top-g16) has no window or slot paths among its failing endpoints, but its arbiters landed
 further apart than in top-g11, so it misses setup by more (-418.1 ps after the tree against -283.4 ps)
-and overflows by 510,802. The threshold controller's 45-bit balance sum (-261.4 ps at the tree) is the
-next path of the top's own logic, and repeater stages for lanes 6 and 7 need the partition's IPv6 delay
+and overflows by 510,802. The threshold controller's 45-bit balance sum (-261.4 ps at the tree, +245.1 ps
+without wires) is the next path of the top's own logic, which its narrow fence stretches, and repeater stages for lanes 6 and 7 need the partition's IPv6 delay
 to move with them.
 
 Not run at the top: a clean detailed route, and gate-level simulation and the proof against the RTL at the
