@@ -5,7 +5,7 @@ Balaka-SFM is the SYN-flood mitigation engine of an 8x100GbE SmartNIC. For every
 eight ports it decides whether the packet is forwarded to the host stack, answered with a SYN cookie,
 accepted as a validated cookie ACK or dropped. The design is built in ASAP7 for a 943 ps clock (1.06 GHz) as
 eight copies of one hardened partition, ``sfm_lane`` (instances ``u_lane0`` to ``u_lane7``), and a top,
-``balaka_sfm``. It was planned at about 215,000 cells and comes to about 297,600 cells and 32 SRAM macros
+``balaka_sfm``. It was planned at about 215,000 cells and comes to about 296,700 cells and 32 SRAM macros
 in synthesis.
 
 Each lane serves one port. It classifies the record, computes SipHash-2-4 cookies under the current and the
@@ -729,8 +729,8 @@ Most of the excess is in the bank's mode table, 512 flops with their write decod
 in the arbiters. The first arbiters compared all 36 pairs of their pending slots side by side, at 3,376
 cells each. Each slot is now compared with the picked index instead, which merges exactly the same requests
 and took 1,850 cells. The picked index is registered as well, which shortens the grant cycle by the index
-multiplexer and costs 887 cells more, so an arbiter takes 2,737 cells, the top's own logic 37,182 cells
-(synthesis of run top-g8) and the design about 8 x 32,557 + 37,182 = 297,600 cells.
+multiplexer and costs 887 cells more, so an arbiter takes 2,737 cells, the top's own logic 36,198 cells
+(synthesis of run top-g16) and the design about 8 x 32,557 + 36,198 = 296,700 cells.
 
 Hazards
 -------
@@ -762,4 +762,4 @@ Known weaknesses
 * Two buckets that share one bank and mode index share one queue entry. This case has no test of its own.
 * The eight arbiters come to 21,900 cells with the registered picked index, nearly three times the 8,000
   planned for the arbiters, delay lines and capture buffers together.
-* The design is about 297,600 cells against the planned 215,000.
+* The design is about 296,700 cells against the planned 215,000.

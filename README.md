@@ -66,7 +66,7 @@ count down.
 | coverage (sign-off) | 90% of lines and branches | partition 100% and 100%; top 100% and 99.47% | partition whole run on eco_moves_bal4 at f9e6d82; top function run at bd6bb78 |
 | mutants caught (sign-off) | the command's bars (85% of all, 70% of control) | partition 30 of 30 and 20 of 20 with the lane bench (28 of 30 by the top's bench alone); top 30 of 30 and 19 of 20, one survivor listed below | partition whole run at f9e6d82; top function run at bd6bb78 |
 | scan shift through every chain (own script) | every bit | partition 4 chains, 6,313 flops; top and lanes 36 chains, 58,189 flops (final netlist of the top) | eco_moves_bal4; top-g11r, 622e2f6 |
-| cells | about 215,000 | about 296,900 (8 x 32,557 + 36,399), not met | eco_bal4, top-g10 (synthesis) at 622e2f6 |
+| cells | about 215,000 | about 296,700 (8 x 32,557 + 36,198), not met | eco_bal4, top-g16 (synthesis) at 121fc78 |
 | SipHash engines | 3 or 4, nearer 215,000 | 3 | first synthesis |
 
 ## Status
