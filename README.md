@@ -16,11 +16,11 @@ the port units along the south pin edge, one colour for each unit. Made by
 
 ![balaka_sfm routed](doc/images/balaka_sfm_route.png)
 
-`balaka_sfm` after the first iteration of detailed routing in run top-g11r (RTL of 622e2f6, which the
+`balaka_sfm` after the first iteration of detailed routing in run top-g16r (RTL of 121fc78, which the
 present RTL equals), on the partition's abstract: the eight lanes in the L's slots with the top's M6 (pink)
-and M7 (blue) wires over them, and the router's markers (white) over the west lanes and the channels of
-the south half. The route has 1,150,962 violations. Made by `make route-picture-balaka_sfm VARIANT=g11r`
-from the flow's final report image.
+and M7 (blue) wires over them, and the router's markers (white) over the west lanes and the channels. The
+route has 1,276,480 violations. Made by `make route-picture-balaka_sfm VARIANT=g16` from the flow's final
+report image.
 
 The design is not signed off. The partition is routed with its own balanced clock tree and its sign-off run
 ends in SIGNOFF PASS, but the project's rule report still finds non-leaf clock nets with short stretches on
