@@ -51,21 +51,21 @@ count down.
 | manufacturability rules, partition (own rule report) | 0 violations of each | padding 0, reserved M6 0, non-leaf clock layers 3 (2.04 to 2.83 um on M4; 6 on eco_bal4), not met | eco_moves_bal4, f9e6d82 |
 | SLVT share | at most 28% of cells | 12.0% (`sfm_lane`, routed) | eco_moves_bal4, f9e6d82 |
 | partition utilization | 54% | 54.2% placed with padding; 58.6% routed | lane-place-1, lane-bal4 |
-| setup, `balaka_sfm` (sign-off, on a route with 1,150,962 violations) | at least 0 | -491.6 ps in func at SS on `u_threshold/window_count` (1,114 endpoints), -931.4 ps in shift on `rst_n` to an arbiter's clock gate; flat timing -491.6 ps, TNS -209.9 ns, not met | top-g11r, 622e2f6, scripts acb96c5 |
-| hold, `balaka_sfm` (sign-off, same route) | at least 0 | -11.4 ps at SS, -32.3 ps at FF (72 endpoints); flat timing -37.3 ps at FF (428 endpoints, chiefly scan inputs to the lanes), not met | top-g11r, 622e2f6 |
+| setup, `balaka_sfm` (sign-off, on a route with 1,276,480 violations) | at least 0 | -629.3 ps in func at SS in bank 4's arbiter loop (1,326 endpoints), shift mode met; flat timing -629.3 ps, TNS -281.3 ns; top-g11r at the old RTL -491.6 ps in the window comparison and -931.4 ps in shift, not met | top-g16 at 121fc78, SDC of bd6bb78; top-g11r, 622e2f6 |
+| hold, `balaka_sfm` (sign-off, same route) | at least 0 | -7.8 ps at SS, -27.1 ps at FF (243 endpoints, `rec5_data` into lane 5); flat timing -45.1 ps at FF (503 endpoints), not met | top-g16, 121fc78 |
 | setup, `balaka_sfm` (flow's timer, after the tree and repair) | at least 0 | -238.0 ps on `u_reg_core/read_data[8]`, TNS -7.4 ns on 1,639 endpoints (-303.9 ps and -47.6 ns on top-g2; -469.4 ps and -249.0 ns on top-g10 with the arbiters fenced; -283.4 ps and -25.3 ns on top-g11; -418.1 ps and -108.2 ns on top-g16, whose arbiters the placer stretched further), not met | top-g8, RTL d6fa7e3, scripts f10a31d; top-g10 and top-g11, 622e2f6; top-g16, 121fc78 |
 | hold, `balaka_sfm` (flow's timer, after hold repair) | at least 0 | +15.0 ps at the 15 ps margin with 4,361 hold cells (11,031 buffers and -28.2 ps on top-g2; 3,702 cells on top-g10, 4,361 on top-g11) | top-g8, RTL d6fa7e3, scripts f10a31d; top-g10, top-g11 |
 | routing, `balaka_sfm` | no overflow, 0 router violations | 1,150,962 router violations after the first iteration of detailed routing on top-g11r, whose sign-off fails 44 of 48 routing rule items; 467,422 of global-route overflow after the tree, horizontal on M2, M4 and M6, with the arbiters in the vertical channels, and 1,146,221 router violations after the first iteration of detailed routing (558,797 on top-g2 with the flow's model of the lanes' reserved M6 and free M7; 1,003,191 on top-t6 before it; 637,909 on top-g8, vertical in the west channel; 1,611,292 on top-g10 with the arbiters fenced under their lanes; with the crossbar pins on the partition's north edge 453,087 to 606,125 and with the north row mirrored about the y axis 461,838 at placement, against 409,126 for top-g11's placement; with responses timed from the credit pulses and packed verdicts 467,120 against 464,106 for the same placement settings, top-g15 and top-g11s), not met | top-g11r and top-g11, 622e2f6, scripts 9c5f8e9; top-g15, ec44e50; top-g2, ee2cbe7; top-g8, d6fa7e3; top-g10, 622e2f6; top-g12 to top-g14, a2cacdb to 006b1f6 |
 | DRC and LVS, top (sign-off) | clean | 66,514 judged deck markers in 31 rules on 331 of 1,653 windows; 949 shorts between nets in the trace of the GDS, not met | top-g11r, 622e2f6 |
-| clock insertion and skew across the hierarchy (own script, flat) | 600 ps, 100 ps | insertion 689.5 ps and skew 195.9 ps at SS, skew 155.3 ps at FF, not met | top-g11r, 622e2f6 |
-| port registers off the mean arrival, top (sign-off) | at most 47.15 ps | 59.2 ps at SS (299 of 603), not met | top-g11r, 622e2f6 |
-| static drop, top share (sign-off) | at most 1.5% | VDD 2.743%, VSS 4.961% (early analysis VDD 3.50%, VSS 3.87%), not met | top-g11r, 622e2f6; top-place-1, 7f888d7 |
-| manufacturability rules, top (own rule report) | 0 violations of each | padding 0, reserved M7 1, non-leaf clock layers 29 (arbiters' slot clocks on M3), not met | top-g11r, 622e2f6 |
+| clock insertion and skew across the hierarchy (own script, flat) | 600 ps, 100 ps | insertion 700.7 ps and skew 185.1 ps at SS, skew 179.6 ps at FF (top-g11r 689.5, 195.9 and 155.3 ps), not met | top-g16, 121fc78 |
+| port registers off the mean arrival, top (sign-off) | at most 47.15 ps | 48.6 ps at TT and 50.6 ps at FF, 16 of 606 (top-g11r 59.2 ps at SS, 299 of 603); clock slew 100.7 ps at TT against 60 ps, not met | top-g16, 121fc78 |
+| static drop, top share (sign-off) | at most 1.5% | VDD 2.081%, VSS 3.850% (top-g11r 2.743% and 4.961%; early analysis VDD 3.50%, VSS 3.87%), not met | top-g16, 121fc78; top-place-1, 7f888d7 |
+| manufacturability rules, top (own rule report) | 0 violations of each | padding 0, reserved M7 1, non-leaf clock layers 37 (arbiters' slot clocks on M3; 29 on top-g11r), not met | top-g16, 121fc78 |
 | outline | 2:1 L | 568.512 x 284.04 um, 2.0015:1, packet buffer corner blocked | top-place-1, 7f888d7 |
 | top channels | at most 12 um | 10.94 to 11.97 um as built | top-place-1, 7f888d7 |
 | coverage (sign-off) | 90% of lines and branches | partition 100% and 100%; top 100% and 99.47% | partition whole run on eco_moves_bal4 at f9e6d82; top function run at bd6bb78 |
 | mutants caught (sign-off) | the command's bars (85% of all, 70% of control) | partition 30 of 30 and 20 of 20 with the lane bench (28 of 30 by the top's bench alone); top 30 of 30 and 19 of 20, one survivor listed below | partition whole run at f9e6d82; top function run at bd6bb78 |
-| scan shift through every chain (own script) | every bit | partition 4 chains, 6,313 flops; top and lanes 36 chains, 58,189 flops (final netlist of the top) | eco_moves_bal4; top-g11r, 622e2f6 |
+| scan shift through every chain (own script) | every bit | partition 4 chains, 6,313 flops; top and lanes 36 chains, 58,192 flops (final netlist of the top) | eco_moves_bal4; top-g16, 121fc78 |
 | cells | about 215,000 | about 296,700 (8 x 32,557 + 36,198), not met | eco_bal4, top-g16 (synthesis) at 121fc78 |
 | SipHash engines | 3 or 4, nearer 215,000 | 3 | first synthesis |
 
