@@ -435,12 +435,15 @@ an estimate in that respect.
      - balaka_sfm_eighth_pass.rst
    * - top-g16
      - ``balaka_sfm``
-     - synthesis to global routing at 121fc78 (timers and threshold window counting down) on the partition's
-       present views, with top-g11's settings, 8 threads
-     - -540.9 at placement, -418.1 after the tree and repair, -460.0 at global route
-     - -326,153 at placement, -108,181 after the tree and repair, -464,520 at global route
-     - +15.0 with 4,427 hold cells
+     - synthesis at 121fc78 (timers and threshold window counting down) on the partition's present views,
+       with top-g11's settings, through the first iteration of detailed routing (2 h 15 min), fill, the
+       final report and the GDS, 8 threads
+     - -540.9 at placement, -418.1 after the tree and repair, -460.0 at global route, -629.3 (sign-off,
+       func, SS)
+     - -326,153 at placement, -108,181 after the tree and repair, -464,520 at global route, -281,274 (flat
+       timing, SS)
+     - +15.0 with 4,427 hold cells; -27.1 (sign-off, FF)
      - 510,802 (no extra iterations; M2 165,998, M4 187,478, M6 144,511)
-     - not routed at the time of the record
+     - 1,276,480 router violations after the first iteration; DRC_FIGURE
      - top's own logic 36,198 cells in synthesis
      - balaka_sfm_ninth_pass.rst
