@@ -190,5 +190,113 @@ needs the partition's IPv6 delay to move with it, which is a change of the parti
 own logic the threshold controller's balance sum is next, which is a matter of its fence in the north
 channel. Neither was changed in this pass.
 
-Not run in this pass: a sign-off run on top-g16's layout and its detailed route, which was started after
-the global route (see ``runs/runs.rst``).
+The routed top at the present RTL
+---------------------------------
+
+top-g16 then went from its global route through the first iteration of detailed routing, fill, the final
+report and the GDS, as top-g11r did (``DETAILED_ROUTE_END_ITERATION=0 ALLOW_CONGESTION=1
+SKIP_ANTENNA_REPAIR_POST_DRT=1``, 8 threads, then ``do-5_route.sdc do-finish do-gds``):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 1276480.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short                0  80234   2773  40003   3158  61448   8867  89105  21444 101673  16157  19976
+   eolKeepOut           0  26815      0  28159      0  48897      0 180133      0 233919      0  38615
+   Total wire length = 1788741 um.
+   [INFO DRT-0267] cpu time = 17:34:21, elapsed time = 02:15:08, memory = 21444.47 (MB), peak = 25075.86 (MB)
+
+The iteration took 2 h 15 min and left 11% more violations than top-g11r's (1,150,962), in line with its
+9% more overflow. The README's layout picture is this run's routing image.
+
+A whole run of the sign-off command on it, ``signoff run signoff/balaka_sfm.toml -D variant=g16 -j 12``
+on cores 0 to 11, ran every check at the RTL of the layout:
+
+.. code-block:: text
+
+   SIGNOFF FAIL balaka_sfm (not signed off): 18 passed; failed: gatesim, rtl, levels; open: macros,
+   routing, ir, drc, lvs, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+It took 53 minutes, most of it in the deck (331 windows, 3,156 s). gatesim and rtl fail only on their
+pending rows of top-g11r, under which nothing fails any more, and the other checks that fail or stay
+open are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top-g16
+     - top-g11r
+   * - slack
+     - setup -629.3 ps in func at SS in bank 4's arbiter loop (1,326 endpoints), output setup -86.2 ps to
+       ``scan_out[34]``, shift setup met; hold -7.8 ps at SS, -27.1 ps at FF (243 endpoints, ``rec5_data``
+       into lane 5)
+     - -491.6 ps (window comparison), -931.4 ps in shift; hold -11.4 ps and -32.3 ps
+   * - clocks
+     - port registers up to 48.6 ps (TT) and 50.6 ps (FF) off the mean arrival, 16 of 606 (at most 47.15
+       ps); clock slew 100.7 ps at TT, 15 of 7,688 pins
+     - 59.2 ps at SS, 299 of 603; 101.6 ps
+   * - electrical
+     - 1,682 pins over their slew limit at SS, the worst 3.257 ns on ``u_reset_pipe/g_lane[4].u_stage``
+     - 910 pins, 2.912 ns
+   * - ir
+     - VDD 2.081%, VSS 3.850% (at most 1.5%)
+     - 2.743%, 4.961%
+   * - routing
+     - 45 of 49 rule items fail, Cut_Short on V5 (13,601) and V6 (11,844) the largest
+     - 44 of 48
+   * - drc
+     - 73,088 judged markers in 30 rules on 331 of 1,653 windows (V4.S.1-2-3 17,098), 278,763 in the
+       20 rules that stock blocks break too
+     - 66,514 in 31 rules
+   * - lvs
+     - 911 shorts between nets, VDD to VSS among them; the other 6 items pass
+     - 949 shorts
+   * - macros
+     - the final database keeps the flow's model of the partition, which differs from the hand-off LEF in
+       the M6 obstructions alone
+     - 10 obstructions (lane-bal4's tree views)
+   * - levels
+     - the partition's whole run (eco_moves_bal4 at f9e6d82) predates 121fc78, which changed three RTL
+       files that the partition's configuration lists (the threshold controller and the timers, none of
+       them in the partition)
+     - passed
+   * - record
+     - no row for the top in ``runs/signoff.csv``, which is written at the top's first whole run that
+       passes
+     - not run
+
+bench, coverage (100% of lines, 99.47% of branches), mutants (30 of 30, 19 of 20), equiv, structure,
+crossings, grid, placement, power, corners, parasitics, sdc, constrained, exceptions and goals pass, and
+the record interval stays at 7 cycles. A whole run of the partition's sign-off was started again after
+this run, so that levels judges the partition at the present RTL.
+
+On the same database the project's checks give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top-g16
+     - top-g11r
+   * - ``make flat-timing CORNER=slow``
+     - setup -629.3 ps (TNS -281.3 ns, 1,388 endpoints), hold -2.5 ps, FAIL
+     - setup -491.6 ps, hold -9.6 ps
+   * - ``make flat-timing CORNER=fast``
+     - setup -129.1 ps (90 endpoints), hold -45.1 ps (503), FAIL
+     - setup +50.4 ps, hold -37.3 ps
+   * - ``make clock-reports-balaka_sfm``
+     - skew 185.1 ps and insertion 700.7 ps at SS, skew 179.6 ps at FF, FAIL
+     - 195.9 ps, 689.5 ps, 155.3 ps
+   * - ``make rules-balaka_sfm``
+     - padding 0, reserved M7 1, non-leaf clock layers 37, FAIL
+     - 0, 1, 29
+   * - ``make scan-shift`` on the top's and the partition's final netlists
+     - 36 chains, 58,192 flops, every bit, PASS
+     - 36 chains, 58,189 flops, PASS
+
+Gate-level simulation and the proof against the RTL pass on this layout at the present RTL, so their
+rows leave ``signoff/pending``. The partition's views in the final database now differ from the hand-off
+LEF only in the M6 obstructions, which the flow's model of the partition leaves out on purpose
+(``sfm_lane_flow.lef``, with the lines laid as blockages by ``detail_route.tcl``). The hand-off views of
+this variant were not written in this pass.

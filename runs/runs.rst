@@ -444,6 +444,6 @@ an estimate in that respect.
        timing, SS)
      - +15.0 with 4,427 hold cells; -27.1 (sign-off, FF)
      - 510,802 (no extra iterations; M2 165,998, M4 187,478, M6 144,511)
-     - 1,276,480 router violations after the first iteration; DRC_FIGURE
+     - 1,276,480 router violations after the first iteration; 73,088 judged DRC markers on 331 of 1,653 windows
      - top's own logic 36,198 cells in synthesis
      - balaka_sfm_ninth_pass.rst

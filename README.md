@@ -56,7 +56,7 @@ count down.
 | setup, `balaka_sfm` (flow's timer, after the tree and repair) | at least 0 | -238.0 ps on `u_reg_core/read_data[8]`, TNS -7.4 ns on 1,639 endpoints (-303.9 ps and -47.6 ns on top-g2; -469.4 ps and -249.0 ns on top-g10 with the arbiters fenced; -283.4 ps and -25.3 ns on top-g11; -418.1 ps and -108.2 ns on top-g16, whose arbiters the placer stretched further), not met | top-g8, RTL d6fa7e3, scripts f10a31d; top-g10 and top-g11, 622e2f6; top-g16, 121fc78 |
 | hold, `balaka_sfm` (flow's timer, after hold repair) | at least 0 | +15.0 ps at the 15 ps margin with 4,361 hold cells (11,031 buffers and -28.2 ps on top-g2; 3,702 cells on top-g10, 4,361 on top-g11) | top-g8, RTL d6fa7e3, scripts f10a31d; top-g10, top-g11 |
 | routing, `balaka_sfm` | no overflow, 0 router violations | 1,276,480 router violations after the first iteration of detailed routing on top-g16 at the present RTL (510,802 of global-route overflow, sign-off fails 45 of 49 routing rule items) and 1,150,962 on top-g11r, whose sign-off fails 44 of 48 routing rule items; 467,422 of global-route overflow after the tree, horizontal on M2, M4 and M6, with the arbiters in the vertical channels, and 1,146,221 router violations after the first iteration of detailed routing (558,797 on top-g2 with the flow's model of the lanes' reserved M6 and free M7; 1,003,191 on top-t6 before it; 637,909 on top-g8, vertical in the west channel; 1,611,292 on top-g10 with the arbiters fenced under their lanes; with the crossbar pins on the partition's north edge 453,087 to 606,125 and with the north row mirrored about the y axis 461,838 at placement, against 409,126 for top-g11's placement; with responses timed from the credit pulses and packed verdicts 467,120 against 464,106 for the same placement settings, top-g15 and top-g11s), not met | top-g16, 121fc78; top-g11r and top-g11, 622e2f6, scripts 9c5f8e9; top-g15, ec44e50; top-g2, ee2cbe7; top-g8, d6fa7e3; top-g10, 622e2f6; top-g12 to top-g14, a2cacdb to 006b1f6 |
-| DRC and LVS, top (sign-off) | clean | 66,514 judged deck markers in 31 rules on 331 of 1,653 windows; 949 shorts between nets in the trace of the GDS, not met | top-g11r, 622e2f6 |
+| DRC and LVS, top (sign-off) | clean | 73,088 judged deck markers in 30 rules on 331 of 1,653 windows; 911 shorts between nets in the trace of the GDS (top-g11r: 66,514 and 949), not met | top-g16, 121fc78 |
 | clock insertion and skew across the hierarchy (own script, flat) | 600 ps, 100 ps | insertion 700.7 ps and skew 185.1 ps at SS, skew 179.6 ps at FF (top-g11r 689.5, 195.9 and 155.3 ps), not met | top-g16, 121fc78 |
 | port registers off the mean arrival, top (sign-off) | at most 47.15 ps | 48.6 ps at TT and 50.6 ps at FF, 16 of 606 (top-g11r 59.2 ps at SS, 299 of 603); clock slew 100.7 ps at TT against 60 ps, not met | top-g16, 121fc78 |
 | static drop, top share (sign-off) | at most 1.5% | VDD 2.081%, VSS 3.850% (top-g11r 2.743% and 4.961%; early analysis VDD 3.50%, VSS 3.87%), not met | top-g16, 121fc78; top-place-1, 7f888d7 |
@@ -180,12 +180,18 @@ mode's own period, so shift setup on top-g11r's layout is met (-931.4 ps before)
 121fc78 (run top-g16) has no window or slot paths among its failing endpoints, but its arbiters landed
 further apart than in top-g11, so it misses setup by more (-418.1 ps after the tree against -283.4 ps)
 and overflows by 510,802. The threshold controller's 45-bit balance sum (-261.4 ps at the tree, +245.1 ps
-without wires) is the next path of the top's own logic, which its narrow fence stretches, and repeater stages for lanes 6 and 7 need the partition's IPv6 delay
-to move with them.
+without wires) is the next path of the top's own logic, which its narrow fence stretches, and repeater
+stages for lanes 6 and 7 need the partition's IPv6 delay to move with them. top-g16 was then taken through
+the first iteration of detailed routing (1,276,480 violations), fill and the GDS, and a whole run of the
+sign-off command on it ends in SIGNOFF FAIL: gate-level simulation, the proof against the RTL, the
+bench, coverage, mutants, equivalence, structure, crossings, grid, power and the constraint checks pass
+at the present RTL, while slack, clocks, electrical, drop, routing, DRC and the trace of the GDS fail
+with the figures of the table above. Its levels check failed because the partition's last whole run
+predates 121fc78, which changed three files that the partition's configuration lists, and the
+partition's whole run was started again.
 
-Not run at the top: a clean detailed route, and gate-level simulation and the proof against the RTL at the
-present RTL. The open items stand in `signoff/pending`, and the runs of the review's faults R1 to R12 in
-`runs/design_review_runs.rst`.
+Not run at the top: a clean detailed route. The open items stand in `signoff/pending`, and the runs of the
+review's faults R1 to R12 in `runs/design_review_runs.rst`.
 
 Surviving mutants: in the top, the reset of the arbiters' response mask pipeline, which no legal reset
 can show, because `rst_n` must stay low for at least 16 cycles and the four-stage pipeline shifts in zeros
