@@ -258,8 +258,8 @@ open are these:
      - 10 obstructions (lane-bal4's tree views)
    * - levels
      - the partition's whole run (eco_moves_bal4 at f9e6d82) predates 121fc78, which changed three RTL
-       files that the partition's configuration lists (the threshold controller and the timers, none of
-       them in the partition)
+       files that the partition's run reads, since its bench runs the partition inside the top (the
+       threshold controller and the timers, none of them in the partition)
      - passed
    * - record
      - no row for the top in ``runs/signoff.csv``, which is written at the top's first whole run that

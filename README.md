@@ -187,8 +187,8 @@ sign-off command on it ends in SIGNOFF FAIL: gate-level simulation, the proof ag
 bench, coverage, mutants, equivalence, structure, crossings, grid, power and the constraint checks pass
 at the present RTL, while slack, clocks, electrical, drop, routing, DRC and the trace of the GDS fail
 with the figures of the table above. Its levels check failed because the partition's last whole run
-predates 121fc78, which changed three files that the partition's configuration lists, and the
-partition's whole run was started again.
+predates 121fc78, which changed three files that the partition's run reads (its bench runs the partition
+inside the top), and the partition's whole run was started again.
 
 Not run at the top: a clean detailed route. The open items stand in `signoff/pending`, and the runs of the
 review's faults R1 to R12 in `runs/design_review_runs.rst`.
