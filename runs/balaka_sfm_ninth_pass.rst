@@ -298,5 +298,6 @@ On the same database the project's checks give:
 Gate-level simulation and the proof against the RTL pass on this layout at the present RTL, so their
 rows leave ``signoff/pending``. The partition's views in the final database now differ from the hand-off
 LEF only in the M6 obstructions, which the flow's model of the partition leaves out on purpose
-(``sfm_lane_flow.lef``, with the lines laid as blockages by ``detail_route.tcl``). The hand-off views of
-this variant were not written in this pass.
+(``sfm_lane_flow.lef``, with the lines laid as blockages by ``detail_route.tcl``). ``make handoff
+VARIANT=g16`` wrote the top's LEF and one Liberty view a corner, each in its own session, with the
+netlists, SPEF, SDC and GDS of both levels, in ``build/handoff``.
