@@ -23,7 +23,8 @@ that of 622e2f6, passed both checks apart from their stale pending rows:
 Every run of the top's bench passes on the synthesized and on the final netlist of top-g11r, from three
 random starts and from all ones, and the final netlist matches the RTL (7,685 registers and 626 outputs
 proved, scan_en held at 0). With the RTL changes below the netlist of top-g11r no longer matches the
-present RTL, so both rows stay in ``signoff/pending`` with these figures.
+present RTL, so the rows stayed until the sign-off of top-g16 below, on which both checks pass at the
+present RTL.
 
 Failing endpoints of top-g11r
 -----------------------------
