@@ -271,8 +271,8 @@ bench, coverage (100% of lines, 99.47% of branches), mutants (30 of 30, 19 of 20
 crossings, grid, placement, power, corners, parasitics, sdc, constrained, exceptions and goals pass, and
 the record interval stays at 7 cycles. The partition's whole run was then made again at ea98b65, whose
 RTL is that of 121fc78 (``signoff run signoff/sfm_lane.toml -D variant=eco_moves_bal4 -j 12``, 26
-minutes), and ends in SIGNOFF PASS with 28 checks, setup +6.2 ps and hold +6.0 ps as before, so levels
-passes in the top's next whole run. The top was not run again after it.
+minutes), and ends in SIGNOFF PASS with 28 checks, setup +6.2 ps and hold +6.0 ps as before, and ``--only
+levels`` on top-g16 then passes (10 s). The top's whole run was not repeated.
 
 On the same database the project's checks give:
 

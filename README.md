@@ -189,8 +189,8 @@ at the present RTL, while slack, clocks, electrical, drop, routing, DRC and the 
 with the figures of the table above. Its levels check failed because the partition's last whole run
 predates 121fc78, which changed three files that the partition's run reads (its bench runs the partition
 inside the top). The partition's whole run was made again at ea98b65, whose RTL is that of 121fc78, and
-ends in SIGNOFF PASS (28 checks, setup +6.2 ps, hold +6.0 ps, 26 minutes on 12 cores), so levels passes in
-the top's next whole run.
+ends in SIGNOFF PASS (28 checks, setup +6.2 ps, hold +6.0 ps, 26 minutes on 12 cores), and `--only levels` on
+top-g16 then passes.
 
 Not run at the top: a clean detailed route. The open items stand in `signoff/pending`, and the runs of the
 review's faults R1 to R12 in `runs/design_review_runs.rst`.
