@@ -241,17 +241,11 @@ equiv-%:
 # target writes them again from git.
 formal-references:
 	mkdir -p $(EQUIV_REFERENCE)
-	for unit in $(EQUIV_UNITS); do \
-	  module=$$($(MAKE) --no-print-directory -s equiv-module-$$unit); base=$$($(MAKE) --no-print-directory -s equiv-base-$$unit); \
+	for pair in $(foreach unit,$(EQUIV_UNITS),$(EQUIV_MODULE_$(unit)):$(EQUIV_BASE_$(unit))); do \
+	  module=$${pair%:*}; base=$${pair#*:}; \
 	  { echo "// written by make formal-references from rtl/$$module.sv of $$base"; \
 	    git show $$base:rtl/$$module.sv | sed "s/^module $$module (/module $${module}_old (/"; } > $(EQUIV_REFERENCE)/$${module}_old.sv || exit 1; \
 	done
-
-equiv-module-%:
-	@echo $(EQUIV_MODULE_$*)
-
-equiv-base-%:
-	@echo $(EQUIV_BASE_$*)
 
 # layout picture of a block's newest placed database, one colour for each top-level unit
 picture-%:
