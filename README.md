@@ -16,7 +16,7 @@ the port units along the south pin edge, one colour for each unit. Made by
 
 ![balaka_sfm routed](doc/images/balaka_sfm_route.png)
 
-`balaka_sfm` after the first iteration of detailed routing in run top-g16r (RTL of 121fc78, which the
+`balaka_sfm` after the first iteration of detailed routing in run top-g16 (RTL of 121fc78, which the
 present RTL equals), on the partition's abstract: the eight lanes in the L's slots with the top's M6 (pink)
 and M7 (blue) wires over them, and the router's markers (white) over the west lanes and the channels. The
 route has 1,276,480 violations. Made by `make route-picture-balaka_sfm VARIANT=g16` from the flow's final
