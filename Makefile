@@ -94,9 +94,10 @@ congestion-bands-%:
 	python3 flow/congestion_bands.py $(or $(REPORT),build/flow/$*/reports/asap7/$*/$(VARIANT)/congestion.rpt) $(addprefix --band ,$(CUT_BANDS))
 
 # global routing of a saved top database (DB) with the top's router settings, no extra
-# iterations unless ITERATIONS is given (LANE_LINES=master: the partition M6 lines in its master)
+# iterations unless ITERATIONS is given (LANE_LINES=master: the partition M6 lines in its master);
+# DETACH and DETACH_UNITS take buses or units out of the route (flow/global_route_probe.tcl)
 grt-probe: platform
-	PROBE_DB=$(DB) PROBE_ITERATIONS=$(or $(ITERATIONS),0) PROBE_REPORT=$(or $(REPORT),build/flow/balaka_sfm/grt_probe.rpt) \
+	PROBE_DB=$(DB) PROBE_DETACH="$(DETACH)" PROBE_DETACH_UNITS="$(DETACH_UNITS)" PROBE_ITERATIONS=$(or $(ITERATIONS),0) PROBE_REPORT=$(or $(REPORT),build/flow/balaka_sfm/grt_probe.rpt) \
 	FASTROUTE_TCL=$(PLATFORM_COPY)/rules/fastroute_top.tcl PRE_GLOBAL_ROUTE_TCL=flow/balaka_sfm/global_route.tcl \
 	LANE_LEF=$(or $(LANE_LEF),$(LANE_ABSTRACT)/sfm_lane.lef) PROBE_LANE_LINES=$(LANE_LINES) ALLOW_CONGESTION=0 PLATFORM_DIR=$(PLATFORM_COPY) \
 	$(OPENROAD) flow/global_route_probe.tcl
