@@ -204,9 +204,18 @@ once in 2,200 cycles, which catches it. The partition's two survivors of the top
 33 of a mode request's index) are caught by the lane's own bench, which the sign-off command runs as an
 extra bench. An extra bench does not count at a release, where the top's bench alone catches 28 of 30.
 
+The tenth pass (`runs/balaka_sfm_tenth_pass.rst`) took buses and units out of top-g16's tree database
+before global routing (`make grt-probe DETACH=... DETACH_UNITS=...`, 41d5a26) to size each one's share of
+the 510,959 of overflow. Both crossbars carry about 323,000 of it, and the top's own cells alone, with no
+partition pin connected, leave 60,149 in the north controllers' strip and the vertical channels of the
+arbiters. With the arbiters and capture buffers inside the partitions, requests and verdicts sent over two
+cycles and the odd ports' records taken out, 147,009 remain. No change within the present plan therefore
+routes the top, and the next step is a change of the plan with its own review.
+
 RTL freeze is not declared. The reset stages that the fourth pass called for are in (622e2f6) and the
 timers' comparisons that the ninth pass found (121fc78), but the top does not route at the present RTL,
-and its timing calls for changes of the arbiters' place and of the partition's lookup timing. The die outline in `doc/specification.rst` is derived
+and the tenth pass shows that routing it needs a change of the architecture, which changes the RTL of both
+levels. The die outline in `doc/specification.rst` is derived
 from the partition as built and stands as the limit.
 
 ## Use
@@ -225,7 +234,7 @@ and OpenSTA with OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, Python 3, and t
 | `make eco-route-sfm_lane` | the ECO stage on the routed partition: slew and hold repair, the clock load at the end of each stretch below M5 moved along it, those clock nets rerouted on lifted guides, incremental routing, final files in the variant `eco_VARIANT` |
 | `make lane-abstract DB=...` | the partition's LEF, one Liberty view a corner (each in its own session, clock port undriven) and its GDS, for the top |
 | `make final-balaka_sfm` | the top on the partition's views |
-| `make grt-probe DB=...` | global routing of a saved top database with the top's router settings, to judge congestion (`LANE_LINES=master` puts the hand-off LEF's M6 lines back into the partition) |
+| `make grt-probe DB=...` | global routing of a saved top database with the top's router settings, to judge congestion (`LANE_LINES=master` puts the hand-off LEF's M6 lines back into the partition; `DETACH=` and `DETACH_UNITS=` take buses or units out first) |
 | `make route-picture-balaka_sfm VARIANT=...` | the final report's routing image of a top run, scaled down for this README (ImageMagick) |
 | `make congestion-bands-balaka_sfm REPORT=...` | the overflow in a global route's congestion report, by band of the top's rows and channels and by column |
 | `make handoff` | the top's LEF (reserved M7 tracks open) and one Liberty view a corner, with the netlists, SPEF, SDC and GDS of both levels, in `build/handoff` (run on top-g11r, whose route is not clean) |
