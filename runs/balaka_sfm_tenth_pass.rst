@@ -17,8 +17,8 @@ share of the overflow for that placement and not the result of a new placement. 
 no pin or no net stops the probe (seen with ``u_lane*/no_such_pin`` and ``no_such_unit*``).
 
 Every probe read ``4_cts.odb`` of top-g16 (RTL of 121fc78) and ran with no extra iterations on 3 threads,
-about 20 s of routing each. The probe with nothing taken out gives 510,959, against the flow's 510,802 at
-the same stage.
+about 20 s of routing each. The probe with nothing taken out gives 510,959, against 510,802 in the flow's
+global route of the same database.
 
 Results
 -------

@@ -447,3 +447,15 @@ an estimate in that respect.
      - 1,276,480 router violations after the first iteration; 73,088 judged DRC markers on 331 of 1,653 windows
      - top's own logic 36,198 cells in synthesis
      - balaka_sfm_ninth_pass.rst
+   * - top-g16 probes
+     - ``balaka_sfm``
+     - global routes of top-g16's tree database with buses or units taken out (``make grt-probe``,
+       41d5a26), no extra iterations, 3 threads each
+     - not timed
+     - not timed
+     - not timed
+     - 510,959 with nothing taken out, 187,776 without both crossbars, 60,149 without any partition pin,
+       147,009 with the largest change probed
+     - not routed
+     - not changed
+     - balaka_sfm_tenth_pass.rst
