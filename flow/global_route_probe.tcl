@@ -21,6 +21,16 @@ if {[info exists ::env(PROBE_LANE_LINES)] && $::env(PROBE_LANE_LINES) eq "master
 # PROBE_DETACH names partition pins (glob patterns with <> for brackets, such as
 # u_lane*/lookup_req_index<2?>) whose wires, followed through buffers, lose their pins, so that the
 # route shows the congestion without those buses
+proc probe_matches {name patterns} {
+  set name [string map {\\ {} [ < ] >} $name]
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc probe_buffer {inst} {
   return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
 }
@@ -63,13 +73,9 @@ if {[info exists ::env(PROBE_DETACH)] && $::env(PROBE_DETACH) ne ""} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne "sfm_lane"} continue
     foreach iterm [$inst getITerms] {
-      set name [string map {[ < ] >} "[$inst getName]/[[$iterm getMTerm] getName]"]
-      foreach pattern $::env(PROBE_DETACH) {
-        if {[string match $pattern $name]} {
-          incr pins
-          lappend nets {*}[probe_wires $iterm 0]
-          break
-        }
+      if {[probe_matches "[$inst getName]/[[$iterm getMTerm] getName]" $::env(PROBE_DETACH)]} {
+        incr pins
+        lappend nets {*}[probe_wires $iterm 0]
       }
     }
   }
@@ -95,15 +101,7 @@ if {[info exists ::env(PROBE_DETACH_UNITS)] && $::env(PROBE_DETACH_UNITS) ne ""}
     if {[llength $iterms] < 2} continue
     set inside 1
     foreach iterm $iterms {
-      set name [string map {\\ {} [ < ] >} [[$iterm getInst] getName]]
-      set found 0
-      foreach pattern $::env(PROBE_DETACH_UNITS) {
-        if {[string match $pattern $name]} {
-          set found 1
-          break
-        }
-      }
-      if {!$found} {
+      if {![probe_matches [[$iterm getInst] getName] $::env(PROBE_DETACH_UNITS)]} {
         set inside 0
         break
       }
