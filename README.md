@@ -207,7 +207,7 @@ extra bench. An extra bench does not count at a release, where the top's bench a
 The tenth pass (`runs/balaka_sfm_tenth_pass.rst`) took buses and units out of top-g16's tree database
 before global routing (`make grt-probe DETACH=... DETACH_UNITS=...`, 41d5a26) to size each one's share of
 the 510,959 of overflow. Both crossbars carry about 323,000 of it, and the top's own cells alone, with no
-partition pin connected, leave 60,149 in the north controllers' strip and the vertical channels of the
+partition pin connected, leave 60,149, chiefly in the north controllers' strip and the vertical channels of the
 arbiters. With the arbiters and capture buffers inside the partitions, requests and verdicts sent over two
 cycles and the odd ports' records taken out, 147,009 remain. No change within the present plan therefore
 routes the top, and the next step is a change of the plan with its own review.
