@@ -10,9 +10,11 @@
     "rtl/sfm_cookie_check.sv",
     "rtl/sfm_context_queue.sv",
     "rtl/sfm_lookup_requester.sv",
+    "rtl/sfm_capture_buffer.sv",
     "rtl/sfm_decision.sv",
     "rtl/sfm_verdict_queue.sv",
     "rtl/sfm_lane_stats.sv",
+    "rtl/sfm_request_arbiter.sv",
     "rtl/sfm_bank.sv",
     "rtl/sfm_bank_row.sv",
     "rtl/sfm_bank_sweep.sv",
@@ -40,8 +42,6 @@
     "top": "balaka_sfm_tb",
     "files": [
       "rtl/balaka_sfm.sv",
-      "rtl/sfm_request_arbiter.sv",
-      "rtl/sfm_capture_buffer.sv",
       "rtl/sfm_verdict_buffer.sv",
       "rtl/sfm_threshold_ctrl.sv",
       "rtl/sfm_epoch_timer.sv",

@@ -3,7 +3,9 @@ Balaka-SFM design review
 
 Each row is a fault shown by working a concrete case through the design, with its severity, the fix now in
 the specification and the test or run that covers it. R1 to R12 were found before the RTL was started,
-R13 to R17 were found later and changed the architecture, and R18 and R19 were found in the RTL.
+R13 to R17 were found later and changed the architecture, and R18 and R19 were found in the RTL. R20 was
+found in the top's layouts and moved the arbiters and capture buffers into the partitions, and R21 to R28
+were found in the review of that change.
 
 .. list-table::
    :header-rows: 1
@@ -177,3 +179,71 @@ R13 to R17 were found later and changed the architecture, and R18 and R19 were f
        other bits is dropped and asked again by the bucket's next response.
      - unit testbench of the lane with a stream to one bucket across the thresholds, three buckets back to
        back and five requests against held credits
+   * - R20
+     - With the eight arbiters (about 20,400 of the top's 36,200 cells) and the capture buffers in the 12 um
+       channels, every layout of the top overflowed global routing (510,959 on top-g16) and kept over a
+       million violations after detailed routing. With every partition pin disconnected, the channel logic
+       alone still overflowed by 60,149.
+     - high
+     - Each bank's arbiter stands inside the partition that holds the bank and each lane's capture buffer
+       inside the lane. The top only wires the crossbars, decodes each request's bank into one valid for
+       each partition and keeps the debug lookup's registers.
+     - the top's bench runs and the lane's bench at the new interface, global route of the top on the new
+       partition (runs table)
+   * - R21
+     - The arbiter registers its next pick and the picked index from the requests that enter their slots,
+       a nine-way round robin and a 36-bit select between the ``bank_req`` pins and its registers. Inside the
+       200 ps share only 78 ps remain for them, and lane 7 to bank 1 needs about 965 ps. The capture
+       buffer's decode sits the same way behind ``lookup_rsp``.
+     - high
+     - ``bank_req`` gets 350 ps inside the lane (393 ps of wire in the top) and ``lookup_rsp`` 300 ps
+       (443 ps), both named as exceptions to the port rule
+     - the partition's sign-off port budgets, flat timing of the top from lane 7 to bank 1
+   * - R22
+     - The arbiter and capture buffer add about 3,200 cells to the partition (35,757 in synthesis). In the
+       100.224 x 124.74 um die derived before, utilization comes to 58% against 54%.
+     - high
+     - The partition and the die outline are derived again from the new synthesis. The outline joins the
+       limits only at RTL freeze, which has not been declared.
+     - the floorplan of the partition and the CI floorplan check
+   * - R23
+     - About 1,069 pins on the south edge need 102.6 um at every second M5 track, more than the edge.
+     - high
+     - The 381 ``bank_req`` pins stand on M4 at the south end of the east edge, which faces a vertical
+       channel in every slot
+     - the CI floorplan check (edge, layer and order of every pin group); pin access in detailed routing not
+       yet run
+   * - R24
+     - The plan counted about 1,550 tracks at the L's corner. On M4 and M6 there are 1,116 for about 930
+       wires (83%), and M2 is shared with the repeaters.
+     - medium
+     - The count is corrected in the specification. The key and threshold buses stay parallel until a
+       global route shows overflow at the corner.
+     - global route of the top, overflow at the corner
+   * - R25
+     - A pick made a cycle ahead that took a slot emptied by a merge in the same cycle would waste a bank
+       cycle, or return a second credit for one request and let a second request overwrite the slot.
+     - medium
+     - The specification states that the next pick is made among the requests still pending after the
+       present grant, as the arbiter already does
+     - unit testbench of the top's units, arbiter cases "merge" and "second bucket" (the second bucket is
+       granted in the next cycle, one credit each)
+   * - R26
+     - The interface manual said that a transfer run twice across ``reg_rst_n`` changes nothing but
+       ``SLOT``. A held write of ``WINDOW``, ``SLOT_PERIOD``, ``EPOCH_PERIOD`` or ``DEBUG_START`` also
+       restarts its window, period or lookup.
+     - low
+     - The interface manual lists them
+     - no test of its own yet
+   * - R27
+     - The four chains of a partition were sized for 6,313 flops, and the partition now has about 6,900.
+     - low
+     - The chains are stitched by location after global placement from the flops of the netlist, so their
+       lengths follow the new synthesis
+     - scan shift simulation through every chain
+   * - R28
+     - The top estimates clock wires on M5, while its non-leaf clock nets route on M6 and M7.
+     - low
+     - None: the estimate guides only the tree builder, and the clock report and sign-off read the routed
+       parasitics
+     - the clock report on the routed top

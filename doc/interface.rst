@@ -592,34 +592,39 @@ last verdict between verdicts and is 0 after reset.
      - in
      - 8
      - bit b: the credit for bank b returned
-   * - ``lookup_rsp_valid``, ``lookup_rsp_min``, ``lookup_rsp_mode``, ``lookup_rsp_tag``
+   * - ``lookup_rsp_valid``, ``lookup_rsp_min``, ``lookup_rsp_mode``
      - in
-     - 1, 16, 1, 2
-     - response delivered in tag order
+     - 8, 8 x 16, 8
+     - response bus of every bank, bank b at bit b (``lookup_rsp_min`` at bits ``16b+15 : 16b``)
+   * - ``lookup_rsp_mask``, ``lookup_rsp_tag``
+     - in
+     - 8, 8 x 2
+     - this lane's mask bit and tag in each bank's response, bank b at bit b and at bits ``2b+1 : 2b``
    * - ``bank_req_valid``
      - in
-     - 1
-     - merged request to this lane's bank
+     - 9
+     - bit i: requester i asks this lane's bank, lanes 0 to 7 and the register block's debug lookup (8)
    * - ``bank_req_index``
      - in
-     - 36
-     - as ``lookup_req_index``
-   * - ``bank_req_delta``
+     - 9 x 36
+     - requester i's four indices at bits ``36i+35 : 36i``, each as ``lookup_req_index``
+   * - ``bank_req_delta``, ``bank_req_op``, ``bank_req_tag``
      - in
-     - 5
-     - merged delta, two's complement, -8 to +8 (the bank takes any value from -16 to +15)
-   * - ``bank_req_mode_set``, ``bank_req_mode_clear``
-     - in
-     - 1, 1
-     - mode operations of the merged request
+     - 8 x 2 each
+     - lane i's delta, operation and tag at bits ``2i+1 : 2i``, each as at ``lookup_req``. The debug lookup
+       has delta 0, operation 0 and no tag
+   * - ``bank_credit``
+     - out
+     - 8
+     - bit i: the credit of lane i for this lane's bank returned
    * - ``bank_rsp_valid``, ``bank_rsp_min``, ``bank_rsp_mode``
      - out
      - 1, 16, 1
      - response of the bank
-   * - ``bank_sweep``
+   * - ``bank_rsp_mask``, ``bank_rsp_tag``
      - out
-     - 1
-     - sweep slot reservation
+     - 9, 8 x 2
+     - requesters merged into the response (bit i for requester i) and lane i's tag at bits ``2i+1 : 2i``
    * - ``bank_ready``
      - out
      - 1
@@ -679,53 +684,65 @@ Lookup link
 
 A lane holds one credit for each bank and spends it on each request to that bank, a lookup or a mode
 request. Bit b of ``lookup_credit`` returns the credit for bank b. Up to four lookups are in flight, told
-apart by tags issued in the order 0, 1, 2, 3, 0, and any number of them may go to one bank. The top delivers
-the responses in tag order, one a cycle at most. A mode request carries all four row indices, delta 0 and
-tag 0, and gets no response.
+apart by tags issued in the order 0, 1, 2, 3, 0, and any number of them may go to one bank. Responses are
+delivered inside the lane in tag order, one a cycle at most. A mode request carries all four row indices,
+delta 0 and tag 0, and gets no response.
 
-The top keeps one pending slot for each (requester, bank) pair. A request of cycle 0 enters its slot in cycle
-1, and the merged request is on ``bank_req`` in the same cycle. The bank's arbiter picks one pending request
-each cycle, merges with it every other pending request to the same four indices and returns a credit to each
-merged requester, which is high on ``lookup_credit`` in cycle 2. The pick is round robin among the nine
-requesters. It resumes after the requester picked, not after those merged with it, and starts at requester 0
-after reset. In a cycle reserved by ``bank_sweep`` the arbiter grants nothing and returns no credit. The top
-forces a mode request's delta to 0, and an operation of 3 does nothing but still returns its credit. Only
-lookups enter the delay line, so a response is captured for a requester only when ``bank_rsp_valid`` and that
-requester's delayed mask bit are both high. The minimum is back in the lane's response register in cycle 7.
+The top only wires the crossbars. Lane i's request goes to every partition, where ``bank_req_valid[i]`` is
+``lookup_req_valid`` and ``lookup_req_bank`` equal to that partition's bank, in the same cycle. Bit i of a
+partition's ``bank_credit`` goes to bit b of lane i's ``lookup_credit``, where b is the partition's bank.
+Every bank's ``bank_rsp_valid``, ``bank_rsp_min`` and ``bank_rsp_mode`` go to every lane's
+``lookup_rsp`` buses at bit b, and lane i gets bit i of each bank's ``bank_rsp_mask`` and lane i's tag from
+each bank's ``bank_rsp_tag``. The register block's debug lookup is requester 8. Every one of these wires
+joins a register of one partition to a register of another in one cycle.
+
+Each partition keeps one pending slot for each requester of its bank. A request on ``bank_req`` in cycle 0
+enters its slot in cycle 1, in which the bank's arbiter picks one pending request, merges with it every
+other pending request to the same four indices, and grants them. The next pick is made in the same cycle
+among the requests still pending after this grant and those entering their slots, so a slot emptied by a
+merge is never picked. The credit of each merged lane is high on
+``bank_credit`` in cycle 2. The pick is round robin among the nine requesters. It resumes after the
+requester picked, not after those merged with it, and starts at requester 0 after reset. In a cycle
+reserved by a sweep the arbiter grants nothing and returns no credit, and the grant waits a cycle. A mode
+request's delta is taken as 0, and an operation of 3 does nothing but still returns its credit. The
+merged request reaches the bank's request register in cycle 2, and its response is on ``bank_rsp`` in
+cycle 5, with ``bank_rsp_mask`` and ``bank_rsp_tag`` naming the merged lookups. Only lookups are named
+there, so a mode request gets no response. The response is at every lane's ``lookup_rsp`` pins in cycle 5
+as well. A lane whose ``lookup_rsp_valid`` and ``lookup_rsp_mask`` bits of that bank are both high holds it
+in its capture buffer in cycle 6, and the minimum is back in its response register in cycle 7.
 
 A lane streaming to one bank keeps its fixed latency only if each credit is at its pin no later than the
 record interval minus 2 cycles after ``lookup_req_valid``: 5 cycles with three engines, 3 with four and 8
-with two. The top returns it after 2.
+with two. The credit is back after 2.
 
-Bank link
-~~~~~~~~~
+Bank pipeline
+~~~~~~~~~~~~~
 
-A merged request presented on ``bank_req`` in cycle k gives a response on ``bank_rsp`` in cycle k+4
+A merged request in the bank's request register in cycle k gives a response on ``bank_rsp`` in cycle k+3
 (``bank_rsp_valid`` high for one cycle), for a lookup and for a mode request alike. The minimum is that of
 the four counters after the request's update. The mode bit is the stored bit after the request's operation.
 ``bank_rsp_min`` and ``bank_rsp_mode`` hold their last value between responses and are 0 after reset.
 
-``bank_sweep`` high in cycle k reserves cycle k+1: the top must keep ``bank_req_valid`` low in that cycle,
-and the bank uses the slot for one word of a sweep. A sweep halves all four counters of one word in each
-row, rounding down, or after reset clears them. Sweep slots get no response.
+A sweep takes one slot of the bank's pipeline for one word, and the arbiter grants nothing in that
+slot's cycle. A sweep halves all four counters of one word in each row, rounding down, or after reset
+clears them. Sweep slots get no response.
 
 .. list-table:: Sweep cycles at the lane's pins
    :header-rows: 1
 
    * - sweep
-     - ``bank_sweep`` high
+     - slots, in which nothing is granted
      - words
    * - clear, cycle 0 being the cycle after the first with ``rst_n`` high
-     - during the reset and in cycles 0 to 127, with ``bank_ready`` rising in cycle 129
-     - 0 to 127 in slots 1 to 128
+     - cycles 1 to 128, and no grant during the reset, with ``bank_ready`` rising in cycle 129
+     - 0 to 127
    * - halving, ``cfg_halve_start`` high in cycle h while no sweep runs
-     - in cycles h+2+4i for i = 0 to 127, 512 cycles in all
-     - word i in slot h+3+4i
+     - cycles h+3+4i for i = 0 to 127, 512 cycles in all
+     - word i
 
 A ``cfg_halve_start`` during the clear sweep or in cycles h+1 to h+509 is ignored.
 
-A bank never stalls. A request in a reserved cycle is dropped without a response, and the top never sends
-one. Counters saturate at 0 and 65535.
+A bank never stalls. Counters saturate at 0 and 65535.
 
 Verdict link
 ~~~~~~~~~~~~
@@ -761,6 +778,7 @@ request.
 A reset of ``reg_rst_n`` alone clears the ``reg_clk`` registers of the register port, so ``csr_ack`` and
 ``csr_irq`` fall. The core sees the request fall and drops its acknowledgment. A transfer that the host
 holds across a reset of ``reg_rst_n``, alone or with ``rst_n``, runs once or twice, and the next transfer
-gets its own acknowledgment. A second run writes the same value again, which changes nothing except that a
-write to ``SLOT`` restarts the slot period once more, and a second commit is ignored because its staged key
-is no longer valid.
+gets its own acknowledgment. A second run writes the same value again. A write that starts something starts it
+again: ``SLOT``, ``SLOT_PERIOD`` and ``EPOCH_PERIOD`` restart their period, ``WINDOW`` starts a new window,
+and ``DEBUG_START`` makes a second lookup. A second commit is ignored because its staged key is no longer
+valid.

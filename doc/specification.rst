@@ -48,6 +48,13 @@ Units
      - records, SYNs, cookies, accepts, drops and IPv6 handshakes, 32-bit wrapping counters
    * - sketch bank
      - four counter rows behind ``sfm_counter_ram``, forwarding registers, sweeps, minimum and mode table
+   * - bank arbiter
+     - a pending slot for each of the nine requesters of this lane's bank (eight lanes and the debug lookup
+       of the register block), merging of requests for one bucket, credit return at grant, and a delay
+       line that carries the merged requester mask and tags for the bank's fixed latency
+   * - capture buffer
+     - four entries indexed by tag, written from the response bus of whichever bank carries this lane's
+       mask bit, handed to the lookup requester in tag order
 
 .. list-table:: Top units
    :header-rows: 1
@@ -55,12 +62,12 @@ Units
    * - unit
      - function
    * - request crossbar
-     - one arbiter for each bank with a pending slot for each of nine requesters (eight lanes and the
-       debug lookup of the register block), merging of requests for one bucket, credit return at grant,
-       and a delay line that carries the merged requester mask and tags for the bank's fixed latency
+     - wires from every lane's request register to every partition's pending slots, a decode of the
+       request's bank into one valid for each partition, credit wires back, and one register for each
+       bank for the debug lookup
    * - response crossbar
-     - one broadcast response bus for each bank, and a capture buffer of four entries indexed by tag for
-       each requester, which hands responses to its lane in tag order
+     - one broadcast response bus for each bank to every lane and to the register block, and each bank's
+       mask bit and tag for each lane
    * - verdict buffers
      - a two-entry buffer for each verdict port at the west edge, with ``vrd<p>_ready`` registered
    * - threshold controller
@@ -167,13 +174,13 @@ long wires.
    cycle  register holding the request or its response                          place
    =====  ====================================================================  ======================
    0      lane request register                                                 lane, partition output
-   1      pending slot, arbitration and merge for the bank                      top, beside the bank
-   2      bank request register, macro read address                             bank, partition input
+   1      pending slot, arbitration and merge for the bank                      bank's partition, input
+   2      bank request register, macro read address                             bank
    3      macro read data (218 ps clock to output), forwarding, saturating add  bank
    4      update register, minimum of the four rows                             bank
    5      bank response register                                                bank, partition output
-   6      capture buffer                                                        top, beside the lane
-   7      lane response register                                                lane, partition input
+   6      capture buffer                                                        lane, partition input
+   7      lane response register                                                lane
    =====  ====================================================================  ======================
 
 A lane holds one credit for each bank, spends it on every request to that bank (a lookup or a mode request)
@@ -194,8 +201,10 @@ the credit round trip. A halving sweep slot delays a grant by one cycle.
 The arbiter computes its pick a cycle ahead and registers it together with the picked slot's index, taken
 from the request that enters the slot in that cycle where there is one. It compares each of its nine
 pending slots with that registered index, so only the compare and the delta sum lie between its flops and
-the bank's pins, which the merged delta and mode operations reach in cycle 1.
-The rules of the pick are given in the interface manual (section Lookup link).
+the bank's request register, which the merged delta and mode operations reach in cycle 2.
+The next pick is made among the requests still pending after the present grant and those entering their
+slots, so a slot emptied by a merge is never picked. The rules of the pick are given in the interface
+manual (section Lookup link).
 
 Eight lanes that keep asking for eight different buckets of one bank need eight bank cycles for every seven.
 They wait for their credits and slow to one record every 8 cycles while that lasts.
@@ -271,14 +280,14 @@ Sweeps
 ~~~~~~
 
 A sweep uses a slot of the same pipeline and updates one whole word in every row, and its writes are
-forwarded like those of a request. The bank raises ``bank_sweep`` one cycle ahead, and the top leaves that
-slot empty.
+forwarded like those of a request. The bank reserves the slot one cycle ahead on ``bank_sweep``, and the
+arbiter beside it leaves that slot empty.
 
 After ``rst_n`` each bank clears its 128 words in ascending order in 128 slots in a row and then raises
 ``bank_ready``. A clear slot writes 0 without reading the macro. No record is taken until every bank is
 ready. A halving sweep starts on ``cfg_halve_start`` and halves every counter of one word, rounding down, in
 one slot of every four cycles, so the bank keeps three cycles in four for requests. A halving start during a
-sweep is ignored. The cycles are given in the interface manual (section Bank link).
+sweep is ignored. The cycles are given in the interface manual (section Bank pipeline).
 
 Controllers and key store
 -------------------------
@@ -387,8 +396,9 @@ partition on M7. Verdicts, the clock and the register port are on the west edge.
 Sizes
 ~~~~~
 
-The partition is sized from its first synthesis, with every flop counted as the scan flop it becomes and
-every padded cell with its padding. The first estimate is shown beside it.
+The partition is sized from its synthesis, with every flop counted as the scan flop it becomes and every
+padded cell with its padding. The first estimate and the first synthesis, before the arbiter and the capture
+buffer moved into the partition, are shown beside it.
 
 .. list-table:: Partition and box
    :header-rows: 1
@@ -397,52 +407,62 @@ every padded cell with its padding. The first estimate is shown beside it.
      - derivation
      - first estimate
      - first synthesis
+     - present synthesis (lane-xb2)
    * - cells
      - estimate: 6,000 flops at 0.39 um2 and 19,000 gates at 0.09 um2, rounded up
      - 4,500 um2
      - 5,362.8 um2
+     - 5,904.7 um2
    * - macros
      - 4 of 8.36 x 33.6 um
      - 1,124 um2
+     - 1,123.6 um2
      - 1,123.6 um2
    * - partition area
      - (cells + macros) / 0.54
      - 10,415 um2
      - 12,012 um2
+     - 13,015 um2
    * - partition shape
      - 5w + 6c = 2(2h + 3c), so h = 1.25w for any channel width c
      - h / w = 1.25
      - h / w = 1.25
+     - h / w = 1.245
    * - partition core
      - w = sqrt(area / 1.25), on the site and row grid
      - 91 x 114 um
      - 98.06 x 122.58 um
+     - 102.38 x 127.44 um
    * - partition die
      - core and 1.08 um on each side
      -
      - 100.22 x 124.74 um
+     - 104.544 x 129.6 um
    * - box
      - five columns and two rows of partitions with channels of at most 12 um
      - 527 x 264 um
-     - 572.4 x 285.7 um, 2.004:1
+     - 568.5 x 284.0 um, 2.002:1
+     - 590.1 x 294.3 um, 2.005:1
    * - channels
      - slot pitch rounded down to the top's grid
      - 12 um
-     - 11.66 and 11.96 um
+     - 10.94 to 11.97 um
+     - 11.2 to 11.97 um
 
 Utilization counts the macros with the cells. The 2:1 ratio of the box fixes the partition's shape, because
 the five columns and six vertical channels must be twice as long as the two rows and three horizontal
-channels. The inner corner of the L falls at about (343, 143) um from the south-west corner, inside the
-channel between columns 2 and 3 and inside the middle channel. Placed, the partition's cells take 51.8% of
-the core, or 54.2% with the padding.
+channels. The inner corner of the L falls at about (354, 147) um from the south-west corner, inside the
+channel between columns 2 and 3 and inside the middle channel. Placed before the change, the partition's
+cells took 51.8% of the core, or 54.2% with the padding.
 
 Die outline
 ~~~~~~~~~~~
 
-The outline is derived from the partition's die as built from the frozen RTL, 100.224 x 124.74 um at 54%
-utilization with padding, and from channels of at most 12 um. A lane's x origin lies on the top's
-0.864 um grid (M5 tracks and sites), and the row pitch is a whole number of the lane's 2.56 um supply
-period, so one set of M8 straps serves the supply pins of both rows.
+The outline is derived from the partition's die, 104.544 x 129.6 um at 54% utilization with padding (run
+lane-xb2), and from channels of at most 12 um. A lane's x origin lies on the top's 0.864 um grid (M5 tracks
+and sites), and the row pitch is a whole number of the lane's 2.56 um supply period, so one set of M8 straps
+serves the supply pins of both rows. The outline joins the limits at RTL freeze. An earlier derivation from
+a 100.224 x 124.74 um partition, before its arbiter and capture buffer moved in, gave 568.512 x 284.04 um.
 
 .. list-table:: Die outline
    :header-rows: 1
@@ -451,11 +471,11 @@ period, so one set of M8 straps serves the supply pins of both rows.
      - derivation
      - value
    * - column pitch
-     - 100.224 + 12, rounded down to 0.864
-     - 111.456 um
+     - 104.544 + 12, rounded down to 0.864
+     - 115.776 um
    * - row pitch
-     - 124.74 + 12, rounded down to 2.56
-     - 135.68 um
+     - 129.6 + 12, rounded down to 2.56
+     - 140.8 um
    * - west and east channels
      - 12, rounded down to 0.864 and to the M6 pitch (0.064)
      - 11.232 um
@@ -463,21 +483,20 @@ period, so one set of M8 straps serves the supply pins of both rows.
      - 12, rounded down to the row height and the M6 pitch
      - 11.968 um
    * - width
-     - 2 x 11.232 + 4 x 111.456 + 100.224
-     - 568.512 um
+     - 2 x 11.232 + 4 x 115.776 + 104.544
+     - 590.112 um
    * - height
-     - 2 x 11.968 + 135.68 + 124.74, rounded down to two rows
-     - 284.04 um
+     - 2 x 11.968 + 140.8 + 129.6, rounded down to two rows
+     - 294.3 um
    * - bounding box
-     - (0, 0) to (568.512, 284.04)
-     - 2.0015:1
+     - (0, 0) to (590.112, 294.3)
+     - 2.0051:1
    * - packet buffer
-     - the north-east corner from (341.118, 142.02) to (568.512, 284.04), on the site and row grid
+     - the north-east corner from (354.078, 147.15) to (590.112, 294.3), on the site and row grid
      - 40% of the width, 50% of the height
 
-The channels between the columns come to 11.232 um, the middle channel to 10.94 um and the north channel
-along the leg to 11.652 um. The outline is the one that the top is floorplanned with, and it is the limit
-for every later change of the partition.
+The channels between the columns come to 11.232 um, the middle channel to 11.2 um and the north channel
+along the leg to 11.932 um.
 
 Channels
 ~~~~~~~~
@@ -488,18 +507,25 @@ edge). All partitions stand unflipped with every signal pin and the clock pin on
 south row faces the south channel and the north row faces the middle channel. Verdicts run west in the
 channel that their lane faces.
 
-Bank arbiters sit beside their bank and capture buffers beside their lane. The arbiters of banks 6 and 7 and
-the capture buffers of lanes 6 and 7 sit just west of the L's corner, so only point-to-point buses cross the
-corner below the packet buffer: the requests of lanes 6 and 7, the merged requests to banks 6 and 7, the
-responses of banks 6 and 7, the delivered responses of lanes 6 and 7, their verdicts and the broadcast
-buses. They come to about 550 wires against about 800 usable horizontal tracks. The register block, the
-verdict buffers and the clock entry sit at the west edge.
+Each bank's arbiter stands inside the partition that holds the bank, and each lane's capture buffer inside
+the lane, so the channels hold no crossbar logic: only the decode of each request's bank, the debug
+lookup's registers, the statistics chain and the repeaters that the flow adds. Every request bus and every
+response bus reaches every partition. The crossbar wires therefore run along the south and middle channels
+and over the partitions on the reserved M6 tracks. Below the packet buffer about 930 wires cross the L's
+corner: the requests of lanes 0 to 5 and of the debug lookup to banks 6 and 7 and those of lanes 6 and 7 to
+the other banks (about 400), the responses, masks, tags and credits between the two sides (about 240), the
+verdicts of lanes 6 and 7 (148) and the key, configuration, statistics and scan wires. On M4 and M6 they
+have 436 tracks in the south channel, 487 reserved M6 tracks over lane 6 and 193 in the 5.3 um of the middle
+channel below the packet buffer, 1,116 in all, and M2 in the channels besides, which the repeaters share. The register block, the verdict buffers and the clock entry sit at
+the west edge.
 
 Inside a partition the four macros stand in one line along the north edge of the core, in pairs turned MY
 and R0 so that their pin edges face a 14.04 um channel. That channel holds the padded flops that drive the
 macros, their hold buffers and the first forwarding stage. The macro halo is 1.08 um in x and 0.54 um in y.
-Every pin of the partition is on M5 on the south edge, in the groups rec, vrd, stat, event, key, cfg,
-clock, bank, lookup and scan from west to east. A partition's origin in the top lies on the top's 0.864 um
+The requests of the nine requesters (``bank_req``, 381 pins) are on M4 at the south end of the east edge,
+which faces a vertical channel in every slot. Every other pin of the partition is on M5 on the south edge,
+in the groups rec, vrd, stat, event, key, cfg, clock, bank, lookup and scan from west to east. Pins stand on
+every second track. A partition's origin in the top lies on the top's 0.864 um
 grid in x, so that its M5 pins line up with the top's tracks.
 
 Routing rules
@@ -560,6 +586,16 @@ rest as hold buffers on its side of the pin. A hold buffer costs about three tim
 in the lane it would come out of the 200 ps share, while most of the top's paths to a lane leave room for
 it. The lane's timing views give each input's hold requirement. Outputs and the chain ports have a minimum
 delay of 0.
+
+The crossbar joins a register of one partition to a register of another in one cycle, so both ends take
+their lane's share. Two kinds of input have logic before their register and take more of the cycle. The
+arbiter registers its next pick and the picked index from the requests that enter their slots in the same
+cycle, a round robin over nine requesters and a nine-way select of 36 bits, so ``bank_req`` has 350 ps
+inside the lane and the top's wire 393 ps for a request. The capture buffer decodes a response's mask bit
+and tag into the enable of one entry's clock gate and merges the eight buses before that entry, about
+100 ps of logic at SS, so ``lookup_rsp`` has 300 ps inside the lane and the top's wire 443 ps. A credit
+keeps 543 ps. Lane 7 to bank 1 is the longest of these paths, about 620 um of wire in the top, which takes
+about 300 ps when repeated, at the 213 ps for 440 um that review item R10 estimates.
 
 Power grid
 ~~~~~~~~~~
@@ -707,10 +743,11 @@ for size. The lane was synthesized before the mode request queue was added, whic
      - 8,966 (about 1,200 a row, mode table 3,462, sweep 100)
    * - ``sfm_lane``
      - about 25,000
-     - 32,561 (6,313 flops, 49 clock gates, 5,710 um2 with the macros)
+     - 32,561 (6,313 flops, 49 clock gates, 5,710 um2 with the macros); 35,757 with the arbiter and the
+       capture buffer (lane-xb2)
    * - arbiters with delay lines, capture buffers
      - 8,000
-     - 8 of 3,349 (516 flops each), 8 of 588
+     - 8 of 3,349 (516 flops each), 8 of 588; now in each lane, 2,588 and 576 (lane-xb2)
    * - verdict buffers
      - 2,000
      - 8 of 324
@@ -720,10 +757,11 @@ for size. The lane was synthesized before the mode request queue was added, whic
        register port 182
    * - ``balaka_sfm`` own logic
      - about 15,000
-     - 39,930 (7,093 flops, 140 clock gates, 6,519 um2)
+     - 39,930 (7,093 flops, 140 clock gates, 6,519 um2); 10,660 without the arbiters and capture buffers
+       (top-x1)
    * - design
      - about 215,000 and 32 macros
-     - about 8 x 32,600 + 39,900 = 300,700 and 32 macros
+     - about 8 x 32,600 + 39,900 = 300,700 and 32 macros; 8 x 35,757 + 10,660 = 296,716 (lane-xb2, top-x1)
 
 Most of the excess is in the bank's mode table, 512 flops with their write decode and read multiplexer, and
 in the arbiters. The first arbiters compared all 36 pairs of their pending slots side by side, at 3,376
@@ -760,6 +798,6 @@ Known weaknesses
 * A mode request that finds the queue full of other bits is dropped. The bucket's next response asks again,
   but the mode update is lost until then.
 * Two buckets that share one bank and mode index share one queue entry. This case has no test of its own.
-* The eight arbiters come to 21,900 cells with the registered picked index, nearly three times the 8,000
-  planned for the arbiters, delay lines and capture buffers together.
+* The eight arbiters come to about 20,700 cells with the registered picked index, nearly three times the
+  8,000 planned for the arbiters, delay lines and capture buffers together.
 * The design is about 296,700 cells against the planned 215,000.

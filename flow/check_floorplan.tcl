@@ -127,33 +127,46 @@ foreach row [$block getRows] {
 }
 check {$intruders == 0} "$intruders rows inside the macro halos ([microns $halo_x] x [microns $halo_y] um)"
 
-# pins: every signal pin on the south edge, on the pin layer, groups in order from west to east
+# pins: the request group on the east edge, every other signal pin on the south edge, each on
+# its layer, groups in order from west to east and from south to north
 set pin_layer [$tech findLayer $::setup(pin_layer)]
+set east_layer [$tech findLayer $::setup(east_pin_layer)]
+set east_groups $::setup(east_pin_order)
 set misplaced 0
 set order {}
+set east_order {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
+  set group [pin_group [$bterm getName]]
   foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] {
-      if {[$box yMin] != [$die yMin] || [$box getTechLayer] ne $pin_layer} {
+      if {$group in $east_groups} {
+        set placed [expr {[$box xMax] == [$die xMax] && [$box getTechLayer] eq $east_layer}]
+        lappend east_order [list [$box yMin] $group]
+      } else {
+        set placed [expr {[$box yMin] == [$die yMin] && [$box getTechLayer] eq $pin_layer}]
+        lappend order [list [$box xMin] $group]
+      }
+      if {!$placed} {
         incr misplaced
         if {$misplaced <= 3} {
-          puts "       [$bterm getName] is off the south edge or off $::setup(pin_layer)"
+          puts "       [$bterm getName] is off its edge or its layer"
         }
       }
-      lappend order [list [$box xMin] [pin_group [$bterm getName]]]
     }
   }
 }
-check {$misplaced == 0} "$misplaced signal pins off the south edge"
-set sequence {}
-foreach item [lsort -integer -index 0 $order] {
-  set group [lindex $item 1]
-  if {[lindex $sequence end] ne $group} {
-    lappend sequence $group
+check {$misplaced == 0} "$misplaced signal pins off their edge or layer"
+foreach {items expected direction} [list $order $::setup(pin_order) "west to east" $east_order $east_groups "south to north"] {
+  set sequence {}
+  foreach item [lsort -integer -index 0 $items] {
+    set group [lindex $item 1]
+    if {[lindex $sequence end] ne $group} {
+      lappend sequence $group
+    }
   }
+  check {$sequence eq $expected} "pin groups from $direction: $sequence"
 }
-check {$sequence eq $::setup(pin_order)} "pin groups from west to east: $sequence"
 
 # routing layers and reserved tracks
 check {[dict get $settings MIN_ROUTING_LAYER] eq [lindex $::signal_layers($::setup(level)) 0]

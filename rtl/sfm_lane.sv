@@ -21,21 +21,24 @@ module sfm_lane
   output logic [1:0]   lookup_req_op,
   output logic [1:0]   lookup_req_tag,
   input  logic [7:0]   lookup_credit,
-  input  logic         lookup_rsp_valid,
-  input  logic [15:0]  lookup_rsp_min,
-  input  logic         lookup_rsp_mode,
-  input  logic [1:0]   lookup_rsp_tag,
+  input  logic [7:0]        lookup_rsp_valid,
+  input  logic [7:0]        lookup_rsp_mask,
+  input  logic [7:0][1:0]   lookup_rsp_tag,
+  input  logic [7:0][15:0]  lookup_rsp_min,
+  input  logic [7:0]        lookup_rsp_mode,
 
-  input  logic         bank_req_valid,
-  input  logic [35:0]  bank_req_index,
-  input  logic [4:0]   bank_req_delta,
-  input  logic         bank_req_mode_set,
-  input  logic         bank_req_mode_clear,
-  output logic         bank_rsp_valid,
-  output logic [15:0]  bank_rsp_min,
-  output logic         bank_rsp_mode,
-  output logic         bank_sweep,
-  output logic         bank_ready,
+  input  logic [8:0]        bank_req_valid,
+  input  logic [8:0][35:0]  bank_req_index,
+  input  logic [7:0][1:0]   bank_req_delta,
+  input  logic [7:0][1:0]   bank_req_op,
+  input  logic [7:0][1:0]   bank_req_tag,
+  output logic [7:0]        bank_credit,
+  output logic              bank_rsp_valid,
+  output logic [15:0]       bank_rsp_min,
+  output logic              bank_rsp_mode,
+  output logic [8:0]        bank_rsp_mask,
+  output logic [7:0][1:0]   bank_rsp_tag,
+  output logic              bank_ready,
 
   input  logic [31:0]  key_word,
   input  logic [1:0]   key_index,
@@ -142,6 +145,18 @@ module sfm_lane
   logic          mode_set;
   logic [2:0]    mode_bank;
   logic [35:0]   mode_index;
+
+  logic          response_valid;
+  logic [15:0]   response_min;
+  logic          response_mode;
+  logic [1:0]    response_tag;
+
+  logic          merged_valid;
+  logic [35:0]   merged_index;
+  logic [4:0]    merged_delta;
+  logic          merged_mode_set;
+  logic          merged_mode_clear;
+  logic          sweep;
 
   logic          count_record;
   logic          count_syn;
@@ -339,10 +354,26 @@ module sfm_lane
     .lookup_req_op       (lookup_req_op),
     .lookup_req_tag      (lookup_req_tag),
     .lookup_credit       (lookup_credit),
-    .lookup_rsp_valid    (lookup_rsp_valid),
-    .lookup_rsp_min      (lookup_rsp_min),
-    .lookup_rsp_mode     (lookup_rsp_mode),
-    .lookup_rsp_tag      (lookup_rsp_tag)
+    .lookup_rsp_valid    (response_valid),
+    .lookup_rsp_min      (response_min),
+    .lookup_rsp_mode     (response_mode),
+    .lookup_rsp_tag      (response_tag)
+  );
+
+  // responses of every bank for this lane, handed over in tag order
+  sfm_capture_buffer u_capture (
+    .clk              (clk),
+    .rst_n            (reset_n),
+    .scan_en          (scan_en),
+    .bank_valid       (lookup_rsp_valid),
+    .bank_mask        (lookup_rsp_mask),
+    .bank_tag         (lookup_rsp_tag),
+    .bank_min         (lookup_rsp_min),
+    .bank_mode        (lookup_rsp_mode),
+    .lookup_rsp_valid (response_valid),
+    .lookup_rsp_min   (response_min),
+    .lookup_rsp_mode  (response_mode),
+    .lookup_rsp_tag   (response_tag)
   );
 
   sfm_decision u_decision (
@@ -414,20 +445,41 @@ module sfm_lane
     .stat_data            (stat_data)
   );
 
+  // requests of every requester for this lane's bank
+  sfm_request_arbiter u_arbiter (
+    .clk                 (clk),
+    .rst_n               (reset_n),
+    .scan_en             (scan_en),
+    .request_valid       (bank_req_valid),
+    .request_index       (bank_req_index),
+    .request_delta       (bank_req_delta),
+    .request_op          (bank_req_op),
+    .request_tag         (bank_req_tag),
+    .bank_sweep          (sweep),
+    .bank_req_valid      (merged_valid),
+    .bank_req_index      (merged_index),
+    .bank_req_delta      (merged_delta),
+    .bank_req_mode_set   (merged_mode_set),
+    .bank_req_mode_clear (merged_mode_clear),
+    .credit              (bank_credit),
+    .response_mask       (bank_rsp_mask),
+    .response_tag        (bank_rsp_tag)
+  );
+
   sfm_bank u_bank (
     .clk                 (clk),
     .rst_n               (reset_n),
     .scan_en             (scan_en),
     .halve_start         (halve_start),
-    .bank_req_valid      (bank_req_valid),
-    .bank_req_index      (bank_req_index),
-    .bank_req_delta      (bank_req_delta),
-    .bank_req_mode_set   (bank_req_mode_set),
-    .bank_req_mode_clear (bank_req_mode_clear),
+    .bank_req_valid      (merged_valid),
+    .bank_req_index      (merged_index),
+    .bank_req_delta      (merged_delta),
+    .bank_req_mode_set   (merged_mode_set),
+    .bank_req_mode_clear (merged_mode_clear),
     .bank_rsp_valid      (bank_rsp_valid),
     .bank_rsp_min        (bank_rsp_min),
     .bank_rsp_mode       (bank_rsp_mode),
-    .bank_sweep          (bank_sweep),
+    .bank_sweep          (sweep),
     .bank_ready          (bank_ready)
   );
 

@@ -2,20 +2,13 @@ source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
 # fences
 #
-# The lane's capture buffer, and with FENCE_ARBITERS = 1 the bank's arbiter, stand in the
-# channel that the lane faces, under the lane. Those of lanes 6 and 7 stand west of the packet
-# buffer's corner, in the middle channel under the east end of lane 5 and in the channel below
-# the corner, so only point-to-point buses turn the corner. Lane 5 gives up that end of its channel and takes the
-# crossing west of it instead. The verdict buffers and the reset synchronizers stand in the west
-# channel up to the middle channel, and the register block above them beside its pins. The key
-# store, the threshold controller and the timers stand in the north channel along the leg, which
-# nothing else uses: their buses to the lanes cross the north row on M7, which is vertical and
-# little used over the lanes (top-g8: 22% of M7), where in the west channel they overflowed M3.
-#
-# Each bank's debug request register and each lane's reset stage stand with the lane's units.
-# With FENCE_ARBITERS = 0 the arbiters and their debug registers stay where global placement puts
-# them: fenced in a channel under its lane, an arbiter lays its own wires along the channel, and
-# in top-g10 lane 2's arbiter put 1,042 of them across the south channel's 768 tracks.
+# The lane's reset stage, its statistics link and its bank's debug request register stand in the
+# channel that the lane faces, under the lane. The verdict buffers and the reset synchronizers
+# stand in the west channel up to the middle channel, and the register block above them beside
+# its pins. The key store, the threshold controller and the timers stand in the north channel
+# along the leg, which nothing else uses: their buses to the lanes cross the north row on M7,
+# which is vertical and little used over the lanes (top-g8: 22% of M7), where in the west
+# channel they overflowed M3. The arbiters and capture buffers stand inside the lanes.
 #
 # The global placer does not converge with fences (their overflow stays at 1.0), and the
 # detailed placer stops on fence members (DPL-0017). The fences are therefore applied after
@@ -42,15 +35,9 @@ set middle_bottom [expr {$south_y1 + $halo}]
 set middle_top [expr {$north_y0 - $halo}]
 set corner_share [expr {round($::setup(corner_share) * $units)}]
 
-# the units that stand with a lane: its capture buffer, reset stage and statistics link, and the
-# bank's arbiter and debug register with FENCE_ARBITERS = 1
+# the units that stand with a lane
 proc lane_patterns {lane_index} {
-  set patterns [list "g_bank\[$lane_index\].u_arbiter/" "g_capture\[$lane_index\].u_capture/" \
-    "g_bank\[$lane_index\].debug" "u_reset_pipe/g_lane\[$lane_index\]." "g_stat\[$lane_index\]."]
-  if {!$::env(FENCE_ARBITERS)} {
-    set patterns [lsearch -all -inline -not -glob $patterns "g_bank*"]
-  }
-  return $patterns
+  return [list "g_bank\[$lane_index\].debug" "u_reset_pipe/g_lane\[$lane_index\]." "g_stat\[$lane_index\]."]
 }
 
 set fences {}
@@ -84,7 +71,7 @@ dict set fences north [list [list $north] {u_key_store/ u_threshold/ u_epoch/ u_
 
 set fences [dict filter $fences script {name value} {expr {$name in $::setup(fences)}}]
 
-# the database keeps the netlist's escapes in flattened names (g_bank\[0\].u_arbiter/...)
+# the database keeps the netlist's escapes in flattened names (g_bank\[0\].debug_request...)
 set members {}
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]

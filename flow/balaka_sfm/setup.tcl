@@ -21,8 +21,8 @@ set ::setup(slots) {
 set ::setup(buffer_columns) {3 4}
 # the lane's VDD and VSS groups of M6 supply pins repeat every 2.56 um
 set ::setup(supply_period) 2.56
-# The arbiters and capture buffers of lanes 6 and 7 take the east 45 um of the middle channel
-# under lane 5 and the whole channel below the corner, 1,886 um2 of rows.
+# The units of lanes 6 and 7 would take the east 45 um of the middle channel under lane 5 and
+# the whole channel below the corner, 1,886 um2 of rows.
 set ::setup(corner_share) 45.0
 set ::setup(corner_depth) 135.0
 # Fences applied after global placement. The corner fence of R9 holds 1,468 um2 of cells in

@@ -93,8 +93,8 @@ foreach bterm [$block getBTerms] {
   dict lappend groups [pin_group [$bterm getName]] [$bterm getName]
 }
 set pin_count 0
-dict for {group names} $groups {
-  incr pin_count [llength $names]
+foreach group $::setup(pin_order) {
+  incr pin_count [llength [dict get $groups $group]]
 }
 set edge_start [expr {[$core xMin] + 2 * $units}]
 set edge_length [expr {[$core xMax] - [$core xMin] - 4 * $units}]
@@ -107,4 +107,16 @@ foreach group $::setup(pin_order) {
   puts "floorplan: [llength $names] $group pins at x [microns $x] to [microns [expr {$x + $share}]] um"
   set x [expr {$x + $share}]
 }
-place_pins -hor_layers M4 -ver_layers $::setup(pin_layer) -min_distance 2 -min_distance_in_tracks
+
+# east edge, from the south end up, with a quarter of slack over every second M4 track
+set y [expr {[$core yMin] + 2 * $units}]
+set east_pitch [expr {2 * [[[ord::get_db_tech] findLayer $::setup(east_pin_layer)] getPitch]}]
+foreach group $::setup(east_pin_order) {
+  set names [lsort -dictionary [dict get $groups $group]]
+  set share [expr {[llength $names] * $east_pitch * 5 / 4}]
+  set_io_pin_constraint -region "right:[microns $y]-[microns [expr {$y + $share}]]" -pin_names $names
+  set_io_pin_constraint -group -order -pin_names $names
+  puts "floorplan: [llength $names] $group pins at y [microns $y] to [microns [expr {$y + $share}]] um on the east edge"
+  set y [expr {$y + $share}]
+}
+place_pins -hor_layers $::setup(east_pin_layer) -ver_layers $::setup(pin_layer) -min_distance 2 -min_distance_in_tracks

@@ -18,7 +18,13 @@ set ::setup(macro) fakeregfile_128x64
 set ::setup(macro_channel) 14.04
 set ::setup(pin_layer) M5
 set ::setup(pin_order) {rec vrd stat event key cfg clock bank lookup scan}
+# Every requester's request reaches every lane, 381 pins, which with the rest would crowd the
+# south edge beyond every second M5 track. They stand on M4 at the south end of the east edge,
+# which faces a vertical channel in every slot.
+set ::setup(east_pin_layer) M4
+set ::setup(east_pin_order) {request}
 set ::setup(pin_groups) {
+  request {bank_req_*}
   clock {clk rst_n}
   scan {scan_* test_mode}
   key {key_*}
