@@ -707,7 +707,7 @@ reserved by a sweep the arbiter grants nothing and returns no credit, and the gr
 request's delta is taken as 0, and an operation of 3 does nothing but still returns its credit. The
 merged request reaches the bank's request register in cycle 2, and its response is on ``bank_rsp`` in
 cycle 5, with ``bank_rsp_mask`` and ``bank_rsp_tag`` naming the merged lookups. Only lookups are named
-there, so a mode request gets no response. The response is at every lane's ``lookup_rsp`` pins in cycle 5
+there, so the response to a mode request, with an empty mask, reaches no lane. The response is at every lane's ``lookup_rsp`` pins in cycle 5
 as well. A lane whose ``lookup_rsp_valid`` and ``lookup_rsp_mask`` bits of that bank are both high holds it
 in its capture buffer in cycle 6, and the minimum is back in its response register in cycle 7.
 

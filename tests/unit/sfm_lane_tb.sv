@@ -10,7 +10,8 @@ module sfm_lane_tb;
   localparam int MAX_RECORDS = 16384;
   localparam int TRACE = 256;
   localparam int CONTENTION_WINDOW = 64;
-  localparam int RESPONSE_CYCLES = 6;
+  // lookup cycle of a response at the lookup_rsp pins
+  localparam int RESPONSE_CYCLES = 5;
   localparam logic [31:0] RESET_WORD = 32'h5a5a5a5a;
   localparam int WATCHDOG_CYCLES = 200000;
 
@@ -31,15 +32,41 @@ module sfm_lane_tb;
     logic          expected_known;
     logic [71:0]   expected;
     logic [31:0]   issue_cycle;
+    logic [1:0]    tag;
     logic [31:0]   response_due;
   } record_t;
 
   typedef struct packed {
     logic [31:0] due;
+    logic [2:0]  bank;
     logic [15:0] minimum;
     logic        mode;
     logic [1:0]  tag;
   } response_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic [35:0] index;
+    logic [1:0]  delta;
+    logic [1:0]  op;
+    logic [1:0]  tag;
+  } slot_t;
+
+  typedef struct packed {
+    logic [8:0]      mask;
+    logic [7:0][1:0] tag;
+    logic [15:0]     minimum;
+    logic            mode;
+  } bank_response_t;
+
+  typedef struct packed {
+    logic [31:0] due;
+    logic [3:0]  requester;
+    logic [35:0] index;
+    logic [1:0]  delta;
+    logic [1:0]  op;
+    logic [1:0]  tag;
+  } injection_t;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -231,16 +258,24 @@ module sfm_lane_tb;
   logic [1:0]   lookup_req_delta;
   logic [1:0]   lookup_req_op;
   logic [1:0]   lookup_req_tag;
-  logic [7:0]   lookup_credit = '0;
-  logic         lookup_rsp_valid = 1'b0;
-  logic [15:0]  lookup_rsp_min = '0;
-  logic         lookup_rsp_mode = 1'b0;
-  logic [1:0]   lookup_rsp_tag = '0;
-  logic         bank_rsp_valid;
-  logic [15:0]  bank_rsp_min;
-  logic         bank_rsp_mode;
-  logic         bank_sweep;
-  logic         bank_ready;
+  logic [7:0]        lookup_credit = '0;
+  logic [7:0]        lookup_rsp_valid = '0;
+  logic [7:0]        lookup_rsp_mask = '0;
+  logic [7:0][1:0]   lookup_rsp_tag = '0;
+  logic [7:0][15:0]  lookup_rsp_min = '0;
+  logic [7:0]        lookup_rsp_mode = '0;
+  logic [8:0]        bank_req_valid = '0;
+  logic [8:0][35:0]  bank_req_index = '0;
+  logic [7:0][1:0]   bank_req_delta = '0;
+  logic [7:0][1:0]   bank_req_op = '0;
+  logic [7:0][1:0]   bank_req_tag = '0;
+  logic [7:0]        bank_credit;
+  logic              bank_rsp_valid;
+  logic [15:0]       bank_rsp_min;
+  logic              bank_rsp_mode;
+  logic [8:0]        bank_rsp_mask;
+  logic [7:0][1:0]   bank_rsp_tag;
+  logic              bank_ready;
   logic [31:0]  key_word = '0;
   logic [1:0]   key_index = '0;
   logic [3:0]   key_parity = '0;
@@ -250,6 +285,7 @@ module sfm_lane_tb;
   logic [15:0]  cfg_off_threshold = 16'd0;
   logic [4:0]   cfg_slot = 5'd9;
   logic         cfg_cookie_inhibit = 1'b0;
+  logic         cfg_halve_start = 1'b0;
   logic         cfg_sketch_ready = 1'b0;
   logic         event_cookie;
   logic         event_completion;
@@ -275,18 +311,21 @@ module sfm_lane_tb;
     .lookup_req_tag      (lookup_req_tag),
     .lookup_credit       (lookup_credit),
     .lookup_rsp_valid    (lookup_rsp_valid),
+    .lookup_rsp_mask     (lookup_rsp_mask),
+    .lookup_rsp_tag      (lookup_rsp_tag),
     .lookup_rsp_min      (lookup_rsp_min),
     .lookup_rsp_mode     (lookup_rsp_mode),
-    .lookup_rsp_tag      (lookup_rsp_tag),
-    .bank_req_valid      (1'b0),
-    .bank_req_index      (36'd0),
-    .bank_req_delta      (5'd0),
-    .bank_req_mode_set   (1'b0),
-    .bank_req_mode_clear (1'b0),
+    .bank_req_valid      (bank_req_valid),
+    .bank_req_index      (bank_req_index),
+    .bank_req_delta      (bank_req_delta),
+    .bank_req_op         (bank_req_op),
+    .bank_req_tag        (bank_req_tag),
+    .bank_credit         (bank_credit),
     .bank_rsp_valid      (bank_rsp_valid),
     .bank_rsp_min        (bank_rsp_min),
     .bank_rsp_mode       (bank_rsp_mode),
-    .bank_sweep          (bank_sweep),
+    .bank_rsp_mask       (bank_rsp_mask),
+    .bank_rsp_tag        (bank_rsp_tag),
     .bank_ready          (bank_ready),
     .key_word            (key_word),
     .key_index           (key_index),
@@ -296,7 +335,7 @@ module sfm_lane_tb;
     .cfg_on_threshold    (cfg_on_threshold),
     .cfg_off_threshold   (cfg_off_threshold),
     .cfg_slot            (cfg_slot),
-    .cfg_halve_start     (1'b0),
+    .cfg_halve_start     (cfg_halve_start),
     .cfg_cookie_inhibit  (cfg_cookie_inhibit),
     .cfg_sketch_ready    (cfg_sketch_ready),
     .event_cookie        (event_cookie),
@@ -309,6 +348,12 @@ module sfm_lane_tb;
     .scan_in             (4'd0),
     .scan_out            (scan_out)
   );
+
+  // top crossbars: the partition holds bank own_bank (+bank) and its lane is requester own_lane (+lane). The
+  // bench plays the other seven banks and the other eight requesters of this one, and it drives the
+  // crossbar wires between edges from the partition's registered outputs, as it drives every other input
+  int own_bank = 0;
+  int own_lane = 0;
 
   // engines alone, outside the lane. make test-lane defines SFM_LANE_TB_ENGINES, and the sign-off runs, which
   // allow one design instance, leave them out
@@ -388,7 +433,8 @@ module sfm_lane_tb;
   int reference_offset = -1;
   int interval_checks = 0;
   int latency_checks = 0;
-  int last_response_due = 0;
+  int last_response_due [8] = '{default: 0};
+  int last_delivery = -1000;
   int credit_delay = 2;
   int credit_jitter = 0;
   int response_jitter = 0;
@@ -442,6 +488,46 @@ module sfm_lane_tb;
 
   int unsigned sketch_counter [8][4][512];
   logic        sketch_mode [8][512];
+
+  // model of the partition's bank
+  slot_t          bank_slot [9];
+  int             slot_record [9] = '{default: -1};
+  int             own_lookup_id = -1;
+  int             pick_start = 0;
+  int             release_cycle = -1;
+  int             halve_starts [$];
+  logic [7:0]     credit_expected [int];
+  bank_response_t response_expected [int];
+  logic [15:0]    held_minimum = '0;
+  logic           held_mode = 1'b0;
+  bit             sketch_enable = 1'b0;
+  bit             sketch_ready_next = 1'b0;
+  logic [2:0]     sketch_ready_history = '0;
+
+  // other requesters, and the bank's pins by cycle
+  logic [7:0]     lane_credit = 8'hff;
+  bit             debug_busy = 1'b0;
+  injection_t     injections [$];
+  int             contention_rate = 0;
+  int             response_noise = 10;
+  logic [35:0]    hot_index [$];
+  logic [35:0]    contention_index [4];
+  bit             halve_pulse [int];
+  logic [8:0]     request_log [int];
+  logic [7:0]     credit_log [int];
+  bank_response_t response_log [int];
+
+  int bank_grants = 0;
+  int merged_grants = 0;
+  int lane_merges = 0;
+  int debug_grants = 0;
+  int mode_only_grants = 0;
+  int choice_cycles = 0;
+  int sweep_waits = 0;
+  int halved_words = 0;
+  int noise_responses = 0;
+  int late_deliveries = 0;
+  int coinciding_responses = 0;
 
   int tally [6];
   int cookie_events = 0;
@@ -588,6 +674,300 @@ module sfm_lane_tb;
     end
   endtask
 
+  function automatic int delta_value(input logic [1:0] delta);
+    return (delta == DELTA_PLUS) ? 1 : (delta == DELTA_MINUS) ? -1 : 0;
+  endfunction
+
+  // saturating update, minimum after it
+  function automatic int update_bucket(input int bank, input logic [35:0] index, input int delta);
+    int minimum;
+    int value;
+    minimum = 65535;
+    for (int r = 0; r < 4; r++) begin
+      value = int'(sketch_counter[bank][r][index[9*r +: 9]]) + delta;
+      if (value < 0) begin
+        value = 0;
+      end
+      if (value > 65535) begin
+        value = 65535;
+      end
+      sketch_counter[bank][r][index[9*r +: 9]] = value;
+      if (value < minimum) begin
+        minimum = value;
+      end
+    end
+    return minimum;
+  endfunction
+
+  function automatic int bucket_minimum(input int bank, input logic [35:0] index);
+    int minimum;
+    minimum = 65535;
+    for (int r = 0; r < 4; r++) begin
+      if (int'(sketch_counter[bank][r][index[9*r +: 9]]) < minimum) begin
+        minimum = int'(sketch_counter[bank][r][index[9*r +: 9]]);
+      end
+    end
+    return minimum;
+  endfunction
+
+  function automatic int bucket_maximum(input int bank, input logic [35:0] index);
+    int maximum;
+    maximum = 0;
+    for (int r = 0; r < 4; r++) begin
+      if (int'(sketch_counter[bank][r][index[9*r +: 9]]) > maximum) begin
+        maximum = int'(sketch_counter[bank][r][index[9*r +: 9]]);
+      end
+    end
+    return maximum;
+  endfunction
+
+  // other lanes, k = 0 to 6
+  function automatic int other_lane(input int k);
+    return (k < own_lane) ? k : k + 1;
+  endfunction
+
+  // lane lookup answered, at the lookup_rsp pins in cycle due
+  function automatic void answer_lookup(input int id, input int minimum, input logic mode, input int due);
+    records[id].response_due = 32'(due);
+    records[id].expected = expected_verdict(records[id], id, minimum, mode);
+    records[id].expected_known = 1'b1;
+    expect_mode_request(records[id], minimum, mode);
+  endfunction
+
+  // word in this cycle's halving slot, or -1
+  function automatic int halving_word();
+    int offset;
+    foreach (halve_starts[i]) begin
+      offset = cycle - halve_starts[i] - 3;
+      if (offset >= 0 && offset % 4 == 0 && offset / 4 < 128) begin
+        return offset / 4;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void halve_word(input int word);
+    for (int r = 0; r < 4; r++) begin
+      for (int c = 0; c < 4; c++) begin
+        sketch_counter[own_bank][r][4*word + c] = sketch_counter[own_bank][r][4*word + c] / 2;
+      end
+    end
+  endfunction
+
+  function automatic string response_text(input bank_response_t response);
+    return $sformatf("mask %b tags %b min %0d mode %0d", response.mask, response.tag, response.minimum, response.mode);
+  endfunction
+
+  // one cycle of the bank: outputs checked, then the pick, then this cycle's requests, which enter their
+  // slots in the next cycle
+  task automatic bank_step();
+    logic [7:0]     credit;
+    bank_response_t seen;
+    bank_response_t expected;
+    bank_response_t response;
+    logic [8:0]     pending;
+    logic [8:0]     merged;
+    logic [35:0]    index;
+    logic           set;
+    logic           clear;
+    bit             choice;
+    bit             tags_match;
+    int             pick;
+    int             word;
+    int             delta;
+    int             minimum;
+
+    seen = {bank_rsp_mask, bank_rsp_tag, bank_rsp_min, bank_rsp_mode};
+    if (bank_req_valid != '0) begin
+      request_log[cycle] = bank_req_valid;
+    end
+    if (bank_credit != '0) begin
+      credit_log[cycle] = bank_credit;
+    end
+    if (bank_rsp_valid) begin
+      response_log[cycle] = seen;
+    end
+
+    // reset, outputs 0 from its third cycle
+    if (!rst_n) begin
+      for (int i = 0; i < 9; i++) begin
+        bank_slot[i] = '0;
+        slot_record[i] = -1;
+      end
+      pick_start = 0;
+      release_cycle = -1;
+      halve_starts.delete();
+      credit_expected.delete();
+      response_expected.delete();
+      held_minimum = '0;
+      held_mode = 1'b0;
+      lane_credit = 8'hff;
+      debug_busy = 1'b0;
+      injections.delete();
+      if (reset_cycles >= 3 && (bank_credit !== '0 || bank_rsp_valid !== 1'b0 || bank_ready !== 1'b0)) begin
+        fail($sformatf("bank_credit %b, bank_rsp_valid %b, bank_ready %b during reset", bank_credit, bank_rsp_valid,
+                       bank_ready));
+      end
+      return;
+    end
+    if (release_cycle < 0) begin
+      release_cycle = cycle;
+    end
+
+    // outputs
+    credit = credit_expected.exists(cycle) ? credit_expected[cycle] : 8'd0;
+    credit_expected.delete(cycle);
+    if (bank_credit !== credit) begin
+      fail($sformatf("bank_credit %b, expected %b", bank_credit, credit));
+    end
+    lane_credit = lane_credit | (bank_credit & ~(8'd1 << own_lane));
+    if (response_expected.exists(cycle)) begin
+      expected = response_expected[cycle];
+      response_expected.delete(cycle);
+      tags_match = 1'b1;
+      for (int i = 0; i < 8; i++) begin
+        if (expected.mask[i] && bank_rsp_tag[i] !== expected.tag[i]) begin
+          tags_match = 1'b0;
+        end
+      end
+      if (bank_rsp_valid !== 1'b1 || bank_rsp_mask !== expected.mask || !tags_match ||
+          bank_rsp_min !== expected.minimum || bank_rsp_mode !== expected.mode) begin
+        fail($sformatf("bank response valid %b %s, expected %s", bank_rsp_valid, response_text(seen),
+                       response_text(expected)));
+      end
+      held_minimum = expected.minimum;
+      held_mode = expected.mode;
+      if (expected.mask[8]) begin
+        debug_busy = 1'b0;
+      end
+    end else if (bank_rsp_valid !== 1'b0) begin
+      fail($sformatf("bank response valid %b %s, none expected", bank_rsp_valid, response_text(seen)));
+      held_minimum = bank_rsp_min;
+      held_mode = bank_rsp_mode;
+    end else if (bank_rsp_min !== held_minimum || bank_rsp_mode !== held_mode) begin
+      fail($sformatf("bank_rsp_min %0d mode %0d between responses, expected %0d mode %0d held", bank_rsp_min,
+                     bank_rsp_mode, held_minimum, held_mode));
+      held_minimum = bank_rsp_min;
+      held_mode = bank_rsp_mode;
+    end
+    if (bank_ready !== (cycle >= release_cycle + 130)) begin
+      fail($sformatf("bank_ready %b in cycle %0d after the reset, expected to rise in cycle 129", bank_ready,
+                     cycle - release_cycle - 1));
+    end
+
+    // halving starts, ignored for 509 cycles after one
+    while (halve_starts.size() > 0 && cycle > halve_starts[0] + 511) begin
+      void'(halve_starts.pop_front());
+    end
+    if (cfg_halve_start && cycle > release_cycle + 129 &&
+        (halve_starts.size() == 0 || cycle - halve_starts[$] >= 510)) begin
+      halve_starts.push_back(cycle);
+    end
+
+    // arbitration
+    for (int i = 0; i < 9; i++) begin
+      pending[i] = bank_slot[i].valid;
+    end
+    word = halving_word();
+    if (cycle <= release_cycle + 129 || word >= 0) begin
+      if (word >= 0) begin
+        halve_word(word);
+        halved_words++;
+      end
+      if (pending != '0) begin
+        sweep_waits++;
+      end
+    end else if (pending != '0) begin
+      pick = 0;
+      for (int k = 8; k >= 0; k--) begin
+        if (pending[(pick_start + k) % 9]) begin
+          pick = (pick_start + k) % 9;
+        end
+      end
+      pick_start = (pick + 1) % 9;
+      index = bank_slot[pick].index;
+      merged = '0;
+      response = '0;
+      delta = 0;
+      set = 1'b0;
+      clear = 1'b0;
+      choice = 1'b0;
+      for (int i = 0; i < 9; i++) begin
+        if (pending[i] && bank_slot[i].index == index) begin
+          merged[i] = 1'b1;
+          if (i == 8 || bank_slot[i].op == OP_LOOKUP) begin
+            response.mask[i] = 1'b1;
+            if (i < 8) begin
+              delta += delta_value(bank_slot[i].delta);
+              response.tag[i] = bank_slot[i].tag;
+            end
+          end else if (bank_slot[i].op == OP_MODE_SET) begin
+            set = 1'b1;
+          end else if (bank_slot[i].op == OP_MODE_CLEAR) begin
+            clear = 1'b1;
+          end
+        end else if (pending[i]) begin
+          choice = 1'b1;
+        end
+      end
+      minimum = update_bucket(own_bank, index, delta);
+      if (set) begin
+        sketch_mode[own_bank][index[8:0]] = 1'b1;
+      end else if (clear) begin
+        sketch_mode[own_bank][index[8:0]] = 1'b0;
+      end
+      response.minimum = 16'(minimum);
+      response.mode = sketch_mode[own_bank][index[8:0]];
+      if (merged[7:0] != '0) begin
+        credit_expected[cycle + 1] = merged[7:0];
+      end
+      response_expected[cycle + 4] = response;
+      if (response.mask[own_lane] && slot_record[own_lane] >= 0) begin
+        answer_lookup(slot_record[own_lane], minimum, response.mode, cycle + 4);
+      end
+      for (int i = 0; i < 9; i++) begin
+        if (merged[i]) begin
+          bank_slot[i].valid = 1'b0;
+          slot_record[i] = -1;
+        end
+      end
+      bank_grants++;
+      if ($countones(merged) > 1) begin
+        merged_grants++;
+      end
+      if ($countones(merged) > 1 && merged[own_lane]) begin
+        lane_merges++;
+      end
+      if (merged[8]) begin
+        debug_grants++;
+      end
+      if (response.mask == '0) begin
+        mode_only_grants++;
+      end
+      if (choice) begin
+        choice_cycles++;
+      end
+    end
+
+    // requests of this cycle
+    for (int i = 0; i < 9; i++) begin
+      if (bank_req_valid[i]) begin
+        if (bank_slot[i].valid) begin
+          fail($sformatf("requester %0d asks the bank while its slot is pending", i));
+        end
+        bank_slot[i] = '0;
+        bank_slot[i].valid = 1'b1;
+        bank_slot[i].index = bank_req_index[i];
+        if (i < 8) begin
+          bank_slot[i].delta = bank_req_delta[i];
+          bank_slot[i].op = bank_req_op[i];
+          bank_slot[i].tag = bank_req_tag[i];
+        end
+        slot_record[i] = (i == own_lane) ? own_lookup_id : -1;
+      end
+    end
+  endtask
+
   // pins sampled at the edge, once the first reset has acted: outputs are not judged before that
   bit judging = 1'b0;
 
@@ -601,22 +981,33 @@ module sfm_lane_tb;
     if (judging) begin
       sample_pins();
     end
+    // the top's registered AND of all bank_ready, the bench's banks clearing with this one
+    sketch_ready_next = sketch_enable && bank_ready;
   end
 
   task automatic sample_pins();
     int          id;
     int          minimum;
-    int          value;
     int          due;
     int          earliest;
     int          slot;
     logic [2:0]  bank;
     logic [7:0]  usable;
+    logic        mode;
     response_t   response;
 
+    own_lookup_id = -1;
+    sketch_ready_history = {sketch_ready_history[1:0], cfg_sketch_ready};
+    if ($countones(lookup_rsp_valid & lookup_rsp_mask) > 1) begin
+      coinciding_responses++;
+    end
     if (rec_valid && rec_ready) begin
       if (input_blocked) begin
         fail("record transferred while the lane must refuse it");
+      end
+      // cfg_sketch_ready and rec_ready are both registered in the lane
+      if (!sketch_ready_history[2]) begin
+        fail("record taken before cfg_sketch_ready");
       end
       id = records_sent;
       records_sent++;
@@ -643,6 +1034,10 @@ module sfm_lane_tb;
 
     // a credit pulse driven in cycle p reaches the lane's input register at the next edge, so the earliest
     // request that spends it is seen here in cycle p + 2
+    if (lookup_credit[own_bank]) begin
+      model_credit[own_bank] = 1'b1;
+      credit_time[own_bank] = cycle;
+    end
     for (int b = 0; b < 8; b++) begin
       usable[b] = model_credit[b] && credit_time[b] <= cycle - 2;
     end
@@ -660,7 +1055,13 @@ module sfm_lane_tb;
         fail($sformatf("request to bank %0d without a credit", bank));
       end
       model_credit[bank] = 1'b0;
-      if (hold_count[bank] == 1) begin
+      if (bank == 3'(own_bank)) begin
+        // credit from the partition's arbiter
+        if (hold_count[bank] != 0) begin
+          fail($sformatf("bench holds the credit of bank %0d, the partition's own", bank));
+          hold_count[bank] = 0;
+        end
+      end else if (hold_count[bank] == 1) begin
         credit_withheld[bank] = 1'b1;
         hold_count[bank] = 0;
       end else begin
@@ -723,37 +1124,33 @@ module sfm_lane_tb;
             end
           end
           records[id].issue_cycle = 32'(cycle);
+          records[id].tag = lookup_req_tag;
           last_issue = cycle;
           last_issue_id = id;
-          minimum = 65535;
-          for (int r = 0; r < 4; r++) begin
-            value = int'(sketch_counter[bank][r][lookup_req_index[9*r +: 9]]);
-            value = value + ((lookup_req_delta == DELTA_PLUS) ? 1 : (lookup_req_delta == DELTA_MINUS) ? -1 : 0);
-            if (value < 0) begin
-              value = 0;
+          if (bank == 3'(own_bank)) begin
+            // answered at the grant
+            own_lookup_id = id;
+            hot_index.push_back(lookup_req_index);
+            if (hot_index.size() > 8) begin
+              void'(hot_index.pop_front());
             end
-            if (value > 65535) begin
-              value = 65535;
+          end else begin
+            minimum = update_bucket(bank, lookup_req_index, delta_value(lookup_req_delta));
+            mode = sketch_mode[bank][lookup_req_index[8:0]];
+            // each bank's bus carries one response a cycle, in the order of its grants
+            due = cycle + response_delay + ((response_jitter > 0) ? $urandom_range(response_jitter) : 0);
+            if (due <= last_response_due[bank]) begin
+              due = last_response_due[bank] + 1;
             end
-            sketch_counter[bank][r][lookup_req_index[9*r +: 9]] = value;
-            if (value < minimum) begin
-              minimum = value;
-            end
+            last_response_due[bank] = due;
+            response.due = 32'(due);
+            response.bank = bank;
+            response.minimum = 16'(minimum);
+            response.mode = mode;
+            response.tag = lookup_req_tag;
+            response_queue.push_back(response);
+            answer_lookup(id, minimum, mode, due);
           end
-          response.minimum = 16'(minimum);
-          response.mode = sketch_mode[bank][lookup_req_index[8:0]];
-          response.tag = lookup_req_tag;
-          due = cycle + response_delay + ((response_jitter > 0) ? $urandom_range(response_jitter) : 0);
-          if (due <= last_response_due) begin
-            due = last_response_due + 1;
-          end
-          last_response_due = due;
-          response.due = 32'(due);
-          records[id].response_due = 32'(due);
-          response_queue.push_back(response);
-          records[id].expected = expected_verdict(records[id], id, minimum, response.mode);
-          records[id].expected_known = 1'b1;
-          expect_mode_request(records[id], minimum, response.mode);
         end
       end else if (lookup_req_op == OP_MODE_SET || lookup_req_op == OP_MODE_CLEAR) begin
         mode_requests++;
@@ -762,7 +1159,9 @@ module sfm_lane_tb;
           fail("mode request with a tag or a delta");
         end
         check_mode_request({lookup_req_op, lookup_req_bank, lookup_req_index});
-        sketch_mode[bank][lookup_req_index[8:0]] = lookup_req_op == OP_MODE_SET;
+        if (bank != 3'(own_bank)) begin
+          sketch_mode[bank][lookup_req_index[8:0]] = lookup_req_op == OP_MODE_SET;
+        end
       end else begin
         fail("unknown request operation");
       end
@@ -819,6 +1218,15 @@ module sfm_lane_tb;
         if (vrd_data != records[id].expected) begin
           fail($sformatf("verdict %0d: %h, expected %h", id, vrd_data, records[id].expected));
         end
+        // the lane hands responses on in tag order, one a cycle at most, so a response that overtook an
+        // older one counts from the cycle after the older one's
+        if (records[id].record_class != CLASS_IPV6) begin
+          if (int'(records[id].response_due) <= last_delivery) begin
+            records[id].response_due = 32'(last_delivery + 1);
+            late_deliveries++;
+          end
+          last_delivery = int'(records[id].response_due);
+        end
         if (check_latency) begin
           latency_checks++;
           // an IPv6 record leaves as if its response had come back in the uncontended time
@@ -853,6 +1261,134 @@ module sfm_lane_tb;
         end
       end
     end
+
+    bank_step();
+  endtask
+
+  // lookup_rsp buses: the partition's own bank, and the bench's banks with responses for other lanes and
+  // stale fields on idle buses
+  task automatic drive_responses();
+    logic [7:0]       valid;
+    logic [7:0]       mask;
+    logic [7:0][1:0]  tag;
+    logic [7:0][15:0] minimum;
+    logic [7:0]       mode;
+    int               bank;
+    valid = '0;
+    mask = 8'($urandom);
+    tag = 16'($urandom);
+    minimum = {$urandom, $urandom, $urandom, $urandom};
+    mode = 8'($urandom);
+    for (int n = response_queue.size() - 1; n >= 0; n--) begin
+      if (int'(response_queue[n].due) < cycle) begin
+        fail("response slot missed by the bench");
+        response_queue.delete(n);
+      end else if (int'(response_queue[n].due) == cycle) begin
+        bank = int'(response_queue[n].bank);
+        valid[bank] = 1'b1;
+        mask[bank] = 1'b1;
+        tag[bank] = response_queue[n].tag;
+        minimum[bank] = response_queue[n].minimum;
+        mode[bank] = response_queue[n].mode;
+        response_queue.delete(n);
+      end
+    end
+    for (int b = 0; b < 8; b++) begin
+      if (b != own_bank && !valid[b] && $urandom_range(99) < response_noise) begin
+        valid[b] = 1'b1;
+        mask[b] = 1'b0;
+        noise_responses++;
+      end
+    end
+    valid[own_bank] = bank_rsp_valid;
+    mask[own_bank] = bank_rsp_mask[own_lane];
+    tag[own_bank] = bank_rsp_tag[own_lane];
+    minimum[own_bank] = bank_rsp_min;
+    mode[own_bank] = bank_rsp_mode;
+    lookup_rsp_valid <= valid;
+    lookup_rsp_mask <= mask;
+    lookup_rsp_tag <= tag;
+    lookup_rsp_min <= minimum;
+    lookup_rsp_mode <= mode;
+  endtask
+
+  function automatic bit requester_free(input int requester);
+    return (requester == 8) ? !debug_busy : (requester != own_lane && lane_credit[requester]);
+  endfunction
+
+  function automatic logic [35:0] contention_target();
+    int choice;
+    choice = $urandom_range(9);
+    if (choice < 5 && hot_index.size() > 0) begin
+      return hot_index[$urandom_range(hot_index.size() - 1)];
+    end else if (choice < 8) begin
+      return contention_index[$urandom_range(3)];
+    end
+    return 36'({$urandom, $urandom});
+  endfunction
+
+  // bank_req: the lane's own requests to its bank, and the other requesters' with queued ones first. Idle
+  // requesters' fields change freely
+  task automatic drive_requests();
+    logic [8:0]       valid;
+    logic [8:0][35:0] index;
+    logic [7:0][1:0]  delta;
+    logic [7:0][1:0]  op;
+    logic [7:0][1:0]  tag;
+    int               requester;
+    int               n;
+    valid = '0;
+    for (int r = 0; r < 9; r++) begin
+      index[r] = 36'({$urandom, $urandom});
+    end
+    delta = 16'($urandom);
+    op = 16'($urandom);
+    tag = 16'($urandom);
+    if (rst_n && release_cycle >= 0 && cycle > release_cycle) begin
+      n = 0;
+      while (n < injections.size()) begin
+        requester = int'(injections[n].requester);
+        if (int'(injections[n].due) <= cycle && !valid[requester] && requester_free(requester)) begin
+          valid[requester] = 1'b1;
+          index[requester] = injections[n].index;
+          if (requester < 8) begin
+            delta[requester] = injections[n].delta;
+            op[requester] = injections[n].op;
+            tag[requester] = injections[n].tag;
+            lane_credit[requester] = 1'b0;
+          end else begin
+            debug_busy = 1'b1;
+          end
+          injections.delete(n);
+        end else begin
+          n++;
+        end
+      end
+      for (int r = 0; r < 9; r++) begin
+        if (contention_rate > 0 && !valid[r] && requester_free(r) && $urandom_range(99) < contention_rate) begin
+          valid[r] = 1'b1;
+          index[r] = contention_target();
+          if (r < 8) begin
+            op[r] = ($urandom_range(9) != 0) ? OP_LOOKUP : ($urandom_range(1) == 0) ? OP_MODE_SET : OP_MODE_CLEAR;
+            delta[r] = ($urandom_range(2) == 0) ? DELTA_MINUS : ($urandom_range(1) == 0) ? DELTA_ZERO : DELTA_PLUS;
+            tag[r] = 2'($urandom);
+            lane_credit[r] = 1'b0;
+          end else begin
+            debug_busy = 1'b1;
+          end
+        end
+      end
+    end
+    valid[own_lane] = lookup_req_valid && lookup_req_bank == 3'(own_bank);
+    index[own_lane] = lookup_req_index;
+    delta[own_lane] = lookup_req_delta;
+    op[own_lane] = lookup_req_op;
+    tag[own_lane] = lookup_req_tag;
+    bank_req_valid <= valid;
+    bank_req_index <= index;
+    bank_req_delta <= delta;
+    bank_req_op <= op;
+    bank_req_tag <= tag;
   endtask
 
   // pins driven between edges
@@ -864,23 +1400,15 @@ module sfm_lane_tb;
       rec_valid <= 1'b0;
     end
 
-    lookup_rsp_valid <= 1'b0;
-    if (response_queue.size() > 0) begin
-      if (int'(response_queue[0].due) < cycle) begin
-        fail("response slot missed by the bench");
-      end
-      if (int'(response_queue[0].due) == cycle) begin
-        lookup_rsp_valid <= 1'b1;
-        lookup_rsp_min <= response_queue[0].minimum;
-        lookup_rsp_mode <= response_queue[0].mode;
-        lookup_rsp_tag <= response_queue[0].tag;
-        void'(response_queue.pop_front());
-      end
-    end
+    drive_responses();
+    drive_requests();
+    cfg_sketch_ready <= sketch_ready_next;
+    cfg_halve_start <= halve_pulse.exists(cycle);
+    halve_pulse.delete(cycle);
 
-    lookup_credit <= '0;
+    lookup_credit <= (8'(bank_credit[own_lane]) << own_bank);
     if (credit_pulse.exists(cycle)) begin
-      lookup_credit <= credit_pulse[cycle];
+      lookup_credit <= credit_pulse[cycle] | (8'(bank_credit[own_lane]) << own_bank);
       model_credit = model_credit | credit_pulse[cycle];
       for (int b = 0; b < 8; b++) begin
         if (credit_pulse[cycle][b]) begin
@@ -961,7 +1489,8 @@ module sfm_lane_tb;
     records_sent = 0;
     verdicts_received = 0;
     last_transfer = -1;
-    last_response_due = 0;
+    last_response_due = '{default: 0};
+    last_delivery = -1000;
     expected_tag = 0;
     model_credit = 8'hff;
     credit_time = '{default: -100};
@@ -1090,15 +1619,87 @@ module sfm_lane_tb;
     return destination_hash(make_record(32'd0, destination, 16'd0, port, 32'd0, 32'd0, 8'd0, 16'd0, 1'b0, 1'b0));
   endfunction
 
-  function automatic void set_bucket(input logic [31:0] destination, input logic [15:0] port, input int count,
-                                     input logic mode);
+  // a request in cycle due, or once its requester is free
+  task automatic queue_request(input int requester, input logic [35:0] index, input logic [1:0] delta,
+                               input logic [1:0] op, input logic [1:0] tag, input int due);
+    injection_t injection;
+    if (requester == own_lane || requester > 8) begin
+      fail($sformatf("bench request for requester %0d, which it does not play", requester));
+      return;
+    end
+    injection.due = 32'(due);
+    injection.requester = 4'(requester);
+    injection.index = index;
+    injection.delta = delta;
+    injection.op = op;
+    injection.tag = tag;
+    injections.push_back(injection);
+  endtask
+
+  function automatic bit bank_idle();
+    for (int i = 0; i < 9; i++) begin
+      if (bank_slot[i].valid) begin
+        return 1'b0;
+      end
+    end
+    return injections.size() == 0 && bank_req_valid == '0 && credit_expected.size() == 0 &&
+           response_expected.size() == 0 && !debug_busy;
+  endfunction
+
+  task automatic wait_bank_idle();
+    int guard;
+    guard = 0;
+    while (!bank_idle() && guard < 5000) begin
+      @(posedge clk);
+      guard++;
+    end
+    if (guard >= 5000) begin
+      fail("partition's bank still busy after 5000 cycles");
+    end
+    @(negedge clk);
+  endtask
+
+  // bucket state through requests only: decrements to 0, increments, then a mode request
+  task automatic set_index(input logic [35:0] index, input int count, input logic mode);
+    int step;
+    wait_bank_idle();
+    while (bucket_maximum(own_bank, index) > 0) begin
+      step = (bucket_maximum(own_bank, index) < 7) ? bucket_maximum(own_bank, index) : 7;
+      for (int k = 0; k < step; k++) begin
+        queue_request(other_lane(k), index, DELTA_MINUS, OP_LOOKUP, 2'(k), cycle + 1);
+      end
+      wait_bank_idle();
+    end
+    while (bucket_minimum(own_bank, index) < count) begin
+      step = (count - bucket_minimum(own_bank, index) < 7) ? count - bucket_minimum(own_bank, index) : 7;
+      for (int k = 0; k < step; k++) begin
+        queue_request(other_lane(k), index, DELTA_PLUS, OP_LOOKUP, 2'(k), cycle + 1);
+      end
+      wait_bank_idle();
+    end
+    if (sketch_mode[own_bank][index[8:0]] != mode) begin
+      queue_request(other_lane(0), index, DELTA_ZERO, mode ? OP_MODE_SET : OP_MODE_CLEAR, 2'd0, cycle + 1);
+      wait_bank_idle();
+    end
+    if (bucket_minimum(own_bank, index) != count || bucket_maximum(own_bank, index) != count ||
+        sketch_mode[own_bank][index[8:0]] != mode) begin
+      fail($sformatf("bucket %h of the partition's bank not set to %0d mode %0d", index, count, mode));
+    end
+  endtask
+
+  task automatic set_bucket(input logic [31:0] destination, input logic [15:0] port, input int count,
+                            input logic mode);
     logic [38:0] hash;
     hash = bucket_hash(destination, port);
+    if (hash[2:0] == 3'(own_bank)) begin
+      set_index(hash[38:3], count, mode);
+      return;
+    end
     for (int r = 0; r < 4; r++) begin
       sketch_counter[hash[2:0]][r][hash[3 + 9*r +: 9]] = count;
     end
     sketch_mode[hash[2:0]][hash[11:3]] = mode;
-  endfunction
+  endtask
 
   function automatic logic stored_mode(input logic [31:0] destination);
     logic [38:0] hash;
@@ -1398,13 +1999,26 @@ module sfm_lane_tb;
     logic [31:0] taken [$];
     logic [38:0] hash [5];
     logic [40:0] expected [$];
-    int          banks [5] = '{1, 2, 3, 5, 6};
+    int          candidates [7] = '{1, 2, 3, 5, 6, 4, 0};
+    int          banks [5];
+    int          count;
+    logic [7:0]  held_banks;
     int          requests;
     int          lookups;
     int          found;
     int          held;
     int          first;
     logic [31:0] other;
+    // held credits, not of the partition's own bank
+    count = 0;
+    held_banks = '0;
+    foreach (candidates[i]) begin
+      if (candidates[i] != own_bank && count < 5) begin
+        banks[count] = candidates[i];
+        held_banks[candidates[i]] = 1'b1;
+        count++;
+      end
+    end
     for (int i = 0; i < 5; i++) begin
       pick_destination(32'h0b200000, banks[i], taken, destination[i]);
       hash[i] = bucket_hash(destination[i], 16'd443);
@@ -1435,7 +2049,7 @@ module sfm_lane_tb;
       fail($sformatf("%0d of 8 records and %0d verdicts with the credits held", records_sent - first,
                      verdicts_received - first));
     end
-    if (mode_requests != requests || credit_withheld != 8'b01101110) begin
+    if (mode_requests != requests || credit_withheld != held_banks) begin
       fail($sformatf("%0d mode requests with the credits held, credits held %b", mode_requests - requests,
                      credit_withheld));
     end
@@ -1477,6 +2091,290 @@ module sfm_lane_tb;
     set_thresholds(2, 0);
   endtask
 
+  // one grant from cycle first on: credits only in credit_cycle, one response three cycles later
+  task automatic expect_grant(input string label, input int first, input int credit_cycle, input logic [7:0] credits,
+                              input bank_response_t expected);
+    bank_response_t seen;
+    bit             tags_match;
+    for (int c = first; c <= credit_cycle + 5; c++) begin
+      if (c == credit_cycle) begin
+        if ((credit_log.exists(c) ? credit_log[c] : 8'd0) !== credits) begin
+          fail($sformatf("%s: bank_credit %b %0d cycles after cycle %0d, expected %b", label,
+                         credit_log.exists(c) ? credit_log[c] : 8'd0, c - first, first, credits));
+        end
+      end else if (credit_log.exists(c)) begin
+        fail($sformatf("%s: bank_credit %b %0d cycles after cycle %0d, expected %b after %0d only", label, credit_log[c],
+                       c - first, first, credits, credit_cycle - first));
+      end
+      if (c == credit_cycle + 3) begin
+        if (!response_log.exists(c)) begin
+          fail($sformatf("%s: no bank response %0d cycles after cycle %0d", label, c - first, first));
+        end else begin
+          seen = response_log[c];
+          tags_match = 1'b1;
+          for (int i = 0; i < 8; i++) begin
+            if (expected.mask[i] && seen.tag[i] !== expected.tag[i]) begin
+              tags_match = 1'b0;
+            end
+          end
+          if (seen.mask !== expected.mask || !tags_match || seen.minimum !== expected.minimum ||
+              seen.mode !== expected.mode) begin
+            fail($sformatf("%s: bank response %s, expected %s", label, response_text(seen), response_text(expected)));
+          end
+        end
+      end else if (response_log.exists(c)) begin
+        fail($sformatf("%s: bank response %s %0d cycles after cycle %0d, expected one after %0d only", label,
+                       response_text(response_log[c]), c - first, first, credit_cycle + 3 - first));
+      end
+    end
+  endtask
+
+  task automatic expect_request(input string label, input int requester, input int request);
+    if (!request_log.exists(request) || !request_log[request][requester]) begin
+      fail($sformatf("%s: requester %0d not on bank_req in cycle %0d", label, requester, request));
+    end
+  endtask
+
+  // credit delay of one request
+  task automatic expect_credit_delay(input string label, input int lane, input int request, input int delay);
+    expect_request(label, lane, request);
+    for (int c = request + 1; c < request + delay; c++) begin
+      if (credit_log.exists(c) && credit_log[c][lane]) begin
+        fail($sformatf("%s: credit %0d cycles after the request, expected %0d", label, c - request, delay));
+      end
+    end
+    if (!credit_log.exists(request + delay) || !credit_log[request + delay][lane]) begin
+      fail($sformatf("%s: no credit %0d cycles after the request", label, delay));
+    end
+  endtask
+
+  // requests at the bank's pins, lane idle
+  task automatic bank_port_checks();
+    bank_response_t expected;
+    logic [35:0]    index;
+    int             first;
+    int             a;
+    int             b;
+    a = other_lane(2);
+    b = other_lane(5);
+    index = 36'({$urandom, $urandom});
+    set_index(index, 5, 1'b0);
+
+    // one request
+    first = cycle + 2;
+    queue_request(a, index, DELTA_PLUS, OP_LOOKUP, 2'd2, first);
+    wait_bank_idle();
+    expected = '0;
+    expected.mask[a] = 1'b1;
+    expected.tag[a] = 2'd2;
+    expected.minimum = 16'd6;
+    expect_request("one request", a, first);
+    expect_grant("one request", first, first + 2, 8'(1 << a), expected);
+
+    // two lanes merged
+    first = cycle + 2;
+    queue_request(a, index, DELTA_PLUS, OP_LOOKUP, 2'd1, first);
+    queue_request(b, index, DELTA_PLUS, OP_LOOKUP, 2'd3, first);
+    wait_bank_idle();
+    expected = '0;
+    expected.mask[a] = 1'b1;
+    expected.mask[b] = 1'b1;
+    expected.tag[a] = 2'd1;
+    expected.tag[b] = 2'd3;
+    expected.minimum = 16'd8;
+    expect_request("two lanes merged", a, first);
+    expect_request("two lanes merged", b, first);
+    expect_grant("two lanes merged", first, first + 2, 8'((1 << a) | (1 << b)), expected);
+
+    // debug lookup alone
+    first = cycle + 2;
+    queue_request(8, index, DELTA_ZERO, OP_LOOKUP, 2'd0, first);
+    wait_bank_idle();
+    expected = '0;
+    expected.mask[8] = 1'b1;
+    expected.minimum = 16'd8;
+    expect_request("debug lookup", 8, first);
+    expect_grant("debug lookup", first, first + 2, 8'd0, expected);
+
+    // two lanes and the debug lookup
+    first = cycle + 2;
+    queue_request(a, index, DELTA_MINUS, OP_LOOKUP, 2'd0, first);
+    queue_request(b, index, DELTA_PLUS, OP_LOOKUP, 2'd2, first);
+    queue_request(8, index, DELTA_ZERO, OP_LOOKUP, 2'd0, first);
+    wait_bank_idle();
+    expected = '0;
+    expected.mask[a] = 1'b1;
+    expected.mask[b] = 1'b1;
+    expected.mask[8] = 1'b1;
+    expected.tag[b] = 2'd2;
+    expected.minimum = 16'd8;
+    expect_grant("two lanes and the debug lookup merged", first, first + 2, 8'((1 << a) | (1 << b)), expected);
+
+    // mode-set with a delta, which is taken as 0, and the debug lookup
+    first = cycle + 2;
+    queue_request(a, index, DELTA_PLUS, OP_MODE_SET, 2'd3, first);
+    queue_request(8, index, DELTA_ZERO, OP_LOOKUP, 2'd0, first);
+    wait_bank_idle();
+    expected = '0;
+    expected.mask[8] = 1'b1;
+    expected.minimum = 16'd8;
+    expected.mode = 1'b1;
+    expect_grant("mode-set with the debug lookup", first, first + 2, 8'(1 << a), expected);
+
+    // mode-clear alone, answered but naming no requester
+    first = cycle + 2;
+    queue_request(b, index, DELTA_MINUS, OP_MODE_CLEAR, 2'd1, first);
+    wait_bank_idle();
+    expected = '0;
+    expected.minimum = 16'd8;
+    expect_grant("mode-clear alone", first, first + 2, 8'(1 << b), expected);
+    $display("bank pins: credit 2 and response 5 cycles after a request, lanes %0d and %0d and the debug lookup merged",
+             a, b);
+  endtask
+
+  // requests during the clear sweep, to one bucket in cycles 4, 64 and 127, all granted in cycle 129
+  task automatic clear_sweep_probe();
+    bank_response_t expected;
+    logic [35:0]    index;
+    int             zero;
+    int             a;
+    int             b;
+    while (release_cycle < 0) begin
+      @(negedge clk);
+    end
+    zero = release_cycle + 1;
+    if (cycle >= zero + 4) begin
+      fail("clear sweep probe started too late");
+      return;
+    end
+    a = other_lane(0);
+    b = other_lane(6);
+    index = 36'({$urandom, $urandom});
+    queue_request(a, index, DELTA_PLUS, OP_LOOKUP, 2'd1, zero + 4);
+    queue_request(8, index, DELTA_ZERO, OP_LOOKUP, 2'd0, zero + 64);
+    queue_request(b, index, DELTA_MINUS, OP_LOOKUP, 2'd2, zero + 127);
+    while (cycle < zero + 130) begin
+      @(negedge clk);
+    end
+    wait_bank_idle();
+    expect_request("clear sweep", a, zero + 4);
+    expect_request("clear sweep", 8, zero + 64);
+    expect_request("clear sweep", b, zero + 127);
+    expected = '0;
+    expected.mask[a] = 1'b1;
+    expected.mask[b] = 1'b1;
+    expected.mask[8] = 1'b1;
+    expected.tag[a] = 2'd1;
+    expected.tag[b] = 2'd2;
+    expect_grant("clear sweep", zero + 4, zero + 130, 8'((1 << a) | (1 << b)), expected);
+  endtask
+
+  // lane lookup merged with another lane's request. Only the merged minimum of 2 gives the SYN cookie mode
+  task automatic merge_with_lane();
+    bank_response_t expected;
+    logic [31:0]    destination;
+    logic [31:0]    taken [$];
+    logic [38:0]    hash;
+    int             first;
+    int             request;
+    int             other;
+    pick_destination(32'h0b400000, own_bank, taken, destination);
+    hash = bucket_hash(destination, 16'd443);
+    set_bucket(destination, 16'd443, 0, 1'b0);
+    other = other_lane(3);
+    first = records_sent;
+    source_queue.push_back(syn_record(destination, 16'd1460));
+    for (int guard = 0; guard < 1000 && records_sent == first; guard++) begin
+      @(negedge clk);
+    end
+    if (records_sent == first || reference_offset < 0) begin
+      fail("no SYN transferred, or no uncontended request time, for the merge with the lane");
+      return;
+    end
+    request = int'(records[first].transfer_cycle) + reference_offset;
+    queue_request(other, hash[38:3], DELTA_PLUS, OP_LOOKUP, 2'd1, request);
+    wait_verdict(first);
+    wait_bank_idle();
+    if (int'(records[first].issue_cycle) != request) begin
+      fail($sformatf("lane lookup %0d cycles after the transfer, expected %0d", int'(records[first].issue_cycle) -
+                     int'(records[first].transfer_cycle), reference_offset));
+    end
+    expected = '0;
+    expected.mask[own_lane] = 1'b1;
+    expected.mask[other] = 1'b1;
+    expected.tag[own_lane] = records[first].tag;
+    expected.tag[other] = 2'd1;
+    expected.minimum = 16'd2;
+    expect_request("merge with the lane", other, request);
+    expect_request("merge with the lane", own_lane, request);
+    expect_grant("merge with the lane", request, request + 2, 8'((1 << own_lane) | (1 << other)), expected);
+    if (records[first].expected[71:70] != ACTION_COOKIE) begin
+      fail("SYN merged with another lane's request did not see the merged minimum");
+    end
+    wait_idle();
+    $display("lane %0d merged with lane %0d on bank %0d: one response, verdict action %0d", own_lane, other, own_bank,
+             records[first].expected[71:70]);
+  endtask
+
+  // halving sweeps at the partition's bank
+  task automatic halving_sweep();
+    bank_response_t expected;
+    logic [35:0]    index;
+    int             start;
+    int             first;
+    int             probe_request [8];
+    int             probe_delay [8] = '{3, 2, 2, 3, 2, 3, 3, 2};
+    int             probe_lane [8];
+    string          probe_name [8];
+    // slot probes, lane idle: starts at h+1 and h+509 ignored, the one at h+510 taken
+    index = 36'({$urandom, $urandom});
+    set_index(index, 9, 1'b0);
+    start = cycle + 4;
+    halve_pulse[start] = 1'b1;
+    halve_pulse[start + 1] = 1'b1;
+    halve_pulse[start + 509] = 1'b1;
+    halve_pulse[start + 510] = 1'b1;
+    probe_request = '{start + 42, start + 81, start + 83, start + 510, start + 523, start + 524, start + 1020,
+                      start + 1024};
+    probe_name = '{"slot of word 10", "cycle before word 20's slot", "slot of a start at h+1",
+                   "slot of word 127", "slot of a start at h+509", "slot of word 3 of the sweep from h+510",
+                   "slot of word 127 of the sweep from h+510", "cycle after the sweep from h+510"};
+    for (int i = 0; i < 8; i++) begin
+      probe_lane[i] = other_lane(i % 7);
+      queue_request(probe_lane[i], 36'({$urandom, $urandom}), DELTA_PLUS, OP_LOOKUP, 2'(i), probe_request[i]);
+    end
+    while (cycle < start + 1030) begin
+      @(negedge clk);
+    end
+    wait_bank_idle();
+    for (int i = 0; i < 8; i++) begin
+      expect_credit_delay({"halving, ", probe_name[i]}, probe_lane[i], probe_request[i], probe_delay[i]);
+    end
+
+    // each sweep halves every word once
+    first = cycle + 2;
+    queue_request(8, index, DELTA_ZERO, OP_LOOKUP, 2'd0, first);
+    wait_bank_idle();
+    expected = '0;
+    expected.mask[8] = 1'b1;
+    expected.minimum = 16'd2;
+    expect_grant("bucket of 9 after two halving sweeps", first, first + 2, 8'd0, expected);
+
+    // sweeps under traffic and contention
+    for (int i = 0; i < 4; i++) begin
+      contention_index[i] = 36'({$urandom, $urandom});
+    end
+    contention_rate = 20;
+    halve_pulse[cycle + 100] = 1'b1;
+    halve_pulse[cycle + 800] = 1'b1;
+    halve_pulse[cycle + 1500] = 1'b1;
+    random_traffic(250, 16);
+    contention_rate = 0;
+    wait_bank_idle();
+    $display("halving: %0d words halved, %0d cycles in which a sweep held back a pending request", halved_words,
+             sweep_waits);
+  endtask
+
   task automatic random_traffic(input int count, input int destinations);
     for (int i = 0; i < count; i++) begin
       source_queue.push_back(random_record(destinations));
@@ -1515,6 +2413,13 @@ module sfm_lane_tb;
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
+    if (!$value$plusargs("bank=%d", own_bank) || own_bank < 0 || own_bank > 7) begin
+      own_bank = 0;
+    end
+    if (!$value$plusargs("lane=%d", own_lane) || own_lane < 0 || own_lane > 7) begin
+      own_lane = own_bank;
+    end
+    $display("partition holds bank %0d, its lane is requester %0d", own_bank, own_lane);
     if (!$value$plusargs("flood_credit_delay=%d", flood_credit_delay)) begin
       flood_credit_delay = INTERVAL - 2;
     end
@@ -1531,12 +2436,13 @@ module sfm_lane_tb;
     source_queue.push_back(syn_record(32'h01020304, 16'd536));
     repeat (20) @(negedge clk);
     rst_n <= 1'b1;
+    clear_sweep_probe();
     repeat (200) @(negedge clk);
     if (records_sent != 0) begin
       fail("record taken before cfg_sketch_ready");
     end
     input_blocked = 1'b0;
-    cfg_sketch_ready <= 1'b1;
+    sketch_enable = 1'b1;
 
     check_vector_engine();
 `ifdef SFM_LANE_TB_ENGINES
@@ -1555,6 +2461,7 @@ module sfm_lane_tb;
     write_key(first_key, 1'b0);
     commit_key();
     directed_cookie();
+    bank_port_checks();
 
     // uncontended, full rate
     check_interval = 1'b1;
@@ -1587,17 +2494,25 @@ module sfm_lane_tb;
     stream_hysteresis();
     back_to_back_modes();
     mode_queue_limits();
+    merge_with_lane();
     $display("%0d lookups waited for mode requests or held credits over %0d verdicts, %0d intervals stretched",
              waiting_records, latency_checks, stretched_intervals);
     check_interval = 1'b0;
     check_latency = 1'b0;
 
-    // contention on credits and responses
+    // contention on credits and responses, and other requesters at the partition's bank
+    for (int i = 0; i < 4; i++) begin
+      contention_index[i] = 36'({$urandom, $urandom});
+    end
     credit_jitter = 12;
     response_jitter = 9;
+    contention_rate = 15;
     random_traffic(300, 4);
     credit_jitter = 0;
     response_jitter = 0;
+    contention_rate = 0;
+    wait_bank_idle();
+    halving_sweep();
 
     // commits while records are in flight
     for (int i = 0; i < 400; i++) begin
@@ -1663,6 +2578,7 @@ module sfm_lane_tb;
     if (key_fault || stat_data != 0 || vrd_valid || lookup_req_valid) begin
       fail("lane state survived the reset");
     end
+    clear_sweep_probe();
     read_statistics();
     random_traffic(100, 4);
     for (int i = 0; i < records_sent; i++) begin
@@ -1674,6 +2590,7 @@ module sfm_lane_tb;
 
     // reset while idle after verdicts: vrd_data must clear and stay 0 until the next verdict, then hold it
     reset_lane(8, 1'b0);
+    clear_sweep_probe();
     repeat (300) @(negedge clk);
     random_traffic(40, 4);
     repeat (50) @(negedge clk);
@@ -1690,6 +2607,15 @@ module sfm_lane_tb;
 
     $display("records %0d, verdicts %0d, mode requests %0d, verdict buffer peak %0d", records_sent, verdicts_received,
              mode_requests, vrd_outstanding_peak);
+    $display("bank %0d: %0d grants, %0d merged (%0d with the lane), %0d with the debug lookup, %0d of mode requests alone, %0d picks among several buckets",
+             own_bank, bank_grants, merged_grants, lane_merges, debug_grants, mode_only_grants, choice_cycles);
+    $display("lookup_rsp: %0d responses for other lanes ignored, %0d handed on behind an older one, %0d cycles with two or more",
+             noise_responses, late_deliveries, coinciding_responses);
+    if (merged_grants == 0 || lane_merges == 0 || debug_grants == 0 || mode_only_grants == 0 || choice_cycles == 0 ||
+        sweep_waits == 0 || halved_words == 0 || noise_responses == 0 || late_deliveries == 0 ||
+        coinciding_responses == 0) begin
+      fail("a bank or response case never came up");
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
