@@ -56,12 +56,6 @@ set_input_delay {*}$outside -max $top_budget $inputs
 set response_budget 300
 set_input_delay {*}$outside -max [expr {943 - $response_budget}] [get_ports lookup_rsp_*]
 
-# The arbiter registers its next pick and the picked index from the requests that enter their
-# slots in the same cycle, a round robin over nine requesters and a nine-way select of the
-# index, so the request buses get 350 ps inside the lane.
-set request_budget 350
-set_input_delay {*}$outside -max [expr {943 - $request_budget}] [get_ports bank_req_*]
-
 # Every input comes from one of the top's registers, 27 ps from clock to output at FF with the
 # early derate, and the top pads the rest of the 50 ps on its side of the pin. Hold buffers in
 # the lane would cost three times their FF delay at SS, out of its 200 ps share.

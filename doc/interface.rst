@@ -186,10 +186,10 @@ A verdict is transferred in every cycle in which ``vrd<p>_valid`` and ``vrd<p>_r
 
 Verdicts of one port leave in record order, one verdict for each accepted record except those lost to
 ``rst_n`` (section Resets). The verdict of a record transferred in cycle T is at ``vrd<p>_valid`` in cycle
-T+37 when its lookup met no contention and the port took every verdict without a stall. Contention comes
+T+38 when its lookup met no contention and the port took every verdict without a stall. Contention comes
 from other requests to the same bank, from sweep slots and from the lane's own mode requests, so a mode
 request can delay the verdict of a later record. Traffic that changes no mode bit and meets no busy bank
-keeps the 37 cycles.
+keeps the 38 cycles.
 
 Classification
 ~~~~~~~~~~~~~~
@@ -532,8 +532,9 @@ Partition ports (``sfm_lane``)
 ------------------------------
 
 Every port of the partition is registered inside it: inputs go to a register first and outputs come from a
-register. The one exception is ``rst_n``, which also clears the ``rec_ready`` register directly, a cycle
-ahead of the lane's own reset register. Requests and responses are single-cycle pulses marked by their
+register. There are two exceptions. ``rst_n`` also clears the ``rec_ready`` register directly, a cycle
+ahead of the lane's own reset register, and ``lookup_rsp`` feeds the capture buffer's decode of mask and
+tag before its registers. Requests and responses are single-cycle pulses marked by their
 valid bit. Cycle 0 of a lookup is the cycle in which ``lookup_req_valid`` is high. ``vrd_data`` holds the
 last verdict between verdicts and is 0 after reset.
 
@@ -696,24 +697,25 @@ Every bank's ``bank_rsp_valid``, ``bank_rsp_min`` and ``bank_rsp_mode`` go to ev
 each bank's ``bank_rsp_tag``. The register block's debug lookup is requester 8. Every one of these wires
 joins a register of one partition to a register of another in one cycle.
 
-Each partition keeps one pending slot for each requester of its bank. A request on ``bank_req`` in cycle 0
-enters its slot in cycle 1, in which the bank's arbiter picks one pending request, merges with it every
+Each partition registers the requests on ``bank_req`` and keeps one pending slot for each requester of its
+bank. A request on ``bank_req`` in cycle 0 is in the partition's request register in cycle 1 and enters its
+slot in cycle 2, in which the bank's arbiter picks one pending request, merges with it every
 other pending request to the same four indices, and grants them. The next pick is made in the same cycle
 among the requests still pending after this grant and those entering their slots, so a slot emptied by a
 merge is never picked. The credit of each merged lane is high on
-``bank_credit`` in cycle 2. The pick is round robin among the nine requesters. It resumes after the
+``bank_credit`` in cycle 3. The pick is round robin among the nine requesters. It resumes after the
 requester picked, not after those merged with it, and starts at requester 0 after reset. In a cycle
 reserved by a sweep the arbiter grants nothing and returns no credit, and the grant waits a cycle. A mode
 request's delta is taken as 0, and an operation of 3 does nothing but still returns its credit. The
-merged request reaches the bank's request register in cycle 2, and its response is on ``bank_rsp`` in
-cycle 5, with ``bank_rsp_mask`` and ``bank_rsp_tag`` naming the merged lookups. Only lookups are named
-there, so the response to a mode request, with an empty mask, reaches no lane. The response is at every lane's ``lookup_rsp`` pins in cycle 5
+merged request reaches the bank's request register in cycle 3, and its response is on ``bank_rsp`` in
+cycle 6, with ``bank_rsp_mask`` and ``bank_rsp_tag`` naming the merged lookups. Only lookups are named
+there, so the response to a mode request, with an empty mask, reaches no lane. The response is at every lane's ``lookup_rsp`` pins in cycle 6
 as well. A lane whose ``lookup_rsp_valid`` and ``lookup_rsp_mask`` bits of that bank are both high holds it
-in its capture buffer in cycle 6, and the minimum is back in its response register in cycle 7.
+in its capture buffer in cycle 7, and the minimum is back in its response register in cycle 8.
 
 A lane streaming to one bank keeps its fixed latency only if each credit is at its pin no later than the
 record interval minus 2 cycles after ``lookup_req_valid``: 5 cycles with three engines, 3 with four and 8
-with two. The credit is back after 2.
+with two. The credit is back after 3.
 
 Bank pipeline
 ~~~~~~~~~~~~~

@@ -142,13 +142,13 @@ counted from a transfer at the lane's pins in cycle T.
    T+23   previous-key digest
    T+24   current-key digest, cookie check, delta written into the context entry
    T+26   ``lookup_req_valid`` at the pins (lookup cycle 0)
-   T+33   lane response register (lookup cycle 7), IPv6 records ready
-   T+34   decision, verdict queued
-   T+35   event pulses, statistics counters updated at the end of the cycle
-   T+36   ``vrd_valid`` at the pins
+   T+34   lane response register (lookup cycle 8), IPv6 records ready
+   T+35   decision, verdict queued
+   T+36   event pulses, statistics counters updated at the end of the cycle
+   T+37   ``vrd_valid`` at the pins
    =====  ================================================================================================
 
-The top's verdict buffer adds one cycle, so the verdict is at the top's port 37 cycles after the record's
+The top's verdict buffer adds one cycle, so the verdict is at the top's port 38 cycles after the record's
 transfer there.
 
 The context queue holds 8 records and the verdict queue 4. A record is issued only while the records in
@@ -165,7 +165,7 @@ Sketch lookup
 
 A lookup is counted from the lane's request register, cycle 0, to the lane's response register, where the
 minimum is back in the lane. Without contention it must take at most 11 cycles. The stages below bring the
-minimum back in cycle 7 and leave 4 cycles for repeater stages that placement may show are needed on the
+minimum back in cycle 8 and leave 3 cycles for repeater stages that placement may show are needed on the
 long wires.
 
 .. table:: Lookup budget
@@ -174,18 +174,19 @@ long wires.
    cycle  register holding the request or its response                          place
    =====  ====================================================================  ======================
    0      lane request register                                                 lane, partition output
-   1      pending slot, arbitration and merge for the bank                      bank's partition, input
-   2      bank request register, macro read address                             bank
-   3      macro read data (218 ps clock to output), forwarding, saturating add  bank
-   4      update register, minimum of the four rows                             bank
-   5      bank response register                                                bank, partition output
-   6      capture buffer                                                        lane, partition input
-   7      lane response register                                                lane
+   1      request register of the bank's partition                              partition input
+   2      pending slot, arbitration and merge for the bank                      bank's partition
+   3      bank request register, macro read address                             bank
+   4      macro read data (218 ps clock to output), forwarding, saturating add  bank
+   5      update register, minimum of the four rows                             bank
+   6      bank response register                                                bank, partition output
+   7      capture buffer                                                        lane, partition input
+   8      lane response register                                                lane
    =====  ====================================================================  ======================
 
 A lane holds one credit for each bank, spends it on every request to that bank (a lookup or a mode request)
-and gets it back when the request is granted. Without repeater stages the credit for a grant in cycle 1 is
-at the lane's pin in cycle 2. All four tags may be outstanding on one bank, and in a single-destination
+and gets it back when the request is granted. Without repeater stages the credit for a grant in cycle 2 is
+at the lane's pin in cycle 3. All four tags may be outstanding on one bank, and in a single-destination
 flood the credit round trip, not the lookup latency, sets how often a lane can send to the hot bank. The
 round trip, from one request in the request register to the next request to the same bank, must therefore
 stay within 7 cycles. Every repeater stage on the request or credit wires lengthens the round trip by one
@@ -201,7 +202,7 @@ the credit round trip. A halving sweep slot delays a grant by one cycle.
 The arbiter computes its pick a cycle ahead and registers it together with the picked slot's index, taken
 from the request that enters the slot in that cycle where there is one. It compares each of its nine
 pending slots with that registered index, so only the compare and the delta sum lie between its flops and
-the bank's request register, which the merged delta and mode operations reach in cycle 2.
+the bank's request register, which the merged delta and mode operations reach in cycle 3.
 The next pick is made among the requests still pending after the present grant and those entering their
 slots, so a slot emptied by a merge is never picked. The rules of the pick are given in the interface
 manual (section Lookup link).
@@ -588,14 +589,13 @@ it. The lane's timing views give each input's hold requirement. Outputs and the 
 delay of 0.
 
 The crossbar joins a register of one partition to a register of another in one cycle, so both ends take
-their lane's share. Two kinds of input have logic before their register and take more of the cycle. The
-arbiter registers its next pick and the picked index from the requests that enter their slots in the same
-cycle, a round robin over nine requesters and a nine-way select of 36 bits, so ``bank_req`` has 350 ps
-inside the lane and the top's wire 393 ps for a request. The capture buffer decodes a response's mask bit
-and tag into the enable of one entry's clock gate and merges the eight buses before that entry, about
-100 ps of logic at SS, so ``lookup_rsp`` has 300 ps inside the lane and the top's wire 443 ps. A credit
-keeps 543 ps. Lane 7 to bank 1 is the longest of these paths, about 620 um of wire in the top, which takes
-about 300 ps when repeated, at the 213 ps for 440 um that review item R10 estimates.
+their lane's share and the top's wire keeps 543 ps for a request or a credit. Each partition registers the
+requests before its arbiter, whose pick among the requests entering their slots takes about 390 ps of logic
+at SS (run lane-xb2, before that register). The capture buffer decodes a response's mask bit and tag into
+the enable of one entry's clock gate and merges the eight buses before that entry, about 100 ps of logic at
+SS, so ``lookup_rsp`` has 300 ps inside the lane and the top's wire 443 ps. Lane 7 to bank 1 is the
+longest of these paths, about 620 um of wire in the top, which takes about 300 ps when repeated, at the
+213 ps for 440 um that review item R10 estimates.
 
 Power grid
 ~~~~~~~~~~

@@ -151,6 +151,13 @@ module sfm_lane
   logic          response_mode;
   logic [1:0]    response_tag;
 
+  logic          request_clock;
+  logic [8:0]        request_valid;
+  logic [8:0][35:0]  request_index;
+  logic [7:0][1:0]   request_delta;
+  logic [7:0][1:0]   request_op;
+  logic [7:0][1:0]   request_tag;
+
   logic          merged_valid;
   logic [35:0]   merged_index;
   logic [4:0]    merged_delta;
@@ -446,15 +453,41 @@ module sfm_lane
   );
 
   // requests of every requester for this lane's bank
+  // The arbiter picks among the requests entering their slots in the same cycle, which is too
+  // much logic behind a pin that the crossbar reaches from across the die, so every request is
+  // registered here first.
+  sfm_clock_gate u_request_gate (
+    .clk       (clk),
+    .enable    (bank_req_valid != 9'd0),
+    .rst_n     (reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
+    request_index <= bank_req_index;
+    request_delta <= bank_req_delta;
+    request_op <= bank_req_op;
+    request_tag <= bank_req_tag;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      request_valid <= '0;
+    end else begin
+      request_valid <= bank_req_valid;
+    end
+  end
+
   sfm_request_arbiter u_arbiter (
     .clk                 (clk),
     .rst_n               (reset_n),
     .scan_en             (scan_en),
-    .request_valid       (bank_req_valid),
-    .request_index       (bank_req_index),
-    .request_delta       (bank_req_delta),
-    .request_op          (bank_req_op),
-    .request_tag         (bank_req_tag),
+    .request_valid       (request_valid),
+    .request_index       (request_index),
+    .request_delta       (request_delta),
+    .request_op          (request_op),
+    .request_tag         (request_tag),
     .bank_sweep          (sweep),
     .bank_req_valid      (merged_valid),
     .bank_req_index      (merged_index),

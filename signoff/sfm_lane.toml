@@ -84,14 +84,6 @@ output_ns = [0.0, 0.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 
-# the arbiter's pick and index select from the requests entering their slots, 350 ps of the cycle
-[[timing.port]]
-name = "bank_req_*"
-input_ns = [0.050, 0.593]
-output_ns = [0.0, 0.593]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 5
-
 # the capture buffer's decode before its entries, 300 ps of the cycle
 [[timing.port]]
 name = "lookup_rsp_*"
