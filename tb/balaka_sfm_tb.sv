@@ -37,9 +37,11 @@ module balaka_sfm_tb;
   localparam int STATUS_COMMIT_IGNORED = 5;
   localparam int STATUS_SKETCH_READY = 6;
 
+  // record transfer to verdict without contention
+  localparam int VERDICT_LATENCY = 38;
   // eight lanes on one bank get a record every 8 cycles, and up to four records of a lane wait for the bank
   localparam int FLOOD_GAP_LIMIT = 10;
-  localparam int FLOOD_LATENCY_LIMIT = 37 + 4 * 8;
+  localparam int FLOOD_LATENCY_LIMIT = VERDICT_LATENCY + 4 * 8;
 
   // ports
 
@@ -2766,8 +2768,9 @@ module balaka_sfm_tb;
       queue_at(lead, model.syn_record(target[lead]), target[lead], when);
       drain("lone request");
       lead_latency = last_verdict_cycle[lead] - last_accept_cycle[lead];
-      if (lead_latency != 37) begin
-        fail($sformatf("bank %0d: lone verdict of lane %0d after %0d cycles, expected 37", bank, lead, lead_latency));
+      if (lead_latency != VERDICT_LATENCY) begin
+        fail($sformatf("bank %0d: lone verdict of lane %0d after %0d cycles, expected %0d", bank, lead, lead_latency,
+                       VERDICT_LATENCY));
       end
 
       when = cycle + 8;

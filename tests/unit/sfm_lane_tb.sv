@@ -11,9 +11,11 @@ module sfm_lane_tb;
   localparam int TRACE = 256;
   localparam int CONTENTION_WINDOW = 64;
   // lookup cycle of a response at the lookup_rsp pins
-  localparam int RESPONSE_CYCLES = 5;
+  localparam int RESPONSE_CYCLES = 6;
   localparam logic [31:0] RESET_WORD = 32'h5a5a5a5a;
   localparam int WATCHDOG_CYCLES = 200000;
+  // cycle of a credit at the lookup_credit pins
+  localparam int CREDIT_CYCLES = 3;
 
   typedef logic [7:0] message_bytes_t [32];
 
@@ -435,7 +437,7 @@ module sfm_lane_tb;
   int latency_checks = 0;
   int last_response_due [8] = '{default: 0};
   int last_delivery = -1000;
-  int credit_delay = 2;
+  int credit_delay = CREDIT_CYCLES;
   int credit_jitter = 0;
   int response_jitter = 0;
   int drain_delay = 2;
@@ -490,6 +492,8 @@ module sfm_lane_tb;
   logic        sketch_mode [8][512];
 
   // model of the partition's bank
+  slot_t          bank_request [9];
+  int             request_record [9] = '{default: -1};
   slot_t          bank_slot [9];
   int             slot_record [9] = '{default: -1};
   int             own_lookup_id = -1;
@@ -758,8 +762,8 @@ module sfm_lane_tb;
     return $sformatf("mask %b tags %b min %0d mode %0d", response.mask, response.tag, response.minimum, response.mode);
   endfunction
 
-  // one cycle of the bank: outputs checked, then the pick, then this cycle's requests, which enter their
-  // slots in the next cycle
+  // one cycle of the bank: outputs checked, then the pick, then the registered requests, which enter their
+  // slots in the next cycle, then this cycle's requests into the partition's request register
   task automatic bank_step();
     logic [7:0]     credit;
     bank_response_t seen;
@@ -791,6 +795,8 @@ module sfm_lane_tb;
     // reset, outputs 0 from its third cycle
     if (!rst_n) begin
       for (int i = 0; i < 9; i++) begin
+        bank_request[i] = '0;
+        request_record[i] = -1;
         bank_slot[i] = '0;
         slot_record[i] = -1;
       end
@@ -949,21 +955,30 @@ module sfm_lane_tb;
       end
     end
 
-    // requests of this cycle
+    // registered requests
     for (int i = 0; i < 9; i++) begin
-      if (bank_req_valid[i]) begin
+      if (bank_request[i].valid) begin
         if (bank_slot[i].valid) begin
           fail($sformatf("requester %0d asks the bank while its slot is pending", i));
         end
-        bank_slot[i] = '0;
-        bank_slot[i].valid = 1'b1;
-        bank_slot[i].index = bank_req_index[i];
+        bank_slot[i] = bank_request[i];
+        slot_record[i] = request_record[i];
+      end
+    end
+
+    // requests of this cycle
+    for (int i = 0; i < 9; i++) begin
+      bank_request[i] = '0;
+      request_record[i] = -1;
+      if (bank_req_valid[i]) begin
+        bank_request[i].valid = 1'b1;
+        bank_request[i].index = bank_req_index[i];
         if (i < 8) begin
-          bank_slot[i].delta = bank_req_delta[i];
-          bank_slot[i].op = bank_req_op[i];
-          bank_slot[i].tag = bank_req_tag[i];
+          bank_request[i].delta = bank_req_delta[i];
+          bank_request[i].op = bank_req_op[i];
+          bank_request[i].tag = bank_req_tag[i];
         end
-        slot_record[i] = (i == own_lane) ? own_lookup_id : -1;
+        request_record[i] = (i == own_lane) ? own_lookup_id : -1;
       end
     end
   endtask
@@ -1638,7 +1653,7 @@ module sfm_lane_tb;
 
   function automatic bit bank_idle();
     for (int i = 0; i < 9; i++) begin
-      if (bank_slot[i].valid) begin
+      if (bank_request[i].valid || bank_slot[i].valid) begin
         return 1'b0;
       end
     end
@@ -2169,7 +2184,7 @@ module sfm_lane_tb;
     expected.tag[a] = 2'd2;
     expected.minimum = 16'd6;
     expect_request("one request", a, first);
-    expect_grant("one request", first, first + 2, 8'(1 << a), expected);
+    expect_grant("one request", first, first + CREDIT_CYCLES, 8'(1 << a), expected);
 
     // two lanes merged
     first = cycle + 2;
@@ -2184,7 +2199,7 @@ module sfm_lane_tb;
     expected.minimum = 16'd8;
     expect_request("two lanes merged", a, first);
     expect_request("two lanes merged", b, first);
-    expect_grant("two lanes merged", first, first + 2, 8'((1 << a) | (1 << b)), expected);
+    expect_grant("two lanes merged", first, first + CREDIT_CYCLES, 8'((1 << a) | (1 << b)), expected);
 
     // debug lookup alone
     first = cycle + 2;
@@ -2194,7 +2209,7 @@ module sfm_lane_tb;
     expected.mask[8] = 1'b1;
     expected.minimum = 16'd8;
     expect_request("debug lookup", 8, first);
-    expect_grant("debug lookup", first, first + 2, 8'd0, expected);
+    expect_grant("debug lookup", first, first + CREDIT_CYCLES, 8'd0, expected);
 
     // two lanes and the debug lookup
     first = cycle + 2;
@@ -2208,7 +2223,8 @@ module sfm_lane_tb;
     expected.mask[8] = 1'b1;
     expected.tag[b] = 2'd2;
     expected.minimum = 16'd8;
-    expect_grant("two lanes and the debug lookup merged", first, first + 2, 8'((1 << a) | (1 << b)), expected);
+    expect_grant("two lanes and the debug lookup merged", first, first + CREDIT_CYCLES, 8'((1 << a) | (1 << b)),
+                 expected);
 
     // mode-set with a delta, which is taken as 0, and the debug lookup
     first = cycle + 2;
@@ -2219,7 +2235,7 @@ module sfm_lane_tb;
     expected.mask[8] = 1'b1;
     expected.minimum = 16'd8;
     expected.mode = 1'b1;
-    expect_grant("mode-set with the debug lookup", first, first + 2, 8'(1 << a), expected);
+    expect_grant("mode-set with the debug lookup", first, first + CREDIT_CYCLES, 8'(1 << a), expected);
 
     // mode-clear alone, answered but naming no requester
     first = cycle + 2;
@@ -2227,9 +2243,9 @@ module sfm_lane_tb;
     wait_bank_idle();
     expected = '0;
     expected.minimum = 16'd8;
-    expect_grant("mode-clear alone", first, first + 2, 8'(1 << b), expected);
-    $display("bank pins: credit 2 and response 5 cycles after a request, lanes %0d and %0d and the debug lookup merged",
-             a, b);
+    expect_grant("mode-clear alone", first, first + CREDIT_CYCLES, 8'(1 << b), expected);
+    $display("bank pins: credit %0d and response %0d cycles after a request, lanes %0d and %0d and the debug lookup merged",
+             CREDIT_CYCLES, RESPONSE_CYCLES, a, b);
   endtask
 
   // requests during the clear sweep, to one bucket in cycles 4, 64 and 127, all granted in cycle 129
@@ -2307,7 +2323,7 @@ module sfm_lane_tb;
     expected.minimum = 16'd2;
     expect_request("merge with the lane", other, request);
     expect_request("merge with the lane", own_lane, request);
-    expect_grant("merge with the lane", request, request + 2, 8'((1 << own_lane) | (1 << other)), expected);
+    expect_grant("merge with the lane", request, request + CREDIT_CYCLES, 8'((1 << own_lane) | (1 << other)), expected);
     if (records[first].expected[71:70] != ACTION_COOKIE) begin
       fail("SYN merged with another lane's request did not see the merged minimum");
     end
@@ -2323,7 +2339,7 @@ module sfm_lane_tb;
     int             start;
     int             first;
     int             probe_request [8];
-    int             probe_delay [8] = '{3, 2, 2, 3, 2, 3, 3, 2};
+    int             probe_delay [8] = '{4, 3, 3, 4, 3, 4, 4, 3};
     int             probe_lane [8];
     string          probe_name [8];
     // slot probes, lane idle: starts at h+1 and h+509 ignored, the one at h+510 taken
@@ -2334,8 +2350,8 @@ module sfm_lane_tb;
     halve_pulse[start + 1] = 1'b1;
     halve_pulse[start + 509] = 1'b1;
     halve_pulse[start + 510] = 1'b1;
-    probe_request = '{start + 42, start + 81, start + 83, start + 510, start + 523, start + 524, start + 1020,
-                      start + 1024};
+    probe_request = '{start + 41, start + 80, start + 82, start + 509, start + 522, start + 523, start + 1019,
+                      start + 1023};
     probe_name = '{"slot of word 10", "cycle before word 20's slot", "slot of a start at h+1",
                    "slot of word 127", "slot of a start at h+509", "slot of word 3 of the sweep from h+510",
                    "slot of word 127 of the sweep from h+510", "cycle after the sweep from h+510"};
@@ -2358,7 +2374,7 @@ module sfm_lane_tb;
     expected = '0;
     expected.mask[8] = 1'b1;
     expected.minimum = 16'd2;
-    expect_grant("bucket of 9 after two halving sweeps", first, first + 2, 8'd0, expected);
+    expect_grant("bucket of 9 after two halving sweeps", first, first + CREDIT_CYCLES, 8'd0, expected);
 
     // sweeps under traffic and contention
     for (int i = 0; i < 4; i++) begin
@@ -2480,7 +2496,7 @@ module sfm_lane_tb;
     end
     $display("uncontended: request %0d and verdict %0d cycles after the transfer over %0d verdicts, interval %0d cycles over %0d transfers",
              reference_offset, reference_latency, latency_checks, INTERVAL, interval_checks);
-    credit_delay = 2;
+    credit_delay = CREDIT_CYCLES;
 
     // second key, so cookies of the first validate as previous
     second_key = {$urandom, $urandom, $urandom, $urandom};
