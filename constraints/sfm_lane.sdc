@@ -51,11 +51,6 @@ foreach port [all_inputs -no_clocks] {
 }
 set_input_delay {*}$outside -max $top_budget $inputs
 
-# The capture buffer decodes each response's mask bit and tag into an entry's gate enable before
-# its register, so the response buses get 300 ps inside the lane.
-set response_budget 300
-set_input_delay {*}$outside -max [expr {943 - $response_budget}] [get_ports lookup_rsp_*]
-
 # Every input comes from one of the top's registers, 27 ps from clock to output at FF with the
 # early derate, and the top pads the rest of the 50 ps on its side of the pin. Hold buffers in
 # the lane would cost three times their FF delay at SS, out of its 200 ps share.

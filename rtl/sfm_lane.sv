@@ -146,12 +146,17 @@ module sfm_lane
   logic [2:0]    mode_bank;
   logic [35:0]   mode_index;
 
+  logic [7:0]        bus_valid;
+  logic [7:0]        bus_mask;
+  logic [7:0][1:0]   bus_tag;
+  logic [7:0][15:0]  bus_min;
+  logic [7:0]        bus_mode;
+
   logic          response_valid;
   logic [15:0]   response_min;
   logic          response_mode;
   logic [1:0]    response_tag;
 
-  logic          request_clock;
   logic [8:0]        request_valid;
   logic [8:0][35:0]  request_index;
   logic [7:0][1:0]   request_delta;
@@ -368,15 +373,34 @@ module sfm_lane
   );
 
   // responses of every bank for this lane, handed over in tag order
+  // The capture buffer decodes mask and tag into its entries' gate enables, and from the pins that
+  // decode missed setup by 66 ps inside a 300 ps share (lane-xb3), so the buses are registered
+  // here first.
+  always_ff @(posedge clk) begin
+    bus_tag <= lookup_rsp_tag;
+    bus_min <= lookup_rsp_min;
+    bus_mode <= lookup_rsp_mode;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      bus_valid <= '0;
+      bus_mask <= '0;
+    end else begin
+      bus_valid <= lookup_rsp_valid;
+      bus_mask <= lookup_rsp_mask;
+    end
+  end
+
   sfm_capture_buffer u_capture (
     .clk              (clk),
     .rst_n            (reset_n),
     .scan_en          (scan_en),
-    .bank_valid       (lookup_rsp_valid),
-    .bank_mask        (lookup_rsp_mask),
-    .bank_tag         (lookup_rsp_tag),
-    .bank_min         (lookup_rsp_min),
-    .bank_mode        (lookup_rsp_mode),
+    .bank_valid       (bus_valid),
+    .bank_mask        (bus_mask),
+    .bank_tag         (bus_tag),
+    .bank_min         (bus_min),
+    .bank_mode        (bus_mode),
     .lookup_rsp_valid (response_valid),
     .lookup_rsp_min   (response_min),
     .lookup_rsp_mode  (response_mode),
@@ -455,16 +479,9 @@ module sfm_lane
   // requests of every requester for this lane's bank
   // The arbiter picks among the requests entering their slots in the same cycle, which is too
   // much logic behind a pin that the crossbar reaches from across the die, so every request is
-  // registered here first.
-  sfm_clock_gate u_request_gate (
-    .clk       (clk),
-    .enable    (bank_req_valid != 9'd0),
-    .rst_n     (reset_n),
-    .scan_en   (scan_en),
-    .gated_clk (request_clock)
-  );
-
-  always_ff @(posedge request_clock) begin
+  // registered here first. These registers take no clock gate: a gate's enable from the pins
+  // missed setup by 163 ps, because the gate is clocked ahead of the registers (lane-xb3).
+  always_ff @(posedge clk) begin
     request_index <= bank_req_index;
     request_delta <= bank_req_delta;
     request_op <= bank_req_op;

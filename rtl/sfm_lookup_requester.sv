@@ -41,7 +41,7 @@ module sfm_lookup_requester
 );
 
   // an IPv6 record waits as long as a lookup from the request register to the result buffer
-  localparam int IPV6_DELAY = 9;
+  localparam int IPV6_DELAY = 10;
   localparam int MODE_DEPTH = 4;
 
   function automatic logic [MODE_DEPTH-1:0] lowest(input logic [MODE_DEPTH-1:0] bits);

@@ -84,14 +84,6 @@ output_ns = [0.0, 0.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 
-# the capture buffer's decode before its entries, 300 ps of the cycle
-[[timing.port]]
-name = "lookup_rsp_*"
-input_ns = [0.050, 0.643]
-output_ns = [0.0, 0.643]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 5
-
 [[timing.port]]
 name = "*"
 input_ns = [0.050, 0.743]
