@@ -196,12 +196,12 @@ were found in the review of that change.
        200 ps share only 78 ps remain for them, and lane 7 to bank 1 needs about 965 ps. The capture
        buffer's decode sits the same way behind ``lookup_rsp``.
      - high
-     - Each partition registers the requests before its arbiter, which adds a cycle to the lookup (8 of
-       11) and to the credit (3 of 5). A 350 ps share was tried first, and the pick alone took about 390 ps
-       at SS (lane-xb2). ``lookup_rsp`` has 300 ps inside the lane (443 ps of wire in the top) and is named
-       as an exception to the port rule.
+     - Each partition registers the requests before its arbiter and the response buses before its
+       capture buffer, which adds two cycles to the lookup (9 of 11) and one to the credit (3 of 5). A
+       350 ps share was tried first for the requests, and the pick alone took about 390 ps at SS
+       (lane-xb2); a 300 ps share for the responses missed by 66 ps (lane-xb3).
      - the partition's sign-off port budgets, flat timing of the top from lane 7 to bank 1, the benches'
-       38-cycle verdict latency
+       39-cycle verdict latency
    * - R22
      - The arbiter and capture buffer add about 3,200 cells to the partition (35,757 in synthesis). In the
        100.224 x 124.74 um die derived before, utilization comes to 58% against 54%.

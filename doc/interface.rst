@@ -186,10 +186,10 @@ A verdict is transferred in every cycle in which ``vrd<p>_valid`` and ``vrd<p>_r
 
 Verdicts of one port leave in record order, one verdict for each accepted record except those lost to
 ``rst_n`` (section Resets). The verdict of a record transferred in cycle T is at ``vrd<p>_valid`` in cycle
-T+38 when its lookup met no contention and the port took every verdict without a stall. Contention comes
+T+39 when its lookup met no contention and the port took every verdict without a stall. Contention comes
 from other requests to the same bank, from sweep slots and from the lane's own mode requests, so a mode
 request can delay the verdict of a later record. Traffic that changes no mode bit and meets no busy bank
-keeps the 38 cycles.
+keeps the 39 cycles.
 
 Classification
 ~~~~~~~~~~~~~~
@@ -532,9 +532,8 @@ Partition ports (``sfm_lane``)
 ------------------------------
 
 Every port of the partition is registered inside it: inputs go to a register first and outputs come from a
-register. There are two exceptions. ``rst_n`` also clears the ``rec_ready`` register directly, a cycle
-ahead of the lane's own reset register, and ``lookup_rsp`` feeds the capture buffer's decode of mask and
-tag before its registers. Requests and responses are single-cycle pulses marked by their
+register. The one exception is ``rst_n``, which also clears the ``rec_ready`` register directly, a cycle
+ahead of the lane's own reset register. Requests and responses are single-cycle pulses marked by their
 valid bit. Cycle 0 of a lookup is the cycle in which ``lookup_req_valid`` is high. ``vrd_data`` holds the
 last verdict between verdicts and is 0 after reset.
 
@@ -710,8 +709,9 @@ request's delta is taken as 0, and an operation of 3 does nothing but still retu
 merged request reaches the bank's request register in cycle 3, and its response is on ``bank_rsp`` in
 cycle 6, with ``bank_rsp_mask`` and ``bank_rsp_tag`` naming the merged lookups. Only lookups are named
 there, so the response to a mode request, with an empty mask, reaches no lane. The response is at every lane's ``lookup_rsp`` pins in cycle 6
-as well. A lane whose ``lookup_rsp_valid`` and ``lookup_rsp_mask`` bits of that bank are both high holds it
-in its capture buffer in cycle 7, and the minimum is back in its response register in cycle 8.
+as well. Every lane registers the buses in cycle 7. A lane whose ``lookup_rsp_valid`` and ``lookup_rsp_mask``
+bits of that bank were both high holds the response in its capture buffer in cycle 8, and the minimum is
+back in its response register in cycle 9.
 
 A lane streaming to one bank keeps its fixed latency only if each credit is at its pin no later than the
 record interval minus 2 cycles after ``lookup_req_valid``: 5 cycles with three engines, 3 with four and 8

@@ -142,13 +142,13 @@ counted from a transfer at the lane's pins in cycle T.
    T+23   previous-key digest
    T+24   current-key digest, cookie check, delta written into the context entry
    T+26   ``lookup_req_valid`` at the pins (lookup cycle 0)
-   T+34   lane response register (lookup cycle 8), IPv6 records ready
-   T+35   decision, verdict queued
-   T+36   event pulses, statistics counters updated at the end of the cycle
-   T+37   ``vrd_valid`` at the pins
+   T+35   lane response register (lookup cycle 9), IPv6 records ready
+   T+36   decision, verdict queued
+   T+37   event pulses, statistics counters updated at the end of the cycle
+   T+38   ``vrd_valid`` at the pins
    =====  ================================================================================================
 
-The top's verdict buffer adds one cycle, so the verdict is at the top's port 38 cycles after the record's
+The top's verdict buffer adds one cycle, so the verdict is at the top's port 39 cycles after the record's
 transfer there.
 
 The context queue holds 8 records and the verdict queue 4. A record is issued only while the records in
@@ -165,7 +165,7 @@ Sketch lookup
 
 A lookup is counted from the lane's request register, cycle 0, to the lane's response register, where the
 minimum is back in the lane. Without contention it must take at most 11 cycles. The stages below bring the
-minimum back in cycle 8 and leave 3 cycles for repeater stages that placement may show are needed on the
+minimum back in cycle 9 and leave 2 cycles for repeater stages that placement may show are needed on the
 long wires.
 
 .. table:: Lookup budget
@@ -180,8 +180,9 @@ long wires.
    4      macro read data (218 ps clock to output), forwarding, saturating add  bank
    5      update register, minimum of the four rows                             bank
    6      bank response register                                                bank, partition output
-   7      capture buffer                                                        lane, partition input
-   8      lane response register                                                lane
+   7      response bus registers of every bank                                  lane, partition input
+   8      capture buffer                                                        lane
+   9      lane response register                                                lane
    =====  ====================================================================  ======================
 
 A lane holds one credit for each bank, spends it on every request to that bank (a lookup or a mode request)
@@ -589,13 +590,13 @@ it. The lane's timing views give each input's hold requirement. Outputs and the 
 delay of 0.
 
 The crossbar joins a register of one partition to a register of another in one cycle, so both ends take
-their lane's share and the top's wire keeps 543 ps for a request or a credit. Each partition registers the
-requests before its arbiter, whose pick among the requests entering their slots takes about 390 ps of logic
-at SS (run lane-xb2, before that register). The capture buffer decodes a response's mask bit and tag into
-the enable of one entry's clock gate and merges the eight buses before that entry, about 100 ps of logic at
-SS, so ``lookup_rsp`` has 300 ps inside the lane and the top's wire 443 ps. Lane 7 to bank 1 is the
-longest of these paths, about 620 um of wire in the top, which takes about 300 ps when repeated, at the
-213 ps for 440 um that review item R10 estimates.
+their lane's share and the top's wire keeps 543 ps. Each partition registers the requests before its
+arbiter, whose pick among the requests entering their slots took about 390 ps of logic at SS behind the
+pins (run lane-xb2). It registers the response buses before its capture buffer, whose decode of mask and
+tag into the enables of its entries' clock gates missed setup by 66 ps inside a 300 ps share (lane-xb3).
+These input registers take no clock gate, because a gate's enable from the pins missed setup by 163 ps
+(lane-xb3). Lane 7 to bank 1 is the longest crossbar path, about 620 um of wire in the top, which takes
+about 300 ps when repeated, at the 213 ps for 440 um that review item R10 estimates.
 
 Power grid
 ~~~~~~~~~~
