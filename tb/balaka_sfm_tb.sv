@@ -38,7 +38,7 @@ module balaka_sfm_tb;
   localparam int STATUS_SKETCH_READY = 6;
 
   // record transfer to verdict without contention
-  localparam int VERDICT_LATENCY = 38;
+  localparam int VERDICT_LATENCY = 39;
   // eight lanes on one bank get a record every 8 cycles, and up to four records of a lane wait for the bank
   localparam int FLOOD_GAP_LIMIT = 10;
   localparam int FLOOD_LATENCY_LIMIT = VERDICT_LATENCY + 4 * 8;
@@ -383,6 +383,10 @@ module balaka_sfm_tb;
       if (latency_constant < 0) begin
         latency_constant = latency;
         note($sformatf("verdict latency %0d cycles from the record transfer", latency));
+        if (latency != VERDICT_LATENCY) begin
+          fail($sformatf("lane %0d class %0d verdict after %0d cycles, expected %0d", lane, entry.record_class, latency,
+                         VERDICT_LATENCY));
+        end
       end else if (latency != latency_constant) begin
         fail($sformatf("lane %0d class %0d verdict after %0d cycles, the uncontended latency is %0d", lane,
                        entry.record_class, latency, latency_constant));

@@ -12,6 +12,11 @@ module sfm_lane_tb;
   localparam int CONTENTION_WINDOW = 64;
   // lookup cycle of a response at the lookup_rsp pins
   localparam int RESPONSE_CYCLES = 6;
+  // lane pins after the record's transfer without contention
+  localparam int REQUEST_LATENCY = 26;
+  localparam int VERDICT_LATENCY = 38;
+  // response bus registers, capture buffer, response register, decision, events and verdict register
+  localparam int RESPONSE_TO_VERDICT = VERDICT_LATENCY - REQUEST_LATENCY - RESPONSE_CYCLES;
   localparam logic [31:0] RESET_WORD = 32'h5a5a5a5a;
   localparam int WATCHDOG_CYCLES = 200000;
   // cycle of a credit at the lookup_credit pins
@@ -431,8 +436,7 @@ module sfm_lane_tb;
   bit check_interval = 1'b0;
   bit check_latency = 1'b0;
   bit input_blocked = 1'b1;
-  int reference_latency = -1;
-  int reference_offset = -1;
+  int shortest_latency = -1;
   int interval_checks = 0;
   int latency_checks = 0;
   int last_response_due [8] = '{default: 0};
@@ -452,7 +456,6 @@ module sfm_lane_tb;
   bit [7:0] credit_withheld = '0;
   int last_issue = -1000;
   int last_issue_id = -1;
-  int response_to_verdict = -1;
   int last_contention = -1000;
   int waiting_records = 0;
   int stretched_intervals = 0;
@@ -627,7 +630,7 @@ module sfm_lane_tb;
       if (records[j].record_class != CLASS_IPV6) begin
         fail($sformatf("record %0d: verdict before its lookup", j));
       end
-      issue = int'(records[j].transfer_cycle) + reference_offset;
+      issue = int'(records[j].transfer_cycle) + REQUEST_LATENCY;
       if (issue <= last_issue) begin
         issue = last_issue + 1;
       end
@@ -1109,10 +1112,7 @@ module sfm_lane_tb;
           end
           settle_issue(id);
           if (check_latency) begin
-            if (reference_offset < 0) begin
-              reference_offset = cycle - int'(records[id].transfer_cycle);
-            end
-            earliest = int'(records[id].transfer_cycle) + reference_offset;
+            earliest = int'(records[id].transfer_cycle) + REQUEST_LATENCY;
             if (earliest <= last_issue) begin
               earliest = last_issue + 1;
             end
@@ -1120,7 +1120,7 @@ module sfm_lane_tb;
               fail($sformatf("record %0d: request %0d cycles after the transfer, expected at least %0d", id,
                              cycle - int'(records[id].transfer_cycle), earliest - int'(records[id].transfer_cycle)));
             end
-            if (cycle > int'(records[id].transfer_cycle) + reference_offset) begin
+            if (cycle > int'(records[id].transfer_cycle) + REQUEST_LATENCY) begin
               waiting_records++;
             end
             // a lookup may wait only while a mode request holds the request register, or while its bank's
@@ -1249,13 +1249,13 @@ module sfm_lane_tb;
           if (records[id].record_class == CLASS_IPV6) begin
             records[id].response_due = records[id].issue_cycle + 32'(RESPONSE_CYCLES);
           end
-          if (reference_latency < 0) begin
-            reference_latency = cycle - int'(records[id].transfer_cycle);
-            response_to_verdict = cycle - int'(records[id].response_due);
-          end else if (cycle - int'(records[id].response_due) != response_to_verdict) begin
+          if (cycle - int'(records[id].response_due) != RESPONSE_TO_VERDICT) begin
             fail($sformatf("verdict %0d latency %0d, %0d cycles after its issue, %0d after its response, expected %0d",
                            id, cycle - int'(records[id].transfer_cycle), cycle - int'(records[id].issue_cycle),
-                           cycle - int'(records[id].response_due), response_to_verdict));
+                           cycle - int'(records[id].response_due), RESPONSE_TO_VERDICT));
+          end
+          if (shortest_latency < 0 || cycle - int'(records[id].transfer_cycle) < shortest_latency) begin
+            shortest_latency = cycle - int'(records[id].transfer_cycle);
           end
         end
         tally[0]++;
@@ -2303,17 +2303,17 @@ module sfm_lane_tb;
     for (int guard = 0; guard < 1000 && records_sent == first; guard++) begin
       @(negedge clk);
     end
-    if (records_sent == first || reference_offset < 0) begin
-      fail("no SYN transferred, or no uncontended request time, for the merge with the lane");
+    if (records_sent == first) begin
+      fail("no SYN transferred for the merge with the lane");
       return;
     end
-    request = int'(records[first].transfer_cycle) + reference_offset;
+    request = int'(records[first].transfer_cycle) + REQUEST_LATENCY;
     queue_request(other, hash[38:3], DELTA_PLUS, OP_LOOKUP, 2'd1, request);
     wait_verdict(first);
     wait_bank_idle();
     if (int'(records[first].issue_cycle) != request) begin
       fail($sformatf("lane lookup %0d cycles after the transfer, expected %0d", int'(records[first].issue_cycle) -
-                     int'(records[first].transfer_cycle), reference_offset));
+                     int'(records[first].transfer_cycle), REQUEST_LATENCY));
     end
     expected = '0;
     expected.mask[own_lane] = 1'b1;
@@ -2494,8 +2494,11 @@ module sfm_lane_tb;
       fail($sformatf("%0d mode requests and %0d waiting lookups in the single-destination flood",
                      mode_requests - requests, waiting_records - waiting));
     end
+    if (shortest_latency != VERDICT_LATENCY) begin
+      fail($sformatf("shortest verdict latency %0d, expected %0d", shortest_latency, VERDICT_LATENCY));
+    end
     $display("uncontended: request %0d and verdict %0d cycles after the transfer over %0d verdicts, interval %0d cycles over %0d transfers",
-             reference_offset, reference_latency, latency_checks, INTERVAL, interval_checks);
+             REQUEST_LATENCY, shortest_latency, latency_checks, INTERVAL, interval_checks);
     credit_delay = CREDIT_CYCLES;
 
     // second key, so cookies of the first validate as previous
