@@ -48,6 +48,9 @@ export POST_PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.55
+# Timing-driven global placement buffered 1,268 crossbar nets with 5,833 buffers between its
+# rounds, and the placer then diverged (GPL-0305, top-x1). Repair after placement buffers them.
+export GPL_TIMING_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/setup.tcl
 # the fences named in setup.tcl move their units after global placement
 export FENCES ?= 1
