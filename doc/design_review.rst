@@ -203,8 +203,9 @@ were found in the review of that change.
      - the partition's sign-off port budgets, flat timing of the top from lane 7 to bank 1, the benches'
        39-cycle verdict latency
    * - R22
-     - The arbiter and capture buffer add about 3,200 cells to the partition (35,757 in synthesis). In the
-       100.224 x 124.74 um die derived before, utilization comes to 58% against 54%.
+     - The arbiter and capture buffer add about 3,200 cells to the partition (35,757 in synthesis, 36,931
+       with their input registers). In the 100.224 x 124.74 um die derived before, utilization comes to
+       58% against 54%.
      - high
      - The partition and the die outline are derived again from the new synthesis. The outline joins the
        limits only at RTL freeze, which has not been declared.

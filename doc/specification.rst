@@ -5,7 +5,7 @@ Balaka-SFM is the SYN-flood mitigation engine of an 8x100GbE SmartNIC. For every
 eight ports it decides whether the packet is forwarded to the host stack, answered with a SYN cookie,
 accepted as a validated cookie ACK or dropped. The design is built in ASAP7 for a 943 ps clock (1.06 GHz) as
 eight copies of one hardened partition, ``sfm_lane`` (instances ``u_lane0`` to ``u_lane7``), and a top,
-``balaka_sfm``. It was planned at about 215,000 cells and comes to about 296,700 cells and 32 SRAM macros
+``balaka_sfm``. It was planned at about 215,000 cells and comes to about 306,100 cells and 32 SRAM macros
 in synthesis.
 
 Each lane serves one port. It classifies the record, computes SipHash-2-4 cookies under the current and the
@@ -409,12 +409,12 @@ buffer moved into the partition, are shown beside it.
      - derivation
      - first estimate
      - first synthesis
-     - present synthesis (lane-xb2)
+     - present synthesis (lane-xb5)
    * - cells
      - estimate: 6,000 flops at 0.39 um2 and 19,000 gates at 0.09 um2, rounded up
      - 4,500 um2
      - 5,362.8 um2
-     - 5,904.7 um2
+     - 6,156.1 um2
    * - macros
      - 4 of 8.36 x 33.6 um
      - 1,124 um2
@@ -424,7 +424,7 @@ buffer moved into the partition, are shown beside it.
      - (cells + macros) / 0.54
      - 10,415 um2
      - 12,012 um2
-     - 13,015 um2
+     - 13,481 um2
    * - partition shape
      - 5w + 6c = 2(2h + 3c), so h = 1.25w for any channel width c
      - h / w = 1.25
@@ -434,34 +434,34 @@ buffer moved into the partition, are shown beside it.
      - w = sqrt(area / 1.25), on the site and row grid
      - 91 x 114 um
      - 98.06 x 122.58 um
-     - 102.38 x 127.44 um
+     - 104.11 x 129.6 um
    * - partition die
      - core and 1.08 um on each side
      -
      - 100.22 x 124.74 um
-     - 104.544 x 129.6 um
+     - 106.272 x 131.76 um
    * - box
      - five columns and two rows of partitions with channels of at most 12 um
      - 527 x 264 um
      - 568.5 x 284.0 um, 2.002:1
-     - 590.1 x 294.3 um, 2.005:1
+     - 598.8 x 298.6 um, 2.005:1
    * - channels
      - slot pitch rounded down to the top's grid
      - 12 um
      - 10.94 to 11.97 um
-     - 11.2 to 11.97 um
+     - 11.23 to 11.97 um
 
 Utilization counts the macros with the cells. The 2:1 ratio of the box fixes the partition's shape, because
 the five columns and six vertical channels must be twice as long as the two rows and three horizontal
-channels. The inner corner of the L falls at about (354, 147) um from the south-west corner, inside the
+channels. The inner corner of the L falls at about (359, 149) um from the south-west corner, inside the
 channel between columns 2 and 3 and inside the middle channel. Placed before the change, the partition's
 cells took 51.8% of the core, or 54.2% with the padding.
 
 Die outline
 ~~~~~~~~~~~
 
-The outline is derived from the partition's die, 104.544 x 129.6 um at 54% utilization with padding (run
-lane-xb2), and from channels of at most 12 um. A lane's x origin lies on the top's 0.864 um grid (M5 tracks
+The outline is derived from the partition's die, 106.272 x 131.76 um at 54% utilization with padding (run
+lane-xb5), and from channels of at most 12 um. A lane's x origin lies on the top's 0.864 um grid (M5 tracks
 and sites), and the row pitch is a whole number of the lane's 2.56 um supply period, so one set of M8 straps
 serves the supply pins of both rows. The outline joins the limits at RTL freeze. An earlier derivation from
 a 100.224 x 124.74 um partition, before its arbiter and capture buffer moved in, gave 568.512 x 284.04 um.
@@ -473,11 +473,11 @@ a 100.224 x 124.74 um partition, before its arbiter and capture buffer moved in,
      - derivation
      - value
    * - column pitch
-     - 104.544 + 12, rounded down to 0.864
-     - 115.776 um
+     - 106.272 + 12, rounded down to 0.864
+     - 117.504 um
    * - row pitch
-     - 129.6 + 12, rounded down to 2.56
-     - 140.8 um
+     - 131.76 + 12, rounded down to 2.56
+     - 143.36 um
    * - west and east channels
      - 12, rounded down to 0.864 and to the M6 pitch (0.064)
      - 11.232 um
@@ -485,20 +485,20 @@ a 100.224 x 124.74 um partition, before its arbiter and capture buffer moved in,
      - 12, rounded down to the row height and the M6 pitch
      - 11.968 um
    * - width
-     - 2 x 11.232 + 4 x 115.776 + 104.544
-     - 590.112 um
+     - 2 x 11.232 + 4 x 117.504 + 106.272
+     - 598.752 um
    * - height
-     - 2 x 11.968 + 140.8 + 129.6, rounded down to two rows
-     - 294.3 um
+     - 2 x 11.968 + 143.36 + 131.76, rounded down to two rows
+     - 298.62 um
    * - bounding box
-     - (0, 0) to (590.112, 294.3)
+     - (0, 0) to (598.752, 298.62)
      - 2.0051:1
    * - packet buffer
-     - the north-east corner from (354.078, 147.15) to (590.112, 294.3), on the site and row grid
+     - the north-east corner from (359.262, 149.31) to (598.752, 298.62), on the site and row grid
      - 40% of the width, 50% of the height
 
-The channels between the columns come to 11.232 um, the middle channel to 11.2 um and the north channel
-along the leg to 11.932 um.
+The channels between the columns come to 11.232 um, the middle channel to 11.6 um and the north channel
+along the leg to 11.532 um.
 
 Channels
 ~~~~~~~~
@@ -517,8 +517,8 @@ and over the partitions on the reserved M6 tracks. Below the packet buffer about
 corner: the requests of lanes 0 to 5 and of the debug lookup to banks 6 and 7 and those of lanes 6 and 7 to
 the other banks (about 400), the responses, masks, tags and credits between the two sides (about 240), the
 verdicts of lanes 6 and 7 (148) and the key, configuration, statistics and scan wires. On M4 and M6 they
-have 436 tracks in the south channel, 487 reserved M6 tracks over lane 6 and 193 in the 5.3 um of the middle
-channel below the packet buffer, 1,116 in all, and M2 in the channels besides, which the repeaters share. The register block, the verdict buffers and the clock entry sit at
+have 436 tracks in the south channel, 514 reserved M6 tracks over lane 6 and 203 in the 5.6 um of the middle
+channel below the packet buffer, 1,153 in all, and M2 in the channels besides, which the repeaters share. The register block, the verdict buffers and the clock entry sit at
 the west edge.
 
 Inside a partition the four macros stand in one line along the north edge of the core, in pairs turned MY
@@ -744,8 +744,8 @@ for size. The lane was synthesized before the mode request queue was added, whic
      - 8,966 (about 1,200 a row, mode table 3,462, sweep 100)
    * - ``sfm_lane``
      - about 25,000
-     - 32,561 (6,313 flops, 49 clock gates, 5,710 um2 with the macros); 35,757 with the arbiter and the
-       capture buffer (lane-xb2)
+     - 32,561 (6,313 flops, 49 clock gates, 5,710 um2 with the macros); 36,931 with the arbiter, the
+       capture buffer and their input registers (lane-xb5)
    * - arbiters with delay lines, capture buffers
      - 8,000
      - 8 of 3,349 (516 flops each), 8 of 588; now in each lane, 2,588 and 576 (lane-xb2)
@@ -762,7 +762,7 @@ for size. The lane was synthesized before the mode request queue was added, whic
        (top-x1)
    * - design
      - about 215,000 and 32 macros
-     - about 8 x 32,600 + 39,900 = 300,700 and 32 macros; 8 x 35,757 + 10,660 = 296,716 (lane-xb2, top-x1)
+     - about 8 x 32,600 + 39,900 = 300,700 and 32 macros; 8 x 36,931 + 10,660 = 306,108 (lane-xb5, top-x3)
 
 Most of the excess is in the bank's mode table, 512 flops with their write decode and read multiplexer, and
 in the arbiters. The first arbiters compared all 36 pairs of their pending slots side by side, at 3,376
@@ -801,4 +801,4 @@ Known weaknesses
 * Two buckets that share one bank and mode index share one queue entry. This case has no test of its own.
 * The eight arbiters come to about 20,700 cells with the registered picked index, nearly three times the
   8,000 planned for the arbiters, delay lines and capture buffers together.
-* The design is about 296,700 cells against the planned 215,000.
+* The design is about 306,100 cells against the planned 215,000.
