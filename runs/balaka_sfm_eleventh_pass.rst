@@ -1,0 +1,108 @@
+balaka_sfm eleventh pass: arbiters and capture buffers inside the partitions
+============================================================================
+
+The tenth pass showed that the top's own logic overflowed its 12 um channels even with no partition pin
+connected (60,149), and that most of that logic was the eight bank arbiters. This pass moved each bank's
+arbiter into the partition that holds the bank and each lane's capture buffer into the lane (design review
+R20 to R28), so that the top keeps only the crossbar wires, the decode of each request's bank, the debug
+lookup's registers and its controllers.
+
+RTL and benches
+---------------
+
+The arbiter and the capture buffer are unchanged modules. ``sfm_lane`` instantiates both, and the top wires
+every lane's request to every partition and every bank's response to every lane (1d9912d). The top's own
+logic came to 10,660 cells in synthesis, against 36,198 on top-g16. The top's bench passed all ten runs at
+that commit with the 37-cycle verdict latency unchanged.
+
+Placing the partition showed that both crossbar inputs need a register of their own at the partition's
+edge, so two cycles were added to the lookup, which stays within its bound of 11 (da164e0, 4253aaf):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - worst setup after the tree and repair (flow, SS)
+   * - lane-xb2
+     - requests from the pins straight into the arbiter, 350 ps inside the lane
+     - -119.3 ps, ``bank_req_valid[7]`` through the round robin and the index select into the picked
+       index, about 390 ps of logic (-128.9 ps read again with placement parasitics)
+   * - lane-xb3
+     - a gated request register, responses into the capture buffer with 300 ps inside the lane
+     - -163.3 ps at the request register's gate enable, -66.1 ps at a capture entry's gate enable, both
+       clocked ahead of the registers
+   * - lane-xb5
+     - ungated request and response bus registers
+     - +0.3 ps, hold met at the 10 ps margin
+
+The lookup now takes 9 cycles, the credit is back at the lane's pin after 3 cycles and the verdict leaves
+the top 39 cycles after its record. Both benches were brought to these cycles from the documents (aa0f688,
+3e5efac), and both were seen to fail with a latency one cycle off. The lane's function checks of the
+sign-off command at 3e5efac pass (lock, design, bench, coverage 100% of lines and branches, mutants 30 of 30
+and 20 of 20, ``bench_record_interval_cycles`` 7).
+
+Partition
+---------
+
+The partition's 1,069 signal pins no longer fit its south edge at every second M5 track, so the 381
+``bank_req`` pins stand on M4 at the south end of the east edge (R23). The floorplan check was extended to
+check each group's edge and layer, and it fails on lane-xb1, whose request pins were on the south edge
+(``FAIL 381 signal pins off their edge or layer``). lane-xb5 sizes its core at 104.11 x 129.6 um for 54.0%
+with padding, and the four chains hold 1,735 flops each at lane-xb2.
+
+Top
+---
+
+top-x1 diverged in global placement (GPL-0305): its timing-driven rounds buffered 1,268 crossbar nets with
+5,833 buffers between iterations, which the placement then could not spread. top-x2 placed without the
+timing-driven rounds (``GPL_TIMING_DRIVEN = 0``, committed in 8236e20), and repair after placement
+buffered 1,172 nets with 3,596 buffers. Both used an early view of the partition (lane-xb1's timing at
+placement and lane-xb2's floorplan LEF).
+
+A global route of top-x2's tree database with no extra iterations (``make grt-probe``, 3 threads) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+     - total
+   * - top-g16 (tenth pass)
+     - 167,029
+     -
+     - 185,066
+     -
+     - 145,427
+     -
+     - 510,959
+   * - top-x2
+     - 54,764
+     - 12,858
+     - 389,468
+     - 38,861
+     - 87,630
+     - 26,511
+     - 610,092
+
+M2 and M6, which the arbiters' cells and the crossbar shared in the channels, fell to a third and to 60%.
+The figure with no extra iterations is dominated by M4. The first pattern routes of the broadcast request
+buses run straight over the partitions to the M4 request pins, where M4 has about one track a gcell, and
+the vertical channels next to the request pins carry every request bus up to both rows of partitions
+(most of the gcell overflow of the report lies at x = 100 to 120, 220 to 240 and 340 to 360 um). The
+flow's own global route of top-x2 was stopped at its seventh extra iteration, after about 1.5 minutes an
+iteration; its congestion report after five iterations lists 12,112 overflowing gcells. A probe with 15
+extra iterations was stopped in a second round of iterations, after the router had dropped the clock
+nets' non-default rules, and gave no summary.
+
+Not run
+-------
+
+The Murphi models were not run again, because the two input registers only delay requests and responses
+by a cycle each and change no order. The rest of this pass's runs of the top are recorded below as they
+end.

@@ -195,9 +195,11 @@ top-g16 then passes.
 Not run at the top: a clean detailed route. The open items stand in `signoff/pending`, and the runs of the
 review's faults R1 to R12 in `runs/design_review_runs.rst`.
 
-Surviving mutants: in the top, the reset of the arbiters' response mask pipeline, which no legal reset
-can show, because `rst_n` must stay low for at least 16 cycles and the four-stage pipeline shifts in zeros
-within four. At 07c7c17 bit 9 of the threshold controller's cookie weight stuck at 0 survived too, and the
+Surviving mutants: at 3e5efac the top's function run (30 of 30 and 19 of 20 caught) leaves the reset term
+of a context queue entry's record gate in lane 5, whose flops take no reset and are always written before
+they are read, so that no port can show it. Before the arbiters moved into the lanes, the top's survivor was
+the reset of the arbiters' response mask pipeline, which no legal reset can show, because `rst_n` must
+stay low for at least 16 cycles and the four-stage pipeline shifts in zeros within four. At 07c7c17 bit 9 of the threshold controller's cookie weight stuck at 0 survived too, and the
 review run now has a window that five cookies in one cycle decide, which catches it. At 121fc78 the epoch
 timer's reload flag stuck at 1 survived, and the review run now checks that a 1,500-cycle epoch halves
 once in 2,200 cycles, which catches it. The partition's two survivors of the top's bench (the verdict data gate's reset term and bit
