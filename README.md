@@ -37,9 +37,9 @@ count down.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| record interval, single-destination flood, worst lane | at most 7.0 cycles | 7.000 | sign-off bench, run `test=workload`, lane-bal4 at 5e76c0a |
-| lookup, lane request register to minimum back in the lane | at most 11 cycles | 7 cycles without contention | bench and top unit bench, 129473d |
-| verdict latency | constant | 37 cycles port to port, every uncontended record | bench run `test=mixed`, 129473d |
+| record interval, single-destination flood, worst lane | at most 7.0 cycles | 7.000 | sign-off function runs (`test=workload`) of both levels at 3e5efac |
+| lookup, lane request register to minimum back in the lane | at most 11 cycles | 9 cycles without contention (7 before the arbiters and capture buffers moved into the lanes with their input registers) | specification and benches at 3e5efac |
+| verdict latency | constant | 39 cycles port to port, every uncontended record | bench runs `test=banks` and `test=mixed` at 3e5efac |
 | setup, `sfm_lane`, 943 ps, every mode and corner (sign-off) | at least 0 | +6.2 ps (func, SS) | lane-bal4 with its ECO (eco_moves_bal4), f9e6d82 |
 | hold, `sfm_lane` (sign-off) | at least 0 | +6.0 ps (FF) | eco_moves_bal4, f9e6d82 |
 | slew, capacitance, fanout, `sfm_lane` (sign-off) | Liberty's limits | met | eco_moves_bal4, f9e6d82 |
@@ -61,17 +61,28 @@ count down.
 | port registers off the mean arrival, top (sign-off) | at most 47.15 ps | 48.6 ps at TT and 50.6 ps at FF, 16 of 606 (top-g11r 59.2 ps at SS, 299 of 603); clock slew 100.7 ps at TT against 60 ps, not met | top-g16, 121fc78 |
 | static drop, top share (sign-off) | at most 1.5% | VDD 2.081%, VSS 3.850% (top-g11r 2.743% and 4.961%; early analysis VDD 3.50%, VSS 3.87%), not met | top-g16, 121fc78; top-place-1, 7f888d7 |
 | manufacturability rules, top (own rule report) | 0 violations of each | padding 0, reserved M7 1, non-leaf clock layers 37 (arbiters' slot clocks on M3; 29 on top-g11r), not met | top-g16, 121fc78 |
-| outline | 2:1 L | 568.512 x 284.04 um, 2.0015:1, packet buffer corner blocked | top-place-1, 7f888d7 |
-| top channels | at most 12 um | 10.94 to 11.97 um as built | top-place-1, 7f888d7 |
-| coverage (sign-off) | 90% of lines and branches | partition 100% and 100%; top 100% and 99.47% | partition whole run on eco_moves_bal4 at f9e6d82; top function run at bd6bb78 |
-| mutants caught (sign-off) | the command's bars (85% of all, 70% of control) | partition 30 of 30 and 20 of 20 with the lane bench (28 of 30 by the top's bench alone); top 30 of 30 and 19 of 20, one survivor listed below | partition whole run at f9e6d82; top function run at bd6bb78 |
+| outline | 2:1 L | 598.752 x 298.62 um, 2.0051:1, packet buffer corner blocked | top-x3 floorplan at 4253aaf |
+| top channels | at most 12 um | 11.232 to 11.968 um as built | top-x3 floorplan at 4253aaf |
+| coverage (sign-off) | 90% of lines and branches | partition 100% and 100%; top 100% and 99.479% | function runs of both levels at 3e5efac |
+| mutants caught (sign-off) | the command's bars (85% of all, 70% of control) | partition 30 of 30 and 20 of 20 (93.3% of all by the top's bench alone); top 30 of 30 and 19 of 20, one survivor listed below | function runs of both levels at 3e5efac |
 | scan shift through every chain (own script) | every bit | partition 4 chains, 6,313 flops; top and lanes 36 chains, 58,192 flops (final netlist of the top) | eco_moves_bal4; top-g16, 121fc78 |
-| cells | about 215,000 | about 296,700 (8 x 32,557 + 36,198), not met | eco_bal4, top-g16 (synthesis) at 121fc78 |
+| cells | about 215,000 | about 306,100 (8 x 36,931 + 10,660), not met | lane-xb5 and top-x3 (synthesis) at 4253aaf |
 | SipHash engines | 3 or 4, nearer 215,000 | 3 | first synthesis |
 
 ## Status
 
-Signed off: nothing. The partition `sfm_lane` was routed to GDS in run lane-bal4 with both corners in the
+Signed off: nothing. In the eleventh pass (`runs/balaka_sfm_eleventh_pass.rst`) each bank's arbiter moved
+into the partition that holds the bank and each lane's capture buffer into the lane, with a register on
+every crossbar input of the partition (design review R20 to R28). The top's own logic fell from 36,198 to
+10,660 cells, the lookup takes 9 cycles of its 11 and the verdict 39, and both levels' function checks
+pass at 3e5efac. The new partition, lane-xb5 (36,931 cells, 381 request pins on M4 on the east edge),
+routed with 0 violations and met setup in the flow. Global routing of the top on it (top-x3, 0 extra
+iterations) still overflows by 621,942, chiefly on M4 where every request bus reaches every partition's
+request pins; with those pins taken out the probe reads 232,817. The partition rows of the table below
+come from lane-bal4 and its ECO at the RTL before the move, and the top's rows from top-g16, until the new
+runs replace them.
+
+The partition `sfm_lane` was routed to GDS in run lane-bal4 with both corners in the
 flow and its clock tree balanced leaf by leaf after the tree is built. Its ECO stage mends slew and hold,
 moves the clock buffer at the end of each stretch that a non-leaf clock net has below M5, and reroutes
 those nets on guides lifted to M5 and M6. A whole run of the sign-off command on the ECO's database
