@@ -9,15 +9,16 @@ crossbars, the controllers, the key store and the register port.
 
 ![sfm_lane routed](doc/images/sfm_lane_route.png)
 
-`sfm_lane` routed to GDS (run lane-bal4, 100 x 125 um die): the four macros along the north edge, the bank
-(brown) below and between them, the three SipHash engines (orange, green, red), the context queue (pink) and
-the port units along the south pin edge, one colour for each unit. Made by
-`make picture-sfm_lane DB=... PNG=doc/images/sfm_lane_route.png`.
+`sfm_lane` routed to GDS (run lane-xb5, 106.272 x 131.76 um die, 0 router violations): the four macros
+along the north edge, the bank (pink) below and between them, the three SipHash engines (orange, green,
+red), the bank's arbiter (brown) beside the request pins on the east edge with the crossbar input
+registers (purple), the capture buffer (grey) and the port units along the south pin edge, one colour for
+each unit. Made by `make picture-sfm_lane DB=... PNG=doc/images/sfm_lane_route.png`.
 
 ![balaka_sfm routed](doc/images/balaka_sfm_route.png)
 
-`balaka_sfm` after the first iteration of detailed routing in run top-g16 (RTL of 121fc78, which the
-present RTL equals), on the partition's abstract: the eight lanes in the L's slots with the top's M6 (pink)
+`balaka_sfm` after the first iteration of detailed routing in run top-g16 (RTL of 121fc78, before the
+arbiters and capture buffers moved into the lanes), on the partition's abstract: the eight lanes in the L's slots with the top's M6 (pink)
 and M7 (blue) wires over them, and the router's markers (white) over the west lanes and the channels. The
 route has 1,276,480 violations. Made by `make route-picture-balaka_sfm VARIANT=g16` from the flow's final
 report image.
