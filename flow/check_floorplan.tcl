@@ -129,7 +129,7 @@ check {$intruders == 0} "$intruders rows inside the macro halos ([microns $halo_
 
 # pins: the request group on the east edge, every other signal pin on the south edge, each on
 # its layer, groups in order from west to east and from south to north
-set pin_layer [$tech findLayer $::setup(pin_layer)]
+set pin_layers [lmap name $::setup(pin_layers) {$tech findLayer $name}]
 set east_layer [$tech findLayer $::setup(east_pin_layer)]
 set east_groups $::setup(east_pin_order)
 set misplaced 0
@@ -144,7 +144,7 @@ foreach bterm [$block getBTerms] {
         set placed [expr {[$box xMax] == [$die xMax] && [$box getTechLayer] eq $east_layer}]
         lappend east_order [list [$box yMin] $group]
       } else {
-        set placed [expr {[$box yMin] == [$die yMin] && [$box getTechLayer] eq $pin_layer}]
+        set placed [expr {[$box yMin] == [$die yMin] && [$box getTechLayer] in $pin_layers}]
         lappend order [list [$box xMin] $group]
       }
       if {!$placed} {

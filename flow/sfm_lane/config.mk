@@ -30,6 +30,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export DIE_AREA = 0 0 91.8 114.48
 export CORE_AREA = 1.08 1.08 90.72 113.4
 export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
+# east: request pins on the east edge; south: every pin on the south edge (setup.tcl)
+export LANE_PIN_PLAN ?= east
 export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/scan.tcl
 # the rows stop 1.08 um beside a macro for the escapes from its M4 pins and the padding of the
 # flops that drive them

@@ -16,13 +16,20 @@ set ::setup(macro) fakeregfile_128x64
 # which at 0.6 density take 4.1 um. With the 1.08 um halo and 1.84 um for the first stage of the
 # forward logic a side comes to 7.02 um. The rest of the row's logic spreads below the group.
 set ::setup(macro_channel) 14.04
-set ::setup(pin_layer) M5
+set ::setup(pin_layers) {M5}
 set ::setup(pin_order) {rec vrd stat event key cfg clock bank lookup scan}
 # Every requester's request reaches every lane, 381 pins, which with the rest would crowd the
 # south edge beyond every second M5 track. They stand on M4 at the south end of the east edge,
 # which faces a vertical channel in every slot.
 set ::setup(east_pin_layer) M4
 set ::setup(east_pin_order) {request}
+# With LANE_PIN_PLAN = south every pin stands on the south edge, on M3 and M5 in turn, so that
+# the request buses run along the horizontal channels instead of up the vertical ones.
+if {[info exists ::env(LANE_PIN_PLAN)] && $::env(LANE_PIN_PLAN) eq "south"} {
+  set ::setup(pin_layers) {M3 M5}
+  set ::setup(pin_order) {rec vrd stat event key cfg clock request bank lookup scan}
+  set ::setup(east_pin_order) {}
+}
 set ::setup(pin_groups) {
   request {bank_req_*}
   clock {clk rst_n}
