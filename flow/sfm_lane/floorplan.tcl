@@ -119,4 +119,4 @@ foreach group $::setup(east_pin_order) {
   puts "floorplan: [llength $names] $group pins at y [microns $y] to [microns [expr {$y + $share}]] um on the east edge"
   set y [expr {$y + $share}]
 }
-place_pins -hor_layers $::setup(east_pin_layer) -ver_layers $::setup(pin_layers) -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers $::setup(east_pin_layer) -ver_layers $::setup(pin_layers) -min_distance $::setup(pin_spacing) -min_distance_in_tracks

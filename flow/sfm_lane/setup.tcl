@@ -23,10 +23,12 @@ set ::setup(pin_order) {rec vrd stat event key cfg clock bank lookup scan}
 # which faces a vertical channel in every slot.
 set ::setup(east_pin_layer) M4
 set ::setup(east_pin_order) {request}
-# With LANE_PIN_PLAN = south every pin stands on the south edge, on M3 and M5 in turn, so that
-# the request buses run along the horizontal channels instead of up the vertical ones.
+set ::setup(pin_spacing) 2
+# With LANE_PIN_PLAN = south every pin stands on the south edge, on neighbouring M5 tracks, so
+# that the request buses run along the horizontal channels instead of up the vertical ones. The
+# placer stops on M3 and M5 in turn (PPL-0107).
 if {[info exists ::env(LANE_PIN_PLAN)] && $::env(LANE_PIN_PLAN) eq "south"} {
-  set ::setup(pin_layers) {M3 M5}
+  set ::setup(pin_spacing) 1
   set ::setup(pin_order) {rec vrd stat event key cfg clock request bank lookup scan}
   set ::setup(east_pin_order) {}
 }
