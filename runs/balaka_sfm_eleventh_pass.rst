@@ -100,9 +100,47 @@ iteration; its congestion report after five iterations lists 12,112 overflowing 
 extra iterations was stopped in a second round of iterations, after the router had dropped the clock
 nets' non-default rules, and gave no summary.
 
+top-x3 placed the top on the routed partition's views at its tree (lane-xb5 ``4_cts.odb``, 4253aaf):
+repair after placement buffered 1,264 nets with 3,903 buffers, and after the tree and repair setup misses
+by 488.2 ps on 1,719 endpoints, the worst the key bus from the key store in the north channel to lane 7
+(``u_lane7/key_word[17]``), with 3,243 hold cells. Its global route with no extra iterations overflows as
+much as top-x2's, and taking the partitions' request pins out leaves a third of it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top-x3 probe
+     - M2
+     - M4
+     - M5
+     - M6
+     - total
+   * - nothing taken out
+     - 117,981
+     - 329,523
+     - 31,446
+     - 124,572
+     - 621,942
+   * - the 3,048 request pins of the partitions (1,658 nets)
+     - 45,258
+     - 81,248
+     - 1,363
+     - 101,541
+     - 232,817
+
+The flow's own global route of top-x3 was stopped in its eleventh extra iteration of 30, at about
+2.5 minutes an iteration on 3 threads. Its congestion reports list 13,617 overflowing gcells (overflow
+24,797 summed over them) after five iterations and 12,343 (20,144) after ten, so the router was not on
+course to clear the overflow. The same sums for top-x2 at no extra iteration and for top-g16's final
+report are 16,838 (116,807) and 14,995 (81,965).
+
+The request crossbar is therefore what limits the top now: every lane's 42-wire request bus and the debug
+lookup's index reach the request pins of all eight partitions, and on the east edges that brings 381 nets
+into every vertical channel next to a request pin field.
+
 Not run
 -------
 
 The Murphi models were not run again, because the two input registers only delay requests and responses
-by a cycle each and change no order. The rest of this pass's runs of the top are recorded below as they
-end.
+by a cycle each and change no order. A probe of top-x3 with every crossbar pin taken out was stopped before it
+ended.
