@@ -459,3 +459,69 @@ an estimate in that respect.
      - not routed
      - not changed
      - balaka_sfm_tenth_pass.rst
+   * - lane-xb2
+     - ``sfm_lane``
+     - synthesis at 1d9912d (arbiter and capture buffer inside, request pins on the east edge) through the
+       tree and its repair, 8 threads
+     - -116.2 at placement, -119.3 after the tree and repair (``bank_req_valid[7]`` through the arbiter's
+       pick)
+     - -4,273 at placement
+     - not read
+     - not routed
+     - not routed
+     - 35,757 cells in synthesis, core 102.38 x 127.44 um at 53.9% with padding
+     - balaka_sfm_eleventh_pass.rst
+   * - lane-xb3
+     - ``sfm_lane``
+     - synthesis at da164e0 (gated request register) through the tree, 8 threads
+     - -163.3 after the tree and repair (the request register's gate enable), -66.1 at a capture entry's
+       gate enable
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - balaka_sfm_eleventh_pass.rst
+   * - lane-xb5
+     - ``sfm_lane``
+     - synthesis at 4253aaf (ungated request and response bus registers) to GDS, 8 threads
+     - +0.3 after the tree and repair; 0 at the final report (no negative slack)
+     - 0
+     - met at the 10 ps margin after the tree
+     - routed
+     - 0 router violations
+     - 36,931 cells in synthesis, core 104.11 x 129.6 um at 54.0% with padding
+     - balaka_sfm_eleventh_pass.rst
+   * - top-x1
+     - ``balaka_sfm``
+     - synthesis at 1d9912d (10,660 cells of its own) on lane-xb1's placement views, stopped in global
+       placement (GPL-0305 after 5,833 timing-driven buffers), 7 threads
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - 10,668 cells in synthesis with the eight lanes
+     - balaka_sfm_eleventh_pass.rst
+   * - top-x2
+     - ``balaka_sfm``
+     - the same without timing-driven global placement, through the tree; the flow's global route stopped
+       at its seventh extra iteration
+     - -607.0 after the tree (``vrd4_ready``, with the flow's free ``scan_en``)
+     - not read
+     - not read
+     - 610,092 (probe, no extra iterations; M4 389,468)
+     - not routed
+     - 3,596 buffers in 1,172 nets after placement
+     - balaka_sfm_eleventh_pass.rst
+   * - top-x3
+     - ``balaka_sfm``
+     - synthesis at 4253aaf on lane-xb5's tree views, through the tree; the flow's global route stopped at
+       its eleventh extra iteration, 3 threads
+     - -488.2 after the tree and repair (``u_lane7/key_word[17]``, 1,719 endpoints)
+     - -131,538 after the tree and repair
+     - +15.0 with 3,243 hold cells
+     - 621,942 (probe, no extra iterations; M4 329,523), 232,817 without the request pins
+     - not routed
+     - 3,903 buffers in 1,264 nets after placement
+     - balaka_sfm_eleventh_pass.rst
