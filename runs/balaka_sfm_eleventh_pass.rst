@@ -134,7 +134,15 @@ The flow's own global route of top-x3 was stopped in its eleventh extra iteratio
 course to clear the overflow. The same sums for top-x2 at no extra iteration and for top-g16's final
 report are 16,838 (116,807) and 14,995 (81,965).
 
-The request crossbar is therefore what limits the top now: every lane's 42-wire request bus and the debug
+top-x4 put every pin of the partition back on the south edge (``LANE_PIN_PLAN = south``, b5eb4d1 and
+the commit after it, lane-xb6's floorplan with lane-xb5's netlist; the pins stand on neighbouring M5
+tracks, since the pin placer stopped on M3 and M5 in turn with PPL-0107) to see whether the request buses
+route better along the horizontal channels. Placed and through the tree on the same views, it overflows by
+631,772 with no extra iterations (M2 91,332, M4 135,514, M5 36,342, M6 354,078): the overflow moves from
+M4 in the vertical channels to M6 along the horizontal ones and does not fall. After the tree and repair
+its setup misses by 635.5 ps on 952 endpoints, again on the key bus to lane 7.
+
+The request crossbar is therefore what limits the top now, wherever its pins stand: every lane's 42-wire request bus and the debug
 lookup's index reach the request pins of all eight partitions, and on the east edges that brings 381 nets
 into every vertical channel next to a request pin field.
 

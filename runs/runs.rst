@@ -525,3 +525,14 @@ an estimate in that respect.
      - not routed
      - 3,903 buffers in 1,264 nets after placement
      - balaka_sfm_eleventh_pass.rst
+   * - top-x4
+     - ``balaka_sfm``
+     - top-x3 with every partition pin on the south edge (lane-xb6 floorplan, ``LANE_PIN_PLAN = south``),
+       through the tree, 3 threads
+     - -635.5 after the tree and repair (``u_lane7/key_word[12]``, 952 endpoints)
+     - -84,989 after the tree and repair
+     - +15.0 with 2,939 hold cells
+     - 631,772 (probe, no extra iterations; M6 354,078)
+     - not routed
+     - 3,700 buffers in 1,238 nets after placement
+     - balaka_sfm_eleventh_pass.rst
