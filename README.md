@@ -79,7 +79,10 @@ every crossbar input of the partition (design review R20 to R28). The top's own 
 pass at 3e5efac. The new partition, lane-xb5 (36,931 cells, 381 request pins on M4 on the east edge),
 routed with 0 violations and met setup in the flow. Global routing of the top on it (top-x3, 0 extra
 iterations) still overflows by 621,942, chiefly on M4 where every request bus reaches every partition's
-request pins; with those pins taken out the probe reads 232,817. The partition rows of the table below
+request pins; with those pins taken out the probe reads 232,817, and with every partition pin on the south
+edge (top-x4) it reads 631,772, chiefly on M6. The request crossbar therefore limits the top wherever its
+pins stand, and routing it within the 12 um channels needs narrower request buses, a change of the plan
+that needs its own review. The partition rows of the table below
 come from lane-bal4 and its ECO at the RTL before the move, and the top's rows from top-g16, until the new
 runs replace them.
 
