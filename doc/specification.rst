@@ -802,3 +802,6 @@ Known weaknesses
 * The eight arbiters come to about 20,700 cells with the registered picked index, nearly three times the
   8,000 planned for the arbiters, delay lines and capture buffers together.
 * The design is about 306,100 cells against the planned 215,000.
+* Every lane's request bus reaches the request pins of all eight partitions, and the top's global route
+  overflows with the request pins on the east edge or on the south edge (runs top-x3 and top-x4). The
+  request buses must become narrower before the top can route in 12 um channels.

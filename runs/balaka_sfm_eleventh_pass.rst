@@ -146,6 +146,17 @@ The request crossbar is therefore what limits the top now, wherever its pins sta
 lookup's index reach the request pins of all eight partitions, and on the east edges that brings 381 nets
 into every vertical channel next to a request pin field.
 
+What is left
+------------
+
+Moving the arbiters out of the channels removed the top's own congestion, but not the crossbar's. The
+request side carries 9 x 42 wires to eight places, against 8 x 18 broadcast wires on the response side.
+Changes that narrow it, each a change of the plan that needs its own review, are bucket indices derived in
+the bank from fewer hashed bits, a request sent over two cycles within the credit round trip, and a
+register stage in the top beside each requesting lane that fans the request out along one channel only.
+None was made in this pass. The partition at the new RTL, lane-xb5, is routed and its ECO and sign-off
+follow from it.
+
 Not run
 -------
 
