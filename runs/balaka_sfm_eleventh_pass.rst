@@ -154,8 +154,14 @@ request side carries 9 x 42 wires to eight places, against 8 x 18 broadcast wire
 Changes that narrow it, each a change of the plan that needs its own review, are bucket indices derived in
 the bank from fewer hashed bits, a request sent over two cycles within the credit round trip, and a
 register stage in the top beside each requesting lane that fans the request out along one channel only.
-None was made in this pass. The partition at the new RTL, lane-xb5, is routed and its ECO and sign-off
-follow from it.
+None was made in this pass.
+
+The partition at the new RTL, lane-xb5, routed with 0 violations. The project's rule report on it finds
+padding 0, reserved M6 0 and 16 non-leaf clock nets with 2 to 3.2 um on M3 or M4. Its ECO stage
+(``make eco-route-sfm_lane VARIANT=xb5``, 8 threads on cores 0 to 7) moved 15 clock loads and rerouted 22
+clock nets on lifted guides, had to destroy one net for the pin access of a scan flop (DRT-1231), and
+ended with 395 router violations (``eco: FAIL``), with hold at SS 5.0 to 6.1 ps, at FF 5.1 to 5.6 ps and
+setup 8.3 to 7.2 ps, so its database is not kept.
 
 Not run
 -------
