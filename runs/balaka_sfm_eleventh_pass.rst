@@ -163,6 +163,19 @@ clock nets on lifted guides, had to destroy one net for the pin access of a scan
 ended with 395 router violations (``eco: FAIL``), with hold at SS 5.0 to 6.1 ps, at FF 5.1 to 5.6 ps and
 setup 8.3 to 7.2 ps, so its database is not kept.
 
+``signoff run signoff/sfm_lane.toml -D variant=xb5 -j 8`` (3274ca7's files, cores 0 to 7, about 35
+minutes) on lane-xb5's routed database passes 27 checks and fails only the record, whose figures moved with
+the change::
+
+   fail synth_cells: 36927, recorded as 32557 (within 651)
+   fail die_area_um2: 14002, recorded as 12502 (within 250)
+   figures: ... setup_slack_ns=0.007216 hold_slack_ns=0.003527 timed_endpoints=31138 ...
+   SIGNOFF FAIL sfm_lane (not signed off): 27 passed; failed: record
+
+The record was renewed with ``--record --only size,placement,power,slack,routing,constrained`` and the
+whole run was not repeated after it. The project's clock report reads skew 56.8 ps and insertion 327.9 ps
+at SS, 37.6 and 194.0 ps at FF, and the scan shift passes through four chains of 1,873 flops.
+
 Not run
 -------
 

@@ -82,9 +82,14 @@ iterations) still overflows by 621,942, chiefly on M4 where every request bus re
 request pins; with those pins taken out the probe reads 232,817, and with every partition pin on the south
 edge (top-x4) it reads 631,772, chiefly on M6. The request crossbar therefore limits the top wherever its
 pins stand, and routing it within the 12 um channels needs narrower request buses, a change of the plan
-that needs its own review. The partition rows of the table below
-come from lane-bal4 and its ECO at the RTL before the move, and the top's rows from top-g16, until the new
-runs replace them.
+that needs its own review. A whole sign-off run on lane-xb5's routed database at 3274ca7 passes 27 checks (setup +7.2 ps, hold +3.5 ps,
+coverage, mutants, DRC, LVS, IR, clocks) and fails only the record, whose figures the change moved (36,927
+cells against 32,557); the record was renewed with `--record` on the checks that make those figures, and
+the whole run was not repeated after that. The project's clock report on it reads skew 56.8 ps and
+insertion 327.9 ps at SS (37.6 and 194.0 ps at FF), the scan shift passes through its four chains of 1,873
+flops, and the rule report finds 16 non-leaf clock nets with 2 to 3.2 um on M3 or M4; its ECO, which moves
+their loads, ended with 395 router violations and was not kept. The other partition rows of the table below
+come from lane-bal4 and its ECO at the RTL before the move, and the top's rows from top-g16.
 
 The partition `sfm_lane` was routed to GDS in run lane-bal4 with both corners in the
 flow and its clock tree balanced leaf by leaf after the tree is built. Its ECO stage mends slew and hold,
