@@ -157,7 +157,7 @@ VERILATE = $(PIN) verilator --binary --timing -j $(NUM_CORES) --timescale 1ns/1p
 UNIT_MODELS = rtl/models/fakeregfile_128x64.sv tests/unit/models/ICGx1_ASAP7_75t_L.sv
 LANE_RTL = rtl/sfm_h3_pkg.sv rtl/sfm_lane_pkg.sv $(filter-out rtl/sfm_h3_pkg.sv rtl/sfm_lane_pkg.sv,$(shell python3 -c "import json; print(' '.join(json.load(open('designs/sfm_lane.json'))['files']))"))
 BANK_RTL = rtl/sfm_bank.sv rtl/sfm_bank_row.sv rtl/sfm_bank_sweep.sv rtl/sfm_mode_table.sv rtl/sfm_counter_ram.sv rtl/sfm_clock_gate.sv
-TOP_UNIT_RTL = rtl/sfm_request_arbiter.sv rtl/sfm_capture_buffer.sv rtl/sfm_verdict_buffer.sv rtl/sfm_reg_port.sv \
+TOP_UNIT_RTL = rtl/sfm_lane_pkg.sv rtl/sfm_request_arbiter.sv rtl/sfm_capture_buffer.sv rtl/sfm_verdict_buffer.sv rtl/sfm_reg_port.sv \
 	rtl/sfm_reg_core.sv rtl/sfm_reset_pipe.sv rtl/sfm_reset_stage.sv rtl/sfm_slot_timer.sv rtl/sfm_epoch_timer.sv rtl/sfm_key_store.sv \
 	rtl/sfm_threshold_ctrl.sv rtl/sfm_sync.sv rtl/sfm_clock_gate.sv
 PASSED = ! grep -q "BENCH FAIL" $(UNIT)/$@.log && grep -v "^- " $(UNIT)/$@.log | tail -n 1 | grep -qx "BENCH PASS" || { tail -n 20 $(UNIT)/$@.log; echo "$@: no BENCH PASS"; exit 1; }

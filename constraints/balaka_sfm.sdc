@@ -64,11 +64,6 @@ set outputs [get_ports -filter "direction == output" vrd*]
 set_output_delay {*}$core -max 470 $outputs
 set_output_delay {*}$core -min 0 $outputs
 
-# Every entry of the MSS table (536 to 8960) has bits 0, 1, 11, 12, 14 and 15 clear, so the
-# lane ties those bits of its verdict low and its timing view gives them no arc. They are
-# held at 0 here, which leaves the verdict buffers' registers for them untimed by design.
-set_case_analysis 0 [get_pins {u_lane*/vrd_data[0] u_lane*/vrd_data[1] u_lane*/vrd_data[11] u_lane*/vrd_data[12] u_lane*/vrd_data[14] u_lane*/vrd_data[15]}]
-
 # register port
 set inputs [get_ports -filter "direction == input" csr*]
 set_input_delay {*}$register -max 1800 $inputs

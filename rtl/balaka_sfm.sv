@@ -1,4 +1,6 @@
-module balaka_sfm (
+module balaka_sfm
+  import sfm_lane_pkg::*;
+(
   input  logic         clk,
   input  logic         reg_clk,
   input  logic         rst_n,
@@ -78,15 +80,12 @@ module balaka_sfm (
   logic [7:0]        vrd_ready;
 
   logic [7:0]        lane_vrd_valid;
-  logic [7:0][71:0]  lane_vrd_data;
+  logic [7:0][VERDICT_BEAT-1:0] lane_vrd_data;
   logic [7:0]        vrd_credit;
 
   logic [7:0]        lookup_req_valid;
   logic [7:0][2:0]   lookup_req_bank;
-  logic [7:0][35:0]  lookup_req_index;
-  logic [7:0][1:0]   lookup_req_delta;
-  logic [7:0][1:0]   lookup_req_op;
-  logic [7:0][1:0]   lookup_req_tag;
+  logic [7:0][REQUEST_BEAT-1:0] lookup_req_data;
   logic [7:0][7:0]   lookup_credit;
 
   logic [7:0]        bank_rsp_valid;
@@ -163,6 +162,8 @@ module balaka_sfm (
   logic              debug_valid;
   logic [2:0]        debug_bank;
   logic [35:0]       debug_index;
+  logic              debug_second;
+  logic [REQUEST_BEAT-1:0] debug_data;
 
   // port groups
   assign rec_valid[0] = rec0_valid;
@@ -243,10 +244,7 @@ module balaka_sfm (
     .vrd_credit          (vrd_credit[0]),
     .lookup_req_valid    (lookup_req_valid[0]),
     .lookup_req_bank     (lookup_req_bank[0]),
-    .lookup_req_index    (lookup_req_index[0]),
-    .lookup_req_delta    (lookup_req_delta[0]),
-    .lookup_req_op       (lookup_req_op[0]),
-    .lookup_req_tag      (lookup_req_tag[0]),
+    .lookup_req_data     (lookup_req_data[0]),
     .lookup_credit       (lookup_credit[0]),
     .lookup_rsp_valid    (bank_rsp_valid),
     .lookup_rsp_mask     (capture_mask[0]),
@@ -254,10 +252,7 @@ module balaka_sfm (
     .lookup_rsp_min      (bank_rsp_min),
     .lookup_rsp_mode     (bank_rsp_mode),
     .bank_req_valid      (arbiter_valid[0]),
-    .bank_req_index      ({debug_index, lookup_req_index}),
-    .bank_req_delta      (lookup_req_delta),
-    .bank_req_op         (lookup_req_op),
-    .bank_req_tag        (lookup_req_tag),
+    .bank_req_data       ({debug_data, lookup_req_data}),
     .bank_credit         (credit[0]),
     .bank_rsp_valid      (bank_rsp_valid[0]),
     .bank_rsp_min        (bank_rsp_min[0]),
@@ -298,10 +293,7 @@ module balaka_sfm (
     .vrd_credit          (vrd_credit[1]),
     .lookup_req_valid    (lookup_req_valid[1]),
     .lookup_req_bank     (lookup_req_bank[1]),
-    .lookup_req_index    (lookup_req_index[1]),
-    .lookup_req_delta    (lookup_req_delta[1]),
-    .lookup_req_op       (lookup_req_op[1]),
-    .lookup_req_tag      (lookup_req_tag[1]),
+    .lookup_req_data     (lookup_req_data[1]),
     .lookup_credit       (lookup_credit[1]),
     .lookup_rsp_valid    (bank_rsp_valid),
     .lookup_rsp_mask     (capture_mask[1]),
@@ -309,10 +301,7 @@ module balaka_sfm (
     .lookup_rsp_min      (bank_rsp_min),
     .lookup_rsp_mode     (bank_rsp_mode),
     .bank_req_valid      (arbiter_valid[1]),
-    .bank_req_index      ({debug_index, lookup_req_index}),
-    .bank_req_delta      (lookup_req_delta),
-    .bank_req_op         (lookup_req_op),
-    .bank_req_tag        (lookup_req_tag),
+    .bank_req_data       ({debug_data, lookup_req_data}),
     .bank_credit         (credit[1]),
     .bank_rsp_valid      (bank_rsp_valid[1]),
     .bank_rsp_min        (bank_rsp_min[1]),
@@ -353,10 +342,7 @@ module balaka_sfm (
     .vrd_credit          (vrd_credit[2]),
     .lookup_req_valid    (lookup_req_valid[2]),
     .lookup_req_bank     (lookup_req_bank[2]),
-    .lookup_req_index    (lookup_req_index[2]),
-    .lookup_req_delta    (lookup_req_delta[2]),
-    .lookup_req_op       (lookup_req_op[2]),
-    .lookup_req_tag      (lookup_req_tag[2]),
+    .lookup_req_data     (lookup_req_data[2]),
     .lookup_credit       (lookup_credit[2]),
     .lookup_rsp_valid    (bank_rsp_valid),
     .lookup_rsp_mask     (capture_mask[2]),
@@ -364,10 +350,7 @@ module balaka_sfm (
     .lookup_rsp_min      (bank_rsp_min),
     .lookup_rsp_mode     (bank_rsp_mode),
     .bank_req_valid      (arbiter_valid[2]),
-    .bank_req_index      ({debug_index, lookup_req_index}),
-    .bank_req_delta      (lookup_req_delta),
-    .bank_req_op         (lookup_req_op),
-    .bank_req_tag        (lookup_req_tag),
+    .bank_req_data       ({debug_data, lookup_req_data}),
     .bank_credit         (credit[2]),
     .bank_rsp_valid      (bank_rsp_valid[2]),
     .bank_rsp_min        (bank_rsp_min[2]),
@@ -408,10 +391,7 @@ module balaka_sfm (
     .vrd_credit          (vrd_credit[3]),
     .lookup_req_valid    (lookup_req_valid[3]),
     .lookup_req_bank     (lookup_req_bank[3]),
-    .lookup_req_index    (lookup_req_index[3]),
-    .lookup_req_delta    (lookup_req_delta[3]),
-    .lookup_req_op       (lookup_req_op[3]),
-    .lookup_req_tag      (lookup_req_tag[3]),
+    .lookup_req_data     (lookup_req_data[3]),
     .lookup_credit       (lookup_credit[3]),
     .lookup_rsp_valid    (bank_rsp_valid),
     .lookup_rsp_mask     (capture_mask[3]),
@@ -419,10 +399,7 @@ module balaka_sfm (
     .lookup_rsp_min      (bank_rsp_min),
     .lookup_rsp_mode     (bank_rsp_mode),
     .bank_req_valid      (arbiter_valid[3]),
-    .bank_req_index      ({debug_index, lookup_req_index}),
-    .bank_req_delta      (lookup_req_delta),
-    .bank_req_op         (lookup_req_op),
-    .bank_req_tag        (lookup_req_tag),
+    .bank_req_data       ({debug_data, lookup_req_data}),
     .bank_credit         (credit[3]),
     .bank_rsp_valid      (bank_rsp_valid[3]),
     .bank_rsp_min        (bank_rsp_min[3]),
@@ -463,10 +440,7 @@ module balaka_sfm (
     .vrd_credit          (vrd_credit[4]),
     .lookup_req_valid    (lookup_req_valid[4]),
     .lookup_req_bank     (lookup_req_bank[4]),
-    .lookup_req_index    (lookup_req_index[4]),
-    .lookup_req_delta    (lookup_req_delta[4]),
-    .lookup_req_op       (lookup_req_op[4]),
-    .lookup_req_tag      (lookup_req_tag[4]),
+    .lookup_req_data     (lookup_req_data[4]),
     .lookup_credit       (lookup_credit[4]),
     .lookup_rsp_valid    (bank_rsp_valid),
     .lookup_rsp_mask     (capture_mask[4]),
@@ -474,10 +448,7 @@ module balaka_sfm (
     .lookup_rsp_min      (bank_rsp_min),
     .lookup_rsp_mode     (bank_rsp_mode),
     .bank_req_valid      (arbiter_valid[4]),
-    .bank_req_index      ({debug_index, lookup_req_index}),
-    .bank_req_delta      (lookup_req_delta),
-    .bank_req_op         (lookup_req_op),
-    .bank_req_tag        (lookup_req_tag),
+    .bank_req_data       ({debug_data, lookup_req_data}),
     .bank_credit         (credit[4]),
     .bank_rsp_valid      (bank_rsp_valid[4]),
     .bank_rsp_min        (bank_rsp_min[4]),
@@ -518,10 +489,7 @@ module balaka_sfm (
     .vrd_credit          (vrd_credit[5]),
     .lookup_req_valid    (lookup_req_valid[5]),
     .lookup_req_bank     (lookup_req_bank[5]),
-    .lookup_req_index    (lookup_req_index[5]),
-    .lookup_req_delta    (lookup_req_delta[5]),
-    .lookup_req_op       (lookup_req_op[5]),
-    .lookup_req_tag      (lookup_req_tag[5]),
+    .lookup_req_data     (lookup_req_data[5]),
     .lookup_credit       (lookup_credit[5]),
     .lookup_rsp_valid    (bank_rsp_valid),
     .lookup_rsp_mask     (capture_mask[5]),
@@ -529,10 +497,7 @@ module balaka_sfm (
     .lookup_rsp_min      (bank_rsp_min),
     .lookup_rsp_mode     (bank_rsp_mode),
     .bank_req_valid      (arbiter_valid[5]),
-    .bank_req_index      ({debug_index, lookup_req_index}),
-    .bank_req_delta      (lookup_req_delta),
-    .bank_req_op         (lookup_req_op),
-    .bank_req_tag        (lookup_req_tag),
+    .bank_req_data       ({debug_data, lookup_req_data}),
     .bank_credit         (credit[5]),
     .bank_rsp_valid      (bank_rsp_valid[5]),
     .bank_rsp_min        (bank_rsp_min[5]),
@@ -573,10 +538,7 @@ module balaka_sfm (
     .vrd_credit          (vrd_credit[6]),
     .lookup_req_valid    (lookup_req_valid[6]),
     .lookup_req_bank     (lookup_req_bank[6]),
-    .lookup_req_index    (lookup_req_index[6]),
-    .lookup_req_delta    (lookup_req_delta[6]),
-    .lookup_req_op       (lookup_req_op[6]),
-    .lookup_req_tag      (lookup_req_tag[6]),
+    .lookup_req_data     (lookup_req_data[6]),
     .lookup_credit       (lookup_credit[6]),
     .lookup_rsp_valid    (bank_rsp_valid),
     .lookup_rsp_mask     (capture_mask[6]),
@@ -584,10 +546,7 @@ module balaka_sfm (
     .lookup_rsp_min      (bank_rsp_min),
     .lookup_rsp_mode     (bank_rsp_mode),
     .bank_req_valid      (arbiter_valid[6]),
-    .bank_req_index      ({debug_index, lookup_req_index}),
-    .bank_req_delta      (lookup_req_delta),
-    .bank_req_op         (lookup_req_op),
-    .bank_req_tag        (lookup_req_tag),
+    .bank_req_data       ({debug_data, lookup_req_data}),
     .bank_credit         (credit[6]),
     .bank_rsp_valid      (bank_rsp_valid[6]),
     .bank_rsp_min        (bank_rsp_min[6]),
@@ -628,10 +587,7 @@ module balaka_sfm (
     .vrd_credit          (vrd_credit[7]),
     .lookup_req_valid    (lookup_req_valid[7]),
     .lookup_req_bank     (lookup_req_bank[7]),
-    .lookup_req_index    (lookup_req_index[7]),
-    .lookup_req_delta    (lookup_req_delta[7]),
-    .lookup_req_op       (lookup_req_op[7]),
-    .lookup_req_tag      (lookup_req_tag[7]),
+    .lookup_req_data     (lookup_req_data[7]),
     .lookup_credit       (lookup_credit[7]),
     .lookup_rsp_valid    (bank_rsp_valid),
     .lookup_rsp_mask     (capture_mask[7]),
@@ -639,10 +595,7 @@ module balaka_sfm (
     .lookup_rsp_min      (bank_rsp_min),
     .lookup_rsp_mode     (bank_rsp_mode),
     .bank_req_valid      (arbiter_valid[7]),
-    .bank_req_index      ({debug_index, lookup_req_index}),
-    .bank_req_delta      (lookup_req_delta),
-    .bank_req_op         (lookup_req_op),
-    .bank_req_tag        (lookup_req_tag),
+    .bank_req_data       ({debug_data, lookup_req_data}),
     .bank_credit         (credit[7]),
     .bank_rsp_valid      (bank_rsp_valid[7]),
     .bank_rsp_min        (bank_rsp_min[7]),
@@ -697,6 +650,25 @@ module balaka_sfm (
 
     assign arbiter_valid[b][8] = debug_request;
     assign debug_mask[b] = response_mask[b][8];
+  end
+
+  // The debug lookup's index reaches every partition in two beats like a lane's request, the
+  // first in the cycle after debug_valid, together with the bank's debug request register. Its
+  // second beat has no delta, operation or tag.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      debug_second <= 1'b0;
+    end else begin
+      debug_second <= debug_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (debug_second) begin
+      debug_data <= {debug_index[35:21], 6'd0};
+    end else begin
+      debug_data <= debug_index[20:0];
+    end
   end
 
   // statistics read chain

@@ -11,15 +11,12 @@ module sfm_lane
   output logic              rec_ready,
 
   output logic              vrd_valid,
-  output logic [71:0]       vrd_data,
+  output logic [VERDICT_BEAT-1:0] vrd_data,
   input  logic              vrd_credit,
 
   output logic              lookup_req_valid,
   output logic [2:0]        lookup_req_bank,
-  output logic [35:0]       lookup_req_index,
-  output logic [1:0]        lookup_req_delta,
-  output logic [1:0]        lookup_req_op,
-  output logic [1:0]        lookup_req_tag,
+  output logic [REQUEST_BEAT-1:0] lookup_req_data,
   input  logic [7:0]        lookup_credit,
   input  logic [7:0]        lookup_rsp_valid,
   input  logic [7:0]        lookup_rsp_mask,
@@ -28,10 +25,7 @@ module sfm_lane
   input  logic [7:0]        lookup_rsp_mode,
 
   input  logic [8:0]        bank_req_valid,
-  input  logic [8:0][35:0]  bank_req_index,
-  input  logic [7:0][1:0]   bank_req_delta,
-  input  logic [7:0][1:0]   bank_req_op,
-  input  logic [7:0][1:0]   bank_req_tag,
+  input  logic [8:0][REQUEST_BEAT-1:0] bank_req_data,
   output logic [7:0]        bank_credit,
   output logic              bank_rsp_valid,
   output logic [15:0]       bank_rsp_min,
@@ -157,6 +151,9 @@ module sfm_lane
   logic          response_mode;
   logic [1:0]    response_tag;
 
+  logic [8:0]        request_arrived;
+  logic [8:0][REQUEST_BEAT-1:0] request_beat;
+  logic [8:0][REQUEST_BEAT-1:0] request_first;
   logic [8:0]        request_valid;
   logic [8:0][35:0]  request_index;
   logic [7:0][1:0]   request_delta;
@@ -361,10 +358,7 @@ module sfm_lane
     .ipv6_result_valid   (ipv6_result_valid),
     .lookup_req_valid    (lookup_req_valid),
     .lookup_req_bank     (lookup_req_bank),
-    .lookup_req_index    (lookup_req_index),
-    .lookup_req_delta    (lookup_req_delta),
-    .lookup_req_op       (lookup_req_op),
-    .lookup_req_tag      (lookup_req_tag),
+    .lookup_req_data     (lookup_req_data),
     .lookup_credit       (lookup_credit),
     .lookup_rsp_valid    (response_valid),
     .lookup_rsp_min      (response_min),
@@ -481,19 +475,32 @@ module sfm_lane
   // much logic behind a pin that the crossbar reaches from across the die, so every request is
   // registered here first. These registers take no clock gate: a gate's enable from the pins
   // missed setup by 163 ps, because the gate is clocked ahead of the registers (lane-xb3).
+  // A request arrives in two beats, the first with its valid. The beat register takes the pins
+  // every cycle and the first-beat register takes the beat register every cycle, so in the cycle
+  // after the first beat was registered the two hold the whole request.
   always_ff @(posedge clk) begin
-    request_index <= bank_req_index;
-    request_delta <= bank_req_delta;
-    request_op <= bank_req_op;
-    request_tag <= bank_req_tag;
+    request_beat <= bank_req_data;
+    request_first <= request_beat;
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      request_arrived <= '0;
       request_valid <= '0;
     end else begin
-      request_valid <= bank_req_valid;
+      request_arrived <= bank_req_valid;
+      request_valid <= request_arrived;
     end
+  end
+
+  for (genvar r = 0; r < 9; r++) begin : g_request
+    assign request_index[r] = {request_beat[r][20:6], request_first[r]};
+  end
+
+  for (genvar r = 0; r < 8; r++) begin : g_request_fields
+    assign request_delta[r] = request_beat[r][5:4];
+    assign request_op[r] = request_beat[r][3:2];
+    assign request_tag[r] = request_beat[r][1:0];
   end
 
   sfm_request_arbiter u_arbiter (

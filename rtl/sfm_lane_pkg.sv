@@ -18,6 +18,12 @@ package sfm_lane_pkg;
   localparam logic [1:0] OP_MODE_SET   = 2'd1;
   localparam logic [1:0] OP_MODE_CLEAR = 2'd2;
 
+  // The request and verdict links between a lane and the top carry each transfer in two beats,
+  // the low half first. A request's second beat holds index bits 35 to 21, delta, operation and
+  // tag; a verdict's holds bits 71 to 36.
+  localparam int REQUEST_BEAT = 21;
+  localparam int VERDICT_BEAT = 36;
+
   localparam logic [1:0] DELTA_ZERO  = 2'b00;
   localparam logic [1:0] DELTA_PLUS  = 2'b01;
   localparam logic [1:0] DELTA_MINUS = 2'b11;

@@ -29,10 +29,7 @@ module sfm_lookup_requester
 
   output logic        lookup_req_valid,
   output logic [2:0]  lookup_req_bank,
-  output logic [35:0] lookup_req_index,
-  output logic [1:0]  lookup_req_delta,
-  output logic [1:0]  lookup_req_op,
-  output logic [1:0]  lookup_req_tag,
+  output logic [REQUEST_BEAT-1:0] lookup_req_data,
   input  logic [7:0]  lookup_credit,
   input  logic        lookup_rsp_valid,
   input  logic [15:0] lookup_rsp_min,
@@ -41,7 +38,7 @@ module sfm_lookup_requester
 );
 
   // an IPv6 record waits as long as a lookup from the request register to the result buffer
-  localparam int IPV6_DELAY = 10;
+  localparam int IPV6_DELAY = 11;
   localparam int MODE_DEPTH = 4;
 
   function automatic logic [MODE_DEPTH-1:0] lowest(input logic [MODE_DEPTH-1:0] bits);
@@ -85,6 +82,11 @@ module sfm_lookup_requester
   logic [3:0]  result_clk;
   logic        request_clk;
 
+  logic        link_busy;
+  logic [2*REQUEST_BEAT-1:0] request_word;
+  logic [REQUEST_BEAT-1:0]   request_high;
+  logic                      high_clk;
+
   logic [IPV6_DELAY-1:0] ipv6_delay;
   logic [2:0]            ipv6_count;
 
@@ -109,10 +111,12 @@ module sfm_lookup_requester
   // every issued record holds a place in the verdict queue until its verdict leaves, so responses never
   // wait for room. at most four records are in flight, which also bounds the lookup tags.
   // a mode request takes the request register and its bank credit ahead of a lookup. the lookup then
-  // waits as it would for a busy bank.
+  // waits as it would for a busy bank. a request's second beat keeps the link busy for a cycle, so
+  // no request is sent in the cycle after another.
+  assign link_busy = lookup_req_valid;
   assign credit_available = credit_held | credit_q;
   assign room = ({1'b0, in_flight} + {1'b0, verdict_count}) < 4'(VERDICT_DEPTH);
-  assign issue = issue_ready & room & (~issue_lookup | (credit_available[issue_bank] & ~send_mode));
+  assign issue = issue_ready & room & (~issue_lookup | (credit_available[issue_bank] & ~send_mode & ~link_busy));
   assign send_lookup = issue & issue_lookup;
   assign send_ipv6 = issue & ~issue_lookup;
 
@@ -123,7 +127,7 @@ module sfm_lookup_requester
   for (genvar i = 0; i < MODE_DEPTH; i++) begin : g_mode
     assign mode_match[i] = mode_valid[i] && mode_entry_bank[i] == mode_bank
                            && mode_entry_index[i][8:0] == mode_index[8:0];
-    assign mode_ready[i] = mode_valid[i] & credit_available[mode_entry_bank[i]];
+    assign mode_ready[i] = mode_valid[i] & credit_available[mode_entry_bank[i]] & ~link_busy;
   end
 
   assign mode_sent = lowest(mode_ready);
@@ -202,6 +206,17 @@ module sfm_lookup_requester
   end
 
   // request register
+  // The word is the second beat (index bits 35 to 21, delta, operation, tag) above the first
+  // (index bits 20 to 0). The register holds the first beat while the request is valid and the
+  // second beat in the next cycle, from a register of the high half loaded with the request.
+  always_comb begin
+    if (send_mode) begin
+      request_word = {send_index[35:21], DELTA_ZERO, send_set ? OP_MODE_SET : OP_MODE_CLEAR, 2'd0, send_index[20:0]};
+    end else begin
+      request_word = {issue_index[35:21], issue_delta, OP_LOOKUP, issue_tag, issue_index[20:0]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lookup_req_valid <= 1'b0;
@@ -212,26 +227,31 @@ module sfm_lookup_requester
 
   sfm_clock_gate u_request_gate (
     .clk       (clk),
-    .enable    (send_lookup | send_mode),
+    .enable    (send_lookup | send_mode | link_busy),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .gated_clk (request_clk)
   );
 
   always_ff @(posedge request_clk) begin
-    if (send_mode) begin
-      lookup_req_bank <= send_bank;
-      lookup_req_index <= send_index;
-      lookup_req_delta <= DELTA_ZERO;
-      lookup_req_op <= send_set ? OP_MODE_SET : OP_MODE_CLEAR;
-      lookup_req_tag <= 2'd0;
+    if (link_busy) begin
+      lookup_req_data <= request_high;
     end else begin
-      lookup_req_bank <= issue_bank;
-      lookup_req_index <= issue_index;
-      lookup_req_delta <= issue_delta;
-      lookup_req_op <= OP_LOOKUP;
-      lookup_req_tag <= issue_tag;
+      lookup_req_data <= request_word[20:0];
     end
+  end
+
+  sfm_clock_gate u_high_gate (
+    .clk       (clk),
+    .enable    (send_lookup | send_mode),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (high_clk)
+  );
+
+  always_ff @(posedge high_clk) begin
+    lookup_req_bank <= send_mode ? send_bank : issue_bank;
+    request_high <= request_word[41:21];
   end
 
   // tags and records in flight

@@ -14,7 +14,7 @@ module sfm_verdict_queue
   output logic [2:0]  count,
   input  logic        vrd_credit,
   output logic        vrd_valid,
-  output logic [71:0] vrd_data
+  output logic [VERDICT_BEAT-1:0] vrd_data
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
@@ -31,6 +31,9 @@ module sfm_verdict_queue
   logic [23:0] entry_hash [DEPTH];
   logic [DEPTH-1:0] entry_clk;
   logic             data_clk;
+  logic             high_clk;
+  logic [2*VERDICT_BEAT-1:0] head_verdict;
+  logic [VERDICT_BEAT-1:0]   verdict_high;
 
   logic [1:0]  head_action;
   logic [7:0]  head_slot_index;
@@ -66,8 +69,9 @@ module sfm_verdict_queue
   end
 
   // credits
-  // the lane starts with one credit for each entry of the top's two-entry verdict buffer.
-  assign send = (count != 0) & ((credits != 0) | credit_q);
+  // the lane starts with one credit for each entry of the top's two-entry verdict buffer. a
+  // verdict's second beat keeps the link busy for a cycle, so none is sent in the cycle after another.
+  assign send = (count != 0) & ((credits != 0) | credit_q) & ~vrd_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -105,9 +109,13 @@ module sfm_verdict_queue
   assign head_cookie = (head_action == ACTION_COOKIE) ? {head_slot_index, entry_hash[read_pointer]} : 32'd0;
   assign head_mss = (head_action == ACTION_ACCEPT) ? MSS_TABLE[head_slot_index[2:0]] : 16'd0;
 
+  assign head_verdict = {head_action, entry_handle[read_pointer], head_cookie, head_mss};
+
+  // The register holds the first beat (bits 35 to 0) while the verdict is valid and the second
+  // beat in the next cycle, from a register of the high half loaded with the verdict.
   sfm_clock_gate u_data_gate (
     .clk       (clk),
-    .enable    (send),
+    .enable    (send | vrd_valid),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .gated_clk (data_clk)
@@ -116,8 +124,26 @@ module sfm_verdict_queue
   always_ff @(posedge data_clk) begin
     if (!rst_n) begin
       vrd_data <= '0;
+    end else if (vrd_valid) begin
+      vrd_data <= verdict_high;
     end else begin
-      vrd_data <= {head_action, entry_handle[read_pointer], head_cookie, head_mss};
+      vrd_data <= head_verdict[35:0];
+    end
+  end
+
+  sfm_clock_gate u_high_gate (
+    .clk       (clk),
+    .enable    (send),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (high_clk)
+  );
+
+  always_ff @(posedge high_clk) begin
+    if (!rst_n) begin
+      verdict_high <= '0;
+    end else begin
+      verdict_high <= head_verdict[71:36];
     end
   end
 

@@ -28,12 +28,6 @@ sdc = ["constraints/sfm_lane_func.sdc"]
 name = "shift"
 sdc = ["constraints/sfm_lane_shift.sdc"]
 
-# every entry of the MSS table (536 to 8960) has bits 0, 1, 11, 12, 14 and 15 clear
-[[allow]]
-what = "constant_output"
-names = ["vrd_data[0]", "vrd_data[1]", "vrd_data[11]", "vrd_data[12]", "vrd_data[14]", "vrd_data[15]"]
-reason = "the recovered MSS of a verdict is an MSS table entry, and every entry has these bits clear"
-
 [[allow]]
 what = "unread_input"
 names = ["rec_data[24]", "rec_data[25]"]

@@ -18,9 +18,10 @@ set ::setup(macro) fakeregfile_128x64
 set ::setup(macro_channel) 14.04
 set ::setup(pin_layers) {M5}
 set ::setup(pin_order) {rec vrd stat event key cfg clock bank lookup scan}
-# Every requester's request reaches every lane, 381 pins, which with the rest would crowd the
-# south edge beyond every second M5 track. They stand on M4 at the south end of the east edge,
-# which faces a vertical channel in every slot.
+# Every requester's request reaches every lane, 198 pins with requests in two beats. They stand
+# on M4 at the south end of the east edge, which faces a vertical channel in every slot, so that
+# the request buses leave the horizontal channels to the response and verdict buses (with 381
+# request pins the south edge would have been crowded beyond every second M5 track).
 set ::setup(east_pin_layer) M4
 set ::setup(east_pin_order) {request}
 set ::setup(pin_spacing) 2
