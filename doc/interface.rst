@@ -186,10 +186,10 @@ A verdict is transferred in every cycle in which ``vrd<p>_valid`` and ``vrd<p>_r
 
 Verdicts of one port leave in record order, one verdict for each accepted record except those lost to
 ``rst_n`` (section Resets). The verdict of a record transferred in cycle T is at ``vrd<p>_valid`` in cycle
-T+39 when its lookup met no contention and the port took every verdict without a stall. Contention comes
+T+41 when its lookup met no contention and the port took every verdict without a stall. Contention comes
 from other requests to the same bank, from sweep slots and from the lane's own mode requests, so a mode
 request can delay the verdict of a later record. Traffic that changes no mode bit and meets no busy bank
-keeps the 39 cycles.
+keeps the 41 cycles.
 
 Classification
 ~~~~~~~~~~~~~~
@@ -533,9 +533,11 @@ Partition ports (``sfm_lane``)
 
 Every port of the partition is registered inside it: inputs go to a register first and outputs come from a
 register. The one exception is ``rst_n``, which also clears the ``rec_ready`` register directly, a cycle
-ahead of the lane's own reset register. Requests and responses are single-cycle pulses marked by their
-valid bit. Cycle 0 of a lookup is the cycle in which ``lookup_req_valid`` is high. ``vrd_data`` holds the
-last verdict between verdicts and is 0 after reset.
+ahead of the lane's own reset register. Responses are single-cycle pulses marked by their valid bit.
+Requests and verdicts take two cycles, called beats: the first beat is on the data pins in the cycle in
+which the valid bit is high, the second in the next cycle, and no new transfer starts in that next cycle.
+Cycle 0 of a lookup is the cycle in which ``lookup_req_valid`` is high. ``vrd_data`` holds the second beat
+of the last verdict between verdicts and is 0 after reset.
 
 .. list-table::
    :header-rows: 1
@@ -558,8 +560,9 @@ last verdict between verdicts and is 0 after reset.
      - record, as at the top
    * - ``vrd_valid``, ``vrd_data``
      - out
-     - 1, 72
-     - verdict to the top's verdict buffer
+     - 1, 36
+     - verdict to the top's verdict buffer, bits 35:0 of the verdict in the first beat and bits 71:36 in
+       the second
    * - ``vrd_credit``
      - in
      - 1
@@ -572,22 +575,10 @@ last verdict between verdicts and is 0 after reset.
      - out
      - 3
      - bank
-   * - ``lookup_req_index``
+   * - ``lookup_req_data``
      - out
-     - 36
-     - row r index at bits ``9r+8 : 9r``
-   * - ``lookup_req_delta``
-     - out
-     - 2
-     - two's complement, -1, 0 or +1, and 0 for a mode request
-   * - ``lookup_req_op``
-     - out
-     - 2
-     - 0 lookup, 1 mode-set, 2 mode-clear
-   * - ``lookup_req_tag``
-     - out
-     - 2
-     - tag of a lookup, 0 for a mode request
+     - 21
+     - the request in two beats (table Request beats)
    * - ``lookup_credit``
      - in
      - 8
@@ -604,15 +595,11 @@ last verdict between verdicts and is 0 after reset.
      - in
      - 9
      - bit i: requester i asks this lane's bank, lanes 0 to 7 and the register block's debug lookup (8)
-   * - ``bank_req_index``
+   * - ``bank_req_data``
      - in
-     - 9 x 36
-     - requester i's four indices at bits ``36i+35 : 36i``, each as ``lookup_req_index``
-   * - ``bank_req_delta``, ``bank_req_op``, ``bank_req_tag``
-     - in
-     - 8 x 2 each
-     - lane i's delta, operation and tag at bits ``2i+1 : 2i``, each as at ``lookup_req``. The debug lookup
-       has delta 0, operation 0 and no tag
+     - 9 x 21
+     - requester i's request in two beats at bits ``21i+20 : 21i``, each as ``lookup_req_data``. The debug
+       lookup's second beat has delta 0, operation 0 and tag 0
    * - ``bank_credit``
      - out
      - 8
@@ -682,40 +669,70 @@ last verdict between verdicts and is 0 after reset.
 Lookup link
 ~~~~~~~~~~~
 
-A lane holds one credit for each bank and spends it on each request to that bank, a lookup or a mode
-request. Bit b of ``lookup_credit`` returns the credit for bank b. Up to four lookups are in flight, told
+A request is 42 bits, sent on ``lookup_req_data`` in two beats, the first in the cycle in which
+``lookup_req_valid`` is high. ``lookup_req_bank`` is valid in that first cycle. The index of row r is the
+request's bits ``9r+8 : 9r``.
+
+.. list-table:: Request beats
+   :header-rows: 1
+
+   * - beat
+     - bits of ``lookup_req_data``
+     - field
+   * - first
+     - 20:0
+     - index bits 20:0
+   * - second
+     - 20:6
+     - index bits 35:21
+   * - second
+     - 5:4
+     - delta, two's complement, -1, 0 or +1, and 0 for a mode request
+   * - second
+     - 3:2
+     - operation: 0 lookup, 1 mode-set, 2 mode-clear
+   * - second
+     - 1:0
+     - tag of a lookup, 0 for a mode request
+
+A lane never raises ``lookup_req_valid`` in two consecutive cycles. A lane holds one credit for each bank
+and spends it on each request to that bank, a lookup or a mode request. Bit b of ``lookup_credit`` returns the credit for bank b. Up to four lookups are in flight, told
 apart by tags issued in the order 0, 1, 2, 3, 0, and any number of them may go to one bank. Responses are
 delivered inside the lane in tag order, one a cycle at most. A mode request carries all four row indices,
 delta 0 and tag 0, and gets no response.
 
-The top only wires the crossbars. Lane i's request goes to every partition, where ``bank_req_valid[i]`` is
-``lookup_req_valid`` and ``lookup_req_bank`` equal to that partition's bank, in the same cycle. Bit i of a
+The top only wires the crossbars. Lane i's ``lookup_req_data`` goes to every partition's ``bank_req_data`` at
+requester i, and ``bank_req_valid[i]`` is ``lookup_req_valid`` and ``lookup_req_bank`` equal to that
+partition's bank, in the same cycle. Bit i of a
 partition's ``bank_credit`` goes to bit b of lane i's ``lookup_credit``, where b is the partition's bank.
 Every bank's ``bank_rsp_valid``, ``bank_rsp_min`` and ``bank_rsp_mode`` go to every lane's
 ``lookup_rsp`` buses at bit b, and lane i gets bit i of each bank's ``bank_rsp_mask`` and lane i's tag from
-each bank's ``bank_rsp_tag``. The register block's debug lookup is requester 8. Every one of these wires
-joins a register of one partition to a register of another in one cycle.
+each bank's ``bank_rsp_tag``. The register block's debug lookup is requester 8: its valid reaches the
+partition of its bank from a register beside that partition, and its two beats reach every partition from
+one register of the top, in the two cycles after ``debug_valid``. Every one of these wires joins a register
+of one partition to a register of another in one cycle.
 
 Each partition registers the requests on ``bank_req`` and keeps one pending slot for each requester of its
-bank. A request on ``bank_req`` in cycle 0 is in the partition's request register in cycle 1 and enters its
-slot in cycle 2, in which the bank's arbiter picks one pending request, merges with it every
+bank. A request whose first beat is on ``bank_req`` in cycle 0 has that beat in the partition's beat
+register in cycle 1. In cycle 2 the first-beat register holds it and the beat register holds the second,
+and the request enters its slot in cycle 3, in which the bank's arbiter picks one pending request, merges with it every
 other pending request to the same four indices, and grants them. The next pick is made in the same cycle
 among the requests still pending after this grant and those entering their slots, so a slot emptied by a
 merge is never picked. The credit of each merged lane is high on
-``bank_credit`` in cycle 3. The pick is round robin among the nine requesters. It resumes after the
+``bank_credit`` in cycle 4. The pick is round robin among the nine requesters. It resumes after the
 requester picked, not after those merged with it, and starts at requester 0 after reset. In a cycle
 reserved by a sweep the arbiter grants nothing and returns no credit, and the grant waits a cycle. A mode
 request's delta is taken as 0, and an operation of 3 does nothing but still returns its credit. The
-merged request reaches the bank's request register in cycle 3, and its response is on ``bank_rsp`` in
-cycle 6, with ``bank_rsp_mask`` and ``bank_rsp_tag`` naming the merged lookups. Only lookups are named
-there, so the response to a mode request, with an empty mask, reaches no lane. The response is at every lane's ``lookup_rsp`` pins in cycle 6
-as well. Every lane registers the buses in cycle 7. A lane whose ``lookup_rsp_valid`` and ``lookup_rsp_mask``
-bits of that bank were both high holds the response in its capture buffer in cycle 8, and the minimum is
-back in its response register in cycle 9.
+merged request reaches the bank's request register in cycle 4, and its response is on ``bank_rsp`` in
+cycle 7, with ``bank_rsp_mask`` and ``bank_rsp_tag`` naming the merged lookups. Only lookups are named
+there, so the response to a mode request, with an empty mask, reaches no lane. The response is at every lane's ``lookup_rsp`` pins in cycle 7
+as well. Every lane registers the buses in cycle 8. A lane whose ``lookup_rsp_valid`` and ``lookup_rsp_mask``
+bits of that bank were both high holds the response in its capture buffer in cycle 9, and the minimum is
+back in its response register in cycle 10.
 
 A lane streaming to one bank keeps its fixed latency only if each credit is at its pin no later than the
 record interval minus 2 cycles after ``lookup_req_valid``: 5 cycles with three engines, 3 with four and 8
-with two. The credit is back after 3.
+with two. The credit is back after 4, so a build with four engines would lose a cycle on such a stream.
 
 Bank pipeline
 ~~~~~~~~~~~~~
@@ -752,8 +769,10 @@ Verdict link
 The lane starts with two verdict credits, one for each entry of the top's verdict buffer, and spends one for
 each verdict that it sends. The top raises ``vrd_credit`` for one cycle each time an entry of the buffer is
 emptied, in the cycle after the transfer at ``vrd<p>``, so no verdict can arrive while the buffer is full,
-whatever the delay on the link. A verdict sent to an empty buffer is at ``vrd<p>_valid`` one cycle after
-``vrd_valid``.
+whatever the delay on the link. A verdict comes in two beats on ``vrd_data``, bits 35:0 in the cycle in which
+``vrd_valid`` is high and bits 71:36 in the next, and the lane sends no verdict in that next cycle. The top's
+first-beat register holds the first beat while the second is on the link, and a verdict sent to an empty
+buffer is at ``vrd<p>_valid`` two cycles after ``vrd_valid``.
 
 Resets
 ------

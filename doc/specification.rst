@@ -141,14 +141,15 @@ counted from a transfer at the lane's pins in cycle T.
    T+3    engine loads the current-key hash
    T+23   previous-key digest
    T+24   current-key digest, cookie check, delta written into the context entry
-   T+26   ``lookup_req_valid`` at the pins (lookup cycle 0)
-   T+35   lane response register (lookup cycle 9), IPv6 records ready
-   T+36   decision, verdict queued
-   T+37   event pulses, statistics counters updated at the end of the cycle
-   T+38   ``vrd_valid`` at the pins
+   T+26   ``lookup_req_valid`` at the pins with the request's first beat (lookup cycle 0)
+   T+36   lane response register (lookup cycle 10), IPv6 records ready
+   T+37   decision, verdict queued
+   T+38   event pulses, statistics counters updated at the end of the cycle
+   T+39   ``vrd_valid`` at the pins with the verdict's first beat
    =====  ================================================================================================
 
-The top's verdict buffer adds one cycle, so the verdict is at the top's port 39 cycles after the record's
+The verdict's second beat follows in the next cycle, and the top's verdict buffer takes the whole verdict then
+and holds it at its port one cycle later, so the verdict is at the top's port 41 cycles after the record's
 transfer there.
 
 The context queue holds 8 records and the verdict queue 4. A record is issued only while the records in
@@ -165,29 +166,32 @@ Sketch lookup
 
 A lookup is counted from the lane's request register, cycle 0, to the lane's response register, where the
 minimum is back in the lane. Without contention it must take at most 11 cycles. The stages below bring the
-minimum back in cycle 9 and leave 2 cycles for repeater stages that placement may show are needed on the
-long wires.
+minimum back in cycle 10 and leave 1 cycle for a repeater stage that placement may show is needed on the
+long wires. The request crosses the top in two beats of 21 wires (section Partition budgets), which costs the
+cycle 2.
 
 .. table:: Lookup budget
 
    =====  ====================================================================  ======================
    cycle  register holding the request or its response                          place
    =====  ====================================================================  ======================
-   0      lane request register                                                 lane, partition output
-   1      request register of the bank's partition                              partition input
-   2      pending slot, arbitration and merge for the bank                      bank's partition
-   3      bank request register, macro read address                             bank
-   4      macro read data (218 ps clock to output), forwarding, saturating add  bank
-   5      update register, minimum of the four rows                             bank
-   6      bank response register                                                bank, partition output
-   7      response bus registers of every bank                                  lane, partition input
-   8      capture buffer                                                        lane
-   9      lane response register                                                lane
+   0      lane request register, first beat                                     lane, partition output
+   1      beat register of the bank's partition (first beat), lane request      partition input
+          register (second beat)
+   2      first-beat and beat registers of the bank's partition, whole request  partition input
+   3      pending slot, arbitration and merge for the bank                      bank's partition
+   4      bank request register, macro read address                             bank
+   5      macro read data (218 ps clock to output), forwarding, saturating add  bank
+   6      update register, minimum of the four rows                             bank
+   7      bank response register                                                bank, partition output
+   8      response bus registers of every bank                                  lane, partition input
+   9      capture buffer                                                        lane
+   10     lane response register                                                lane
    =====  ====================================================================  ======================
 
 A lane holds one credit for each bank, spends it on every request to that bank (a lookup or a mode request)
-and gets it back when the request is granted. Without repeater stages the credit for a grant in cycle 2 is
-at the lane's pin in cycle 3. All four tags may be outstanding on one bank, and in a single-destination
+and gets it back when the request is granted. Without repeater stages the credit for a grant in cycle 3 is
+at the lane's pin in cycle 4. All four tags may be outstanding on one bank, and in a single-destination
 flood the credit round trip, not the lookup latency, sets how often a lane can send to the hot bank. The
 round trip, from one request in the request register to the next request to the same bank, must therefore
 stay within 7 cycles. Every repeater stage on the request or credit wires lengthens the round trip by one
@@ -203,7 +207,7 @@ the credit round trip. A halving sweep slot delays a grant by one cycle.
 The arbiter computes its pick a cycle ahead and registers it together with the picked slot's index, taken
 from the request that enters the slot in that cycle where there is one. It compares each of its nine
 pending slots with that registered index, so only the compare and the delta sum lie between its flops and
-the bank's request register, which the merged delta and mode operations reach in cycle 3.
+the bank's request register, which the merged delta and mode operations reach in cycle 4.
 The next pick is made among the requests still pending after the present grant and those entering their
 slots, so a slot emptied by a merge is never picked. The rules of the pick are given in the interface
 manual (section Lookup link).
@@ -513,10 +517,11 @@ Each bank's arbiter stands inside the partition that holds the bank, and each la
 the lane, so the channels hold no crossbar logic: only the decode of each request's bank, the debug
 lookup's registers, the statistics chain and the repeaters that the flow adds. Every request bus and every
 response bus reaches every partition. The crossbar wires therefore run along the south and middle channels
-and over the partitions on the reserved M6 tracks. Below the packet buffer about 930 wires cross the L's
+and over the partitions on the reserved M6 tracks. Below the packet buffer about 670 wires cross the L's
 corner: the requests of lanes 0 to 5 and of the debug lookup to banks 6 and 7 and those of lanes 6 and 7 to
-the other banks (about 400), the responses, masks, tags and credits between the two sides (about 240), the
-verdicts of lanes 6 and 7 (148) and the key, configuration, statistics and scan wires. On M4 and M6 they
+the other banks (about 210 in two beats), the responses, masks, tags and credits between the two sides
+(about 240), the verdicts of lanes 6 and 7 (74 in two beats) and the key, configuration, statistics and scan
+wires. On M4 and M6 they
 have 436 tracks in the south channel, 514 reserved M6 tracks over lane 6 and 203 in the 5.6 um of the middle
 channel below the packet buffer, 1,153 in all, and M2 in the channels besides, which the repeaters share. The register block, the verdict buffers and the clock entry sit at
 the west edge.
@@ -524,7 +529,7 @@ the west edge.
 Inside a partition the four macros stand in one line along the north edge of the core, in pairs turned MY
 and R0 so that their pin edges face a 14.04 um channel. That channel holds the padded flops that drive the
 macros, their hold buffers and the first forwarding stage. The macro halo is 1.08 um in x and 0.54 um in y.
-The requests of the nine requesters (``bank_req``, 381 pins) are on M4 at the south end of the east edge,
+The requests of the nine requesters (``bank_req``, 198 pins) are on M4 at the south end of the east edge,
 which faces a vertical channel in every slot. Every other pin of the partition is on M5 on the south edge,
 in the groups rec, vrd, stat, event, key, cfg, clock, bank, lookup and scan from west to east. Pins stand on
 every second track. A partition's origin in the top lies on the top's 0.864 um
@@ -597,6 +602,17 @@ tag into the enables of its entries' clock gates missed setup by 66 ps inside a 
 These input registers take no clock gate, because a gate's enable from the pins missed setup by 163 ps
 (lane-xb3). Lane 7 to bank 1 is the longest crossbar path, about 620 um of wire in the top, which takes
 about 300 ps when repeated, at the 213 ps for 440 um that review item R10 estimates.
+
+Requests and verdicts cross the top in two beats. With one beat, the top's global route of runs top-x3 and
+top-x4 overflowed along the channels of columns 0 to 2, where every request bus and the verdicts of the
+lanes further east run side by side, and at the south-west corner, where five lanes' verdicts meet their
+buffers. A lane sends a request (42 bits) as 21 wires in two cycles and a verdict (72 bits) as 36 wires in
+two cycles; it sends at most one request and one verdict for each record, and a record takes at least
+7 cycles, so the link is free for the next transfer in time. The partition rebuilds the request from a beat
+register and a first-beat register, both loaded every cycle without a clock gate, and the top rebuilds the
+verdict from one first-beat register in each verdict buffer. This takes the request crossbar from 9 x 42 to
+9 x 21 data wires and the verdict wires from 8 x 72 to 8 x 36, and costs one cycle of the lookup (10 of
+11) and two of the verdict (41 at the top's port).
 
 Power grid
 ~~~~~~~~~~
