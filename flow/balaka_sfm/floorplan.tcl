@@ -100,7 +100,9 @@ foreach row [$block getRows] {
 # so two ports that share a column split it. Each lane's four scan chains run straight to top
 # pins, and 471 ps do not reach the west edge from lane 7, so they stand with its records.
 # Verdicts leave by the west edge near the channel that their lane faces, and the clock and
-# core reset enter at the middle channel.
+# core reset enter at the middle channel. The south row's verdicts spread over the west edge up to
+# 45 um below the middle channel, since with 60 um their buffers and wires overflowed the
+# south-west corner (top-x3).
 set column_ports {}
 for {set port 0} {$port < 8} {incr port} {
   dict lappend column_ports [lindex [dict get $::setup(slots) u_lane$port] 0] $port
@@ -140,7 +142,7 @@ foreach bterm [$block getBTerms] {
 }
 set row_bottom [expr {$first_y + $pitch_y}]
 set spans [dict create \
-  south [list [$core yMin] [expr {[$core yMin] + 60 * $units}]] \
+  south [list [$core yMin] [expr {$row_top - 45 * $units}]] \
   north [list [expr {$row_top - 40 * $units}] $row_top] \
   clock [list $row_top $row_bottom] \
   register [list $row_bottom [expr {$row_bottom + 40 * $units}]] \
