@@ -5,7 +5,8 @@ Each row is a fault shown by working a concrete case through the design, with it
 the specification and the test or run that covers it. R1 to R12 were found before the RTL was started,
 R13 to R17 were found later and changed the architecture, and R18 and R19 were found in the RTL. R20 was
 found in the top's layouts and moved the arbiters and capture buffers into the partitions, and R21 to R28
-were found in the review of that change.
+were found in the review of that change. R29 was found in the top's layouts at that RTL and put requests and
+verdicts into two beats, and R30 to R33 were found in the review of that change.
 
 .. list-table::
    :header-rows: 1
@@ -251,3 +252,47 @@ were found in the review of that change.
      - None: the estimate guides only the tree builder, and the clock report and sign-off read the routed
        parasitics
      - the clock report on the routed top
+   * - R29
+     - With the arbiters inside the partitions, the top's global route still overflowed (top-x3: 20,144
+       after ten extra iterations, 11,826 of it horizontal along the channels of columns 0 to 2 and 3,762 at
+       the south-west corner). Every requester's 42-wire request reaches all eight partitions and five
+       lanes' 72-bit verdicts meet their buffers in the corner.
+     - high
+     - Requests go in two beats of 21 wires and verdicts in two beats of 36, rebuilt from first-beat
+       registers in the partition and in the verdict buffer. The lookup takes 10 cycles of 11 and the
+       verdict 41. The south row's verdict pins spread over the west edge up to 45 um below the middle
+       channel.
+     - the benches at the new interface, global route of the top on the new partition (runs table)
+   * - R30
+     - The credit round trip is now 6 cycles. A repeater stage on the request or credit wires makes it 7,
+       and a halving sweep slot that delays a grant then makes it 8. In a single-destination flood the slots
+       fall every fourth cycle, so the seven-cycle spacing meets a slot again within four requests and the
+       lane holds at 8 cycles a record for the whole 512-cycle sweep.
+     - medium
+     - The specification allows a repeater stage only on the response wires. Request and credit wires stay
+       single-cycle.
+     - flat timing of the top on the request and credit wires; a bench flood across a halving sweep is not
+       yet written
+   * - R31
+     - A mode request keeps the request link for two cycles, so the lookup behind it waits up to two cycles,
+       not one, and a later record's lookup or verdict can wait a further cycle for a second beat. The
+       documents said one cycle and listed no such contention.
+     - medium
+     - The specification and the interface manual give two cycles and list the second beats as contention
+     - the top's bench runs with mode changes, which accept contention; a lane bench case with a mode request
+       and a lookup to different banks ready in one cycle is not yet written
+   * - R32
+     - Nothing measured shows that the two beats make the top routable. The top-x3 probe with every request
+       pin taken out still overflowed by 232,817 with no extra iterations.
+     - medium
+     - A global route of the top at the new RTL is run before any detailed routing, and the other ways to
+       narrow the crossbar stay open.
+     - global route of the top at the new RTL (runs table)
+   * - R33
+     - The request link's free time was argued from one request a record. A record can send a lookup and a
+       mode request, and four engines give 5 cycles a record. The interface manual also gave the event
+       pulses at 35 cycles, against 38.
+     - low
+     - The specification counts two requests a record (4 link cycles in 5), and the interface manual gives
+       38 cycles
+     - the lane's bench with mode requests on every record; the event pulse cycle in the lane's bench

@@ -188,7 +188,8 @@ Verdicts of one port leave in record order, one verdict for each accepted record
 ``rst_n`` (section Resets). The verdict of a record transferred in cycle T is at ``vrd<p>_valid`` in cycle
 T+41 when its lookup met no contention and the port took every verdict without a stall. Contention comes
 from other requests to the same bank, from sweep slots and from the lane's own mode requests, so a mode
-request can delay the verdict of a later record. Traffic that changes no mode bit and meets no busy bank
+request can delay the verdict of a later record, directly or because that record's lookup or verdict then
+waits for the second beat of an earlier one. Traffic that changes no mode bit and meets no busy bank
 keeps the 41 cycles.
 
 Classification
@@ -269,7 +270,7 @@ result.
 
 An IPv4 SYN, a cookie issued and a completion (an accepted pure ACK) are counted in the lane's statistics.
 An IPv6 record with SYN set and ACK clear counts one IPv6 handshake. Every record counts as a record. The
-``event_cookie`` and ``event_completion`` pulses are high 35 cycles after the transfer without contention,
+``event_cookie`` and ``event_completion`` pulses are high 38 cycles after the transfer without contention,
 and the counters count at the end of that cycle.
 
 Cookie
@@ -513,8 +514,9 @@ Requests on one resource
    * - a mode request while four others of the lane wait for other bits
      - it is dropped, and the bucket's next response asks again
    * - a lane's mode request and its next lookup
-     - the mode request takes the request register first. The lookup waits one cycle, or up to one credit
-       round trip on the same bank, and its record's verdict is late by as much
+     - the mode request takes the request register first. The lookup waits up to two cycles, for the mode
+       request's two beats, or up to one credit round trip on the same bank, and its record's verdict is
+       late by as much
    * - sweep slot and update on one word
      - they are ordered by their slot in the bank pipeline, and each sees the other's result
    * - debug lookup and lane updates on one bucket

@@ -167,7 +167,8 @@ Sketch lookup
 A lookup is counted from the lane's request register, cycle 0, to the lane's response register, where the
 minimum is back in the lane. Without contention it must take at most 11 cycles. The stages below bring the
 minimum back in cycle 10 and leave 1 cycle for a repeater stage that placement may show is needed on the
-long wires. The request crosses the top in two beats of 21 wires (section Partition budgets), which costs the
+response wires. The request and credit wires take no repeater stage, because the credit round trip is then
+6 cycles and a sweep slot that delays a grant makes it 7, the whole record interval. The request crosses the top in two beats of 21 wires (section Partition budgets), which costs the
 cycle 2.
 
 .. table:: Lookup budget
@@ -221,12 +222,14 @@ Mode requests
 A mode request waits in a four-entry queue of the lookup requester, one entry for each mode bit, found by
 bank and row 0 index. A new request for a bit already queued overwrites its entry, so the newest decision
 wins. A request that finds all four entries holding other bits is dropped, and the bucket's next response
-asks again. A queued request leaves in the first cycle in which its bank's credit is held, the lowest entry
-first, ahead of any lookup that wants the request register in that cycle. It carries all four row indices,
+asks again. A queued request leaves in the first cycle in which its bank's credit is held and the link
+carries no second beat, the lowest entry first, ahead of any lookup that wants the request register in that
+cycle. It carries all four row indices,
 delta 0 and tag 0, and spends the bank's credit like a lookup.
 
-A lookup held back by a mode request waits one cycle for the request register, or up to one credit round
-trip when both go to one bank, and this counts as contention. Traffic that changes no mode bit keeps the
+A lookup held back by a mode request waits up to two cycles for the request register, while the mode
+request's two beats go out, or up to one credit round trip when both go to one bank, and this counts as
+contention. Traffic that changes no mode bit keeps the
 fixed latency. With four engines the context queue has less than one record of slack, so a mode request can
 stretch one record interval.
 
@@ -607,11 +610,11 @@ Requests and verdicts cross the top in two beats. With one beat, the top's globa
 top-x4 overflowed along the channels of columns 0 to 2, where every request bus and the verdicts of the
 lanes further east run side by side, and at the south-west corner, where five lanes' verdicts meet their
 buffers. A lane sends a request (42 bits) as 21 wires in two cycles and a verdict (72 bits) as 36 wires in
-two cycles; it sends at most one request and one verdict for each record, and a record takes at least
-7 cycles, so the link is free for the next transfer in time. The partition rebuilds the request from a beat
+two cycles. It sends at most two requests for each record (a lookup and a mode request) and one verdict,
+so the request link is busy for at most 4 of the 5 or more cycles of a record, with up to four engines. The partition rebuilds the request from a beat
 register and a first-beat register, both loaded every cycle without a clock gate, and the top rebuilds the
-verdict from one first-beat register in each verdict buffer. This takes the request crossbar from 9 x 42 to
-9 x 21 data wires and the verdict wires from 8 x 72 to 8 x 36, and costs one cycle of the lookup (10 of
+verdict from one first-beat register in each verdict buffer. This takes the request crossbar from 372 data wires (8 x 42 and 36 for
+the debug lookup) to 9 x 21 and the verdict wires from 8 x 72 to 8 x 36, and costs one cycle of the lookup (10 of
 11) and two of the verdict (41 at the top's port).
 
 Power grid
