@@ -13,7 +13,7 @@ export SFM_SDC = $(PROJECT_DIR)/constraints/balaka_sfm.sdc
 #
 # The lanes are hardened and read as their Liberty cell, so only the top's own units are
 # given. slang checks every module it reads, and the lane's RTL would need the macro's view.
-TOP_UNITS = balaka_sfm sfm_verdict_buffer sfm_threshold_ctrl \
+TOP_UNITS = sfm_lane_pkg balaka_sfm sfm_verdict_buffer sfm_threshold_ctrl \
   sfm_epoch_timer sfm_slot_timer sfm_key_store sfm_reg_port sfm_reg_core sfm_reset_pipe sfm_reset_stage sfm_sync sfm_clock_gate
 export VERILOG_FILES ?= $(foreach unit,$(TOP_UNITS),$(PROJECT_DIR)/rtl/$(unit).sv)
 export SYNTH_HDL_FRONTEND = slang
