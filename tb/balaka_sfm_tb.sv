@@ -38,7 +38,7 @@ module balaka_sfm_tb;
   localparam int STATUS_SKETCH_READY = 6;
 
   // record transfer to verdict without contention
-  localparam int VERDICT_LATENCY = 39;
+  localparam int VERDICT_LATENCY = 41;
   // eight lanes on one bank get a record every 8 cycles, and up to four records of a lane wait for the bank
   localparam int FLOOD_GAP_LIMIT = 10;
   localparam int FLOOD_LATENCY_LIMIT = VERDICT_LATENCY + 4 * 8;

@@ -10,17 +10,21 @@ module sfm_lane_tb;
   localparam int MAX_RECORDS = 16384;
   localparam int TRACE = 256;
   localparam int CONTENTION_WINDOW = 64;
-  // lookup cycle of a response at the lookup_rsp pins
-  localparam int RESPONSE_CYCLES = 6;
-  // lane pins after the record's transfer without contention
+  // lookup cycles of a request entering its pending slot and of its response at the lookup_rsp pins
+  localparam int SLOT_CYCLES = 3;
+  localparam int RESPONSE_CYCLES = 7;
+  // first beats at the lane pins after the record's transfer without contention
   localparam int REQUEST_LATENCY = 26;
-  localparam int VERDICT_LATENCY = 38;
+  localparam int VERDICT_LATENCY = 39;
   // response bus registers, capture buffer, response register, decision, events and verdict register
   localparam int RESPONSE_TO_VERDICT = VERDICT_LATENCY - REQUEST_LATENCY - RESPONSE_CYCLES;
   localparam logic [31:0] RESET_WORD = 32'h5a5a5a5a;
   localparam int WATCHDOG_CYCLES = 200000;
   // cycle of a credit at the lookup_credit pins
-  localparam int CREDIT_CYCLES = 3;
+  localparam int CREDIT_CYCLES = 4;
+  // the top's verdict buffer takes a verdict with its second beat and shows it at its port a cycle later, and
+  // vrd_credit follows the transfer there by one more
+  localparam int DRAIN_CYCLES = 3;
 
   typedef logic [7:0] message_bytes_t [32];
 
@@ -58,6 +62,13 @@ module sfm_lane_tb;
     logic [1:0]  op;
     logic [1:0]  tag;
   } slot_t;
+
+  typedef struct packed {
+    logic [35:0] index;
+    logic [1:0]  delta;
+    logic [1:0]  op;
+    logic [1:0]  tag;
+  } request_t;
 
   typedef struct packed {
     logic [8:0]      mask;
@@ -235,6 +246,24 @@ module sfm_lane_tb;
     return {^word[31:24], ^word[23:16], ^word[15:8], ^word[7:0]};
   endfunction
 
+  // request beats
+  function automatic logic [20:0] first_beat(input request_t request);
+    return request.index[20:0];
+  endfunction
+
+  function automatic logic [20:0] second_beat(input request_t request);
+    return {request.index[35:21], request.delta, request.op, request.tag};
+  endfunction
+
+  function automatic request_t join_beats(input logic [20:0] first, input logic [20:0] second);
+    request_t request;
+    request.index = {second[20:6], first};
+    request.delta = second[5:4];
+    request.op = second[3:2];
+    request.tag = second[1:0];
+    return request;
+  endfunction
+
   // records
   localparam logic [7:0] FLAGS_SYN = 8'h02;
   localparam logic [7:0] FLAGS_ACK = 8'h10;
@@ -257,14 +286,11 @@ module sfm_lane_tb;
   logic [207:0] rec_data = '0;
   logic         rec_ready;
   logic         vrd_valid;
-  logic [71:0]  vrd_data;
+  logic [35:0]  vrd_data;
   logic         vrd_credit = 1'b0;
   logic         lookup_req_valid;
   logic [2:0]   lookup_req_bank;
-  logic [35:0]  lookup_req_index;
-  logic [1:0]   lookup_req_delta;
-  logic [1:0]   lookup_req_op;
-  logic [1:0]   lookup_req_tag;
+  logic [20:0]  lookup_req_data;
   logic [7:0]        lookup_credit = '0;
   logic [7:0]        lookup_rsp_valid = '0;
   logic [7:0]        lookup_rsp_mask = '0;
@@ -272,10 +298,7 @@ module sfm_lane_tb;
   logic [7:0][15:0]  lookup_rsp_min = '0;
   logic [7:0]        lookup_rsp_mode = '0;
   logic [8:0]        bank_req_valid = '0;
-  logic [8:0][35:0]  bank_req_index = '0;
-  logic [7:0][1:0]   bank_req_delta = '0;
-  logic [7:0][1:0]   bank_req_op = '0;
-  logic [7:0][1:0]   bank_req_tag = '0;
+  logic [8:0][20:0]  bank_req_data = '0;
   logic [7:0]        bank_credit;
   logic              bank_rsp_valid;
   logic [15:0]       bank_rsp_min;
@@ -312,10 +335,7 @@ module sfm_lane_tb;
     .vrd_credit          (vrd_credit),
     .lookup_req_valid    (lookup_req_valid),
     .lookup_req_bank     (lookup_req_bank),
-    .lookup_req_index    (lookup_req_index),
-    .lookup_req_delta    (lookup_req_delta),
-    .lookup_req_op       (lookup_req_op),
-    .lookup_req_tag      (lookup_req_tag),
+    .lookup_req_data     (lookup_req_data),
     .lookup_credit       (lookup_credit),
     .lookup_rsp_valid    (lookup_rsp_valid),
     .lookup_rsp_mask     (lookup_rsp_mask),
@@ -323,10 +343,7 @@ module sfm_lane_tb;
     .lookup_rsp_min      (lookup_rsp_min),
     .lookup_rsp_mode     (lookup_rsp_mode),
     .bank_req_valid      (bank_req_valid),
-    .bank_req_index      (bank_req_index),
-    .bank_req_delta      (bank_req_delta),
-    .bank_req_op         (bank_req_op),
-    .bank_req_tag        (bank_req_tag),
+    .bank_req_data       (bank_req_data),
     .bank_credit         (bank_credit),
     .bank_rsp_valid      (bank_rsp_valid),
     .bank_rsp_min        (bank_rsp_min),
@@ -444,7 +461,7 @@ module sfm_lane_tb;
   int credit_delay = CREDIT_CYCLES;
   int credit_jitter = 0;
   int response_jitter = 0;
-  int drain_delay = 2;
+  int drain_delay = DRAIN_CYCLES;
   bit drain_stall = 1'b0;
   int vrd_outstanding = 0;
   int vrd_outstanding_peak = 0;
@@ -470,10 +487,26 @@ module sfm_lane_tb;
   logic [35:0] mode_index_high = '0;
   logic [35:0] mode_index_low = '0;
 
-  // vrd_data holds the last verdict between verdicts and is 0 after reset (interface, Partition ports)
+  // vrd_data holds the last verdict's second beat between verdicts and is 0 after reset (interface, Partition
+  // ports)
   int          reset_cycles = 0;
   bit          vrd_data_known = 1'b0;
-  logic [71:0] vrd_data_expected = '0;
+  logic [35:0] vrd_data_expected = '0;
+
+  // first beats on the lane's links, waiting for their second
+  bit          request_open = 1'b0;
+  int          request_cycle = 0;
+  logic [2:0]  request_bank = '0;
+  logic [20:0] request_first = '0;
+  int          last_request = -1000;
+  bit          verdict_open = 1'b0;
+  int          verdict_cycle = 0;
+  int          verdict_id = 0;
+  logic [35:0] verdict_first = '0;
+  int          last_verdict = -1000;
+  int          request_beat_checks = 0;
+  int          verdict_beat_checks = 0;
+  int          spaced_verdicts = 0;
   int          vrd_hold_checks = 0;
   int          vrd_zero_checks = 0;
   int          vrd_held_resets = 0;
@@ -495,6 +528,8 @@ module sfm_lane_tb;
   logic        sketch_mode [8][512];
 
   // model of the partition's bank
+  logic [8:0]     beat_open = '0;
+  logic [20:0]    beat_first [9];
   slot_t          bank_request [9];
   int             request_record [9] = '{default: -1};
   slot_t          bank_slot [9];
@@ -514,6 +549,8 @@ module sfm_lane_tb;
   // other requesters, and the bank's pins by cycle
   logic [7:0]     lane_credit = 8'hff;
   bit             debug_busy = 1'b0;
+  logic [8:0]     second_open = '0;
+  logic [20:0]    second_data [9];
   injection_t     injections [$];
   int             contention_rate = 0;
   int             response_noise = 10;
@@ -765,9 +802,10 @@ module sfm_lane_tb;
     return $sformatf("mask %b tags %b min %0d mode %0d", response.mask, response.tag, response.minimum, response.mode);
   endfunction
 
-  // one cycle of the bank: outputs checked, then the pick, then the registered requests, which enter their
-  // slots in the next cycle, then this cycle's requests into the partition's request register
+  // one cycle of the bank: outputs checked, then the pick, then the whole requests, which enter their slots in
+  // the next cycle, then the second beats that complete requests, then this cycle's first beats
   task automatic bank_step();
+    request_t       request;
     logic [7:0]     credit;
     bank_response_t seen;
     bank_response_t expected;
@@ -797,6 +835,7 @@ module sfm_lane_tb;
 
     // reset, outputs 0 from its third cycle
     if (!rst_n) begin
+      beat_open = '0;
       for (int i = 0; i < 9; i++) begin
         bank_request[i] = '0;
         request_record[i] = -1;
@@ -928,11 +967,11 @@ module sfm_lane_tb;
       response.minimum = 16'(minimum);
       response.mode = sketch_mode[own_bank][index[8:0]];
       if (merged[7:0] != '0) begin
-        credit_expected[cycle + 1] = merged[7:0];
+        credit_expected[cycle + CREDIT_CYCLES - SLOT_CYCLES] = merged[7:0];
       end
-      response_expected[cycle + 4] = response;
+      response_expected[cycle + RESPONSE_CYCLES - SLOT_CYCLES] = response;
       if (response.mask[own_lane] && slot_record[own_lane] >= 0) begin
-        answer_lookup(slot_record[own_lane], minimum, response.mode, cycle + 4);
+        answer_lookup(slot_record[own_lane], minimum, response.mode, cycle + RESPONSE_CYCLES - SLOT_CYCLES);
       end
       for (int i = 0; i < 9; i++) begin
         if (merged[i]) begin
@@ -958,7 +997,7 @@ module sfm_lane_tb;
       end
     end
 
-    // registered requests
+    // whole requests
     for (int i = 0; i < 9; i++) begin
       if (bank_request[i].valid) begin
         if (bank_slot[i].valid) begin
@@ -969,21 +1008,25 @@ module sfm_lane_tb;
       end
     end
 
-    // requests of this cycle
+    // second beats
     for (int i = 0; i < 9; i++) begin
       bank_request[i] = '0;
       request_record[i] = -1;
-      if (bank_req_valid[i]) begin
-        bank_request[i].valid = 1'b1;
-        bank_request[i].index = bank_req_index[i];
-        if (i < 8) begin
-          bank_request[i].delta = bank_req_delta[i];
-          bank_request[i].op = bank_req_op[i];
-          bank_request[i].tag = bank_req_tag[i];
-        end
+      if (beat_open[i]) begin
+        request = join_beats(beat_first[i], bank_req_data[i]);
+        bank_request[i] = {1'b1, request};
         request_record[i] = (i == own_lane) ? own_lookup_id : -1;
       end
     end
+
+    // first beats
+    for (int i = 0; i < 9; i++) begin
+      if (bank_req_valid[i] && beat_open[i]) begin
+        fail($sformatf("bank_req_valid[%0d] in the second beat of its request", i));
+      end
+      beat_first[i] = bank_req_data[i];
+    end
+    beat_open = bank_req_valid;
   endtask
 
   // pins sampled at the edge, once the first reset has acted: outputs are not judged before that
@@ -1005,14 +1048,10 @@ module sfm_lane_tb;
 
   task automatic sample_pins();
     int          id;
-    int          minimum;
     int          due;
-    int          earliest;
     int          slot;
     logic [2:0]  bank;
     logic [7:0]  usable;
-    logic        mode;
-    response_t   response;
 
     own_lookup_id = -1;
     sketch_ready_history = {sketch_ready_history[1:0], cfg_sketch_ready};
@@ -1059,14 +1098,26 @@ module sfm_lane_tb;
     for (int b = 0; b < 8; b++) begin
       usable[b] = model_credit[b] && credit_time[b] <= cycle - 2;
     end
-    if ((lookup_req_valid && lookup_req_op != OP_LOOKUP) || credit_withheld != 0) begin
+    if (credit_withheld != 0) begin
       last_contention = cycle;
     end
     slot = cycle % TRACE;
-    trace_mode[slot] = lookup_req_valid && lookup_req_op != OP_LOOKUP;
+    trace_mode[slot] = 1'b0;
     trace_usable[slot] = usable;
     trace_contention[slot] = last_contention;
 
+    // second beat of a request
+    if (request_open) begin
+      request_open = 1'b0;
+      if (lookup_req_valid) begin
+        fail("lookup_req_valid in two consecutive cycles");
+      end
+      if (reset_cycles < 3) begin
+        take_request(request_cycle, request_bank, request_first, lookup_req_data);
+      end
+    end
+
+    // first beat, which spends the credit
     if (lookup_req_valid) begin
       bank = lookup_req_bank;
       if (!usable[bank]) begin
@@ -1093,93 +1144,10 @@ module sfm_lane_tb;
           credit_pulse[due] = 8'd1 << bank;
         end
       end
-      if (lookup_req_op == OP_LOOKUP) begin
-        if (lookup_order.size() == 0) begin
-          fail("lookup without a record");
-        end else begin
-          id = lookup_order.pop_front();
-          bank_lookups[bank]++;
-          if (lookup_req_tag != 2'(expected_tag)) begin
-            fail($sformatf("tag %0d, expected %0d", lookup_req_tag, expected_tag));
-          end
-          expected_tag = (expected_tag + 1) % 4;
-          if (lookup_req_bank !== records[id].bank || lookup_req_index !== records[id].index) begin
-            fail($sformatf("record %0d: lookup to bank %0d index %h, expected bank %0d index %h", id, lookup_req_bank,
-                           lookup_req_index, records[id].bank, records[id].index));
-          end
-          if (lookup_req_delta != records[id].delta) begin
-            fail($sformatf("record %0d: delta %0d, expected %0d", id, lookup_req_delta, records[id].delta));
-          end
-          settle_issue(id);
-          if (check_latency) begin
-            earliest = int'(records[id].transfer_cycle) + REQUEST_LATENCY;
-            if (earliest <= last_issue) begin
-              earliest = last_issue + 1;
-            end
-            if (cycle < earliest) begin
-              fail($sformatf("record %0d: request %0d cycles after the transfer, expected at least %0d", id,
-                             cycle - int'(records[id].transfer_cycle), earliest - int'(records[id].transfer_cycle)));
-            end
-            if (cycle > int'(records[id].transfer_cycle) + REQUEST_LATENCY) begin
-              waiting_records++;
-            end
-            // a lookup may wait only while a mode request holds the request register, or while its bank's
-            // credit is out shortly after a mode request or a credit held back
-            for (int c = earliest; c < cycle; c++) begin
-              if (cycle - c >= TRACE) begin
-                fail($sformatf("record %0d: request waited %0d cycles", id, cycle - earliest));
-                break;
-              end
-              if (!trace_mode[c % TRACE] &&
-                  (trace_usable[c % TRACE][bank] || trace_contention[c % TRACE] < c - CONTENTION_WINDOW)) begin
-                fail($sformatf("record %0d: request held without contention in cycle %0d, %0d after the transfer",
-                               id, c, c - int'(records[id].transfer_cycle)));
-                break;
-              end
-            end
-          end
-          records[id].issue_cycle = 32'(cycle);
-          records[id].tag = lookup_req_tag;
-          last_issue = cycle;
-          last_issue_id = id;
-          if (bank == 3'(own_bank)) begin
-            // answered at the grant
-            own_lookup_id = id;
-            hot_index.push_back(lookup_req_index);
-            if (hot_index.size() > 8) begin
-              void'(hot_index.pop_front());
-            end
-          end else begin
-            minimum = update_bucket(bank, lookup_req_index, delta_value(lookup_req_delta));
-            mode = sketch_mode[bank][lookup_req_index[8:0]];
-            // each bank's bus carries one response a cycle, in the order of its grants
-            due = cycle + response_delay + ((response_jitter > 0) ? $urandom_range(response_jitter) : 0);
-            if (due <= last_response_due[bank]) begin
-              due = last_response_due[bank] + 1;
-            end
-            last_response_due[bank] = due;
-            response.due = 32'(due);
-            response.bank = bank;
-            response.minimum = 16'(minimum);
-            response.mode = mode;
-            response.tag = lookup_req_tag;
-            response_queue.push_back(response);
-            answer_lookup(id, minimum, mode, due);
-          end
-        end
-      end else if (lookup_req_op == OP_MODE_SET || lookup_req_op == OP_MODE_CLEAR) begin
-        mode_requests++;
-        mode_log.push_back({lookup_req_op, lookup_req_bank, lookup_req_index});
-        if (lookup_req_tag !== 2'd0 || lookup_req_delta !== DELTA_ZERO) begin
-          fail("mode request with a tag or a delta");
-        end
-        check_mode_request({lookup_req_op, lookup_req_bank, lookup_req_index});
-        if (bank != 3'(own_bank)) begin
-          sketch_mode[bank][lookup_req_index[8:0]] = lookup_req_op == OP_MODE_SET;
-        end
-      end else begin
-        fail("unknown request operation");
-      end
+      request_open = 1'b1;
+      request_cycle = cycle;
+      request_bank = bank;
+      request_first = lookup_req_data;
     end
 
     if (event_cookie) begin
@@ -1192,20 +1160,27 @@ module sfm_lane_tb;
       fail("scan_out is not tied low");
     end
 
+    // verdict beats
     if (reset_cycles >= 3) begin
       if (vrd_valid) begin
         fail("verdict during reset");
       end
+      verdict_open = 1'b0;
       vrd_data_known = 1'b1;
       vrd_data_expected = '0;
     end
-    if (vrd_valid) begin
+    if (verdict_open) begin
+      verdict_open = 1'b0;
+      if (vrd_valid) begin
+        fail("vrd_valid in two consecutive cycles");
+      end
       vrd_data_known = 1'b1;
       vrd_data_expected = vrd_data;
-    end else if (vrd_data_known) begin
+      take_verdict(verdict_id, verdict_cycle, verdict_first, vrd_data);
+    end else if (!vrd_valid && vrd_data_known) begin
       if (vrd_data !== vrd_data_expected) begin
         fail($sformatf("vrd_data %h between verdicts, expected %h, %s", vrd_data, vrd_data_expected,
-                       (vrd_data_expected == '0) ? string'("0 after reset") : string'("the last verdict")));
+                       (vrd_data_expected == '0) ? string'("0 after reset") : string'("the last second beat")));
       end
       if (vrd_data_expected == '0) begin
         vrd_zero_checks++;
@@ -1213,7 +1188,6 @@ module sfm_lane_tb;
         vrd_hold_checks++;
       end
     end
-
     if (vrd_valid) begin
       vrd_outstanding++;
       if (vrd_outstanding > vrd_outstanding_peak) begin
@@ -1223,61 +1197,201 @@ module sfm_lane_tb;
         fail("verdict sent while the verdict buffer is full");
       end
       drain_queue.push_back(cycle + drain_delay);
-      id = verdicts_received;
+      verdict_open = 1'b1;
+      verdict_cycle = cycle;
+      verdict_id = verdicts_received;
+      verdict_first = vrd_data;
       verdicts_received++;
-      if (id >= records_sent) begin
-        fail("verdict without a record");
-      end else if (!records[id].expected_known) begin
-        fail($sformatf("verdict %0d before its lookup", id));
-      end else begin
-        if (vrd_data != records[id].expected) begin
-          fail($sformatf("verdict %0d: %h, expected %h", id, vrd_data, records[id].expected));
-        end
-        // the lane hands responses on in tag order, one a cycle at most, so a response that overtook an
-        // older one counts from the cycle after the older one's
-        if (records[id].record_class != CLASS_IPV6) begin
-          if (int'(records[id].response_due) <= last_delivery) begin
-            records[id].response_due = 32'(last_delivery + 1);
-            late_deliveries++;
-          end
-          last_delivery = int'(records[id].response_due);
-        end
-        if (check_latency) begin
-          latency_checks++;
-          // an IPv6 record leaves as if its response had come back in the uncontended time
-          settle_issue(id + 1);
-          if (records[id].record_class == CLASS_IPV6) begin
-            records[id].response_due = records[id].issue_cycle + 32'(RESPONSE_CYCLES);
-          end
-          if (cycle - int'(records[id].response_due) != RESPONSE_TO_VERDICT) begin
-            fail($sformatf("verdict %0d latency %0d, %0d cycles after its issue, %0d after its response, expected %0d",
-                           id, cycle - int'(records[id].transfer_cycle), cycle - int'(records[id].issue_cycle),
-                           cycle - int'(records[id].response_due), RESPONSE_TO_VERDICT));
-          end
-          if (shortest_latency < 0 || cycle - int'(records[id].transfer_cycle) < shortest_latency) begin
-            shortest_latency = cycle - int'(records[id].transfer_cycle);
-          end
-        end
-        tally[0]++;
-        if (records[id].record_class == CLASS_SYN) begin
-          tally[1]++;
-        end
-        if (vrd_data[71:70] == ACTION_COOKIE) begin
-          tally[2]++;
-        end
-        if (vrd_data[71:70] == ACTION_ACCEPT) begin
-          tally[3]++;
-        end
-        if (vrd_data[71:70] == ACTION_DROP) begin
-          tally[4]++;
-        end
-        if (records[id].ipv6_handshake) begin
-          tally[5]++;
-        end
-      end
     end
 
     bank_step();
+  endtask
+
+  // a lane request rebuilt from its beats, the first in cycle issue
+  task automatic take_request(input int issue, input logic [2:0] bank, input logic [20:0] first,
+                              input logic [20:0] second);
+    request_t  request;
+    request_t  expected;
+    response_t response;
+    int        id;
+    int        minimum;
+    int        due;
+    int        earliest;
+    logic      mode;
+    request = join_beats(first, second);
+    if (request.op == OP_LOOKUP) begin
+      if (lookup_order.size() == 0) begin
+        fail("lookup without a record");
+        last_request = issue;
+        return;
+      end
+      id = lookup_order.pop_front();
+      bank_lookups[bank]++;
+      expected.index = records[id].index;
+      expected.delta = records[id].delta;
+      expected.op = OP_LOOKUP;
+      expected.tag = 2'(expected_tag);
+      expected_tag = (expected_tag + 1) % 4;
+      request_beat_checks++;
+      if (bank !== records[id].bank || first !== first_beat(expected) || second !== second_beat(expected)) begin
+        fail($sformatf("record %0d: lookup to bank %0d with beats %h %h (index %h delta %0d tag %0d), expected bank %0d with %h %h (index %h delta %0d tag %0d)",
+                       id, bank, first, second, request.index, request.delta, request.tag, records[id].bank,
+                       first_beat(expected), second_beat(expected), expected.index, expected.delta, expected.tag));
+      end
+      settle_issue(id);
+      if (check_latency) begin
+        earliest = int'(records[id].transfer_cycle) + REQUEST_LATENCY;
+        if (earliest <= last_issue) begin
+          earliest = last_issue + 1;
+        end
+        // the second beat of the request before keeps the link
+        if (earliest <= last_request + 1) begin
+          earliest = last_request + 2;
+        end
+        if (issue < earliest) begin
+          fail($sformatf("record %0d: request %0d cycles after the transfer, expected at least %0d", id,
+                         issue - int'(records[id].transfer_cycle), earliest - int'(records[id].transfer_cycle)));
+        end
+        if (issue > int'(records[id].transfer_cycle) + REQUEST_LATENCY) begin
+          waiting_records++;
+        end
+        // a lookup may wait only while a mode request's beats hold the request register, or while its bank's
+        // credit is out shortly after a mode request or a credit held back
+        for (int c = earliest; c < issue; c++) begin
+          if (issue - c >= TRACE) begin
+            fail($sformatf("record %0d: request waited %0d cycles", id, issue - earliest));
+            break;
+          end
+          if (!trace_mode[c % TRACE] &&
+              (trace_usable[c % TRACE][bank] || trace_contention[c % TRACE] < c - CONTENTION_WINDOW)) begin
+            fail($sformatf("record %0d: request held without contention in cycle %0d, %0d after the transfer",
+                           id, c, c - int'(records[id].transfer_cycle)));
+            break;
+          end
+        end
+      end
+      records[id].issue_cycle = 32'(issue);
+      records[id].tag = request.tag;
+      last_issue = issue;
+      last_issue_id = id;
+      if (bank == 3'(own_bank)) begin
+        // answered at the grant
+        own_lookup_id = id;
+        hot_index.push_back(request.index);
+        if (hot_index.size() > 8) begin
+          void'(hot_index.pop_front());
+        end
+      end else begin
+        minimum = update_bucket(bank, request.index, delta_value(request.delta));
+        mode = sketch_mode[bank][request.index[8:0]];
+        // each bank's bus carries one response a cycle, in the order of its grants
+        due = issue + response_delay + ((response_jitter > 0) ? $urandom_range(response_jitter) : 0);
+        if (due <= last_response_due[bank]) begin
+          due = last_response_due[bank] + 1;
+        end
+        last_response_due[bank] = due;
+        response.due = 32'(due);
+        response.bank = bank;
+        response.minimum = 16'(minimum);
+        response.mode = mode;
+        response.tag = request.tag;
+        response_queue.push_back(response);
+        answer_lookup(id, minimum, mode, due);
+      end
+    end else if (request.op == OP_MODE_SET || request.op == OP_MODE_CLEAR) begin
+      mode_requests++;
+      for (int c = issue; c <= issue + 1; c++) begin
+        trace_mode[c % TRACE] = 1'b1;
+      end
+      if (last_contention < issue + 1) begin
+        last_contention = issue + 1;
+      end
+      mode_log.push_back({request.op, bank, request.index});
+      expected = request;
+      expected.delta = DELTA_ZERO;
+      expected.tag = 2'd0;
+      request_beat_checks++;
+      if (second !== second_beat(expected)) begin
+        fail($sformatf("mode request with second beat %h (delta %0d tag %0d), expected %h", second, request.delta,
+                       request.tag, second_beat(expected)));
+      end
+      check_mode_request({request.op, bank, request.index});
+      if (bank != 3'(own_bank)) begin
+        sketch_mode[bank][request.index[8:0]] = request.op == OP_MODE_SET;
+      end
+    end else begin
+      fail($sformatf("unknown request operation %0d in second beat %h", request.op, second));
+    end
+    last_request = issue;
+  endtask
+
+  // a verdict rebuilt from its beats, the first in cycle sent
+  task automatic take_verdict(input int id, input int sent, input logic [35:0] first, input logic [35:0] second);
+    logic [71:0] verdict;
+    int          due;
+    bit          spaced;
+    verdict = {second, first};
+    if (id >= records_sent || int'(records[id].transfer_cycle) >= sent) begin
+      fail("verdict without a record");
+    end else if (!records[id].expected_known) begin
+      fail($sformatf("verdict %0d before its lookup", id));
+    end else begin
+      verdict_beat_checks++;
+      if (first !== records[id].expected[35:0] || second !== records[id].expected[71:36]) begin
+        fail($sformatf("verdict %0d: beats %h %h, expected %h %h", id, first, second, records[id].expected[35:0],
+                       records[id].expected[71:36]));
+      end
+      // the lane hands responses on in tag order, one a cycle at most, so a response that overtook an
+      // older one counts from the cycle after the older one's
+      if (records[id].record_class != CLASS_IPV6) begin
+        if (int'(records[id].response_due) <= last_delivery) begin
+          records[id].response_due = 32'(last_delivery + 1);
+          late_deliveries++;
+        end
+        last_delivery = int'(records[id].response_due);
+      end
+      if (check_latency) begin
+        latency_checks++;
+        // an IPv6 record leaves as if its response had come back in the uncontended time
+        settle_issue(id + 1);
+        if (records[id].record_class == CLASS_IPV6) begin
+          records[id].response_due = records[id].issue_cycle + 32'(RESPONSE_CYCLES);
+        end
+        // the second beat of the verdict before keeps the link, so a verdict right behind it leaves a cycle late
+        due = int'(records[id].response_due) + RESPONSE_TO_VERDICT;
+        spaced = due <= last_verdict + 1;
+        if (spaced) begin
+          due = last_verdict + 2;
+          spaced_verdicts++;
+        end
+        if (sent != due) begin
+          fail($sformatf("verdict %0d latency %0d, %0d cycles after its issue, %0d after its response, expected %0d after its response%s",
+                         id, sent - int'(records[id].transfer_cycle), sent - int'(records[id].issue_cycle),
+                         sent - int'(records[id].response_due), due - int'(records[id].response_due),
+                         spaced ? string'(" and 2 after the verdict before") : string'("")));
+        end
+        if (shortest_latency < 0 || sent - int'(records[id].transfer_cycle) < shortest_latency) begin
+          shortest_latency = sent - int'(records[id].transfer_cycle);
+        end
+      end
+      tally[0]++;
+      if (records[id].record_class == CLASS_SYN) begin
+        tally[1]++;
+      end
+      if (verdict[71:70] == ACTION_COOKIE) begin
+        tally[2]++;
+      end
+      if (verdict[71:70] == ACTION_ACCEPT) begin
+        tally[3]++;
+      end
+      if (verdict[71:70] == ACTION_DROP) begin
+        tally[4]++;
+      end
+      if (records[id].ipv6_handshake) begin
+        tally[5]++;
+      end
+    end
+    last_verdict = sent;
   endtask
 
   // lookup_rsp buses: the partition's own bank, and the bench's banks with responses for other lanes and
@@ -1342,68 +1456,73 @@ module sfm_lane_tb;
     return 36'({$urandom, $urandom});
   endfunction
 
-  // bank_req: the lane's own requests to its bank, and the other requesters' with queued ones first. Idle
-  // requesters' fields change freely
+  // bank_req: the lane's own beats, passed on whatever the bank, and the other requesters' with queued ones
+  // first. A requester's second beat follows its first, and idle requesters' data changes freely
   task automatic drive_requests();
     logic [8:0]       valid;
-    logic [8:0][35:0] index;
-    logic [7:0][1:0]  delta;
-    logic [7:0][1:0]  op;
-    logic [7:0][1:0]  tag;
+    logic [8:0][20:0] data;
+    logic [20:0]      second [9];
+    request_t         request;
     int               requester;
     int               n;
     valid = '0;
     for (int r = 0; r < 9; r++) begin
-      index[r] = 36'({$urandom, $urandom});
+      data[r] = second_open[r] ? second_data[r] : 21'($urandom);
     end
-    delta = 16'($urandom);
-    op = 16'($urandom);
-    tag = 16'($urandom);
     if (rst_n && release_cycle >= 0 && cycle > release_cycle) begin
       n = 0;
       while (n < injections.size()) begin
         requester = int'(injections[n].requester);
-        if (int'(injections[n].due) <= cycle && !valid[requester] && requester_free(requester)) begin
+        if (int'(injections[n].due) <= cycle && !valid[requester] && !second_open[requester] &&
+            requester_free(requester)) begin
           valid[requester] = 1'b1;
-          index[requester] = injections[n].index;
+          request.index = injections[n].index;
+          request.delta = injections[n].delta;
+          request.op = injections[n].op;
+          request.tag = injections[n].tag;
           if (requester < 8) begin
-            delta[requester] = injections[n].delta;
-            op[requester] = injections[n].op;
-            tag[requester] = injections[n].tag;
             lane_credit[requester] = 1'b0;
           end else begin
+            request.delta = DELTA_ZERO;
+            request.op = OP_LOOKUP;
+            request.tag = 2'd0;
             debug_busy = 1'b1;
           end
+          data[requester] = first_beat(request);
+          second[requester] = second_beat(request);
           injections.delete(n);
         end else begin
           n++;
         end
       end
       for (int r = 0; r < 9; r++) begin
-        if (contention_rate > 0 && !valid[r] && requester_free(r) && $urandom_range(99) < contention_rate) begin
+        if (contention_rate > 0 && !valid[r] && !second_open[r] && requester_free(r) &&
+            $urandom_range(99) < contention_rate) begin
           valid[r] = 1'b1;
-          index[r] = contention_target();
+          request = '0;
+          request.index = contention_target();
           if (r < 8) begin
-            op[r] = ($urandom_range(9) != 0) ? OP_LOOKUP : ($urandom_range(1) == 0) ? OP_MODE_SET : OP_MODE_CLEAR;
-            delta[r] = ($urandom_range(2) == 0) ? DELTA_MINUS : ($urandom_range(1) == 0) ? DELTA_ZERO : DELTA_PLUS;
-            tag[r] = 2'($urandom);
+            request.op = ($urandom_range(9) != 0) ? OP_LOOKUP : ($urandom_range(1) == 0) ? OP_MODE_SET : OP_MODE_CLEAR;
+            request.delta = ($urandom_range(2) == 0) ? DELTA_MINUS : ($urandom_range(1) == 0) ? DELTA_ZERO : DELTA_PLUS;
+            request.tag = 2'($urandom);
             lane_credit[r] = 1'b0;
           end else begin
             debug_busy = 1'b1;
           end
+          data[r] = first_beat(request);
+          second[r] = second_beat(request);
         end
       end
     end
     valid[own_lane] = lookup_req_valid && lookup_req_bank == 3'(own_bank);
-    index[own_lane] = lookup_req_index;
-    delta[own_lane] = lookup_req_delta;
-    op[own_lane] = lookup_req_op;
-    tag[own_lane] = lookup_req_tag;
+    data[own_lane] = lookup_req_data;
+    second_open = valid;
+    second_open[own_lane] = 1'b0;
+    for (int r = 0; r < 9; r++) begin
+      second_data[r] = second[r];
+    end
     bank_req_valid <= valid;
-    bank_req_index <= index;
-    bank_req_delta <= delta;
-    bank_req_op <= op;
-    bank_req_tag <= tag;
+    bank_req_data <= data;
   endtask
 
   // pins driven between edges
@@ -1513,6 +1632,10 @@ module sfm_lane_tb;
     credit_withheld = '0;
     last_issue = -1000;
     last_issue_id = -1;
+    last_request = -1000;
+    last_verdict = -1000;
+    request_open = 1'b0;
+    verdict_open = 1'b0;
     mode_log.delete();
     mode_expected.delete();
     vrd_outstanding = 0;
@@ -1657,7 +1780,7 @@ module sfm_lane_tb;
         return 1'b0;
       end
     end
-    return injections.size() == 0 && bank_req_valid == '0 && credit_expected.size() == 0 &&
+    return injections.size() == 0 && bank_req_valid == '0 && beat_open == '0 && credit_expected.size() == 0 &&
            response_expected.size() == 0 && !debug_busy;
   endfunction
 
@@ -2106,12 +2229,14 @@ module sfm_lane_tb;
     set_thresholds(2, 0);
   endtask
 
-  // one grant from cycle first on: credits only in credit_cycle, one response three cycles later
+  // one grant from cycle first on: credits only in credit_cycle, one response when the lookup budget puts it
   task automatic expect_grant(input string label, input int first, input int credit_cycle, input logic [7:0] credits,
                               input bank_response_t expected);
     bank_response_t seen;
     bit             tags_match;
-    for (int c = first; c <= credit_cycle + 5; c++) begin
+    int             response_cycle;
+    response_cycle = credit_cycle + RESPONSE_CYCLES - CREDIT_CYCLES;
+    for (int c = first; c <= response_cycle + 2; c++) begin
       if (c == credit_cycle) begin
         if ((credit_log.exists(c) ? credit_log[c] : 8'd0) !== credits) begin
           fail($sformatf("%s: bank_credit %b %0d cycles after cycle %0d, expected %b", label,
@@ -2121,7 +2246,7 @@ module sfm_lane_tb;
         fail($sformatf("%s: bank_credit %b %0d cycles after cycle %0d, expected %b after %0d only", label, credit_log[c],
                        c - first, first, credits, credit_cycle - first));
       end
-      if (c == credit_cycle + 3) begin
+      if (c == response_cycle) begin
         if (!response_log.exists(c)) begin
           fail($sformatf("%s: no bank response %0d cycles after cycle %0d", label, c - first, first));
         end else begin
@@ -2139,7 +2264,7 @@ module sfm_lane_tb;
         end
       end else if (response_log.exists(c)) begin
         fail($sformatf("%s: bank response %s %0d cycles after cycle %0d, expected one after %0d only", label,
-                       response_text(response_log[c]), c - first, first, credit_cycle + 3 - first));
+                       response_text(response_log[c]), c - first, first, response_cycle - first));
       end
     end
   endtask
@@ -2248,7 +2373,8 @@ module sfm_lane_tb;
              CREDIT_CYCLES, RESPONSE_CYCLES, a, b);
   endtask
 
-  // requests during the clear sweep, to one bucket in cycles 4, 64 and 127, all granted in cycle 129
+  // requests during the clear sweep, to one bucket in cycles 4, 64 and 126, all granted in cycle 129, when the
+  // last enters its slot
   task automatic clear_sweep_probe();
     bank_response_t expected;
     logic [35:0]    index;
@@ -2268,14 +2394,14 @@ module sfm_lane_tb;
     index = 36'({$urandom, $urandom});
     queue_request(a, index, DELTA_PLUS, OP_LOOKUP, 2'd1, zero + 4);
     queue_request(8, index, DELTA_ZERO, OP_LOOKUP, 2'd0, zero + 64);
-    queue_request(b, index, DELTA_MINUS, OP_LOOKUP, 2'd2, zero + 127);
+    queue_request(b, index, DELTA_MINUS, OP_LOOKUP, 2'd2, zero + 129 - SLOT_CYCLES);
     while (cycle < zero + 130) begin
       @(negedge clk);
     end
     wait_bank_idle();
     expect_request("clear sweep", a, zero + 4);
     expect_request("clear sweep", 8, zero + 64);
-    expect_request("clear sweep", b, zero + 127);
+    expect_request("clear sweep", b, zero + 129 - SLOT_CYCLES);
     expected = '0;
     expected.mask[a] = 1'b1;
     expected.mask[b] = 1'b1;
@@ -2338,8 +2464,10 @@ module sfm_lane_tb;
     logic [35:0]    index;
     int             start;
     int             first;
+    int             probe_slot [8];
     int             probe_request [8];
-    int             probe_delay [8] = '{4, 3, 3, 4, 3, 4, 4, 3};
+    int             probe_delay [8];
+    bit             probe_swept [8] = '{1, 0, 0, 1, 0, 1, 1, 0};
     int             probe_lane [8];
     string          probe_name [8];
     // slot probes, lane idle: starts at h+1 and h+509 ignored, the one at h+510 taken
@@ -2350,12 +2478,14 @@ module sfm_lane_tb;
     halve_pulse[start + 1] = 1'b1;
     halve_pulse[start + 509] = 1'b1;
     halve_pulse[start + 510] = 1'b1;
-    probe_request = '{start + 41, start + 80, start + 82, start + 509, start + 522, start + 523, start + 1019,
-                      start + 1023};
+    probe_slot = '{start + 43, start + 82, start + 84, start + 511, start + 524, start + 525, start + 1021,
+                   start + 1025};
     probe_name = '{"slot of word 10", "cycle before word 20's slot", "slot of a start at h+1",
                    "slot of word 127", "slot of a start at h+509", "slot of word 3 of the sweep from h+510",
                    "slot of word 127 of the sweep from h+510", "cycle after the sweep from h+510"};
     for (int i = 0; i < 8; i++) begin
+      probe_request[i] = probe_slot[i] - SLOT_CYCLES;
+      probe_delay[i] = CREDIT_CYCLES + int'(probe_swept[i]);
       probe_lane[i] = other_lane(i % 7);
       queue_request(probe_lane[i], 36'({$urandom, $urandom}), DELTA_PLUS, OP_LOOKUP, 2'(i), probe_request[i]);
     end
@@ -2616,7 +2746,7 @@ module sfm_lane_tb;
     if (vrd_held_resets < 2) begin
       fail($sformatf("%0d resets came while vrd_data held a verdict, so its reset was not seen", vrd_held_resets));
     end
-    $display("vrd_data: %0d cycles held the last verdict, %0d read 0 after a reset, %0d resets held a verdict",
+    $display("vrd_data: %0d cycles held the last second beat, %0d read 0 after a reset, %0d resets held a verdict",
              vrd_hold_checks, vrd_zero_checks, vrd_held_resets);
     // a fault in an index bit shows only if the requests carry it both high and low
     $display("mode requests: %0d checked bit for bit against the model", mode_checks);
@@ -2634,6 +2764,11 @@ module sfm_lane_tb;
         sweep_waits == 0 || halved_words == 0 || noise_responses == 0 || late_deliveries == 0 ||
         coinciding_responses == 0) begin
       fail("a bank or response case never came up");
+    end
+    $display("two-beat links: %0d requests and %0d verdicts rebuilt and checked beat by beat, %0d verdicts a cycle late behind the one before",
+             request_beat_checks, verdict_beat_checks, spaced_verdicts);
+    if (request_beat_checks == 0 || verdict_beat_checks == 0) begin
+      fail("no request or verdict rebuilt from its beats");
     end
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -343,7 +343,7 @@ module sfm_top_units_tb;
 
   // verdict buffer
   logic        lane_valid;
-  logic [71:0] lane_data;
+  logic [35:0] lane_data;
   logic        vrd_credit;
   logic        vrd_valid;
   logic [71:0] vrd_data;
@@ -361,75 +361,190 @@ module sfm_top_units_tb;
     .vrd_ready  (vrd_ready)
   );
 
-  task automatic test_verdict();
-    int credits;
-    int sent;
-    int received;
-    logic [71:0] last_data;
-    bit last_valid;
+  function automatic logic [71:0] random_verdict();
+    return {8'($urandom), $urandom, $urandom};
+  endfunction
 
+  // A returned credit becomes usable credit_delay cycles after its pulse. A delay of 0 spends it in the
+  // cycle of the pulse, sooner than a registered lane could, to press the buffer hardest.
+  task automatic test_verdict();
+    logic [71:0] outstanding [$];
+    int          returning [$];
+    int          credits;
+    int          credit_delay;
+    int          sent;
+    int          received;
+    int          burst_sent;
+    int          latency_checked;
+    int          empty_send;
+    logic [71:0] empty_verdict;
+    logic [71:0] verdict;
+    logic [35:0] idle_data;
+    bit          second_beat;
+    bit          was_valid;
+    bit          was_ready;
+    bit          was_transfer;
+    logic [71:0] was_data;
+
+    outstanding.delete();
+    returning.delete();
     credits = 2;
     sent = 0;
     received = 0;
-    last_valid = 1'b0;
+    burst_sent = 0;
+    latency_checked = 0;
+    empty_send = -10;
+    empty_verdict = '0;
+    verdict = '0;
+    second_beat = 1'b0;
+    was_valid = 1'b0;
+    was_ready = 1'b0;
+    was_transfer = 1'b0;
+    was_data = '0;
     lane_valid = 1'b0;
     lane_data = '0;
     vrd_ready = 1'b0;
-    cycles(1);
+    cycles(2);
+    check(vrd_valid === 1'b0 && vrd_credit === 1'b0, "verdict buffer idle after reset");
 
-    for (int c = 0; c < 3000; c++) begin
+    for (int c = 0; c < 3300; c++) begin
       bit ready_now;
-      bit send_now;
+      bit want;
+      bit paced;
+      bit empty;
+      bit transfer;
+      bit hold_idle;
 
+      // phases
+      paced = 1'b0;
+      hold_idle = 1'b0;
       if (c < 400) begin
         ready_now = 1'b1;
+        want = 1'b1;
+        credit_delay = 0;
       end else if (c < 500) begin
         ready_now = 1'b0;
+        want = 1'b1;
+        credit_delay = 0;
       end else if (c < 1500) begin
         ready_now = ($urandom % 4) != 0;
+        want = ($urandom % 2) == 0;
+        credit_delay = $urandom % 4;
       end else if (c < 2500) begin
         ready_now = ($urandom % 4) == 0;
-      end else begin
+        want = ($urandom % 3) == 0;
+        credit_delay = $urandom % 7;
+        hold_idle = 1'b1;
+      end else if (c < 2540 || c >= 3240) begin
         ready_now = 1'b1;
-      end
-      vrd_ready = ready_now;
-
-      // held output and transfer check
-      if (last_valid && vrd_valid !== 1'b1) begin
-        check(1'b0, "verdict dropped before the transfer");
-      end
-      if (last_valid) begin
-        check(vrd_data === last_data, "verdict changed while stalled");
-      end
-      if (vrd_valid === 1'b1 && ready_now) begin
-        check(vrd_data === 72'(received), $sformatf("verdict %0d out of order, saw %0d", received, vrd_data));
-        received++;
-        last_valid = 1'b0;
+        want = 1'b0;
+        credit_delay = 0;
       end else begin
-        last_valid = vrd_valid;
-        last_data = vrd_data;
+        // a credit delay of 11 makes the round trip 14 cycles, the longest at which two credits carry a
+        // verdict every 7 cycles
+        ready_now = 1'b1;
+        paced = (c - 2540) % 7 == 0;
+        want = paced;
+        credit_delay = 11;
+        hold_idle = 1'b1;
       end
 
-      // lane side spends a credit for each verdict
+      // port outputs of this cycle
+      check(!$isunknown({vrd_valid, vrd_credit}), $sformatf("cycle %0d: unknown vrd_valid or vrd_credit", c));
+      check(vrd_credit === was_transfer, $sformatf("cycle %0d: vrd_credit %b after a cycle %s a transfer", c, vrd_credit,
+                                                   was_transfer ? "with" : "without"));
+      if (was_valid && !was_ready) begin
+        check(vrd_valid === 1'b1, $sformatf("cycle %0d: verdict withdrawn while stalled", c));
+        check(vrd_data === was_data,
+              $sformatf("cycle %0d: vrd_data went from %h to %h while stalled", c, was_data, vrd_data));
+      end
+      if (vrd_valid === 1'b1 && outstanding.size() == 0) begin
+        check(1'b0, $sformatf("cycle %0d: verdict %h at the port with none sent", c, vrd_data));
+      end
+
+      // sent to an empty buffer two cycles ago
+      if (c == empty_send + 1) begin
+        check(vrd_valid === 1'b0, $sformatf("cycle %0d: verdict at the port one cycle after lane_valid", c));
+      end
+      if (c == empty_send + 2) begin
+        check(vrd_valid === 1'b1 && vrd_data === empty_verdict,
+              $sformatf("cycle %0d: vrd_valid %b data %h two cycles after lane_valid, expected %h", c, vrd_valid,
+                        vrd_data, empty_verdict));
+        latency_checked++;
+      end
+
+      // credits back to the lane
       if (vrd_credit === 1'b1) begin
-        credits++;
+        returning.push_back(c + credit_delay);
       end
-      check(credits <= 2, "more than two verdict credits");
-      send_now = credits > 0 && (c < 1500 || ($urandom % 3) == 0) && c < 2900;
-      lane_valid = send_now;
-      lane_data = 72'(sent);
-      if (send_now) begin
-        sent++;
+      for (int i = returning.size() - 1; i >= 0; i--) begin
+        if (returning[i] <= c) begin
+          credits++;
+          returning.delete(i);
+        end
+      end
+      check(credits + returning.size() + outstanding.size() <= 2,
+            $sformatf("cycle %0d: %0d credits held, %0d returning, %0d verdicts out", c, credits, returning.size(),
+                      outstanding.size()));
+
+      // transfer at the port
+      empty = outstanding.size() == 0;
+      vrd_ready = ready_now;
+      transfer = vrd_valid === 1'b1 && ready_now;
+      if (transfer && outstanding.size() > 0) begin
+        logic [71:0] expected;
+        expected = outstanding.pop_front();
+        check(vrd_data === expected,
+              $sformatf("cycle %0d: verdict %0d is %h, expected %h", c, received, vrd_data, expected));
+        received++;
+      end
+
+      // lane side
+      if (paced && (second_beat || credits == 0)) begin
+        check(1'b0, $sformatf("cycle %0d: no credit for a verdict every 7 cycles with a 14-cycle round trip", c));
+      end
+      idle_data = hold_idle ? verdict[71:36] : 36'({$urandom, $urandom});
+      if (second_beat) begin
+        lane_valid = 1'b0;
+        lane_data = verdict[71:36];
+        second_beat = 1'b0;
+      end else if (want && credits > 0) begin
+        verdict = random_verdict();
+        lane_valid = 1'b1;
+        lane_data = verdict[35:0];
+        second_beat = 1'b1;
         credits--;
+        outstanding.push_back(verdict);
+        sent++;
+        if (c < 400) begin
+          burst_sent++;
+        end
+        if (empty) begin
+          empty_send = c;
+          empty_verdict = verdict;
+        end
+      end else begin
+        lane_valid = 1'b0;
+        lane_data = idle_data;
       end
+
+      was_valid = vrd_valid === 1'b1;
+      was_ready = ready_now;
+      was_data = vrd_data;
+      was_transfer = transfer;
       cycles(1);
     end
+
     lane_valid = 1'b0;
     vrd_ready = 1'b1;
-    cycles(10);
-    $display("verdicts sent %0d received %0d", sent, received);
-    check(received == sent, $sformatf("verdicts sent %0d received %0d", sent, received));
-    check(sent > 1200, $sformatf("verdict throughput too low, %0d sent", sent));
+    cycles(4);
+    check(vrd_valid === 1'b0 && vrd_credit === 1'b0, "verdict buffer idle at the end");
+    $display("verdicts sent %0d received %0d, %0d in the first 400 cycles, %0d sent to an empty buffer", sent, received,
+             burst_sent, latency_checked);
+    check(received == sent && outstanding.size() == 0, $sformatf("verdicts sent %0d received %0d", sent, received));
+    check(credits == 2 && returning.size() == 0, $sformatf("lane ends with %0d credits", credits));
+    check(burst_sent >= 150, $sformatf("only %0d verdicts in 400 cycles with the port always ready", burst_sent));
+    check(latency_checked >= 100, $sformatf("only %0d verdicts sent to an empty buffer", latency_checked));
   endtask
 
   // register port with its core
