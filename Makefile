@@ -99,7 +99,7 @@ congestion-bands-%:
 grt-probe: platform
 	PROBE_DB=$(DB) PROBE_DETACH="$(DETACH)" PROBE_DETACH_UNITS="$(DETACH_UNITS)" PROBE_ITERATIONS=$(or $(ITERATIONS),0) PROBE_REPORT=$(or $(REPORT),build/flow/balaka_sfm/grt_probe.rpt) \
 	FASTROUTE_TCL=$(PLATFORM_COPY)/rules/fastroute_top.tcl PRE_GLOBAL_ROUTE_TCL=flow/balaka_sfm/global_route.tcl \
-	LANE_LEF=$(or $(LANE_LEF),$(LANE_ABSTRACT)/sfm_lane.lef) PROBE_LANE_LINES=$(LANE_LINES) ALLOW_CONGESTION=0 PLATFORM_DIR=$(PLATFORM_COPY) \
+	LANE_LEF=$(or $(LANE_LEF),$(LANE_ABSTRACT)/sfm_lane.lef) PROBE_LANE_LINES=$(LANE_LINES) LANE_M6_ADJUSTMENT=$(LANE_M6) ALLOW_CONGESTION=0 PLATFORM_DIR=$(PLATFORM_COPY) \
 	$(OPENROAD) flow/global_route_probe.tcl
 
 # CI: the partition through global placement, then its checks
