@@ -5,7 +5,7 @@ Balaka-SFM is the SYN-flood mitigation engine of an 8x100GbE SmartNIC. For every
 eight ports it decides whether the packet is forwarded to the host stack, answered with a SYN cookie,
 accepted as a validated cookie ACK or dropped. The design is built in ASAP7 for a 943 ps clock (1.06 GHz) as
 eight copies of one hardened partition, ``sfm_lane`` (instances ``u_lane0`` to ``u_lane7``), and a top,
-``balaka_sfm``. It was planned at about 215,000 cells and comes to about 306,100 cells and 32 SRAM macros
+``balaka_sfm``. It was planned at about 215,000 cells and comes to about 308,800 cells and 32 SRAM macros
 in synthesis.
 
 Each lane serves one port. It classifies the record, computes SipHash-2-4 cookies under the current and the
@@ -764,7 +764,7 @@ for size. The lane was synthesized before the mode request queue was added, whic
    * - ``sfm_lane``
      - about 25,000
      - 32,561 (6,313 flops, 49 clock gates, 5,710 um2 with the macros); 36,931 with the arbiter, the
-       capture buffer and their input registers (lane-xb5)
+       capture buffer and their input registers (lane-xb5); 37,190 with the two-beat links (lane-xb7)
    * - arbiters with delay lines, capture buffers
      - 8,000
      - 8 of 3,349 (516 flops each), 8 of 588; now in each lane, 2,588 and 576 (lane-xb2)
@@ -778,10 +778,11 @@ for size. The lane was synthesized before the mode request queue was added, whic
    * - ``balaka_sfm`` own logic
      - about 15,000
      - 39,930 (7,093 flops, 140 clock gates, 6,519 um2); 10,660 without the arbiters and capture buffers
-       (top-x1)
+       (top-x1); 11,308 with the two-beat links (top-x5)
    * - design
      - about 215,000 and 32 macros
-     - about 8 x 32,600 + 39,900 = 300,700 and 32 macros; 8 x 36,931 + 10,660 = 306,108 (lane-xb5, top-x3)
+     - about 8 x 32,600 + 39,900 = 300,700 and 32 macros; 8 x 36,931 + 10,660 = 306,108 (lane-xb5, top-x3);
+       8 x 37,190 + 11,308 = 308,828 (lane-xb7, top-x5)
 
 Most of the excess is in the bank's mode table, 512 flops with their write decode and read multiplexer, and
 in the arbiters. The first arbiters compared all 36 pairs of their pending slots side by side, at 3,376
@@ -820,7 +821,8 @@ Known weaknesses
 * Two buckets that share one bank and mode index share one queue entry. This case has no test of its own.
 * The eight arbiters come to about 20,700 cells with the registered picked index, nearly three times the
   8,000 planned for the arbiters, delay lines and capture buffers together.
-* The design is about 306,100 cells against the planned 215,000.
-* Every lane's request bus reaches the request pins of all eight partitions, and the top's global route
-  overflows with the request pins on the east edge or on the south edge (runs top-x3 and top-x4). The
-  request buses must become narrower before the top can route in 12 um channels.
+* The design is about 308,800 cells against the planned 215,000.
+* Every lane's request bus reaches the request pins of all eight partitions. With requests and verdicts in
+  two beats the top's global route still overflows (run top-x5: 18,140 after ten extra iterations against
+  20,144 on top-x3), in the north channel where the controllers stand together, in the west channel where
+  the verdict buffers stand, and on the reserved M6 tracks over the partitions.
