@@ -44,6 +44,38 @@ Layout
      - 11,308 cells of the top's own logic; after the tree and repair setup misses by 516.2 ps on 1,183
        endpoints, the worst again the key bus to lane 7 (``u_lane7/key_word[6]``), with 3,681 hold cells
 
+The partition of lane-xb7 routed to GDS with 0 router violations (about 110 minutes on 8 threads, the
+most of it in detailed routing), in a die of 106.704 x 132.300 um (core 104.54 x 130.14 um at 53.8% with
+padding), and the flow's final report reads setup +7.70 ps. A whole run of the sign-off command on its
+final database (``signoff run signoff/sfm_lane.toml -D variant=xb7 -j 8``, files of a87d4c1) ends in
+SIGNOFF PASS with 28 checks passed and the record's 15 items within their bounds:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+   figures: bench_record_interval_cycles=7 synth_cells=37186 die_area_um2=14117 core_area_um2=13605
+   cell_area_um2=6533.8 wire_length_um=2.4029e+05 power_mw=43.416 period_ns=0.943
+   setup_slack_ns=0.007152 hold_slack_ns=0.00515 timed_endpoints=31128 exceptions=1 excepted_endpoints=0
+   SIGNOFF PASS sfm_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Setup is +7.2 ps in func at SS (``rst_n`` to the record input's ready flop), hold +5.2 ps at FF and
++10.4 ps at SS, the port registers lie at most 21.5 ps off their mean arrival (limit 47.15 ps), clock slew
+is at most 31.2 ps, the static drop 0.335% on each rail (limit 0.5%), and the deck ran clean on 36 of the
+die's 154 windows. Lines and branches are covered in full; mutants are caught at 93.3% of all and 100% of
+control by the top's bench alone.
+
+The project's scripts on the same database: the floorplan check passes (four chains of 1,878, 1,878, 1,878
+and 1,879 flops, 7,513 scan flops), the clock report reads skew 40.4 ps and insertion 311.9 ps at SS and
+29.4 ps and 185.9 ps at FF (limits 80 ps and 600 ps), and the scan shift passes through the four chains.
+The rule report finds padding 0 and reserved M6 0 violations, but 24 of 406 non-leaf clock nets with more than the 2 um of pin access, up to
+4.3 um on M3 or M4 (16 on lane-xb5), so the rule check fails and the partition is not signed off by the
+project's rules.
+
 Global routing of top-x5 after the tree:
 
 .. list-table::

@@ -492,6 +492,17 @@ an estimate in that respect.
      - 0 router violations
      - 36,931 cells in synthesis, core 104.11 x 129.6 um at 54.0% with padding
      - balaka_sfm_eleventh_pass.rst
+   * - lane-xb7
+     - ``sfm_lane``
+     - synthesis at 9f69a89 (requests and verdicts in two beats) to GDS, 8 threads
+     - +0.8 after the tree and repair; +7.7 at the final report
+     - 0
+     - met at the 10 ps margin after the tree
+     - routed
+     - 0 router violations; whole sign-off run SIGNOFF PASS (setup +7.2 ps, hold +5.2 ps); rule report 24
+       non-leaf clock nets below M5
+     - 37,190 cells in synthesis, core 104.54 x 130.14 um at 53.8% with padding
+     - balaka_sfm_twelfth_pass.rst
    * - top-x1
      - ``balaka_sfm``
      - synthesis at 1d9912d (10,660 cells of its own) on lane-xb1's placement views, stopped in global
@@ -536,3 +547,15 @@ an estimate in that respect.
      - not routed
      - 3,700 buffers in 1,238 nets after placement
      - balaka_sfm_eleventh_pass.rst
+   * - top-x5
+     - ``balaka_sfm``
+     - synthesis at e74f078 on lane-xb7's tree views, the south row's verdict pins spread up the west edge,
+       through the tree, 4 threads; the flow's global route stopped at its eleventh extra iteration
+     - -516.2 after the tree and repair (``u_lane7/key_word[6]``, 1,183 endpoints)
+     - -142,295 after the tree and repair
+     - +15.0 with 3,681 hold cells
+     - 346,636 (probe, no extra iterations; M4 180,618), 270,529 with the M6 adjustment over the partitions
+       taken off; 18,140 in the flow's report after ten extra iterations
+     - not routed
+     - 3,367 buffers in 1,124 nets after placement
+     - balaka_sfm_twelfth_pass.rst
