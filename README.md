@@ -9,7 +9,7 @@ crossbars, the controllers, the key store and the register port.
 
 ![sfm_lane routed](doc/images/sfm_lane_route.png)
 
-`sfm_lane` routed to GDS (run lane-xb5, 106.272 x 131.76 um die, 0 router violations): the four macros
+`sfm_lane` routed to GDS (run lane-xb7, 106.704 x 132.300 um die, 0 router violations, RTL of 9f69a89): the four macros
 along the north edge, the bank (pink) below and between them, the three SipHash engines (orange, green,
 red), the bank's arbiter (brown) beside the request pins on the east edge with the crossbar input
 registers (purple), the capture buffer (grey) and the port units along the south pin edge, one colour for
@@ -23,56 +23,72 @@ and M7 (blue) wires over them, and the router's markers (white) over the west la
 route has 1,276,480 violations. Made by `make route-picture-balaka_sfm VARIANT=g16` from the flow's final
 report image.
 
-The design is not signed off. The partition is routed with its own balanced clock tree and its sign-off run
-ends in SIGNOFF PASS, but the project's rule report still finds non-leaf clock nets with short stretches on
-lower layers. The top does not route clean: its first routed database, GDS and sign-off run come from a
-detailed route with over a million violations (see Status).
+The design is not signed off. The partition is routed with its own balanced clock tree and its whole
+sign-off run at the present RTL ends in SIGNOFF PASS (lane-xb7), but the project's rule report still finds
+non-leaf clock nets with short stretches on lower layers. The top does not route: at the present RTL its
+global route after the tree still overflows (top-x5), and its only routed database, GDS and sign-off run
+come from a detailed route of an earlier RTL with over a million violations (top-g16; see Status).
 
 ## Targets and results
 
 Each figure names the run that made it (records in `runs/`) and the commit of the RTL and scripts. The
-partition's RTL is that of 129473d in every run. The top's runs before top-g5 have the RTL of 129473d or,
-from top-t6 on, the arbiters of 111d910; top-g5 to top-g9 follow the RTL changes of the fourth pass, and top-g10 and
-top-g11 have the RTL of 622e2f6, and top-g16 that of 121fc78, where the timers and the threshold window
-count down.
+present RTL is that of 9f69a89 (requests and verdicts in two beats), with the top's synthesis file list of
+e74f078: lane-xb7 and top-x5 are built from it, and the function runs at a87d4c1 run it. Rows that name
+top-g16 come from the RTL of 121fc78, before the arbiters and capture buffers moved into the partitions,
+and rows that name top-g11r or top-g11 from that of 622e2f6.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| record interval, single-destination flood, worst lane | at most 7.0 cycles | 7.000 | sign-off function runs (`test=workload`) of both levels at 3e5efac |
-| lookup, lane request register to minimum back in the lane | at most 11 cycles | 9 cycles without contention (7 before the arbiters and capture buffers moved into the lanes with their input registers) | specification and benches at 3e5efac |
-| verdict latency | constant | 39 cycles port to port, every uncontended record | bench runs `test=banks` and `test=mixed` at 3e5efac |
-| setup, `sfm_lane`, 943 ps, every mode and corner (sign-off) | at least 0 | +6.2 ps (func, SS) | lane-bal4 with its ECO (eco_moves_bal4), f9e6d82 |
-| hold, `sfm_lane` (sign-off) | at least 0 | +6.0 ps (FF) | eco_moves_bal4, f9e6d82 |
-| slew, capacitance, fanout, `sfm_lane` (sign-off) | Liberty's limits | met | eco_moves_bal4, f9e6d82 |
-| clock skew in a partition (own script, SS and FF) | at most 80 ps | 48.6 ps, 31.5 ps | eco_moves_bal4, f9e6d82 |
-| clock insertion, partition (own script, SS and FF) | at most 600 ps | 324.0 ps, 189.6 ps | eco_moves_bal4, f9e6d82 |
-| port registers off the mean arrival (sign-off) | at most 47.2 ps | 22.7 ps (SS) | eco_moves_bal4, f9e6d82 |
-| static drop, partition share (sign-off) | at most 0.5% | 0.334% | eco_moves_bal4, f9e6d82 |
-| DRC and LVS, partition (sign-off) | clean | 0 judged deck markers on 36 of 143 windows (25,289 in 14 rules that stock blocks break too); every pin on its net | eco_moves_bal4, f9e6d82 |
-| manufacturability rules, partition (own rule report) | 0 violations of each | padding 0, reserved M6 0, non-leaf clock layers 3 (2.04 to 2.83 um on M4; 6 on eco_bal4), not met | eco_moves_bal4, f9e6d82 |
-| SLVT share | at most 28% of cells | 12.0% (`sfm_lane`, routed) | eco_moves_bal4, f9e6d82 |
-| partition utilization | 54% | 54.2% placed with padding; 58.6% routed | lane-place-1, lane-bal4 |
+| record interval, single-destination flood, worst lane | at most 7.0 cycles | 7.000 | sign-off function runs (`test=workload`) of the top at a87d4c1 and of the partition in lane-xb7's whole run |
+| lookup, lane request register to minimum back in the lane | at most 11 cycles | 10 cycles without contention (9 with one-beat requests at 3e5efac) | specification and the lane's bench at d11b728 |
+| verdict latency | constant | 41 cycles port to port, every uncontended record (39 with one-beat verdicts at 3e5efac) | top bench runs `test=banks` and `test=mixed` at d11b728, function run at a87d4c1 |
+| setup, `sfm_lane`, 943 ps, every mode and corner (sign-off) | at least 0 | +7.2 ps (func, SS) | lane-xb7, whole sign-off run with the files of a87d4c1 |
+| hold, `sfm_lane` (sign-off) | at least 0 | +5.2 ps (FF) | lane-xb7, a87d4c1 |
+| slew, capacitance, fanout, `sfm_lane` (sign-off) | Liberty's limits | met | lane-xb7, a87d4c1 |
+| clock skew in a partition (own script, SS and FF) | at most 80 ps | 40.4 ps, 29.4 ps | lane-xb7, a87d4c1 |
+| clock insertion, partition (own script, SS and FF) | at most 600 ps | 311.9 ps, 185.9 ps | lane-xb7, a87d4c1 |
+| port registers off the mean arrival (sign-off) | at most 47.2 ps | 21.5 ps (SS) | lane-xb7, a87d4c1 |
+| static drop, partition share (sign-off) | at most 0.5% | 0.335% | lane-xb7, a87d4c1 |
+| DRC and LVS, partition (sign-off) | clean | 0 judged deck markers on 36 of 154 windows (26,062 in 14 rules that stock blocks break too); every pin on its net | lane-xb7, a87d4c1 |
+| manufacturability rules, partition (own rule report) | 0 violations of each | padding 0, reserved M6 0, non-leaf clock layers 24 of 406 nets (up to 4.3 um on M3 or M4; 16 on lane-xb5, 3 on eco_moves_bal4 at an earlier RTL), not met | lane-xb7, a87d4c1 |
+| SLVT share | at most 28% of cells | 12.4% (`sfm_lane`, routed) | lane-xb7, a87d4c1 |
+| partition utilization | 54% | 53.8% placed with padding; 59.4% routed with padding | lane-xb7, 9f69a89 |
 | setup, `balaka_sfm` (sign-off, on a route with 1,276,480 violations) | at least 0 | -629.3 ps in func at SS in bank 4's arbiter loop (1,326 endpoints), shift mode met; flat timing -629.3 ps, TNS -281.3 ns; top-g11r at the old RTL -491.6 ps in the window comparison and -931.4 ps in shift, not met | top-g16 at 121fc78, SDC of bd6bb78; top-g11r, 622e2f6 |
 | hold, `balaka_sfm` (sign-off, same route) | at least 0 | -7.8 ps at SS, -27.1 ps at FF (243 endpoints, `rec5_data` into lane 5); flat timing -45.1 ps at FF (503 endpoints), not met | top-g16, 121fc78 |
-| setup, `balaka_sfm` (flow's timer, after the tree and repair) | at least 0 | -238.0 ps on `u_reg_core/read_data[8]`, TNS -7.4 ns on 1,639 endpoints (-303.9 ps and -47.6 ns on top-g2; -469.4 ps and -249.0 ns on top-g10 with the arbiters fenced; -283.4 ps and -25.3 ns on top-g11; -418.1 ps and -108.2 ns on top-g16, whose arbiters the placer stretched further), not met | top-g8, RTL d6fa7e3, scripts f10a31d; top-g10 and top-g11, 622e2f6; top-g16, 121fc78 |
-| hold, `balaka_sfm` (flow's timer, after hold repair) | at least 0 | +15.0 ps at the 15 ps margin with 4,361 hold cells (11,031 buffers and -28.2 ps on top-g2; 3,702 cells on top-g10, 4,361 on top-g11) | top-g8, RTL d6fa7e3, scripts f10a31d; top-g10, top-g11 |
-| routing, `balaka_sfm` | no overflow, 0 router violations | 1,276,480 router violations after the first iteration of detailed routing on top-g16 at the present RTL (510,802 of global-route overflow, sign-off fails 45 of 49 routing rule items) and 1,150,962 on top-g11r, whose sign-off fails 44 of 48 routing rule items; 467,422 of global-route overflow after the tree, horizontal on M2, M4 and M6, with the arbiters in the vertical channels, and 1,146,221 router violations after the first iteration of detailed routing (558,797 on top-g2 with the flow's model of the lanes' reserved M6 and free M7; 1,003,191 on top-t6 before it; 637,909 on top-g8, vertical in the west channel; 1,611,292 on top-g10 with the arbiters fenced under their lanes; with the crossbar pins on the partition's north edge 453,087 to 606,125 and with the north row mirrored about the y axis 461,838 at placement, against 409,126 for top-g11's placement; with responses timed from the credit pulses and packed verdicts 467,120 against 464,106 for the same placement settings, top-g15 and top-g11s), not met | top-g16, 121fc78; top-g11r and top-g11, 622e2f6, scripts 9c5f8e9; top-g15, ec44e50; top-g2, ee2cbe7; top-g8, d6fa7e3; top-g10, 622e2f6; top-g12 to top-g14, a2cacdb to 006b1f6 |
+| setup, `balaka_sfm` (flow's timer, after the tree and repair) | at least 0 | -516.2 ps on the key bus to lane 7 (`u_lane7/key_word[6]`), TNS -142.3 ns on 1,183 endpoints, at the present RTL; -238.0 ps on `u_reg_core/read_data[8]`, TNS -7.4 ns on 1,639 endpoints (-303.9 ps and -47.6 ns on top-g2; -469.4 ps and -249.0 ns on top-g10 with the arbiters fenced; -283.4 ps and -25.3 ns on top-g11; -418.1 ps and -108.2 ns on top-g16, whose arbiters the placer stretched further), not met | top-x5, e74f078; top-g8, RTL d6fa7e3, scripts f10a31d; top-g10 and top-g11, 622e2f6; top-g16, 121fc78 |
+| hold, `balaka_sfm` (flow's timer, after hold repair) | at least 0 | +15.0 ps at the 15 ps margin with 3,681 hold cells at the present RTL (top-x5); with 4,361 hold cells on top-g8 (11,031 buffers and -28.2 ps on top-g2; 3,702 cells on top-g10, 4,361 on top-g11) | top-x5, e74f078; top-g8, RTL d6fa7e3, scripts f10a31d; top-g10, top-g11 |
+| routing, `balaka_sfm` | no overflow, 0 router violations | at the present RTL the global route after the tree overflows by 346,636 with no extra iterations and by 18,140 on 12,092 gcells after ten (top-x5; 621,942 and 20,144 on top-x3 with one-beat links); 1,276,480 router violations after the first iteration of detailed routing on top-g16 at the present RTL (510,802 of global-route overflow, sign-off fails 45 of 49 routing rule items) and 1,150,962 on top-g11r, whose sign-off fails 44 of 48 routing rule items; 467,422 of global-route overflow after the tree, horizontal on M2, M4 and M6, with the arbiters in the vertical channels, and 1,146,221 router violations after the first iteration of detailed routing (558,797 on top-g2 with the flow's model of the lanes' reserved M6 and free M7; 1,003,191 on top-t6 before it; 637,909 on top-g8, vertical in the west channel; 1,611,292 on top-g10 with the arbiters fenced under their lanes; with the crossbar pins on the partition's north edge 453,087 to 606,125 and with the north row mirrored about the y axis 461,838 at placement, against 409,126 for top-g11's placement; with responses timed from the credit pulses and packed verdicts 467,120 against 464,106 for the same placement settings, top-g15 and top-g11s), not met | top-x5, e74f078; top-x3, 4253aaf; top-g16, 121fc78; top-g11r and top-g11, 622e2f6, scripts 9c5f8e9; top-g15, ec44e50; top-g2, ee2cbe7; top-g8, d6fa7e3; top-g10, 622e2f6; top-g12 to top-g14, a2cacdb to 006b1f6 |
 | DRC and LVS, top (sign-off) | clean | 73,088 judged deck markers in 30 rules on 331 of 1,653 windows; 911 shorts between nets in the trace of the GDS (top-g11r: 66,514 and 949), not met | top-g16, 121fc78 |
 | clock insertion and skew across the hierarchy (own script, flat) | 600 ps, 100 ps | insertion 700.7 ps and skew 185.1 ps at SS, skew 179.6 ps at FF (top-g11r 689.5, 195.9 and 155.3 ps), not met | top-g16, 121fc78 |
 | port registers off the mean arrival, top (sign-off) | at most 47.15 ps | 48.6 ps at TT and 50.6 ps at FF, 16 of 606 (top-g11r 59.2 ps at SS, 299 of 603); clock slew 100.7 ps at TT against 60 ps, not met | top-g16, 121fc78 |
 | static drop, top share (sign-off) | at most 1.5% | VDD 2.081%, VSS 3.850% (top-g11r 2.743% and 4.961%; early analysis VDD 3.50%, VSS 3.87%), not met | top-g16, 121fc78; top-place-1, 7f888d7 |
 | manufacturability rules, top (own rule report) | 0 violations of each | padding 0, reserved M7 1, non-leaf clock layers 37 (arbiters' slot clocks on M3; 29 on top-g11r), not met | top-g16, 121fc78 |
-| outline | 2:1 L | 598.752 x 298.62 um, 2.0051:1, packet buffer corner blocked | top-x3 floorplan at 4253aaf |
-| top channels | at most 12 um | 11.232 to 11.968 um as built | top-x3 floorplan at 4253aaf |
-| coverage (sign-off) | 90% of lines and branches | partition 100% and 100%; top 100% and 99.479% | function runs of both levels at 3e5efac |
-| mutants caught (sign-off) | the command's bars (85% of all, 70% of control) | partition 30 of 30 and 20 of 20 (93.3% of all by the top's bench alone); top 30 of 30 and 19 of 20, one survivor listed below | function runs of both levels at 3e5efac |
-| scan shift through every chain (own script) | every bit | partition 4 chains, 6,313 flops; top and lanes 36 chains, 58,192 flops (final netlist of the top) | eco_moves_bal4; top-g16, 121fc78 |
-| cells | about 215,000 | about 306,100 (8 x 36,931 + 10,660), not met | lane-xb5 and top-x3 (synthesis) at 4253aaf |
+| outline | 2:1 L | 602.640 x 299.160 um, 2.0144:1, packet buffer corner blocked | top-x5 floorplan at e74f078 |
+| top channels | at most 12 um | 11.060 to 11.968 um as built | top-x5 floorplan at e74f078 |
+| coverage (sign-off) | 90% of lines and branches | partition 100% and 100%; top 100% and 99.494% (the saturation of the threshold controller's 32-bit cookie and completion totals is never reached) | lane-xb7's whole run and the top's function run at a87d4c1 |
+| mutants caught (sign-off) | the command's bars (85% of all, 70% of control) | partition 30 of 30 and 20 of 20 (93.3% of all by the top's bench alone); top 30 of 30 and 20 of 20 | lane-xb7's whole run and the top's function run at a87d4c1 |
+| scan shift through every chain (own script) | every bit | partition 4 chains, 7,513 flops (lane-xb7); top and lanes 36 chains, 58,192 flops (final netlist of the top) | lane-xb7; top-g16, 121fc78 |
+| cells | about 215,000 | about 308,800 (8 x 37,190 + 11,308), not met | lane-xb7 and top-x5 (synthesis) at 9f69a89 |
 | SipHash engines | 3 or 4, nearer 215,000 | 3 | first synthesis |
 
 ## Status
 
-Signed off: nothing. In the eleventh pass (`runs/balaka_sfm_eleventh_pass.rst`) each bank's arbiter moved
+Signed off: nothing. In the twelfth pass (`runs/balaka_sfm_twelfth_pass.rst`) requests and verdicts cross
+between the lanes and the top in two beats (9f69a89, design review R29 to R33): 21 request wires a
+requester and 36 verdict wires a lane, so a partition has 198 request pins against 381, the lookup takes
+10 cycles of its 11 and the verdict 41. The benches were brought to the two-beat links and each was seen to
+fail on a bad input (d11b728), and the top's function run at a87d4c1 passes its ten bench runs with
+coverage of 100% of lines and 99.494% of branches and every mutant caught. The partition at this RTL,
+lane-xb7 (37,190 cells), routed with 0 violations, and a whole run of the sign-off command on it ends in
+SIGNOFF PASS (setup +7.2 ps, hold +5.2 ps, drop 0.335%); the project's clock report, floorplan check and
+scan shift pass on it, and its rule report finds 24 non-leaf clock nets with stretches below M5. The top on
+its views (top-x5, 11,308 cells of its own) halves the first global route (346,636 against 621,942 on
+top-x3), but after ten extra iterations 18,140 remains (20,144 on top-x3), in the north channel where the
+threshold controller and the timers stand together, in the west channel beside the verdict buffers, and
+on the reserved M6 tracks over the partitions; after the tree its setup misses by 516.2 ps on the key bus
+to lane 7.
+
+In the eleventh pass (`runs/balaka_sfm_eleventh_pass.rst`) each bank's arbiter moved
 into the partition that holds the bank and each lane's capture buffer into the lane, with a register on
 every crossbar input of the partition (design review R20 to R28). The top's own logic fell from 36,198 to
 10,660 cells, the lookup takes 9 cycles of its 11 and the verdict 39, and both levels' function checks
@@ -215,7 +231,8 @@ top-g16 then passes.
 Not run at the top: a clean detailed route. The open items stand in `signoff/pending`, and the runs of the
 review's faults R1 to R12 in `runs/design_review_runs.rst`.
 
-Surviving mutants: at 3e5efac the top's function run (30 of 30 and 19 of 20 caught) leaves the reset term
+Surviving mutants: at a87d4c1 the top's function run catches 30 of 30 and 20 of 20, and the partition's
+bench catches every mutant of lane-xb7's run (the top's bench alone 28 of 30). At 3e5efac the top's function run (30 of 30 and 19 of 20 caught) leaves the reset term
 of a context queue entry's record gate in lane 5, whose flops take no reset and are always written before
 they are read, so that no port can show it. Before the arbiters moved into the lanes, the top's survivor was
 the reset of the arbiters' response mask pipeline, which no legal reset can show, because `rst_n` must
@@ -235,9 +252,9 @@ cycles and the odd ports' records taken out, 147,009 remain. No change within th
 routes the top, and the next step is a change of the plan with its own review.
 
 RTL freeze is not declared. The reset stages that the fourth pass called for are in (622e2f6) and the
-timers' comparisons that the ninth pass found (121fc78), but the top does not route at the present RTL,
-and the tenth pass shows that routing it needs a change of the architecture, which changes the RTL of both
-levels. The die outline in `doc/specification.rst` is derived
+timers' comparisons that the ninth pass found (121fc78), and the changes of the plan that the tenth pass
+called for (arbiters and capture buffers in the partitions, 4253aaf; two-beat links, 9f69a89), but the top
+still does not route at the present RTL. The die outline in `doc/specification.rst` is derived
 from the partition as built and stands as the limit.
 
 ## Use
