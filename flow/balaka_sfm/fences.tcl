@@ -184,12 +184,40 @@ dict for {fence value} $fences {
     set span_x [expr {max([tcl::mathfunc::max {*}$xs] - $min_x, 1)}]
     set min_y [tcl::mathfunc::min {*}$ys]
     set span_y [expr {max([tcl::mathfunc::max {*}$ys] - $min_y, 1)}]
+    # Along a spread fence's long side each member goes to the share of the length that the area
+    # of the members before it in that order gives, so that the units spread evenly over it.
+    set along {}
+    if {$fence in $::setup(spread_fences)} {
+      set axis [expr {($x1 - $x0) >= ($y1 - $y0) ? 0 : 1}]
+      set share_area 0.0
+      foreach item $share {
+        set master [[lindex $item 2] getMaster]
+        set share_area [expr {$share_area + double([$master getWidth]) * [$master getHeight]}]
+      }
+      set before 0.0
+      foreach item [lsort -integer -index $axis $share] {
+        set inst [lindex $item 2]
+        set master [$inst getMaster]
+        set cell [expr {double([$master getWidth]) * [$master getHeight]}]
+        dict set along $inst [expr {($before + $cell / 2) / $share_area}]
+        set before [expr {$before + $cell}]
+      }
+    }
     foreach item $share {
       lassign $item x y inst
       set width [[$inst getMaster] getWidth]
       set height [[$inst getMaster] getHeight]
-      set new_x [expr {$x0 + round(double($x - $min_x) / $span_x * ($x1 - $x0 - $width))}]
-      set new_y [expr {$y0 + round(double($y - $min_y) / $span_y * ($y1 - $y0 - $height))}]
+      set fraction_x [expr {double($x - $min_x) / $span_x}]
+      set fraction_y [expr {double($y - $min_y) / $span_y}]
+      if {[dict exists $along $inst]} {
+        if {$axis == 0} {
+          set fraction_x [dict get $along $inst]
+        } else {
+          set fraction_y [dict get $along $inst]
+        }
+      }
+      set new_x [expr {$x0 + round($fraction_x * ($x1 - $x0 - $width))}]
+      set new_y [expr {$y0 + round($fraction_y * ($y1 - $y0 - $height))}]
       $inst setLocation $new_x $new_y
     }
   }

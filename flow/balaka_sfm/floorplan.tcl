@@ -147,8 +147,24 @@ set spans [dict create \
   clock [list $row_top $row_bottom] \
   register [list $row_bottom [expr {$row_bottom + 40 * $units}]] \
   test [list [expr {$row_bottom + 50 * $units}] [$core yMax]]]
+# Within the verdict groups each port takes a span of its own, in proportion to its pins, from the
+# south up in the order of verdict_order. The pins are placed before any cell, so without spans
+# each port's pins spread over the whole group, and its buffer with them: after five extra
+# iterations of top-x5's global route 8,349 of the vertical overflow lay in the west channel
+# beside the south row, most of it on the verdict buffers' own nets and their port nets.
 dict for {group names} $west_groups {
   lassign [dict get $spans $group] y0 y1
-  set_io_pin_constraint -region "left:[microns $y0]-[microns $y1]" -pin_names $names
+  if {[dict exists $::setup(verdict_order) $group]} {
+    set y $y0
+    foreach port [dict get $::setup(verdict_order) $group] {
+      set port_names [lsearch -all -inline -glob $names "vrd${port}_*"]
+      set share [expr {($y1 - $y0) * [llength $port_names] / [llength $names]}]
+      set_io_pin_constraint -region "left:[microns $y]-[microns [expr {$y + $share}]]" -pin_names $port_names
+      puts "floorplan: [llength $port_names] verdict pins of port $port at y [microns $y] to [microns [expr {$y + $share}]] um"
+      set y [expr {$y + $share}]
+    }
+  } else {
+    set_io_pin_constraint -region "left:[microns $y0]-[microns $y1]" -pin_names $names
+  }
 }
 place_pins -hor_layers M6 -ver_layers M7 -min_distance 2 -min_distance_in_tracks

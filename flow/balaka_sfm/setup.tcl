@@ -19,6 +19,10 @@ set ::setup(slots) {
   u_lane6 {3 0} u_lane7 {4 0}
 }
 set ::setup(buffer_columns) {3 4}
+# Verdict ports on the west edge from the south up, in each group of rows: the south row's verdicts
+# reach the west channel along the south channel and the north row's along the middle channel, so
+# the ports of the furthest lanes stand nearest those channels.
+set ::setup(verdict_order) {south {7 6 4 2 0} north {1 3 5}}
 # the lane's VDD and VSS groups of M6 supply pins repeat every 2.56 um
 set ::setup(supply_period) 2.56
 # The units of lanes 6 and 7 would take the east 45 um of the middle channel under lane 5 and
@@ -30,6 +34,15 @@ set ::setup(corner_depth) 135.0
 # (DPL-0034), so the crossing is carried over the lanes' reserved M6 tracks instead, and the
 # units of banks and lanes 6 and 7 stand where global placement puts them.
 set ::setup(fences) {west register north lane0 lane1 lane2 lane3 lane4 lane5}
+# Fences whose members spread evenly along the fence's long side in their placed order. The
+# linear map kept global placement's clusters: after ten extra iterations of top-x5's global route,
+# 3,658 of the overflow lay in the north channel at x = 200 to 280 um, where the threshold
+# controller and the timers stood together in 23% of the fence, and 2,366 in the west channel at
+# y = 30 to 150 um beside the verdict buffers.
+set ::setup(spread_fences) {north west}
+if {[info exists ::env(SPREAD_FENCES)]} {
+  set ::setup(spread_fences) $::env(SPREAD_FENCES)
+}
 
 # scan: three chains in clk and one in reg_clk, numbered after the lanes' 32
 set ::setup(scan_enable) scan_en
