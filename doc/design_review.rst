@@ -296,3 +296,24 @@ verdicts into two beats, and R30 to R33 were found in the review of that change.
      - The specification counts two requests a record (4 link cycles in 5), and the interface manual gives
        38 cycles
      - the lane's bench with mode requests on every record; the event pulse cycle in the lane's bench
+   * - R34
+     - After ten extra iterations the top's global route (top-x5) still overflowed horizontally over the
+       partitions, in gcells of capacity 1 to 3 on M6. The partition's abstract blocked M6 on every track but
+       the reserved quarter, although the partition's own M6 is only its supply pin groups (15% of the
+       tracks) and 3,150 um of clock stretches, and the global router halves M6 again above a macro's M5
+       obstruction.
+     - high
+     - The partition's abstract blocks M6 only on its own wires. The top's flow reads the partition without
+       its M5 and M6 obstructions, closes M5 over the partition by a capacity adjustment, and lays the M5
+       obstruction and the M6 wires down as blockages for the detailed router. The reserved quarter stays
+       free in the partition, which the rule report checks.
+     - global route of the top with the new abstract (runs table); the top's detailed route and the sign-off
+       checks of routing, DRC and the trace of the GDS at the top
+   * - R35
+     - The top's verdict pins were placed before any cell, each port's pins spread over its whole group of
+       the west edge, and the verdict buffers with them: 8,349 of top-x5's vertical overflow after five
+       extra iterations lay in the west channel beside the south row, on the buffers' own nets.
+     - medium
+     - Each verdict port takes a span of its own on the west edge, the ports of the furthest lanes nearest
+       the channel that their verdicts arrive by
+     - global route of the top (runs table)

@@ -548,6 +548,11 @@ signal pins, scan flops included, has one free site on each side, where only fil
 through clock insertion, repair and ECO. The rule report on the final databases must show zero violations of
 each rule.
 
+The partition's abstract blocks M6 only where the partition has wires: its supply pins and the stretches
+of its clock nets (750 lines, 3,150 um in lane-xb7). The top may therefore route on the reserved quarter of
+M6 and on the tracks that the partition leaves free over it (design review R34). A change of the partition
+that adds M6 wires needs a new abstract and a new route of the top.
+
 The flow sets the padding with ``set_placement_padding`` before every stage that legalizes. The reserved M6
 tracks of the partition and M7 tracks of the top are left out of the track grid, the supply wires are placed
 clear of them, and the rule report checks every shape against a keep-out around each reserved track. Every

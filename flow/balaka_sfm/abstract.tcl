@@ -30,11 +30,16 @@ if {$corner ne "slow"} {
 
 # LEF
 #
-# The top routes its crossbars over the partition on the reserved M6 tracks, so M6 is blocked
-# only on the partition's own tracks.
+# The top routes its crossbars over the partition on M6. The partition keeps every fourth M6
+# track free, and its own M6 is only its supply pins and short stretches of its clock nets, so
+# M6 is blocked only where the partition has wires (design review R34).
 set lef_file [file join $out sfm_lane.lef]
 write_abstract_lef -bloat_occupied_layers $lef_file
-block_own_tracks $lef_file M6 M5
+block_own_shapes $lef_file M6
 
-# the top's flow reads the partition without its M6 lines and blocks them itself
-drop_lef_obstruction $lef_file [file join $out sfm_lane_flow.lef] M6
+# The top's flow reads the partition without its M5 and M6 obstructions and models them itself
+# (global_route.tcl, detail_route.tcl): above a macro's M5 obstruction the global router halves
+# M6 as well.
+set flow_lef [file join $out sfm_lane_flow.lef]
+drop_lef_obstruction $lef_file $flow_lef M6
+drop_lef_obstruction $flow_lef $flow_lef M5

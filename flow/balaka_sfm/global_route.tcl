@@ -1,19 +1,26 @@
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
-# The router already halves M6 above the partition's M5 obstruction, where it expects fat M5-M6
-# vias, so a further half leaves the quarter of the tracks that the partition reserves. A probe can
-# set LANE_M6_ADJUSTMENT to model a partition that leaves more of M6 to the top.
-set m6_adjustment 0.5
+# The flow reads the partition without its M5 and M6 obstructions (abstract.tcl). Above a
+# macro's M5 obstruction the router would halve M6 as well, though the partition leaves most of
+# M6 free (design review R34), so M5 is closed over the partition's M5 obstruction by a
+# capacity adjustment instead, and M6 keeps its tracks less the partition's supply pins, which the
+# flow's LEF holds. A probe can set LANE_M6_ADJUSTMENT to model a partition that keeps more of M6.
+set m6_adjustment 0.0
 if {[info exists ::env(LANE_M6_ADJUSTMENT)] && $::env(LANE_M6_ADJUSTMENT) ne ""} {
   set m6_adjustment $::env(LANE_M6_ADJUSTMENT)
 }
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
+set m5_rects [lef_obstructions $::env(LANE_LEF) M5]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::setup(lane)} continue
   set box [$inst getBBox]
   set area [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $units}}]
   set_global_routing_region_adjustment $area -layer M6 -adjustment $m6_adjustment
+  foreach rect $m5_rects {
+    set placed [placed_rect $inst {*}[lmap value $rect {expr {round($value * $units)}}]]
+    set_global_routing_region_adjustment [lmap value $placed {expr {double($value) / $units}}] -layer M5 -adjustment 1.0
+  }
 }
 
 # With ALLOW_CONGESTION=1 a pass that still overflows goes on to detailed routing, so that the

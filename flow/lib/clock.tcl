@@ -25,6 +25,9 @@ proc clock_root {inst} {
       error "clock: [$cell getName] in the clock of [$inst getName] is neither a buffer nor a clock gate"
     }
     set net [$input getNet]
+    if {$net eq "NULL"} {
+      error "clock: [$cell getName] ([[$cell getMaster] getName]) in the clock of [$inst getName] has no input net"
+    }
   }
   return [[lindex [$net getBTerms] 0] getName]
 }
@@ -35,6 +38,9 @@ proc register_clock_arrivals {} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match {*DFF*} [[$inst getMaster] getName]] && ![string match {SDF*} [[$inst getMaster] getName]]} {
       continue
+    }
+    if {[[$inst findITerm CLK] getNet] eq "NULL"} {
+      error "clock: [$inst getName] ([[$inst getMaster] getName]) has no clock net"
     }
     set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
     dict update arrivals [clock_root $inst] leaves {

@@ -106,6 +106,82 @@ proc block_own_tracks {lef_file layer_name below_name} {
   puts "abstract: $layer_name blocked on $count of the block's own tracks"
 }
 
+# In a LEF written with -bloat_occupied_layers, block a layer only where the block has shapes on
+# it: the routed segments of its signal and clock nets, each lengthened by the layer's width at
+# both ends for the via enclosures, merged along each track. Its supply pins on the layer stand in
+# the LEF as pins already. Every other track of the layer, the reserved ones among them, is left
+# to the level above.
+proc block_own_shapes {lef_file layer_name} {
+  set file [open $lef_file]
+  set lef [read $file]
+  close $file
+  set number {(-?[0-9.]+)}
+  if {![regsub "\n    LAYER $layer_name ;\n     RECT  $number $number $number $number ;\n" $lef "\n" lef]} {
+    error "abstract: the LEF has no single $layer_name obstruction"
+  }
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set units [$block getDbUnitsPerMicron]
+  set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+  set extend [$layer getWidth]
+  # segments by track: {low high} across the track, then {start end} along it
+  set tracks {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    foreach shape [wire_shapes $net] {
+      lassign $shape shape_layer x0 y0 x1 y1
+      if {$shape_layer ne $layer} continue
+      if {$horizontal} {
+        dict lappend tracks [list $y0 $y1] [list [expr {$x0 - $extend}] [expr {$x1 + $extend}]]
+      } else {
+        dict lappend tracks [list $x0 $x1] [list [expr {$y0 - $extend}] [expr {$y1 + $extend}]]
+      }
+    }
+  }
+  set die [$block getDieArea]
+  set lines "\n    LAYER $layer_name ;\n"
+  set count 0
+  set length 0
+  dict for {across spans} $tracks {
+    lassign $across low high
+    set merged {}
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span start end
+      if {[llength $merged] && $start <= [lindex $merged end 1]} {
+        lset merged end 1 [expr {max([lindex $merged end 1], $end)}]
+      } else {
+        lappend merged [list $start $end]
+      }
+    }
+    foreach span $merged {
+      lassign $span start end
+      if {$horizontal} {
+        set start [expr {max($start, [$die xMin])}]
+        set end [expr {min($end, [$die xMax])}]
+        set rect [list $start $low $end $high]
+      } else {
+        set start [expr {max($start, [$die yMin])}]
+        set end [expr {min($end, [$die yMax])}]
+        set rect [list $low $start $high $end]
+      }
+      append lines [format "     RECT  %.3f %.3f %.3f %.3f ;\n" {*}[lmap value $rect {expr {double($value) / $units}}]]
+      incr count
+      incr length [expr {$end - $start}]
+    }
+  }
+  if {!$count} {
+    set lines "\n"
+  }
+  # the obstruction block opens with the first LAYER line after OBS
+  if {![regsub "\n  OBS\n" $lef "\n  OBS$lines" lef]} {
+    error "abstract: the LEF has no OBS section"
+  }
+  set file [open $lef_file w]
+  puts -nonewline $file $lef
+  close $file
+  puts [format "abstract: %s blocked by %d lines of the block's own wires, %.1f um" $layer_name $count [expr {double($length) / $units}]]
+}
+
 # a master's rectangle where an instance places it, in database units
 proc placed_rect {inst x0 y0 x1 y1} {
   lassign [$inst getOrigin] x y
@@ -164,11 +240,20 @@ proc drop_lef_obstruction {lef_file out_file layer_name} {
 # under the top routing layer it blocks the top layer as well. The top's flow therefore reads
 # the partition without its M6 lines, gives the global router the reserved share of M6 as a
 # capacity adjustment, and lays the lines down as routing blockages for the detailed router.
-proc partition_track_blockages {master_name lef_file layer_name} {
+# A pullback (um) lifts the south edge of each rectangle that starts at the master's south edge,
+# so that pins there stay open to the detailed router.
+proc partition_track_blockages {master_name lef_file layer_name {pullback 0}} {
   set block [ord::get_db_block]
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set units [$block getDbUnitsPerMicron]
-  set rects [lef_obstructions $lef_file $layer_name]
+  set rects {}
+  foreach rect [lef_obstructions $lef_file $layer_name] {
+    lassign $rect x0 y0 x1 y1
+    if {$y0 == 0} {
+      set y0 $pullback
+    }
+    lappend rects [list $x0 $y0 $x1 $y1]
+  }
   set blockages {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $master_name} continue
