@@ -102,6 +102,16 @@ grt-probe: platform
 	LANE_LEF=$(or $(LANE_LEF),$(LANE_ABSTRACT)/sfm_lane.lef) PROBE_LANE_LINES=$(LANE_LINES) LANE_M6_ADJUSTMENT=$(LANE_M6) ALLOW_CONGESTION=0 PLATFORM_DIR=$(PLATFORM_COPY) \
 	$(OPENROAD) flow/global_route_probe.tcl
 
+# a saved top database (SRC, a variant's 4_cts.odb) read again with the partition's flow LEF of
+# LANE_ABSTRACT into the variant VARIANT, with the SDC beside it, for do-5_1_grt of that variant
+relef-%: platform
+	mkdir -p $(RESULTS) build/relef
+	RELEF_STEP=def RELEF_SRC=$(SRC) RELEF_DEF=build/relef/$(VARIANT).def $(OPENROAD) flow/balaka_sfm/relef.tcl
+	RELEF_STEP=db RELEF_DEF=build/relef/$(VARIANT).def RELEF_LANE_LEF=$(LANE_ABSTRACT)/sfm_lane_flow.lef \
+	RELEF_DST=$(RESULTS)/4_cts.odb PLATFORM_DIR=$(PLATFORM_COPY) $(OPENROAD) flow/balaka_sfm/relef.tcl
+	cp $(basename $(SRC)).sdc $(RESULTS)/4_cts.sdc
+	rm build/relef/$(VARIANT).def
+
 # CI: the partition through global placement, then its checks
 CI_DB = build/flow/sfm_lane/results/asap7/sfm_lane/$(VARIANT)/3_3_place_gp.odb
 
