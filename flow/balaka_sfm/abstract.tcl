@@ -41,5 +41,6 @@ block_own_shapes $lef_file M6
 # (global_route.tcl, detail_route.tcl): above a macro's M5 obstruction the global router halves
 # M6 as well.
 set flow_lef [file join $out sfm_lane_flow.lef]
-drop_lef_obstruction $lef_file $flow_lef M6
+# a placed partition has no M6 wires of its own, and so no M6 obstruction
+drop_lef_obstruction $lef_file $flow_lef M6 0
 drop_lef_obstruction $flow_lef $flow_lef M5

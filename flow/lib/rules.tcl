@@ -223,11 +223,11 @@ proc lef_obstructions {lef_file layer_name} {
 }
 
 # a LEF without the obstruction of one layer
-proc drop_lef_obstruction {lef_file out_file layer_name} {
+proc drop_lef_obstruction {lef_file out_file layer_name {required 1}} {
   set file [open $lef_file]
   set lef [read $file]
   close $file
-  if {![regsub "\n    LAYER $layer_name ;\n(     RECT \[^\n\]*\n)+" $lef "\n" lef]} {
+  if {![regsub "\n    LAYER $layer_name ;\n(     RECT \[^\n\]*\n)+" $lef "\n" lef] && $required} {
     error "no $layer_name obstruction in $lef_file"
   }
   set file [open $out_file w]
