@@ -559,3 +559,25 @@ an estimate in that respect.
      - not routed
      - 3,367 buffers in 1,124 nets after placement
      - balaka_sfm_twelfth_pass.rst
+   * - top-x7
+     - ``balaka_sfm``
+     - synthesis at 51127e4 (verdict ports on spans of their own, north and west fences spread) on lane-xb7's
+       routed views, through the tree, 4 threads; the flow's global route stopped after 25 extra iterations
+     - not read
+     - not read
+     - not read
+     - 13,648 after 5 extra iterations, 11,423 after 15, 11,881 after 25
+     - not routed
+     - vertical overflow 328 after 15 iterations against 4,445 on top-x5
+     - balaka_sfm_thirteenth_pass.rst
+   * - top-x10
+     - ``balaka_sfm``
+     - top-x7's tree database read again with the partition's flow LEF without M5 and M6 obstructions
+       (``make relef-balaka_sfm``), global route with M5 closed and M6 free over the partitions (ce02d64)
+     - not read
+     - not read
+     - not read
+     - 483 after 5 extra iterations, 273 after 10
+     - not routed
+     - top-x7's placement and tree
+     - balaka_sfm_thirteenth_pass.rst

@@ -26,7 +26,7 @@ report image.
 The design is not signed off. The partition is routed with its own balanced clock tree and its whole
 sign-off run at the present RTL ends in SIGNOFF PASS (lane-xb7), but the project's rule report still finds
 non-leaf clock nets with short stretches on lower layers. The top does not route: at the present RTL its
-global route after the tree still overflows (top-x5), and its only routed database, GDS and sign-off run
+global route after the tree still overflows (top-x10), and its only routed database, GDS and sign-off run
 come from a detailed route of an earlier RTL with over a million violations (top-g16; see Status).
 
 ## Targets and results
@@ -55,9 +55,9 @@ and rows that name top-g11r or top-g11 from that of 622e2f6.
 | partition utilization | 54% | 53.8% placed with padding; 59.4% routed with padding | lane-xb7, 9f69a89 |
 | setup, `balaka_sfm` (sign-off, on a route with 1,276,480 violations) | at least 0 | -629.3 ps in func at SS in bank 4's arbiter loop (1,326 endpoints), shift mode met; flat timing -629.3 ps, TNS -281.3 ns; top-g11r at the old RTL -491.6 ps in the window comparison and -931.4 ps in shift, not met | top-g16 at 121fc78, SDC of bd6bb78; top-g11r, 622e2f6 |
 | hold, `balaka_sfm` (sign-off, same route) | at least 0 | -7.8 ps at SS, -27.1 ps at FF (243 endpoints, `rec5_data` into lane 5); flat timing -45.1 ps at FF (503 endpoints), not met | top-g16, 121fc78 |
-| setup, `balaka_sfm` (flow's timer, after the tree and repair) | at least 0 | -516.2 ps on the key bus to lane 7 (`u_lane7/key_word[6]`), TNS -142.3 ns on 1,183 endpoints, at the present RTL; -238.0 ps on `u_reg_core/read_data[8]`, TNS -7.4 ns on 1,639 endpoints (-303.9 ps and -47.6 ns on top-g2; -469.4 ps and -249.0 ns on top-g10 with the arbiters fenced; -283.4 ps and -25.3 ns on top-g11; -418.1 ps and -108.2 ns on top-g16, whose arbiters the placer stretched further), not met | top-x5, e74f078; top-g8, RTL d6fa7e3, scripts f10a31d; top-g10 and top-g11, 622e2f6; top-g16, 121fc78 |
+| setup, `balaka_sfm` (flow's timer, after the tree and repair) | at least 0 | at the present RTL -516.2 ps on the key bus to lane 7 (`u_lane7/key_word[6]`), TNS -142.3 ns on 1,183 endpoints, on the partition's tree views, and on its routed views (project's timing report, placement parasitics) -478.4 ps on a scan input that the flow times with `scan_en` free, -175.7 ps from the register block's reset stage to the threshold controller, TNS -31.6 ns; -238.0 ps on `u_reg_core/read_data[8]`, TNS -7.4 ns on 1,639 endpoints (-303.9 ps and -47.6 ns on top-g2; -469.4 ps and -249.0 ns on top-g10 with the arbiters fenced; -283.4 ps and -25.3 ns on top-g11; -418.1 ps and -108.2 ns on top-g16, whose arbiters the placer stretched further), not met | top-x5, e74f078; top-g8, RTL d6fa7e3, scripts f10a31d; top-g10 and top-g11, 622e2f6; top-g16, 121fc78 |
 | hold, `balaka_sfm` (flow's timer, after hold repair) | at least 0 | +15.0 ps at the 15 ps margin with 3,681 hold cells at the present RTL (top-x5); with 4,361 hold cells on top-g8 (11,031 buffers and -28.2 ps on top-g2; 3,702 cells on top-g10, 4,361 on top-g11) | top-x5, e74f078; top-g8, RTL d6fa7e3, scripts f10a31d; top-g10, top-g11 |
-| routing, `balaka_sfm` | no overflow, 0 router violations | at the present RTL the global route after the tree overflows by 346,636 with no extra iterations and by 18,140 on 12,092 gcells after ten (top-x5; 621,942 and 20,144 on top-x3 with one-beat links); 1,276,480 router violations after the first iteration of detailed routing on top-g16 at the present RTL (510,802 of global-route overflow, sign-off fails 45 of 49 routing rule items) and 1,150,962 on top-g11r, whose sign-off fails 44 of 48 routing rule items; 467,422 of global-route overflow after the tree, horizontal on M2, M4 and M6, with the arbiters in the vertical channels, and 1,146,221 router violations after the first iteration of detailed routing (558,797 on top-g2 with the flow's model of the lanes' reserved M6 and free M7; 1,003,191 on top-t6 before it; 637,909 on top-g8, vertical in the west channel; 1,611,292 on top-g10 with the arbiters fenced under their lanes; with the crossbar pins on the partition's north edge 453,087 to 606,125 and with the north row mirrored about the y axis 461,838 at placement, against 409,126 for top-g11's placement; with responses timed from the credit pulses and packed verdicts 467,120 against 464,106 for the same placement settings, top-g15 and top-g11s), not met | top-x5, e74f078; top-x3, 4253aaf; top-g16, 121fc78; top-g11r and top-g11, 622e2f6, scripts 9c5f8e9; top-g15, ec44e50; top-g2, ee2cbe7; top-g8, d6fa7e3; top-g10, 622e2f6; top-g12 to top-g14, a2cacdb to 006b1f6 |
+| routing, `balaka_sfm` | no overflow, 0 router violations | at the present RTL the global route after the tree overflows by 273 on 242 gcells after ten extra iterations on the partition's real M6 (top-x10, top-x7's tree database; 11,881 after 25 on top-x7; 346,636 with no extra iterations and 18,140 after ten on top-x5; 621,942 and 20,144 on top-x3 with one-beat links); 1,276,480 router violations after the first iteration of detailed routing on top-g16 at the present RTL (510,802 of global-route overflow, sign-off fails 45 of 49 routing rule items) and 1,150,962 on top-g11r, whose sign-off fails 44 of 48 routing rule items; 467,422 of global-route overflow after the tree, horizontal on M2, M4 and M6, with the arbiters in the vertical channels, and 1,146,221 router violations after the first iteration of detailed routing (558,797 on top-g2 with the flow's model of the lanes' reserved M6 and free M7; 1,003,191 on top-t6 before it; 637,909 on top-g8, vertical in the west channel; 1,611,292 on top-g10 with the arbiters fenced under their lanes; with the crossbar pins on the partition's north edge 453,087 to 606,125 and with the north row mirrored about the y axis 461,838 at placement, against 409,126 for top-g11's placement; with responses timed from the credit pulses and packed verdicts 467,120 against 464,106 for the same placement settings, top-g15 and top-g11s), not met | top-x10, ce02d64; top-x7, 51127e4; top-x5, e74f078; top-x3, 4253aaf; top-g16, 121fc78; top-g11r and top-g11, 622e2f6, scripts 9c5f8e9; top-g15, ec44e50; top-g2, ee2cbe7; top-g8, d6fa7e3; top-g10, 622e2f6; top-g12 to top-g14, a2cacdb to 006b1f6 |
 | DRC and LVS, top (sign-off) | clean | 73,088 judged deck markers in 30 rules on 331 of 1,653 windows; 911 shorts between nets in the trace of the GDS (top-g11r: 66,514 and 949), not met | top-g16, 121fc78 |
 | clock insertion and skew across the hierarchy (own script, flat) | 600 ps, 100 ps | insertion 700.7 ps and skew 185.1 ps at SS, skew 179.6 ps at FF (top-g11r 689.5, 195.9 and 155.3 ps), not met | top-g16, 121fc78 |
 | port registers off the mean arrival, top (sign-off) | at most 47.15 ps | 48.6 ps at TT and 50.6 ps at FF, 16 of 606 (top-g11r 59.2 ps at SS, 299 of 603); clock slew 100.7 ps at TT against 60 ps, not met | top-g16, 121fc78 |
@@ -73,7 +73,23 @@ and rows that name top-g11r or top-g11 from that of 622e2f6.
 
 ## Status
 
-Signed off: nothing. In the twelfth pass (`runs/balaka_sfm_twelfth_pass.rst`) requests and verdicts cross
+Signed off: nothing. The thirteenth pass (`runs/balaka_sfm_thirteenth_pass.rst`) took the top's global
+route after the tree from 18,140 after ten extra iterations (top-x5) to 273 (top-x10). Each verdict port
+now has a span of its own on the west edge, which took the west channel's vertical overflow away, and the
+north and west fences spread their units evenly (51127e4, top-x7: 11,881 after 25 iterations, no longer
+falling). What remained lay over the partitions on M6, where the top saw a quarter of the tracks: the
+partition's abstract blocked every track but the reserved ones, and the global router halved M6 again above
+the partition's M5 obstruction. The abstract now blocks M6 only on the partition's own wires (750 lines,
+3,150 um), and the top's flow closes M5 over the partition by a capacity adjustment and lays the partition's
+M5 and M6 down as blockages for the detailed router (ce02d64, design review R34 and R35). top-x10 is top-x7's
+tree database read again with that model (`make relef-balaka_sfm`); a run of the same model from synthesis
+(top-x9) stopped after the tree, where the tree builder left one verdict clock gate's clock input without
+a net, which is not yet understood. On the routed partition's views the project's timing report on top-x5's
+tree database reads -175.7 ps from the register block's reset stage to the threshold controller (TNS
+-31.6 ns), and the key bus to lane 7 meets. The ECO stage on lane-xb7, which would lift its 24 clock
+stretches, stopped in detailed routing (DRT-0218).
+
+In the twelfth pass (`runs/balaka_sfm_twelfth_pass.rst`) requests and verdicts cross
 between the lanes and the top in two beats (9f69a89, design review R29 to R33): 21 request wires a
 requester and 36 verdict wires a lane, so a partition has 198 request pins against 381, the lookup takes
 10 cycles of its 11 and the verdict 41. The benches were brought to the two-beat links and each was seen to
@@ -274,6 +290,7 @@ and OpenSTA with OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, Python 3, and t
 | `make lane-abstract DB=...` | the partition's LEF, one Liberty view a corner (each in its own session, clock port undriven) and its GDS, for the top |
 | `make final-balaka_sfm` | the top on the partition's views |
 | `make grt-probe DB=...` | global routing of a saved top database with the top's router settings, to judge congestion (`LANE_LINES=master` puts the hand-off LEF's M6 lines back into the partition; `DETACH=` and `DETACH_UNITS=` take buses or units out first) |
+| `make relef-balaka_sfm SRC=... VARIANT=...` | a saved top database read again with the partition's present flow LEF into a new variant, for a global route (`do-5_1_grt`) of that variant |
 | `make route-picture-balaka_sfm VARIANT=...` | the final report's routing image of a top run, scaled down for this README (ImageMagick) |
 | `make congestion-bands-balaka_sfm REPORT=...` | the overflow in a global route's congestion report, by band of the top's rows and channels and by column |
 | `make handoff` | the top's LEF (reserved M7 tracks open) and one Liberty view a corner, with the netlists, SPEF, SDC and GDS of both levels, in `build/handoff` (run on top-g11r, whose route is not clean) |
