@@ -234,10 +234,15 @@ proc tree_roots {port} {
       }
     }
   }
+  # A net of one or two sinks needs no tree, and the tree builder kept only one of two clock gates
+  # whose clock pins it read at one point (the tap of lane 5's verdict gates in the middle channel,
+  # top-x9), so such a net is driven as it stands.
   set names {}
   while {[llength $roots]} {
     set roots [lassign $roots net]
-    lappend names [$net getName]
+    if {[llength [net_sinks $net]] > 2} {
+      lappend names [$net getName]
+    }
     foreach iterm [net_sinks $net] {
       set inst [$iterm getInst]
       if {[is_clock_gate $inst] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
