@@ -73,9 +73,9 @@ every five. Overflow is the sum over the report's congested gcells.
        (ce02d64)
      - 483
      - 273
-     - running
-     -
-     -
+     - 178
+     - 127
+     - 123 (44 after 30)
 
 Verdict pins. The pins are placed before any cell, so each port's 74 verdict pins were spread over the
 whole group of the west edge, and its buffer with them. In top-x5 after five iterations 8,349 of the
@@ -103,18 +103,26 @@ its M5 pins stand (every M5 wire of lane-xb7 within 0.2 um of that edge belongs 
 (design review R34). top-x8, with the M6 adjustment alone taken off, shows the router's halving: 5,049 after
 25 iterations.
 
-top-x9, the same model built from synthesis with ``LANE_VIEWS`` on the new abstract, stopped after the
-tree: the tree builder left the clock input of lane 5's verdict spare gate (``u_spare_gate/u_icg``, whose
-registers the clock region code had split between three regions) without a net, and the leaf balancing
-then found a register whose clock path ends there. top-x7 and top-x5, with the same code, did not meet it.
-The cause was not found in this pass; top-x10 therefore takes top-x7's tree database.
+top-x9, the same model built from synthesis with ``LANE_VIEWS`` on the new abstract, first stopped after
+the tree: the tree builder left the clock input of lane 5's verdict spare gate (``u_spare_gate/u_icg``,
+whose registers the clock region code had split between three regions) without a net, and the leaf
+balancing then found a register whose clock path ends there. The gate and the head gate's clone for the
+middle channel were the two sinks of the tap ``clock_region_h1_0_gates``; the tree builder read both clock
+pins at one point (``Original sink region: [(3860, 150005), (3860, 150005)]``) and its report gives that
+net one sink. A net of one or two sinks now gets no tree and is driven by its tap as it stands (0f8f756),
+and top-x9 then passes the tree with 52 balancing buffers and 3,436 hold cells. top-x10 was made from
+top-x7's tree database before that fix.
+
+top-x11, top-x10's database with 20 extra iterations and ``ALLOW_CONGESTION=1`` to go on to detailed
+routing, stopped in the flow's global route step after the route (127 left): the flow's
+``estimate_parasitics -global_routing`` after the incremental route of its power recovery failed with
+EST-0005, so no database for detailed routing was written.
 
 What is left
 ------------
 
-top-x10's global route was still running at the time of this record (273 on 242 gcells after ten extra
-iterations, 254 of it horizontal). No detailed route has been made on the new model. Its placement and
-tree come from top-x7, whose clock tree the flow built on the old abstract, so a run from synthesis on the
-new abstract needs the cause of top-x9's lost clock gate input first. The top's setup misses are now in its
+top-x10's global route went on past 30 extra iterations (44 on 44 gcells after 30) and top-x9's from
+synthesis was started; their last figures are in the table above. No detailed route has been made on the
+new model, and a congested route does not reach it (top-x11). The top's setup misses are now in its
 own units (the reset stage of the register block to the controllers in the north channel) rather than on
 the buses to the far lanes.

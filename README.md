@@ -83,8 +83,8 @@ the partition's M5 obstruction. The abstract now blocks M6 only on the partition
 3,150 um), and the top's flow closes M5 over the partition by a capacity adjustment and lays the partition's
 M5 and M6 down as blockages for the detailed router (ce02d64, design review R34 and R35). top-x10 is top-x7's
 tree database read again with that model (`make relef-balaka_sfm`); a run of the same model from synthesis
-(top-x9) stopped after the tree, where the tree builder left one verdict clock gate's clock input without
-a net, which is not yet understood. On the routed partition's views the project's timing report on top-x5's
+(top-x9) first stopped after the tree, where the tree builder had read two clock gates of a two-sink tap
+at one point and kept one; such small nets now get no tree (0f8f756), and top-x9 passes the tree. On the routed partition's views the project's timing report on top-x5's
 tree database reads -175.7 ps from the register block's reset stage to the threshold controller (TNS
 -31.6 ns), and the key bus to lane 7 meets. The ECO stage on lane-xb7, which would lift its 24 clock
 stretches, stopped in detailed routing (DRT-0218).
