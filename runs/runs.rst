@@ -577,7 +577,18 @@ an estimate in that respect.
      - not read
      - not read
      - not read
-     - 483 after 5 extra iterations, 273 after 10
+     - 483 after 5 extra iterations, 273 after 10, 6 after 45
      - not routed
      - top-x7's placement and tree
+     - balaka_sfm_thirteenth_pass.rst
+   * - top-x9
+     - ``balaka_sfm``
+     - synthesis at 0f8f756 on the partition abstract with its own M6 wires (lane-xb7), through the tree, 4
+       threads, global route with up to 60 extra iterations
+     - not read
+     - not read
+     - +15.0 with 3,436 hold cells (flow)
+     - 541 after 5 extra iterations, 126 after 20
+     - not routed
+     - 52 balancing buffers in the tree
      - balaka_sfm_thirteenth_pass.rst
