@@ -75,14 +75,14 @@ every five. Overflow is the sum over the report's congested gcells.
      - 273
      - 178
      - 127
-     - 123 (44 after 30, 17 after 40, 6 on 6 gcells after 45)
+     - 123 (44 after 30, 17 after 40, 6 after 45, 2 on 2 gcells after 50, 36 after 55; stopped)
    * - top-x9
      - the same model from synthesis at 0f8f756, through the tree
      - 541
      - 432
      - 196
      - 126
-     - running
+     - 48 after 30; stopped
 
 Verdict pins. The pins are placed before any cell, so each port's 74 verdict pins were spread over the
 whole group of the west edge, and its buffer with them. In top-x5 after five iterations 8,349 of the
@@ -128,9 +128,9 @@ EST-0005, so no database for detailed routing was written.
 What is left
 ------------
 
-top-x10's global route reached 6 on 6 gcells after 45 extra iterations and top-x9's from synthesis
-follows it (126 after 20 against 127); both were still running at this record, and their last figures are
-those of the table above. No detailed route has been made on the
+top-x10's global route reached 2 on 2 gcells after 50 extra iterations and rose again to 36 after 55, so
+the router alone does not end at zero; top-x9's from synthesis follows it (126 after 20 against 127, 48
+after 30). Both were stopped there. No detailed route has been made on the
 new model, and a congested route does not reach it (top-x11). The top's setup misses are now in its
 own units (the reset stage of the register block to the controllers in the north channel) rather than on
 the buses to the far lanes.

@@ -577,7 +577,7 @@ an estimate in that respect.
      - not read
      - not read
      - not read
-     - 483 after 5 extra iterations, 273 after 10, 6 after 45
+     - 483 after 5 extra iterations, 273 after 10, 2 after 50, 36 after 55
      - not routed
      - top-x7's placement and tree
      - balaka_sfm_thirteenth_pass.rst
@@ -588,7 +588,7 @@ an estimate in that respect.
      - not read
      - not read
      - +15.0 with 3,436 hold cells (flow)
-     - 541 after 5 extra iterations, 126 after 20
+     - 541 after 5 extra iterations, 126 after 20, 48 after 30
      - not routed
      - 52 balancing buffers in the tree
      - balaka_sfm_thirteenth_pass.rst

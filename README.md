@@ -57,7 +57,7 @@ and rows that name top-g11r or top-g11 from that of 622e2f6.
 | hold, `balaka_sfm` (sign-off, same route) | at least 0 | -7.8 ps at SS, -27.1 ps at FF (243 endpoints, `rec5_data` into lane 5); flat timing -45.1 ps at FF (503 endpoints), not met | top-g16, 121fc78 |
 | setup, `balaka_sfm` (flow's timer, after the tree and repair) | at least 0 | at the present RTL -516.2 ps on the key bus to lane 7 (`u_lane7/key_word[6]`), TNS -142.3 ns on 1,183 endpoints, on the partition's tree views, and on its routed views (project's timing report, placement parasitics) -478.4 ps on a scan input that the flow times with `scan_en` free, -175.7 ps from the register block's reset stage to the threshold controller, TNS -31.6 ns; -238.0 ps on `u_reg_core/read_data[8]`, TNS -7.4 ns on 1,639 endpoints (-303.9 ps and -47.6 ns on top-g2; -469.4 ps and -249.0 ns on top-g10 with the arbiters fenced; -283.4 ps and -25.3 ns on top-g11; -418.1 ps and -108.2 ns on top-g16, whose arbiters the placer stretched further), not met | top-x5, e74f078; top-g8, RTL d6fa7e3, scripts f10a31d; top-g10 and top-g11, 622e2f6; top-g16, 121fc78 |
 | hold, `balaka_sfm` (flow's timer, after hold repair) | at least 0 | +15.0 ps at the 15 ps margin with 3,681 hold cells at the present RTL (top-x5); with 4,361 hold cells on top-g8 (11,031 buffers and -28.2 ps on top-g2; 3,702 cells on top-g10, 4,361 on top-g11) | top-x5, e74f078; top-g8, RTL d6fa7e3, scripts f10a31d; top-g10, top-g11 |
-| routing, `balaka_sfm` | no overflow, 0 router violations | at the present RTL the global route after the tree overflows by 273 on 242 gcells after ten extra iterations and by 6 after 45 on the partition's real M6 (top-x10, top-x7's tree database; 126 after 20 from synthesis on top-x9; 11,881 after 25 on top-x7; 346,636 with no extra iterations and 18,140 after ten on top-x5; 621,942 and 20,144 on top-x3 with one-beat links); 1,276,480 router violations after the first iteration of detailed routing on top-g16 at the present RTL (510,802 of global-route overflow, sign-off fails 45 of 49 routing rule items) and 1,150,962 on top-g11r, whose sign-off fails 44 of 48 routing rule items; 467,422 of global-route overflow after the tree, horizontal on M2, M4 and M6, with the arbiters in the vertical channels, and 1,146,221 router violations after the first iteration of detailed routing (558,797 on top-g2 with the flow's model of the lanes' reserved M6 and free M7; 1,003,191 on top-t6 before it; 637,909 on top-g8, vertical in the west channel; 1,611,292 on top-g10 with the arbiters fenced under their lanes; with the crossbar pins on the partition's north edge 453,087 to 606,125 and with the north row mirrored about the y axis 461,838 at placement, against 409,126 for top-g11's placement; with responses timed from the credit pulses and packed verdicts 467,120 against 464,106 for the same placement settings, top-g15 and top-g11s), not met | top-x10, ce02d64; top-x7, 51127e4; top-x5, e74f078; top-x3, 4253aaf; top-g16, 121fc78; top-g11r and top-g11, 622e2f6, scripts 9c5f8e9; top-g15, ec44e50; top-g2, ee2cbe7; top-g8, d6fa7e3; top-g10, 622e2f6; top-g12 to top-g14, a2cacdb to 006b1f6 |
+| routing, `balaka_sfm` | no overflow, 0 router violations | at the present RTL the global route after the tree overflows by 273 on 242 gcells after ten extra iterations and by 2 after 50 (36 after 55) on the partition's real M6 (top-x10, top-x7's tree database; 48 after 30 from synthesis on top-x9; 11,881 after 25 on top-x7; 346,636 with no extra iterations and 18,140 after ten on top-x5; 621,942 and 20,144 on top-x3 with one-beat links); 1,276,480 router violations after the first iteration of detailed routing on top-g16 at the present RTL (510,802 of global-route overflow, sign-off fails 45 of 49 routing rule items) and 1,150,962 on top-g11r, whose sign-off fails 44 of 48 routing rule items; 467,422 of global-route overflow after the tree, horizontal on M2, M4 and M6, with the arbiters in the vertical channels, and 1,146,221 router violations after the first iteration of detailed routing (558,797 on top-g2 with the flow's model of the lanes' reserved M6 and free M7; 1,003,191 on top-t6 before it; 637,909 on top-g8, vertical in the west channel; 1,611,292 on top-g10 with the arbiters fenced under their lanes; with the crossbar pins on the partition's north edge 453,087 to 606,125 and with the north row mirrored about the y axis 461,838 at placement, against 409,126 for top-g11's placement; with responses timed from the credit pulses and packed verdicts 467,120 against 464,106 for the same placement settings, top-g15 and top-g11s), not met | top-x10, ce02d64; top-x7, 51127e4; top-x5, e74f078; top-x3, 4253aaf; top-g16, 121fc78; top-g11r and top-g11, 622e2f6, scripts 9c5f8e9; top-g15, ec44e50; top-g2, ee2cbe7; top-g8, d6fa7e3; top-g10, 622e2f6; top-g12 to top-g14, a2cacdb to 006b1f6 |
 | DRC and LVS, top (sign-off) | clean | 73,088 judged deck markers in 30 rules on 331 of 1,653 windows; 911 shorts between nets in the trace of the GDS (top-g11r: 66,514 and 949), not met | top-g16, 121fc78 |
 | clock insertion and skew across the hierarchy (own script, flat) | 600 ps, 100 ps | insertion 700.7 ps and skew 185.1 ps at SS, skew 179.6 ps at FF (top-g11r 689.5, 195.9 and 155.3 ps), not met | top-g16, 121fc78 |
 | port registers off the mean arrival, top (sign-off) | at most 47.15 ps | 48.6 ps at TT and 50.6 ps at FF, 16 of 606 (top-g11r 59.2 ps at SS, 299 of 603); clock slew 100.7 ps at TT against 60 ps, not met | top-g16, 121fc78 |
@@ -74,8 +74,8 @@ and rows that name top-g11r or top-g11 from that of 622e2f6.
 ## Status
 
 Signed off: nothing. The thirteenth pass (`runs/balaka_sfm_thirteenth_pass.rst`) took the top's global
-route after the tree from 18,140 after ten extra iterations (top-x5) to 273 (top-x10), and to 6 on 6 gcells
-after 45. Each verdict port
+route after the tree from 18,140 after ten extra iterations (top-x5) to 273 (top-x10), and to 2 on 2 gcells
+after 50 (36 after 55). Each verdict port
 now has a span of its own on the west edge, which took the west channel's vertical overflow away, and the
 north and west fences spread their units evenly (51127e4, top-x7: 11,881 after 25 iterations, no longer
 falling). What remained lay over the partitions on M6, where the top saw a quarter of the tracks: the
