@@ -11,16 +11,14 @@ if {[info exists ::env(LANE_M6_ADJUSTMENT)] && $::env(LANE_M6_ADJUSTMENT) ne ""}
 }
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-set m5_rects [lef_obstructions $::env(LANE_LEF) M5]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::setup(lane)} continue
   set box [$inst getBBox]
   set area [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $units}}]
   set_global_routing_region_adjustment $area -layer M6 -adjustment $m6_adjustment
-  foreach rect $m5_rects {
-    set placed [placed_rect $inst {*}[lmap value $rect {expr {round($value * $units)}}]]
-    set_global_routing_region_adjustment [lmap value $placed {expr {double($value) / $units}}] -layer M5 -adjustment 1.0
-  }
+}
+foreach placed [partition_obstruction_rects $::setup(lane) $::env(LANE_LEF) M5] {
+  set_global_routing_region_adjustment [lmap value $placed {expr {double($value) / $units}}] -layer M5 -adjustment 1.0
 }
 
 # With ALLOW_CONGESTION=1 a pass that still overflows goes on to detailed routing, so that the

@@ -235,16 +235,11 @@ proc drop_lef_obstruction {lef_file out_file layer_name {required 1}} {
   close $file
 }
 
-# The global router counts no free track between obstruction lines at the minimum spacing,
-# whether a macro or the block holds them, and above a macro with an obstruction on the layer
-# under the top routing layer it blocks the top layer as well. The top's flow therefore reads
-# the partition without its M6 lines, gives the global router the reserved share of M6 as a
-# capacity adjustment, and lays the lines down as routing blockages for the detailed router.
-# A pullback (um) lifts the south edge of each rectangle that starts at the master's south edge,
-# so that pins there stay open to the detailed router.
-proc partition_track_blockages {master_name lef_file layer_name {pullback 0}} {
+# A master's obstruction rectangles on one layer of a LEF, placed at every instance of the master,
+# in database units. A pullback (um) lifts the south edge of each rectangle that starts at the
+# master's south edge, so that pins there stay open to the detailed router.
+proc partition_obstruction_rects {master_name lef_file layer_name {pullback 0}} {
   set block [ord::get_db_block]
-  set layer [[ord::get_db_tech] findLayer $layer_name]
   set units [$block getDbUnitsPerMicron]
   set rects {}
   foreach rect [lef_obstructions $lef_file $layer_name] {
@@ -254,13 +249,27 @@ proc partition_track_blockages {master_name lef_file layer_name {pullback 0}} {
     }
     lappend rects [list $x0 $y0 $x1 $y1]
   }
-  set blockages {}
+  set placed {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $master_name} continue
     foreach rect $rects {
-      set placed [placed_rect $inst {*}[lmap value $rect {expr {round($value * $units)}}]]
-      lappend blockages [odb::dbObstruction_create $block $layer {*}$placed]
+      lappend placed [placed_rect $inst {*}[lmap value $rect {expr {round($value * $units)}}]]
     }
+  }
+  return $placed
+}
+
+# The global router counts no free track between obstruction lines at the minimum spacing,
+# whether a macro or the block holds them, and above a macro's M5 obstruction it halves M6 as
+# well. The top's flow therefore reads the partition without its M5 and M6 obstructions, models
+# them for the global router by capacity adjustments (global_route.tcl), and lays them down here
+# as routing blockages for the detailed router.
+proc partition_track_blockages {master_name lef_file layer_name {pullback 0}} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set blockages {}
+  foreach placed [partition_obstruction_rects $master_name $lef_file $layer_name $pullback] {
+    lappend blockages [odb::dbObstruction_create $block $layer {*}$placed]
   }
   return $blockages
 }
