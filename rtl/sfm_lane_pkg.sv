@@ -14,7 +14,7 @@ package sfm_lane_pkg;
   localparam logic [1:0] ACTION_ACCEPT  = 2'd2;
   localparam logic [1:0] ACTION_DROP    = 2'd3;
 
-  localparam logic [1:0] OP_LOOKUP     = 2'd0;
+  localparam logic [1:0] OP_NONE       = 2'd0;
   localparam logic [1:0] OP_MODE_SET   = 2'd1;
   localparam logic [1:0] OP_MODE_CLEAR = 2'd2;
 
@@ -24,9 +24,11 @@ package sfm_lane_pkg;
   localparam int REQUEST_BEAT = 21;
   localparam int VERDICT_BEAT = 36;
 
-  localparam logic [1:0] DELTA_ZERO  = 2'b00;
-  localparam logic [1:0] DELTA_PLUS  = 2'b01;
-  localparam logic [1:0] DELTA_MINUS = 2'b11;
+  localparam logic [1:0] DELTA_ZERO      = 2'b00;
+  localparam logic [1:0] DELTA_PLUS      = 2'b01;
+  localparam logic [1:0] DELTA_MINUS     = 2'b11;
+  // a mode request alone, with no lookup and no response
+  localparam logic [1:0] DELTA_NO_LOOKUP = 2'b10;
 
   localparam logic [15:0] MSS_TABLE [8] = '{
     16'd536,

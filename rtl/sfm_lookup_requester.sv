@@ -40,6 +40,9 @@ module sfm_lookup_requester
   // an IPv6 record waits as long as a lookup from the request register to the result buffer
   localparam int IPV6_DELAY = 11;
   localparam int MODE_DEPTH = 4;
+  // a record reaches the requester every 7 cycles at most, so a queued mode request waits that long
+  // for a lookup of its bit before it goes alone
+  localparam int MODE_WAIT = 7;
 
   function automatic logic [MODE_DEPTH-1:0] lowest(input logic [MODE_DEPTH-1:0] bits);
     return bits & (~bits + 1'b1);
@@ -62,14 +65,21 @@ module sfm_lookup_requester
   logic                  mode_entry_set [MODE_DEPTH];
   logic [2:0]            mode_entry_bank [MODE_DEPTH];
   logic [35:0]           mode_entry_index [MODE_DEPTH];
+  logic [2:0]            mode_age [MODE_DEPTH];
   logic [MODE_DEPTH-1:0] mode_match;
+  logic [MODE_DEPTH-1:0] mode_hit;
+  logic [MODE_DEPTH-1:0] mode_carried;
   logic [MODE_DEPTH-1:0] mode_ready;
   logic [MODE_DEPTH-1:0] mode_sent;
+  logic [MODE_DEPTH-1:0] mode_leave;
   logic [MODE_DEPTH-1:0] mode_write;
   logic [MODE_DEPTH-1:0] mode_clk;
   logic                  send_set;
   logic [2:0]            send_bank;
   logic [35:0]           send_index;
+  logic                  lookup_waiting;
+  logic                  carry;
+  logic                  carry_set;
 
   logic        response_valid;
   logic [15:0] response_min;
@@ -110,34 +120,42 @@ module sfm_lookup_requester
   // issue
   // every issued record holds a place in the verdict queue until its verdict leaves, so responses never
   // wait for room. at most four records are in flight, which also bounds the lookup tags.
-  // a mode request takes the request register and its bank credit ahead of a lookup. the lookup then
-  // waits as it would for a busy bank. a request's second beat keeps the link busy for a cycle, so
-  // no request is sent in the cycle after another.
+  // a request's second beat keeps the link busy for a cycle, so no request is sent in the cycle after
+  // another.
   assign link_busy = lookup_req_valid;
   assign credit_available = credit_held | credit_q;
   assign room = ({1'b0, in_flight} + {1'b0, verdict_count}) < 4'(VERDICT_DEPTH);
-  assign issue = issue_ready & room & (~issue_lookup | (credit_available[issue_bank] & ~send_mode & ~link_busy));
+  assign issue = issue_ready & room & (~issue_lookup | (credit_available[issue_bank] & ~link_busy));
   assign send_lookup = issue & issue_lookup;
   assign send_ipv6 = issue & ~issue_lookup;
+  assign lookup_waiting = issue_ready & issue_lookup;
 
   // mode request queue
-  // one entry per mode bit, found by bank and row 0 index. a newer request for a bit in the queue replaces
+  // One entry per mode bit, found by bank and row 0 index. A newer request for a bit in the queue replaces
   // the entry, and a request that finds every entry holding another bit is dropped, since the bucket's next
   // response asks again.
+  // The lane's next lookup of the bit carries the entry, so a flood on one bucket spends no credit on its
+  // mode bit. An entry goes alone only after MODE_WAIT cycles, and never ahead of a lookup of its bank,
+  // since its credit round trip would hold that lookup back.
   for (genvar i = 0; i < MODE_DEPTH; i++) begin : g_mode
     assign mode_match[i] = mode_valid[i] && mode_entry_bank[i] == mode_bank
                            && mode_entry_index[i][8:0] == mode_index[8:0];
-    assign mode_ready[i] = mode_valid[i] & credit_available[mode_entry_bank[i]] & ~link_busy;
+    assign mode_hit[i] = mode_valid[i] && mode_entry_bank[i] == issue_bank
+                         && mode_entry_index[i][8:0] == issue_index[8:0];
+    assign mode_ready[i] = mode_valid[i] & (mode_age[i] == 3'(MODE_WAIT)) & credit_available[mode_entry_bank[i]]
+                           & ~link_busy & ~send_lookup & ~(lookup_waiting & (mode_entry_bank[i] == issue_bank));
   end
 
+  assign mode_carried = mode_hit & {MODE_DEPTH{send_lookup}};
   assign mode_sent = lowest(mode_ready);
   assign send_mode = |mode_ready;
+  assign mode_leave = mode_sent | mode_carried;
 
   // an entry that leaves in the cycle of a new request for its bit stays only if the operation changes
   always_comb begin
     if (|mode_match) begin
       for (int i = 0; i < MODE_DEPTH; i++) begin
-        mode_write[i] = mode_request & mode_match[i] & ~(mode_sent[i] & (mode_entry_set[i] == mode_set));
+        mode_write[i] = mode_request & mode_match[i] & ~(mode_leave[i] & (mode_entry_set[i] == mode_set));
       end
     end else begin
       mode_write = {MODE_DEPTH{mode_request}} & lowest(~mode_valid);
@@ -148,7 +166,17 @@ module sfm_lookup_requester
     if (!rst_n) begin
       mode_valid <= '0;
     end else begin
-      mode_valid <= mode_write | (mode_valid & ~mode_sent);
+      mode_valid <= mode_write | (mode_valid & ~mode_leave);
+    end
+  end
+
+  for (genvar i = 0; i < MODE_DEPTH; i++) begin : g_mode_age
+    always_ff @(posedge clk) begin
+      if (!rst_n || mode_write[i]) begin
+        mode_age[i] <= '0;
+      end else if (mode_valid[i] && mode_age[i] != 3'(MODE_WAIT)) begin
+        mode_age[i] <= mode_age[i] + 3'd1;
+      end
     end
   end
 
@@ -180,12 +208,16 @@ module sfm_lookup_requester
     send_set = 1'b0;
     send_bank = '0;
     send_index = '0;
+    carry_set = 1'b0;
     for (int i = 0; i < MODE_DEPTH; i++) begin
       send_set = send_set | (mode_sent[i] & mode_entry_set[i]);
       send_bank = send_bank | ({3{mode_sent[i]}} & mode_entry_bank[i]);
       send_index = send_index | ({36{mode_sent[i]}} & mode_entry_index[i]);
+      carry_set = carry_set | (mode_hit[i] & mode_entry_set[i]);
     end
   end
+
+  assign carry = |mode_hit;
 
   // credits
   always_comb begin
@@ -211,9 +243,11 @@ module sfm_lookup_requester
   // second beat in the next cycle, from a register of the high half loaded with the request.
   always_comb begin
     if (send_mode) begin
-      request_word = {send_index[35:21], DELTA_ZERO, send_set ? OP_MODE_SET : OP_MODE_CLEAR, 2'd0, send_index[20:0]};
+      request_word = {send_index[35:21], DELTA_NO_LOOKUP, send_set ? OP_MODE_SET : OP_MODE_CLEAR, 2'd0,
+                      send_index[20:0]};
     end else begin
-      request_word = {issue_index[35:21], issue_delta, OP_LOOKUP, issue_tag, issue_index[20:0]};
+      request_word = {issue_index[35:21], issue_delta, carry ? (carry_set ? OP_MODE_SET : OP_MODE_CLEAR) : OP_NONE,
+                      issue_tag, issue_index[20:0]};
     end
   end
 

@@ -24,15 +24,19 @@ module sfm_reg_port (
   logic read_clock;
   logic irq_sync;
 
-  // host side registers, cleared to a read of CONTROL, which has no side effect
+  // host side registers
+  // A port reset clears only the request. The core can still see the old request for two clk edges,
+  // so the command registers hold through the reset.
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       request <= 1'b0;
-      write <= 1'b0;
-      address <= '0;
-      write_data <= '0;
     end else begin
       request <= csr_req;
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (reg_rst_n) begin
       write <= csr_write;
       address <= csr_addr[15:2];
       write_data <= csr_wdata;

@@ -83,12 +83,13 @@ module sfm_request_arbiter (
     logic       down;
     logic [1:0] tag;
 
+    // a lookup can carry a mode operation, and delta 2'b10 marks a mode request without a lookup
     always_ff @(posedge slot_clock[i]) begin
-      lookup <= request_op[i] == 2'd0;
+      lookup <= request_delta[i] != 2'b10;
       set <= request_op[i] == 2'd1;
       clear <= request_op[i] == 2'd2;
-      up <= request_op[i] == 2'd0 && request_delta[i] == 2'b01;
-      down <= request_op[i] == 2'd0 && request_delta[i] == 2'b11;
+      up <= request_delta[i] == 2'b01;
+      down <= request_delta[i] == 2'b11;
       tag <= request_tag[i];
     end
 

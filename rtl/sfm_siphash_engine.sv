@@ -44,6 +44,8 @@ module sfm_siphash_engine #(
   logic       load_current;
   logic       capture_previous;
   logic       capture_current;
+  logic       previous_key_valid;
+  logic       current_key_valid;
 
   logic state_clk;
   logic message_clk;
@@ -175,16 +177,25 @@ module sfm_siphash_engine #(
     second_state <= first_result;
   end
 
+  // The next record can load the engine before done, so each valid bit is captured with its digest.
   always_ff @(posedge state_clk) begin
     if (!rst_n) begin
+      previous_key_valid <= 1'b0;
+      current_key_valid <= 1'b0;
       previous_valid <= 1'b0;
       current_valid <= 1'b0;
     end else begin
       if (load) begin
-        previous_valid <= key_valid;
+        previous_key_valid <= key_valid;
       end
       if (load_current) begin
-        current_valid <= key_valid;
+        current_key_valid <= key_valid;
+      end
+      if (capture_previous) begin
+        previous_valid <= previous_key_valid;
+      end
+      if (capture_current) begin
+        current_valid <= current_key_valid;
       end
     end
   end

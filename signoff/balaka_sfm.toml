@@ -133,4 +133,4 @@ reason = "read data held by the core while its acknowledgment is high, taken in 
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.address", "u_reg_port.write", "u_reg_port.write_data"]
-reason = "address, direction and write data held by the protocol while the request is high, taken in clk behind the synchronized request"
+reason = "address, direction and write data held by the protocol while the request is high, and through a port reset, which clears only the request, so they stand still while the synchronized request can still be high; taken in clk behind the synchronized request"

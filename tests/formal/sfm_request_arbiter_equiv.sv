@@ -100,6 +100,18 @@ module sfm_request_arbiter_equiv (
     assume (!scan_en);
   end
 
+  // Requests in the encoding that both versions read alike: a lookup without a mode operation, or
+  // a mode request alone with delta 2'b10. A lookup that carries a mode operation is new and left to
+  // the benches. The slot flags also load during reset, when the clock gates are open.
+  for (genvar i = 0; i < 8; i++) begin : g_encoding
+    always_comb begin
+      if (request_valid[i] || !rst_n) begin
+        assume ((request_op[i] == 2'd0 && request_delta[i] != 2'b10)
+                || ((request_op[i] == 2'd1 || request_op[i] == 2'd2) && request_delta[i] == 2'b10));
+      end
+    end
+  end
+
   always_comb begin
     if (!reset_done) begin
       assume (!rst_n);
