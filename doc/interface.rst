@@ -113,7 +113,7 @@ The eight ports p = 0 to 7 each have one record group and one verdict group.
      - in
      - 1
      - both
-     - test mode: resets taken from the ports without synchronization
+     - test mode (section Resets)
    * - ``scan_in``
      - in
      - 36
@@ -187,9 +187,9 @@ A verdict is transferred in every cycle in which ``vrd<p>_valid`` and ``vrd<p>_r
 Verdicts of one port leave in record order, one verdict for each accepted record except those lost to
 ``rst_n`` (section Resets). The verdict of a record transferred in cycle T is at ``vrd<p>_valid`` in cycle
 T+41 when its lookup met no contention and the port took every verdict without a stall. Contention comes
-from other requests to the same bank, from sweep slots and from the lane's own mode requests, so a mode
-request can delay the verdict of a later record, directly or because that record's lookup or verdict then
-waits for the second beat of an earlier one. Traffic that changes no mode bit and meets no busy bank
+from other requests to the same bank, from sweep slots and from the lane's own mode requests sent without a
+lookup (section Lookup link), so such a request can delay the verdict of a later record, directly or because
+that record's lookup or verdict then waits for the second beat of an earlier one. Traffic that changes no mode bit and meets no busy bank
 keeps the 41 cycles.
 
 Classification
@@ -268,10 +268,10 @@ disabled the validation result is taken as false, so a pure ACK gets delta 0 and
 delta nor the cycle in which the verdict leaves depends on cookie mode, on the key or on the validation
 result.
 
-An IPv4 SYN, a cookie issued and a completion (an accepted pure ACK) are counted in the lane's statistics.
-An IPv6 record with SYN set and ACK clear counts one IPv6 handshake. Every record counts as a record. The
-``event_cookie`` and ``event_completion`` pulses are high 38 cycles after the transfer without contention,
-and the counters count at the end of that cycle.
+A record of the class SYN, a cookie issued and a completion (an accepted pure ACK) are counted in the lane's
+statistics. An IPv6 record with SYN set and ACK clear counts one IPv6 handshake. Every record counts as a
+record. The ``event_cookie`` and ``event_completion`` pulses are high 38 cycles after the transfer without
+contention, and the counters count at the end of that cycle.
 
 Cookie
 ~~~~~~
@@ -282,15 +282,15 @@ destination port (2), client sequence number (4, most significant first) and one
 ``{slot[4:0], index[2:0]}``. The 128-bit key is ``k0 = {word1, word0}``, ``k1 = {word3, word2}`` of the key
 registers, and ``hash[23:0]`` are the low 24 bits of the 64-bit SipHash result.
 
-For a SYN the client sequence number is the record's sequence number, the slot is the current slot in the
-cycle after the transfer, the index is that of the largest entry of the MSS table (536, 1024, 1200, 1300,
-1380, 1440, 1460, 8960) that is not above the parsed MSS, and 0 when the MSS is 0 or below 536. The current
-key is used.
+For a SYN the client sequence number is the record's sequence number, the slot is ``SLOT`` in the cycle of
+the transfer (``cfg_slot`` at the lane's pins), the index is that of the largest entry of the MSS table (536,
+1024, 1200, 1300, 1380, 1440, 1460, 8960) that is not above the parsed MSS, and 0 when the MSS is 0 or below
+536. The current key is used.
 
 For a pure ACK the cookie is the acknowledgment number minus 1 and the client sequence number is the
 sequence number minus 1 (both modulo 2 to the 32nd). Slot and index come from the cookie. The cookie is
-valid when its slot equals the current slot, taken at the cookie check 24 cycles after the transfer, or
-the current slot minus 1 (modulo 32), and its hash bits equal the hash under the current key (while it is
+valid when its slot equals the current slot, ``SLOT`` in cycle T+23 for a transfer in cycle T, or the
+current slot minus 1 (modulo 32), and its hash bits equal the hash under the current key (while it is
 valid) or under the previous key (while it is valid). The recovered MSS is the table entry of the index.
 
 Both hashes are computed for every record, IPv6 records included.
@@ -314,8 +314,9 @@ after a write, and it holds its last value after ``csr_ack`` falls. An address t
 not name reads 0 and ignores writes. When the host lowers ``csr_req`` as soon as it sees ``csr_ack``, a
 transfer takes 11 cycles of ``reg_clk`` from ``csr_req`` rising to ``csr_ack`` low.
 
-Every ``csr`` input is sampled by a ``reg_clk`` register held clear by the register reset. Cleared, they
-hold a read of ``CONTROL``, so a stale request seen after a port reset has no side effect. A transfer runs in
+Every ``csr`` input is sampled by a ``reg_clk`` register. The register reset clears the request register
+and leaves the direction, address and write data registers as they were, so a request that the core still
+sees after the port's reset meets the command that it came with. A transfer runs in
 the core in the first ``clk`` cycle in which the core is out of reset and sees the synchronized request high
 with its own acknowledgment low. Read data is taken in that cycle. The acknowledgment rises only when a
 transfer runs and falls only when the synchronized request falls, and neither it nor the read data is reset
@@ -383,7 +384,7 @@ Registers
      - RW
      - 0
      - clk cycles between halving sweeps, 0 stops halving. With 1 a start is given every cycle, and the
-       starts that fall in a sweep are ignored. A write starts a full period
+       starts that section Bank pipeline names are ignored. A write starts a full period
    * - 0x0030
      - ``ON_BASE``
      - RW
@@ -445,16 +446,16 @@ Registers
      - RW
      - 0
      - lane in bits 6:4, counter in bits 2:0 (0 records, 1 SYNs, 2 cookies, 3 accepts, 4 drops,
-       5 IPv6 handshakes), bit 3 reads 0
+       5 IPv6 handshakes, counters 6 and 7 read 0), bit 3 reads 0
    * - 0x0064
      - ``STAT_DATA``
      - R
      - 0
      - the selected counter, 32 bits, wrapping, taken from the lane's ``stat_data`` through the
        statistics chain: one cycle before the read runs for lanes 0 and 1, two for lanes 2 and 3, three for
-       lanes 4 and 5, four for lane 6 and five for lane 7. A read that follows a write of ``STAT_SELECT``
-       sees the new selection, since two transfers lie at least four ``clk`` and four ``reg_clk`` cycles
-       apart (section Register port)
+       lanes 4 and 5, four for lane 6 and five for lane 7. A read that runs 8 or more cycles after a write
+       of ``STAT_SELECT`` sees the new selection. Every following transfer does so while ``clk`` is at
+       least as fast as ``reg_clk``
    * - 0x0068
      - ``WINDOW_COOKIES``
      - R
@@ -510,13 +511,17 @@ Requests on one resource
        the mode bit after it
    * - two mode requests of one lane for one mode bit
      - the newer overwrites the queued one, including when the two come from different buckets that share
-       a bank and a mode index
+       a bank and a mode index. A request leaves with its entry as it stood the cycle before. A new decision
+       for that bit in the cycle of the departure stays queued if it changes the operation, and is dropped
+       if it keeps it
    * - a mode request while four others of the lane wait for other bits
      - it is dropped, and the bucket's next response asks again
-   * - a lane's mode request and its next lookup
-     - the mode request takes the request register first. The lookup waits up to two cycles, for the mode
-       request's two beats, or up to one credit round trip on the same bank, and its record's verdict is
-       late by as much
+   * - a lane's mode request and its next lookup of the same mode bit
+     - the lookup carries the mode operation
+   * - a lane's mode request sent without a lookup and a later lookup
+     - a lookup that wants the request register or waits for the same bank goes first. A later lookup can
+       wait up to two cycles, for the mode request's two beats, or up to one credit round trip on the same
+       bank, and its record's verdict is late by as much
    * - sweep slot and update on one word
      - they are ordered by their slot in the bank pipeline, and each sees the other's result
    * - debug lookup and lane updates on one bucket
@@ -689,19 +694,25 @@ request's bits ``9r+8 : 9r``.
      - index bits 35:21
    * - second
      - 5:4
-     - delta, two's complement, -1, 0 or +1, and 0 for a mode request
+     - delta of a lookup, two's complement, -1, 0 or +1, and 2 for a mode request without a lookup
    * - second
      - 3:2
-     - operation: 0 lookup, 1 mode-set, 2 mode-clear
+     - mode operation: 0 none, 1 mode-set, 2 mode-clear
    * - second
      - 1:0
-     - tag of a lookup, 0 for a mode request
+     - tag of a lookup, 0 for a mode request without a lookup
 
 A lane never raises ``lookup_req_valid`` in two consecutive cycles. A lane holds one credit for each bank
-and spends it on each request to that bank, a lookup or a mode request. Bit b of ``lookup_credit`` returns the credit for bank b. Up to four lookups are in flight, told
-apart by tags issued in the order 0, 1, 2, 3, 0, and any number of them may go to one bank. Responses are
-delivered inside the lane in tag order, one a cycle at most. A mode request carries all four row indices,
-delta 0 and tag 0, and gets no response.
+and spends it on each request to that bank. Bit b of ``lookup_credit`` returns the credit for bank b. Up to
+four lookups are in flight, told apart by tags issued in the order 0, 1, 2, 3, 0, and any number of them may
+go to one bank. Responses are delivered inside the lane in tag order, one a cycle at most.
+
+A lookup can carry a mode operation. The bank then writes the mode bit in the lookup's slot, and the
+response gives the new bit. A lane carries a queued mode request in its next lookup of the same mode bit
+(bank and index bits 8:0), so a stream of lookups to one bucket spends no credit on its mode bit. A queued
+request that meets no such lookup is sent alone, with delta 2 and tag 0, no earlier than 8 cycles after it
+was queued and never in a cycle in which the lane sends a lookup or holds one for the same bank. It carries
+all four row indices and gets no response.
 
 The top only wires the crossbars. Lane i's ``lookup_req_data`` goes to every partition's ``bank_req_data`` at
 requester i, and ``bank_req_valid[i]`` is ``lookup_req_valid`` and ``lookup_req_bank`` equal to that
@@ -724,10 +735,11 @@ merge is never picked. The credit of each merged lane is high on
 ``bank_credit`` in cycle 4. The pick is round robin among the nine requesters. It resumes after the
 requester picked, not after those merged with it, and starts at requester 0 after reset. In a cycle
 reserved by a sweep the arbiter grants nothing and returns no credit, and the grant waits a cycle. A mode
-request's delta is taken as 0, and an operation of 3 does nothing but still returns its credit. The
+request without a lookup counts as delta 0, and an operation of 3 does nothing but still returns its
+credit. The
 merged request reaches the bank's request register in cycle 4, and its response is on ``bank_rsp`` in
 cycle 7, with ``bank_rsp_mask`` and ``bank_rsp_tag`` naming the merged lookups. Only lookups are named
-there, so the response to a mode request, with an empty mask, reaches no lane. The response is at every lane's ``lookup_rsp`` pins in cycle 7
+there, so the response to a mode request without a lookup, with an empty mask, reaches no lane. The response is at every lane's ``lookup_rsp`` pins in cycle 7
 as well. Every lane registers the buses in cycle 8. A lane whose ``lookup_rsp_valid`` and ``lookup_rsp_mask``
 bits of that bank were both high holds the response in its capture buffer in cycle 9, and the minimum is
 back in its response register in cycle 10.
@@ -757,11 +769,12 @@ clears them. Sweep slots get no response.
    * - clear, cycle 0 being the cycle after the first with ``rst_n`` high
      - cycles 1 to 128, and no grant during the reset, with ``bank_ready`` rising in cycle 129
      - 0 to 127
-   * - halving, ``cfg_halve_start`` high in cycle h while no sweep runs
+   * - halving, ``cfg_halve_start`` high in cycle h and not ignored
      - cycles h+3+4i for i = 0 to 127, 512 cycles in all
      - word i
 
-A ``cfg_halve_start`` during the clear sweep or in cycles h+1 to h+509 is ignored.
+A ``cfg_halve_start`` during the reset, in cycles 0 to 126 of the clear sweep or in cycles h+1 to h+509 of a
+halving sweep is ignored.
 
 A bank never stalls. Counters saturate at 0 and 65535.
 
@@ -782,12 +795,14 @@ Resets
 ``rst_n`` is synchronized in ``clk`` by a two-stage ``sfm_sync`` and reaches the top's core and each lane
 through two pipeline registers, so the core's reset is asserted on the fourth ``clk`` edge after the pin
 falls. ``reg_rst_n`` is synchronized in ``reg_clk`` and takes hold on the second ``reg_clk`` edge after its
-pin falls. In test mode both are taken from their ports. Every flip-flop has a synchronous reset or none,
-and every clock gate is open while its domain's reset is asserted.
+pin falls. In test mode the core's and the lanes' ``rst_n`` follow the ``rst_n`` port and the register port
+follows ``reg_rst_n``, with no register between. Each lane still registers its ``rst_n`` once. Every
+flip-flop has a synchronous reset or none, and every clock gate is open while its domain's reset is asserted.
 
-``rst_n`` must be held low for at least 16 cycles of ``clk``, and ``reg_rst_n`` for at least 8 cycles of
-``reg_clk``. Shorter pulses may leave part of the design out of reset. ``reg_rst_n`` must be asserted at
-power-up, because the core's acknowledgment has no reset and becomes known only through the request.
+``rst_n`` must be held low for at least 16 cycles of ``clk``. ``reg_rst_n`` must be held low for at least 7
+cycles of ``reg_clk`` plus 4 cycles of ``clk``, which is 8 cycles of ``reg_clk`` at the rated clocks. Shorter
+pulses may leave part of the design out of reset. ``reg_rst_n`` must be asserted at power-up, because the
+core's acknowledgment has no reset and becomes known only through the request.
 
 A reset of ``rst_n`` alone clears the core and the lanes, the keys and their valid bits, the thresholds and
 the timers. Records in flight get no verdict, and neither does a record transferred in the first cycle in
@@ -796,12 +811,13 @@ ends, and no record is accepted until every bank has done so (``rec<p>_ready`` s
 keeps its state and the core keeps its acknowledgment and read data, so every transfer runs exactly once.
 A transfer that ran just before the reset is acknowledged with its data even while the core is in reset,
 one that arrives during the reset runs once the core is out of reset, and ``csr_ack`` never rises without a
-request.
+request. ``csr_irq`` is low during the reset, after the crossing's three ``reg_clk`` cycles, and rises after
+it.
 
-A reset of ``reg_rst_n`` alone clears the ``reg_clk`` registers of the register port, so ``csr_ack`` and
-``csr_irq`` fall. The core sees the request fall and drops its acknowledgment. A transfer that the host
-holds across a reset of ``reg_rst_n``, alone or with ``rst_n``, runs once or twice, and the next transfer
-gets its own acknowledgment. A second run writes the same value again. A write that starts something starts it
-again: ``SLOT``, ``SLOT_PERIOD`` and ``EPOCH_PERIOD`` restart their period, ``WINDOW`` starts a new window,
-and ``DEBUG_START`` makes a second lookup. A second commit is ignored because its staged key is no longer
-valid.
+A reset of ``reg_rst_n`` alone clears the request register and the output registers of the register port,
+so ``csr_ack``, ``csr_irq`` and ``csr_rdata`` fall to 0. The core sees the request fall and drops its acknowledgment. A
+transfer that the host holds across a reset of ``reg_rst_n``, alone or with ``rst_n``, runs once or twice, and
+the next transfer gets its own acknowledgment. A second run writes the same value again. A write that starts
+something starts it again: ``SLOT``, ``SLOT_PERIOD`` and ``EPOCH_PERIOD`` restart their period, ``WINDOW``
+starts a new window, and ``DEBUG_START`` makes a second lookup. A second commit is ignored because its staged
+key is no longer valid.

@@ -221,17 +221,22 @@ Mode requests
 
 A mode request waits in a four-entry queue of the lookup requester, one entry for each mode bit, found by
 bank and row 0 index. A new request for a bit already queued overwrites its entry, so the newest decision
-wins. A request that finds all four entries holding other bits is dropped, and the bucket's next response
-asks again. A queued request leaves in the first cycle in which its bank's credit is held and the link
-carries no second beat, the lowest entry first, ahead of any lookup that wants the request register in that
-cycle. It carries all four row indices,
-delta 0 and tag 0, and spends the bank's credit like a lookup.
+wins (interface manual, section Requests on one resource). A request that finds all four entries holding
+other bits is dropped, and the bucket's next response asks again.
 
-A lookup held back by a mode request waits up to two cycles for the request register, while the mode
-request's two beats go out, or up to one credit round trip when both go to one bank, and this counts as
-contention. Traffic that changes no mode bit keeps the
-fixed latency. With four engines the context queue has less than one record of slack, so a mode request can
-stretch one record interval.
+The lane's next lookup of a queued bit carries the operation, and the entry leaves with it. A decision
+follows its record's lookup by more than a record interval, so in a flood on one bucket the lookup of a
+later record always comes first, and the mode bit costs no credit and no cycle of the link. An entry that
+has waited 8 cycles without such a lookup is sent alone, the lowest entry first, in a cycle in which its
+bank's credit is held, the link carries no second beat, no lookup is sent and no lookup of its bank waits.
+It carries all four row indices, the delta code for no lookup and tag 0, and spends the bank's credit
+like a lookup.
+
+A lookup held back by a mode request sent alone waits up to two cycles for the request register, while the
+mode request's two beats go out, or up to one credit round trip when both go to one bank, and this counts
+as contention. Traffic that changes no mode bit, or changes only the bits of the buckets that it looks up
+at the full rate, keeps the fixed latency. With four engines the context queue has less than one record of slack, so a
+mode request sent alone can stretch one record interval.
 
 Sketch bank
 -----------
@@ -282,7 +287,7 @@ writes the forwarded word back unchanged.
 
 The mode table holds 512 flops indexed by the mode index (row 0's bucket index) behind one
 ``sfm_clock_gate``. Every request reads it in the bank request register, and a mode-set or mode-clear
-writes it there. Mode requests change no counter. Reset writes 0 into the table through its write decode.
+writes it there. A mode request without a lookup changes no counter. Reset writes 0 into the table through its write decode.
 The datapath flops have no reset, and the control bits and the response register have one.
 
 Sweeps
@@ -295,8 +300,8 @@ arbiter beside it leaves that slot empty.
 After ``rst_n`` each bank clears its 128 words in ascending order in 128 slots in a row and then raises
 ``bank_ready``. A clear slot writes 0 without reading the macro. No record is taken until every bank is
 ready. A halving sweep starts on ``cfg_halve_start`` and halves every counter of one word, rounding down, in
-one slot of every four cycles, so the bank keeps three cycles in four for requests. A halving start during a
-sweep is ignored. The cycles are given in the interface manual (section Bank pipeline).
+one slot of every four cycles, so the bank keeps three cycles in four for requests. The cycles and the starts
+that are ignored are given in the interface manual (section Bank pipeline).
 
 Controllers and key store
 -------------------------
@@ -306,27 +311,29 @@ Threshold controller
 
 The controller counts the cookies issued and the completions of all lanes over ``WINDOW`` cycles and keeps
 the balance ``256 * completions - RATIO * cookies`` exactly, in 45 bits. At the end of each window it lowers
-its level by ``ON_STEP``, but not below ``ON_FLOOR``, when at least one cookie was issued and the balance is
-negative. Otherwise it raises the level by ``ON_STEP``, but not above ``ON_BASE``, so a window without
-cookies or with the ratio exactly met raises it. While ``WINDOW`` is 0 the level equals ``ON_BASE``. A
+its level when at least one cookie was issued and the balance is negative. Otherwise it raises the level, so
+a window without cookies or with the ratio exactly met raises it. The level becomes
+max(level - ``ON_STEP``, ``ON_FLOOR``) when lowered and min(level + ``ON_STEP``, ``ON_BASE``) when raised,
+also from a level outside that range. While ``WINDOW`` is 0 the level equals ``ON_BASE``. A
 write of ``WINDOW`` starts a new window in the next cycle, which counts only its own events. A
 new ``RATIO`` weights the cookies counted from the second cycle after its write, because the product is
 registered a cycle ahead of the balance.
 
-The on-threshold in use is the larger of the level and ``OFF_THRESHOLD + 1``, at most 65535. It reaches
-``ON_THRESHOLD`` and the lanes 3 cycles after the window ends. The counts of the last complete window can be
-read in ``WINDOW_COOKIES`` and ``WINDOW_COMPLETIONS``, which saturate at 2^32-1.
+The on-threshold in use is the larger of the level and ``OFF_THRESHOLD + 1``, at most 65535. It is formed in
+every cycle, so a write of ``OFF_THRESHOLD`` reaches ``ON_THRESHOLD`` and the lanes 2 cycles after it runs.
+It reaches ``ON_THRESHOLD`` and the lanes 3 cycles after the window ends. The counts of the last complete
+window can be read in ``WINDOW_COOKIES`` and ``WINDOW_COMPLETIONS``, which saturate at 2^32-1.
 
 Epoch and slot timers
 ~~~~~~~~~~~~~~~~~~~~~
 
 The epoch timer raises ``cfg_halve_start`` in every bank each ``EPOCH_PERIOD`` cycles. A period shorter than
-a sweep loses the starts that fall inside a sweep. The slot timer advances ``SLOT`` modulo 32 each
-``SLOT_PERIOD`` cycles, and a write to ``SLOT`` restarts the period. A cookie is valid in its own slot and
-the next, so it is accepted for at least one and at most two slot periods after it was issued. A period of 0
-stops either timer, and a written period starts a full period in the next cycle. Each timer and the
-threshold controller counts the cycles left and registers the last one a cycle ahead, so that no 32-bit
-comparison stands in front of its registers.
+a sweep loses the starts that the bank ignores (interface manual, section Bank pipeline). The slot timer
+advances ``SLOT`` modulo 32 each ``SLOT_PERIOD`` cycles, and a write to ``SLOT`` restarts the period. A cookie
+is valid in its own slot and the next, so it is accepted for at least one and at most two slot periods after
+it was issued. A period of 0 stops either timer, and a written period starts a full period in the next cycle.
+Each timer and the threshold controller counts the cycles left and registers the last one a cycle ahead, so
+that no 32-bit comparison stands in front of its registers.
 
 Key store
 ~~~~~~~~~
@@ -362,9 +369,11 @@ tested this way. Bit 0 stores the wrong value rather than toggling the bit, beca
 Register block
 ~~~~~~~~~~~~~~
 
-Every ``csr`` input is registered in ``reg_clk`` flops held clear by ``reg_rst_n``, and every ``csr`` output
-leaves from a ``reg_clk`` flop. The registered request level crosses into ``clk`` through ``sfm_sync``.
-Address and write data are held by the protocol while the request is high and cross as qualified data. The
+Every ``csr`` input is registered in ``reg_clk`` flops, and every ``csr`` output leaves from a ``reg_clk``
+flop. The registered request level crosses into ``clk`` through ``sfm_sync``. Direction, address and write
+data are held by the protocol while the request is high and cross as qualified data. ``reg_rst_n`` clears
+the request flop alone and holds the others, because the core can still see the request for two ``clk``
+edges after the port's reset and must then sample a steady command. The
 core's acknowledgment level crosses back through ``sfm_sync``. The read data is captured into a ``reg_clk``
 register when the acknowledgment arrives, and ``csr_ack`` rises one cycle later. The interrupt crosses the
 same way. The register map is in the interface manual (section Registers).
@@ -664,7 +673,8 @@ cycles follows the reset in every bank, with ``rec<p>_ready`` low until all bank
 port keeps its state, and the core keeps its acknowledgment and read data (section Register block), so every
 transfer runs exactly once.
 
-A reset of ``reg_rst_n`` alone clears the ``reg_clk`` registers. ``csr_ack`` and ``csr_irq`` fall, and the
+A reset of ``reg_rst_n`` alone clears the port's request and output registers (interface manual, section
+Resets), and the
 core drops its acknowledgment when it sees the request fall. A transfer still held by the host can run
 twice. A second run writes the same value again, and a second commit is ignored because the staged key is
 no longer valid. The core's acknowledgment has no reset, so it becomes known only through the request and
@@ -715,10 +725,10 @@ The clock gates add no cycle, because a gate opens on the reset itself in the ha
 which its flops take it.
 
 ``rst_n`` must be held low for at least 16 cycles of ``clk``, which leaves 10 cycles in hand. ``reg_rst_n``
-must be held low for at least 8 cycles of ``reg_clk``, which leaves more than a cycle in hand. After a reset
-of that length, from any start state, no control output and no flop that has a reset is unknown. The clear
-sweep is not part of the reset length. It starts when the reset ends in each bank and blocks records for 128
-cycles.
+must be held low for the length that the interface manual gives (section Resets), which leaves a cycle of
+each clock in hand. After a reset of that length, from any start state, no control output and no flop that
+has a reset is unknown. The clear sweep is not part of the reset length. It starts when the reset ends in each
+bank and blocks records for 128 cycles.
 
 Scan and test
 -------------
@@ -727,8 +737,8 @@ The design is full scan, with every chain inside one clock domain. Each partitio
 1,578 or 1,579 flops, and the top has three ``clk`` chains and one ``reg_clk`` chain, 36 chains in all,
 numbered as in the interface manual (section Top-level ports). In shift mode both clocks run at 5 ns with
 ``scan_en`` high, and ``scan_en`` drives the test enable of every clock gate so that every gated flop
-shifts. With ``test_mode`` high the top takes the resets from their ports without synchronization. The lanes
-do not use ``test_mode``. The macros are not in the chains.
+shifts. The resets in test mode are given in the interface manual (section Resets). The lanes do not use
+``test_mode``. The macros are not in the chains.
 
 Size
 ----
@@ -806,8 +816,8 @@ Hazards
   must close at 943 ps with the macro derated. At synthesis it arrives at 724 ps against 890 ps at SS,
   without wires.
 * A repeater stage added after placement counts against both the lookup budget and the credit round trip.
-* A mode request takes the request register and the bank's credit ahead of a lookup, so the lane's next
-  lookup to that bank can wait up to one credit round trip.
+* A mode request sent without a lookup takes the request register and the bank's credit, so a later lookup
+  to that bank can wait up to one credit round trip.
 * The top leaves ``rst_n`` one cycle before the lanes. Nothing it sends a lane, in particular a key word
   written in the first cycles after the reset, may arrive while the lane is still in reset.
 * Padded scan flops crowd the macro edges in each bank.
