@@ -53,8 +53,36 @@ grt-%: cts-%
 route-%: grt-%
 	$(ORFS) route DONT_USE_CELLS="$(DONT_USE)"
 
-final-%: route-%
+final-%: route-% lane-master-%
 	$(ORFS) finish DONT_USE_CELLS="$(DONT_USE)"
+
+# The top routes on the partition's flow LEF and takes the hand-off master back before fill
+# (flow/balaka_sfm/lane_master.tcl). 5_route.odb is rewritten once after each route, then checked
+# in a session of its own, with the constraints compared on both databases.
+LANE_MASTER_WORK = build/flow/$*/objects/asap7/$*/$(VARIANT)/lane_master
+LANE_MASTER_LOG = build/flow/$*/logs/asap7/$*/$(VARIANT)/5_4_lane_master.log
+LANE_MASTER = LANE_LEF=$(LANE_ABSTRACT)/sfm_lane.lef PLATFORM_DIR=$(PLATFORM_COPY) $(OPENROAD) flow/balaka_sfm/lane_master.tcl
+
+lane-master-%: route-%
+	@if [ "$*" != balaka_sfm ]; then exit 0; fi; \
+	if [ $(RESULTS)/5_route.lane_master -nt $(RESULTS)/5_route.odb ]; then \
+	  echo "lane master: $(RESULTS)/5_route.odb carries the hand-off master"; exit 0; fi; \
+	mkdir -p $(LANE_MASTER_WORK) $(dir $(LANE_MASTER_LOG)); rm -f $(LANE_MASTER_WORK)/*; \
+	libs="$$($(ORFS) print-LIB_FILES | sed -n 's/^LIB_FILES: //p')"; \
+	sdc() { LANE_MASTER_STEP=sdc LANE_MASTER_DB=$$1 LANE_MASTER_LIBS="$$libs" LANE_MASTER_SDC=$(RESULTS)/5_route.sdc \
+	  LANE_MASTER_SDC_OUT=$$2 $(LANE_MASTER); }; \
+	{ LANE_MASTER_STEP=swap LANE_MASTER_DB=$(RESULTS)/5_route.odb LANE_MASTER_OUT=$(LANE_MASTER_WORK)/5_route.odb \
+	    LANE_MASTER_INVENTORY=$(LANE_MASTER_WORK)/inventory.txt $(LANE_MASTER) \
+	  && if [ -f $(LANE_MASTER_WORK)/5_route.odb ]; then \
+	    LANE_MASTER_STEP=check LANE_MASTER_DB=$(LANE_MASTER_WORK)/5_route.odb LANE_MASTER_INVENTORY=$(LANE_MASTER_WORK)/inventory.txt \
+	      $(LANE_MASTER) \
+	    && sdc $(RESULTS)/5_route.odb $(LANE_MASTER_WORK)/routed.sdc && sdc $(LANE_MASTER_WORK)/5_route.odb $(LANE_MASTER_WORK)/handoff.sdc \
+	    && { cmp $(LANE_MASTER_WORK)/routed.sdc $(LANE_MASTER_WORK)/handoff.sdc && echo "lane master: the constraints read the same on both databases"; } \
+	    && mv $(LANE_MASTER_WORK)/5_route.odb $(RESULTS)/5_route.odb; \
+	  fi; } > $(LANE_MASTER_LOG) 2>&1 \
+	  || { grep "^lane master\|^  \|LANE MASTER\|rror" $(LANE_MASTER_LOG); echo "lane master: failed, see $(LANE_MASTER_LOG)"; exit 1; }; \
+	grep "^lane master\|^  \|LANE MASTER" $(LANE_MASTER_LOG); \
+	touch $(RESULTS)/5_route.lane_master
 
 # the rule report and the floorplan check read the newest database of a block
 rules-%:

@@ -552,7 +552,10 @@ Routing rules
 
 Partitions route M1 to M6 and leave every fourth M6 track free for the top's crossbars. The top routes M1 to
 M7 and leaves every fifth M7 track free over its whole outline. M8 and M9 carry the top's power grid.
-Non-leaf clock nets use M5 and M6 in partitions and M6 and M7 at the top. Every cell with five or more
+Non-leaf clock nets use M5 and M6 in partitions and M6 and M7 at the top. Below those layers only pin
+access is allowed: a stretch of such a net under its clock layers must touch exactly one pin of the net
+and reach no more than 0.3 um beyond that pin in either axis, which holds a via stack with a step of a
+track or two on each layer. A stretch that joins two pins, or that meets none, is a violation. Every cell with five or more
 signal pins, scan flops included, has one free site on each side, where only filler or tap cells may stand,
 through clock insertion, repair and ECO. The rule report on the final databases must show zero violations of
 each rule.

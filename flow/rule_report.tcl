@@ -158,36 +158,97 @@ foreach rule_level [expr {$level eq "partition" ? {partition top} : {top}}] {
   report "reserved_[$layer getName]" $violations [llength $shapes]
 }
 
-# clock layers: non-leaf clock nets only on the level's clock layers
+# clock layers: non-leaf clock nets on the level's clock layers but for pin access. A stretch below
+# them passes only if it touches one pin of its net and reaches at most 0.3 um beyond it, a via
+# stack with a step of a track or two on each layer (specification, Routing rules).
 lassign $::clock_layers($level) bottom_name top_name
 set bottom [[$tech findLayer $bottom_name] getRoutingLevel]
 set top [[$tech findLayer $top_name] getRoutingLevel]
+set allowance [expr {round(0.3 * $units)}]
+# Before detailed routing a net has only guides: a guide below the clock layers passes where it
+# lies over a pin of the net and is no longer than a gcell, the global router's pin access.
+set gcell $allowance
+set grid [$block getGCellGrid]
+if {$grid ne "NULL" && [llength [$grid getGridX]] > 1} {
+  set gcell [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
+}
+proc microns {value} {
+  format %.3f [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+proc place {x0 y0 x1 y1} {
+  return "([microns $x0], [microns $y0]) to ([microns $x1], [microns $y1])"
+}
 set checked 0
 set violations 0
-set long [expr {2 * $units}]
+set stretches_found 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [is_leaf_clock $net]} continue
   incr checked
-  set shapes [wire_shapes $net]
-  if {![llength $shapes]} {
+  set found {}
+  if {[$net getWire] ne "NULL"} {
+    foreach shape [wire_shapes $net] {
+      lassign $shape layer x0 y0 x1 y1
+      if {[$layer getRoutingLevel] > $top} {
+        lappend found "on [$layer getName] for [microns [expr {max($x1 - $x0, $y1 - $y0)}]] um at [place $x0 $y0 $x1 $y1], above $top_name"
+      }
+    }
+    foreach stretch [clock_stretches $net $bottom] {
+      if {[pin_access_stretch $stretch $allowance]} continue
+      set terminals [dict get $stretch terminals]
+      if {![llength $terminals]} {
+        set why "not at a pin"
+      } elseif {[llength $terminals] > 1} {
+        set why "joins [llength $terminals] pins ([join $terminals {, }])"
+      } else {
+        set why "reaches [microns [dict get $stretch reach]] um beyond pin [lindex $terminals 0]"
+      }
+      set layers {}
+      set total 0
+      dict for {name length} [dict get $stretch layers] {
+        if {$length > 0} {
+          lappend layers "[microns $length] um on $name"
+          incr total $length
+        }
+      }
+      if {![llength $layers]} {
+        lappend layers "vias and pads only"
+      }
+      lappend found "[microns $total] um below $bottom_name ([join $layers {, }]) at [place {*}[dict get $stretch bbox]], $why"
+    }
+  } else {
+    set pins [terminal_boxes $net]
     foreach guide [$net getGuides] {
+      set layer [$guide getLayer]
       set box [$guide getBox]
-      lappend shapes [list [$guide getLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set length [expr {max([$box dx], [$box dy])}]
+      set routing_level [$layer getRoutingLevel]
+      if {$routing_level > $top} {
+        lappend found "guide on [$layer getName] for [microns $length] um at [place {*}$rect], above $top_name"
+        continue
+      }
+      if {$routing_level >= $bottom} continue
+      set at_pin 0
+      foreach pin $pins {
+        if {[boxes_touch [list $routing_level {*}$rect] [lrange $pin 1 end]]} {
+          set at_pin 1
+          break
+        }
+      }
+      if {!$at_pin || $length > $gcell} {
+        lappend found "guide on [$layer getName] for [microns $length] um at [place {*}$rect], [expr {$at_pin ? {longer than a gcell} : {not at a pin}}]"
+      }
     }
   }
-  foreach shape $shapes {
-    lassign $shape layer x0 y0 x1 y1
-    set routing_level [$layer getRoutingLevel]
-    set length [expr {max($x1 - $x0, $y1 - $y0)}]
-    if {$routing_level > $top || ($routing_level < $bottom && $length > $long)} {
-      incr violations
-      if {$violations <= 5} {
-        puts "  clock [$net getName] on [$layer getName] for [expr {double($length) / $units}] um"
-      }
-      break
+  if {[llength $found]} {
+    incr violations
+    incr stretches_found [llength $found]
+    foreach line $found {
+      puts "  clock [$net getName]: $line"
     }
   }
 }
+puts "clock: $stretches_found stretches outside the pin access allowance of [microns $allowance] um on $violations nets"
 report "clock_$bottom_name-$top_name" $violations $checked
 
 if {$failed} {

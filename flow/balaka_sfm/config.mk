@@ -21,7 +21,8 @@ export SDC_FILE = $(SFM_SDC)
 export ABC_CLOCK_PERIOD_IN_PS = 943
 export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT
-# the partition without its M6 lines, which detail_route.tcl lays down as blockages
+# the partition without its M5 and M6 obstructions, which detail_route.tcl lays down as blockages
+# and lane_master.tcl gives back before fill
 export ADDITIONAL_LEFS = $(LANE_VIEWS)/sfm_lane_flow.lef
 export LANE_LEF = $(LANE_VIEWS)/sfm_lane.lef
 export ADDITIONAL_LIBS = $(LANE_VIEWS)/sfm_lane_slow.lib

@@ -259,6 +259,15 @@ proc partition_obstruction_rects {master_name lef_file layer_name {pullback 0}} 
   return $placed
 }
 
+# The top's model of the partition's obstructions that the flow LEF leaves out, as layer and
+# pullback (um): detail_route.tcl lays them down as blockages, lane_master.tcl takes them out again
+# once the hand-off master holds the obstructions. The partition's south pins are on M5 at its edge
+# (84 nm long), so the M5 blockage starts 0.2 um above the edge: the router reaches those pins in
+# that strip.
+proc lane_blockage_model {} {
+  return {M5 0.2 M6 0}
+}
+
 # The global router counts no free track between obstruction lines at the minimum spacing,
 # whether a macro or the block holds them, and above a macro's M5 obstruction it halves M6 as
 # well. The top's flow therefore reads the partition without its M5 and M6 obstructions, models
@@ -293,6 +302,204 @@ proc wire_shapes {net} {
     }
   }
   return $shapes
+}
+
+# Routed metal of a net as items, each a list of {routing_level x0 y0 x1 y1} boxes in database
+# units: a wire segment or patch is one box, a via its two metal boxes (its cut is left out).
+# Each item also carries its kind (wire or via) and, for a wire, its layer's name.
+proc wire_items {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set items {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] x y
+        set boxes {}
+        foreach box [$via getBoxes] {
+          set level [[$box getTechLayer] getRoutingLevel]
+          if {$level > 0} {
+            lappend boxes [list $level [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+          }
+        }
+        lappend items [list via [$via getName] $boxes]
+      } else {
+        set layer [$shape getTechLayer]
+        lappend items [list wire [$layer getName] \
+          [list [list [$layer getRoutingLevel] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]]
+      }
+    }
+  }
+  return $items
+}
+
+# pin shapes of every terminal of a net as {terminal routing_level x0 y0 x1 y1}
+proc terminal_boxes {net} {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      set level [$layer getRoutingLevel]
+      if {$level > 0} {
+        lappend boxes [list [$iterm getName] $level [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        set level [[$box getTechLayer] getRoutingLevel]
+        if {$level > 0} {
+          lappend boxes [list [$bterm getName] $level [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+proc boxes_touch {a b} {
+  lassign $a level_a ax0 ay0 ax1 ay1
+  lassign $b level_b bx0 by0 bx1 by1
+  expr {$level_a == $level_b && $ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}
+}
+
+# The stretches of a net below a routing level (the level's bottom clock layer): each connected
+# piece of its metal under that level, joined by its own wires and vias, up to the vias that
+# leave it for the layers above. A stretch is a dict:
+#   boxes      its metal boxes below the level, {routing_level x0 y0 x1 y1}
+#   layers     wire length by layer name, centre line (a box's long side less its short side), dbu
+#   terminals  the pins of the net that its metal touches, by name
+#   reach      how far its metal extends beyond where it touches a pin, in either axis (dbu);
+#              -1 without a pin
+#   bbox       {x0 y0 x1 y1}
+proc clock_stretches {net bottom_level} {
+  set nodes {}
+  foreach item [wire_items $net] {
+    lassign $item kind name boxes
+    set low {}
+    foreach box $boxes {
+      if {[lindex $box 0] < $bottom_level} {
+        lappend low $box
+      }
+    }
+    if {[llength $low]} {
+      lappend nodes [list $kind $name $low]
+    }
+  }
+  set count [llength $nodes]
+  for {set i 0} {$i < $count} {incr i} {
+    set parent($i) $i
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    set boxes_i [lindex $nodes $i 2]
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      foreach a $boxes_i {
+        foreach b [lindex $nodes $j 2] {
+          if {[boxes_touch $a $b]} {
+            set root_i [stretch_root parent $i]
+            set root_j [stretch_root parent $j]
+            if {$root_i != $root_j} {
+              set parent($root_j) $root_i
+            }
+            break
+          }
+        }
+      }
+    }
+  }
+  set groups {}
+  for {set i 0} {$i < $count} {incr i} {
+    dict lappend groups [stretch_root parent $i] [lindex $nodes $i]
+  }
+  set pins [terminal_boxes $net]
+  set tech_layers {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getRoutingLevel] > 0} {
+      dict set tech_layers [$layer getRoutingLevel] [$layer getName]
+    }
+  }
+  set stretches {}
+  dict for {root members} $groups {
+    set boxes {}
+    set layers {}
+    foreach member $members {
+      lassign $member kind name member_boxes
+      foreach box $member_boxes {
+        lappend boxes $box
+        lassign $box level x0 y0 x1 y1
+        set long [expr {max($x1 - $x0, $y1 - $y0)}]
+        set short [expr {min($x1 - $x0, $y1 - $y0)}]
+        set length [expr {$kind eq "wire" ? $long - $short : 0}]
+        dict incr layers [dict get $tech_layers $level] $length
+      }
+    }
+    # where the stretch meets a pin: the overlap of its metal with the pin's shapes
+    set terminals {}
+    set contact {}
+    foreach box $boxes {
+      foreach pin $pins {
+        set terminal [lindex $pin 0]
+        set pin_box [lrange $pin 1 end]
+        if {![boxes_touch $box $pin_box]} continue
+        if {$terminal ni $terminals} {
+          lappend terminals $terminal
+        }
+        lassign $box - x0 y0 x1 y1
+        lassign $pin_box - px0 py0 px1 py1
+        lappend contact [list [expr {max($x0, $px0)}] [expr {max($y0, $py0)}] [expr {min($x1, $px1)}] [expr {min($y1, $py1)}]]
+      }
+    }
+    set bbox [stretch_bbox [lmap box $boxes {lrange $box 1 end}]]
+    set reach -1
+    if {[llength $contact]} {
+      lassign [stretch_bbox $contact] cx0 cy0 cx1 cy1
+      lassign $bbox x0 y0 x1 y1
+      set reach [expr {max(0, $cx0 - $x0, $x1 - $cx1, $cy0 - $y0, $y1 - $cy1)}]
+    }
+    lappend stretches [dict create boxes $boxes layers $layers terminals $terminals reach $reach bbox $bbox]
+  }
+  return $stretches
+}
+
+proc stretch_root {parent_name i} {
+  upvar $parent_name parent
+  while {$parent($i) != $i} {
+    set parent($i) $parent($parent($i))
+    set i $parent($i)
+  }
+  return $i
+}
+
+proc stretch_bbox {rects} {
+  lassign [lindex $rects 0] x0 y0 x1 y1
+  foreach rect $rects {
+    lassign $rect a b c d
+    set x0 [expr {min($x0, $a)}]
+    set y0 [expr {min($y0, $b)}]
+    set x1 [expr {max($x1, $c)}]
+    set y1 [expr {max($y1, $d)}]
+  }
+  list $x0 $y0 $x1 $y1
+}
+
+# A stretch of a non-leaf clock net below its clock layers is pin access only when it touches
+# one pin of the net and none of its metal lies more than the allowance (dbu) beyond where it
+# meets that pin: a via stack to the pin with short stubs on the way up.
+proc pin_access_stretch {stretch allowance} {
+  expr {[llength [dict get $stretch terminals]] == 1 && [dict get $stretch reach] <= $allowance}
 }
 
 # A non-leaf clock net drives no register's clock pin.
