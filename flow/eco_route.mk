@@ -2,6 +2,8 @@
 # (ECO_DB: the routed database, default the block's 6_final.odb of VARIANT; ECO_OUT: the
 # folder for the results; ECO_ROUNDS: rounds of delay cells)
 ECO_ROUNDS ?= 8
+# 0: no clock load moves and no lifted clock guides
+ECO_CLOCK_LIFT ?= 1
 # the routed partition holds +5.8 ps at FF, so the ECO repairs to a small margin only
 ECO_HOLD_MARGIN ?= 5
 ECO_INPUT = $(or $(ECO_DB),$(RESULTS)/6_final.odb)
@@ -11,7 +13,7 @@ ECO_BUILD = build/eco/$*_$(notdir $(ECO_RESULTS))
 eco-route-%: platform
 	mkdir -p $(ECO_BUILD)
 	ECO_DB=$(ECO_INPUT) ECO_SPEF=$(dir $(ECO_INPUT))6_final.spef ECO_OUT=$(ECO_RESULTS) ECO_WORK=$(ECO_BUILD) \
-	ECO_ROUNDS=$(ECO_ROUNDS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_THREADS=$(NUM_CORES) ECO_SETUP=flow/$*/setup.tcl SFM_SDC=constraints/$*.sdc \
+	ECO_ROUNDS=$(ECO_ROUNDS) ECO_CLOCK_LIFT=$(ECO_CLOCK_LIFT) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_THREADS=$(NUM_CORES) ECO_SETUP=flow/$*/setup.tcl SFM_SDC=constraints/$*.sdc \
 	DONT_USE_CELLS="$(DONT_USE)" FILL_CELLS="$$($(ORFS) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
 	FASTROUTE_TCL=$(PLATFORM_COPY)/rules/fastroute_$(if $(filter sfm_lane,$*),partition,top).tcl \
 	PLATFORM_DIR=$(PLATFORM_COPY) $(OPENROAD) flow/eco_route.tcl > $(ECO_BUILD)/eco_route.log 2>&1 \

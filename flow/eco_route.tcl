@@ -169,7 +169,9 @@ proc near_box {inst x y reach} {
   set box [$inst getBBox]
   expr {$x >= [$box xMin] - $reach && $x <= [$box xMax] + $reach && $y >= [$box yMin] - $reach && $y <= [$box yMax] + $reach}
 }
-foreach net [$block getNets] {
+# ECO_CLOCK_LIFT=0 leaves the clock nets as routed and repairs hold alone
+set lift_nets [expr {$::env(ECO_CLOCK_LIFT) ? [$block getNets] : {}}]
+foreach net $lift_nets {
   if {[$net getSigType] ne "CLOCK" || [is_leaf_clock $net]} continue
   foreach shape [wire_shapes $net] {
     lassign $shape layer x0 y0 x1 y1

@@ -30,6 +30,13 @@ if {$::env(ALLOW_CONGESTION) && [info commands global_route_stock] eq ""} {
     if {"-allow_congestion" ni $args} {
       lappend args -allow_congestion
     }
+    # Without repair and power recovery the flow's incremental round has no net to route, yet after
+    # a congested route it left none for the parasitics that follow (EST-0005, top-x11), so it is
+    # left out.
+    if {$::env(SKIP_INCREMENTAL_REPAIR) && !$::env(RECOVER_POWER) && [lsearch -regexp $args {^-(start|end)_incremental$}] >= 0} {
+      puts "global route: incremental round left out"
+      return
+    }
     global_route_stock {*}$args
   }
 }
