@@ -76,6 +76,7 @@
       "+test=mixed +seed=1",
       "+test=mixed +seed=2",
       "+test=keys",
+      "+test=commit",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=contention",

@@ -39,6 +39,7 @@ module balaka_sfm_tb;
 
   // record transfer to verdict without contention
   localparam int VERDICT_LATENCY = 41;
+  localparam int RECORD_INTERVAL = 7;
   // eight lanes on one bank get a record every 8 cycles, and up to four records of a lane wait for the bank
   localparam int FLOOD_GAP_LIMIT = 10;
   localparam int FLOOD_LATENCY_LIMIT = VERDICT_LATENCY + 4 * 8;
@@ -183,6 +184,16 @@ module balaka_sfm_tb;
   int probe_seen_forward [LANES];
   int probe_order_errors;
 
+  // verdicts of logged records
+  typedef struct {
+    int     lane;
+    longint accept_cycle;
+    int     record_class;
+    bit     alternative_taken;
+  } verdict_log_t;
+  verdict_log_t verdict_log [$];
+  bit log_verdicts;
+
   // driver state
   send_item_t send_queue [LANES][$];
   expect_t expect_queue [LANES][$];
@@ -217,6 +228,7 @@ module balaka_sfm_tb;
     item.gap = gap;
     item.release_cycle = 0;
     item.expected = model.predict(record, destination);
+    item.expected.logged = log_verdicts;
     if (destination >= 0 && item.expected.delta < 0) begin
       model.destination_decrements[destination]++;
     end
@@ -308,6 +320,36 @@ module balaka_sfm_tb;
     end
   end
 
+  // record interval of ports that keep offering
+  bit interval_check;
+  longint interval_last [LANES];
+  bit interval_offered [LANES];
+  int interval_count [LANES];
+  int interval_wrong;
+
+  always @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!interval_check || core_in_reset) begin
+        interval_last[lane] = -1;
+      end else if (rec_valid[lane] && rec_ready[lane]) begin
+        if (interval_last[lane] >= 0 && interval_offered[lane]) begin
+          interval_count[lane]++;
+          if (cycle - interval_last[lane] != RECORD_INTERVAL) begin
+            interval_wrong++;
+            if (interval_wrong <= 10) begin
+              fail($sformatf("lane %0d took a record %0d cycles after the one before, with a record offered throughout",
+                             lane, cycle - interval_last[lane]));
+            end
+          end
+        end
+        interval_last[lane] = cycle;
+        interval_offered[lane] = 1;
+      end else if (!rec_valid[lane]) begin
+        interval_offered[lane] = 0;
+      end
+    end
+  end
+
   function automatic string verdict_text(input logic [71:0] data);
     return $sformatf("action %0d handle %06h cookie %08h mss %0d", data[71:70], data[69:48], data[47:16], data[15:0]);
   endfunction
@@ -325,6 +367,7 @@ module balaka_sfm_tb;
   task automatic check_verdict(input int lane, input logic [71:0] data, input longint first_cycle);
     expect_t entry;
     bit match;
+    bit alternative_taken;
     logic [1:0] action;
     int latency;
 
@@ -340,13 +383,18 @@ module balaka_sfm_tb;
     action = data[71:70];
     match = data[69:48] == entry.handle && action == entry.action && data[47:16] == entry.cookie
             && data[15:0] == entry.mss;
+    alternative_taken = 0;
     if (!match && entry.alternative) begin
       match = data[69:48] == entry.handle && action == entry.alternative_action
               && data[47:16] == entry.alternative_cookie && data[15:0] == 16'd0;
+      alternative_taken = match;
     end
     if (!match) begin
       fail($sformatf("lane %0d verdict %s, expected %s (class %0d, accepted in cycle %0d)", lane, verdict_text(data),
                      expect_text(entry), entry.record_class, entry.accept_cycle));
+    end
+    if (entry.logged) begin
+      verdict_log.push_back('{lane, entry.accept_cycle, entry.record_class, alternative_taken});
     end
 
     case (action)
@@ -1054,18 +1102,62 @@ module balaka_sfm_tb;
 
   // workload
 
+  localparam int BAND_STEPS = 10;
+  localparam int BAND_STEP_CYCLES = 1200;
+  localparam int BAND_WARM_COUNT = 200;
+  localparam int BAND_INTERVALS = 1500;
+  localparam int BAND_MODE_CHANGES = 20;
+
+  function automatic longint records_transferred();
+    longint sum;
+
+    sum = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      sum += accepted[lane];
+    end
+    return sum;
+  endfunction
+
+  // the count can be anywhere between what the verdicts already returned and what the records in flight add
+  task automatic band_debug_lookup(input int target);
+    int settled;
+    int pending;
+    longint transferred;
+    int minimum;
+    bit mode;
+
+    settled = model.destination_count[target];
+    pending = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      foreach (expect_queue[lane][i]) begin
+        if (expect_queue[lane][i].destination == target) begin
+          settled -= expect_queue[lane][i].delta;
+          pending++;
+        end
+      end
+    end
+    transferred = records_transferred();
+    debug_lookup(model.destinations[target].bank, model.destinations[target].index, minimum, mode);
+    pending += int'(records_transferred() - transferred);
+    if (minimum < settled - pending || minimum > settled + pending) begin
+      fail($sformatf("debug lookup in the band walk gives %0d, expected %0d to %0d", minimum, settled - pending,
+                     settled + pending));
+    end
+    note($sformatf("debug lookup in the band walk: %0d (mode %0d), settled count %0d", minimum, mode, settled));
+  endtask
+
   task automatic test_workload();
     int target;
-    int warm_up;
-    int window;
-    longint window_start;
+    int band;
+    longint band_start;
+    longint band_end;
+    longint step_start;
     real interval;
     real worst;
     int worst_lane;
-    int minimum;
-    bit mode;
-    int lower;
-    longint total;
+    int changes;
+    int syn_verdicts;
+    int last_mode;
     int list [$];
     int weights [KINDS];
 
@@ -1076,31 +1168,48 @@ module balaka_sfm_tb;
     thresholds_mode_on();
     target = model.new_destination(model.random_below(BANKS), MODE_ON);
     list.push_back(target);
-    set_weights(weights, 1, 0, 0, 0, 0, 0, 0);
     all_ready(100);
 
-    warm_up = 400;
-    window = 3000;
+    // SYN flood up to the band
+    set_weights(weights, 1, 0, 0, 0, 0, 0, 0);
     accept_logging = 1;
+    interval_check = 1;
     feed_all(list, weights, 0);
-    wait_cycles(warm_up);
-    window_start = cycle;
-
-    // merged debug lookup in the middle of the flood
-    wait_cycles(window / 3);
-    lower = model.destination_confirmed[target];
-    debug_lookup(model.destinations[target].bank, model.destinations[target].index, minimum, mode);
-    total = 0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      total += accepted[lane];
-    end
-    if (minimum < lower || minimum > total || !mode) begin
-      fail($sformatf("debug lookup in the flood gives %0d mode %0d, expected %0d to %0d with mode 1", minimum, mode,
-                     lower, total));
+    while (model.destination_count[target] < BAND_WARM_COUNT / 2) begin
+      @(posedge clk);
     end
 
-    wait_cycles(int'(window_start + window - cycle));
+    // records queued from here on may be decided after the band has moved onto the count
+    model.destination_mode[target] = MODE_ANY;
+    while (model.destination_count[target] < BAND_WARM_COUNT) begin
+      @(posedge clk);
+    end
+
+    // band walk, SYN 2 : valid ACK 1 : RST 0.5 : host completion 0.5
+    for (int k = 0; k < KINDS; k++) begin
+      weights[k] = 0;
+    end
+    weights[KIND_SYN] = 4;
+    weights[KIND_ACK_CURRENT] = 2;
+    weights[KIND_RST] = 1;
+    weights[KIND_HOST_VALID] = 1;
+    feed_weights = weights;
+    log_verdicts = 1;
+    band_start = cycle;
+    for (int step = 0; step < BAND_STEPS; step++) begin
+      step_start = cycle;
+      band = model.destination_count[target];
+      csr_write_register(OFF_THRESHOLD, 32'(band));
+      csr_write_register(ON_BASE, 32'(band + 1));
+      if (step == BAND_STEPS / 2) begin
+        band_debug_lookup(target);
+      end
+      wait_cycles(int'(step_start + BAND_STEP_CYCLES - cycle));
+    end
+    band_end = cycle;
     feed_stop();
+    log_verdicts = 0;
+    interval_check = 0;
     accept_logging = 0;
     drain("workload");
 
@@ -1114,7 +1223,7 @@ module balaka_sfm_tb;
       first = 0;
       last = 0;
       foreach (accept_log[lane][i]) begin
-        if (accept_log[lane][i] >= window_start && accept_log[lane][i] < window_start + window) begin
+        if (accept_log[lane][i] >= band_start && accept_log[lane][i] < band_end) begin
           if (count == 0) begin
             first = accept_log[lane][i];
           end
@@ -1122,23 +1231,46 @@ module balaka_sfm_tb;
           count++;
         end
       end
-      interval = count > 1 ? real'(last - first) / real'(count - 1) : real'(window);
-      note($sformatf("lane %0d: %0d records in the window, %0.3f cycles apart", lane, count, interval));
+      interval = count > 1 ? real'(last - first) / real'(count - 1) : real'(band_end - band_start);
+      note($sformatf("lane %0d: %0d records in the band walk, %0.3f cycles apart, %0d intervals checked", lane, count,
+                     interval, interval_count[lane]));
       if (interval > worst) begin
         worst = interval;
         worst_lane = lane;
       end
+      if (interval_count[lane] < BAND_INTERVALS) begin
+        fail($sformatf("lane %0d: only %0d record intervals checked in the flood", lane, interval_count[lane]));
+      end
     end
     $display("FIGURE record_interval_cycles %0.3f", worst);
     note($sformatf("worst lane %0d", worst_lane));
-
-    model.destination_mode_bit[target] = 1;
-    check_destination(target, "count after the flood");
-    total = 0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      total += accepted[lane];
+    if (interval_wrong > 0) begin
+      fail($sformatf("%0d record intervals in the flood differ from %0d cycles", interval_wrong, RECORD_INTERVAL));
     end
-    note($sformatf("%0d SYNs in the flood, bucket reads %0d", total, model.destination_count[target]));
+
+    // a SYN verdict shows the mode that its own lookup decided
+    changes = 0;
+    syn_verdicts = 0;
+    last_mode = -1;
+    foreach (verdict_log[i]) begin
+      if (verdict_log[i].record_class == CLASS_SYN) begin
+        if (last_mode >= 0 && int'(verdict_log[i].alternative_taken) != last_mode) begin
+          changes++;
+        end
+        last_mode = int'(verdict_log[i].alternative_taken);
+        syn_verdicts++;
+      end
+    end
+    verdict_log.delete();
+    note($sformatf("%0d SYN verdicts in the band walk, %0d changes between cookie and forward", syn_verdicts, changes));
+    if (changes < BAND_MODE_CHANGES) begin
+      fail($sformatf("band walk changed the mode only %0d times, expected at least %0d", changes, BAND_MODE_CHANGES));
+    end
+
+    model.destination_mode_bit[target] = -1;
+    check_destination(target, "count after the flood");
+    note($sformatf("%0d records in the flood, bucket reads %0d", records_transferred(),
+                   model.destination_count[target]));
     check_statistics("workload");
   endtask
 
@@ -1471,6 +1603,196 @@ module balaka_sfm_tb;
     uncontended_stream(8, weights, "uncontended, lane fault");
     check_all_destinations("lane fault");
     check_statistics("lane fault");
+  endtask
+
+  // key commit while records are in the engines
+
+  localparam int COMMIT_STREAM = 20;
+  localparam int COMMIT_OFFSETS = 29;
+  localparam int COMMIT_TRIALS = 32;
+
+  bit commit_covered [2][COMMIT_OFFSETS];
+
+  task automatic queue_expected(input int lane, input logic [207:0] record, input expect_t expected,
+                                input longint when);
+    send_item_t item;
+
+    item.data = record;
+    item.gap = 0;
+    item.release_cycle = when;
+    item.expected = expected;
+    if (expected.destination >= 0 && expected.delta < 0) begin
+      model.destination_decrements[expected.destination]++;
+    end
+    send_queue[lane].push_back(item);
+  endtask
+
+  // the seven SYN lanes start two cycles apart to take a SYN in every cycle, and their cookies then show the
+  // first record that sees the commit
+  task automatic commit_trial(input int own [LANES], input int ack_lane, input int ack_phase,
+                              input logic [31:0] new_key [4], input string what);
+    logic [31:0] reset_key [4];
+    logic [31:0] old_key [4];
+    logic [207:0] record;
+    expect_t expected;
+    longint base;
+    longint last_old;
+    longint first_new;
+    int syn_lane;
+    int phase;
+    int offset;
+    int first_commit;
+    bit taken;
+    string resolution;
+
+    for (int w = 0; w < 4; w++) begin
+      reset_key[w] = RESET_KEY_WORD;
+    end
+    old_key = model.key_current;
+    first_commit = model.key_current_valid ? 0 : 1;
+    for (int w = 0; w < 4; w++) begin
+      stage_key_word(w, new_key[w]);
+    end
+
+    verdict_log.delete();
+    base = cycle + 4;
+    syn_lane = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      phase = lane == ack_lane ? ack_phase : 2 * syn_lane;
+      for (int n = 0; n < COMMIT_STREAM; n++) begin
+        if (lane != ack_lane) begin
+          record = model.syn_record(own[lane]);
+          expected = model.predict(record, own[lane]);
+          expected.alternative = 1;
+          expected.alternative_action = ACTION_COOKIE;
+          expected.alternative_cookie = syn_cookie(record, new_key, model.current_slot);
+          expected.logged = 1;
+        end else if (!first_commit && n % 6 == 5) begin
+          record = model.cookie_ack(own[lane], old_key, model.chance(50) ? model.current_slot : model.previous_slot(),
+                                    0, 0);
+          expected = model.predict(record, own[lane]);
+        end else begin
+          record = model.cookie_ack(own[lane], reset_key,
+                                    model.chance(50) ? model.current_slot : model.previous_slot(), 0, 0);
+          expected = model.predict(record, own[lane]);
+          if (first_commit) begin
+            expected.alternative = 1;
+            expected.alternative_action = ACTION_DROP;
+            expected.alternative_cookie = '0;
+          end
+          expected.logged = 1;
+        end
+        queue_expected(lane, record, expected, n == 0 ? base + phase : 0);
+      end
+      if (lane != ack_lane) begin
+        syn_lane++;
+      end
+    end
+    wait_cycles(int'(base + 40 + model.random_below(14) - cycle));
+    commit(taken);
+    drain(what);
+
+    last_old = -1;
+    first_new = -1;
+    foreach (verdict_log[i]) begin
+      if (verdict_log[i].record_class == CLASS_SYN) begin
+        if (!verdict_log[i].alternative_taken) begin
+          last_old = verdict_log[i].accept_cycle > last_old ? verdict_log[i].accept_cycle : last_old;
+        end else if (first_new < 0 || verdict_log[i].accept_cycle < first_new) begin
+          first_new = verdict_log[i].accept_cycle;
+        end
+      end
+    end
+    if (last_old < 0 || first_new < 0) begin
+      fail($sformatf("%s: the SYN streams do not span the commit", what));
+      return;
+    end
+    if (last_old > first_new) begin
+      fail($sformatf("%s: a SYN in cycle %0d took the old key after one in cycle %0d took the new key", what,
+                     last_old, first_new));
+      return;
+    end
+
+    // an unkeyed ACK is forwarded until its record sees the first commit, and dropped from then on
+    foreach (verdict_log[i]) begin
+      if (verdict_log[i].record_class == CLASS_ACK) begin
+        if (first_commit && verdict_log[i].accept_cycle <= last_old && verdict_log[i].alternative_taken) begin
+          fail($sformatf("%s: unkeyed ACK in cycle %0d dropped, before the commit seen from cycle %0d", what,
+                         verdict_log[i].accept_cycle, first_new));
+        end
+        if (first_commit && verdict_log[i].accept_cycle >= first_new && !verdict_log[i].alternative_taken) begin
+          fail($sformatf("%s: unkeyed ACK in cycle %0d forwarded, after the commit seen from cycle %0d", what,
+                         verdict_log[i].accept_cycle, first_new));
+        end
+        offset = int'(first_new - verdict_log[i].accept_cycle);
+        if (first_new == last_old + 1 && offset >= 0 && offset < COMMIT_OFFSETS) begin
+          commit_covered[first_commit][offset] = 1;
+        end
+      end
+    end
+    resolution = first_new == last_old + 1 ? "" : ", not resolved to one cycle";
+    note($sformatf("%s: ACK lane %0d, commit seen from cycle %0d, %0d after the stream start%s", what, ack_lane,
+                   first_new, first_new - base, resolution));
+    verdict_log.delete();
+  endtask
+
+  task automatic test_commit();
+    int own [LANES];
+    int list [$];
+    logic [31:0] first_key [4];
+    logic [31:0] second_key [4];
+    int trials;
+    bit complete;
+    string missing;
+
+    start_up();
+    for (int lane = 0; lane < LANES; lane++) begin
+      own[lane] = model.new_destination(lane, MODE_ON);
+      list.push_back(own[lane]);
+    end
+    all_ready(100);
+
+    trials = 0;
+    do begin
+      if (trials > 0) begin
+        core_reset(16);
+        wait_sketch_ready($sformatf("trial %0d", trials));
+      end
+      thresholds_mode_on();
+      set_slot(model.random_below(32));
+      prewarm(list, 4);
+      wait_cycles(20);
+      take_mode_bits(list, 1);
+      for (int w = 0; w < 4; w++) begin
+        first_key[w] = model.random32();
+        second_key[w] = model.random32();
+      end
+      commit_trial(own, trials % LANES, model.random_below(14), first_key,
+                   $sformatf("trial %0d, first commit", trials));
+      commit_trial(own, trials % LANES, model.random_below(14), second_key,
+                   $sformatf("trial %0d, second commit", trials));
+      trials++;
+      complete = 1;
+      for (int offset = 0; offset < COMMIT_OFFSETS; offset++) begin
+        complete &= commit_covered[0][offset] && commit_covered[1][offset];
+      end
+    end while (trials < COMMIT_TRIALS && (!complete || trials < LANES));
+
+    for (int k = 0; k < 2; k++) begin
+      missing = "";
+      for (int offset = 0; offset < COMMIT_OFFSETS; offset++) begin
+        if (!commit_covered[k][offset]) begin
+          missing = {missing, $sformatf(" %0d", offset)};
+        end
+      end
+      if (missing != "") begin
+        fail($sformatf("%s commit never seen this many cycles after an unkeyed ACK:%s", k == 1 ? "first" : "second",
+                       missing));
+      end
+    end
+    note($sformatf("%0d trials, commit seen 0 to %0d cycles after an unkeyed ACK", trials, COMMIT_OFFSETS - 1));
+    check_all_destinations("after the commits");
+    check_statistics("after the commits");
   endtask
 
   // resets
@@ -3080,6 +3402,7 @@ module balaka_sfm_tb;
       "workload": test_workload();
       "mixed": test_mixed();
       "keys": test_keys();
+      "commit": test_commit();
       "resets": test_resets();
       "contention": test_contention();
       "review": test_review();

@@ -37,6 +37,7 @@ package sfm_tb_pkg;
     bit          ipv6_handshake;
     bit          check_latency;
     int          probe;
+    bit          logged;
     longint      accept_cycle;
   } expect_t;
 
@@ -619,6 +620,7 @@ package sfm_tb_pkg;
       result.delta = 0;
       result.check_latency = latency_phase;
       result.probe = probe_number;
+      result.logged = 0;
       result.accept_cycle = 0;
       flags = record_flags(record);
       result.ipv6_handshake = record[23] && flags[FLAG_SYN] && !flags[FLAG_ACK];
