@@ -200,9 +200,9 @@ TOP_UNIT_RTL = rtl/sfm_lane_pkg.sv rtl/sfm_request_arbiter.sv rtl/sfm_capture_bu
 	rtl/sfm_threshold_ctrl.sv rtl/sfm_sync.sv rtl/sfm_clock_gate.sv
 PASSED = ! grep -q "BENCH FAIL" $(UNIT)/$@.log && grep -v "^- " $(UNIT)/$@.log | tail -n 1 | grep -qx "BENCH PASS" || { tail -n 20 $(UNIT)/$@.log; echo "$@: no BENCH PASS"; exit 1; }
 
-.PHONY: test test-bank test-lane test-top-units test-model test-docs
+.PHONY: test test-bank test-lane test-lane-four test-top-units test-model test-docs
 
-test: test-bank test-lane test-top-units test-model test-docs reset-x
+test: test-bank test-lane test-lane-four test-top-units test-model test-docs reset-x
 
 test-bank:
 	mkdir -p $(UNIT)
@@ -213,6 +213,12 @@ test-lane:
 	mkdir -p $(UNIT)
 	$(VERILATE) +define+SFM_LANE_TB_ENGINES -Irtl $(LANE_RTL) $(UNIT_MODELS) tests/unit/sfm_lane_tb.sv --top-module sfm_lane_tb --Mdir $(UNIT)/lane > $(UNIT)/lane.build.log 2>&1 || { tail -n 30 $(UNIT)/lane.build.log; exit 1; }
 	$(UNIT)/lane/Vsfm_lane_tb > $(UNIT)/$@.log 2>&1; $(PASSED)
+
+# the lane with four SipHash engines, a record every 5 cycles
+test-lane-four:
+	mkdir -p $(UNIT)
+	$(VERILATE) +define+SFM_LANE_TB_FOUR_ENGINES -Irtl $(LANE_RTL) $(UNIT_MODELS) tests/unit/sfm_lane_tb.sv --top-module sfm_lane_tb --Mdir $(UNIT)/lane_four > $(UNIT)/lane_four.build.log 2>&1 || { tail -n 30 $(UNIT)/lane_four.build.log; exit 1; }
+	$(UNIT)/lane_four/Vsfm_lane_tb > $(UNIT)/$@.log 2>&1; $(PASSED)
 
 test-top-units:
 	mkdir -p $(UNIT)

@@ -65,8 +65,11 @@ def main():
                 index = offset + (width - 1 - position if net.get("upto", 0) else position)
                 names_of_bit[bit].append((name, index))
 
-    # a flop is named by its deepest alias, which is the register itself rather than a port it drives
+    # A flop is named by its deepest alias, which is the register itself rather than a port it drives.
+    # An exemption may name any alias, since a register that drives a port of a deeper unit takes
+    # that unit's name.
     flop_indices = defaultdict(set)
+    exempt_indices = defaultdict(dict)
     flop_bits = 0
     for cell_name, cell in module["cells"].items():
         if cell["type"] not in FLOP_TYPES:
@@ -77,24 +80,27 @@ def main():
             name, index = min(names_of_bit[bit], key=lambda item: (-item[0].count("."), len(item[0]), item[0]))
             flop_indices[name].add(index)
             flop_bits += 1
+            for entry in allowed:
+                if any(entry["regex"].match(alias) for alias, _ in names_of_bit[bit]):
+                    entry["bits"] += 1
+                    exempt_indices[name][index] = entry
+                    break
 
     checked = []
     exempt = []
     for name in sorted(flop_indices):
-        reason = None
-        for entry in allowed:
-            if entry["regex"].match(name):
-                entry["bits"] += len(flop_indices[name])
-                reason = entry
-                break
-        for low, high in ranges(flop_indices[name]):
-            if width_of[name] == 1:
-                reference, label = escaped(name), name
-            elif low == high:
-                reference, label = f"{escaped(name)}[{low}]", f"{name}[{low}]"
-            else:
-                reference, label = f"{escaped(name)}[{high}:{low}]", f"{name}[{high}:{low}]"
-            (exempt if reason else checked).append((reference, label))
+        exempt_set = set(exempt_indices[name])
+        for group, indices in ((exempt, exempt_set), (checked, flop_indices[name] - exempt_set)):
+            if not indices:
+                continue
+            for low, high in ranges(indices):
+                if width_of[name] == 1:
+                    reference, label = escaped(name), name
+                elif low == high:
+                    reference, label = f"{escaped(name)}[{low}]", f"{name}[{low}]"
+                else:
+                    reference, label = f"{escaped(name)}[{high}:{low}]", f"{name}[{high}:{low}]"
+                group.append((reference, label))
 
     stale = [entry["pattern"] for entry in allowed if entry["bits"] == 0]
     if stale:

@@ -3,8 +3,12 @@
 module sfm_lane_tb;
   import sfm_lane_pkg::*;
 
-  // the lane's default, which the bench does not override
+  // the lane's default, which the sign-off runs keep. make test-lane-four builds the bench with four engines
+`ifdef SFM_LANE_TB_FOUR_ENGINES
+  localparam int SIPHASH_ENGINES = 4;
+`else
   localparam int SIPHASH_ENGINES = 3;
+`endif
 
   localparam int INTERVAL = (20 + SIPHASH_ENGINES - 1) / SIPHASH_ENGINES;
   localparam int MAX_RECORDS = 16384;
@@ -22,6 +26,9 @@ module sfm_lane_tb;
   localparam int WATCHDOG_CYCLES = 200000;
   // cycle of a credit at the lookup_credit pins
   localparam int CREDIT_CYCLES = 4;
+  // a credit is usable two cycles after its pulse, so with four engines a stream to one bank waits for its
+  // credit and the bench excuses those waits and the intervals they stretch
+  localparam bit CREDIT_BOUND = CREDIT_CYCLES + 2 > INTERVAL;
   // the top's verdict buffer takes a verdict with its second beat and shows it at its port a cycle later, and
   // vrd_credit follows the transfer there by one more
   localparam int DRAIN_CYCLES = 3;
@@ -324,7 +331,13 @@ module sfm_lane_tb;
   logic         key_fault;
   logic [3:0]   scan_out;
 
+`ifdef SFM_LANE_TB_FOUR_ENGINES
+  sfm_lane #(
+    .SIPHASH_ENGINES (SIPHASH_ENGINES)
+  ) dut (
+`else
   sfm_lane dut (
+`endif
     .clk                 (clk),
     .rst_n               (rst_n),
     .rec_valid           (rec_valid),
@@ -452,6 +465,7 @@ module sfm_lane_tb;
   bit source_continuous = 1'b0;
   bit check_interval = 1'b0;
   bit check_latency = 1'b0;
+  bit exact_interval = 1'b0;
   bit input_blocked = 1'b1;
   int shortest_latency = -1;
   int interval_checks = 0;
@@ -467,6 +481,8 @@ module sfm_lane_tb;
   int vrd_outstanding_peak = 0;
   int expected_tag = 0;
   int mode_requests = 0;
+  int mode_alone = 0;
+  int mode_carried = 0;
   bit [7:0] model_credit = 8'hff;
   int credit_time [8] = '{default: -100};
   int hold_count [8] = '{default: 0};
@@ -499,14 +515,17 @@ module sfm_lane_tb;
   logic [2:0]  request_bank = '0;
   logic [20:0] request_first = '0;
   int          last_request = -1000;
+  int          last_lookup = -1000;
   bit          verdict_open = 1'b0;
   int          verdict_cycle = 0;
   int          verdict_id = 0;
   logic [35:0] verdict_first = '0;
   int          last_verdict = -1000;
+  int          verdict_before_last = -1000;
   int          request_beat_checks = 0;
   int          verdict_beat_checks = 0;
   int          spaced_verdicts = 0;
+  int          credit_verdicts = 0;
   int          vrd_hold_checks = 0;
   int          vrd_zero_checks = 0;
   int          vrd_held_resets = 0;
@@ -514,6 +533,7 @@ module sfm_lane_tb;
   // per cycle: a mode request on the port, the credits the lane could use, and the last cycle so far with a
   // mode request or a credit held back by the bench
   bit         trace_mode [TRACE];
+  int         trace_alone [TRACE];
   logic [7:0] trace_usable [TRACE];
   int         trace_contention [TRACE];
 
@@ -688,12 +708,14 @@ module sfm_lane_tb;
 
   // a mode request on the link must be, bit for bit, one that a decision asked for. the queue keeps one entry
   // for each stored bit (bank and row 0 index), and a newer request for the bit replaces the entry, so the
-  // request that leaves also settles every older one for its bit
-  task automatic check_mode_request(input logic [40:0] request);
+  // request that leaves also settles every older one for its bit. A lookup that carries a request shows its
+  // own index, which may differ from the asking bucket in rows 1 to 3.
+  task automatic check_mode_request(input logic [40:0] request, input bit carried);
     int found;
     found = -1;
     foreach (mode_expected[i]) begin
-      if (found < 0 && mode_expected[i] === request) begin
+      if (found < 0 && (mode_expected[i] === request ||
+                        (carried && mode_expected[i][40:36] === request[40:36] && mode_expected[i][8:0] === request[8:0]))) begin
         found = i;
       end
     end
@@ -943,15 +965,17 @@ module sfm_lane_tb;
       for (int i = 0; i < 9; i++) begin
         if (pending[i] && bank_slot[i].index == index) begin
           merged[i] = 1'b1;
-          if (i == 8 || bank_slot[i].op == OP_LOOKUP) begin
+          // a lookup, with or without an operation, is answered, and a mode request alone is not
+          if (i == 8 || bank_slot[i].delta != DELTA_NO_LOOKUP) begin
             response.mask[i] = 1'b1;
             if (i < 8) begin
               delta += delta_value(bank_slot[i].delta);
               response.tag[i] = bank_slot[i].tag;
             end
-          end else if (bank_slot[i].op == OP_MODE_SET) begin
+          end
+          if (i < 8 && bank_slot[i].op == OP_MODE_SET) begin
             set = 1'b1;
-          end else if (bank_slot[i].op == OP_MODE_CLEAR) begin
+          end else if (i < 8 && bank_slot[i].op == OP_MODE_CLEAR) begin
             clear = 1'b1;
           end
         end else if (pending[i]) begin
@@ -1076,7 +1100,7 @@ module sfm_lane_tb;
       if (check_interval && last_transfer >= 0 && source_continuous) begin
         interval_checks++;
         // lookups held up by contention can fill the context queue and hold off the next record
-        if (cycle - last_transfer > INTERVAL && last_contention >= cycle - CONTENTION_WINDOW) begin
+        if (cycle - last_transfer > INTERVAL && last_contention >= cycle - CONTENTION_WINDOW && !exact_interval) begin
           stretched_intervals++;
         end else if (cycle - last_transfer != INTERVAL) begin
           fail($sformatf("record interval %0d, expected %0d", cycle - last_transfer, INTERVAL));
@@ -1101,8 +1125,13 @@ module sfm_lane_tb;
     if (credit_withheld != 0) begin
       last_contention = cycle;
     end
+    if (CREDIT_BOUND && lookup_order.size() > 0 &&
+        int'(records[lookup_order[0]].transfer_cycle) + REQUEST_LATENCY + 1 < cycle) begin
+      last_contention = cycle;
+    end
     slot = cycle % TRACE;
     trace_mode[slot] = 1'b0;
+    trace_alone[slot] = -1;
     trace_usable[slot] = usable;
     trace_contention[slot] = last_contention;
 
@@ -1217,9 +1246,10 @@ module sfm_lane_tb;
     int        minimum;
     int        due;
     int        earliest;
+    int        ready;
     logic      mode;
     request = join_beats(first, second);
-    if (request.op == OP_LOOKUP) begin
+    if (request.delta != DELTA_NO_LOOKUP) begin
       if (lookup_order.size() == 0) begin
         fail("lookup without a record");
         last_request = issue;
@@ -1229,7 +1259,7 @@ module sfm_lane_tb;
       bank_lookups[bank]++;
       expected.index = records[id].index;
       expected.delta = records[id].delta;
-      expected.op = OP_LOOKUP;
+      expected.op = request.op;
       expected.tag = 2'(expected_tag);
       expected_tag = (expected_tag + 1) % 4;
       request_beat_checks++;
@@ -1262,18 +1292,43 @@ module sfm_lane_tb;
             fail($sformatf("record %0d: request waited %0d cycles", id, issue - earliest));
             break;
           end
-          if (!trace_mode[c % TRACE] &&
-              (trace_usable[c % TRACE][bank] || trace_contention[c % TRACE] < c - CONTENTION_WINDOW)) begin
+          if (!trace_mode[c % TRACE] && (trace_usable[c % TRACE][bank] ||
+              (!CREDIT_BOUND && trace_contention[c % TRACE] < c - CONTENTION_WINDOW))) begin
             fail($sformatf("record %0d: request held without contention in cycle %0d, %0d after the transfer",
                            id, c, c - int'(records[id].transfer_cycle)));
             break;
           end
         end
+
+        // no mode request of the same bank goes alone while this lookup waits
+        ready = int'(records[id].transfer_cycle) + REQUEST_LATENCY;
+        if (ready <= last_issue) begin
+          ready = last_issue + 1;
+        end
+        if (ready <= last_lookup + 1) begin
+          ready = last_lookup + 2;
+        end
+        for (int c = ready; c < issue && issue - c < TRACE; c++) begin
+          if (trace_alone[c % TRACE] == int'(bank)) begin
+            fail($sformatf("record %0d: mode request alone to bank %0d in cycle %0d while the lookup waited", id, bank,
+                           c));
+          end
+        end
+      end
+      // a lookup may carry a queued mode request for its own bit
+      if (request.op == OP_MODE_SET || request.op == OP_MODE_CLEAR) begin
+        mode_requests++;
+        mode_carried++;
+        mode_log.push_back({request.op, bank, request.index});
+        check_mode_request({request.op, bank, request.index}, 1'b1);
+      end else if (request.op != OP_NONE) begin
+        fail($sformatf("record %0d: lookup with operation %0d", id, request.op));
       end
       records[id].issue_cycle = 32'(issue);
       records[id].tag = request.tag;
       last_issue = issue;
       last_issue_id = id;
+      last_lookup = issue;
       if (bank == 3'(own_bank)) begin
         // answered at the grant
         own_lookup_id = id;
@@ -1283,6 +1338,9 @@ module sfm_lane_tb;
         end
       end else begin
         minimum = update_bucket(bank, request.index, delta_value(request.delta));
+        if (request.op == OP_MODE_SET || request.op == OP_MODE_CLEAR) begin
+          sketch_mode[bank][request.index[8:0]] = request.op == OP_MODE_SET;
+        end
         mode = sketch_mode[bank][request.index[8:0]];
         // each bank's bus carries one response a cycle, in the order of its grants
         due = issue + response_delay + ((response_jitter > 0) ? $urandom_range(response_jitter) : 0);
@@ -1300,27 +1358,29 @@ module sfm_lane_tb;
       end
     end else if (request.op == OP_MODE_SET || request.op == OP_MODE_CLEAR) begin
       mode_requests++;
+      mode_alone++;
       for (int c = issue; c <= issue + 1; c++) begin
         trace_mode[c % TRACE] = 1'b1;
       end
+      trace_alone[issue % TRACE] = int'(bank);
       if (last_contention < issue + 1) begin
         last_contention = issue + 1;
       end
       mode_log.push_back({request.op, bank, request.index});
       expected = request;
-      expected.delta = DELTA_ZERO;
+      expected.delta = DELTA_NO_LOOKUP;
       expected.tag = 2'd0;
       request_beat_checks++;
       if (second !== second_beat(expected)) begin
         fail($sformatf("mode request with second beat %h (delta %0d tag %0d), expected %h", second, request.delta,
                        request.tag, second_beat(expected)));
       end
-      check_mode_request({request.op, bank, request.index});
+      check_mode_request({request.op, bank, request.index}, 1'b0);
       if (bank != 3'(own_bank)) begin
         sketch_mode[bank][request.index[8:0]] = request.op == OP_MODE_SET;
       end
     end else begin
-      fail($sformatf("unknown request operation %0d in second beat %h", request.op, second));
+      fail($sformatf("mode request without an operation (%0d) in second beat %h", request.op, second));
     end
     last_request = issue;
   endtask
@@ -1364,6 +1424,12 @@ module sfm_lane_tb;
           due = last_verdict + 2;
           spaced_verdicts++;
         end
+        // with two verdict credits, a third verdict within the credit round trip waits for the credit of
+        // the verdict two before. Only responses that bunch up, as with four engines, get there.
+        if (due < verdict_before_last + DRAIN_CYCLES + 2) begin
+          due = verdict_before_last + DRAIN_CYCLES + 2;
+          credit_verdicts++;
+        end
         if (sent != due) begin
           fail($sformatf("verdict %0d latency %0d, %0d cycles after its issue, %0d after its response, expected %0d after its response%s",
                          id, sent - int'(records[id].transfer_cycle), sent - int'(records[id].issue_cycle),
@@ -1391,6 +1457,7 @@ module sfm_lane_tb;
         tally[5]++;
       end
     end
+    verdict_before_last = last_verdict;
     last_verdict = sent;
   endtask
 
@@ -1484,7 +1551,7 @@ module sfm_lane_tb;
             lane_credit[requester] = 1'b0;
           end else begin
             request.delta = DELTA_ZERO;
-            request.op = OP_LOOKUP;
+            request.op = OP_NONE;
             request.tag = 2'd0;
             debug_busy = 1'b1;
           end
@@ -1502,9 +1569,19 @@ module sfm_lane_tb;
           request = '0;
           request.index = contention_target();
           if (r < 8) begin
-            request.op = ($urandom_range(9) != 0) ? OP_LOOKUP : ($urandom_range(1) == 0) ? OP_MODE_SET : OP_MODE_CLEAR;
             request.delta = ($urandom_range(2) == 0) ? DELTA_MINUS : ($urandom_range(1) == 0) ? DELTA_ZERO : DELTA_PLUS;
+            request.op = ($urandom_range(1) == 0) ? OP_MODE_SET : OP_MODE_CLEAR;
             request.tag = 2'($urandom);
+            // mode requests alone, lookups that carry one, plain lookups
+            case ($urandom_range(9))
+              0: begin
+                request.delta = DELTA_NO_LOOKUP;
+                request.tag = 2'd0;
+              end
+              1: begin
+              end
+              default: request.op = OP_NONE;
+            endcase
             lane_credit[r] = 1'b0;
           end else begin
             debug_busy = 1'b1;
@@ -1633,7 +1710,9 @@ module sfm_lane_tb;
     last_issue = -1000;
     last_issue_id = -1;
     last_request = -1000;
+    last_lookup = -1000;
     last_verdict = -1000;
+    verdict_before_last = -1000;
     request_open = 1'b0;
     verdict_open = 1'b0;
     mode_log.delete();
@@ -1804,19 +1883,19 @@ module sfm_lane_tb;
     while (bucket_maximum(own_bank, index) > 0) begin
       step = (bucket_maximum(own_bank, index) < 7) ? bucket_maximum(own_bank, index) : 7;
       for (int k = 0; k < step; k++) begin
-        queue_request(other_lane(k), index, DELTA_MINUS, OP_LOOKUP, 2'(k), cycle + 1);
+        queue_request(other_lane(k), index, DELTA_MINUS, OP_NONE, 2'(k), cycle + 1);
       end
       wait_bank_idle();
     end
     while (bucket_minimum(own_bank, index) < count) begin
       step = (count - bucket_minimum(own_bank, index) < 7) ? count - bucket_minimum(own_bank, index) : 7;
       for (int k = 0; k < step; k++) begin
-        queue_request(other_lane(k), index, DELTA_PLUS, OP_LOOKUP, 2'(k), cycle + 1);
+        queue_request(other_lane(k), index, DELTA_PLUS, OP_NONE, 2'(k), cycle + 1);
       end
       wait_bank_idle();
     end
     if (sketch_mode[own_bank][index[8:0]] != mode) begin
-      queue_request(other_lane(0), index, DELTA_ZERO, mode ? OP_MODE_SET : OP_MODE_CLEAR, 2'd0, cycle + 1);
+      queue_request(other_lane(0), index, DELTA_NO_LOOKUP, mode ? OP_MODE_SET : OP_MODE_CLEAR, 2'd0, cycle + 1);
       wait_bank_idle();
     end
     if (bucket_minimum(own_bank, index) != count || bucket_maximum(own_bank, index) != count ||
@@ -2097,6 +2176,60 @@ module sfm_lane_tb;
     set_thresholds(2, 0);
   endtask
 
+  // a single-destination flood whose count walks across a band one count wide, so the bucket's stored bit
+  // changes every few records. Each block of eight records has four SYNs, two ACKs with valid cookies, a RST
+  // and a host completion, whose deltas add to zero.
+  task automatic band_walk_flood(input int blocks);
+    logic [31:0]  destination;
+    logic [31:0]  taken [$];
+    logic [38:0]  hash;
+    logic [207:0] block [$];
+    int           carried;
+    int           alone;
+    int           waiting;
+    int           first;
+    pick_destination(32'h0d000000, own_bank, taken, destination);
+    hash = bucket_hash(destination, 16'd443);
+    set_bucket(destination, 16'd443, 200, 1'b0);
+    set_thresholds(201, 200);
+    carried = mode_carried;
+    alone = mode_alone;
+    waiting = waiting_records;
+    first = records_sent;
+    exact_interval = !CREDIT_BOUND;
+    for (int n = 0; n < blocks; n++) begin
+      block.delete();
+      for (int i = 0; i < 4; i++) begin
+        block.push_back(syn_record(destination, 16'd1460));
+      end
+      for (int i = 0; i < 2; i++) begin
+        block.push_back(ack_record(model_current, destination, cfg_slot, 3'($urandom_range(7)), 1'b0));
+      end
+      block.push_back(rst_record(destination));
+      block.push_back(make_record($urandom, destination, 16'($urandom), 16'd443, $urandom, $urandom, FLAGS_ACK, 16'd0,
+                                  1'b0, 1'b1));
+      block.shuffle();
+      foreach (block[i]) begin
+        source_queue.push_back(block[i]);
+      end
+    end
+    wait_idle();
+    exact_interval = 1'b0;
+    if (mode_carried - carried < blocks) begin
+      fail($sformatf("band walk: %0d mode requests carried by lookups in %0d records", mode_carried - carried,
+                     records_sent - first));
+    end
+    if (!CREDIT_BOUND && waiting_records != waiting) begin
+      fail($sformatf("band walk: %0d lookups waited", waiting_records - waiting));
+    end
+    if (bucket_minimum(own_bank, hash[38:3]) != 200) begin
+      fail($sformatf("band walk: count %0d at the end, expected 200", bucket_minimum(own_bank, hash[38:3])));
+    end
+    $display("band walk: %0d records to one bucket, %0d mode requests carried and %0d alone, %0d lookups waited",
+             records_sent - first, mode_carried - carried, mode_alone - alone, waiting_records - waiting);
+    set_thresholds(2, 0);
+  endtask
+
   // SYNs to A and C of bank 0 and B of bank 4 back to back, each asking to set its bit
   task automatic back_to_back_modes();
     logic [31:0] destination [3];
@@ -2302,7 +2435,7 @@ module sfm_lane_tb;
 
     // one request
     first = cycle + 2;
-    queue_request(a, index, DELTA_PLUS, OP_LOOKUP, 2'd2, first);
+    queue_request(a, index, DELTA_PLUS, OP_NONE, 2'd2, first);
     wait_bank_idle();
     expected = '0;
     expected.mask[a] = 1'b1;
@@ -2313,8 +2446,8 @@ module sfm_lane_tb;
 
     // two lanes merged
     first = cycle + 2;
-    queue_request(a, index, DELTA_PLUS, OP_LOOKUP, 2'd1, first);
-    queue_request(b, index, DELTA_PLUS, OP_LOOKUP, 2'd3, first);
+    queue_request(a, index, DELTA_PLUS, OP_NONE, 2'd1, first);
+    queue_request(b, index, DELTA_PLUS, OP_NONE, 2'd3, first);
     wait_bank_idle();
     expected = '0;
     expected.mask[a] = 1'b1;
@@ -2328,7 +2461,7 @@ module sfm_lane_tb;
 
     // debug lookup alone
     first = cycle + 2;
-    queue_request(8, index, DELTA_ZERO, OP_LOOKUP, 2'd0, first);
+    queue_request(8, index, DELTA_ZERO, OP_NONE, 2'd0, first);
     wait_bank_idle();
     expected = '0;
     expected.mask[8] = 1'b1;
@@ -2338,9 +2471,9 @@ module sfm_lane_tb;
 
     // two lanes and the debug lookup
     first = cycle + 2;
-    queue_request(a, index, DELTA_MINUS, OP_LOOKUP, 2'd0, first);
-    queue_request(b, index, DELTA_PLUS, OP_LOOKUP, 2'd2, first);
-    queue_request(8, index, DELTA_ZERO, OP_LOOKUP, 2'd0, first);
+    queue_request(a, index, DELTA_MINUS, OP_NONE, 2'd0, first);
+    queue_request(b, index, DELTA_PLUS, OP_NONE, 2'd2, first);
+    queue_request(8, index, DELTA_ZERO, OP_NONE, 2'd0, first);
     wait_bank_idle();
     expected = '0;
     expected.mask[a] = 1'b1;
@@ -2351,10 +2484,10 @@ module sfm_lane_tb;
     expect_grant("two lanes and the debug lookup merged", first, first + CREDIT_CYCLES, 8'((1 << a) | (1 << b)),
                  expected);
 
-    // mode-set with a delta, which is taken as 0, and the debug lookup
+    // mode-set alone and the debug lookup
     first = cycle + 2;
-    queue_request(a, index, DELTA_PLUS, OP_MODE_SET, 2'd3, first);
-    queue_request(8, index, DELTA_ZERO, OP_LOOKUP, 2'd0, first);
+    queue_request(a, index, DELTA_NO_LOOKUP, OP_MODE_SET, 2'd0, first);
+    queue_request(8, index, DELTA_ZERO, OP_NONE, 2'd0, first);
     wait_bank_idle();
     expected = '0;
     expected.mask[8] = 1'b1;
@@ -2364,11 +2497,44 @@ module sfm_lane_tb;
 
     // mode-clear alone, answered but naming no requester
     first = cycle + 2;
-    queue_request(b, index, DELTA_MINUS, OP_MODE_CLEAR, 2'd1, first);
+    queue_request(b, index, DELTA_NO_LOOKUP, OP_MODE_CLEAR, 2'd0, first);
     wait_bank_idle();
     expected = '0;
     expected.minimum = 16'd8;
     expect_grant("mode-clear alone", first, first + CREDIT_CYCLES, 8'(1 << b), expected);
+
+    // lookups that carry a mode operation are answered with the new bit
+    first = cycle + 2;
+    queue_request(a, index, DELTA_PLUS, OP_MODE_SET, 2'd3, first);
+    wait_bank_idle();
+    expected = '0;
+    expected.mask[a] = 1'b1;
+    expected.tag[a] = 2'd3;
+    expected.minimum = 16'd9;
+    expected.mode = 1'b1;
+    expect_grant("lookup with mode-set", first, first + CREDIT_CYCLES, 8'(1 << a), expected);
+
+    // a carried clear merged with a lone set, which wins
+    first = cycle + 2;
+    queue_request(b, index, DELTA_MINUS, OP_MODE_CLEAR, 2'd1, first);
+    queue_request(a, index, DELTA_NO_LOOKUP, OP_MODE_SET, 2'd0, first);
+    wait_bank_idle();
+    expected = '0;
+    expected.mask[b] = 1'b1;
+    expected.tag[b] = 2'd1;
+    expected.minimum = 16'd8;
+    expected.mode = 1'b1;
+    expect_grant("lookup with mode-clear and a lone mode-set", first, first + CREDIT_CYCLES, 8'((1 << a) | (1 << b)),
+                 expected);
+
+    first = cycle + 2;
+    queue_request(b, index, DELTA_ZERO, OP_MODE_CLEAR, 2'd2, first);
+    wait_bank_idle();
+    expected = '0;
+    expected.mask[b] = 1'b1;
+    expected.tag[b] = 2'd2;
+    expected.minimum = 16'd8;
+    expect_grant("lookup with mode-clear", first, first + CREDIT_CYCLES, 8'(1 << b), expected);
     $display("bank pins: credit %0d and response %0d cycles after a request, lanes %0d and %0d and the debug lookup merged",
              CREDIT_CYCLES, RESPONSE_CYCLES, a, b);
   endtask
@@ -2392,9 +2558,9 @@ module sfm_lane_tb;
     a = other_lane(0);
     b = other_lane(6);
     index = 36'({$urandom, $urandom});
-    queue_request(a, index, DELTA_PLUS, OP_LOOKUP, 2'd1, zero + 4);
-    queue_request(8, index, DELTA_ZERO, OP_LOOKUP, 2'd0, zero + 64);
-    queue_request(b, index, DELTA_MINUS, OP_LOOKUP, 2'd2, zero + 129 - SLOT_CYCLES);
+    queue_request(a, index, DELTA_PLUS, OP_NONE, 2'd1, zero + 4);
+    queue_request(8, index, DELTA_ZERO, OP_NONE, 2'd0, zero + 64);
+    queue_request(b, index, DELTA_MINUS, OP_NONE, 2'd2, zero + 129 - SLOT_CYCLES);
     while (cycle < zero + 130) begin
       @(negedge clk);
     end
@@ -2434,7 +2600,7 @@ module sfm_lane_tb;
       return;
     end
     request = int'(records[first].transfer_cycle) + REQUEST_LATENCY;
-    queue_request(other, hash[38:3], DELTA_PLUS, OP_LOOKUP, 2'd1, request);
+    queue_request(other, hash[38:3], DELTA_PLUS, OP_NONE, 2'd1, request);
     wait_verdict(first);
     wait_bank_idle();
     if (int'(records[first].issue_cycle) != request) begin
@@ -2487,7 +2653,7 @@ module sfm_lane_tb;
       probe_request[i] = probe_slot[i] - SLOT_CYCLES;
       probe_delay[i] = CREDIT_CYCLES + int'(probe_swept[i]);
       probe_lane[i] = other_lane(i % 7);
-      queue_request(probe_lane[i], 36'({$urandom, $urandom}), DELTA_PLUS, OP_LOOKUP, 2'(i), probe_request[i]);
+      queue_request(probe_lane[i], 36'({$urandom, $urandom}), DELTA_PLUS, OP_NONE, 2'(i), probe_request[i]);
     end
     while (cycle < start + 1030) begin
       @(negedge clk);
@@ -2499,7 +2665,7 @@ module sfm_lane_tb;
 
     // each sweep halves every word once
     first = cycle + 2;
-    queue_request(8, index, DELTA_ZERO, OP_LOOKUP, 2'd0, first);
+    queue_request(8, index, DELTA_ZERO, OP_NONE, 2'd0, first);
     wait_bank_idle();
     expected = '0;
     expected.mask[8] = 1'b1;
@@ -2519,6 +2685,75 @@ module sfm_lane_tb;
     wait_bank_idle();
     $display("halving: %0d words halved, %0d cycles in which a sweep held back a pending request", halved_words,
              sweep_waits);
+  endtask
+
+  // pure ACKs with cookies of the reset key to a bucket in cookie mode, and a commit offset cycles after the
+  // transfer of ACK J. With keyed set, K1 is current before the commit and the previous key is the reset
+  // key, whose valid bit is clear, so every ACK is dropped. Otherwise no key is valid before the commit, and
+  // the ACKs transferred before it are forwarded. The records behind ACK J reload its engine after the commit.
+  task automatic commit_race(input bit keyed, input int offset);
+    localparam int J = 4;
+    logic [31:0] destination;
+    logic [31:0] taken [$];
+    logic [4:0]  slot;
+    int          first;
+    int          transfer;
+    reset_lane(16, 1'b0);
+    clear_sweep_probe();
+    pick_destination(32'h0c000000 + 32'(offset), int'($urandom_range(7)), taken, destination);
+    set_bucket(destination, 16'd443, 5, 1'b1);
+    if (keyed) begin
+      write_key({$urandom, $urandom, $urandom, $urandom}, 1'b0);
+      commit_key();
+    end
+    write_key({$urandom, $urandom, $urandom, $urandom}, 1'b0);
+    first = records_sent;
+    for (int n = 0; n < J + 8; n++) begin
+      slot = ($urandom_range(1) == 0) ? cfg_slot : cfg_slot - 5'd1;
+      source_queue.push_back(ack_record({4{RESET_WORD}}, destination, slot, 3'($urandom_range(7)),
+                                        !keyed && (n + offset) % 2 == 1));
+    end
+    for (int guard = 0; guard < 2000 && records_sent <= first + J; guard++) begin
+      @(negedge clk);
+    end
+    transfer = int'(records[first + J].transfer_cycle);
+    while (cycle < transfer + offset) begin
+      @(negedge clk);
+    end
+    if (cycle != transfer + offset) begin
+      fail($sformatf("commit race: commit %0d cycles after the transfer, wanted %0d", cycle - transfer, offset));
+    end
+    commit_now();
+    wait_idle();
+    for (int i = first; i < records_sent; i++) begin
+      if (records[i].expected[71:70] != ((keyed || int'(records[i].transfer_cycle) >= commit_cycle) ? ACTION_DROP :
+                                                                                                     ACTION_FORWARD)) begin
+        fail($sformatf("commit race: model expects action %0d for ACK %0d", records[i].expected[71:70], i - first));
+      end
+    end
+  endtask
+
+  task automatic commit_races();
+    int    first_error;
+    int    race_error;
+    string failed [2];
+    first_error = errors;
+    for (int keyed = 1; keyed >= 0; keyed--) begin
+      failed[keyed] = "";
+      for (int offset = 1; offset <= 24; offset++) begin
+        race_error = errors;
+        commit_race(keyed != 0, offset);
+        if (errors != race_error) begin
+          failed[keyed] = $sformatf("%s %0d", failed[keyed], offset);
+        end
+      end
+    end
+    $display("commit races, %0d engines: commits 1 to 24 cycles after a pure ACK, with and without a valid key before, %0d errors",
+             SIPHASH_ENGINES, errors - first_error);
+    if (errors != first_error) begin
+      $display("  offsets failing with K1 valid:%s", failed[1]);
+      $display("  offsets failing with no valid key:%s", failed[0]);
+    end
   endtask
 
   task automatic random_traffic(input int count, input int destinations);
@@ -2596,6 +2831,12 @@ module sfm_lane_tb;
     check_random_engine(12, 20);
 `endif
 
+    // keys committed around pure ACKs in flight, then the start-up state again
+    commit_races();
+    reset_lane(16, 1'b1);
+    clear_sweep_probe();
+    repeat (200) @(negedge clk);
+
     // no key committed yet, reset key must never validate
     source_queue.push_back(ack_record({4{RESET_WORD}}, 32'h01020304, cfg_slot, 3'd2, 1'b0));
     wait_idle();
@@ -2620,7 +2861,7 @@ module sfm_lane_tb;
     requests = mode_requests;
     waiting = waiting_records;
     random_traffic(200, 1);
-    if (mode_requests != requests || waiting_records != waiting) begin
+    if (mode_requests != requests || (!CREDIT_BOUND && waiting_records != waiting)) begin
       fail($sformatf("%0d mode requests and %0d waiting lookups in the single-destination flood",
                      mode_requests - requests, waiting_records - waiting));
     end
@@ -2629,6 +2870,7 @@ module sfm_lane_tb;
     end
     $display("uncontended: request %0d and verdict %0d cycles after the transfer over %0d verdicts, interval %0d cycles over %0d transfers",
              REQUEST_LATENCY, shortest_latency, latency_checks, INTERVAL, interval_checks);
+    band_walk_flood(50);
     credit_delay = CREDIT_CYCLES;
 
     // second key, so cookies of the first validate as previous
@@ -2749,7 +2991,8 @@ module sfm_lane_tb;
     $display("vrd_data: %0d cycles held the last second beat, %0d read 0 after a reset, %0d resets held a verdict",
              vrd_hold_checks, vrd_zero_checks, vrd_held_resets);
     // a fault in an index bit shows only if the requests carry it both high and low
-    $display("mode requests: %0d checked bit for bit against the model", mode_checks);
+    $display("mode requests: %0d checked bit for bit against the model, %0d alone and %0d carried by a lookup",
+             mode_checks, mode_alone, mode_carried);
     if (~mode_index_high != '0 || ~mode_index_low != '0) begin
       fail($sformatf("index bits never high %h, never low %h in the mode requests", ~mode_index_high, ~mode_index_low));
     end
@@ -2767,6 +3010,7 @@ module sfm_lane_tb;
     end
     $display("two-beat links: %0d requests and %0d verdicts rebuilt and checked beat by beat, %0d verdicts a cycle late behind the one before",
              request_beat_checks, verdict_beat_checks, spaced_verdicts);
+    $display("verdict credits: %0d verdicts waited for the credit of the verdict two before", credit_verdicts);
     if (request_beat_checks == 0 || verdict_beat_checks == 0) begin
       fail("no request or verdict rebuilt from its beats");
     end

@@ -21,7 +21,7 @@ module sfm_top_units_tb;
   end
 
   initial begin
-    #500us;
+    #1000us;
     $display("watchdog expired");
     $display("BENCH FAIL");
     $finish;
@@ -142,9 +142,9 @@ module sfm_top_units_tb;
     cycles(1);
     check(response_mask === 9'd0, "delay line empty");
 
-    // mode operations merge with a lookup, set wins
-    offer(1, bucket_z, 0, 1, 0);
-    offer(4, bucket_z, 0, 2, 0);
+    // mode requests alone merge with a lookup, set wins
+    offer(1, bucket_z, sfm_lane_pkg::DELTA_NO_LOOKUP, 1, 0);
+    offer(4, bucket_z, sfm_lane_pkg::DELTA_NO_LOOKUP, 2, 0);
     offer(6, bucket_z, -1, 0, 1);
     cycles(1);
     arbiter_idle();
@@ -154,13 +154,69 @@ module sfm_top_units_tb;
     cycles(3);
     check(response_mask === 9'b0_0100_0000, $sformatf("mode merge: only the lookup is answered, mask %b", response_mask));
 
-    // a lone mode-clear ignores its delta field
-    offer(2, bucket_z, 1, 2, 0);
+    // a lone mode-clear
+    offer(2, bucket_z, sfm_lane_pkg::DELTA_NO_LOOKUP, 2, 0);
     cycles(1);
     arbiter_idle();
     expect_grant("mode clear", bucket_z, 0, 1'b0, 1'b1);
     cycles(4);
-    check(response_mask === 9'd0, "mode clear gets no response");
+    check(response_mask === 9'd0, "mode clear alone gets no response");
+
+    // lookups that carry an operation are answered, and a lone set still wins over a carried clear
+    offer(3, bucket_z, 1, 2, 1);
+    offer(5, bucket_z, 0, 0, 3);
+    cycles(1);
+    arbiter_idle();
+    expect_grant("lookup with clear", bucket_z, 1, 1'b0, 1'b1);
+    cycles(4);
+    check(response_mask === 9'b0_0010_1000 && response_tag[3] == 2'd1 && response_tag[5] == 2'd3,
+          $sformatf("lookup with clear: mask %b", response_mask));
+    offer(0, bucket_z, 0, 1, 2);
+    cycles(1);
+    arbiter_idle();
+    expect_grant("lookup with set", bucket_z, 0, 1'b1, 1'b0);
+    cycles(4);
+    check(response_mask === 9'b0_0000_0001 && response_tag[0] == 2'd2, $sformatf("lookup with set: mask %b", response_mask));
+    offer(7, bucket_z, -1, 2, 0);
+    offer(2, bucket_z, sfm_lane_pkg::DELTA_NO_LOOKUP, 1, 0);
+    cycles(1);
+    arbiter_idle();
+    expect_grant("carried clear and lone set", bucket_z, -1, 1'b1, 1'b0);
+    cycles(4);
+    check(response_mask === 9'b0_1000_0000, $sformatf("carried clear and lone set: mask %b", response_mask));
+
+    // a carried set and a carried clear, both answered
+    offer(1, bucket_z, 1, 1, 2);
+    offer(4, bucket_z, 1, 2, 0);
+    cycles(1);
+    arbiter_idle();
+    expect_grant("carried set and clear", bucket_z, 2, 1'b1, 1'b0);
+    cycles(1);
+    check(credit === 8'b0001_0010, $sformatf("carried set and clear: credits %b", credit));
+    cycles(3);
+    check(response_mask === 9'b0_0001_0010 && response_tag[1] == 2'd2 && response_tag[4] == 2'd0,
+          $sformatf("carried set and clear: mask %b", response_mask));
+
+    // operation 3 changes no bit, in a lookup or alone, and still returns the credit
+    offer(5, bucket_z, -1, 3, 1);
+    offer(6, bucket_z, sfm_lane_pkg::DELTA_NO_LOOKUP, 3, 0);
+    cycles(1);
+    arbiter_idle();
+    expect_grant("operation 3", bucket_z, -1, 1'b0, 1'b0);
+    cycles(1);
+    check(credit === 8'b0110_0000, $sformatf("operation 3: credits %b", credit));
+    cycles(3);
+    check(response_mask === 9'b0_0010_0000 && response_tag[5] == 2'd1, $sformatf("operation 3: mask %b", response_mask));
+
+    // the debug lookup merged with a lookup that carries a set
+    offer(8, bucket_y, 0, 0, 0);
+    offer(2, bucket_y, 0, 1, 3);
+    cycles(1);
+    arbiter_idle();
+    expect_grant("debug and carried set", bucket_y, 0, 1'b1, 1'b0);
+    cycles(4);
+    check(response_mask === 9'b1_0000_0100 && response_tag[2] == 2'd3,
+          $sformatf("debug and carried set: mask %b", response_mask));
 
     // debug lookup merges like a lane with delta 0
     offer(8, bucket_y, 0, 0, 0);
@@ -571,12 +627,27 @@ module sfm_top_units_tb;
   logic        write_slot_period;
   logic        write_epoch_period;
   logic        write_commit;
+  logic        corrupt_current;
+  logic        corrupt_next;
+  logic        write_stage;
+  logic [1:0]  stage_index;
+  logic        write_slot;
+  logic [5:0]  write_control;
   logic [31:0] slot_period;
   logic [4:0]  slot;
   logic [31:0] epoch_period;
   logic        halve_start;
   int          slot_period_writes;
   int          executions;
+
+  // wire delays from the port to the core, as placement can leave them, all within one clk period
+  logic        core_write;
+  logic [15:2] core_address;
+  logic [31:0] core_write_data;
+
+  assign #0.8 core_write = write;
+  assign #0.1 core_address = address;
+  assign #0.8 core_write_data = write_data;
 
   sfm_reset_pipe u_reset_pipe (
     .clk        (clk),
@@ -616,26 +687,26 @@ module sfm_top_units_tb;
     .rst_n                (register_rst_n),
     .scan_en              (1'b0),
     .request              (request),
-    .write                (write),
-    .address              (address),
-    .write_data           (write_data),
+    .write                (core_write),
+    .address              (core_address),
+    .write_data           (core_write_data),
     .acknowledge          (core_ack),
     .read_data            (core_read_data),
     .irq                  (core_irq),
-    .corrupt_current      (),
-    .corrupt_next         (),
-    .write_stage          (),
-    .stage_index          (),
+    .corrupt_current      (corrupt_current),
+    .corrupt_next         (corrupt_next),
+    .write_stage          (write_stage),
+    .stage_index          (stage_index),
     .write_commit         (write_commit),
     .write_slot_period    (write_slot_period),
-    .write_slot           (),
+    .write_slot           (write_slot),
     .write_epoch_period   (write_epoch_period),
-    .write_on_base        (),
-    .write_on_floor       (),
-    .write_on_step        (),
-    .write_off_threshold  (),
-    .write_ratio          (),
-    .write_window         (),
+    .write_on_base        (write_control[0]),
+    .write_on_floor       (write_control[1]),
+    .write_on_step        (write_control[2]),
+    .write_off_threshold  (write_control[3]),
+    .write_ratio          (write_control[4]),
+    .write_window         (write_control[5]),
     .fault                (1'b0),
     .lane_fault           (8'd0),
     .keys_cleared         (1'b1),
@@ -673,7 +744,7 @@ module sfm_top_units_tb;
     .clk          (clk),
     .rst_n        (control_rst_n),
     .scan_en      (1'b0),
-    .write_data   (write_data),
+    .write_data   (core_write_data),
     .write_period (write_slot_period),
     .write_slot   (1'b0),
     .period       (slot_period),
@@ -684,7 +755,7 @@ module sfm_top_units_tb;
     .clk          (clk),
     .rst_n        (control_rst_n),
     .scan_en      (1'b0),
-    .write_data   (write_data),
+    .write_data   (core_write_data),
     .write_period (write_epoch_period),
     .period       (epoch_period),
     .halve_start  (halve_start)
@@ -696,6 +767,47 @@ module sfm_top_units_tb;
     end
     if (write_slot_period) begin
       slot_period_writes <= slot_period_writes + 1;
+    end
+  end
+
+  // the core takes write, address and write data as qualified data behind its synchronized request, so
+  // they must stand still while that request is high, through a port reset as well
+  int port_changes = 0;
+
+  always @(write or address or write_data) begin
+    if (u_reg_core.request_sync === 1'b1) begin
+      port_changes++;
+      if (port_changes <= 10) begin
+        check(1'b0, $sformatf("port write %b address %h data %h changed while the core's synchronized request is high",
+                              write, {address, 2'b00}, write_data));
+      end else begin
+        errors++;
+      end
+    end
+  end
+
+  // every transfer that the core runs during a held-transfer trial must be the held one
+  localparam logic [15:0] HELD_ADDRESS = 16'h001C;
+  localparam logic [31:0] HELD_DATA = 32'h9E37_79B9;
+
+  bit held_trial = 1'b0;
+  int held_runs;
+  int held_wrong;
+
+  always @(posedge clk) begin
+    if (held_trial && u_reg_core.execute === 1'b1) begin
+      held_runs++;
+      if (core_write !== 1'b1 || core_address !== HELD_ADDRESS[15:2] || core_write_data !== HELD_DATA ||
+          write_stage !== 1'b1 || stage_index !== 2'd3 || corrupt_current !== 1'b0 || corrupt_next !== 1'b0 ||
+          write_commit !== 1'b0 || write_slot_period !== 1'b0 || write_slot !== 1'b0 || write_epoch_period !== 1'b0 ||
+          write_control !== '0) begin
+        held_wrong++;
+        if (held_wrong <= 10) begin
+          $display("FAIL at %0t: the core ran a %s of %h with data %h (CONTROL bits %b) in place of the held write of %h",
+                   $time, core_write ? "write" : "read", {core_address, 2'b00}, core_write_data,
+                   {corrupt_next, corrupt_current}, HELD_ADDRESS);
+        end
+      end
     end
   end
 
@@ -804,6 +916,97 @@ module sfm_top_units_tb;
     // the next transfer must be answered by its own acknowledgment
     host_transfer(1'b0, 16'h006C, 32'd0, value, waited);
     check(value === 32'h0000_0C0D, $sformatf("%s: next read gives %h", what, value));
+  endtask
+
+  // a write of KEY_STAGE3 held across a reset of reg_rst_n, alone or with rst_n. With both, rst_n falls
+  // first and the request reaches the core in reset, then reg_rst_n falls and rst_n is released delay ns
+  // later. With reg_rst_n alone, it falls delay ns after the request rises.
+  task automatic held_write_across_reset(input bit both, input real delay, output int runs, output bit wrong);
+    int wrong_before;
+    int waited;
+
+    @(posedge reg_clk);
+    #0.2;
+    csr_write = 1'b1;
+    csr_addr = HELD_ADDRESS;
+    csr_wdata = HELD_DATA;
+    wrong_before = held_wrong;
+    held_runs = 0;
+    held_trial = 1'b1;
+    if (both) begin
+      rst_n = 1'b0;
+    end
+    @(posedge reg_clk);
+    #0.2;
+    csr_req = 1'b1;
+    if (both) begin
+      repeat (4) @(posedge reg_clk);
+      #1.0;
+    end
+    fork
+      begin
+        #(delay);
+        if (both) begin
+          rst_n = 1'b1;
+        end else begin
+          reg_rst_n = 1'b0;
+        end
+      end
+      begin
+        if (both) begin
+          reg_rst_n = 1'b0;
+        end else begin
+          #(delay);
+        end
+        #0.01;
+        repeat (8) @(posedge reg_clk);
+        #0.3;
+        reg_rst_n = 1'b1;
+      end
+    join
+
+    // the host holds the transfer until its acknowledgment
+    waited = 0;
+    while (csr_ack !== 1'b1 && waited < 100) begin
+      @(posedge reg_clk);
+      #0.2;
+      waited++;
+    end
+    check(csr_ack === 1'b1, $sformatf("held write, %s at %.3f ns: no csr_ack", both ? "both resets" : "reg_rst_n", delay));
+    csr_req = 1'b0;
+    while (csr_ack !== 1'b0 && waited < 200) begin
+      @(posedge reg_clk);
+      #0.2;
+      waited++;
+    end
+    repeat (2) @(posedge reg_clk);
+    held_trial = 1'b0;
+    runs = held_runs;
+    wrong = held_wrong != wrong_before;
+  endtask
+
+  task automatic held_write_sweep(input bit both);
+    int runs;
+    bit wrong;
+    int twice;
+    int failed;
+
+    twice = 0;
+    failed = 0;
+    for (int step = 0; step < 900; step++) begin
+      held_write_across_reset(both, real'(step) * 0.013, runs, wrong);
+      if (runs == 2) begin
+        twice++;
+      end
+      if (wrong || runs < 1 || runs > 2) begin
+        failed++;
+      end
+      check(runs >= 1 && runs <= 2, $sformatf("held write, %s at %.3f ns: ran %0d times", both ? "both resets" : "reg_rst_n",
+                                              real'(step) * 0.013, runs));
+    end
+    check(held_wrong == 0, $sformatf("held write: %0d runs of another transfer", held_wrong));
+    $display("held write of KEY_STAGE3 across %s: 900 trials, %0d ran twice, %0d ran another transfer or ran a wrong number of times",
+             both ? "both resets" : "reg_rst_n", twice, failed);
   endtask
 
   task automatic test_register_port();
@@ -916,6 +1119,10 @@ module sfm_top_units_tb;
       $display("register transfers across %s done, %0d errors", mode == 0 ? "rst_n" : mode == 1 ? "reg_rst_n" : "both resets",
                errors);
     end
+
+    held_write_sweep(1'b0);
+    held_write_sweep(1'b1);
+    check(port_changes == 0, $sformatf("port outputs changed %0d times under a high synchronized request", port_changes));
   endtask
 
   // key store
