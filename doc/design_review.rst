@@ -6,7 +6,8 @@ the specification and the test or run that covers it. R1 to R12 were found befor
 R13 to R17 were found later and changed the architecture, and R18 and R19 were found in the RTL. R20 was
 found in the top's layouts and moved the arbiters and capture buffers into the partitions, and R21 to R28
 were found in the review of that change. R29 was found in the top's layouts at that RTL and put requests and
-verdicts into two beats, and R30 to R33 were found in the review of that change.
+verdicts into two beats, and R30 to R33 were found in the review of that change. R34 and R35 were found in the
+top's layouts. R36 is the review of the link encoding that carries mode operations in lookups.
 
 .. list-table::
    :header-rows: 1
@@ -61,11 +62,13 @@ verdicts into two beats, and R30 to R33 were found in the review of that change.
        could be taken during the reset and again after it, and the 1.8 ns budgets had no register to time
        against.
      - medium
-     - Every ``csr`` input and output registered in ``reg_clk`` and held clear by ``reg_rst_n``. Request and
-       acknowledgment cross through ``sfm_sync``, and the held address and data cross under a bounded
-       delay.
+     - Every ``csr`` input and output registered in ``reg_clk``. ``reg_rst_n`` clears the request register
+       and the outputs, and the direction, address and write data registers hold through it, so a request
+       that the core still sees meets its own command. Request and acknowledgment cross through
+       ``sfm_sync``, and the held address and data cross under a bounded delay.
      - ``bench run resets`` with ``reg_rst_n`` alone in each cycle of a transfer and an access in the first
-       cycle after it, ``csr`` port budgets in sign-off
+       cycle after it, the top-units bench's write held across both resets with skewed wires from port to
+       core, ``csr`` port budgets in sign-off
    * - R6
      - Choosing the engine count nearest the planned size picks 2 engines if the rest of the lane comes out
        13% larger or an engine above 4,320 cells, and 2 engines take a record every 10 cycles.
@@ -175,9 +178,10 @@ verdicts into two beats, and R30 to R33 were found in the review of that change.
      - A mode request left only while no record was bound for its bank, and a newer one replaced a pending
        one. A lane streaming to one bucket never set its stored bit, so the hysteresis never held.
      - medium
-     - A four-entry mode queue with one entry for each mode bit, in which the newest decision wins. An entry
-       leaves as soon as its bank's credit is held, ahead of lookups. A request that finds the queue full of
-       other bits is dropped and asked again by the bucket's next response.
+     - A four-entry mode queue with one entry for each mode bit, in which the newest decision wins. The
+       lane's next lookup of the entry's mode bit carries the operation. An entry goes alone only after 8
+       cycles, never in a cycle in which a lookup is sent or one of its bank waits. A request that finds the
+       queue full of other bits is dropped and asked again by the bucket's next response.
      - unit testbench of the lane with a stream to one bucket across the thresholds, three buckets back to
        back and five requests against held credits
    * - R20
@@ -317,3 +321,22 @@ verdicts into two beats, and R30 to R33 were found in the review of that change.
      - Each verdict port takes a span of its own on the west edge, the ports of the furthest lanes nearest
        the channel that their verdicts arrive by
      - global route of the top (runs table)
+   * - R36
+     - Review of the lookup link's encoding in which a lookup carries a mode operation and delta code 2
+       marks a mode request without a lookup. Cases worked: a lone mode-set of one lane merged with another
+       lane's lookup that carries a mode-clear of the same bucket; the debug lookup merged with a carried set; a
+       lane's lookup of another bucket with the same bank and row 0 index as a queued entry; a lone request
+       with tag 0 while the lane's lookup with tag 0 is in flight to another bank; a lane whose lookups to
+       one bank all wait for credit while an entry of that bank is queued. The bank takes the lookup's
+       delta and a lone request as delta 0, mode-set wins, only lookups are answered, the carried operation
+       writes the bit that the entry names, and the tag 0 of a lone request reaches no response. In the
+       last case the entry waits until the lane next looks the bit up or a cycle comes without a waiting
+       lookup of its bank, so the stored bit can lag while that lasts; every lookup of the bucket still
+       decides against the stored bit and asks again.
+     - low
+     - No change of the RTL. The specification (Mode requests) and the interface manual (Lookup link)
+       state when an entry goes alone and that a lone request can hold a lookup back.
+     - top-units bench (lone and carried operations merged, with response masks and credits; the debug
+       lookup with a carried set), the lane bench (mode requests alone and carried, none alone while a
+       lookup of its bank waits), ``bench run workload`` (every interval 7 cycles while the hot bucket's
+       mode bit changes), the arbiter proof (requests that both encodings read alike)
