@@ -27,7 +27,7 @@ OPENROAD = $(PIN) openroad -no_init -threads $(NUM_CORES) -exit
 
 -include model/model.mk
 include tests/reset_x/reset_x.mk tests/scan_shift/scan_shift.mk
-include flow/clock_report.mk flow/flat_timing.mk flow/eco_route.mk
+include flow/clock_report.mk flow/flat_timing.mk flow/eco_route.mk flow/vt_swap.mk
 
 platform: $(PLATFORM_COPY)/config.mk
 
@@ -64,6 +64,10 @@ LANE_MASTER_LOG = build/flow/$*/logs/asap7/$*/$(VARIANT)/5_4_lane_master.log
 LANE_MASTER = LANE_LEF=$(LANE_ABSTRACT)/sfm_lane.lef PLATFORM_DIR=$(PLATFORM_COPY) $(OPENROAD) flow/balaka_sfm/lane_master.tcl
 
 lane-master-%: route-%
+	@$(MAKE) --no-print-directory lane-master-step-$* VARIANT=$(VARIANT)
+
+# the swap alone, on a variant whose earlier stages ran by step-% (a variant made by relef-%)
+lane-master-step-%: platform
 	@if [ "$*" != balaka_sfm ]; then exit 0; fi; \
 	if [ $(RESULTS)/5_route.lane_master -nt $(RESULTS)/5_route.odb ]; then \
 	  echo "lane master: $(RESULTS)/5_route.odb carries the hand-off master"; exit 0; fi; \
@@ -83,6 +87,11 @@ lane-master-%: route-%
 	  || { grep "^lane master\|^  \|LANE MASTER\|rror" $(LANE_MASTER_LOG); echo "lane master: failed, see $(LANE_MASTER_LOG)"; exit 1; }; \
 	grep "^lane master\|^  \|LANE MASTER" $(LANE_MASTER_LOG); \
 	touch $(RESULTS)/5_route.lane_master
+
+# flow steps on a variant's saved databases, with no rebuild of earlier stages (STEP, for example
+# do-5_1_grt, or do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+step-%: platform
+	$(ORFS) $(STEP) DONT_USE_CELLS="$(DONT_USE)"
 
 # the rule report and the floorplan check read the newest database of a block
 rules-%:

@@ -60,6 +60,12 @@ foreach flavor {LVT SLVT} {
     read_liberty [lindex $found 0]
   }
 }
+# regular-Vt buffers and inverters come only from the Vt swap stage
+set found [glob -nocomplain $library_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_*.lib*]
+if {[llength $found] != 1} {
+  error "flat timing: expected one INVBUF RVT $tag library in $library_dir, found [llength $found]"
+}
+read_liberty [lindex $found 0]
 read_liberty $library_dir/fakeregfile_128x64.lib
 
 # netlists

@@ -7,6 +7,8 @@ proc read_libraries {corner} {
       read_liberty $library
     }
   }
+  # regular-Vt buffers and inverters come only from the Vt swap stage
+  read_liberty [glob $directory/asap7sc7p5t_INVBUF_RVT_${corner}_*.lib*]
   read_liberty $directory/fakeregfile_128x64.lib
 }
 
