@@ -322,26 +322,26 @@ top-report:
 	REPORT_IMAGE=$(or $(IMAGE),build/flow/balaka_sfm/layout.png) QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_COPY) \
 	$(OPENROAD) flow/balaka_sfm/report_place.tcl
 
-# Sign-off: every level from a clean checkout to GDS with the partition's ECO, the sign-off
+# Sign-off: every level from a clean checkout to GDS with the partition's Vt swap, the sign-off
 # command at both levels and the project's own checks. A failing check does not stop the
 # others; the target fails at the end if any did.
 SIGNOFF_JOBS ?= 8
-LANE_ECO = build/flow/sfm_lane/results/asap7/sfm_lane/eco_$(VARIANT)
+LANE_ECO = build/flow/sfm_lane/results/asap7/sfm_lane/vt_$(VARIANT)
 
 .PHONY: signoff
 
 signoff:
 	$(MAKE) final-sfm_lane
-	$(MAKE) eco-route-sfm_lane
+	$(MAKE) vt-swap-sfm_lane
 	$(MAKE) lane-abstract DB=$(LANE_ECO)/6_final.odb
 	$(MAKE) final-balaka_sfm
 	failed=""; \
-	signoff run signoff/sfm_lane.toml -D variant=eco_$(VARIANT) -j $(SIGNOFF_JOBS) || failed="$$failed sign-off:sfm_lane"; \
+	signoff run signoff/sfm_lane.toml -D variant=vt_$(VARIANT) -j $(SIGNOFF_JOBS) || failed="$$failed sign-off:sfm_lane"; \
 	signoff run signoff/balaka_sfm.toml -D variant=$(VARIANT) -j $(SIGNOFF_JOBS) || failed="$$failed sign-off:balaka_sfm"; \
 	for check in "scan-shift NETLIST=$(LANE_ECO)/6_final.v" \
 	  "scan-shift NETLIST='$(TOP_RESULTS)/6_final.v $(LANE_ECO)/6_final.v' SCAN_TOP=balaka_sfm SCAN_CLOCKS='clk reg_clk'" reset-x \
-	  "clock-reports-sfm_lane VARIANT_sfm_lane=eco_$(VARIANT)" "clock-reports-balaka_sfm VARIANT_sfm_lane=eco_$(VARIANT)" \
-	  "flat-timing CORNER=slow VARIANT_sfm_lane=eco_$(VARIANT)" "flat-timing CORNER=fast VARIANT_sfm_lane=eco_$(VARIANT)" \
+	  "clock-reports-sfm_lane VARIANT_sfm_lane=vt_$(VARIANT)" "clock-reports-balaka_sfm VARIANT_sfm_lane=vt_$(VARIANT)" \
+	  "flat-timing CORNER=slow VARIANT_sfm_lane=vt_$(VARIANT)" "flat-timing CORNER=fast VARIANT_sfm_lane=vt_$(VARIANT)" \
 	  "rules-sfm_lane DB=$(LANE_ECO)/6_final.odb" "rules-balaka_sfm DB=$(TOP_RESULTS)/6_final.odb" \
 	  "check-floorplan-sfm_lane DB=$(LANE_ECO)/6_final.odb"; do \
 	  eval $(MAKE) --no-print-directory $$check || failed="$$failed $${check%% *}"; \
