@@ -82,7 +82,8 @@
       "+test=contention",
       "+test=review",
       "+test=banks",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=lone"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1080,6 +1080,7 @@ module balaka_sfm_tb;
     item.gap = 0;
     item.release_cycle = when;
     item.expected = model.predict(record, destination);
+    item.expected.logged = log_verdicts;
     if (destination >= 0 && item.expected.delta < 0) begin
       model.destination_decrements[destination]++;
     end
@@ -3397,6 +3398,178 @@ module balaka_sfm_tb;
     check_statistics("saturation");
   endtask
 
+  // lone mode requests
+
+  // A mode request is queued at the decision in T+37 and waits 8 cycles, so its first beat may be at the lane's
+  // pins from T+45. A lookup of the lane to the same bank sent in T+45 goes ahead of it, and it then waits at most
+  // one credit round trip.
+  localparam int MODE_QUEUED = 37;
+  localparam int MODE_WAIT = 8;
+  localparam int LOOKUP_SENT = 26;
+  localparam int CREDIT_ROUND_TRIP = 7;
+  localparam int LONE_EARLIEST = MODE_QUEUED + MODE_WAIT;
+  localparam int LONE_LATEST = LONE_EARLIEST + CREDIT_ROUND_TRIP;
+  localparam int OWN_OFFSET = LONE_EARLIEST - LOOKUP_SENT;
+  localparam int LONE_ON = 10;
+
+  task automatic wait_taken(input int lane, output longint when);
+    longint taken_before;
+
+    taken_before = accepted[lane];
+    for (int waited = 0; accepted[lane] == taken_before && waited < 100; waited++) begin
+      @(posedge clk);
+    end
+    when = accepted[lane] == taken_before ? -1 : last_accept_cycle[lane];
+  endtask
+
+  // a bucket of another counter in rows 1 to 3, so with the same mode bit
+  function automatic int mode_sibling(input int destination, input int mode);
+    logic [35:0] index;
+
+    index = index_of(destination);
+    for (int row = 1; row < 4; row++) begin
+      index[9*row +: 9] = 9'(model.pick_bucket(bank_of(destination), row, -1, -1));
+    end
+    return model.add_destination(bank_of(destination), index, mode);
+  endfunction
+
+  // The lane's SYN takes the trigger bucket to the on-threshold, and the lane looks up neither it nor the probe
+  // bucket again. The other lanes' SYNs to the probe bucket count inside the hysteresis band, so they are
+  // forwarded while the bit is clear and get a cookie once it is set. With ahead given, a SYN to another bank goes
+  // one record interval earlier, so that its request is still queued when this one comes.
+  task automatic lone_mode_trial(input int lane, input int ahead, input int trigger, input int probe, input int own);
+    // An idle lane takes a record in the cycle given or the next. No SYN may land on the own SYN's offset, 19,
+    // since the two lookups would then meet at the bank.
+    int offsets [6] = '{9, 13, 17, 27, 29, 33};
+    longint ahead_start;
+    longint start;
+    longint own_offset;
+    longint own_latency;
+    int offset;
+    int early;
+    int late;
+    string what;
+
+    what = $sformatf("lone mode request of lane %0d", lane);
+    if (ahead >= 0) begin
+      what = {what, " behind another"};
+    end
+    ahead_start = -1;
+    model.destination_mode[trigger] = MODE_ON;
+    if (ahead >= 0) begin
+      model.destination_mode[ahead] = MODE_ON;
+      queue_at(lane, model.syn_record(ahead), ahead, cycle + 4);
+      queue_record(lane, model.syn_record(trigger), trigger, 0);
+      wait_taken(lane, ahead_start);
+    end else begin
+      queue_at(lane, model.syn_record(trigger), trigger, cycle + 4);
+    end
+    wait_taken(lane, start);
+    if (start < 0 || (ahead >= 0 && start - ahead_start != RECORD_INTERVAL)) begin
+      fail($sformatf("%s: SYNs taken in cycles %0d and %0d, the trial needs them %0d apart", what, ahead_start, start,
+                     RECORD_INTERVAL));
+      drain(what);
+      return;
+    end
+
+    verdict_log.delete();
+    queue_at(lane, model.syn_record(own), own, start + OWN_OFFSET - 1);
+    log_verdicts = 1;
+    foreach (offsets[k]) begin
+      queue_at((lane + 1 + k) % LANES, model.syn_record(probe), probe, start + offsets[k] - 1);
+    end
+    log_verdicts = 0;
+    drain(what);
+
+    // own lookup of the bank in the first cycle the request may take
+    own_offset = last_accept_cycle[lane] - start;
+    own_latency = last_verdict_cycle[lane] - last_accept_cycle[lane];
+    if (own_offset != OWN_OFFSET) begin
+      fail($sformatf("%s: own SYN taken %0d cycles after the trigger, the trial needs %0d", what, own_offset,
+                     OWN_OFFSET));
+    end else if (own_latency != VERDICT_LATENCY) begin
+      fail($sformatf("%s: own SYN %0d cycles after the trigger has its verdict after %0d cycles, expected %0d", what,
+                     own_offset, own_latency, VERDICT_LATENCY));
+    end
+
+    // stored bit through the other lanes' SYNs
+    early = 0;
+    late = 0;
+    foreach (verdict_log[i]) begin
+      offset = int'(verdict_log[i].accept_cycle - start);
+      if (offset + LOOKUP_SENT < LONE_EARLIEST) begin
+        early++;
+        if (verdict_log[i].alternative_taken) begin
+          fail($sformatf("%s: lane %0d SYN %0d cycles after the trigger got a cookie, bit set before T+%0d", what,
+                         verdict_log[i].lane, offset, LONE_EARLIEST));
+        end
+      end else if (offset + LOOKUP_SENT >= LONE_LATEST) begin
+        late++;
+        if (!verdict_log[i].alternative_taken) begin
+          fail($sformatf("%s: lane %0d SYN %0d cycles after the trigger forwarded, bit still clear at T+%0d", what,
+                         verdict_log[i].lane, offset, LONE_LATEST));
+        end
+      end
+    end
+    if (early == 0 || late == 0) begin
+      fail($sformatf("%s: %0d SYNs before the earliest and %0d after the latest cycle of the request", what, early,
+                     late));
+    end
+    verdict_log.delete();
+  endtask
+
+  // Each lane runs one request alone and one queued behind another, so that two queue entries are used. The
+  // warm-up stays below on and queues no request, so the trials find the queues empty.
+  task automatic lone_mode_requests();
+    int single [LANES];
+    int single_probe [LANES];
+    int ahead [LANES];
+    int behind [LANES];
+    int behind_probe [LANES];
+    int own [LANES];
+    int triggers [$];
+    int probes [$];
+    int bank;
+
+    csr_write_register(OFF_THRESHOLD, 32'd1);
+    csr_write_register(ON_BASE, 32'(LONE_ON));
+    expect_register(ON_THRESHOLD, 32'(LONE_ON), 32'hFFFF, "on-threshold for the lone mode requests");
+    for (int lane = 0; lane < LANES; lane++) begin
+      bank = (lane + 3) % BANKS;
+      single[lane] = model.new_destination(bank, MODE_OFF);
+      behind[lane] = model.new_destination(bank, MODE_OFF);
+      own[lane] = model.new_destination(bank, MODE_OFF);
+      ahead[lane] = model.new_destination((bank + 4) % BANKS, MODE_OFF);
+      single_probe[lane] = mode_sibling(single[lane], MODE_OFF);
+      behind_probe[lane] = mode_sibling(behind[lane], MODE_OFF);
+      triggers = {triggers, single[lane], behind[lane], ahead[lane]};
+      probes = {probes, single_probe[lane], behind_probe[lane]};
+    end
+    prewarm(triggers, LONE_ON - 1);
+    prewarm(probes, 1);
+    set_destination_mode(probes, MODE_ANY);
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      lone_mode_trial(lane, -1, single[lane], single_probe[lane], own[lane]);
+      lone_mode_trial(lane, ahead[lane], behind[lane], behind_probe[lane], own[lane]);
+    end
+
+    // counts untouched by the requests
+    for (int lane = 0; lane < LANES; lane++) begin
+      model.destination_mode_bit[single[lane]] = 1;
+      check_destination(single[lane], "bucket after its lone mode request");
+    end
+    note($sformatf("lone mode requests of %0d lanes checked", LANES));
+  endtask
+
+  task automatic test_lone();
+    start_up();
+    load_random_key();
+    set_slot(model.random_below(32));
+    all_ready(100);
+    lone_mode_requests();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -3408,6 +3581,7 @@ module balaka_sfm_tb;
       "review": test_review();
       "banks": test_banks();
       "saturation": test_saturation();
+      "lone": test_lone();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
