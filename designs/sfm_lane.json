@@ -69,7 +69,9 @@
       "+test=contention",
       "+test=review",
       "+test=banks",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=commit",
+      "+test=lone"
     ],
     "instance": "dut.u_lane0"
   },
