@@ -3,8 +3,9 @@
 # the same pins, and the check step reads the result again in a session of its own.
 source [file join [file dirname [file normalize [info script]]] .. lib rules.tcl]
 
-# A LEF macro as sorted lines in database units: its size, each pin's direction, use and shapes,
-# and each obstruction. The LEF's first MACRO is taken.
+# A LEF macro as sorted lines in database units: its size, each pin's direction and shapes, and
+# each obstruction. The LEF's first MACRO is taken. A pin's use is left out, because reading Liberty
+# marks a clock pin CLOCK in the database whatever its LEF says.
 proc lef_macro_lines {lef_file} {
   set units [[ord::get_db_tech] getDbUnitsPerMicron]
   set file [open $lef_file]
@@ -39,17 +40,11 @@ proc lef_macro_lines {lef_file} {
           set section pin
           set pin [lindex $words 1]
           set direction ""
-          set use SIGNAL
         }
       }
       DIRECTION {
         if {$section eq "pin"} {
           set direction [lindex $words 1]
-        }
-      }
-      USE {
-        if {$section eq "pin"} {
-          set use [lindex $words 1]
         }
       }
       OBS {
@@ -72,7 +67,7 @@ proc lef_macro_lines {lef_file} {
       END {
         set what [lindex $words 1]
         if {$section eq "pin" && $what eq $pin} {
-          lappend out "pin $pin $direction $use"
+          lappend out "pin $pin $direction"
           set section ""
         } elseif {$section eq "obs" && $what eq ""} {
           set section ""
@@ -93,7 +88,7 @@ proc master_lines {master} {
   set out [list [format "size %d %d" [$master getWidth] [$master getHeight]]]
   foreach mterm [$master getMTerms] {
     set name [$mterm getName]
-    lappend out "pin $name [$mterm getIoType] [$mterm getSigType]"
+    lappend out "pin $name [$mterm getIoType]"
     foreach mpin [$mterm getMPins] {
       foreach box [$mpin getGeometry] {
         lappend out "pin_shape $name [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
