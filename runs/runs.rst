@@ -592,3 +592,81 @@ an estimate in that respect.
      - not routed
      - 52 balancing buffers in the tree
      - balaka_sfm_thirteenth_pass.rst
+   * - lane-xc1
+     - ``sfm_lane``
+     - synthesis at 181b94b (three RTL mends) to GDS, 7 threads
+     - -373.1 after the tree (flow, ``scan_en`` free); +6.14 at the final report; +7.9 (sign-off, output
+       setup, SS)
+     - 0 at the final report
+     - -0.544 (sign-off, FF, ``scan_in[2]``, 1 endpoint)
+     - routed
+     - 0 router violations; sign-off of the physical checks passes 20 and fails slack; rule report 414 of
+       435 non-leaf clock nets below M5 outside the 0.3 um pin access allowance
+     - 36,919 cells in synthesis, die 106.272 x 132.300 um
+     - balaka_sfm_fourteenth_pass.rst
+   * - eco_xc1
+     - ``sfm_lane``
+     - the ECO stage on lane-xc1 as hold repair alone (``ECO_CLOCK_LIFT=0``), 4 threads
+     - not read
+     - not read
+     - one hold buffer (flow estimate)
+     - routed
+     - detailed route stopped three times on pins without access points (DRT-1231), about 900 violations
+       at the third attempt, no database; not kept
+     - as lane-xc1
+     - balaka_sfm_fourteenth_pass.rst
+   * - vt_xc1
+     - ``sfm_lane``
+     - lane-xc1 built again at 20e4b51 (78 min to GDS, 7 threads, same figures), then the Vt swap stage
+       (9104d1e): two low-Vt buffers of ``scan_in[2]`` swapped to regular Vt
+     - +7.9 (sign-off, output setup, SS)
+     - 0
+     - +5.5 (sign-off, FF)
+     - routed
+     - 0 router violations; sign-off passes DRC and LVS; rule report 414 of 435 non-leaf clock nets below M5
+     - as lane-xc1, 11.3% SLVT
+     - balaka_sfm_fourteenth_pass.rst
+   * - top-xd1
+     - ``balaka_sfm``
+     - synthesis at 181b94b on lane-xc1's tree views, through the tree, 6 threads
+     - -1,389.9 after the tree and repair (flow, ``scan_en`` free)
+     - -634,703 after the tree and repair
+     - +15.0 with 3,890 hold cells (flow)
+     - not routed
+     - not routed
+     - 11,352 cells of the top's own logic in synthesis, die 598.752 x 299.160 um
+     - balaka_sfm_fourteenth_pass.rst
+   * - top-xd2
+     - ``balaka_sfm``
+     - top-xd1's tree database read again on lane-xc1's routed abstract, global route with up to 30 extra
+       iterations on 4 threads, then detailed routing on 8 threads, cut off in its second iteration with no
+       database
+     - not read
+     - not read
+     - not read
+     - 269 gcells after 5 extra iterations, 35 after 10, 7 after 15, 0 after 28
+     - 19,710 router violations after the first iteration
+     - as top-xd1
+     - balaka_sfm_fourteenth_pass.rst
+   * - top-xd3
+     - ``balaka_sfm``
+     - synthesis at 181b94b on lane-xc1's tree views (built again), through the tree and a global route, 5
+       threads
+     - -1,391.3 after the tree and repair (flow, the register port's scan chain)
+     - -635,834 after the tree and repair
+     - -293.0 at SS with 3,889 hold cells (flow, ``scan_in[35]``)
+     - 201 gcells after 5 extra iterations, 40 after 10, 17 after 15, 4 after 20, 0 at the end
+     - not routed
+     - 11,352 cells of the top's own logic in synthesis, die 598.752 x 299.160 um
+     - balaka_sfm_fourteenth_pass.rst
+   * - top-xd4
+     - ``balaka_sfm``
+     - top-xd3's tree database read again on vt_xc1's routed abstract, global route, two iterations of
+       detailed routing on 8 threads, hand-off master, fill and GDS
+     - not read
+     - not read
+     - not read
+     - 201 gcells after 5 extra iterations, 31 after 10, 3 after 25, 0 after 27
+     - 3,447 router violations (20,363 after the first iteration); sign-off ``macros`` passes
+     - as top-xd3
+     - balaka_sfm_fourteenth_pass.rst
