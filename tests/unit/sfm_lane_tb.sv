@@ -2362,6 +2362,71 @@ module sfm_lane_tb;
     set_thresholds(2, 0);
   endtask
 
+  // a SYN to A queues a set in the first entry of the empty queue. the SYN to B right behind it, a bucket of
+  // the same bank and row 0 index, finds the bit set by another lane and asks to clear it while the set
+  // still waits, so the clear replaces the set and is the only request for the bit
+  task automatic newer_mode_request();
+    logic [31:0] destination [2];
+    logic [31:0] taken [$];
+    logic [38:0] hash [2];
+    int          bank;
+    int          lookups;
+    int          first;
+    int          sent;
+    logic [40:0] leaving;
+    bit          found;
+
+    bank = (own_bank + 3) % 8;
+    pick_destination(32'h0b500000, bank, taken, destination[0]);
+    hash[0] = bucket_hash(destination[0], 16'd443);
+
+    // B differs from A in rows 1 to 3
+    found = 1'b0;
+    for (int offset = 1; offset < 65536 && !found; offset++) begin
+      destination[1] = destination[0] + 32'(offset);
+      hash[1] = bucket_hash(destination[1], 16'd443);
+      found = hash[1][11:0] == hash[0][11:0] && hash[1][20:12] != hash[0][20:12] &&
+              hash[1][29:21] != hash[0][29:21] && hash[1][38:30] != hash[0][38:30];
+    end
+    if (!found) begin
+      fail($sformatf("newer mode request: no second bucket for bank %0d index %h", bank, hash[0][11:3]));
+      return;
+    end
+
+    // B first, since the buckets share their row 0 counter
+    set_bucket(destination[1], 16'd443, 0, 1'b0);
+    set_bucket(destination[0], 16'd443, 1, 1'b0);
+    set_thresholds(2, 2);
+    first = mode_log.size();
+    lookups = bank_lookups[bank];
+    source_queue.push_back(syn_record(destination[0], 16'd536));
+    source_queue.push_back(syn_record(destination[1], 16'd536));
+
+    // another lane sets the bit between the two lookups
+    for (int guard = 0; guard < 2000 && bank_lookups[bank] == lookups; guard++) begin
+      @(negedge clk);
+    end
+    sketch_mode[bank][hash[0][11:3]] = 1'b1;
+    wait_idle();
+
+    sent = 0;
+    leaving = '0;
+    for (int i = first; i < mode_log.size(); i++) begin
+      if (mode_log[i][38:36] == 3'(bank) && mode_log[i][8:0] == hash[0][11:3]) begin
+        sent++;
+        leaving = mode_log[i];
+      end
+    end
+    if (sent != 1 || leaving[40:39] != OP_MODE_CLEAR || stored_mode(destination[0])) begin
+      fail($sformatf("newer mode request: %0d requests for bank %0d index %h, the last op %0d index %h, stored bit %0d; expected one clear from %h",
+                     sent, bank, hash[0][11:3], leaving[40:39], leaving[35:0], stored_mode(destination[0]),
+                     hash[1][38:3]));
+    end
+    $display("newer mode request: %0d request for the bit of two buckets, op %0d, stored bit %0d", sent,
+             leaving[40:39], stored_mode(destination[0]));
+    set_thresholds(2, 0);
+  endtask
+
   // one grant from cycle first on: credits only in credit_cycle, one response when the lookup budget puts it
   task automatic expect_grant(input string label, input int first, input int credit_cycle, input logic [7:0] credits,
                               input bank_response_t expected);
@@ -2885,6 +2950,7 @@ module sfm_lane_tb;
     stream_hysteresis();
     back_to_back_modes();
     mode_queue_limits();
+    newer_mode_request();
     merge_with_lane();
     $display("%0d lookups waited for mode requests or held credits over %0d verdicts, %0d intervals stretched",
              waiting_records, latency_checks, stretched_intervals);
