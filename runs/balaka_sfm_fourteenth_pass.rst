@@ -95,7 +95,11 @@ A whole sign-off run on vt_xc1 then failed only the record, whose power figure t
 A second whole run at 07ee1ac, whose partition bench adds the top bench's ``test=commit`` and
 ``test=lone``, ends in ``SIGNOFF PASS sfm_lane: 28 passed`` (setup +7.9 ps, hold +5.5 ps, mutants 29 of 30
 and 20 of 20). Its one survivor is the overwrite of a queued mode request (survivor 29,
-``rtl/sfm_lookup_requester.sv:158``), which neither the top's bench nor the lane's own bench catches.
+``rtl/sfm_lookup_requester.sv:158``), which neither the top's bench nor the lane's own bench catches. The
+lane bench's new case (444d3fe), a queued set replaced by a newer clear from another bucket of the same bit,
+fails on that mutation written into the source of entry 0 (the older set leaves and the clear is dropped),
+but the sign-off's mutant, which inverts the term inside the entry's clock gate enable, still survives it
+(``--only lock,design,bench,coverage,mutants`` at 444d3fe, 29 of 30 and 20 of 20).
 
 .. list-table::
    :header-rows: 1
@@ -258,7 +262,7 @@ What failed or was not run
 - The top's detailed route is not clean, so its sign-off timing, clocks, drop, DRC and LVS, its flat
   timing, clock report and scan shift were not run at this RTL.
 - The clock layer rule is missed at both levels (414 of 435 nets in the partition, 374 of 396 at the top).
-- The partition's survivor 29 has no test that catches it yet.
+- The partition's survivor 29 (the sign-off's netlist form) has no test that catches it yet.
 - The bench runs take 43 s against the 40 s that the sign-off command advises for gate simulation and
   mutants.
 - The lone-mode test uses two of the four entries of a mode queue.

@@ -94,7 +94,9 @@ LVS and drop were not judged on this route.
 The open items stand in `signoff/pending`, the run records in `runs/` and the runs of the review's faults
 R1 to R12 in `runs/design_review_runs.rst`. Known weaknesses of the benches: test=lone exercises two of the
 four entries of a mode queue, the partition's run leaves one mutant that neither the top's bench nor the lane's
-own bench catches (survivor 29, the overwrite of a queued mode request by a newer one), and the hazard cases of
+own bench catches (survivor 29, the overwrite of a queued mode request by a newer one, inverted in the entry's clock gate
+enable; the lane bench's case for the overwrite, 444d3fe, fails on the same inversion written into the
+source but not on this one), and the hazard cases of
 `test=review` were last run with seeds 1 and 3 to 7 (f3c8048). RTL freeze is not declared.
 
 ## Use
