@@ -383,27 +383,8 @@ global_connect
 check_placement -verbose
 
 # Results are written to the work folder and moved to ECO_OUT only when every check passes,
-# so a failed ECO never leaves a database for sign-off to pick up. The database is written
-# before the extraction, which drops the router's patches.
-write_db [file join $work 6_final.odb]
-foreach obstruction [$block getObstructions] {
-  odb::dbObstruction_destroy $obstruction
-}
-write_def [file join $work 6_final.def]
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical [file join $work 6_final.v]
-file copy -force [file join [file dirname $::env(ECO_DB)] 6_final.sdc] [file join $work 6_final.sdc]
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef [file join $work 6_final.spef]
+# so a failed ECO never leaves a database for sign-off to pick up.
+write_final_files $work $::env(ECO_DB)
 read_parasitics [file join $work 6_final.spef]
 
 # timing on the new extraction

@@ -154,24 +154,7 @@ if {[llength $failures]} {
 }
 
 # final files, written to the work folder and moved once all are written
-write_db [file join $work 6_final.odb]
-foreach obstruction [$block getObstructions] {
-  odb::dbObstruction_destroy $obstruction
-}
-write_def [file join $work 6_final.def]
-set physical {}
-foreach lib [$db getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical [file join $work 6_final.v]
-file copy -force [file join [file dirname $::env(VT_DB)] 6_final.sdc] [file join $work 6_final.sdc]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef [file join $work 6_final.spef]
+write_final_files $work $::env(VT_DB)
 foreach name $results {
   file rename -force [file join $work $name] [file join $out $name]
 }
